@@ -546,14 +546,16 @@ Addresses are byte addresses. Reset values are read after a power-up reset.
      - [0] reallocation enable
    * - 0x008
      - STATUS
-     - RO
+     - RO, W1C [3:1] from release 1.1
      - 0x0000_0000
      - see fields
      - [0] map pending, high while any RESERVE[v] differs from ACTIVE[v].
-       [1] ERR_VC and [2] ERR_CREDIT, sticky, cleared by a block reset.
-       [3] CREDIT_OVF, sticky, cleared by rst_link_n. [4] link domain in
-       reset, as its synchronizer sees it. [5] block reset in progress,
-       including the 4 link cycles after the request drops.
+       [1] ERR_VC and [2] ERR_CREDIT, sticky, cleared by a block reset
+       and, from release 1.1, by a write of 1.
+       [3] CREDIT_OVF, sticky, cleared by rst_link_n and, from release 1.1,
+       by a write of 1. [4] link domain in reset, as its synchronizer sees
+       it. [5] block reset in progress, including the 4 link cycles after
+       the request drops.
    * - 0x00C
      - EPOCH
      - RW
@@ -651,6 +653,49 @@ handshake edge, and the VCSTAT delay is the value in that cycle. ERR_VC and
 ERR_CREDIT are set in the fabric domain and reach STATUS within three clk_cfg
 cycles.
 
+Clearing the error bits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0, STATUS is read-only and a write to it is ignored with OKAY.
+From release 1.1, bits [3:1] are write-one-to-clear. A write to STATUS with
+``cfg_wstrb[0]`` set clears ERR_VC, ERR_CREDIT and CREDIT_OVF where
+``cfg_wdata`` bits 1, 2 and 3 are 1. A data bit of 0 leaves its bit as it is,
+a write with ``cfg_wstrb[0]`` clear changes nothing, and bits [0], [4] and [5]
+ignore writes. Every STATUS write responds OKAY.
+
+Let H be the write's handshake edge, the edge that ends cycle n+2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Write
+     - Timing and outcome
+   * - clears no ERR bit (CREDIT_OVF only, or nothing)
+     - ``cfg_bvalid`` rises in cycle n+4 as for any write. CREDIT_OVF is
+       cleared at the clk_link edge in the middle of cycle n+4, and an
+       overflow at that edge keeps it set. A read handshaken at the edge
+       that ends n+3 or earlier returns the old value, and one handshaken at
+       the edge that ends n+4 or later returns the cleared one.
+   * - clears ERR_VC or ERR_CREDIT
+     - The clear crosses to clk_fab and acts at one clk_fab edge, the clear
+       edge, which comes after H+2 edges of clk_cfg. An error taken at an
+       edge before the clear edge is cleared, and one at the clear edge or
+       later stays set. ``cfg_bvalid`` rises only after the clear edge and
+       after the cleared bits have reached STATUS: at the 9th to 14th
+       clk_cfg edge after H, at most the 16th, so it is high by cycle n+19.
+       A read handshaken before the response may return either value.
+   * - any clear, then a read
+     - A read whose ``cfg_arvalid`` is first high in the cycle after the
+       response is accepted returns 0 in each cleared bit, unless an error
+       of that bit came at or after its clear edge.
+
+The slave takes one write at a time, so a second write, a second clear
+included, waits at the pins until the first has responded and its response
+has been accepted. A clear therefore never overtakes or merges with another.
+A write to any other register waits in the same way while an ERR clear
+crosses.
+
 Resets
 ------
 
@@ -686,8 +731,11 @@ given.
        is counted. Queued flits are sent as credits arrive.
    * - rst_cfg_n
      - The ready and valid outputs fall with the reset pin, so no handshake
-       completes after the fall.
-     - A request sampled at E3 or later is served.
+       completes after the fall. A write that is clearing an ERR bit gets no
+       response, and the bit may or may not be cleared.
+     - A request sampled at E3 or later is served. The cut handshake's
+       acknowledge has fallen within the reset's 32 ns, so a clear written
+       in the first cycle after release responds within the usual bound.
    * - block reset
      - as for rst_fab_n and rst_link_n. STATUS[5] is high from the clk_link
        edge that detects the overlap until 4 link cycles after the request
@@ -805,6 +853,23 @@ Requests that meet
        earlier is discarded
    * - ``phy_credit`` and the fall of ``rst_link_n`` in one cycle
      - discarded, because the GPU advertises again after a link reset
+   * - clear of an error bit and a new error of that bit at one edge
+       (release 1.1)
+     - the error wins and the bit stays set. For ERR_VC and ERR_CREDIT the
+       edge that counts is the clear edge, and errors at clk_fab edges
+       before it, during the crossing, are cleared with the old ones.
+   * - second clear while one crosses (release 1.1)
+     - cannot meet. The second write is not accepted before the first has
+       responded, and the first responds only after its handshake is over.
+   * - clear while a reset is asserted, or in the first cycle after it
+       (release 1.1)
+     - rst_fab_n alone and rst_link_n alone leave the clear to complete
+       and respond. A block reset clears the ERR bits itself, and the write
+       responds once clk_cfg runs again. rst_cfg_n cuts the write with no
+       response. A clear after each release is served like any write,
+       within the bound above.
+   * - clear and block clear at one clk_fab edge (release 1.1)
+     - both bits are cleared, whatever the mask
    * - epoch tick while EPOCH or CONTROL is written
      - the new values apply one link cycle after the register takes them.
        Clearing CONTROL[0] also cancels a move that a tick has started,

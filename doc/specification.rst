@@ -389,7 +389,8 @@ Clocks and modes
 clk_fab runs from 0.8 to 1.1 GHz under the CPU's DVFS and is timed at
 1.1 GHz. It is asynchronous to the other clocks, so only the FIFO pointers,
 the credit return counts, the block-reset handshake, the resets, the
-quasi-static reserve map and the sticky error bits cross. clk_cfg is
+quasi-static reserve map, the sticky error bits and, from release 1.1, their
+clear handshake cross. clk_cfg is
 synchronous to clk_link, and paths between them are timed as ordinary paths.
 The link domain reads configuration registers directly, and a pulse from the
 link domain to clk_cfg is held for two link cycles. Setup uncertainty is 3% of
@@ -619,10 +620,108 @@ Error cases
        pulse on a VC whose idle count is 255 is dropped and CREDIT_OVF is
        set.
 
-The sticky error bits are cleared only by a block reset, so a fabric reset
-alone keeps them, and they are read in STATUS through a synchronizer. The
+The sticky error bits are read in STATUS through a synchronizer. In release
+1.0 they are cleared only by a block reset, so a fabric reset alone keeps
+them. From release 1.1 the driver can also clear each of them by writing a 1
+to it, as the next section describes. The
 bridge never spends a GPU credit it does not hold, because a VC is eligible
 only with an idle credit.
+
+
+Clearing the error bits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The driver must be able to clear an error and watch for the next one while
+the link keeps running. From release 1.1, STATUS[1] ERR_VC, STATUS[2]
+ERR_CREDIT and STATUS[3] CREDIT_OVF are write-one-to-clear. A STATUS write
+with ``cfg_wstrb[0]`` set clears each of the three bits whose data bit is 1,
+and a data bit of 0 leaves its bit as it is. The other STATUS bits stay
+read-only, and a write without ``cfg_wstrb[0]`` clears nothing. The block
+resets still clear the bits as before. Release 1.1 is built as an ECO on the
+routed layout of release 1.0, so the change is kept small.
+
+CREDIT_OVF lives in the link domain, which is synchronous to clk_cfg. The
+write registers a one-cycle clear on clk_cfg, at the same edge at which the
+other registers take a write. The link domain takes only the first clk_link
+cycle of it, through one register that holds the previous value, so the
+clear acts at exactly one clk_link edge. A new overflow at that edge wins,
+and the bit stays set.
+
+ERR_VC and ERR_CREDIT live in the fabric domain, so their clear crosses from
+clk_cfg to clk_fab by a four-phase handshake:
+
+1. The write stores the two clear bits in ``clear_mask`` and sets
+   ``clear_pending`` at the edge at which the other registers take a write.
+2. While ``clear_pending`` is set and the synchronized acknowledge is low,
+   ``clear_request`` rises at the next clk_cfg edge.
+3. The fabric side takes ``clear_request`` through a two-flop synchronizer
+   and one more register, ``clear_acknowledge``. At the clk_fab edge at which
+   the second stage is high and ``clear_acknowledge`` is still low, the bits
+   named by ``clear_mask`` are cleared and ``clear_acknowledge`` rises. A new
+   error at that edge wins, and a block clear at that edge clears both bits
+   whatever the mask holds. This is the clear edge.
+4. The configuration side takes ``clear_acknowledge`` through a two-flop
+   synchronizer. Once it sees it high, it drops ``clear_request``. Once it
+   then sees it low again, it ends ``clear_pending`` and raises
+   ``cfg_bvalid``.
+
+``clear_mask`` is held from the write until the next clear write, which
+cannot start before this one has responded, so the fabric side reads it
+without a synchronizer while its copy of the request is high. The
+synchronizers and ``clear_acknowledge`` have no reset. They follow
+``clear_request``, which clears asynchronously with the rest of the AXI
+handshake at rst_cfg_n, and they are never cleared by rst_fab_n or the block
+reset. A request can therefore only rise while the acknowledge is low, and no
+half-finished handshake survives a reset of either side.
+
+The response comes only after the whole handshake, so when the master sees
+it, the clear edge has passed and the cleared bits have passed the error
+synchronizer into STATUS. Every error taken at an edge before the clear edge
+is cleared, and every error at the clear edge or later stays set. We
+count the latency from the write handshake edge H (the edge that ends cycle
+n+2 in *Trevally-VCS interface*, section Configuration port). The request
+rises at H+2 clk_cfg edges, the clear edge is the third clk_fab edge after
+that (the fourth with metastability), the request falls three or four clk_cfg
+edges later, and the acknowledge falls the same three or four clk_fab edges
+after that. ``cfg_bvalid`` then rises three or four clk_cfg edges later.
+Without metastability, ``cfg_bvalid`` is set at the 9th or 10th clk_cfg edge
+after H with clk_fab at 1.1 GHz and at the 10th at 0.8 GHz, and with
+metastability at every crossing at the 14th at most. We specify at most the
+16th edge after H, so ``cfg_bvalid`` is high by cycle n+19, at either end of
+the clk_fab range.
+
+Each reset acts on a clear in progress as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Clear in progress
+   * - rst_fab_n alone
+     - clk_fab keeps running, and the handshake is not reset, so the clear
+       completes and responds as usual. The fabric reset alone leaves the
+       error bits as they are.
+   * - rst_link_n alone
+     - clk_cfg keeps running. An ERR clear completes as usual. CREDIT_OVF
+       is held clear by the link reset, and its clear has nothing to do.
+   * - rst_cfg_n alone
+     - The request and the write's response registers clear at once, and
+       the write gets no response, like any AXI transfer that a reset cuts.
+       The clear may or may not have reached its clear edge, so the driver
+       reads STATUS again after the reset. The cut handshake's acknowledge
+       falls within the reset's 32 ns, so a clear written after release
+       finds it low. Should it still be high, the new request waits for it
+       to fall.
+   * - block reset
+     - clk_cfg stops, so the handshake waits on the configuration side
+       while the block clear clears both bits. Once clk_cfg runs again the
+       handshake completes and the write responds, within the bound above
+       counted in running clk_cfg cycles.
+
+A clk_fab that stops altogether would hold a pending ERR clear, and with it
+every later write, until it runs again. clk_fab runs whenever the link is
+up, between 0.8 and 1.1 GHz.
 
 Scan
 ----
