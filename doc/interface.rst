@@ -671,12 +671,14 @@ Let H be the write's handshake edge, the edge that ends cycle n+2.
 
    * - Write
      - Timing and outcome
+   * - clears CREDIT_OVF
+     - CREDIT_OVF is cleared at the clk_link edge in the middle of cycle
+       n+4, and an overflow at that edge keeps it set. A read handshaken at
+       the edge that ends n+3 or earlier returns the old value, and one
+       handshaken at the edge that ends n+4 or later returns the cleared
+       one. This holds whether or not the write also clears an ERR bit.
    * - clears no ERR bit (CREDIT_OVF only, or nothing)
-     - ``cfg_bvalid`` rises in cycle n+4 as for any write. CREDIT_OVF is
-       cleared at the clk_link edge in the middle of cycle n+4, and an
-       overflow at that edge keeps it set. A read handshaken at the edge
-       that ends n+3 or earlier returns the old value, and one handshaken at
-       the edge that ends n+4 or later returns the cleared one.
+     - ``cfg_bvalid`` rises in cycle n+4 as for any write.
    * - clears ERR_VC or ERR_CREDIT
      - The clear crosses to clk_fab and acts at one clk_fab edge, the clear
        edge, which comes after H+2 edges of clk_cfg. An error taken at an
