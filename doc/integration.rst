@@ -29,7 +29,8 @@ Clocks
      - 0.8 to 1.1 GHz
      - Enters at mid-height on the west edge, asynchronous to clk_link and
        timed at 1.1 GHz. DVFS changes must be free of glitches and of pulses
-       shorter than half of 0.909 ns. Must run during resets.
+       shorter than half of 0.909 ns. Must run during resets, and from release
+       1.1 whenever the driver may clear an ERR bit.
    * - ``clk_cfg_out``
      - block output
      - 500 MHz
@@ -214,6 +215,34 @@ on the TX bus in cycle c+5, when that VC has a flit waiting and no other VC
 is granted first. Counted with both end cycles, that is 6 link cycles, the
 limit that the requirement sets and the figure on which the GPU sizes its
 receive buffer.
+
+
+Error bits for the driver
+-------------------------
+
+STATUS[1] ERR_VC and STATUS[2] ERR_CREDIT flag a dropped fabric flit, and
+STATUS[3] CREDIT_OVF a GPU credit that the bridge could not count. In release
+1.0 they stay set until a block reset (CREDIT_OVF also until a link reset).
+From release 1.1 (ID 0x5456_0101) the driver clears them by writing 1 to
+their bits at 0x008
+with byte strobe 0 set, for example 0x0000_000E for all three, and then
+watches for the next error while the link runs:
+
+1. Read STATUS, and log the bits that are set.
+2. Write those bits back as 1s. Bits written as 0 stay as they are.
+3. Wait for the write response. Once it has come, every error taken before
+   the clear acted is gone from STATUS, and a later error shows again.
+
+A write that clears ERR_VC or ERR_CREDIT crosses into the fabric clock and
+back, so its response comes 8 to 16 clk_cfg cycles after the write handshake
+instead of 2, and the bus takes no other write meanwhile. An error that
+arrives while the clear crosses may be cleared with the old ones, so the
+bits count errors from the clear's own edge on, which lies before the
+response. A configuration reset (rst_cfg_n) in the middle of a clear cuts
+the write without a response, and the driver reads STATUS again afterwards.
+During a block reset the response waits until clk_cfg runs again, and the
+block reset has cleared the bits by then. The clear needs clk_fab running,
+which it is whenever the link is up.
 
 Scan
 ----

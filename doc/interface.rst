@@ -40,7 +40,8 @@ Ports
      - 1
      -
      - must run
-     - fabric clock, 0.8 to 1.1 GHz
+     - fabric clock, 0.8 to 1.1 GHz. From release 1.1 it must also run
+       whenever the configuration port may clear an ERR bit.
    * - ``rst_fab_n``
      - in
      - 1
@@ -498,7 +499,9 @@ its response is accepted.
        that ends n+2, where the address, data and strobes are taken. The
        register holds the new value from the next edge.
    * - write response
-     - ``cfg_bvalid`` rises in cycle n+4, two cycles after the handshake,
+     - ``cfg_bvalid`` rises in cycle n+4, two cycles after the handshake
+       (later for a write that clears an ERR bit, see *Clearing the error
+       bits*),
        and stays high until the edge at which ``cfg_bready`` is high, after
        which it falls
    * - read request
@@ -535,9 +538,10 @@ Addresses are byte addresses. Reset values are read after a power-up reset.
    * - 0x000
      - ID
      - RO
-     - 0x5456_0100
+     - 0x5456_0100 (1.0), 0x5456_0101 (1.1)
      -
-     - fixed
+     - fixed. [15:0] give the release, so that a driver can tell whether
+       STATUS[3:1] clear by writing 1.
    * - 0x004
      - CONTROL
      - RW
@@ -676,7 +680,8 @@ Let H be the write's handshake edge, the edge that ends cycle n+2.
        n+4, and an overflow at that edge keeps it set. A read handshaken at
        the edge that ends n+3 or earlier returns the old value, and one
        handshaken at the edge that ends n+4 or later returns the cleared
-       one. This holds whether or not the write also clears an ERR bit.
+       one, unless an overflow came at or after the clearing edge. This
+       holds whether or not the write also clears an ERR bit.
    * - clears no ERR bit (CREDIT_OVF only, or nothing)
      - ``cfg_bvalid`` rises in cycle n+4 as for any write.
    * - clears ERR_VC or ERR_CREDIT
@@ -684,8 +689,9 @@ Let H be the write's handshake edge, the edge that ends cycle n+2.
        edge, which comes after H+2 edges of clk_cfg. An error taken at an
        edge before the clear edge is cleared, and one at the clear edge or
        later stays set. ``cfg_bvalid`` rises only after the clear edge and
-       after the cleared bits have reached STATUS: at the 9th to 14th
-       clk_cfg edge after H, at most the 16th, so it is high by cycle n+19.
+       after the cleared bits have reached STATUS: at the 8th to 16th
+       clk_cfg edge after H (9th to 14th at a fixed clk_fab period), so it
+       is high by cycle n+19.
        A read handshaken before the response may return either value.
    * - any clear, then a read
      - A read whose ``cfg_arvalid`` is first high in the cycle after the

@@ -567,8 +567,9 @@ whole period lies inside the pulse at any phase.
        to fall
      - 32 ns
    * - rst_cfg_n
-     - clk_cfg
-     - 2 x 2.0 = 4 ns of running clk_cfg
+     - clk_cfg, and from release 1.1 the clear handshake's acknowledge
+     - 2 x 2.0 = 4 ns of running clk_cfg, and 4 x 1.25 + 3 x 2.0 = 11 ns
+       for a cut clear handshake's acknowledge to fall on both sides
      - 32 ns
    * - power-up
      - all three low together, clk_link and clk_fab running
@@ -652,8 +653,9 @@ clk_cfg to clk_fab by a four-phase handshake:
 
 1. The write stores the two clear bits in ``clear_mask`` and sets
    ``clear_pending`` at the edge at which the other registers take a write.
-2. While ``clear_pending`` is set and the synchronized acknowledge is low,
-   ``clear_request`` rises at the next clk_cfg edge.
+2. At the next clk_cfg edge at which ``clear_pending`` is set, ``clear_sent``
+   is not, and the synchronized acknowledge is low, ``clear_request`` rises.
+   It rises once for each write.
 3. The fabric side takes ``clear_request`` through a two-flop synchronizer
    and one more register, ``clear_acknowledge``. At the clk_fab edge at which
    the second stage is high and ``clear_acknowledge`` is still low, the bits
@@ -661,9 +663,14 @@ clk_cfg to clk_fab by a four-phase handshake:
    error at that edge wins, and a block clear at that edge clears both bits
    whatever the mask holds. This is the clear edge.
 4. The configuration side takes ``clear_acknowledge`` through a two-flop
-   synchronizer. Once it sees it high, it drops ``clear_request``. Once it
-   then sees it low again, it ends ``clear_pending`` and raises
-   ``cfg_bvalid``.
+   synchronizer. At the first edge at which it sees it high while
+   ``clear_request`` is high, it drops ``clear_request`` and sets
+   ``clear_sent``. At the first edge at which it then sees it low, it clears
+   ``clear_pending`` and ``clear_sent`` and raises ``cfg_bvalid``.
+
+Only an acknowledge that rises after the write's own request counts, because
+``clear_sent`` is set only while the request is high, and the request rises
+only while the acknowledge is low.
 
 ``clear_mask`` is held from the write until the next clear write, which
 cannot start before this one has responded, so the fabric side reads it
@@ -686,9 +693,16 @@ edges later, and the acknowledge falls the same three or four clk_fab edges
 after that. ``cfg_bvalid`` then rises three or four clk_cfg edges later.
 Without metastability, ``cfg_bvalid`` is set at the 9th or 10th clk_cfg edge
 after H with clk_fab at 1.1 GHz and at the 10th at 0.8 GHz, and with
-metastability at every crossing at the 14th at most. We specify at most the
-16th edge after H, so ``cfg_bvalid`` is high by cycle n+19, at either end of
-the clk_fab range.
+metastability at every crossing at the 14th at most. A clk_fab whose period
+changes within its range during the clear can bring it to the 8th edge. We
+specify the 8th to the 16th edge after H, so ``cfg_bvalid`` is high by cycle
+n+19, at either end of the clk_fab range.
+
+The request, the acknowledge and ``clear_mask`` cross with a maximum delay of
+909 ps and no hold check, like the other crossings. ``clear_mask`` is written
+one clk_cfg cycle before the request rises, and the clear edge is at least
+three clk_fab edges after that, so 909 ps leaves it settled with more than
+2.5 ns to spare.
 
 Each reset acts on a clear in progress as follows.
 
@@ -710,9 +724,9 @@ Each reset acts on a clear in progress as follows.
        the write gets no response, like any AXI transfer that a reset cuts.
        The clear may or may not have reached its clear edge, so the driver
        reads STATUS again after the reset. The cut handshake's acknowledge
-       falls within the reset's 32 ns, so a clear written after release
-       finds it low. Should it still be high, the new request waits for it
-       to fall.
+       falls within about 11 ns (*Minimum reset lengths*), so a clear
+       written after release finds it low. Should it still be high, the new
+       request waits for it to fall, and only a later acknowledge counts.
    * - block reset
      - clk_cfg stops, so the handshake waits on the configuration side
        while the block clear clears both bits. Once clk_cfg runs again the
@@ -734,7 +748,9 @@ on clk_cfg. The flow swaps the flops after the floorplan and stitches the
 chains by location after the first global placement, and the RTL ties
 ``scan_out`` low. The flops with an asynchronous clear (the reset
 synchronizers and the port handshake registers) stay off the chains, because
-the kit's scan flop has no clear. The clk_cfg divider register is a plain flop
+the kit's scan flop has no clear. The registers that release 1.1 adds for
+the error-bit clears stay off the chains as well, so that the chains of
+release 1.0 stand unchanged. The clk_cfg divider register is a plain flop
 and sits on a clk_link chain. In scan mode clk_cfg takes clk_link through the
 select, so the register drives no clock while the chains shift or capture. A
 scan-shift simulation through every chain is one of the project's own checks.

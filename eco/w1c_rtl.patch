@@ -47,10 +47,10 @@ index be811ed..9da2289 100644
  
  endmodule
 diff --git a/rtl/trv_cfg.sv b/rtl/trv_cfg.sv
-index 7e2399b..ab34ae5 100644
+index 7e2399b..3497f3d 100644
 --- a/rtl/trv_cfg.sv
 +++ b/rtl/trv_cfg.sv
-@@ -52,9 +52,13 @@ module trv_cfg #(
+@@ -52,12 +52,16 @@ module trv_cfg #(
    input  logic [15:0][7:0] vc_inflight,
    input  logic [15:0][11:0] vc_delay,
  
@@ -65,7 +65,11 @@ index 7e2399b..ab34ae5 100644
 +  output logic             overflow_clear
  );
  
-   localparam logic [31:0] ID_VALUE = 32'h5456_0100;
+-  localparam logic [31:0] ID_VALUE = 32'h5456_0100;
++  localparam logic [31:0] ID_VALUE = 32'h5456_0101;
+   localparam logic [1:0]  OKAY = 2'b00;
+   localparam logic [1:0]  SLVERR = 2'b10;
+ 
 @@ -137,6 +141,13 @@ module trv_cfg #(
    logic [1:0]  error_seen;
    logic [5:0]  status;
