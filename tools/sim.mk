@@ -3,9 +3,10 @@ BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 SIM := poppy
 SIM_SEED ?= 1
-FOURSTATE_DIR := $(BUILD)/dv/fourstate
+FOURSTATE_DIR ?= $(BUILD)/dv/fourstate
 FOURSTATE_BAD_DIR := $(BUILD)/dv/fourstate_bad
 SIM_MACRO_MODELS := tb/models/fakeregfile_64x64.sv tb/models/fakeregfile_128x64.sv
+FOURSTATE_BENCH ?= tests/fourstate_tb.sv
 
 # Kit cells that the RTL instantiates, with the primitives they use
 SIM_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -15,7 +16,7 @@ SIM_CELLS := $(addprefix -v $(SIM_CELL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v \
 # $(call fourstate_run,DIR,RTL FILES): exit 0 only when the bench ends with FOURSTATE PASS
 define fourstate_run
 	@mkdir -p $(1)
-	@printf '%s\n' $(SIM_MACRO_MODELS) $(2) tests/fourstate_tb.sv > $(1)/files.f
+	@printf '%s\n' $(SIM_MACRO_MODELS) $(2) $(FOURSTATE_BENCH) > $(1)/files.f
 	$(SIM) sim -nospecify --timescale 1ns/1ps $(SIM_CELLS) -f $(1)/files.f --top fourstate_tb \
 	  --seed $(SIM_SEED) > $(1)/run.log 2>&1; status=$$?; \
 	  grep -E "^(fourstate|FOURSTATE)" $(1)/run.log; \
