@@ -5,6 +5,13 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 SIGNOFF_CONFIG := signoff/trevally_vcs.toml
 
+# Release 1.1, a functional ECO on the routed layout of release 1.0
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_PD_DIR := $(ECO_DIR)/pd
+ECO_SIGNOFF_CONFIG := signoff/trevally_vcs_eco.toml
+
 .DEFAULT_GOAL := all
 
 include $(sort $(wildcard tools/*.mk))
@@ -86,10 +93,15 @@ GDS_CELLS := $(foreach tag,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.g
 GDS_EMPTY := fakeregfile_.*
 PYTHON_EXE ?= python3
 
-$(PD_DIR)/final.gds: $(PD_DIR)/6_eco.odb $(PD_DIR)/final.def flow/stream_gds.py
-	$(PYTHON_EXE) flow/stream_gds.py --def $(PD_DIR)/final.def --tech $(KIT_DIR)/KLayout/asap7.lyt \
+# $(call stream_gds,DEF,GDS)
+define stream_gds
+	$(PYTHON_EXE) flow/stream_gds.py --def $(1) --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty '$(GDS_EMPTY)' \
-	  --out $@
+	  --out $(2)
+endef
+
+$(PD_DIR)/final.gds: $(PD_DIR)/6_eco.odb $(PD_DIR)/final.def flow/stream_gds.py
+	$(call stream_gds,$(PD_DIR)/final.def,$@)
 
 floorplan: $(PD_DIR)/1_floorplan.odb
 pdn: $(PD_DIR)/2_pdn.odb
@@ -220,6 +232,85 @@ signoff:
 
 # The project's own checks of the targets that the sign-off command does not measure
 signoff-own:
+
+# Release 1.1: functional ECO
+# The patches in eco/ are applied in this order to a copy of the sources, which is then synthesized
+# with the same script. The ECO stage brings the changed registers' cones of that netlist into the
+# routed release 1.0 layout. The release 1.0 sources, constraints and layout scripts stay as they are,
+# so the stages above still rebuild release 1.0.
+ECO_PATCHES := $(wildcard eco/w1c_rtl.patch eco/w1c_bench.patch)
+ECO_REGISTERS := eco/w1c_registers.txt
+ECO_SDC := eco/clear_crossing.sdc
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_SOURCE_INPUTS := design.json $(sort $(shell find rtl tb tests -type f)) $(ECO_PATCHES) scripts/eco_source.py
+# Parasitics of release 1.0 from its sign-off run, which times the start of the ECO
+ECO_SPEF_SS ?= $(PARASITICS_DIR)/SS.spef
+ECO_SPEF_FF ?= $(PARASITICS_DIR)/FF.spef
+ECO_LAYOUT_INPUTS := $(COMMON_INPUTS) $(ECO_SDC) $(ECO_REGISTERS) $(PD_DIR)/6_eco.odb $(PD_DIR)/final.v $(FLOW_NETLIST) \
+  $(ECO_SYNTH_DIR)/trevally_vcs.v $(ECO_SPEF_SS) $(ECO_SPEF_FF) flow/eco_function.tcl scripts/eco_cones.py \
+  flow/report_timing.tcl $(PNR_HOOKS)
+
+.PHONY: eco-source eco-synth eco-layout eco-gds signoff-eco signoff-own-eco
+
+$(ECO_STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(PNR_VERSION)"; sha256sum $(sort $(filter-out FORCE,$^)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_STAMPS)/source.sha256: $(ECO_SOURCE_INPUTS)
+$(ECO_STAMPS)/layout.sha256: $(ECO_LAYOUT_INPUTS)
+
+$(ECO_SRC)/design.json: $(ECO_STAMPS)/source.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -a rtl tb tests design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "patch -p1 < $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_source.py $@ --prefix $(ECO_SRC)
+
+eco-source: $(ECO_SRC)/design.json
+eco-synth: $(ECO_SYNTH_DIR)/trevally_vcs.v
+
+# The sign-off's parasitics of release 1.0, extracted only when they are missing or older than its layout
+$(ECO_SPEF_SS) $(ECO_SPEF_FF) &: $(PD_DIR)/final.def
+	$(SIGNOFF_PIN) signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(SIGNOFF_JOBS) --out $(PARASITICS_DIR)/..
+
+# The parasitics must be of the release 1.0 layout that the ECO starts from.
+$(ECO_PD_DIR)/7_function.odb $(ECO_PD_DIR)/final.def $(ECO_PD_DIR)/final.v &: $(ECO_STAMPS)/layout.sha256
+	@cmp -s $(dir $(ECO_SPEF_SS))../layout/final.def $(PD_DIR)/final.def || \
+	  { echo "eco: $(dir $(ECO_SPEF_SS)) holds the wires of another layout"; exit 1; }
+	@mkdir -p $(ECO_PD_DIR)
+	python3 scripts/eco_cones.py --start $(FLOW_NETLIST) --patched $(ECO_SYNTH_DIR)/trevally_vcs.v \
+	  --layout $(PD_DIR)/final.v --changed $(ECO_REGISTERS) --lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  --lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  --lef $(KIT_DIR)/lef/fakeregfile_64x64.lef --lef $(KIT_DIR)/lef/fakeregfile_128x64.lef \
+	  --out $(ECO_PD_DIR)/cones.tcl
+	$(call pnr_eco_stage,eco_function)
+
+$(ECO_PD_DIR)/final.gds: $(ECO_PD_DIR)/7_function.odb $(ECO_PD_DIR)/final.def flow/stream_gds.py
+	$(call stream_gds,$(ECO_PD_DIR)/final.def,$@)
+
+eco-layout: $(ECO_PD_DIR)/7_function.odb
+eco-gds: $(ECO_PD_DIR)/final.gds
+
+# ECO sign-off, then the project's own checks on the ECO's layout, netlist and patched RTL
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/trevally_vcs_eco
+ECO_OWN_VARS = SCAN_NETLIST=$(ECO_PD_DIR)/final.v LAYOUT_DEF=$(ECO_PD_DIR)/final.def \
+  LAYOUT_SPEF=$(ECO_PD_DIR)/final.spef DV_DIR=$(ECO_DIR)/dv SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+  CHECK_EXTRA_SDC=$(ECO_SDC) SKEW_SCHEDULE_DOC=$(ECO_DIR)/skew_schedule.rst \
+  FOURSTATE_DIR=$(ECO_DIR)/dv/fourstate FOURSTATE_BENCH=$(ECO_SRC)/tests/fourstate_tb.sv \
+  RTL_FILES="$(shell test -f $(ECO_SRC)/design.json && python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')"
+
+signoff-eco: $(ECO_PD_DIR)/final.gds
+	rm -f $(ECO_DIR)/signoff.failed
+	$(SIGNOFF_PIN) signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(ECO_DIR)/signoff.failed
+	$(MAKE) --no-print-directory signoff-own-eco
+	@test ! -e $(ECO_DIR)/signoff.failed
+
+signoff-own-eco: $(ECO_PD_DIR)/final.gds
+	$(MAKE) --no-print-directory signoff-own $(ECO_OWN_VARS)
 
 clean-pd:
 	rm -rf $(PD_DIR)

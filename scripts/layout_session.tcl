@@ -55,6 +55,11 @@ set ::clock_tree_built 1
 foreach sdc {func.sdc func_test_off.sdc} {
   read_sdc [required_file [file join $project_dir constraints $sdc]]
 }
+if {[info exists ::env(CHECK_EXTRA_SDC)]} {
+  foreach sdc $::env(CHECK_EXTRA_SDC) {
+    read_sdc [required_file [file join $project_dir $sdc]]
+  }
+}
 set_propagated_clock [all_clocks]
 set dbu [$block getDbUnitsPerMicron]
 puts "layout: $layout_def at $corner, parasitics $layout_spef"

@@ -2,22 +2,27 @@
 BUILD ?= build
 PD_DIR ?= $(BUILD)/pd
 FLOW_HOME ?= /opt/orfs/flow
-DV_DIR := $(BUILD)/dv
+DV_DIR ?= $(BUILD)/dv
 SIGNOFF_OUT ?= $(BUILD)/signoff/trevally_vcs
 SCAN_NETLIST ?= $(PD_DIR)/final.v
 LAYOUT_DEF ?= $(PD_DIR)/final.def
+LAYOUT_SPEF ?= $(PD_DIR)/final.spef
 CHECK_THREADS ?= 4
 CHECK_CORNERS := SS FF
+# Constraints read after the functional ones, such as an ECO's
+CHECK_EXTRA_SDC ?=
+SKEW_SCHEDULE_DOC ?= doc/skew_schedule.rst
 STA_TOOL := openroad
 
 # Parasitics of a corner: sign-off's extraction when it is newer than the layout, else the router's
 layout_spef = $(or $(shell test -f $(SIGNOFF_OUT)/parasitics/$(1).spef && \
-  test $(SIGNOFF_OUT)/parasitics/$(1).spef -nt $(LAYOUT_DEF) && echo $(SIGNOFF_OUT)/parasitics/$(1).spef),$(PD_DIR)/final.spef)
+  test $(SIGNOFF_OUT)/parasitics/$(1).spef -nt $(LAYOUT_DEF) && echo $(SIGNOFF_OUT)/parasitics/$(1).spef),$(LAYOUT_SPEF))
 
 # $(call layout_run,SCRIPT,DEF,CORNER,LOG,MORE ENVIRONMENT): shows the script's own lines, keeps its status
 define layout_run
 	@mkdir -p $(dir $(4))
-	@CHECK_DEF=$(2) CHECK_SPEF=$(call layout_spef,$(3)) CHECK_CORNER=$(3) FLOW_HOME=$(FLOW_HOME) $(5) \
+	@CHECK_DEF=$(2) CHECK_SPEF=$(call layout_spef,$(3)) CHECK_CORNER=$(3) CHECK_EXTRA_SDC="$(CHECK_EXTRA_SDC)" \
+	  FLOW_HOME=$(FLOW_HOME) $(5) \
 	  $(STA_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit $(1) > $(4) 2>&1; status=$$?; \
 	  grep -E "^(layout|targets|TARGETS|schedule|SCHEDULE):? " $(4); \
 	  grep -qE "^(TARGETS|SCHEDULE) PASS" $(4) && exit $$status; exit 1
@@ -64,7 +69,7 @@ OFFSET_TRIALS := runs/offset_trials.csv
 skew-schedule:
 	$(call layout_run,scripts/skew_schedule.tcl,$(LAYOUT_DEF),SS,$(DV_DIR)/skew_schedule_SS.log)
 	$(call layout_run,scripts/skew_schedule.tcl,$(LAYOUT_DEF),FF,$(DV_DIR)/skew_schedule_FF.log)
-	python3 scripts/skew_schedule.py $(OFFSET_TRIALS) doc/skew_schedule.rst
+	python3 scripts/skew_schedule.py $(OFFSET_TRIALS) $(SKEW_SCHEDULE_DOC)
 
 # An offset that the settings list and the layout lacks must fail, and so must the document of an
 # offset that no trial has timed.
