@@ -58,11 +58,13 @@ ci-tools:
 
 ci-equivalence: eqcheck-placed
 
-# Hand-off views, one session each: $(call pnr_views,PART) with PART abstract, slow or fast
+# Hand-off views, one session each: $(call pnr_views,PART) with PART abstract, slow, fast, shift_slow
+# or shift_fast, of the release that VIEWS_PD_DIR holds
 define pnr_views
-	@mkdir -p $(PD_DIR)/logs
-	FLOW_HOME=$(FLOW_HOME) PD_DIR=$(PD_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_PART=$(1) PARASITICS_DIR=$(PARASITICS_DIR) \
-	  taskset -c $(PNR_CPUS) $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit -log $(PD_DIR)/logs/views_$(1).log flow/views.tcl \
-	  > /dev/null 2>&1 || { grep -E "Error|ERROR" $(PD_DIR)/logs/views_$(1).log | tail -n 20; exit 1; }
-	@grep -h "^views:" $(PD_DIR)/logs/views_$(1).log
+	@mkdir -p $(VIEWS_PD_DIR)/logs
+	FLOW_HOME=$(FLOW_HOME) PD_DIR=$(VIEWS_PD_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_EXTRA_SDC="$(VIEWS_EXTRA_SDC)" \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_PART=$(1) PARASITICS_DIR=$(VIEWS_PARASITICS) \
+	  taskset -c $(PNR_CPUS) $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit -log $(VIEWS_PD_DIR)/logs/views_$(1).log flow/views.tcl \
+	  > /dev/null 2>&1 || { grep -E "Error|ERROR" $(VIEWS_PD_DIR)/logs/views_$(1).log | tail -n 20; exit 1; }
+	@grep -h "^views:" $(VIEWS_PD_DIR)/logs/views_$(1).log
 endef
