@@ -11,6 +11,8 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_PD_DIR := $(ECO_DIR)/pd
 ECO_SIGNOFF_CONFIG := signoff/trevally_vcs_eco.toml
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_SDC := eco/clear_crossing.sdc
 
 .DEFAULT_GOAL := all
 
@@ -114,61 +116,119 @@ gds: $(PD_DIR)/final.gds
 
 # Hand-off views for chip integration, from the routed layout and the sign-off's extracted wires.
 # Those must be of this layout, so the sign-off's own copy of the DEF is compared first.
-VIEWS_DIR := $(BUILD)/views
-VIEWS_WORK := $(PD_DIR)/views
+# RELEASE=1.1 (the default) gives the views of the ECO's layout, RELEASE=1.0 those of release 1.0.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+VIEWS_PD_DIR := $(PD_DIR)
+VIEWS_DB := 6_eco.odb
+VIEWS_STAMP := $(STAMPS)/views.sha256
+VIEWS_SIGNOFF := $(BUILD)/signoff/trevally_vcs
+VIEWS_EXTRA_SDC :=
+else ifeq ($(RELEASE),1.1)
+VIEWS_PD_DIR := $(ECO_PD_DIR)
+VIEWS_DB := 7_function.odb
+VIEWS_STAMP := $(ECO_STAMPS)/views.sha256
+VIEWS_SIGNOFF := $(BUILD)/signoff/trevally_vcs_eco
+VIEWS_EXTRA_SDC := $(ECO_SDC)
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
+VIEWS_DIR := $(BUILD)/views/$(RELEASE)
+VIEWS_WORK := $(VIEWS_PD_DIR)/views
+VIEWS_PARASITICS := $(VIEWS_SIGNOFF)/parasitics
 PARASITICS_DIR ?= $(BUILD)/signoff/trevally_vcs/parasitics
-VIEWS := $(addprefix $(VIEWS_DIR)/trevally_vcs,.gds .lef .v .sdc _ss.lib _ff.lib _ss.spef _ff.spef)
-VIEWS_INPUTS := flow/settings.tcl flow/views.tcl flow/forwarded_clock.py $(CONSTRAINTS) $(PD_DIR)/6_eco.odb \
-  $(PD_DIR)/final.def $(PD_DIR)/final.v $(PD_DIR)/final.gds $(PARASITICS_DIR)/SS.spef $(PARASITICS_DIR)/FF.spef
+VIEWS := $(addprefix $(VIEWS_DIR)/trevally_vcs,.gds .lef .v .sdc _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib \
+  _ss.spef _ff.spef)
+VIEWS_INPUTS := flow/settings.tcl flow/views.tcl flow/forwarded_clock.py $(CONSTRAINTS) $(VIEWS_EXTRA_SDC) \
+  $(VIEWS_PD_DIR)/$(VIEWS_DB) $(VIEWS_PD_DIR)/final.def $(VIEWS_PD_DIR)/final.v $(VIEWS_PD_DIR)/final.gds \
+  $(VIEWS_PARASITICS)/SS.spef $(VIEWS_PARASITICS)/FF.spef
 
-$(STAMPS)/views.sha256: $(VIEWS_INPUTS)
+$(VIEWS_STAMP): $(VIEWS_INPUTS)
 
-# The timing model leaves out the divided and forwarded clocks, which the post-processing step adds
-# from the same session's measurements.
-$(VIEWS) &: $(STAMPS)/views.sha256
-	@cmp -s $(PARASITICS_DIR)/../layout/final.def $(PD_DIR)/final.def || \
-	  { echo "views: $(PARASITICS_DIR) holds the wires of another layout"; exit 1; }
+# The timing model leaves out the derates on its delays and the divided and forwarded clocks, which
+# the post-processing step adds from the same session's measurements. Each mode and corner has its
+# own session.
+$(VIEWS) &: $(VIEWS_STAMP)
+	@cmp -s $(VIEWS_SIGNOFF)/layout/final.def $(VIEWS_PD_DIR)/final.def || \
+	  { echo "views: $(VIEWS_SIGNOFF) holds the wires of another layout"; exit 1; }
 	@mkdir -p $(VIEWS_DIR)
-	cp $(PD_DIR)/final.gds $(VIEWS_DIR)/trevally_vcs.gds
-	cp $(PD_DIR)/final.v $(VIEWS_DIR)/trevally_vcs.v
-	cp $(PARASITICS_DIR)/SS.spef $(VIEWS_DIR)/trevally_vcs_ss.spef
-	cp $(PARASITICS_DIR)/FF.spef $(VIEWS_DIR)/trevally_vcs_ff.spef
+	cp $(VIEWS_PD_DIR)/final.gds $(VIEWS_DIR)/trevally_vcs.gds
+	cp $(VIEWS_PD_DIR)/final.v $(VIEWS_DIR)/trevally_vcs.v
+	cp $(VIEWS_PARASITICS)/SS.spef $(VIEWS_DIR)/trevally_vcs_ss.spef
+	cp $(VIEWS_PARASITICS)/FF.spef $(VIEWS_DIR)/trevally_vcs_ff.spef
 	$(call pnr_views,abstract)
 	$(call pnr_views,slow)
 	$(call pnr_views,fast)
-	$(PYTHON_EXE) flow/forwarded_clock.py --model $(VIEWS_WORK)/trevally_vcs_ss.lib \
-	  --measured $(VIEWS_WORK)/trevally_vcs_ss.tsv --out $(VIEWS_DIR)/trevally_vcs_ss.lib
-	$(PYTHON_EXE) flow/forwarded_clock.py --model $(VIEWS_WORK)/trevally_vcs_ff.lib \
-	  --measured $(VIEWS_WORK)/trevally_vcs_ff.tsv --out $(VIEWS_DIR)/trevally_vcs_ff.lib
+	$(call pnr_views,shift_slow)
+	$(call pnr_views,shift_fast)
+	for stem in trevally_vcs_ss trevally_vcs_ff trevally_vcs_shift_ss trevally_vcs_shift_ff; do \
+	  $(PYTHON_EXE) flow/forwarded_clock.py --model $(VIEWS_WORK)/$$stem.lib \
+	    --measured $(VIEWS_WORK)/$$stem.tsv --out $(VIEWS_DIR)/$$stem.lib || exit 1; \
+	done
 
 .PHONY: views views-check views-check-bad
 views: $(VIEWS)
 
 # The LEF against the flow's settings, and the Liberty timed in a stand-in chip against the port
-# slacks of the sign-off whose wires the views carry
+# slacks of the sign-off whose wires the views carry, in both modes
 VIEWS_CHECK_DIR := $(BUILD)/tests/views
 views-check: $(VIEWS)
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@CHECK_LEF=$(VIEWS_DIR)/trevally_vcs.lef $(call layout_check,scripts/check_lef.tcl,) \
 	  > $(VIEWS_CHECK_DIR)/lef.log 2>&1; status=$$?; grep -h "^lef:" $(VIEWS_CHECK_DIR)/lef.log; exit $$status
 	$(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_DIR) --measured $(VIEWS_WORK) \
-	  --signoff $(PARASITICS_DIR)/.. --out $(VIEWS_CHECK_DIR)
+	  --signoff $(VIEWS_SIGNOFF) --out $(VIEWS_CHECK_DIR)
 
-# A LEF pin on the wrong layer and a Liberty without the arcs into clk_cfg_out must each fail.
+# $(call views_check_bad,CASE,CORNER,MODE,PATTERN): the check must fail on the views in bad/CASE with a
+# line that matches PATTERN, and the same run on the hand-off views must have no such line.
+define views_check_bad
+	@mkdir -p $(VIEWS_CHECK_DIR)/bad/$(1)/clean
+	@$(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_DIR) --measured $(VIEWS_WORK) \
+	  --signoff $(VIEWS_SIGNOFF) --out $(VIEWS_CHECK_DIR)/bad/$(1)/clean --corners $(2) --modes $(3) \
+	  > $(VIEWS_CHECK_DIR)/bad/$(1)/clean/views.log || true
+	@if grep -E "$(4)" $(VIEWS_CHECK_DIR)/bad/$(1)/clean/views.log; then \
+	  echo "views_check fails the hand-off views on the line that the $(1) case must bring"; exit 1; \
+	fi
+	@if $(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_CHECK_DIR)/bad/$(1) --measured $(VIEWS_WORK) \
+	    --signoff $(VIEWS_SIGNOFF) --out $(VIEWS_CHECK_DIR)/bad/$(1) --corners $(2) --modes $(3) \
+	    > $(VIEWS_CHECK_DIR)/bad/$(1)/views.log; then \
+	  echo "views_check passed the $(1) case"; exit 1; \
+	fi
+	@grep -E "$(4)" $(VIEWS_CHECK_DIR)/bad/$(1)/views.log || \
+	  { echo "views_check failed the $(1) case, but not on $(4)"; exit 1; }
+endef
+
+# A LEF pin on the wrong layer must fail, and so must a Liberty without the arcs into clk_cfg_out,
+# one without the recovery arc of rst_link_n, and ones with a check 20 ps too long: the recovery of
+# rst_cfg_n and the hold of scan_in[7] (on clk_cfg) in functional mode, and in the shift-mode views
+# the hold of scan_in[3] and the reset check of rst_link_n.
+VIEWS_BAD_CASES := forwarded reset reset_late chain7 scan shift_reset
 views-check-bad: $(VIEWS)
-	@mkdir -p $(VIEWS_CHECK_DIR)/bad
+	@mkdir -p $(addprefix $(VIEWS_CHECK_DIR)/bad/,$(VIEWS_BAD_CASES))
 	python3 tests/cases/move_lef_pin.py $(VIEWS_DIR)/trevally_vcs.lef $(VIEWS_CHECK_DIR)/bad/trevally_vcs.lef
 	@if CHECK_LEF=$(VIEWS_CHECK_DIR)/bad/trevally_vcs.lef $(call layout_check,scripts/check_lef.tcl,) \
 	    > $(VIEWS_CHECK_DIR)/bad/lef.log 2>&1; then \
 	  echo "check_lef passed a pin on the wrong layer"; exit 1; \
 	fi
 	@grep -h "FAIL" $(VIEWS_CHECK_DIR)/bad/lef.log
-	python3 tests/cases/drop_forwarded_arc.py $(VIEWS_DIR)/trevally_vcs_ss.lib $(VIEWS_CHECK_DIR)/bad/trevally_vcs_ss.lib
-	@if $(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_CHECK_DIR)/bad --measured $(VIEWS_WORK) \
-	    --signoff $(PARASITICS_DIR)/.. --out $(VIEWS_CHECK_DIR)/bad --corners SS > $(VIEWS_CHECK_DIR)/bad/views.log; then \
-	  echo "views_check passed a model without the arcs into clk_cfg_out"; exit 1; \
-	fi
-	@grep -h "FAIL" $(VIEWS_CHECK_DIR)/bad/views.log
+	python3 tests/cases/drop_forwarded_arc.py $(VIEWS_DIR)/trevally_vcs_ss.lib \
+	  $(VIEWS_CHECK_DIR)/bad/forwarded/trevally_vcs_ss.lib
+	$(call views_check_bad,forwarded,SS,func,FAIL func SS (clk_cfg_out|cfg_))
+	python3 tests/cases/drop_port_arcs.py $(VIEWS_DIR)/trevally_vcs_ss.lib \
+	  $(VIEWS_CHECK_DIR)/bad/reset/trevally_vcs_ss.lib rst_link_n
+	$(call views_check_bad,reset,SS,func,FAIL func SS rst_link_n)
+	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/trevally_vcs_ff.lib \
+	  $(VIEWS_CHECK_DIR)/bad/reset_late/trevally_vcs_ff.lib rst_cfg_n setup_rising 20
+	$(call views_check_bad,reset_late,FF,func,FAIL func FF rst_cfg_n bound:)
+	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/trevally_vcs_ss.lib \
+	  $(VIEWS_CHECK_DIR)/bad/chain7/trevally_vcs_ss.lib 'scan_in[7]' hold_rising 20
+	$(call views_check_bad,chain7,SS,func,FAIL func SS scan_in\[7\] hold)
+	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/trevally_vcs_shift_ff.lib \
+	  $(VIEWS_CHECK_DIR)/bad/scan/trevally_vcs_shift_ff.lib 'scan_in[3]' hold_rising 20
+	$(call views_check_bad,scan,FF,shift,FAIL shift FF scan_in\[3\] hold)
+	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/trevally_vcs_shift_ss.lib \
+	  $(VIEWS_CHECK_DIR)/bad/shift_reset/trevally_vcs_shift_ss.lib rst_link_n setup_rising 20
+	$(call views_check_bad,shift_reset,SS,shift,FAIL shift SS rst_link_n bound:)
 
 # Picture and floorplan checks
 $(PD_DIR)/layout.png: $(PD_DIR)/placed.def flow/image.tcl flow/settings.tcl
@@ -210,6 +270,8 @@ ci:
 	$(MAKE) ci-tools
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(BUILD)/signoff/ci
+	$(MAKE) eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci_eco
 	$(MAKE) ci-flow
 	$(MAKE) ci-equivalence
 	$(MAKE) early
@@ -217,17 +279,19 @@ ci:
 	$(MAKE) check-floorplan-bad
 
 # Sign-off
-# Everything is built again from the sources, to GDS with the ECO stage, before the whole run.
-# The project's own checks run after it whatever its verdict, and either failing fails the target.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
+# Everything is built again from the sources, to GDS with the ECO stage, before the whole run of
+# release 1.0. Release 1.1 is then built on that layout and its sign-off's wires, and signed off in
+# turn. The project's own checks run after each run whatever its verdict, and any failure fails the
+# target. SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(SYNTH_DIR) $(PD_DIR)
+	rm -rf $(SYNTH_DIR) $(PD_DIR) $(ECO_DIR)
 	$(MAKE) gds image-final
 	rm -f $(BUILD)/signoff.failed
 	$(SIGNOFF_PIN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
-	$(MAKE) signoff-own
+	$(MAKE) signoff-own || touch $(BUILD)/signoff.failed
+	$(MAKE) signoff-eco || touch $(BUILD)/signoff.failed
 	@test ! -e $(BUILD)/signoff.failed
 
 # The project's own checks of the targets that the sign-off command does not measure
@@ -240,8 +304,6 @@ signoff-own:
 # so the stages above still rebuild release 1.0.
 ECO_PATCHES := $(wildcard eco/w1c_rtl.patch eco/w1c_bench.patch)
 ECO_REGISTERS := eco/w1c_registers.txt
-ECO_SDC := eco/clear_crossing.sdc
-ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_SOURCE_INPUTS := design.json $(sort $(shell find rtl tb tests -type f)) $(ECO_PATCHES) scripts/eco_source.py
 # Parasitics of release 1.0 from its sign-off run, which times the start of the ECO
 ECO_SPEF_SS ?= $(PARASITICS_DIR)/SS.spef

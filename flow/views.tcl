@@ -1,4 +1,4 @@
-# Hand-off views of the routed block, one session each for abstract, slow and fast
+# Hand-off views of the routed block, one session each for the abstract and for each mode and corner
 
 source [file join [file dirname [info script]] settings.tcl]
 set constraints_dir [file normalize [file join [file dirname [info script]] .. constraints]]
@@ -8,11 +8,13 @@ set part $::env(VIEWS_PART)
 file mkdir $views_dir
 
 # Each session loads one corner. With both loaded, the fast model would take the slow corner's
-# clock-to-output.
+# clock-to-output. Parts: abstract, slow, fast, shift_slow, shift_fast.
+set mode func
+set corner $part
 if {$part eq "abstract"} {
   set corner slow
-} else {
-  set corner $part
+} elseif {[regexp {^shift_(\w+)$} $part -> corner]} {
+  set mode shift
 }
 set corner_tag [dict get $corner_tags $corner]
 
@@ -20,7 +22,7 @@ suppress_message STA 1212
 foreach lib [concat [dict get $corner_libs $corner] $macro_libs] {
   read_liberty $lib
 }
-read_db [file join $build_dir 6_eco.odb]
+read_db [file join $build_dir $::env(VIEWS_DB)]
 
 # Extracted wires of this corner. Every driver with a load must be annotated, so a file of
 # another layout stops the session. Unused outputs (ports, carry pins, macro bits) have no wire.
@@ -65,6 +67,12 @@ proc read_constraints {files} {
   utl::teeStringBegin
   foreach file $files {
     read_sdc $file
+  }
+  # A release's own additions to the constraints (release 1.1: the error-bit clears)
+  foreach file [split $::env(VIEWS_EXTRA_SDC)] {
+    if {$file ne ""} {
+      read_sdc [file normalize $file]
+    }
   }
   set messages [utl::teeStringEnd]
   if {[regexp {\[WARNING STA-\d+[^\n]*} $messages first_warning]} {
@@ -145,15 +153,23 @@ if {$part eq "abstract"} {
   exit
 }
 
-read_constraints [list [file join $constraints_dir views.sdc]]
+# The mode's constraints without the input drivers: the timing model would count the clock port's
+# driver into every arc, and the chip's own clock tree drives that port.
+if {$mode eq "func"} {
+  read_constraints [list [file join $constraints_dir views.sdc]]
+} else {
+  set ::views_without_drivers 1
+  read_constraints [list [file join $constraints_dir shift.sdc]]
+  unset ::views_without_drivers
+}
 set_propagated_clock [all_clocks]
 
 # The raw model and the measurements that complete it go to the work folder, and the
 # post-processing step writes the hand-off Liberty from both.
-set tag [string tolower $corner_tag]
-set model_file [file join $work_dir ${design_top}_$tag.lib]
-write_timing_model -library_name ${design_top}_$tag -cell_name $design_top $model_file
-puts "views: [file tail $model_file] written at the $corner corner"
+set stem $design_top[expr {$mode eq "func" ? "" : "_$mode"}]_[string tolower $corner_tag]
+set model_file [file join $work_dir $stem.lib]
+write_timing_model -library_name $stem -cell_name $design_top $model_file
+puts "views: [file tail $model_file] written in $mode mode at the $corner corner"
 
 # Early and late arrival at a pin, as {CLOCK EDGE} {rise_early rise_late fall_early fall_late}
 proc arrivals {pin} {
@@ -189,60 +205,222 @@ proc clock_timing {pin clock half_period} {
   lmap value $values { format %.4f $value }
 }
 
+# The clocks of a port's registers, those that capture an input or launch an output, whether the
+# constraints bound its paths with set_max_delay instead of its clocks' periods, and the clock of its
+# input or output delay
+proc port_timing {port} {
+  if {[get_property $port direction] eq "input"} {
+    set path_ends [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    set side endpoint_clock
+  } else {
+    set path_ends [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    set side startpoint_clock
+  }
+  set clocks {}
+  foreach path_end $path_ends {
+    set clock [get_property $path_end $side]
+    if {$clock ni {"" NULL}} {
+      lappend clocks [get_name $clock]
+    }
+  }
+  set style clocked
+  set budget_clock none
+  if {[llength $path_ends] > 0} {
+    if {$side eq "endpoint_clock"} {
+      with_output_to_variable text {report_checks -from $port -path_delay max}
+      if {[regexp -line {^\s*(\S+)\s+\S+\s+max_delay$} $text -> limit]} {
+        set style [list bound $limit]
+      }
+    } else {
+      with_output_to_variable text {report_checks -to $port -path_delay max}
+    }
+    regexp {port clocked by (\S+)\)} $text -> budget_clock
+  }
+  list $style [lsort -unique $clocks] $budget_clock
+}
+
 # Measurements of this session, in the library's time and load units
-set measured_file [file join $work_dir ${design_top}_$tag.tsv]
+set measured_file [file join $work_dir $stem.tsv]
 set measured [open $measured_file w]
-set forwarded [get_ports clk_cfg_out]
-set divider [get_property [get_clocks clk_cfg] sources]
-set half_period [expr {[get_property [get_clocks clk_cfg_out] period] / 2.0}]
-puts $measured [join [list period clk_cfg_out [expr {2 * $half_period}]] \t]
+puts $measured [join [list mode $mode] \t]
 
-# Registers that the east and west budgets count from
-foreach clock {clk_link clk_fab} {
-  set reference [lindex [at_mean_arrival $clock] end]
-  lassign [dict get [arrivals $reference] [list $clock ^]] early late
-  puts $measured [join [list reference $clock [get_full_name $reference] $early $late] \t]
+# Registers that each clock's port budgets count from
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {[llength [all_registers -clock $name]] == 0} {
+    continue
+  }
+  set reference [lindex [at_mean_arrival $name] end]
+  lassign [dict get [arrivals $reference] [list $name ^]] early late
+  puts $measured [join [list reference $name [get_full_name $reference] $early $late] \t]
 }
 
-# The clocks as the cfg_* ports see them
-puts $measured [join [concat divider derated [clock_timing $divider clk_cfg $half_period]] \t]
-puts $measured [join [concat forwarded derated [clock_timing $forwarded clk_cfg_out $half_period]] \t]
+# Every port with registers behind it, by its registers' clocks
+set port_styles {}
+set port_clocks {}
+set budget_clocks {}
+foreach port [get_ports *] {
+  if {[get_property $port is_clock]} {
+    continue
+  }
+  lassign [port_timing $port] style clocks budget_clock
+  if {[llength $clocks] == 0} {
+    continue
+  }
+  set name [get_full_name $port]
+  if {[lindex $style 0] eq "bound"} {
+    puts $measured [join [list limit $name [lindex $style 1]] \t]
+    set style bound
+  }
+  dict set port_styles $name $style
+  dict set port_clocks $name $clocks
+  dict set budget_clocks $name $budget_clock
+  puts $measured [join [concat port $name [get_property $port direction] $style $clocks] \t]
+}
 
-# AXI ports against the clk_cfg_out pin with zero budgets and uncertainty. An input's setup slack
-# is then the period less its setup check and its hold slack the negative hold check, and an
-# output's slacks give its delay from the pin. The arrival at an output counts from clk_link.
-set cfg_inputs [get_ports cfg_* -filter "direction == input"]
-set cfg_outputs [get_ports cfg_* -filter "direction == output"]
-set_clock_uncertainty 0 [get_clocks {clk_cfg clk_cfg_out}]
-set_input_delay 0 -clock clk_cfg_out $cfg_inputs
-set_output_delay 0 -clock clk_cfg_out $cfg_outputs
-foreach port $cfg_inputs {
-  set setup [worst_slack max -from $port]
-  if {$setup ne ""} {
-    puts $measured [join [list against [get_full_name $port] input $setup [worst_slack min -from $port]] \t]
+# A port bounded by set_max_delay -ignore_clock_latency keeps its registers' checks in the model,
+# less their early clock arrival, and each clock's arc takes the worst end so counted. A chip that
+# bounds the pin as sign-off does then reads more slack than sign-off, by that end's arrival. Each
+# end is written with its slack and its clock arrival from the pin of the arc's clock; on clk_cfg
+# the arc moves to the divider's output, so the arrival counts from there.
+proc bound_ends {port divider_early} {
+  set lines {}
+  foreach path_end [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set clock [get_property $path_end endpoint_clock]
+    if {$clock in {"" NULL}} {
+      continue
+    }
+    set clock [get_name $clock]
+    set clock_pin [get_property $path_end endpoint_clock_pin]
+    set early [lindex [dict get [arrivals $clock_pin] [list $clock ^]] 0]
+    if {$clock eq "clk_cfg"} {
+      set early [expr {$early - $divider_early}]
+    }
+    lappend lines [list bound_end $port $clock [get_full_name [get_property $path_end endpoint]] \
+      [get_property $path_end slack] [format %.4f $early]]
+  }
+  return $lines
+}
+
+if {$mode eq "func"} {
+  set forwarded [get_ports clk_cfg_out]
+  set divider [get_property [get_clocks clk_cfg] sources]
+  set half_period [expr {[get_property [get_clocks clk_cfg_out] period] / 2.0}]
+  puts $measured [join [list period clk_cfg_out [expr {2 * $half_period}]] \t]
+  set probe $divider
+  set probe_clock clk_cfg
+
+  # The clocks as the ports on clk_cfg see them
+  set divider_timing [clock_timing $divider clk_cfg $half_period]
+  puts $measured [join [concat divider derated $divider_timing] \t]
+  puts $measured [join [concat forwarded derated [clock_timing $forwarded clk_cfg_out $half_period]] \t]
+  set divider_early [lindex $divider_timing 0]
+} else {
+  set probe [lindex [at_mean_arrival clk_link] end]
+  set probe_clock clk_link
+  set divider_early 0
+}
+puts $measured [join [concat probe derated [get_full_name $probe] \
+  [lrange [dict get [arrivals $probe] [list $probe_clock ^]] 0 1]] \t]
+
+dict for {name style} $port_styles {
+  if {$style eq "bound"} {
+    foreach line [bound_ends $name $divider_early] {
+      puts $measured [join $line \t]
+    }
   }
 }
-foreach port $cfg_outputs {
-  lassign [dict get [arrivals $port] {clk_cfg ^}] rise_early rise_late fall_early fall_late
-  puts $measured [join [list against [get_full_name $port] output [worst_slack max -to $port] \
-    [worst_slack min -to $port] [expr {min($rise_early, $fall_early)}] [expr {max($rise_late, $fall_late)}]] \t]
-}
 
-# The clocks over clk_link's transition and the load on clk_cfg_out
-set link_port [get_ports clk_link]
-foreach slew {0 80 160 320} {
-  set_input_transition $slew $link_port
-  puts $measured [join [concat divider $slew [clock_timing $divider clk_cfg $half_period]] \t]
-  foreach load {0.4509 1.44 2.88 5.76 11.52 23.04 46.08 92.16} {
-    set_load $load $forwarded
-    puts $measured [join [concat forwarded $slew $load [clock_timing $forwarded clk_cfg_out $half_period]] \t]
+if {$mode eq "func"} {
+  # Ports whose registers are all on clk_cfg. The chip has that clock only from clk_cfg_out, whose
+  # branch leaves the clk_cfg trunk below the divider, so a chip register shares at most the trunk
+  # down to that branch with the block's registers. Outputs, and inputs whose budgets count from
+  # clk_cfg_out, are timed against that pin with zero budgets and uncertainty and keep that credit.
+  # An input's setup slack is then the period less its setup check and its hold slack the negative
+  # hold check, and an output's slacks give its delay from the pin. The arrival at an output counts
+  # from clk_link. Inputs with budgets on clk_cfg itself, whose credit at sign-off stops at the
+  # divider, and those that set_max_delay bounds move by the divider's delay instead.
+  set divided_inputs {}
+  set divided_outputs {}
+  dict for {name clocks} $port_clocks {
+    if {$clocks ne "clk_cfg"} {
+      continue
+    }
+    set port [get_ports $name]
+    set direction [get_property $port direction]
+    if {$direction eq "input" && [dict get $budget_clocks $name] ne "clk_cfg_out"} {
+      puts $measured [join [list divided $name [dict get $budget_clocks $name]] \t]
+    } elseif {$direction eq "input"} {
+      lappend divided_inputs $port
+    } else {
+      lappend divided_outputs $port
+    }
   }
+  set_clock_uncertainty 0 [get_clocks {clk_cfg clk_cfg_out}]
+  set_input_delay 0 -clock clk_cfg_out $divided_inputs
+  set_output_delay 0 -clock clk_cfg_out $divided_outputs
+  foreach port $divided_inputs {
+    set setup [worst_slack max -from $port]
+    if {$setup ne ""} {
+      puts $measured [join [list against [get_full_name $port] input $setup [worst_slack min -from $port]] \t]
+    }
+  }
+  foreach port $divided_outputs {
+    lassign [dict get [arrivals $port] {clk_cfg ^}] rise_early rise_late fall_early fall_late
+    puts $measured [join [list against [get_full_name $port] output [worst_slack max -to $port] \
+      [worst_slack min -to $port] [expr {min($rise_early, $fall_early)}] [expr {max($rise_late, $fall_late)}]] \t]
+  }
+
+  # An output with budgets on clk_cfg counts, at sign-off, from a register of the block, whose clock
+  # path shares more of the tree with the launching register than clk_cfg_out's branch does. The
+  # view keeps only the branch's credit; the difference is written for the check.
+  # The reference register is the one that sign-off named for the port in the constraints it timed,
+  # since a pick by mean arrival here can land elsewhere once the register set changes.
+  lassign [lrange [dict get [arrivals $forwarded] {clk_cfg_out ^}] 0 1] pin_early pin_late
+  set audit_file [file join $::env(PARASITICS_DIR) .. timing func $corner_tag effective.sdc]
+  set audit [open $audit_file]
+  set audit_text [read $audit]
+  close $audit
+  foreach port $divided_outputs {
+    set name [get_full_name $port]
+    if {[dict get $budget_clocks $name] ne "clk_cfg"} {
+      continue
+    }
+    set pattern "set_output_delay \\S+ -clock \\\[get_clocks \\{clk_cfg\\}\\\] -max -add_delay -reference_pin\
+      \\\[get_pins \\{(\\S+)\\}\\\] \\\[get_ports \\{[string map {[ \\[ ] \\]} $name]\\}\\\]"
+    if {![regexp $pattern $audit_text -> reference_pin]} {
+      error "views: no clk_cfg reference register for $name in $audit_file"
+    }
+    set cfg_edge [list -clock [get_clocks clk_cfg] -reference_pin [get_pins $reference_pin]]
+    lassign [dict get [arrivals [get_pins $reference_pin]] {clk_cfg ^}] reference_early reference_late
+    set at_pin [list [worst_slack max -to $port] [worst_slack min -to $port]]
+    set_output_delay 0 {*}$cfg_edge $port
+    set setup [expr {[worst_slack max -to $port] - [lindex $at_pin 0] - ($reference_early - $pin_early)}]
+    set hold [expr {[worst_slack min -to $port] - [lindex $at_pin 1] + ($reference_late - $pin_late)}]
+    puts $measured [join [list reconvergence $name [format %.4f $setup] [format %.4f $hold]] \t]
+  }
+
+  # The clocks over clk_link's transition and the load on clk_cfg_out
+  set link_port [get_ports clk_link]
+  foreach slew {0 80 160 320} {
+    set_input_transition $slew $link_port
+    puts $measured [join [concat divider $slew [clock_timing $divider clk_cfg $half_period]] \t]
+    foreach load {0.4509 1.44 2.88 5.76 11.52 23.04 46.08 92.16} {
+      set_load $load $forwarded
+      puts $measured [join [concat forwarded $slew $load [clock_timing $forwarded clk_cfg_out $half_period]] \t]
+    }
+  }
+  set_input_transition 0 $link_port
 }
 
-# The model's delays leave the derates out and its checks keep them. The divider without them
+# The model's delays leave the derates out and its checks keep them. A clock path without them
 # gives the factors that put them back.
-set_input_transition 0 $link_port
 unset_timing_derate
-puts $measured [join [concat divider nominal [clock_timing $divider clk_cfg $half_period]] \t]
+puts $measured [join [concat probe nominal [get_full_name $probe] \
+  [lrange [dict get [arrivals $probe] [list $probe_clock ^]] 0 1]] \t]
+if {$mode eq "func"} {
+  puts $measured [join [concat divider nominal [clock_timing $divider clk_cfg $half_period]] \t]
+}
 close $measured
-puts "views: [file tail $measured_file] measured at the $corner corner"
+puts "views: [file tail $measured_file] measured in $mode mode at the $corner corner"

@@ -1,5 +1,5 @@
 // Stand-in chip for timing the block's Liberty: the block's ports come out as the chip's, and one
-// chip register a port group gives the clock that the group's budget counts from
+// chip register a clock domain gives the clock that the domain's port budgets count from
 
 module views_top (
   clk_link,
@@ -32,7 +32,14 @@ module views_top (
   cfg_rdata,
   cfg_rresp,
   cfg_rvalid,
-  cfg_rready
+  cfg_rready,
+  rst_link_n,
+  rst_fab_n,
+  rst_cfg_n,
+  scan_in,
+  scan_out,
+  scan_en,
+  scan_mode
 );
   input clk_link;
   input clk_fab;
@@ -65,6 +72,13 @@ module views_top (
   output [1:0] cfg_rresp;
   output cfg_rvalid;
   input cfg_rready;
+  input rst_link_n;
+  input rst_fab_n;
+  input rst_cfg_n;
+  input [7:0] scan_in;
+  output [7:0] scan_out;
+  input scan_en;
+  input scan_mode;
 
   wire clk_cfg_out;
   wire clk_cfg_chip;
@@ -99,7 +113,14 @@ module views_top (
     .cfg_rdata(cfg_rdata),
     .cfg_rresp(cfg_rresp),
     .cfg_rvalid(cfg_rvalid),
-    .cfg_rready(cfg_rready)
+    .cfg_rready(cfg_rready),
+    .rst_link_n(rst_link_n),
+    .rst_fab_n(rst_fab_n),
+    .rst_cfg_n(rst_cfg_n),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode)
   );
 
   // Chip registers of the PHY adapter, the CPU fabric and the AXI master
@@ -107,4 +128,9 @@ module views_top (
   DFFHQNx1_ASAP7_75t_R u_fabric_register (.CLK(clk_fab_chip));
   BUFx4_ASAP7_75t_R u_cfg_clock (.A(clk_cfg_out), .Y(clk_cfg_chip));
   DFFHQNx1_ASAP7_75t_R u_cfg_register (.CLK(clk_cfg_chip));
+
+  // Register of the scan chain on clk_cfg in functional mode. The chip has clk_cfg only as the
+  // forwarded clock, so the register hangs on clk_cfg_out, delayed to the clk_cfg registers' mean
+  // arrival.
+  DFFHQNx1_ASAP7_75t_R u_scan_cfg_register (.CLK(clk_cfg_chip));
 endmodule
