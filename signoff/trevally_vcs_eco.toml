@@ -124,24 +124,28 @@ start = "build/pd/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = [
   # gates of the old cones of the changed registers
-  "_050667_", "_066864_", "_066867_", "_066868_", "_066870_", "_070696_", "_070697_", "_070698_",
-  "_070699_", "_070700_", "_070701_", "_073111_", "_073239_", "_074269_", "_075098_", "_075099_",
+  "_049076_", "_049108_", "_050667_", "_051152_", "_051153_", "_051154_", "_051155_", "_051156_",
+  "_051157_", "_051158_", "_051159_", "_051160_", "_051163_", "_051164_", "_051165_", "_051166_",
+  "_051167_", "_051172_", "_051173_", "_062860_", "_062861_", "_062862_", "_062863_", "_062864_",
+  "_062865_", "_062866_", "_062867_", "_062868_", "_062869_", "_062870_", "_062871_", "_066864_",
+  "_066867_", "_066868_", "_066870_", "_070696_", "_070697_", "_070698_", "_070699_", "_070700_",
+  "_070701_", "_073111_", "_073239_", "_074269_", "_075098_", "_075099_",
   # hold buffers of release 1.0 on the old data pins of those registers
   "hold9077", "hold9078", "hold9079", "hold9080", "hold12516", "hold12815", "hold13077",
 ]
-reason = "The ECO stage rewires the data pins of the changed registers (u_cfg.write_accept, u_cfg.bvalid, u_credit_mgr.credit_overflow, u_fab_credit.error_sticky) to their new cones and removes the gates and hold buffers of the old cones that are then left without loads. Its summary lists them."
+reason = "The ECO stage rewires the data pins of the changed registers (u_cfg.write_accept, u_cfg.bvalid, u_cfg.local_value[0], u_credit_mgr.credit_overflow, u_fab_credit.error_sticky) to their new cones and removes the gates and hold buffers of the old cones that are then left without loads. Its summary lists them."
 
 # Goals for the size of the change
-# Cells added: the 12 new registers, the 107 gates of the new and changed registers' cones in the
+# Cells added: the 12 new registers, the 170 gates of the new and changed registers' cones in the
 # patched synthesis that the layout does not already hold, one tie cell for each of the 4 constant
-# pins, and at most one hold buffer on the data pin of each of the 17 new or changed registers, 140 in
-# all. Nets rerouted: one net for each added cell (140), the 183 nets of the layout that the cones
+# pins, and at most one hold buffer on the data pin of each of the 18 new or changed registers, 204 in
+# all. Nets rerouted: one net for each added cell (204), the 250 nets of the layout that the cones
 # read, the clock leaf nets of the new registers (at most 12) and the inputs of the removed gates
-# (at most 3 for each of the 23), 404 in all, and a quarter more for neighbours that the router moves
-# aside, 505.
+# (at most 3 for each of the 53), 625 in all, and a quarter more for neighbours that the router moves
+# aside, 781.
 [[goal]]
 figure = "cells_added"
-max = 140
+max = 204
 
 [[goal]]
 figure = "cells_moved"
@@ -149,4 +153,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 505
+max = 781
