@@ -241,3 +241,93 @@ read again for cases that sign-off cannot see. That found five more.
      - minor
      - Every figure names its run, and the IR row gives both rails
      - README, against the record of the run named there
+
+Release 1.1: write-one-to-clear error bits
+------------------------------------------
+
+The error-bit clears add a crossing from clk_cfg to clk_fab and back, so the
+changed plan was reviewed in the same way before the patch was built. The
+review took the requirements and the changed specification and interface
+only, and worked through a clear and an error at one edge, the response
+against the bits, a second clear, each reset during a clear and after it,
+and both ends of the clk_fab range. It recomputed the response bound by
+sweeping clock phases with and without metastability at each crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 29 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - Taken as first written, the handshake raised the request again at
+       the edge where the clear ended, because the request's condition
+       (clear pending, acknowledge low) still held there. A second clear
+       edge then erased errors taken after the first, and the next write
+       took the stray acknowledge as its own and responded before its own
+       clear edge.
+     - serious
+     - The request rises once for each write, and only an acknowledge
+       that rises while the request is high counts (``clear_sent``)
+     - full_queue of the patched bench: errors at every clk_fab edge
+       across a clear at 1.1 and 0.8 GHz, with one cut between the write
+       and its response, and clears among repeating errors
+   * - 24
+     - The ID register stayed at its 1.0 value, so a driver could not tell
+       whether a STATUS write clears anything. On 1.0 the same write gets
+       OKAY and leaves the bits set.
+     - moderate
+     - ID reads 0x5456_0101 in release 1.1
+     - axi run of the patched bench, which reads ID
+   * - 25
+     - The list of test runs had no case for the clears, and the axi and
+       full_queue runs still expected STATUS to be read-only
+     - moderate
+     - The patched bench adds the clear cases to existing runs and updates
+       those expectations
+     - the patched bench, listed in *Trevally-VCS specification*, section
+       Verification
+   * - 26
+     - The response bound began at the 9th clk_cfg edge, which a clk_fab
+       period that changes within its range during a clear can beat by one
+       edge
+     - minor
+     - The bound is the 8th to 16th edge, and 9th to 14th at a fixed
+       clk_fab period
+     - full_queue of the patched bench, clears at 0.8 and 1.1 GHz checked
+       against the bound, and reset_block across block resets
+   * - 27
+     - The minimum length of rst_cfg_n did not cover a cut clear handshake,
+       whose acknowledge needs about 11 ns to fall on both sides
+     - minor
+     - The derivation now includes it. The specified 32 ns is unchanged.
+     - axi of the patched bench: rst_cfg_n at each cycle of a clear, with
+       a clear in the first cycle after release
+   * - 28
+     - The interface gave n+4 for every write response, no CREDIT_OVF
+       timing for a write that also clears an ERR bit, and a cleared read
+       that ignored a later overflow. The scan section did not say that the
+       new registers stay off the chains.
+     - minor
+     - Each is stated in *Trevally-VCS interface* and the specification's
+       Scan section
+     - credit of the patched bench: CREDIT_OVF clears at each link edge
+       around the clearing edge and among repeating overflows
+   * - 29
+     - The new crossing had no stated bound, and ``clear_mask`` is read on
+       clk_fab without a synchronizer
+     - minor
+     - 909 ps maximum delay without hold check for the request, the
+       acknowledge and the mask, with the reason in the constraints. The
+       mask is a qualified crossing in the sign-off configuration.
+     - the ECO's sign-off, crossings and timing
+   * - 30
+     - A stopped clk_fab holds a pending clear, and every later write with
+       it
+     - minor
+     - The interface and the integration notes require clk_fab to run
+       whenever a clear may be pending
+     - none: an integration requirement

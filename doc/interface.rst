@@ -691,7 +691,8 @@ Let H be the write's handshake edge, the edge that ends cycle n+2.
        later stays set. ``cfg_bvalid`` rises only after the clear edge and
        after the cleared bits have reached STATUS: at the 8th to 16th
        clk_cfg edge after H (9th to 14th at a fixed clk_fab period), so it
-       is high by cycle n+19.
+       is high by cycle n+19. Across a block reset, which stops clk_cfg,
+       only the upper bound holds, counted in running clk_cfg edges.
        A read handshaken before the response may return either value.
    * - any clear, then a read
      - A read whose ``cfg_arvalid`` is first high in the cycle after the

@@ -730,8 +730,9 @@ Each reset acts on a clear in progress as follows.
    * - block reset
      - clk_cfg stops, so the handshake waits on the configuration side
        while the block clear clears both bits. Once clk_cfg runs again the
-       handshake completes and the write responds, within the bound above
-       counted in running clk_cfg cycles.
+       handshake completes and the write responds by the 16th running
+       clk_cfg edge after H. The fabric side goes on while clk_cfg is
+       stopped, so the response can come before the 8th running edge.
 
 A clk_fab that stops altogether would hold a pending ERR clear, and with it
 every later write, until it runs again. clk_fab runs whenever the link is
