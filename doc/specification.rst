@@ -888,6 +888,31 @@ read and a write of one address on one edge. Each run is selected with
        a pool flit without a pool credit (ERR_CREDIT set, sticky, cleared by
        a block reset).
 
+The bench of release 1.1 is the same bench with the clear cases added to six
+runs, as a patch beside the RTL's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Adds
+   * - axi
+     - ID 0x5456_0101, STATUS writes of 0, without strobe 0 and to the
+       read-only bits, and rst_cfg_n asserted at each cycle of an ERR clear
+       with a clear in the first cycle after release
+   * - credit
+     - CREDIT_OVF cleared with an overflow at each clk_link edge around the
+       clearing edge, and clears among repeating overflows
+   * - full_queue
+     - ERR_CREDIT cleared with an error at each clk_fab edge across the
+       crossing, at 1.1 and at 0.8 GHz, checking one cut between the write
+       and its response, the response bound and a read in the first cycle
+       after it, and clears among repeating errors at both frequencies
+   * - reset_fab, reset_link, reset_block
+     - each reset asserted at offsets across an ERR clear, with no hang, the
+       bits and the response checked, and a clear after each release
+
 Every run checks that each high and low phase of ``clk_cfg_out`` lasts at
 least one clk_link period. Every run also passes in the four-state simulator,
 from unknown register contents at power-up.
