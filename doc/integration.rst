@@ -252,7 +252,9 @@ clk_link and clk_fab at 200 MHz. There are eight chains from ``scan_in[i]``
 to ``scan_out[i]``, each within one clock domain. Every scan flop inverts, so
 each chain's data arrives inverted once per flop. The chain list delivered
 with the netlist gives each chain's clock, length and inversion. ``scan_mode``
-must be tied low, or driven low, in functional operation. In shift mode the
+must be tied low, or driven low, in functional operation. The 12 registers
+that release 1.1 adds for the error-bit clears are on no chain, so the chains
+and their lengths are those of release 1.0. In shift mode the
 reset pins reach their domains' logic past the synchronizers, so the tester
 must hold them still while ``scan_en`` is high. They are timed then like the
 tester's other inputs, 2 ns into the 5 ns period.
@@ -291,9 +293,11 @@ tracks.
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed design and from the
-parasitics that sign-off extracted for that same layout. Figures that rest on
-the macros come from their typical-only models and are estimates.
+``make views`` builds the views of release 1.1 from the ECO's routed layout
+and from the parasitics that sign-off extracted for that same layout, into
+``build/views/1.1``. ``make views RELEASE=1.0`` builds those of release 1.0.
+Figures that rest on the macros come from their typical-only models and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -310,6 +314,9 @@ the macros come from their typical-only models and are estimates.
      - port timing at 0.63 V and 100 C, with the block's on-chip variation
    * - Liberty, FF
      - port timing at 0.77 V and 0 C, likewise
+   * - Liberty, shift SS and FF
+     - port timing in scan shift (``scan_mode`` and ``scan_en`` high), with
+       every chain on clk_link at 200 MHz and no arc to ``clk_cfg_out``
    * - netlist
      - the routed netlist with the scan chains stitched
    * - SPEF
@@ -320,8 +327,8 @@ the macros come from their typical-only models and are estimates.
      - each clock offset with its path and that path's slack with and
        without it, as sign-off timed them
 
-Each Liberty view comes from a session of its own corner, so the fast view
-never takes the slow corner's clock-to-output. Its delays and checks already
+Each Liberty view comes from a session of its own mode and corner, so the
+fast view never takes the slow corner's clock-to-output. Its delays and checks already
 hold the block's 5% early and late derates, so the chip must time the block's
 instance without derates of its own (for example
 ``set_timing_derate -cell_delay 1.0 [get_cells u_trevally]`` after the chip's
@@ -340,7 +347,12 @@ clk_link, and a ``generated_clock`` group records the division by two. A
 combinational arc leads from ``clk_cfg`` to ``clk_cfg_out`` and carries the
 branch of the clk_cfg tree to the pin, as a function of the pin's load.
 
-The ``cfg_*`` setup and hold checks and output arcs are written against
+Every port whose registers are on clk_cfg is written against ``clk_cfg``: the
+84 AXI ports, ``scan_in[7]``, ``scan_out[7]`` and ``rst_cfg_n``. The registers
+of the chip that drive or take them must be clocked from ``clk_cfg_out``. An
+input keeps the common-path credit down to clk_cfg (31.5 ps at SS), as the
+block's sign-off does, and an output down to where the clk_cfg_out branch
+leaves the trunk. The AXI checks and output arcs are written against
 ``clk_cfg``. Their values are taken from the session's own timing of each port
 against the ``clk_cfg_out`` pin, less the branch, so that a register of the
 chip on clk_cfg_out sees exactly the block's 940 ps each way. Timing them
@@ -377,6 +389,22 @@ abstract obstructed whole on every layer, pins included, leaves the router no
 access to any pin. The supply straps on M8 and M9 keep their own shapes, and
 the chip's grid lands on them.
 
+Reset pins
+~~~~~~~~~~
+
+The block's constraints bound each reset pin without clock latency, at
+909 ps in functional mode and 2,850 ps in shift mode (5 ns less the tester's
+2 ns and the uncertainty). The Liberty carries each reset as a recovery check
+(a setup check in shift mode) against the clock of the synchronizer or
+register that it reaches, with that register's clock arrival inside the arc.
+Timed as a clocked path from the chip's reset register, the arc gives the true
+margin. A chip that bounds the pin with ``set_max_delay -ignore_clock_latency``,
+as the block does, reads more slack than the block had, by that arrival, and
+must shorten its bound by it. Each ``make views`` writes the arrivals again
+(``bound_end`` lines in the session's ``.tsv`` files); in functional mode at
+SS they are about 190 ps for clk_link, 100 ps for clk_fab and 140 ps for
+clk_cfg. Removal is checked neither at the block nor in the views.
+
 Checking the views
 ~~~~~~~~~~~~~~~~~~
 
@@ -384,9 +412,19 @@ Checking the views
 settings and times both Liberty views in a stand-in chip
 (``tests/views_top.v``). That chip has one register a port group, on
 clk_link, clk_fab and clk_cfg_out, and applies the limits' port delays, driver
-and loads. Each functional port's setup and hold slack must then lie within
-6 ps of sign-off's own for the same layout. They differ at all only because
+and loads. Each port's setup and hold slack must then lie within 6 ps of
+sign-off's own for the same layout, in functional mode and, with the shift
+views and the tester's budgets, in shift mode. This covers the functional
+groups, every scan port and each reset pin against each clock that it
+reaches, where the reset row converts sign-off's bound to the Liberty's arc
+and prints the conversion. Reset removal is printed as checked by neither
+side, and so is sign-off's functional bound from each reset pin to the unused
+input of its scan-mode select, which no register takes while ``scan_mode`` is
+low. ``scan_en`` and ``scan_mode`` are held by case analysis on both sides. They differ at all only because
 sign-off drives the clock ports through a BUFx4, which the chip's tree does
 not, and the derate spread on that delay reaches 4.5 ps on clk_fab inputs at
-SS. ``make views-check-bad`` shows both checks failing, on a pin moved to a
-wrong layer and on a model without the arcs into clk_cfg_out.
+SS. ``make views-check-bad`` shows the checks failing on a pin moved to a wrong
+layer and on six broken models: without the arcs into clk_cfg_out, without
+the reset arc of ``rst_link_n``, and with 20 ps added to the recovery of
+``rst_cfg_n``, to the hold of ``scan_in[7]``, and in shift mode to the hold
+of ``scan_in[3]`` and to the reset check of ``rst_link_n``.
