@@ -979,3 +979,16 @@ index 166ea5c..747b4af 100644
      fab_valid = 1'b0;
      fab_flit = '0;
      fab_hdr = '0;
+diff --git a/tests/fourstate_tb.sv b/tests/fourstate_tb.sv
+index b7d395a..b62d500 100644
+--- a/tests/fourstate_tb.sv
++++ b/tests/fourstate_tb.sv
+@@ -170,7 +170,7 @@ module fourstate_tb;
+           #0.1ns;
+           check_outputs("the read data");
+         end while (cfg_rvalid !== 1'b1);
+-        if (cfg_rdata !== 32'h5456_0100 || cfg_rresp !== 2'b00) begin
++        if (cfg_rdata !== 32'h5456_0101 || cfg_rresp !== 2'b00) begin
+           $display("fourstate: ID read %h, response %b", cfg_rdata, cfg_rresp);
+           unknown_count++;
+         end
