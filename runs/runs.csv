@@ -25,3 +25,7 @@ signoff-5,02fde7f,sign-off,64.0,0,6.2,0,0,8188,"make signoff from a fresh clone 
 views-1,3a093a6,hand-off views,,,,,,,"forwarded clock added to both Liberty views, abstract obstructing the core; stand-in chip within 4.5 ps of sign-off at every port"
 views-2,02fde7f,hand-off views,,,,,,,"make views, views-check and views-check-bad after signoff-5 in the same clone: every port within 6 ps (at most 4.5), LEF check passes, both bad inputs fail"
 signoff-6,ca1b1de,sign-off,64.0,0,6.2,0,0,8188,"make signoff from a fresh clone of the last commit, without --record: SIGNOFF PASS, 29 checks with the record check; the same layout as signoff-5; own checks and views-check pass"
+signoff-7,83254d2,sign-off,64.0,0,6.2,0,0,8188,"make signoff of release 1.0 after the two refactors, fresh clone: SIGNOFF PASS, 29 checks with the record; figures equal signoff-5's; own checks pass"
+views-3,83254d2,hand-off views,,,,,,,"reset and scan ports compared: chain 7 was on clk_link in the Liberty (setup one period short, hold 32.5 ps short); moved onto clk_cfg, shift-mode views added, check passes"
+eco-2,ba6224c,functional ECO,63.8,0,6.2,0,0,,"release 1.1 on the routed 1.0 layout: 191 cells added, 53 removed, 0 moved, 608 nets rerouted; equiv, frozen, goals pass"
+signoff-8,ba6224c,sign-off,63.8,0,6.2,0,0,,"fresh clone, make signoff --record: SIGNOFF PASS for 1.0 (28 checks) and 1.1 (29 checks); own checks pass except the ECO's four-state ID expectation (fixed in d3cd597); views-check passes on 1.1"

@@ -18,3 +18,22 @@ trevally_vcs,setup_slack_ns,0.063985
 trevally_vcs,synth_cells,46973
 trevally_vcs,timed_endpoints,46298
 trevally_vcs,wire_length_um,375096
+trevally_vcs_eco,bench_credit_to_flit_cycles,6
+trevally_vcs_eco,bench_minimum_weight_flits_per_kcycle,1000
+trevally_vcs_eco,bench_refill_flits_per_kcycle,1000
+trevally_vcs_eco,bench_single_vc_flits_per_kcycle,1000
+trevally_vcs_eco,bench_tx_flits_per_kcycle,1000
+trevally_vcs_eco,bench_withheld_flits_per_kcycle,1000
+trevally_vcs_eco,cell_area_um2,8202.94
+trevally_vcs_eco,core_area_um2,20710.4
+trevally_vcs_eco,die_area_um2,22009.1
+trevally_vcs_eco,excepted_endpoints,6710
+trevally_vcs_eco,exceptions,28
+trevally_vcs_eco,hold_slack_ns,0.00618
+trevally_vcs_eco,max_delays_ns,3.759
+trevally_vcs_eco,period_ns,1
+trevally_vcs_eco,power_mw,146.828
+trevally_vcs_eco,setup_slack_ns,0.06376
+trevally_vcs_eco,synth_cells,46607
+trevally_vcs_eco,timed_endpoints,46330
+trevally_vcs_eco,wire_length_um,377021
