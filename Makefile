@@ -211,8 +211,8 @@ views-check-bad: $(VIEWS)
 	  echo "check_lef passed a pin on the wrong layer"; exit 1; \
 	fi
 	@grep -h "FAIL" $(VIEWS_CHECK_DIR)/bad/lef.log
-	python3 tests/cases/drop_forwarded_arc.py $(VIEWS_DIR)/trevally_vcs_ss.lib \
-	  $(VIEWS_CHECK_DIR)/bad/forwarded/trevally_vcs_ss.lib
+	python3 tests/cases/drop_port_arcs.py $(VIEWS_DIR)/trevally_vcs_ss.lib \
+	  $(VIEWS_CHECK_DIR)/bad/forwarded/trevally_vcs_ss.lib clk_cfg_out
 	$(call views_check_bad,forwarded,SS,func,FAIL func SS (clk_cfg_out|cfg_))
 	python3 tests/cases/drop_port_arcs.py $(VIEWS_DIR)/trevally_vcs_ss.lib \
 	  $(VIEWS_CHECK_DIR)/bad/reset/trevally_vcs_ss.lib rst_link_n

@@ -4,17 +4,7 @@
 import re
 import sys
 
-
-def group_end(text, start):
-    depth = 0
-    for position in range(text.index("{", start), len(text)):
-        if text[position] == "{":
-            depth += 1
-        elif text[position] == "}":
-            depth -= 1
-            if depth == 0:
-                return position + 1
-    raise ValueError("unbalanced group")
+from liberty_pin import TIMING, group_end, read_pin
 
 
 def lengthen(values, extra):
@@ -23,17 +13,12 @@ def lengthen(values, extra):
 
 
 source, target, name, kind, extra = sys.argv[1:6]
-with open(source) as model:
-    text = model.read()
-pin = re.search(r'pin\("%s"\)\s*\{' % re.escape(name), text)
-if pin is None:
-    sys.exit("lengthen_port_check: no pin %s in %s" % (name, source))
-end = group_end(text, pin.start())
-body = text[pin.start():end]
+text, start, end = read_pin(source, name, "lengthen_port_check")
+body = text[start:end]
 changed = 0
 position = 0
 while True:
-    timing = re.compile(r"\n\s*timing\(\)\s*\{").search(body, position)
+    timing = TIMING.search(body, position)
     if timing is None:
         break
     close = group_end(body, timing.start())
@@ -46,5 +31,5 @@ while True:
 if changed == 0:
     sys.exit("lengthen_port_check: %s has no %s check in %s" % (name, kind, source))
 with open(target, "w") as model:
-    model.write(text[:pin.start()] + body + text[end:])
+    model.write(text[:start] + body + text[end:])
 print("lengthen_port_check: %d %s checks of %s made %s ps longer" % (changed, kind, name, extra))
