@@ -686,9 +686,11 @@ Let H be the write's handshake edge, the edge that ends cycle n+2.
      - ``cfg_bvalid`` rises in cycle n+4 as for any write.
    * - clears ERR_VC or ERR_CREDIT
      - The clear crosses to clk_fab and acts at one clk_fab edge, the clear
-       edge, which comes after H+2 edges of clk_cfg. An error taken at an
-       edge before the clear edge is cleared, and one at the clear edge or
-       later stays set. ``cfg_bvalid`` rises only after the clear edge and
+       edge, which comes after H+2 edges of clk_cfg. An error is taken one
+       clk_fab edge after the edge that samples its flit. An error taken at
+       an edge before the clear edge is cleared, and one at the clear edge
+       or later stays set, so a flit sampled at the edge just before the
+       clear edge keeps its bit set. ``cfg_bvalid`` rises only after the clear edge and
        after the cleared bits have reached STATUS: at the 8th to 16th
        clk_cfg edge after H (9th to 14th at a fixed clk_fab period), so it
        is high by cycle n+19. Across a block reset, which stops clk_cfg,
@@ -767,6 +769,9 @@ clk_fab running.
 
 Errors
 ------
+
+A flit's error bit is set at the clk_fab edge after the edge at which its
+``fab_valid`` is sampled high, because the checks read the pin registers.
 
 .. list-table::
    :header-rows: 1

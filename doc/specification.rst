@@ -256,7 +256,8 @@ GPU's receive buffer, which all VCs use together. Over all VCs, idle plus
 in-flight credits always equal ADV, and an assertion checks this every cycle.
 
 The per-VC counts are 8 bits. A pulse on a VC whose idle count is 255 is
-dropped and sets CREDIT_OVF, which only a link reset clears. ADV is counted in
+dropped and sets CREDIT_OVF, which a link reset clears and, from release 1.1,
+also a write of 1 (see *Clearing the error bits*). ADV is counted in
 13 bits and reads as 511 once it passes 511. Bits of ``phy_credit`` at or above
 NUM_VC are ignored. A pulse at the port in cycle c counts when the link
 domain's synchronized reset is released in cycle c+1.
@@ -646,7 +647,9 @@ write registers a one-cycle clear on clk_cfg, at the same edge at which the
 other registers take a write. The link domain takes only the first clk_link
 cycle of it, through one register that holds the previous value, so the
 clear acts at exactly one clk_link edge. A new overflow at that edge wins,
-and the bit stays set.
+and the bit stays set. A write that clears CREDIT_OVF together with an ERR
+bit clears CREDIT_OVF at the same edge as one that clears CREDIT_OVF alone:
+the ERR handshake delays only the response.
 
 ERR_VC and ERR_CREDIT live in the fabric domain, so their clear crosses from
 clk_cfg to clk_fab by a four-phase handshake:
@@ -667,6 +670,13 @@ clk_cfg to clk_fab by a four-phase handshake:
    ``clear_request`` is high, it drops ``clear_request`` and sets
    ``clear_sent``. At the first edge at which it then sees it low, it clears
    ``clear_pending`` and ``clear_sent`` and raises ``cfg_bvalid``.
+
+The flit checks read the fabric pin registers, so an error is taken one
+clk_fab edge after the edge that samples its flit: a flit with an invalid VC
+or without a credit, with ``fab_valid`` sampled high at edge e, sets its bit
+at edge e+1. A flit sampled at the edge just before the clear edge therefore
+sets its bit at the clear edge and the bit stays set, and one sampled two
+edges before the clear edge or earlier is cleared.
 
 Only an acknowledge that rises after the write's own request counts, because
 ``clear_sent`` is set only while the request is high, and the request rises
@@ -713,9 +723,12 @@ Each reset acts on a clear in progress as follows.
    * - Reset
      - Clear in progress
    * - rst_fab_n alone
-     - clk_fab keeps running, and the handshake is not reset, so the clear
-       completes and responds as usual. The fabric reset alone leaves the
-       error bits as they are.
+     - clk_fab keeps running, and the handshake's registers have no fabric
+       reset, so the clear completes, clears its bits at the clear edge and
+       responds as usual, whether the clear edge falls before, during or
+       after the fabric reset. The fabric reset itself neither sets nor
+       clears an error bit. It only stops new flits, and with them new
+       errors, while it holds the pin registers clear.
    * - rst_link_n alone
      - clk_cfg keeps running. An ERR clear completes as usual. CREDIT_OVF
        is held clear by the link reset, and its clear has nothing to do.
@@ -903,7 +916,9 @@ runs, as a patch beside the RTL's:
        with a clear in the first cycle after release
    * - credit
      - CREDIT_OVF cleared with an overflow at each clk_link edge around the
-       clearing edge, and clears among repeating overflows
+       clearing edge, clears among repeating overflows, and a STATUS read
+       whose valid rises in each of cycles n-1 to n+4 of a clear with an
+       overflow in every cycle, which must return CREDIT_OVF set
    * - full_queue
      - ERR_CREDIT cleared with an error at each clk_fab edge across the
        crossing, at 1.1 and at 0.8 GHz, checking one cut between the write
@@ -912,6 +927,11 @@ runs, as a patch beside the RTL's:
    * - reset_fab, reset_link, reset_block
      - each reset asserted at offsets across an ERR clear, with no hang, the
        bits and the response checked, and a clear after each release
+   * - four-state bench
+     - one clear of ERR_VC, ERR_CREDIT and CREDIT_OVF after power-up from
+       unknown register contents, with every output known at each clk_cfg
+       edge through the write, its response and 8 cycles after it, and the
+       response OKAY within 200 ns
 
 Every run checks that each high and low phase of ``clk_cfg_out`` lasts at
 least one clk_link period. Every run also passes in the four-state simulator,

@@ -12,7 +12,7 @@ index b0b8054..76458eb 100644
    // STATUS bits
    localparam int STATUS_MAP_PENDING = 0;
 diff --git a/tb/trv_tb.sv b/tb/trv_tb.sv
-index 166ea5c..747b4af 100644
+index 166ea5c..b33f310 100644
 --- a/tb/trv_tb.sv
 +++ b/tb/trv_tb.sv
 @@ -154,6 +154,7 @@ module trv_tb;
@@ -135,7 +135,7 @@ index 166ea5c..747b4af 100644
        if (cfg_bvalid === 1'b1) begin
          if (delay <= 0) begin
            cfg_bready = 1'b1;
-@@ -977,6 +1000,495 @@ module trv_tb;
+@@ -977,6 +1000,496 @@ module trv_tb;
      rst_fab_n = 1'b1;
    endtask
  
@@ -530,8 +530,9 @@ index 166ea5c..747b4af 100644
 +    end
 +    $display("NOTE %s: pulses sampled from link edge %0d after the handshake on keep CREDIT_OVF, up to edge %0d are cleared",
 +             label, kept_first, cleared_last);
-+    check(cleared_last < kept_first, $sformatf("%s: no single cut: a pulse %0d link edges after the handshake kept the bit and one at %0d was cleared",
-+                                               label, kept_first, cleared_last));
++    check(cleared_last < kept_first,
++          $sformatf("%s: no single cut: a pulse %0d link edges after the handshake kept the bit and one at %0d was cleared",
++                    label, kept_first, cleared_last));
 +    check(kept_first == 2 && cleared_last == 1,
 +          $sformatf("%s: pulses from link edge %0d after the handshake keep CREDIT_OVF, expected from edge 2, the end of n+3", label, kept_first));
 +  endtask
@@ -631,7 +632,7 @@ index 166ea5c..747b4af 100644
    // Tests
    task automatic test_workload();
      int figure;
-@@ -1094,6 +1606,69 @@ module trv_tb;
+@@ -1094,6 +1607,82 @@ module trv_tb;
      link_cycles(100);
      drain(2000);
      check_quiescent("credit", 0);
@@ -671,14 +672,27 @@ index 166ea5c..747b4af 100644
 +            $sformatf("%s: read handshaken at the end of n+%0d returns CREDIT_OVF %b", where, apart + 2, data[STATUS_CREDIT_OVF]));
 +    end
 +
-+    // A pulse past 255 in every cycle meets every clear edge, so CREDIT_OVF never reads clear
-+    gpu_manual[0] = 160;
++    // A pulse past 255 in every cycle meets every clear edge, so CREDIT_OVF reads set throughout
++    gpu_manual[0] = 200;
 +    link_cycles(4);
-+    for (int i = 0; i < 4; i++) begin
-+      status_write(32'h0000_0008, 4'hF, "CREDIT_OVF clear with an overflow in every cycle");
-+      status_read_next(data);
-+      check(data[STATUS_CREDIT_OVF] == 1'b1, "CREDIT_OVF read clear, though an overflow came at its clear edge");
++    for (int lead = 0; lead < 6; lead++) begin
++      logic [1:0] response;
++      string where;
++      where = $sformatf("STATUS read with its valid from cycle n+%0d of a CREDIT_OVF clear, with an overflow in every cycle", lead - 1);
++      @(negedge clk_cfg_out);
++      fork
++        status_write(32'h0000_0008, 4'hF, where);
++        begin
++          repeat (lead) @(negedge clk_cfg_out);
++          cfg_araddr = ADDR_STATUS;
++          cfg_arvalid = 1'b1;
++          axi_read(ADDR_STATUS, data, response);
++        end
++      join
++      check(data[STATUS_CREDIT_OVF] == 1'b1, $sformatf("%s: read handshaken at the end of n+%0d returns CREDIT_OVF clear", where,
++                                                      read_handshake_cycle - write_handshake_cycle + 2));
 +    end
++    check(gpu_manual[0] > 0, "bench: the overflow pulses ended before the reads");
 +    while (gpu_manual[0] > 0) @(posedge clk_link);
 +    overflow_clear_stream(0, 12, "CREDIT_OVF clears among random overflows");
 +
@@ -701,7 +715,7 @@ index 166ea5c..747b4af 100644
    endtask
  
    // Fill the queues, then count consecutive grants that break the round-robin order
-@@ -1930,6 +2505,36 @@ module trv_tb;
+@@ -1930,6 +2519,36 @@ module trv_tb;
      check_quiescent("8 entries on every VC", 0);
      traffic_defaults();
  
@@ -738,7 +752,7 @@ index 166ea5c..747b4af 100644
      // Configuration reset alone in mid-traffic, then an access in its first cycle
      config_write(ADDR_RESERVE + 12'h4, 32'd1);
      for (int v = 4; v < 8; v++) config_write(ADDR_WEIGHT + 12'(4 * v), 32'd77);
-@@ -1950,6 +2555,70 @@ module trv_tb;
+@@ -1950,6 +2569,70 @@ module trv_tb;
        if (register_kind(12'(a)) == REG_READ_WRITE || a == ADDR_POOL || a >= ADDR_ACTIVE) config_read_check(12'(a));
      end
  
@@ -809,7 +823,7 @@ index 166ea5c..747b4af 100644
      // Link reset shows in STATUS and clears MOVES
      fork
        reset_link(80.0, -1);
-@@ -1964,6 +2633,21 @@ module trv_tb;
+@@ -1964,6 +2647,21 @@ module trv_tb;
      link_cycles(100);
      config_read(ADDR_STATUS, data);
      check(data[STATUS_LINK_RESET] == 1'b0, "STATUS link in reset still set after release");
@@ -831,7 +845,7 @@ index 166ea5c..747b4af 100644
      drain(5000);
      check_quiescent("configuration reset", -1);
  
-@@ -2001,6 +2685,33 @@ module trv_tb;
+@@ -2001,6 +2699,33 @@ module trv_tb;
      check(data[STATUS_ERR_CREDIT] == 1'b0, "a flit in the first cycle after a fabric reset was taken (ERR_CREDIT)");
      drain(10000);
      check_quiescent("fabric resets", 0);
@@ -865,7 +879,7 @@ index 166ea5c..747b4af 100644
    endtask
  
    task automatic test_reset_link();
-@@ -2020,6 +2731,29 @@ module trv_tb;
+@@ -2020,6 +2745,29 @@ module trv_tb;
      drain(10000);
      check_quiescent("link resets", -1);
      $display("NOTE %0d link resets lost %0d flits", link_resets, model.lost_seen);
@@ -895,7 +909,7 @@ index 166ea5c..747b4af 100644
    endtask
  
    // Writable registers away from their reset values
-@@ -2294,6 +3028,31 @@ module trv_tb;
+@@ -2294,6 +3042,31 @@ module trv_tb;
      link_cycles(1000);
      drain(5000);
      check_quiescent("one-edge block resets", -1);
@@ -927,7 +941,7 @@ index 166ea5c..747b4af 100644
      $display("NOTE %0d block resets, %0d clk_cfg_out phases judged", block_resets, cfg_phases);
    endtask
  
-@@ -2335,6 +3094,32 @@ module trv_tb;
+@@ -2335,6 +3108,32 @@ module trv_tb;
      link_cycles(100);
      config_read(ADDR_STATUS, data);
      check(data[STATUS_ERR_CREDIT] == 1'b0, "ERR_CREDIT not cleared by the block reset");
@@ -960,7 +974,7 @@ index 166ea5c..747b4af 100644
    endtask
  
    // Watchdog
-@@ -2372,6 +3157,10 @@ module trv_tb;
+@@ -2372,6 +3171,10 @@ module trv_tb;
      traffic_on = 1'b0;
      presented = 1'b0;
      inject_error = 1'b0;
@@ -971,7 +985,7 @@ index 166ea5c..747b4af 100644
      probe_fab = 1'b0;
      deficit_check_on = 1'b0;
      order_check_on = 1'b0;
-@@ -2416,6 +3205,7 @@ module trv_tb;
+@@ -2416,6 +3219,7 @@ module trv_tb;
      cfg_sync_previous = 1'b1;
      last_link_edge = 0;
      last_fab_edge = 0;
@@ -980,7 +994,7 @@ index 166ea5c..747b4af 100644
      fab_flit = '0;
      fab_hdr = '0;
 diff --git a/tests/fourstate_tb.sv b/tests/fourstate_tb.sv
-index b7d395a..b62d500 100644
+index b7d395a..5309425 100644
 --- a/tests/fourstate_tb.sv
 +++ b/tests/fourstate_tb.sv
 @@ -170,7 +170,7 @@ module fourstate_tb;
@@ -992,3 +1006,55 @@ index b7d395a..b62d500 100644
            $display("fourstate: ID read %h, response %b", cfg_rdata, cfg_rresp);
            unknown_count++;
          end
+@@ -188,6 +188,51 @@ module fourstate_tb;
+     join_any
+     disable fork;
+ 
++    // One clear of the error bits: the clear handshake's synchronizers have no reset
++    @(negedge clk_cfg_out);
++    cfg_awaddr = 12'h008;
++    cfg_wdata = 32'h0000_000E;
++    cfg_wstrb = 4'hF;
++    cfg_awvalid = 1'b1;
++    cfg_wvalid = 1'b1;
++    cfg_bready = 1'b1;
++    fork
++      begin
++        do begin
++          @(posedge clk_cfg_out);
++          #0.1ns;
++          check_outputs("the clear's address");
++        end while (cfg_awready !== 1'b1);
++        @(posedge clk_cfg_out);
++        @(negedge clk_cfg_out);
++        cfg_awvalid = 1'b0;
++        cfg_wvalid = 1'b0;
++        cfg_awaddr = 'x;
++        cfg_wdata = 'x;
++        cfg_wstrb = 'x;
++        do begin
++          @(posedge clk_cfg_out);
++          #0.1ns;
++          check_outputs("the clear");
++        end while (cfg_bvalid !== 1'b1);
++        if (cfg_bresp !== 2'b00) begin
++          $display("fourstate: clear response %b", cfg_bresp);
++          unknown_count++;
++        end
++        repeat (8) begin
++          @(posedge clk_cfg_out);
++          #0.1ns;
++          check_outputs("the clear's response");
++        end
++      end
++      begin
++        #200ns;
++        $display("fourstate: the clear did not complete");
++        unknown_count++;
++      end
++    join_any
++    disable fork;
++
+     if (!clk_cfg_seen_high || !clk_cfg_seen_low) begin
+       $display("fourstate: clk_cfg_out does not toggle");
+       unknown_count++;
