@@ -141,7 +141,8 @@ VIEWS := $(addprefix $(VIEWS_DIR)/trevally_vcs,.gds .lef .v .sdc _ss.lib _ff.lib
   _ss.spef _ff.spef)
 VIEWS_INPUTS := flow/settings.tcl flow/views.tcl flow/forwarded_clock.py $(CONSTRAINTS) $(VIEWS_EXTRA_SDC) \
   $(VIEWS_PD_DIR)/$(VIEWS_DB) $(VIEWS_PD_DIR)/final.def $(VIEWS_PD_DIR)/final.v $(VIEWS_PD_DIR)/final.gds \
-  $(VIEWS_PARASITICS)/SS.spef $(VIEWS_PARASITICS)/FF.spef
+  $(VIEWS_PARASITICS)/SS.spef $(VIEWS_PARASITICS)/FF.spef \
+  $(VIEWS_SIGNOFF)/timing/func/SS/effective.sdc $(VIEWS_SIGNOFF)/timing/func/FF/effective.sdc
 
 $(VIEWS_STAMP): $(VIEWS_INPUTS)
 

@@ -378,10 +378,10 @@ if {$mode eq "func"} {
   # The reference register is the one that sign-off named for the port in the constraints it timed,
   # since a pick by mean arrival here can land elsewhere once the register set changes.
   lassign [lrange [dict get [arrivals $forwarded] {clk_cfg_out ^}] 0 1] pin_early pin_late
-  set audit_file [file join $::env(PARASITICS_DIR) .. timing func $corner_tag effective.sdc]
-  set audit [open $audit_file]
-  set audit_text [read $audit]
-  close $audit
+  set timed_sdc_file [file join $::env(PARASITICS_DIR) .. timing func $corner_tag effective.sdc]
+  set timed_sdc [open $timed_sdc_file]
+  set timed_sdc_text [read $timed_sdc]
+  close $timed_sdc
   foreach port $divided_outputs {
     set name [get_full_name $port]
     if {[dict get $budget_clocks $name] ne "clk_cfg"} {
@@ -389,8 +389,8 @@ if {$mode eq "func"} {
     }
     set pattern "set_output_delay \\S+ -clock \\\[get_clocks \\{clk_cfg\\}\\\] -max -add_delay -reference_pin\
       \\\[get_pins \\{(\\S+)\\}\\\] \\\[get_ports \\{[string map {[ \\[ ] \\]} $name]\\}\\\]"
-    if {![regexp $pattern $audit_text -> reference_pin]} {
-      error "views: no clk_cfg reference register for $name in $audit_file"
+    if {![regexp $pattern $timed_sdc_text -> reference_pin]} {
+      error "views: no clk_cfg reference register for $name in $timed_sdc_file"
     }
     set cfg_edge [list -clock [get_clocks clk_cfg] -reference_pin [get_pins $reference_pin]]
     lassign [dict get [arrivals [get_pins $reference_pin]] {clk_cfg ^}] reference_early reference_late
