@@ -25,7 +25,7 @@ FLOW_SDC ?= constraints/flow.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 STAMPS := $(PD_DIR)/stamps
 
-.PHONY: all synth floorplan pdn scan place cts route eco gds image image-final doc-picture check-floorplan \
+.PHONY: all synth floorplan pdn scan place cts route eco gds image image-final doc-picture doc-picture-eco check-floorplan \
   check-floorplan-bad ci-flow ci early signoff signoff-own clean-pd FORCE
 
 all: place image check-floorplan
@@ -245,6 +245,11 @@ image-final: $(PD_DIR)/final.png
 # The README's picture: the routed layout scaled down (ImageMagick), committed
 doc-picture: $(PD_DIR)/final.png
 	convert $< -resize 360x -colors 128 doc/layout.png
+
+# The ECO's picture: its added and removed cells over the routed layout of release 1.1, committed
+doc-picture-eco: $(ECO_PD_DIR)/final.def $(PD_DIR)/final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --before $(PD_DIR)/final.def --after $(ECO_PD_DIR)/final.def \
+	  $(addprefix --lef ,$(filter-out %_tech_1x_201209.lef,$(GDS_LEFS))) --out doc/layout_eco.png
 
 check-floorplan: $(PD_DIR)/placed.def
 	$(call layout_check,scripts/check_floorplan.tcl,$<)
