@@ -922,8 +922,11 @@ runs, as a patch beside the RTL's:
    * - full_queue
      - ERR_CREDIT cleared with an error at each clk_fab edge across the
        crossing, at 1.1 and at 0.8 GHz, checking one cut between the write
-       and its response, the response bound and a read in the first cycle
-       after it, and clears among repeating errors at both frequencies
+       and its response, at the same clk_fab edge at both frequencies and
+       exactly where this section puts it (a flit sampled at the edge just
+       before the clear edge keeps its bit), the response bound and a read
+       in the first cycle after it, and clears among repeating errors at
+       both frequencies
    * - reset_fab, reset_link, reset_block
      - each reset asserted at offsets across an ERR clear, with no hang, the
        bits and the response checked, and a clear after each release

@@ -12,7 +12,7 @@ index b0b8054..76458eb 100644
    // STATUS bits
    localparam int STATUS_MAP_PENDING = 0;
 diff --git a/tb/trv_tb.sv b/tb/trv_tb.sv
-index 166ea5c..b33f310 100644
+index 166ea5c..e67c674 100644
 --- a/tb/trv_tb.sv
 +++ b/tb/trv_tb.sv
 @@ -154,6 +154,7 @@ module trv_tb;
@@ -135,7 +135,7 @@ index 166ea5c..b33f310 100644
        if (cfg_bvalid === 1'b1) begin
          if (delay <= 0) begin
            cfg_bready = 1'b1;
-@@ -977,6 +1000,496 @@ module trv_tb;
+@@ -977,6 +1000,498 @@ module trv_tb;
      rst_fab_n = 1'b1;
    endtask
  
@@ -284,10 +284,10 @@ index 166ea5c..b33f310 100644
 +  endfunction
 +
 +  // ERR_CREDIT clears, each against one new error swept over the crossing
-+  // The interface does not say how many clk_fab edges after its pin edge an error is taken, so the
-+  // sweep finds the cut: the first pin edge, counted from the clear edge, whose error is kept. It
++  // The sweep finds the cut: the first pin edge, counted from the clear edge, whose error is kept. It
 +  // must be the same in every trial and at both ends of the clk_fab range, and lie between the
-+  // handshake and the response.
++  // handshake and the response. An error is taken one clk_fab edge after the edge that samples its
++  // flit (Trevally-VCS interface, section Errors), so the cut is the edge just before the clear edge: -1.
 +  int error_cut;
 +  bit error_cut_known;
 +  int error_cleared_last;
@@ -355,6 +355,8 @@ index 166ea5c..b33f310 100644
 +      error_cut = kept_first;
 +      error_cut_known = 1'b1;
 +    end
++    check(kept_first == -1, $sformatf("%s: errors are kept from clk_fab edge %0d after the clear edge on, not from the edge just before it",
++                                      label, kept_first));
 +    if (cleared_last > error_cleared_last) error_cleared_last = cleared_last;
 +  endtask
 +
@@ -632,7 +634,7 @@ index 166ea5c..b33f310 100644
    // Tests
    task automatic test_workload();
      int figure;
-@@ -1094,6 +1607,82 @@ module trv_tb;
+@@ -1094,6 +1609,82 @@ module trv_tb;
      link_cycles(100);
      drain(2000);
      check_quiescent("credit", 0);
@@ -715,7 +717,7 @@ index 166ea5c..b33f310 100644
    endtask
  
    // Fill the queues, then count consecutive grants that break the round-robin order
-@@ -1930,6 +2519,36 @@ module trv_tb;
+@@ -1930,6 +2521,36 @@ module trv_tb;
      check_quiescent("8 entries on every VC", 0);
      traffic_defaults();
  
@@ -752,7 +754,7 @@ index 166ea5c..b33f310 100644
      // Configuration reset alone in mid-traffic, then an access in its first cycle
      config_write(ADDR_RESERVE + 12'h4, 32'd1);
      for (int v = 4; v < 8; v++) config_write(ADDR_WEIGHT + 12'(4 * v), 32'd77);
-@@ -1950,6 +2569,70 @@ module trv_tb;
+@@ -1950,6 +2571,70 @@ module trv_tb;
        if (register_kind(12'(a)) == REG_READ_WRITE || a == ADDR_POOL || a >= ADDR_ACTIVE) config_read_check(12'(a));
      end
  
@@ -823,7 +825,7 @@ index 166ea5c..b33f310 100644
      // Link reset shows in STATUS and clears MOVES
      fork
        reset_link(80.0, -1);
-@@ -1964,6 +2647,21 @@ module trv_tb;
+@@ -1964,6 +2649,21 @@ module trv_tb;
      link_cycles(100);
      config_read(ADDR_STATUS, data);
      check(data[STATUS_LINK_RESET] == 1'b0, "STATUS link in reset still set after release");
@@ -845,7 +847,7 @@ index 166ea5c..b33f310 100644
      drain(5000);
      check_quiescent("configuration reset", -1);
  
-@@ -2001,6 +2699,33 @@ module trv_tb;
+@@ -2001,6 +2701,33 @@ module trv_tb;
      check(data[STATUS_ERR_CREDIT] == 1'b0, "a flit in the first cycle after a fabric reset was taken (ERR_CREDIT)");
      drain(10000);
      check_quiescent("fabric resets", 0);
@@ -879,7 +881,7 @@ index 166ea5c..b33f310 100644
    endtask
  
    task automatic test_reset_link();
-@@ -2020,6 +2745,29 @@ module trv_tb;
+@@ -2020,6 +2747,29 @@ module trv_tb;
      drain(10000);
      check_quiescent("link resets", -1);
      $display("NOTE %0d link resets lost %0d flits", link_resets, model.lost_seen);
@@ -909,7 +911,7 @@ index 166ea5c..b33f310 100644
    endtask
  
    // Writable registers away from their reset values
-@@ -2294,6 +3042,31 @@ module trv_tb;
+@@ -2294,6 +3044,31 @@ module trv_tb;
      link_cycles(1000);
      drain(5000);
      check_quiescent("one-edge block resets", -1);
@@ -941,7 +943,7 @@ index 166ea5c..b33f310 100644
      $display("NOTE %0d block resets, %0d clk_cfg_out phases judged", block_resets, cfg_phases);
    endtask
  
-@@ -2335,6 +3108,32 @@ module trv_tb;
+@@ -2335,6 +3110,32 @@ module trv_tb;
      link_cycles(100);
      config_read(ADDR_STATUS, data);
      check(data[STATUS_ERR_CREDIT] == 1'b0, "ERR_CREDIT not cleared by the block reset");
@@ -974,7 +976,7 @@ index 166ea5c..b33f310 100644
    endtask
  
    // Watchdog
-@@ -2372,6 +3171,10 @@ module trv_tb;
+@@ -2372,6 +3173,10 @@ module trv_tb;
      traffic_on = 1'b0;
      presented = 1'b0;
      inject_error = 1'b0;
@@ -985,7 +987,7 @@ index 166ea5c..b33f310 100644
      probe_fab = 1'b0;
      deficit_check_on = 1'b0;
      order_check_on = 1'b0;
-@@ -2416,6 +3219,7 @@ module trv_tb;
+@@ -2416,6 +3221,7 @@ module trv_tb;
      cfg_sync_previous = 1'b1;
      last_link_edge = 0;
      last_fab_edge = 0;
