@@ -19,7 +19,7 @@ import struct
 import sys
 import zlib
 
-FILL = re.compile(r"^(FILLER|FILLERxp5|DECAP)", re.IGNORECASE)
+FILL = re.compile(r"^(FILLER|DECAP)", re.IGNORECASE)
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\b(.*)$")
 PLACED = re.compile(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
 
@@ -121,7 +121,7 @@ def main():
     after = kept(after)
     added = sorted(set(after) - set(before))
     removed = sorted(set(before) - set(after))
-    moved = sorted(name for name in set(before) & set(after) if before[name][1:] != after[name][1:])
+    moved = sum(1 for name in set(before) & set(after) if before[name][1:] != after[name][1:])
 
     x0, y0, x1, y1 = die
     width = int((x1 - x0) / units * args.scale) + 1
@@ -133,19 +133,23 @@ def main():
             offset = ((height - 1 - py) * width + px) * 3
             pixels[offset:offset + 3] = colour
 
+    def pixels_from(value, origin, microns=0.0):
+        """value and origin in DEF units, plus an extent in microns"""
+        return int((value - origin) / units * args.scale + microns * args.scale)
+
     def rect(x, y, w, h, colour):
         """x, y in DEF units, w, h in microns"""
-        left = int((x - x0) / units * args.scale)
-        bottom = int((y - y0) / units * args.scale)
-        right = max(left, int((x - x0) / units * args.scale + w * args.scale) - 1)
-        top = max(bottom, int((y - y0) / units * args.scale + h * args.scale) - 1)
+        left = pixels_from(x, x0)
+        bottom = pixels_from(y, y0)
+        right = max(left, pixels_from(x, x0, w) - 1)
+        top = max(bottom, pixels_from(y, y0, h) - 1)
         for py in range(bottom, top + 1):
             for px in range(left, right + 1):
                 paint(px, py, colour)
 
     def square(x, y, colour, half=2):
-        cx = int((x - x0) / units * args.scale)
-        cy = int((y - y0) / units * args.scale)
+        cx = pixels_from(x, x0)
+        cy = pixels_from(y, y0)
         for py in range(cy - half, cy + half + 1):
             for px in range(cx - half, cx + half + 1):
                 paint(px, py, colour)
@@ -174,7 +178,7 @@ def main():
         paint(width - 1, py, b"\x00\x00\x00")
 
     write_png(args.out, width, height, pixels)
-    print(f"eco_picture: {len(added)} cells added, {len(removed)} removed, {len(moved)} moved"
+    print(f"eco_picture: {len(added)} cells added, {len(removed)} removed, {moved} moved"
           f" (fill left out), {width}x{height} pixels in {args.out}")
 
 
