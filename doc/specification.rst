@@ -762,9 +762,11 @@ on clk_cfg. The flow swaps the flops after the floorplan and stitches the
 chains by location after the first global placement, and the RTL ties
 ``scan_out`` low. The flops with an asynchronous clear (the reset
 synchronizers and the port handshake registers) stay off the chains, because
-the kit's scan flop has no clear. The registers that release 1.1 adds for
-the error-bit clears stay off the chains as well, so that the chains of
-release 1.0 stand unchanged. The clk_cfg divider register is a plain flop
+the kit's scan flop has no clear. The spare flops stay off the chains too
+(see *Spare cells*). Release 1.1 left the registers of the error-bit clears
+off the chains, so that the chains of release 1.0 stood unchanged. From
+release 1.2 they are ordinary registers of the RTL and are on the chains
+like the others. The clk_cfg divider register is a plain flop
 and sits on a clk_link chain. In scan mode clk_cfg takes clk_link through the
 select, so the register drives no clock while the chains shift or capture. A
 scan-shift simulation through every chain is one of the project's own checks.
@@ -1078,7 +1080,12 @@ Pins
 
 East and west pins use M6 because the macro columns at those edges block M4.
 Clock pins sit at mid-height (east and west) and at the centre of the north
-edge. The data pins are spread over each edge in bit order.
+edge. The pin placer of release 1.0 spread the data pins over each edge. The
+chip floorplan holds release 1.0's outline and pins, so from release 1.2 the
+floorplan puts every signal pin exactly where release 1.0 has it (layer,
+shape and place), from a table read once from release 1.0's routed layout.
+The hand-off LEF is then compared with release 1.0's for its size, pins and
+pin order.
 
 Power grid
 ~~~~~~~~~~
@@ -1105,6 +1112,116 @@ Power grid
      - the block's VDD and VSS pins
 
 Signals are routed on M1 to M7.
+
+Spare cells
+~~~~~~~~~~~
+
+Releases 1.0 and 1.1 have no spare cells, so a fix found after their base
+layers are made needs a new base. From release 1.2 the block carries a spare
+population, and a later fix can be wired as a metal-only ECO, which changes
+wires and vias but no cell. We sized the population from the fixes that this
+block could need:
+
+- a wrong next-state, enable or select term in a control unit, which takes
+  a few two- and three-input or complex gates;
+- a missing pipeline register or synchronizer stage, which takes a flop,
+  with a gate in front of D for its synchronous reset, or a flop with an
+  asynchronous clear for a reset synchronizer or a port handshake;
+- a setup miss that appears late, which takes a stronger buffer to split a
+  load, or an inverter pair;
+- a hold miss, which takes a delay cell, since a metal-only change cannot
+  add a hold buffer.
+
+The control units are the configuration block, reset control, the arbiter
+with its deficit update, the credit manager, fabric credit and credit
+return. Their logic is irregular, so most logic fixes will fall there, and
+they get full groups. The 512-bit datapath (FIFO channel, queue entries, TX
+channel) repeats one slice per bit, and its likely fixes are timing ones, so
+it gets buffer groups only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 12 12
+
+   * - Group
+     - Cells (RVT)
+     - Cells
+     - Area (um2)
+   * - control
+     - 2 SDFHx1, 1 DFFASRHQNx1, NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x2,
+       AND3x1, OR3x1, AOI21x1, OAI21x1, AO22x1, AOI22x1, AO32x1, 2 INVx1,
+       BUFx2, BUFx4, 2 HB1xp67, TIELOx1, TIEHIx1
+     - 23
+     - 2.99
+   * - datapath
+     - BUFx2, BUFx4, 2 HB1xp67, 2 INVx1, NAND2x1, NOR2x1, AO22x1, TIELOx1
+     - 10
+     - 0.73
+
+The kit's scan flop has no clear, so the spare registers are the scan flop
+that the design's registers use, which takes its reset through a spare
+gate, and one asynchronous set and clear flop per control group. HB1xp67 is
+the kit's delay cell. The flow bars it from repair as a weak cell, but a
+spare is placed by the script and not chosen by repair.
+
+The population is about 2% of standard-cell area. Release 1.0 has about
+8,130 um2 of standard cells (taps and fill aside), so the target is about
+160 um2, which is about 50 control groups and 15 to 20 buffer groups. The
+tie cells count in the spare area.
+
+Two distances set the spread:
+
+- every register of a control unit lies within 15 um (Manhattan) of a group
+  that holds a spare flop, so a new register can join its logic on short
+  wires;
+- every standard cell lies within 25 um of a spare buffer.
+
+The control groups sit on a lattice of diamonds of 11 um radius, whose
+points lie 11 m um east and 11 n um north of the core's lower left corner
+with m + n even, so that the diamonds tile the core.
+A group goes on each point whose diamond holds a control-unit register, at
+the nearest free place in the rows. The 4 um between 11 um and the 15 um bar
+covers the movement of registers between the preliminary and the final
+placement. Buffer groups then go wherever a standard cell is more than 20 um
+from a spare buffer. The spare script finds both regions by query, from the
+control units' registers and the standard cells of a preliminary placement.
+It then checks both distances on that placement and adds a group for each
+miss. The final distances are measured on the routed layout by
+``make spare-check``.
+
+Every spare input is tied through its group's tie cell (TIELO for data,
+select, scan and clock pins, TIEHI for the active-low set and clear), and
+every output is open. The spare flops have their clock tied off rather than
+on a clock leaf. They then add no sink to the clock trees, so skew,
+insertion, hold repair and clock power stay as the design's registers make
+them, and a group can serve whichever of the three clocks a fix needs. The
+ECO that uses one connects its clock pin to the nearest leaf net of that
+clock, which adds one pin's load to that leaf.
+
+The spares are placed and fixed after a preliminary global placement and
+before the timing-driven one, so the design is placed around them. They are
+marked dont_touch, so repair neither sizes, buffers nor removes them or
+their tie nets. They stay off the scan chains, and scan tests none of their
+faults. The record counts those faults. ``make spare-map`` writes
+*Trevally-VCS spare map* from the routed layout, with each group's place and
+its cells by function, for the next ECO to choose from.
+
+A metal-only ECO has only the wiring layers to work in, so the layout keeps
+the global-route headroom of release 1.0: no overflow with 5% and with 10%
+of the tracks held back.
+
+Revision field
+~~~~~~~~~~~~~~
+
+The revision byte of the ID register (ID[7:0]) comes from eight revision
+cells, one per bit. Each is a wrapper around a TIEHIx1 and a TIELOx1, placed
+side by side, of which only the one that gives the bit's value drives the
+output. The sixteen cells form one fixed group named ``revision``, placed
+next to the configuration registers before the timing-driven placement,
+and synthesis and repair keep both cells of each pair. A metal-only ECO
+changes a bit by moving the wrapper's output net from one cell to the other,
+within the group. Release 1.2 reads revision 0x02, for example, and an ECO
+that makes it 0x03 moves the net of bit 0 from its TIELO to its TIEHI.
 
 Clock trees and offsets
 -----------------------
