@@ -1016,7 +1016,7 @@ From west to east::
      - 8.36
      - four FIFO macros, unmirrored (R0), pins facing west, 112.0 um tall
    * - core
-     - 47.1
+     - 47.5
      - enqueue, entry flops, free list, arbiter, credit manager, and the
        config block at the north
    * - QA
@@ -1032,12 +1032,13 @@ From west to east::
        against the east core edge
 
 Each column's macros are stacked and centred on mid-height, so the longest
-(QA) leaves 6 um above and below. Each channel is 14 um of rows plus a 1 um
-halo on each side, because rows narrower than 14 um beside a macro get no
-taps. That leaves 112.54 - 4 x 8.36 - 2 x 16 = 47.1 um for the core column.
-Cells have 20,267 - 4,635 = 15,632 um2 of core outside the macros, so the
-average cell density there starts near 40%. The FIFO channel holds about
-1,150 flops (0.36 um2 each as scan flops), some 420 um2 of its 2,520 um2. The
+(QA) leaves 7.7 um above and below in the fixed core. Each channel is 14 um
+of rows plus a 1 um halo on each side, because rows narrower than 14 um
+beside a macro get no taps. That leaves 112.968 - 4 x 8.36 - 2 x 16 = 47.5 um
+for the core column. Cells have 20,710 - 4,635 = 16,076 um2 of core outside
+the macros, so the average cell density there starts near 40%. The FIFO
+channel holds about 1,150 flops (0.36 um2 each as scan flops), some 420 um2
+of its 2,567 um2. The
 TX channel holds about 1,610 flops and the 512-bit mux, some 650 um2.
 
 Every macro's pins face the channel between its pair, so no data bus crosses
@@ -1129,15 +1130,19 @@ block could need:
   asynchronous clear for a reset synchronizer or a port handshake;
 - a setup miss that appears late, which takes a stronger buffer to split a
   load, or an inverter pair;
-- a hold miss, which takes a delay cell, since a metal-only change cannot
-  add a hold buffer.
+- a hold miss on a few paths, which takes delay cells, since a metal-only
+  change cannot add a hold buffer.
 
 The control units are the configuration block, reset control, the arbiter
-with its deficit update, the credit manager, fabric credit and credit
-return. Their logic is irregular, so most logic fixes will fall there, and
-they get full groups. The 512-bit datapath (FIFO channel, queue entries, TX
-channel) repeats one slice per bit, and its likely fixes are timing ones, so
-it gets buffer groups only.
+with its deficit update, the credit manager, fabric credit, credit return,
+and the free list and linked lists of the enqueue stage (its free map, head,
+second and tail pointers, links, occupancy and the grant, free and fetch
+stages). Their logic is irregular, so most logic fixes will fall there, and
+they get full groups. The 512-bit datapath (FIFO channel, queue entries'
+timestamps and lengths, TX channel) repeats one slice per bit, and its
+likely fixes are timing ones, so it gets buffer groups only. A hold miss
+across a whole port bus (16 or 545 bits) is more than the delay cells of the
+groups near it can fix and needs new base layers.
 
 .. list-table::
    :header-rows: 1
@@ -1149,66 +1154,98 @@ it gets buffer groups only.
      - Area (um2)
    * - control
      - 2 SDFHx1, 1 DFFASRHQNx1, NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x2,
-       AND3x1, OR3x1, AOI21x1, OAI21x1, AO22x1, AOI22x1, AO32x1, 2 INVx1,
-       BUFx2, BUFx4, 2 HB1xp67, TIELOx1, TIEHIx1
-     - 23
-     - 2.99
+       AND3x1, AOI21x1, OAI21x1, AO22x1, AOI22x1, AO32x1, 2 INVx1, BUFx2,
+       BUFx4, 2 HB4xp67, TIELOx1, TIEHIx1
+     - 22
+     - 2.89
    * - datapath
-     - BUFx2, BUFx4, 2 HB1xp67, 2 INVx1, NAND2x1, NOR2x1, AO22x1, TIELOx1
+     - BUFx2, BUFx4, 2 HB4xp67, 2 INVx1, NAND2x1, NOR2x1, AO22x1, TIELOx1
      - 10
-     - 0.73
+     - 0.82
 
 The kit's scan flop has no clear, so the spare registers are the scan flop
 that the design's registers use, which takes its reset through a spare
-gate, and one asynchronous set and clear flop per control group. HB1xp67 is
-the kit's delay cell. The flow bars it from repair as a weak cell, but a
-spare is placed by the script and not chosen by repair.
+gate, and one asynchronous set and clear flop per control group. HB4xp67 is
+the kit's slowest delay cell, about 35 ps at FF against 13 ps for BUFx2, so
+each group's pair holds about 70 ps. The flow bars the xp cells from repair
+as weak cells, but a spare is placed by the script and not chosen by repair.
 
-The population is about 2% of standard-cell area. Release 1.0 has about
-8,130 um2 of standard cells (taps and fill aside), so the target is about
-160 um2, which is about 50 control groups and 15 to 20 buffer groups. The
+The population is about 2% of standard-cell area, and 1.5% to 2.5% is
+allowed. Release 1.0 has about 8,130 um2 of standard cells (taps and fill
+aside), so the target is about 160 um2 and the ceiling about 205 um2. The
 tie cells count in the spare area.
 
 Two distances set the spread:
 
-- every register of a control unit lies within 15 um (Manhattan) of a group
-  that holds a spare flop, so a new register can join its logic on short
-  wires;
+- every register of a control unit lies within 15 um (Manhattan) of a spare
+  flop, so a new register can join its logic on short wires;
 - every standard cell lies within 25 um of a spare buffer.
 
-The control groups sit on a lattice of diamonds of 11 um radius, whose
-points lie 11 m um east and 11 n um north of the core's lower left corner
-with m + n even, so that the diamonds tile the core.
-A group goes on each point whose diamond holds a control-unit register, at
-the nearest free place in the rows. The 4 um between 11 um and the 15 um bar
-covers the movement of registers between the preliminary and the final
-placement. Buffer groups then go wherever a standard cell is more than 20 um
-from a spare buffer. The spare script finds both regions by query, from the
-control units' registers and the standard cells of a preliminary placement.
-It then checks both distances on that placement and adds a group for each
-miss. The final distances are measured on the routed layout by
-``make spare-check``.
+The control groups sit on a lattice of diamonds of 12 um radius, whose
+points lie 12 m um east and 12 n um north of the core's lower left corner
+with m + n even, so that the diamonds tile the core. Points just outside the
+core count too, for the registers along its edges. A group goes on each
+point whose diamond holds a control-unit register. Where the point falls on
+a macro, its halo or outside the rows, the group goes to the free place
+nearest to the centroid of that diamond's registers, which keeps it on their
+side of the macro. Each group is built about four rows tall and 2.7 um wide,
+with its flops in the middle rows. On release 1.0's routed layout, 62
+diamonds hold a control-unit register, which gives about 180 um2 of control
+groups. The 3 um between the 12 um radius and the 15 um bar covers the
+movement of registers between the preliminary and the final placement.
+
+Buffer groups then go wherever a standard cell is more than 20 um from a
+spare buffer, about 15 of them, mostly in the FIFO and TX channels. The
+spare script finds both regions by query, from the control units' registers
+and the standard cells of a preliminary placement. It then measures both
+distances on that placement, to the spare cells themselves, at 12 um and
+20 um, and adds a group for each miss. The placement stage measures them
+again after legal placement, against the 15 um and 25 um bars, and fails
+on a miss. ``make spare-check`` measures the routed layout.
 
 Every spare input is tied through its group's tie cell (TIELO for data,
 select, scan and clock pins, TIEHI for the active-low set and clear), and
-every output is open. The spare flops have their clock tied off rather than
-on a clock leaf. They then add no sink to the clock trees, so skew,
-insertion, hold repair and clock power stay as the design's registers make
-them, and a group can serve whichever of the three clocks a fix needs. The
-ECO that uses one connects its clock pin to the nearest leaf net of that
-clock, which adds one pin's load to that leaf.
+every output is open. A tie has no load limit in the kit, and a control
+group's TIELO drives about 50 pins. The spare flops have their clock tied
+off rather than on a clock leaf. They then add no sink to the clock trees,
+so skew, insertion, hold repair and clock power stay as the design's
+registers make them, and a group can serve whichever of the three clocks a
+fix needs. The timer lists their clock pins as unclocked register pins, so
+a real unclocked register is read from that list by name.
 
-The spares are placed and fixed after a preliminary global placement and
-before the timing-driven one, so the design is placed around them. They are
-marked dont_touch, so repair neither sizes, buffers nor removes them or
-their tie nets. They stay off the scan chains, and scan tests none of their
-faults. The record counts those faults. ``make spare-map`` writes
-*Trevally-VCS spare map* from the routed layout, with each group's place and
-its cells by function, for the next ECO to choose from.
+The spares are placed after a preliminary global placement and before the
+timing-driven one, so the design is placed around them. The script places
+them, connects their supplies and then marks them fixed and dont_touch, so
+repair neither sizes, buffers nor removes them or their tie nets. They stay
+off the scan chains. Scan tests none of their faults, and the scan coverage
+figure leaves them out as tied faults. The record gives their count.
 
 A metal-only ECO has only the wiring layers to work in, so the layout keeps
 the global-route headroom of release 1.0: no overflow with 5% and with 10%
 of the tracks held back.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+``make spare-map`` writes *Trevally-VCS spare map* from the routed layout,
+with each group's place and its cells by function, and a digest of the base
+layers: every cell's master, place and orientation, taps and fill included.
+A metal-only ECO starts from a rebuild of release 1.2 whose digest equals
+the map's, so that its base layers are those of the delivered masks. It
+then works as follows:
+
+1. Pick the nearest group with the cells the fix needs.
+2. Lift dont_touch on those cells and nets, move their input pins from the
+   tie net to the signals, and connect their outputs.
+3. For a spare flop, connect its clock pin to the nearest leaf net of the
+   clock it needs, an ungated leaf unless the fix wants the gate, and give
+   it its reset through a spare gate. It stays off the chains, with SE and
+   SI on the tie. It can join a chain by metal (SE to ``scan_en``, SI from a
+   neighbour's output), and that new link then needs its shift-mode hold
+   checked.
+4. Route the changed nets incrementally and restore dont_touch. No
+   placement, repair, tie or fill step runs, so the frozen check's
+   ``base_layers`` holds.
 
 Revision field
 ~~~~~~~~~~~~~~
@@ -1216,12 +1253,14 @@ Revision field
 The revision byte of the ID register (ID[7:0]) comes from eight revision
 cells, one per bit. Each is a wrapper around a TIEHIx1 and a TIELOx1, placed
 side by side, of which only the one that gives the bit's value drives the
-output. The sixteen cells form one fixed group named ``revision``, placed
-next to the configuration registers before the timing-driven placement,
-and synthesis and repair keep both cells of each pair. A metal-only ECO
-changes a bit by moving the wrapper's output net from one cell to the other,
-within the group. Release 1.2 reads revision 0x02, for example, and an ECO
-that makes it 0x03 moves the net of bit 0 from its TIELO to its TIEHI.
+output. The wrapper's output is a live input of the ID read multiplexer,
+and synthesis keeps both cells of each pair and does not take the constant
+through the wrapper. The sixteen cells form one fixed group named
+``revision``, placed next to the configuration registers before the
+timing-driven placement. A metal-only ECO changes a bit by moving the
+wrapper's output net from one cell to the other, within the group, in the
+steps above. Release 1.2 reads revision 0x02, for example, and an ECO that
+makes it 0x03 moves the net of bit 0 from its TIELO to its TIEHI.
 
 Clock trees and offsets
 -----------------------
