@@ -66,6 +66,10 @@ module trevally_vcs #(
   logic [6:0]   fab_read_pointer;
   logic         error_vc;
   logic         error_credit;
+  logic         clear_request;
+  logic [1:0]   clear_mask;
+  logic         clear_acknowledge;
+  logic         overflow_clear;
 
   // Queue
   logic         head_valid;
@@ -171,7 +175,10 @@ module trevally_vcs #(
     .active_map        (active_map),
     .pool_size         (pool_size),
     .error_vc          (error_vc),
-    .error_credit      (error_credit)
+    .error_credit      (error_credit),
+    .clear_request     (clear_request),
+    .clear_mask        (clear_mask),
+    .clear_acknowledge (clear_acknowledge)
   );
 
   trv_ingress_fifo u_ingress_fifo (
@@ -285,6 +292,7 @@ module trevally_vcs #(
     .floor           (floor),
     .ratio           (ratio),
     .credit_overflow (credit_overflow),
+    .overflow_clear  (overflow_clear),
     .rtt             (rtt),
     .moves           (moves),
     .advertised      (advertised),
@@ -354,7 +362,11 @@ module trevally_vcs #(
     .vc_inflight     (vc_inflight),
     .vc_delay        (vc_delay),
     .error_vc        (error_vc),
-    .error_credit    (error_credit)
+    .error_credit    (error_credit),
+    .clear_request   (clear_request),
+    .clear_mask      (clear_mask),
+    .clear_acknowledge (clear_acknowledge),
+    .overflow_clear  (overflow_clear)
   );
 
 endmodule

@@ -52,12 +52,16 @@ module trv_cfg #(
   input  logic [15:0][7:0] vc_inflight,
   input  logic [15:0][11:0] vc_delay,
 
-  // Sticky errors from the fab domain
+  // Sticky errors from the fab domain, and their clears
   input  logic             error_vc,
-  input  logic             error_credit
+  input  logic             error_credit,
+  output logic             clear_request,
+  output logic [1:0]       clear_mask,
+  input  logic             clear_acknowledge,
+  output logic             overflow_clear
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5456_0100;
+  localparam logic [31:0] ID_VALUE = 32'h5456_0101;
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
 
@@ -137,6 +141,13 @@ module trv_cfg #(
   logic [1:0]  error_seen;
   logic [5:0]  status;
 
+  logic        write_status;
+  logic        error_clear_write;
+  logic        clear_pending;
+  logic        clear_sent;
+  logic        clear_seen;
+  logic        clear_done;
+
   // Pin registers
   always_ff @(posedge clk_cfg) begin
     awaddr_q <= cfg_awaddr[11:2];
@@ -155,7 +166,7 @@ module trv_cfg #(
   end
 
   // Write handshake
-  assign write_idle = !write_accept && !write_execute && !bvalid;
+  assign write_idle = !write_accept && !write_execute && !bvalid && !clear_pending;
 
   // The response valid falls on the edge that the master accepts it, so cfg_bready and cfg_rready
   // reach the valid registers through one gate rather than a pin register
@@ -170,8 +181,10 @@ module trv_cfg #(
       write_accept <= write_idle && awvalid_q && wvalid_q;
       write_execute <= write_accept;
       if (write_execute) begin
-        bvalid <= 1'b1;
+        bvalid <= !error_clear_write;
         cfg_bresp <= write_response;
+      end else if (clear_done) begin
+        bvalid <= 1'b1;
       end else if (cfg_bready) begin
         bvalid <= 1'b0;
       end
@@ -274,6 +287,52 @@ module trv_cfg #(
 
   always_ff @(posedge clk_cfg) begin
     pending_sum <= pending_total;
+  end
+
+  // Status clears. ERR_VC and ERR_CREDIT clear in the fab domain by a four-phase handshake, and
+  // the write responds once it is over. A request rises only while the acknowledge is low, so a
+  // handshake cut by a reset never completes a later one.
+  assign write_status = write_execute && write_word == STATUS_WORD && wstrb_q[0];
+  assign error_clear_write = write_status && (wdata_q[1] || wdata_q[2]);
+
+  trv_sync #(.WIDTH(1)) u_clear_acknowledge_sync (
+    .clk      (clk_cfg),
+    .data_in  (clear_acknowledge),
+    .data_out (clear_seen)
+  );
+
+  assign clear_done = clear_sent && !clear_seen;
+
+  always_ff @(posedge clk_cfg) begin
+    if (error_clear_write) begin
+      clear_mask <= {wdata_q[2], wdata_q[1]};
+    end
+  end
+
+  always_ff @(posedge clk_cfg or negedge cfg_reset_n) begin
+    if (!cfg_reset_n) begin
+      clear_pending <= 1'b0;
+      clear_request <= 1'b0;
+      clear_sent <= 1'b0;
+      overflow_clear <= 1'b0;
+    end else begin
+      overflow_clear <= write_status && wdata_q[3];
+      if (error_clear_write) begin
+        clear_pending <= 1'b1;
+      end else if (clear_done) begin
+        clear_pending <= 1'b0;
+      end
+      if (clear_pending && !clear_request && !clear_sent && !clear_seen) begin
+        clear_request <= 1'b1;
+      end else if (clear_request && clear_seen) begin
+        clear_request <= 1'b0;
+      end
+      if (clear_request && clear_seen) begin
+        clear_sent <= 1'b1;
+      end else if (clear_done) begin
+        clear_sent <= 1'b0;
+      end
+    end
   end
 
   // Status

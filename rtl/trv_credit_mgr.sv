@@ -36,6 +36,7 @@ module trv_credit_mgr #(
 
   // Status
   output logic                    credit_overflow,
+  input  logic                    overflow_clear,
   output logic [11:0]             rtt,
   output logic [15:0]             moves,
   output logic [8:0]              advertised,
@@ -45,6 +46,7 @@ module trv_credit_mgr #(
 );
 
   // Configuration copies
+  logic                     overflow_clear_last;
   logic              enable_setting;
   logic [15:0]       epoch_setting;
   logic [2:0]        gain_setting;
@@ -150,6 +152,12 @@ module trv_credit_mgr #(
     end
   end
 
+  // The clear from clk_cfg lasts two link cycles, and only its first one counts, so an overflow in
+  // the second is kept. An overflow at the clearing edge wins.
+  always_ff @(posedge clk_link) begin
+    overflow_clear_last <= overflow_clear;
+  end
+
   always_ff @(posedge clk_link) begin
     if (!link_reset_n) begin
       advertised_total <= '0;
@@ -158,6 +166,8 @@ module trv_credit_mgr #(
       advertised_total <= advertised_total + 13'(announce_count);
       if (|(pulse & saturated)) begin
         credit_overflow <= 1'b1;
+      end else if (overflow_clear && !overflow_clear_last) begin
+        credit_overflow <= 1'b0;
       end
     end
   end

@@ -32,9 +32,12 @@ module trv_fab_credit #(
   input  logic [15:0][7:0]     active_map,
   input  logic [7:0]           pool_size,
 
-  // Sticky errors
+  // Sticky errors and their clear from clk_cfg
   output logic                 error_vc,
-  output logic                 error_credit
+  output logic                 error_credit,
+  input  logic                 clear_request,
+  input  logic [1:0]           clear_mask,
+  output logic                 clear_acknowledge
 );
 
   localparam logic [6:0] SLOT_CAPACITY = 7'd64;
@@ -50,6 +53,9 @@ module trv_fab_credit #(
   logic                   accept;
   logic                   send_enable;
   logic [1:0]             error_sticky;
+  logic [1:0]             error_new;
+  logic                   clear_seen;
+  logic                   clear_edge;
 
   logic [6:0]             slot_owed;
   logic [6:0]             slot_held;
@@ -113,13 +119,33 @@ module trv_fab_credit #(
   assign write_flit = input_flit;
   assign write_header = input_header;
 
-  // Sticky errors, cleared by the block reset alone
+  // Clear handshake. The request is a level from clk_cfg, and the acknowledge follows it one
+  // register behind its synchronizer, so the clear acts at exactly one edge. None of the three is
+  // reset: they follow the request, which clk_cfg's reset clears.
+  trv_sync #(.WIDTH(1)) u_clear_request_sync (
+    .clk      (clk_fab),
+    .data_in  (clear_request),
+    .data_out (clear_seen)
+  );
+
+  always_ff @(posedge clk_fab) begin
+    clear_acknowledge <= clear_seen;
+  end
+
+  assign clear_edge = clear_seen && !clear_acknowledge;
+
+  // Sticky errors, cleared by the block reset and by the driver's clear. A new error at the
+  // clear edge wins.
+  assign error_new[0] = input_valid && vc_invalid;
+  assign error_new[1] = input_valid && (!slot_available || !kind_available);
+
   always_ff @(posedge clk_fab) begin
     if (fab_block_clear) begin
       error_sticky <= 2'b00;
-    end else if (input_valid) begin
-      error_sticky[0] <= error_sticky[0] || vc_invalid;
-      error_sticky[1] <= error_sticky[1] || !slot_available || !kind_available;
+    end else if (clear_edge) begin
+      error_sticky <= (error_sticky & ~clear_mask) | error_new;
+    end else begin
+      error_sticky <= error_sticky | error_new;
     end
   end
 

@@ -170,7 +170,7 @@ module fourstate_tb;
           #0.1ns;
           check_outputs("the read data");
         end while (cfg_rvalid !== 1'b1);
-        if (cfg_rdata !== 32'h5456_0100 || cfg_rresp !== 2'b00) begin
+        if (cfg_rdata !== 32'h5456_0101 || cfg_rresp !== 2'b00) begin
           $display("fourstate: ID read %h, response %b", cfg_rdata, cfg_rresp);
           unknown_count++;
         end
@@ -183,6 +183,51 @@ module fourstate_tb;
       begin
         #200ns;
         $display("fourstate: the ID read did not complete");
+        unknown_count++;
+      end
+    join_any
+    disable fork;
+
+    // One clear of the error bits: the clear handshake's synchronizers have no reset
+    @(negedge clk_cfg_out);
+    cfg_awaddr = 12'h008;
+    cfg_wdata = 32'h0000_000E;
+    cfg_wstrb = 4'hF;
+    cfg_awvalid = 1'b1;
+    cfg_wvalid = 1'b1;
+    cfg_bready = 1'b1;
+    fork
+      begin
+        do begin
+          @(posedge clk_cfg_out);
+          #0.1ns;
+          check_outputs("the clear's address");
+        end while (cfg_awready !== 1'b1);
+        @(posedge clk_cfg_out);
+        @(negedge clk_cfg_out);
+        cfg_awvalid = 1'b0;
+        cfg_wvalid = 1'b0;
+        cfg_awaddr = 'x;
+        cfg_wdata = 'x;
+        cfg_wstrb = 'x;
+        do begin
+          @(posedge clk_cfg_out);
+          #0.1ns;
+          check_outputs("the clear");
+        end while (cfg_bvalid !== 1'b1);
+        if (cfg_bresp !== 2'b00) begin
+          $display("fourstate: clear response %b", cfg_bresp);
+          unknown_count++;
+        end
+        repeat (8) begin
+          @(posedge clk_cfg_out);
+          #0.1ns;
+          check_outputs("the clear's response");
+        end
+      end
+      begin
+        #200ns;
+        $display("fourstate: the clear did not complete");
         unknown_count++;
       end
     join_any
