@@ -28,6 +28,20 @@ set_false_path -hold -from [get_cells *u_reset_ctrl.block_acknowledge*] -to [get
 set_max_delay 909 -ignore_clock_latency -from [get_cells {*u_region_map.active_map* *u_region_map.pool_size*}] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_cells {*u_region_map.active_map* *u_region_map.pool_size*}] -to [get_clocks clk_fab]
 
-# Sticky error bits into the status register: each only rises until the next block reset
+# Sticky error bits into the status register: between block resets each changes only at a new
+# error or at the clear edge of a STATUS write
 set_max_delay 909 -ignore_clock_latency -from [get_cells *u_fab_credit.error_sticky*] -to [get_cells *u_error_sync.stage1*]
 set_false_path -hold -from [get_cells *u_fab_credit.error_sticky*] -to [get_cells *u_error_sync.stage1*]
+
+# STATUS error-bit clear: request to the fabric side, a level that holds until the acknowledge has
+# come back, and the acknowledge back, a level that follows the request
+set_max_delay 909 -ignore_clock_latency -from [get_cells *u_cfg.clear_request*] -to [get_cells *u_fab_credit.u_clear_request_sync.stage1*]
+set_false_path -hold -from [get_cells *u_cfg.clear_request*] -to [get_cells *u_fab_credit.u_clear_request_sync.stage1*]
+set_max_delay 909 -ignore_clock_latency -from [get_cells *u_fab_credit.clear_acknowledge*] -to [get_cells *u_cfg.u_clear_acknowledge_sync.stage1*]
+set_false_path -hold -from [get_cells *u_fab_credit.clear_acknowledge*] -to [get_cells *u_cfg.u_clear_acknowledge_sync.stage1*]
+
+# Clear mask, taken by the error bits without a synchronizer. It loads only with a clear write, which
+# cannot start before the previous handshake has ended, and the error bits take it only while the
+# synchronized request is high, so it is still whenever it is read.
+set_max_delay 909 -ignore_clock_latency -from [get_cells *u_cfg.clear_mask*] -to [get_cells *u_fab_credit.error_sticky*]
+set_false_path -hold -from [get_cells *u_cfg.clear_mask*] -to [get_cells *u_fab_credit.error_sticky*]

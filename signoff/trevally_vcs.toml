@@ -81,7 +81,23 @@ reason = "The active reserve map and pool size load only while the block-reset r
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fab_credit.error_sticky"]
-reason = "Sticky error bits, which only rise between block resets, read in the status register through a synchronizer."
+reason = "Sticky error bits, read in the status register through a synchronizer. Between block resets they change only at a new error or at the clear edge of the driver's clear."
+
+# Clear handshake of the error bits between clk_cfg and clk_fab
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.clear_request"]
+reason = "Clear request, a level that holds until the synchronized acknowledge has come back."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.clear_mask"]
+reason = "The clear mask loads only with a clear write, which cannot start before the previous handshake has ended, and the error bits take it only at the clear edge, which the synchronized request selects."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fab_credit.clear_acknowledge"]
+reason = "Clear acknowledge, a level that follows the synchronized request one register behind."
 
 # AXI bits that no register uses
 [[allow]]
