@@ -4,6 +4,7 @@
     "rtl/trv_sync.sv",
     "rtl/trv_reset_sync.sv",
     "rtl/trv_clock_gate.sv",
+    "rtl/trv_revision_bit.sv",
     "rtl/trv_clock_div.sv",
     "rtl/trv_ram_64x576.sv",
     "rtl/trv_ram_128x576.sv",

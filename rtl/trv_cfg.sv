@@ -61,7 +61,9 @@ module trv_cfg #(
   output logic             overflow_clear
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5456_0101;
+  // ID: the fixed part, and the revision byte from metal-programmable cells
+  localparam logic [23:0] ID_FIXED = 24'h5456_01;
+  localparam logic [7:0]  REVISION = 8'h02;
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
 
@@ -140,6 +142,8 @@ module trv_cfg #(
   logic        map_pending;
   logic [1:0]  error_seen;
   logic [5:0]  status;
+
+  logic [7:0]  revision;
 
   logic        write_status;
   logic        error_clear_write;
@@ -378,6 +382,13 @@ module trv_cfg #(
     end
   end
 
+  // Revision byte
+  for (genvar k = 0; k < 8; k++) begin : g_revision
+    trv_revision_bit #(.VALUE(REVISION[k])) u_revision_bit (
+      .value (revision[k])
+    );
+  end
+
   // Read decode
   assign read_word = araddr_q[11:2];
   assign read_index = read_word[3:0];
@@ -389,7 +400,7 @@ module trv_cfg #(
     read_from_link = 1'b0;
     read_mapped = 1'b1;
     case (read_word)
-      ID_WORD: local_mux = ID_VALUE;
+      ID_WORD: local_mux = {ID_FIXED, revision};
       CONTROL_WORD: local_mux = {31'd0, realloc_stored};
       EPOCH_WORD: local_mux = {16'd0, epoch_stored};
       GAIN_WORD: local_mux = {29'd0, gain_stored};

@@ -26,7 +26,7 @@ package trv_ref_model_pkg;
   localparam logic [11:0] ADDR_VCSTAT = 12'h100;
   localparam logic [11:0] ADDR_ACTIVE = 12'h140;
 
-  localparam logic [31:0] ID_VALUE = 32'h5456_0101;
+  localparam logic [31:0] ID_VALUE = 32'h5456_0102;
 
   // STATUS bits
   localparam int STATUS_MAP_PENDING = 0;

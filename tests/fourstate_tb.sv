@@ -170,7 +170,7 @@ module fourstate_tb;
           #0.1ns;
           check_outputs("the read data");
         end while (cfg_rvalid !== 1'b1);
-        if (cfg_rdata !== 32'h5456_0101 || cfg_rresp !== 2'b00) begin
+        if (cfg_rdata !== 32'h5456_0102 || cfg_rresp !== 2'b00) begin
           $display("fourstate: ID read %h, response %b", cfg_rdata, cfg_rresp);
           unknown_count++;
         end
