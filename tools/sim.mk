@@ -10,7 +10,7 @@ FOURSTATE_BENCH ?= tests/fourstate_tb.sv
 
 # Kit cells that the RTL instantiates, with the primitives they use
 SIM_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SIM_CELLS := $(addprefix -v $(SIM_CELL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v \
+SIM_CELLS := $(addprefix -v $(SIM_CELL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
   asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
 
 # $(call fourstate_run,DIR,RTL FILES): exit 0 only when the bench ends with FOURSTATE PASS

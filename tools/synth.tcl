@@ -41,6 +41,10 @@ set_design_rules -keep_macros
 read_rtl -top trevally_vcs $rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Both tie cells of every revision bit stay, also the one whose output is open, so that a metal-only
+# change can flip the bit by moving its net to the other cell
+set_dont_touch [get_cells {u_cfg.g_revision*.u_revision_bit.u_tie_high u_cfg.g_revision*.u_revision_bit.u_tie_low}]
+
 # Case analysis here cuts only the paths that start at scan_mode, so the reset pins would still reach
 # registers and outputs through the synchronizers' scan bypass, which is dead while scan_mode is 0.
 # Only their paths to the synchronizers' asynchronous pins stay bounded.
