@@ -21,18 +21,6 @@ define pnr_stage
 	@grep -hE "^(floorplan|pins|scan|place|cts|route|eco):" $(PD_DIR)/logs/$(1).log || true
 endef
 
-# The functional ECO stage: $(call pnr_eco_stage,NAME) runs flow/NAME.tcl on the routed release 1.0
-# layout and writes into the ECO's folder.
-define pnr_eco_stage
-	@mkdir -p $(ECO_PD_DIR)/logs
-	FLOW_HOME=$(FLOW_HOME) PD_DIR=$(ECO_PD_DIR) ECO_START=$(abspath $(PD_DIR)/6_eco.odb) \
-	  ECO_CONES=$(ECO_PD_DIR)/cones.tcl ECO_SDC=$(ECO_SDC) ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF) \
-	  FLOW_NETLIST=$(ECO_SYNTH_DIR)/trevally_vcs.v FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=$(PNR_HOOKS) \
-	  taskset -c $(PNR_CPUS) $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit -log $(ECO_PD_DIR)/logs/$(1).log flow/$(1).tcl \
-	  > /dev/null 2>&1 || { grep -E "Error|ERROR" $(ECO_PD_DIR)/logs/$(1).log | tail -n 20; exit 1; }
-	@grep -h "^eco:" $(ECO_PD_DIR)/logs/$(1).log || true
-endef
-
 # Picture of a DEF: $(call layout_image,DEF,PNG)
 define layout_image
 	@mkdir -p $(PD_DIR)/logs $(PD_DIR)/.xdg && chmod 700 $(PD_DIR)/.xdg
