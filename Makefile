@@ -5,15 +5,6 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 SIGNOFF_CONFIG := signoff/trevally_vcs.toml
 
-# Release 1.1, a functional ECO on the routed layout of release 1.0
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_PD_DIR := $(ECO_DIR)/pd
-ECO_SIGNOFF_CONFIG := signoff/trevally_vcs_eco.toml
-ECO_STAMPS := $(ECO_DIR)/stamps
-ECO_SDC := eco/clear_crossing.sdc
-
 .DEFAULT_GOAL := all
 
 include $(sort $(wildcard tools/*.mk))
@@ -25,7 +16,7 @@ FLOW_SDC ?= constraints/flow.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 STAMPS := $(PD_DIR)/stamps
 
-.PHONY: all synth floorplan pdn scan place cts route eco gds image image-final doc-picture doc-picture-eco check-floorplan \
+.PHONY: all synth floorplan pdn scan place cts route eco gds image image-final doc-picture check-floorplan \
   check-floorplan-bad ci-flow ci early signoff signoff-own clean-pd FORCE
 
 all: place image check-floorplan
@@ -116,27 +107,19 @@ gds: $(PD_DIR)/final.gds
 
 # Hand-off views for chip integration, from the routed layout and the sign-off's extracted wires.
 # Those must be of this layout, so the sign-off's own copy of the DEF is compared first.
-# RELEASE=1.1 (the default) gives the views of the ECO's layout, RELEASE=1.0 those of release 1.0.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
+# This checkout builds release 1.2 alone. Releases 1.0 and 1.1 are built from commit 4e0c029.
+RELEASE ?= 1.2
+ifneq ($(RELEASE),1.2)
+$(error RELEASE can only be 1.2 in this checkout)
+endif
 VIEWS_PD_DIR := $(PD_DIR)
 VIEWS_DB := 6_eco.odb
 VIEWS_STAMP := $(STAMPS)/views.sha256
 VIEWS_SIGNOFF := $(BUILD)/signoff/trevally_vcs
 VIEWS_EXTRA_SDC :=
-else ifeq ($(RELEASE),1.1)
-VIEWS_PD_DIR := $(ECO_PD_DIR)
-VIEWS_DB := 7_function.odb
-VIEWS_STAMP := $(ECO_STAMPS)/views.sha256
-VIEWS_SIGNOFF := $(BUILD)/signoff/trevally_vcs_eco
-VIEWS_EXTRA_SDC := $(ECO_SDC)
-else
-$(error RELEASE is 1.0 or 1.1)
-endif
 VIEWS_DIR := $(BUILD)/views/$(RELEASE)
 VIEWS_WORK := $(VIEWS_PD_DIR)/views
 VIEWS_PARASITICS := $(VIEWS_SIGNOFF)/parasitics
-PARASITICS_DIR ?= $(BUILD)/signoff/trevally_vcs/parasitics
 VIEWS := $(addprefix $(VIEWS_DIR)/trevally_vcs,.gds .lef .v .sdc _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib \
   _ss.spef _ff.spef)
 VIEWS_INPUTS := flow/settings.tcl flow/views.tcl flow/forwarded_clock.py $(CONSTRAINTS) $(VIEWS_EXTRA_SDC) \
@@ -246,11 +229,6 @@ image-final: $(PD_DIR)/final.png
 doc-picture: $(PD_DIR)/final.png
 	convert $< -resize 360x -colors 128 doc/layout.png
 
-# The ECO's picture: its added and removed cells over the routed layout of release 1.1, committed
-doc-picture-eco: $(ECO_PD_DIR)/final.def $(PD_DIR)/final.def scripts/eco_picture.py
-	python3 scripts/eco_picture.py --before $(PD_DIR)/final.def --after $(ECO_PD_DIR)/final.def \
-	  $(addprefix --lef ,$(filter-out %_tech_1x_201209.lef,$(GDS_LEFS))) --out doc/layout_eco.png
-
 check-floorplan: $(PD_DIR)/placed.def
 	$(call layout_check,scripts/check_floorplan.tcl,$<)
 
@@ -276,8 +254,6 @@ ci:
 	$(MAKE) ci-tools
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(BUILD)/signoff/ci
-	$(MAKE) eco-source
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci_eco
 	$(MAKE) ci-flow
 	$(MAKE) ci-equivalence
 	$(MAKE) early
@@ -285,100 +261,21 @@ ci:
 	$(MAKE) check-floorplan-bad
 
 # Sign-off
-# Everything is built again from the sources, to GDS with the ECO stage, before the whole run of
-# release 1.0. Release 1.1 is then built on that layout and its sign-off's wires, and signed off in
-# turn. The project's own checks run after each run whatever its verdict, and any failure fails the
-# target. SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
+# Everything is built again from the sources, to GDS through the timing ECO stage, before the whole
+# run. The project's own checks run after it whatever its verdict, and any failure fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(SYNTH_DIR) $(PD_DIR) $(ECO_DIR)
+	rm -rf $(SYNTH_DIR) $(PD_DIR)
 	$(MAKE) gds image-final
 	rm -f $(BUILD)/signoff.failed
 	$(SIGNOFF_PIN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 	$(MAKE) signoff-own || touch $(BUILD)/signoff.failed
-	$(MAKE) signoff-eco || touch $(BUILD)/signoff.failed
 	@test ! -e $(BUILD)/signoff.failed
 
 # The project's own checks of the targets that the sign-off command does not measure
 signoff-own:
-
-# Release 1.1: functional ECO
-# The patches in eco/ are applied in this order to a copy of the sources, which is then synthesized
-# with the same script. The ECO stage brings the changed registers' cones of that netlist into the
-# routed release 1.0 layout. The release 1.0 sources, constraints and layout scripts stay as they are,
-# so the stages above still rebuild release 1.0.
-ECO_PATCHES := $(wildcard eco/w1c_rtl.patch eco/w1c_bench.patch)
-ECO_REGISTERS := eco/w1c_registers.txt
-ECO_SOURCE_INPUTS := design.json $(sort $(shell find rtl tb tests -type f)) $(ECO_PATCHES) scripts/eco_source.py
-# Parasitics of release 1.0 from its sign-off run, which times the start of the ECO
-ECO_SPEF_SS ?= $(PARASITICS_DIR)/SS.spef
-ECO_SPEF_FF ?= $(PARASITICS_DIR)/FF.spef
-ECO_LAYOUT_INPUTS := $(COMMON_INPUTS) $(ECO_SDC) $(ECO_REGISTERS) $(PD_DIR)/6_eco.odb $(PD_DIR)/final.v $(FLOW_NETLIST) \
-  $(ECO_SYNTH_DIR)/trevally_vcs.v $(ECO_SPEF_SS) $(ECO_SPEF_FF) flow/eco_function.tcl scripts/eco_cones.py \
-  flow/report_timing.tcl $(PNR_HOOKS)
-
-.PHONY: eco-source eco-synth eco-layout eco-gds signoff-eco signoff-own-eco
-
-$(ECO_STAMPS)/%.sha256: FORCE
-	@mkdir -p $(@D)
-	@{ echo "$(PNR_VERSION)"; sha256sum $(sort $(filter-out FORCE,$^)); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_STAMPS)/source.sha256: $(ECO_SOURCE_INPUTS)
-$(ECO_STAMPS)/layout.sha256: $(ECO_LAYOUT_INPUTS)
-
-$(ECO_SRC)/design.json: $(ECO_STAMPS)/source.sha256
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -a rtl tb tests design.json $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "patch -p1 < $$patch"; \
-	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
-	done
-	python3 scripts/eco_source.py $@ --prefix $(ECO_SRC)
-
-eco-source: $(ECO_SRC)/design.json
-eco-synth: $(ECO_SYNTH_DIR)/trevally_vcs.v
-
-# The sign-off's parasitics of release 1.0, extracted only when they are missing or older than its layout
-$(ECO_SPEF_SS) $(ECO_SPEF_FF) &: $(PD_DIR)/final.def
-	$(SIGNOFF_PIN) signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(SIGNOFF_JOBS) --out $(PARASITICS_DIR)/..
-
-# The parasitics must be of the release 1.0 layout that the ECO starts from.
-$(ECO_PD_DIR)/7_function.odb $(ECO_PD_DIR)/final.def $(ECO_PD_DIR)/final.v &: $(ECO_STAMPS)/layout.sha256
-	@cmp -s $(dir $(ECO_SPEF_SS))../layout/final.def $(PD_DIR)/final.def || \
-	  { echo "eco: $(dir $(ECO_SPEF_SS)) holds the wires of another layout"; exit 1; }
-	@mkdir -p $(ECO_PD_DIR)
-	python3 scripts/eco_cones.py --start $(FLOW_NETLIST) --patched $(ECO_SYNTH_DIR)/trevally_vcs.v \
-	  --layout $(PD_DIR)/final.v --changed $(ECO_REGISTERS) --lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	  --lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	  --lef $(KIT_DIR)/lef/fakeregfile_64x64.lef --lef $(KIT_DIR)/lef/fakeregfile_128x64.lef \
-	  --out $(ECO_PD_DIR)/cones.tcl
-	$(call pnr_eco_stage,eco_function)
-
-$(ECO_PD_DIR)/final.gds: $(ECO_PD_DIR)/7_function.odb $(ECO_PD_DIR)/final.def flow/stream_gds.py
-	$(call stream_gds,$(ECO_PD_DIR)/final.def,$@)
-
-eco-layout: $(ECO_PD_DIR)/7_function.odb
-eco-gds: $(ECO_PD_DIR)/final.gds
-
-# ECO sign-off, then the project's own checks on the ECO's layout, netlist and patched RTL
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/trevally_vcs_eco
-ECO_OWN_VARS = SCAN_NETLIST=$(ECO_PD_DIR)/final.v LAYOUT_DEF=$(ECO_PD_DIR)/final.def \
-  LAYOUT_SPEF=$(ECO_PD_DIR)/final.spef DV_DIR=$(ECO_DIR)/dv SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
-  CHECK_EXTRA_SDC=$(ECO_SDC) SKEW_SCHEDULE_DOC=$(ECO_DIR)/skew_schedule.rst \
-  FOURSTATE_DIR=$(ECO_DIR)/dv/fourstate FOURSTATE_BENCH=$(ECO_SRC)/tests/fourstate_tb.sv \
-  RTL_FILES="$(shell test -f $(ECO_SRC)/design.json && python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')"
-
-signoff-eco: $(ECO_PD_DIR)/final.gds
-	rm -f $(ECO_DIR)/signoff.failed
-	$(SIGNOFF_PIN) signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(ECO_DIR)/signoff.failed
-	$(MAKE) --no-print-directory signoff-own-eco
-	@test ! -e $(ECO_DIR)/signoff.failed
-
-signoff-own-eco: $(ECO_PD_DIR)/final.gds
-	$(MAKE) --no-print-directory signoff-own $(ECO_OWN_VARS)
 
 clean-pd:
 	rm -rf $(PD_DIR)
