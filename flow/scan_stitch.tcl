@@ -108,9 +108,15 @@ foreach inst $flops {
     lappend first_stages [$inst getName]
   }
 }
+# A first stage that loads a register of another clock straight is the sending register of
+# that register's own synchronizer, such as an error bit that a clear from clk_cfg also writes, so
+# only a register of the same clock counts as its second stage.
 foreach inst $flops {
   set source [source_inst [$inst findITerm D]]
-  if {$source ne "NULL" && [$source getName] in $first_stages} {
+  if {$source eq "NULL" || [$source getName] ni $first_stages} {
+    continue
+  }
+  if {[dict get $domain_of [$source getName]] eq [dict get $domain_of [$inst getName]]} {
     dict set second_stage_of [$source getName] [$inst getName]
   }
 }
