@@ -14,7 +14,9 @@ proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
 }
 
-# The generated clock clk_cfg is defined on this cell's output, so it keeps its name and size.
+# The generated clock clk_cfg is defined on the clock select's output, so it keeps its name and size.
+# The revision bits' tie cells stay as they are, also the one whose output is open, so that a
+# metal-only change can move a bit's net to the other cell.
 foreach pattern $floorplan(dont_touch) {
   foreach inst [get_cells -quiet -hierarchical $pattern] {
     set_dont_touch $inst

@@ -235,9 +235,9 @@ foreach chain $chain_members {
   incr index
 }
 
-# Tie cells left without loads
+# Tie cells left without loads, but for those under dont_touch
 foreach inst [$block getInsts] {
-  if {![regexp {^TIE} [[$inst getMaster] getName]]} {
+  if {![regexp {^TIE} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
     continue
   }
   set loads 0

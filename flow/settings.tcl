@@ -63,7 +63,7 @@ set floorplan(halo_y) 0.54
 set floorplan(pin_side_keepout) 1.08
 set floorplan(macro_gap_y) 1.08
 set floorplan(tap_distance) 25
-set floorplan(dont_touch) {*u_clock_select}
+set floorplan(dont_touch) {*u_clock_select *u_revision_bit.u_tie_high *u_revision_bit.u_tie_low}
 
 # Macro columns, west to east
 # Each entry: column name, macro master, instance count, orientation, pin side after orientation.
