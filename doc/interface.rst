@@ -538,10 +538,12 @@ Addresses are byte addresses. Reset values are read after a power-up reset.
    * - 0x000
      - ID
      - RO
-     - 0x5456_0100 (1.0), 0x5456_0101 (1.1)
+     - 0x5456_0100 (1.0), 0x5456_0101 (1.1), 0x5456_0102 (1.2)
      -
      - fixed. [15:0] give the release, so that a driver can tell whether
-       STATUS[3:1] clear by writing 1.
+       STATUS[3:1] clear by writing 1. From release 1.2, [7:0] is the
+       revision byte, and each of its bits comes from a metal-programmable
+       cell, so a metal-only revision can change it.
    * - 0x004
      - CONTROL
      - RW

@@ -639,8 +639,8 @@ ERR_CREDIT and STATUS[3] CREDIT_OVF are write-one-to-clear. A STATUS write
 with ``cfg_wstrb[0]`` set clears each of the three bits whose data bit is 1,
 and a data bit of 0 leaves its bit as it is. The other STATUS bits stay
 read-only, and a write without ``cfg_wstrb[0]`` clears nothing. The block
-resets still clear the bits as before. Release 1.1 is built as an ECO on the
-routed layout of release 1.0, so the change is kept small.
+resets still clear the bits as before. The function came with release 1.1,
+and from release 1.2 it is part of the RTL itself.
 
 CREDIT_OVF lives in the link domain, which is synchronous to clk_cfg. The
 write registers a one-cycle clear on clk_cfg, at the same edge at which the
@@ -901,8 +901,7 @@ read and a write of one address on one edge. Each run is selected with
        a pool flit without a pool credit (ERR_CREDIT set, sticky, cleared by
        a block reset).
 
-The bench of release 1.1 is the same bench with the clear cases added to six
-runs, as a patch beside the RTL's:
+From release 1.1 six of the runs also cover the clears:
 
 .. list-table::
    :header-rows: 1
@@ -911,7 +910,7 @@ runs, as a patch beside the RTL's:
    * - Run
      - Adds
    * - axi
-     - ID 0x5456_0101, STATUS writes of 0, without strobe 0 and to the
+     - ID 0x5456_0102, STATUS writes of 0, without strobe 0 and to the
        read-only bits, and rst_cfg_n asserted at each cycle of an ERR clear
        with a clear in the first cycle after release
    * - credit
