@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Writes cell modules for the scan simulation: LVT and SLVT names that instantiate the kit's RVT
-models, and the kit's flip-flops and clock gates with a clock-to-output delay."""
+"""Writes cell modules for gate-level simulation: LVT and SLVT names that instantiate the kit's RVT
+models, and the kit's flip-flops and clock gates with a clock-to-output delay. With --kit-flops the
+flip-flops and clock gates are LVT and SLVT names of the kit's own models too."""
 
 import re
 import sys
@@ -34,10 +35,13 @@ def family(base):
 
 
 def main():
-    if len(sys.argv) < 3:
-        print("usage: cell_aliases.py OUT.v KIT_MODEL.v...")
+    arguments = sys.argv[1:]
+    kit_flops = "--kit-flops" in arguments
+    arguments = [argument for argument in arguments if argument != "--kit-flops"]
+    if len(arguments) < 2:
+        print("usage: cell_aliases.py [--kit-flops] OUT.v KIT_MODEL.v...")
         return 1
-    output, models = sys.argv[1], sys.argv[2:]
+    output, models = arguments[0], arguments[1:]
     header = re.compile(r"^\s*module\s+(\w+)_ASAP7_75t_R\s*(?:\(([^)]*)\))?\s*;", re.M)
     declaration = re.compile(r"^\s*(input|output)\s+([^;]+);", re.M)
 
@@ -48,11 +52,12 @@ def main():
             text = model.read()
         for match in header.finditer(text):
             base = match.group(1)
-            if family(base):
-                timed.add(base)
-                continue
-            if "_SEQ_" in path:
-                continue
+            if not kit_flops:
+                if family(base):
+                    timed.add(base)
+                    continue
+                if "_SEQ_" in path:
+                    continue
             ports = [port.strip() for port in (match.group(2) or "").split(",") if port.strip()]
             body = text[match.end():text.find("endmodule", match.end())]
             directions = {}

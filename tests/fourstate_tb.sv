@@ -88,6 +88,12 @@ module fourstate_tb;
   assign control = {phy_tx_valid, fab_credit, fab_vc_credit, fab_pool_credit,
                     cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_rvalid};
 
+  // A netlist with a changed revision byte gives its own ID.
+  logic [31:0] expected_id;
+  initial begin
+    if (!$value$plusargs("expected_id=%h", expected_id)) expected_id = 32'h5456_0102;
+  end
+
   int unknown_count;
   realtime first_unknown;
   logic clk_cfg_seen_high;
@@ -170,10 +176,8 @@ module fourstate_tb;
           #0.1ns;
           check_outputs("the read data");
         end while (cfg_rvalid !== 1'b1);
-        if (cfg_rdata !== 32'h5456_0102 || cfg_rresp !== 2'b00) begin
-          $display("fourstate: ID read %h, response %b", cfg_rdata, cfg_rresp);
-          unknown_count++;
-        end
+        $display("fourstate: ID read %h, response %b, expected %h", cfg_rdata, cfg_rresp, expected_id);
+        if (cfg_rdata !== expected_id || cfg_rresp !== 2'b00) unknown_count++;
         repeat (8) begin
           @(posedge clk_cfg_out);
           #0.1ns;
