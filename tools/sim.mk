@@ -3,6 +3,7 @@ BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 SIM := poppy
 SIM_SEED ?= 1
+SIM_THREADS ?= 4
 FOURSTATE_DIR ?= $(BUILD)/dv/fourstate
 FOURSTATE_BAD_DIR := $(BUILD)/dv/fourstate_bad
 SIM_MACRO_MODELS := tb/models/fakeregfile_64x64.sv tb/models/fakeregfile_128x64.sv
@@ -17,8 +18,8 @@ SIM_CELLS := $(addprefix -v $(SIM_CELL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap
 define fourstate_run
 	@mkdir -p $(1)
 	@printf '%s\n' $(SIM_MACRO_MODELS) $(2) $(FOURSTATE_BENCH) > $(1)/files.f
-	$(SIM) sim -nospecify --timescale 1ns/1ps $(SIM_CELLS) -f $(1)/files.f --top fourstate_tb \
-	  --seed $(SIM_SEED) > $(1)/run.log 2>&1; status=$$?; \
+	$(SIM) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_CELLS) -f $(1)/files.f \
+	  --top fourstate_tb --seed $(SIM_SEED) > $(1)/run.log 2>&1; status=$$?; \
 	  grep -E "^(fourstate|FOURSTATE)" $(1)/run.log; \
 	  test $$status -eq 0 && test "$$(grep -E '^FOURSTATE (PASS|FAIL)' $(1)/run.log | tail -n 1)" = "FOURSTATE PASS"
 endef
@@ -37,3 +38,17 @@ fourstate-bad:
 	  echo "fourstate passed a register without reset"; exit 1; \
 	fi
 	@grep -E "unknown|FOURSTATE FAIL" $(FOURSTATE_BAD_DIR)/make.log
+
+# Netlists take the kit's model of every cell, LVT and SLVT names included.
+SIM_NETLIST_MODELS := $(addprefix $(SIM_CELL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+
+# $(call fourstate_netlist,DIR,NETLIST,ID): one shell command, which runs the bench on a netlist and
+# succeeds only when it ends with FOURSTATE PASS, having read ID (eight hex digits) from the ID register
+fourstate_netlist = { mkdir -p $(1) && \
+  python3 scripts/cell_aliases.py --kit-flops $(1)/cell_aliases.v $(SIM_NETLIST_MODELS) > $(1)/aliases.log && \
+  printf '%s\n' $(SIM_MACRO_MODELS) $(1)/cell_aliases.v $(2) $(FOURSTATE_BENCH) > $(1)/files.f && \
+  { $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) $(addprefix -v ,$(SIM_NETLIST_MODELS)) \
+      -f $(1)/files.f --top fourstate_tb --seed $(SIM_SEED) +expected_id=$(3) > $(1)/run.log 2>&1; status=$$?; \
+    grep -E "^(fourstate|FOURSTATE)" $(1)/run.log; \
+    test $$status -eq 0 && test "$$(grep -E '^FOURSTATE (PASS|FAIL)' $(1)/run.log | tail -n 1)" = "FOURSTATE PASS"; }; }
