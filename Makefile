@@ -259,6 +259,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) revision-check REVISION_NETLIST=$(PD_DIR)/placed.v
 
 # Sign-off
 # Everything is built again from the sources, to GDS through the timing ECO stage, before the whole

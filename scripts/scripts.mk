@@ -1,4 +1,4 @@
-# Own checks beside sign-off: scan shift, target figures and the skew schedule
+# Own checks beside sign-off: scan shift, revision cells, target figures and the skew schedule
 BUILD ?= build
 PD_DIR ?= $(BUILD)/pd
 FLOW_HOME ?= /opt/orfs/flow
@@ -28,8 +28,8 @@ define layout_run
 	  grep -qE "^(TARGETS|SCHEDULE) PASS" $(4) && exit $$status; exit 1
 endef
 
-.PHONY: scan-shift scan-shift-bad check-targets check-targets-bad skew-schedule skew-schedule-bad \
-  signoff-own signoff-own-bad offset-trial
+.PHONY: scan-shift scan-shift-bad revision-check check-targets check-targets-bad \
+  skew-schedule skew-schedule-bad signoff-own signoff-own-bad offset-trial
 
 # Scan shift through every chain of the netlist
 scan-shift:
@@ -44,6 +44,27 @@ scan-shift-bad:
 	  echo "scan shift passed a flop without clock"; exit 1; \
 	fi
 	@grep -E "FAIL" $(DV_DIR)/scan_bad/check.log
+
+# Revision cells: every bit's net is live, and moving bit 0 to its tie-high cell, as a metal-only
+# ECO would, makes the ID register read revision 0x03 in place of 0x02. Every part runs even when
+# an earlier one fails.
+REVISION_NETLIST ?= $(PD_DIR)/final.v
+REVISION_DIR ?= $(DV_DIR)/revision
+revision-check:
+	@test -f $(REVISION_NETLIST) || { echo "revision-check: FAIL: no netlist $(REVISION_NETLIST)"; exit 1; }
+	@rm -rf $(REVISION_DIR) && mkdir -p $(REVISION_DIR)
+	@failed=""; \
+	CHECK_NETLIST=$(REVISION_NETLIST) FLOW_HOME=$(FLOW_HOME) \
+	  $(STA_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_revision.tcl \
+	  > $(REVISION_DIR)/cells.log 2>&1; \
+	grep -E "^(revision:|REVISION)" $(REVISION_DIR)/cells.log; \
+	grep -qx "REVISION PASS" $(REVISION_DIR)/cells.log || failed="$$failed cells"; \
+	$(call fourstate_netlist,$(REVISION_DIR)/unmoved,$(REVISION_NETLIST),54560102) || failed="$$failed unmoved"; \
+	python3 tests/cases/move_revision_bit.py $(REVISION_NETLIST) $(REVISION_DIR)/moved.v 0 --from low \
+	  || failed="$$failed move"; \
+	$(call fourstate_netlist,$(REVISION_DIR)/moved,$(REVISION_DIR)/moved.v,54560103) || failed="$$failed moved"; \
+	if [ -n "$$failed" ]; then echo "revision-check: FAIL:$$failed"; exit 1; fi; \
+	echo "revision-check: PASS"
 
 # Skew, insertion delay, offsets, hold buffers, Vt mix and utilization, at each corner
 check-targets:
