@@ -28,7 +28,7 @@ define layout_run
 	  grep -qE "^(TARGETS|SCHEDULE) PASS" $(4) && exit $$status; exit 1
 endef
 
-.PHONY: scan-shift scan-shift-bad revision-check check-targets check-targets-bad \
+.PHONY: scan-shift scan-shift-bad revision-check revision-check-bad check-targets check-targets-bad \
   skew-schedule skew-schedule-bad signoff-own signoff-own-bad offset-trial
 
 # Scan shift through every chain of the netlist
@@ -65,6 +65,20 @@ revision-check:
 	$(call fourstate_netlist,$(REVISION_DIR)/moved,$(REVISION_DIR)/moved.v,54560103) || failed="$$failed moved"; \
 	if [ -n "$$failed" ]; then echo "revision-check: FAIL:$$failed"; exit 1; fi; \
 	echo "revision-check: PASS"
+
+# A netlist whose logic takes bit 0 as a constant must fail both on the net and on the moved read.
+REVISION_BAD_DIR := $(DV_DIR)/revision_bad
+revision-check-bad:
+	@mkdir -p $(REVISION_BAD_DIR)
+	python3 tests/cases/unload_revision_bit.py $(REVISION_NETLIST) $(REVISION_BAD_DIR)/netlist.v 0
+	@if $(MAKE) --no-print-directory revision-check REVISION_NETLIST=$(REVISION_BAD_DIR)/netlist.v \
+	    REVISION_DIR=$(REVISION_BAD_DIR)/run > $(REVISION_BAD_DIR)/check.log 2>&1; then \
+	  echo "revision check passed a bit whose net has no load"; exit 1; \
+	fi
+	@grep -E "^revision: FAIL bit 0 " $(REVISION_BAD_DIR)/check.log || \
+	  { echo "revision check did not fail bit 0's net"; exit 1; }
+	@grep -E "^fourstate: ID read 54560102, .*expected 54560103" $(REVISION_BAD_DIR)/check.log || \
+	  { echo "revision check did not fail the moved read"; exit 1; }
 
 # Skew, insertion delay, offsets, hold buffers, Vt mix and utilization, at each corner
 check-targets:
@@ -123,7 +137,7 @@ offset-trial:
 	  $(OFFSET_TRIALS)
 
 # Every own check runs, and the target fails if any of them does.
-OWN_CHECKS := scan-shift fourstate check-targets skew-schedule
+OWN_CHECKS := scan-shift fourstate revision-check check-targets skew-schedule
 signoff-own:
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
