@@ -68,7 +68,7 @@ proc read_constraints {files} {
   foreach file $files {
     read_sdc $file
   }
-  # A release's own additions to the constraints (release 1.1: the error-bit clears)
+  # Constraints read after the mode's own, such as an ECO's
   foreach file [split $::env(VIEWS_EXTRA_SDC)] {
     if {$file ne ""} {
       read_sdc [file normalize $file]
