@@ -11,6 +11,11 @@ source [file join [file dirname [info script]] pin_sides.tcl]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   -corner_avoidance 4 -min_distance 1 -min_distance_in_tracks
 
+# A first placement shows where the units lie, and the spare cells are fixed there before the
+# design is placed around them.
+global_placement -timing_driven -routability_driven -density $place(density)
+source [file join [file dirname [info script]] spares.tcl]
+
 global_placement -timing_driven -routability_driven -density $place(density)
 
 source [file join [file dirname [info script]] scan_stitch.tcl]

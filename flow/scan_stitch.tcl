@@ -44,10 +44,14 @@ foreach clock [lreverse $clock_order] {
   }
 }
 
+# Spare flops have their clock tied off and stay out of the chains.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set name [$inst getName]
+    if {[string match $spares(prefix)* $name]} {
+      continue
+    }
     if {![dict exists $domain_of $name]} {
       error "scan: $name has no clock"
     }
@@ -229,9 +233,9 @@ foreach chain $chain_members {
   incr index
 }
 
-# Tie cells left without loads
+# Tie cells left without loads, but for those under dont_touch
 foreach inst [$block getInsts] {
-  if {![regexp {^TIE} [[$inst getMaster] getName]]} {
+  if {![regexp {^TIE} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
     continue
   }
   set loads 0

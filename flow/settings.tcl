@@ -121,6 +121,73 @@ set place(density) 0.62
 set place(setup_margin) 0.0
 set place(max_utilization) 80
 
+# Spare cells
+# Later fixes must be metal-only, so the spares are placed with the first placement. A control group
+# sits on every point of a diamond lattice whose diamond holds a register of a control unit, and a
+# datapath group wherever a cell is farther from every spare buffer than the buffer radius. Both
+# radii are measured on the preliminary placement and stay below the bars for the routed layout,
+# which leave room for the cells that the final placement moves.
+set spares(prefix) spare_
+set spares(control_units) {u_cfg u_reset_ctrl u_arbiter u_credit_mgr u_fab_credit u_credit_return}
+set spares(register_masters) {SDFH* DFF*}
+set spares(control_radius) 11.0
+set spares(buffer_radius) 20.0
+set spares(flop_bar) 15.0
+set spares(buffer_bar) 25.0
+# Spare area against the standard cells, taps, fill and spares aside, in percent
+set spares(share) {1.5 2.5}
+
+# Cells of each group as {function master count}. The flops and buffers sit in the middle of the
+# group's rows, one a row, and the other cells beside them.
+set spares(control_cells) {
+  {sdfh SDFHx1_ASAP7_75t_R 2}
+  {dffasr DFFASRHQNx1_ASAP7_75t_R 1}
+  {nand2 NAND2x1_ASAP7_75t_R 1}
+  {nor2 NOR2x1_ASAP7_75t_R 1}
+  {and2 AND2x2_ASAP7_75t_R 1}
+  {or2 OR2x2_ASAP7_75t_R 1}
+  {xor2 XOR2x2_ASAP7_75t_R 1}
+  {and3 AND3x1_ASAP7_75t_R 1}
+  {or3 OR3x1_ASAP7_75t_R 1}
+  {aoi21 AOI21x1_ASAP7_75t_R 1}
+  {oai21 OAI21x1_ASAP7_75t_R 1}
+  {ao22 AO22x1_ASAP7_75t_R 1}
+  {aoi22 AOI22x1_ASAP7_75t_R 1}
+  {ao32 AO32x1_ASAP7_75t_R 1}
+  {inv INVx1_ASAP7_75t_R 2}
+  {buf2 BUFx2_ASAP7_75t_R 1}
+  {buf4 BUFx4_ASAP7_75t_R 1}
+  {delay HB1xp67_ASAP7_75t_R 2}
+  {tielo TIELOx1_ASAP7_75t_R 1}
+  {tiehi TIEHIx1_ASAP7_75t_R 1}
+}
+set spares(control_anchors) {sdfh dffasr}
+set spares(datapath_cells) {
+  {buf2 BUFx2_ASAP7_75t_R 1}
+  {buf4 BUFx4_ASAP7_75t_R 1}
+  {delay HB1xp67_ASAP7_75t_R 2}
+  {inv INVx1_ASAP7_75t_R 2}
+  {nand2 NAND2x1_ASAP7_75t_R 1}
+  {nor2 NOR2x1_ASAP7_75t_R 1}
+  {ao22 AO22x1_ASAP7_75t_R 1}
+  {tielo TIELOx1_ASAP7_75t_R 1}
+}
+set spares(datapath_anchors) {buf2 buf4}
+set spares(flop_functions) {sdfh dffasr}
+set spares(buffer_functions) {buf2 buf4}
+# Inputs of the spares are tied low, but for the active-low set and clear, which are tied high.
+set spares(tie_high_pins) {SETN RESETN}
+# Furthest a group may be moved from its lattice point or chosen place to free row space
+set spares(max_move) 30.0
+
+# Revision field: the tie cells of each revision bit, placed side by side as one fixed block near
+# the config registers, so that a metal-only change can move each bit to the other tie
+set spares(revision_bits) 8
+set spares(revision_wrapper) {u_cfg.g_revision[%d].u_revision_bit}
+set spares(revision_ties) {u_tie_high TIEHIx1_ASAP7_75t_R u_tie_low TIELOx1_ASAP7_75t_R}
+set spares(revision_group) revision_field
+set spares(revision_rows) 2
+
 # Clock tree
 # Clock wires are estimated on M5, where the tree's upper levels run.
 set cts(wire_layer) M5

@@ -67,7 +67,8 @@ foreach inst [$block getInsts] {
   if {[$master getName] eq $tap_master} {
     incr taps
   }
-  if {[string match SDFH* [$master getName]]} {
+  # Spare flops have their clock tied off and are on no chain.
+  if {[string match SDFH* [$master getName]] && ![string match $spares(prefix)* [$inst getName]]} {
     lappend scan_flops $inst
   }
 }

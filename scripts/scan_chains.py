@@ -155,6 +155,7 @@ def main():
     parser.add_argument("--top", default="trevally_vcs")
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--flop", default="SDFH")
+    parser.add_argument("--spare-prefix", default="spare_", help="spare flops, which no chain holds")
     parser.add_argument("--plusargs", help="file for the chain lengths as simulator arguments")
     options = parser.parse_args()
 
@@ -227,7 +228,8 @@ def main():
         plusargs.append(f"+chain_length{index}={len(flops)}")
         plusargs.append(f"+chain_invert{index}={inversions % 2}")
 
-    scan_flops = {name for name, (cell, _) in instances.items() if cell.startswith(options.flop)}
+    scan_flops = {name for name, (cell, _) in instances.items()
+                  if cell.startswith(options.flop) and not name.lstrip("\\").startswith(options.spare_prefix)}
     left_out = sorted(scan_flops - on_chains)
     print(f"scan: {len(on_chains)} of {len(scan_flops)} scan flops on the chains")
     if left_out:
