@@ -18,7 +18,7 @@ define pnr_stage
 	FLOW_HOME=$(FLOW_HOME) PD_DIR=$(PD_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
 	  FLOW_HOOKS=$(PNR_HOOKS) taskset -c $(PNR_CPUS) $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit -log $(PD_DIR)/logs/$(1).log flow/$(1).tcl \
 	  > /dev/null 2>&1 || { grep -E "Error|ERROR" $(PD_DIR)/logs/$(1).log | tail -n 20; exit 1; }
-	@grep -hE "^(floorplan|pins|scan|place|cts|route|eco):" $(PD_DIR)/logs/$(1).log || true
+	@grep -hE "^(floorplan|pins|scan|spares|place|cts|route|eco):" $(PD_DIR)/logs/$(1).log || true
 endef
 
 # The functional ECO stage: $(call pnr_eco_stage,NAME) runs flow/NAME.tcl on the routed release 1.0
