@@ -29,7 +29,7 @@ define layout_run
 endef
 
 .PHONY: scan-shift scan-shift-bad check-targets check-targets-bad skew-schedule skew-schedule-bad \
-  signoff-own signoff-own-bad offset-trial
+  spare-check spare-check-bad signoff-own signoff-own-bad offset-trial
 
 # Scan shift through every chain of the netlist
 scan-shift:
@@ -89,6 +89,32 @@ skew-schedule-bad:
 skew-schedule-bad-run:
 	$(call layout_run,scripts/skew_schedule.tcl,$(LAYOUT_DEF),SS,$(DV_DIR)/schedule_bad/SS.log,CHECK_OFFSETS=tests/cases/missing_offset.tcl)
 
+# Spare cells and the revision field of the routed layout, against the settings
+SPARE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)
+spare_check = python3 scripts/spare_check.py --def $(1) --settings flow/settings.tcl $(addprefix --lef ,$(SPARE_LEFS))
+
+spare-check:
+	$(call spare_check,$(LAYOUT_DEF))
+
+# A layout without the control group that serves the most control registers must fail the flop
+# distance, and one with a spare input cut from its tie net the connections.
+SPARE_BAD_DIR := $(DV_DIR)/spares_bad
+spare-check-bad:
+	@mkdir -p $(SPARE_BAD_DIR)
+	python3 tests/cases/drop_spare_group.py $(LAYOUT_DEF) $(SPARE_BAD_DIR)/dropped.def flow/settings.tcl $(SPARE_LEFS)
+	@if $(call spare_check,$(SPARE_BAD_DIR)/dropped.def) > $(SPARE_BAD_DIR)/dropped.log; then \
+	  echo "spare_check passed a layout without a control group"; exit 1; \
+	fi
+	@grep -E "^FAIL .* to a spare flop" $(SPARE_BAD_DIR)/dropped.log || \
+	  { echo "spare_check failed the layout without a control group, but not on the flop distance"; exit 1; }
+	python3 tests/cases/float_spare_input.py $(LAYOUT_DEF) $(SPARE_BAD_DIR)/floating.def
+	@if $(call spare_check,$(SPARE_BAD_DIR)/floating.def) > $(SPARE_BAD_DIR)/floating.log; then \
+	  echo "spare_check passed a floating spare input"; exit 1; \
+	fi
+	@grep -E "^FAIL every spare input is connected" $(SPARE_BAD_DIR)/floating.log || \
+	  { echo "spare_check failed the floating input, but not on the connections"; exit 1; }
+
 # Offset trial: the layout is rebuilt from the clock tree stage with the settings' offsets on the
 # placement that is already built, timed by sign-off, and recorded as TRIAL. The checks of a trial
 # may fail; the record says so.
@@ -102,7 +128,7 @@ offset-trial:
 	  $(OFFSET_TRIALS)
 
 # Every own check runs, and the target fails if any of them does.
-OWN_CHECKS := scan-shift fourstate check-targets skew-schedule
+OWN_CHECKS := scan-shift fourstate check-targets skew-schedule spare-check
 signoff-own:
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
