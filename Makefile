@@ -251,6 +251,17 @@ doc-picture-eco: $(ECO_PD_DIR)/final.def $(PD_DIR)/final.def scripts/eco_picture
 	python3 scripts/eco_picture.py --before $(PD_DIR)/final.def --after $(ECO_PD_DIR)/final.def \
 	  $(addprefix --lef ,$(filter-out %_tech_1x_201209.lef,$(GDS_LEFS))) --out doc/layout_eco.png
 
+# The spare cells of the routed layout: their map for the next metal-only change, and the README's
+# picture with the groups marked, both committed
+.PHONY: spare-map doc-picture-spares
+spare-map: $(PD_DIR)/final.def scripts/spare_map.py
+	python3 scripts/spare_map.py --def $(PD_DIR)/final.def --settings flow/settings.tcl \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --out doc/spare_map.rst
+
+doc-picture-spares: $(PD_DIR)/final.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $(PD_DIR)/final.def --settings flow/settings.tcl \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --width 360 --out doc/layout.png
+
 check-floorplan: $(PD_DIR)/placed.def
 	$(call layout_check,scripts/check_floorplan.tcl,$<)
 
