@@ -31,7 +31,7 @@ COMMON_INPUTS := flow/settings.tcl flow/load.tcl $(CONSTRAINTS) $(FLOW_SDC)
 FLOORPLAN_INPUTS := $(COMMON_INPUTS) $(FLOW_NETLIST) flow/floorplan.tcl flow/pin_sides.tcl
 PDN_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/1_floorplan.odb flow/pdn.tcl
 SCAN_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/2_pdn.odb flow/scan_insert.tcl
-PLACE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/3_scan.odb flow/place.tcl flow/pin_sides.tcl \
+PLACE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/3_scan.odb flow/place.tcl flow/pin_sides.tcl flow/spares.tcl \
   flow/scan_stitch.tcl flow/place_report.tcl flow/report_timing.tcl
 CTS_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/4_place.odb flow/cts.tcl flow/report_timing.tcl \
   flow/port_buffers.tcl $(PNR_HOOKS)
@@ -228,6 +228,17 @@ image-final: $(PD_DIR)/final.png
 # The README's picture: the routed layout scaled down (ImageMagick), committed
 doc-picture: $(PD_DIR)/final.png
 	convert $< -resize 360x -colors 128 doc/layout.png
+
+# The spare cells of the routed layout: their map for the next metal-only change, and the README's
+# picture with the groups marked, both committed
+.PHONY: spare-map doc-picture-spares
+spare-map: $(PD_DIR)/final.def scripts/spare_map.py
+	python3 scripts/spare_map.py --def $(PD_DIR)/final.def --settings flow/settings.tcl \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --out doc/spare_map.rst
+
+doc-picture-spares: $(PD_DIR)/final.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $(PD_DIR)/final.def --settings flow/settings.tcl \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --width 360 --out doc/layout.png
 
 check-floorplan: $(PD_DIR)/placed.def
 	$(call layout_check,scripts/check_floorplan.tcl,$<)

@@ -44,10 +44,14 @@ foreach clock [lreverse $clock_order] {
   }
 }
 
+# Spare flops have their clock tied off and stay out of the chains.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set name [$inst getName]
+    if {[string match $spares(prefix)* $name]} {
+      continue
+    }
     if {![dict exists $domain_of $name]} {
       error "scan: $name has no clock"
     }
