@@ -17,11 +17,14 @@ proc extract_and_read {spef} {
   read_spef $spef
 }
 
+# A path counts as a miss inside the stage's margin, because sign-off's extraction can read a few
+# picoseconds less than this one: a scan input held +0.6 ps at FF in sign-off where the flow saw
+# no miss.
 proc miss_counts {} {
   set setup [llength [find_timing_paths -path_delay max -group_path_count 1000000 \
-    -endpoint_path_count 1 -slack_max 0]]
+    -endpoint_path_count 1 -slack_max $::eco(setup_margin)]]
   set hold [llength [find_timing_paths -path_delay min -group_path_count 1000000 \
-    -endpoint_path_count 1 -slack_max 0]]
+    -endpoint_path_count 1 -slack_max $::eco(hold_margin)]]
   with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   set electrical [regexp -all {\(VIOLATED\)} $limits]
   return [list $setup $hold $electrical]
@@ -31,7 +34,7 @@ extract_and_read [file join $build_dir eco_in.spef]
 slack_table eco_in [file join $report_dir eco_in_slack.txt]
 lassign [miss_counts] setup_misses hold_misses electrical_misses
 set summary [open [file join $report_dir eco_summary.txt] w]
-set line "eco: before, $setup_misses setup, $hold_misses hold and $electrical_misses electrical misses"
+set line "eco: before, $setup_misses setup, $hold_misses hold and $electrical_misses electrical misses within the margins"
 puts $line
 puts $summary $line
 
@@ -127,7 +130,7 @@ write_verilog -remove_cells $route(fill_cells) [file join $build_dir final.v]
 extract_and_read [file join $build_dir final.spef]
 slack_table eco [file join $report_dir eco_slack.txt]
 lassign [miss_counts] setup_misses hold_misses electrical_misses
-set line "eco: after, $setup_misses setup, $hold_misses hold and $electrical_misses electrical misses"
+set line "eco: after, $setup_misses setup, $hold_misses hold and $electrical_misses electrical misses within the margins"
 puts $line
 puts $summary $line
 close $summary

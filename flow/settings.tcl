@@ -238,4 +238,6 @@ set rcx_rules [file join $platform_dir rcx_patterns.rules]
 
 # ECO on extracted wires
 set eco(setup_margin) 5
-set eco(hold_margin) 5
+# A port's input delay counts from a reference register's clock arrival, which the flow's timer and
+# sign-off's pick apart: 121.2 against 116.6 ps for scan_in[4] at FF, so sign-off read 5 ps less hold.
+set eco(hold_margin) 10

@@ -31,3 +31,6 @@ eco-2,ba6224c,functional ECO,63.8,0,6.2,0,0,,"release 1.1 on the routed 1.0 layo
 signoff-8,ba6224c,sign-off,63.8,0,6.2,0,0,,"fresh clone, make signoff --record: SIGNOFF PASS for 1.0 (28 checks) and 1.1 (29 checks); own checks pass except the ECO's four-state ID expectation (fixed in d3cd597); views-check passes on 1.1"
 signoff-9,4e0c029,sign-off,63.8,0,6.2,0,0,,"fresh clone, make signoff --record then views of both releases: SIGNOFF PASS for 1.0 (28 checks) and 1.1 (29 checks), own checks pass on both layouts, views-check passes on the 1.1 and 1.0 views; DEFs byte-identical to signoff-8"
 spares-1,f289b78,sign-off (placement size electrical slack equiv rtl),44.5,0,0.7,0,0,8335,"50 control and 20 datapath spare groups, 1,350 cells, 158.9 um2 (1.94% of the standard cells); at most 11.58 um to a spare flop and 23.19 um to a spare buffer; 0 overflow with 5% and 10% held back; the six checks pass"
+signoff-10,c951120,sign-off,64.0,0,6.2,0,0,,"replaced machine, fresh clone, make signoff (no --record) and the 1.0 views: SIGNOFF PASS for 1.0 (29 checks) and 1.1 (30 checks), own checks pass on both; figures equal signoff-9's"
+signoff-11,30fb2be,sign-off,43.9,0,0.6,0,0,,"release 1.2 RTL before spares and fixed pins: SIGNOFF FAIL on the record check alone (figures differ from 1.0's), 28 checks pass; FF hold +0.6 ps on scan_in[4]"
+hold-1,30fb2be,timing ECO,43.9,0,12.1,0,0,,"ECO stage counts misses within its margins, hold margin 10 ps: 4 hold ends fixed, 170 nets rerouted; sign-off slack check hold +12.1 ps at FF"
