@@ -114,6 +114,26 @@ route: $(PD_DIR)/5_route.odb
 eco: $(PD_DIR)/6_eco.odb
 gds: $(PD_DIR)/final.gds
 
+# Pins of release 1.0, which chip integration holds
+# The floorplan places every signal pin exactly as the table read from release 1.0's routed DEF has
+# it, and check-pins holds the placed layout to that table.
+PIN_TABLE := flow/pins.tsv
+$(STAMPS)/floorplan.sha256: $(PIN_TABLE)
+
+.PHONY: check-pins check-pins-bad
+check-pins: $(PD_DIR)/placed.def
+	$(PYTHON_EXE) scripts/pin_table.py $< --compare $(PIN_TABLE)
+
+# Two east pins with their places swapped must fail.
+check-pins-bad: $(PD_DIR)/placed.def
+	@mkdir -p $(BUILD)/tests
+	python3 tests/cases/move_pins.py $< $(BUILD)/tests/pins_swapped.def swap 'phy_tx_flit[1]' 'phy_tx_flit[2]'
+	@if $(PYTHON_EXE) scripts/pin_table.py $(BUILD)/tests/pins_swapped.def --compare $(PIN_TABLE) \
+	    > $(BUILD)/tests/pins_swapped.log; then \
+	  echo "pin_table passed two swapped pins"; exit 1; \
+	fi
+	@grep -h "FAIL.*phy_tx_flit" $(BUILD)/tests/pins_swapped.log
+
 # Hand-off views for chip integration, from the routed layout and the sign-off's extracted wires.
 # Those must be of this layout, so the sign-off's own copy of the DEF is compared first.
 # RELEASE=1.1 (the default) gives the views of the ECO's layout, RELEASE=1.0 those of release 1.0.

@@ -159,16 +159,77 @@ tapcell -distance $floorplan(tap_distance) \
   -row_min_width $floorplan(channel_row_min)
 
 # Pins
-# Clocks enter mid-height: clk_link on the east edge beside the TX channel, clk_fab on the west.
-set die_mid_y [expr {$die_height / 2.0}]
-place_pin -pin_name clk_link -layer M4 -location [list $die_width $die_mid_y] \
-  -pin_size {0.192 0.024} -force_to_die_boundary
-place_pin -pin_name clk_fab -layer M4 -location [list 0 $die_mid_y] \
-  -pin_size {0.192 0.024} -force_to_die_boundary
+# Chip integration holds the pins of release 1.0, so each signal pin is made exactly as the table has
+# it, on its layer with its rectangle, and is fixed. The table must name every signal port of the
+# netlist and nothing else.
+set pin_table [file join [file dirname [info script]] pins.tsv]
+set table_file [open $pin_table]
+set table_rows [split [read $table_file] \n]
+close $table_file
+set tech [[ord::get_db] getTech]
+set table_pins [dict create]
+foreach line $table_rows {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign [split $line \t] kind name direction layer x1 y1 x2 y2 edge order
+  if {$kind eq "outline"} {
+    if {abs($x2 - $die_width) > 1e-6 || abs($y2 - $die_height) > 1e-6} {
+      error "pins: the table's outline $x2 x $y2 um is not the die's $die_width x $die_height um"
+    }
+  } elseif {$kind eq "pin"} {
+    dict lappend table_pins $name [list $direction $layer $x1 $y1 $x2 $y2]
+  } elseif {$kind ne "kind"} {
+    error "pins: unreadable row in $pin_table: $line"
+  }
+}
 
+set signal_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend signal_ports [$bterm getName]
+  }
+}
+set missing {}
+foreach name $signal_ports {
+  if {![dict exists $table_pins $name]} {
+    lappend missing $name
+  }
+}
+set extra {}
+foreach name [dict keys $table_pins] {
+  if {$name ni $signal_ports} {
+    lappend extra $name
+  }
+}
+if {[llength $missing] > 0} {
+  error "pins: [llength $missing] ports missing from $pin_table, first [lindex [lsort $missing] 0]"
+}
+if {[llength $extra] > 0} {
+  error "pins: [llength $extra] pins of $pin_table are not ports of the netlist, first [lindex [lsort $extra] 0]"
+}
+
+foreach name $signal_ports {
+  set bterm [$block findBTerm $name]
+  if {[llength [$bterm getBPins]] > 0} {
+    error "pins: $name already has a pin shape"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach shape [dict get $table_pins $name] {
+    lassign $shape direction layer_name x1 y1 x2 y2
+    if {$direction ne [string tolower [$bterm getIoType]]} {
+      error "pins: $name is [string tolower [$bterm getIoType]] in the netlist, $direction in the table"
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "pins: $name is on $layer_name, which the technology does not have"
+    }
+    odb::dbBox_create $bpin $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+  }
+  $bpin setPlacementStatus FIRM
+}
+puts "pins: [llength $signal_ports] signal pins placed from [file tail $pin_table]"
 source [file join [file dirname [info script]] pin_sides.tcl]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -corner_avoidance 4 -min_distance 1 -min_distance_in_tracks
 
 report_design_area
 write_db [file join $build_dir 1_floorplan.odb]

@@ -1,35 +1,42 @@
-# Pin sides from the settings; every port must match one
+# Pin sides from the settings; every placed signal pin must lie on the edge that its port matches
 
-set region_of_side {west left:* east right:* north top:* south bottom:*}
-set sided_pins {}
-set supply_pins {}
+set die [$block getDieArea]
+set side_count [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
-    lappend supply_pins [$bterm getName]
+    continue
   }
-}
-foreach side_entry $floorplan(pin_sides) {
-  lassign $side_entry side patterns
-  set names {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {$name in {clk_link clk_fab} || $name in $supply_pins} {
-      continue
-    }
+  set name [$bterm getName]
+  set planned ""
+  foreach side_entry $floorplan(pin_sides) {
+    lassign $side_entry side patterns
     foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
+      if {$planned eq "" && [string match $pattern $name]} {
+        set planned $side
       }
     }
   }
-  set_io_pin_constraint -pin_names $names -region [dict get $region_of_side $side]
-  puts "pins: [llength $names] on the $side edge"
-  lappend sided_pins {*}$names
-}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {$name ni [concat $sided_pins $supply_pins {clk_link clk_fab}]} {
+  if {$planned eq ""} {
     error "pins: $name matches no side"
   }
+  set box [$bterm getBBox]
+  if {[$box xMin] <= [$die xMin]} {
+    set placed west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set placed east
+  } elseif {[$box yMax] >= [$die yMax]} {
+    set placed north
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set placed south
+  } else {
+    set placed inside
+  }
+  if {$placed ne $planned} {
+    error "pins: $name is on the $placed edge, planned $planned"
+  }
+  dict incr side_count $planned
+}
+foreach side_entry $floorplan(pin_sides) {
+  set side [lindex $side_entry 0]
+  puts "pins: [expr {[dict exists $side_count $side] ? [dict get $side_count $side] : 0}] on the $side edge"
 }

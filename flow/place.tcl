@@ -1,4 +1,4 @@
-# Placement: global placement, pins, scan chains, then repair and legal placement
+# Placement: global placement, scan chains, then repair and legal placement
 
 set load_from 3_scan.odb
 source [file join [file dirname [info script]] load.tcl]
@@ -6,10 +6,6 @@ source [file join [file dirname [info script]] load.tcl]
 set_routing_layers -signal $route_layers -clock $clock_layers
 
 global_placement -skip_io -density $place(density)
-
-source [file join [file dirname [info script]] pin_sides.tcl]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -corner_avoidance 4 -min_distance 1 -min_distance_in_tracks
 
 global_placement -timing_driven -routability_driven -density $place(density)
 
