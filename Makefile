@@ -190,13 +190,16 @@ $(VIEWS) &: $(VIEWS_STAMP)
 .PHONY: views views-check views-check-bad
 views: $(VIEWS)
 
-# The LEF against the flow's settings, and the Liberty timed in a stand-in chip against the port
-# slacks of the sign-off whose wires the views carry, in both modes
+# The LEF against the flow's settings and against the size, pins and pin order of release 1.0's LEF,
+# and the Liberty timed in a stand-in chip against the port slacks of the sign-off whose wires the
+# views carry, in both modes
 VIEWS_CHECK_DIR := $(BUILD)/tests/views
+LEF_PIN_TABLE := tests/cases/release_1.0_lef_pins.tsv
 views-check: $(VIEWS)
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@CHECK_LEF=$(VIEWS_DIR)/trevally_vcs.lef $(call layout_check,scripts/check_lef.tcl,) \
 	  > $(VIEWS_CHECK_DIR)/lef.log 2>&1; status=$$?; grep -h "^lef:" $(VIEWS_CHECK_DIR)/lef.log; exit $$status
+	$(PYTHON_EXE) scripts/pin_table.py $(VIEWS_DIR)/trevally_vcs.lef --compare $(LEF_PIN_TABLE)
 	$(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_DIR) --measured $(VIEWS_WORK) \
 	  --signoff $(VIEWS_SIGNOFF) --out $(VIEWS_CHECK_DIR)
 
@@ -219,11 +222,13 @@ define views_check_bad
 	  { echo "views_check failed the $(1) case, but not on $(4)"; exit 1; }
 endef
 
-# A LEF pin on the wrong layer must fail, and so must a Liberty without the arcs into clk_cfg_out,
-# one without the recovery arc of rst_link_n, and ones with a check 20 ps too long: the recovery of
-# rst_cfg_n and the hold of scan_in[7] (on clk_cfg) in functional mode, and in the shift-mode views
-# the hold of scan_in[3] and the reset check of rst_link_n.
+# A LEF pin on the wrong layer must fail, and so must a LEF with two pins' places swapped or one pin
+# moved by a track, a Liberty without the arcs into clk_cfg_out, one without the recovery arc of
+# rst_link_n, and ones with a check 20 ps too long: the recovery of rst_cfg_n and the hold of
+# scan_in[7] (on clk_cfg) in functional mode, and in the shift-mode views the hold of scan_in[3] and
+# the reset check of rst_link_n.
 VIEWS_BAD_CASES := forwarded reset reset_late chain7 scan shift_reset
+TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 views-check-bad: $(VIEWS)
 	@mkdir -p $(addprefix $(VIEWS_CHECK_DIR)/bad/,$(VIEWS_BAD_CASES))
 	python3 tests/cases/move_lef_pin.py $(VIEWS_DIR)/trevally_vcs.lef $(VIEWS_CHECK_DIR)/bad/trevally_vcs.lef
@@ -232,6 +237,21 @@ views-check-bad: $(VIEWS)
 	  echo "check_lef passed a pin on the wrong layer"; exit 1; \
 	fi
 	@grep -h "FAIL" $(VIEWS_CHECK_DIR)/bad/lef.log
+	python3 tests/cases/move_pins.py $(VIEWS_DIR)/trevally_vcs.lef $(VIEWS_CHECK_DIR)/bad/swapped.lef \
+	  swap 'phy_tx_flit[1]' 'phy_tx_flit[2]'
+	@if $(PYTHON_EXE) scripts/pin_table.py $(VIEWS_CHECK_DIR)/bad/swapped.lef --compare $(LEF_PIN_TABLE) \
+	    > $(VIEWS_CHECK_DIR)/bad/swapped.log; then \
+	  echo "pin_table passed a LEF with two pins swapped"; exit 1; \
+	fi
+	@grep -h "FAIL.*place [0-9]*: phy_tx_flit\[2\], where the reference has phy_tx_flit\[1\]" \
+	  $(VIEWS_CHECK_DIR)/bad/swapped.log
+	python3 tests/cases/move_pins.py $(VIEWS_DIR)/trevally_vcs.lef $(VIEWS_CHECK_DIR)/bad/shifted.lef \
+	  shift rst_link_n $(TECH_LEF)
+	@if $(PYTHON_EXE) scripts/pin_table.py $(VIEWS_CHECK_DIR)/bad/shifted.lef --compare $(LEF_PIN_TABLE) \
+	    > $(VIEWS_CHECK_DIR)/bad/shifted.log; then \
+	  echo "pin_table passed a LEF with a pin moved by a track"; exit 1; \
+	fi
+	@grep -h "FAIL.*pin rst_link_n: " $(VIEWS_CHECK_DIR)/bad/shifted.log
 	python3 tests/cases/drop_port_arcs.py $(VIEWS_DIR)/trevally_vcs_ss.lib \
 	  $(VIEWS_CHECK_DIR)/bad/forwarded/trevally_vcs_ss.lib clk_cfg_out
 	$(call views_check_bad,forwarded,SS,func,FAIL func SS (clk_cfg_out|cfg_))

@@ -57,20 +57,22 @@ def shifted(text, geometry, is_def, tech_lef):
         return re.sub(r"((?:PLACED|FIXED) )\( (-?\d+) (-?\d+) \)", move, geometry), layer, pitch
 
     def move_rect(rect):
-        x1, y1, x2, y2 = (Decimal(value) for value in rect.group(1).split())
+        x1, y1, x2, y2 = (Decimal(value) for value in rect.groups())
         if horizontal:
             y1, y2 = y1 + pitch, y2 + pitch
         else:
             x1, x2 = x1 + pitch, x2 + pitch
         return "RECT %s %s %s %s ;" % (x1, y1, x2, y2)
 
-    return re.sub(r"RECT ([-\d.]+ [-\d.]+ [-\d.]+ [-\d.]+) ;", move_rect, geometry), layer, pitch
+    number = r"\s+(-?[\d.]+)"
+    return re.sub(r"RECT%s%s%s%s\s*;" % (number, number, number, number), move_rect, geometry), layer, pitch
 
 
 source, target, action = sys.argv[1:4]
 is_def = source.endswith(".def")
 with open(source) as handle:
     text = handle.read()
+original = text
 if action == "swap":
     first, second = sys.argv[4:6]
     spans = sorted([pin_geometry(text, first, is_def), pin_geometry(text, second, is_def)])
@@ -85,6 +87,8 @@ elif action == "shift":
     message = "%s moved by one %s track (%s um)" % (name, layer, pitch)
 else:
     sys.exit("move_pins: the action is swap or shift")
+if text == original:
+    sys.exit("move_pins: %s leaves %s unchanged" % (action, source))
 with open(target, "w") as handle:
     handle.write(text)
 print("move_pins: %s in %s" % (message, target))
