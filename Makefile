@@ -224,10 +224,10 @@ endef
 
 # A LEF pin on the wrong layer must fail, and so must a LEF with two pins' places swapped or one pin
 # moved by a track, a Liberty without the arcs into clk_cfg_out, one without the recovery arc of
-# rst_link_n, and ones with a check 20 ps too long: the recovery of rst_cfg_n and the hold of
-# scan_in[7] (on clk_cfg) in functional mode, and in the shift-mode views the hold of scan_in[3] and
-# the reset check of rst_link_n.
-VIEWS_BAD_CASES := forwarded reset reset_late chain7 scan shift_reset
+# rst_link_n, and ones with a check 20 ps too long: the recovery of rst_cfg_n, the removal of
+# rst_link_n and the hold of scan_in[7] (on clk_cfg) in functional mode, and in the shift-mode views
+# the hold of scan_in[3], the reset check of rst_link_n and its removal.
+VIEWS_BAD_CASES := forwarded reset reset_late removal chain7 scan shift_reset shift_removal
 TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 views-check-bad: $(VIEWS)
 	@mkdir -p $(addprefix $(VIEWS_CHECK_DIR)/bad/,$(VIEWS_BAD_CASES))
@@ -261,6 +261,9 @@ views-check-bad: $(VIEWS)
 	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/trevally_vcs_ff.lib \
 	  $(VIEWS_CHECK_DIR)/bad/reset_late/trevally_vcs_ff.lib rst_cfg_n setup_rising 20
 	$(call views_check_bad,reset_late,FF,func,FAIL func FF rst_cfg_n bound:)
+	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/trevally_vcs_ff.lib \
+	  $(VIEWS_CHECK_DIR)/bad/removal/trevally_vcs_ff.lib rst_link_n removal_rising 20
+	$(call views_check_bad,removal,FF,func,FAIL func FF rst_link_n removal:)
 	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/trevally_vcs_ss.lib \
 	  $(VIEWS_CHECK_DIR)/bad/chain7/trevally_vcs_ss.lib 'scan_in[7]' hold_rising 20
 	$(call views_check_bad,chain7,SS,func,FAIL func SS scan_in\[7\] hold)
@@ -270,6 +273,9 @@ views-check-bad: $(VIEWS)
 	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/trevally_vcs_shift_ss.lib \
 	  $(VIEWS_CHECK_DIR)/bad/shift_reset/trevally_vcs_shift_ss.lib rst_link_n setup_rising 20
 	$(call views_check_bad,shift_reset,SS,shift,FAIL shift SS rst_link_n bound:)
+	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/trevally_vcs_shift_ff.lib \
+	  $(VIEWS_CHECK_DIR)/bad/shift_removal/trevally_vcs_shift_ff.lib rst_link_n removal_rising 20
+	$(call views_check_bad,shift_removal,FF,shift,FAIL shift FF rst_link_n removal:)
 
 # Picture and floorplan checks
 $(PD_DIR)/layout.png: $(PD_DIR)/placed.def flow/image.tcl flow/settings.tcl

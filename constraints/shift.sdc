@@ -30,10 +30,12 @@ set_output_delay {*}$fab_edge -min 0 [get_ports {fab_credit fab_vc_credit* fab_p
 
 # Reset pins
 # In shift mode the selects pass each reset pin straight to its domain's logic. The tester holds
-# the pins still while the chains shift, so they stay asynchronous, with no hold check, and get
-# what the tester's budget leaves of the period: 5 ns less its 2 ns and the 150 ps uncertainty.
+# the pins still while the chains shift, so they stay asynchronous and get what the tester's budget
+# leaves of the period: 5 ns less its 2 ns and the 150 ps uncertainty.
 set_max_delay 2850 -ignore_clock_latency -from [get_ports {rst_link_n rst_fab_n rst_cfg_n}]
-set_false_path -hold -from [get_ports {rst_link_n rst_fab_n rst_cfg_n}]
+# The pins hold still while the chains shift, so the minimum bound is 0. It only makes each pin's
+# earliest arrival a timed path, so that the shift views carry it.
+set_min_delay 0 -ignore_clock_latency -from [get_ports {rst_link_n rst_fab_n rst_cfg_n}]
 
 set scan_chain_clocks {clk_fab clk_link clk_link clk_link clk_link clk_link clk_link clk_link}
 set scan_port_delay 2000

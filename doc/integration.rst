@@ -379,7 +379,9 @@ Pins and obstructions
 ~~~~~~~~~~~~~~~~~~~~~
 
 East and west pins are on M4 and M6, north and south pins on M5 and M7, and
-``clk_link`` and ``clk_fab`` on M4 at mid-height. The core is obstructed whole
+``clk_link`` and ``clk_fab`` on M4 at mid-height. Every signal pin has the
+layer, rectangle and place along its edge of release 1.0, so a chip built
+for release 1.0 takes later releases with its routes to the block unchanged. The core is obstructed whole
 on M1 to M7, so no route of the chip crosses the block. Between the core and
 the die edge the LEF keeps the block's exact shapes, and the chip's router
 reaches every pin from outside. We do not use the abstract writer's default,
@@ -394,16 +396,33 @@ Reset pins
 
 The block's constraints bound each reset pin without clock latency, at
 909 ps in functional mode and 2,850 ps in shift mode (5 ns less the tester's
-2 ns and the uncertainty). The Liberty carries each reset as a recovery check
-(a setup check in shift mode) against the clock of the synchronizer or
-register that it reaches, with that register's clock arrival inside the arc.
-Timed as a clocked path from the chip's reset register, the arc gives the true
-margin. A chip that bounds the pin with ``set_max_delay -ignore_clock_latency``,
-as the block does, reads more slack than the block had, by that arrival, and
-must shorten its bound by it. Each ``make views`` writes the arrivals again
-(``bound_end`` lines in the session's ``.tsv`` files); in functional mode at
-SS they are about 190 ps for clk_link, 100 ps for clk_fab and 140 ps for
-clk_cfg. Removal is checked neither at the block nor in the views.
+2 ns and the uncertainty), and from below at 0 ps in both modes. The lower
+bound is 0 because any release time is safe: every release passes a
+synchronizer, and in shift mode the tester holds the pins still. It only
+makes each pin's earliest arrival a timed path, so that the views carry it.
+
+The Liberty carries each reset as two checks against the clock of the
+synchronizer or register that it reaches: a ``setup_rising`` check, which
+stands for the recovery check (and in shift mode also for the setup checks
+of registers with a synchronous reset), and a ``removal_rising`` check. Each
+holds that register's clock arrival inside the arc, the early one in the
+setup check and the late one in the removal check. Timed as a clocked path
+from the chip's reset register, the arcs give the true recovery and removal
+margins. A chip that bounds the pin with ``set_max_delay`` and
+``set_min_delay -ignore_clock_latency``, as the block does, reads more setup
+slack than the block had and less removal slack, by those arrivals, and must
+move its bounds by them. At FF in functional mode the removal slack at
+sign-off is 35 ps for ``rst_cfg_n``, 45 ps for ``rst_fab_n`` and 68 ps for
+``rst_link_n``, while such a chip reads -70, -96 and -65 ps. Each ``make
+views`` writes the arrivals again (``bound_end`` and ``bound_end_min`` lines
+in the session's ``.tsv`` files). In functional mode at SS the early
+arrivals are about 200 ps for clk_link, 100 ps for clk_fab and 145 ps for
+clk_cfg, and the late ones 20 to 35 ps more.
+
+In shift mode the reset pins also reach the data pins of the registers with a
+synchronous reset. The model writes one arc a clock, set by the end that
+needs most, and in every shift view that end is a synchronizer's reset pin,
+so the arc is a removal check that also covers those hold checks.
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~
@@ -416,15 +435,19 @@ and loads. Each port's setup and hold slack must then lie within 6 ps of
 sign-off's own for the same layout, in functional mode and, with the shift
 views and the tester's budgets, in shift mode. This covers the functional
 groups, every scan port and each reset pin against each clock that it
-reaches, where the reset row converts sign-off's bound to the Liberty's arc
-and prints the conversion. Reset removal is printed as checked by neither
-side, and so is sign-off's functional bound from each reset pin to the unused
-input of its scan-mode select, which no register takes while ``scan_mode`` is
-low. ``scan_en`` and ``scan_mode`` are held by case analysis on both sides. They differ at all only because
+reaches, on both bounds, where each reset row converts sign-off's bound to the
+Liberty's arc and prints the conversion. Sign-off's functional bounds from
+each reset pin to the unused input of its scan-mode select, which no register
+takes while ``scan_mode`` is low, are printed as checked by neither side. ``scan_en`` and ``scan_mode`` are held by case analysis on both sides. They differ at all only because
 sign-off drives the clock ports through a BUFx4, which the chip's tree does
 not, and the derate spread on that delay reaches 4.5 ps on clk_fab inputs at
-SS. ``make views-check-bad`` shows the checks failing on a pin moved to a wrong
-layer and on six broken models: without the arcs into clk_cfg_out, without
-the reset arc of ``rst_link_n``, and with 20 ps added to the recovery of
-``rst_cfg_n``, to the hold of ``scan_in[7]``, and in shift mode to the hold
-of ``scan_in[3]`` and to the reset check of ``rst_link_n``.
+SS. The LEF must also keep release 1.0's size, pins and pin order: its pins are
+compared with a table read from release 1.0's LEF, each pin's direction,
+layer and rectangle and its place along its edge, and the first difference
+is named. ``make views-check-bad`` shows the checks failing on a pin moved to
+a wrong layer, on two pins swapped, on a pin moved by one track, and on eight
+broken models: without the arcs into clk_cfg_out, without the reset arcs of
+``rst_link_n``, and with 20 ps added to the recovery of ``rst_cfg_n``, to the
+removal of ``rst_link_n``, to the hold of ``scan_in[7]``, and in shift mode to
+the hold of ``scan_in[3]`` and to the reset and removal checks of
+``rst_link_n``.

@@ -540,6 +540,18 @@ acknowledge (3 clk_fab), the acknowledge crossing, the request's fall, the
 4-cycle tail and the go register (8 clk_link), and the go signal's crossing
 and the credit output register (3 clk_fab).
 
+Reset pin timing
+~~~~~~~~~~~~~~~~
+
+The reset pins are asynchronous to every clock. Each pin's paths to its
+synchronizers are bounded at 909 ps in functional mode (2,850 ps in shift
+mode, where they reach the domain's logic directly), without clock latency,
+and from below at 0 ps. The release passes a synchronizer, so any release time
+is safe, and in shift mode the tester holds the pins still. The lower bound
+therefore only makes each pin's earliest arrival a timed path, checked as
+removal at the synchronizer's flops, so that the block's timing views carry a
+removal arc for each reset pin and each clock that it reaches.
+
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1079,6 +1091,14 @@ Pins
 East and west pins use M6 because the macro columns at those edges block M4.
 Clock pins sit at mid-height (east and west) and at the centre of the north
 edge. The data pins are spread over each edge in bit order.
+
+Chip integration holds release 1.0's outline, pins and pin order, so every
+later release keeps each signal pin exactly where release 1.0 has it, on the
+same layer with the same rectangle. The floorplan makes the pins from a table
+read from release 1.0's routed layout (``flow/pins.tsv``, written by
+``scripts/pin_table.py``) and stops on a port that the table lacks or a pin
+that the netlist lacks. The views check compares the LEF with release 1.0's
+in the same way.
 
 Power grid
 ~~~~~~~~~~

@@ -124,7 +124,7 @@ def timing_group(attributes, tables, indent):
 
 def read_measurements(path):
     measured = {"against": {}, "divider": {}, "forwarded": {}, "ports": {}, "divided": set(), "limits": {},
-                "bound_ends": {}}
+                "min_limits": {}, "bound_ends": {}, "min_ends": {}}
     with open(path) as lines:
         for line in lines:
             fields = line.rstrip("\n").split("\t")
@@ -138,9 +138,14 @@ def read_measurements(path):
                 measured["divided"].add(fields[1])
             elif fields[0] == "limit":
                 measured["limits"][fields[1]] = float(fields[2])
+            elif fields[0] == "limit_min":
+                measured["min_limits"][fields[1]] = float(fields[2])
             elif fields[0] == "bound_end":
                 measured["bound_ends"].setdefault((fields[1], fields[2]), []).append(
                     (float(fields[4]), float(fields[5]), fields[3]))
+            elif fields[0] == "bound_end_min":
+                measured["min_ends"].setdefault((fields[1], fields[2]), []).append(
+                    (float(fields[4]), float(fields[5]), fields[3], fields[6]))
             elif fields[0] == "period":
                 measured["period"] = float(fields[2])
             elif fields[0] in ("divider", "forwarded") and fields[1] in ("nominal", "derated"):
@@ -394,6 +399,39 @@ def raise_bound_checks(library, measured):
     return raised
 
 
+def raise_removal_checks(library, measured):
+    """The same for the minimum bound: each end of a port that set_min_delay bounds needs a hold or
+    removal arc of at least its late clock arrival less its slack and the bound, and an arc that is
+    short moves up by the shortfall.
+
+    The model writes one hold arc a clock, set by the end that needs most. Where that end is a reset
+    or set pin of a register, the arc is written as removal_rising. In shift mode the reset pins also
+    reach the data pins of registers with a synchronous reset; where one of those needs most, the arc
+    stays hold_rising."""
+    raised = []
+    pins = library.pins()
+    for (name, clock), ends in sorted(measured["min_ends"].items()):
+        if name not in measured["min_limits"]:
+            raise ValueError("%s has ends of a minimum bound but no limit" % name)
+        slack, late, end, kind = max(ends, key=lambda found: found[1] - found[0])
+        required = late - slack - measured["min_limits"][name]
+        checks = [timing for timing in pins[name].groups("timing") if timing.attribute("related_pin") == clock
+                  and timing.attribute("timing_type") in ("hold_rising", "removal_rising")]
+        if not checks:
+            raise ValueError("%s has no hold or removal check against %s" % (name, clock))
+        if kind == "removal":
+            for timing in checks:
+                timing.set_attribute("timing_type", "removal_rising")
+        tables = [group for timing in checks for group in timing.groups()
+                  if group.kind() in ("rise_constraint", "fall_constraint")]
+        short = required - max(table(group)[0][0] for group in tables)
+        if short > 0.05:
+            for group in tables:
+                group.items = [values_text([[value + short for value in row] for row in table(group)])]
+            raised.append("%s against %s by %.1f ps at %s" % (name, clock, short, end))
+    return raised
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--model", required=True, help="Liberty written by the layout tool")
@@ -410,6 +448,8 @@ def main():
         ports = against_divided(library, measured)
     raised = raise_bound_checks(library, measured)
     print("views: %s: bounded checks raised to the session's timing: %s" % (name, "; ".join(raised) or "none"))
+    raised = raise_removal_checks(library, measured)
+    print("views: %s: removal checks raised to the session's timing: %s" % (name, "; ".join(raised) or "none"))
     if measured["mode"] == "func":
         others = [port for port in ports if not port.startswith("cfg_")]
         print("views: %s has %d delays derated by %.3f and %.3f, %s from %d transitions of clk_link, %s over"

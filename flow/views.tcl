@@ -206,8 +206,8 @@ proc clock_timing {pin clock half_period} {
 }
 
 # The clocks of a port's registers, those that capture an input or launch an output, whether the
-# constraints bound its paths with set_max_delay instead of its clocks' periods, and the clock of its
-# input or output delay
+# constraints bound its paths with set_max_delay instead of its clocks' periods, and with which
+# set_min_delay if they have one, and the clock of its input or output delay
 proc port_timing {port} {
   if {[get_property $port direction] eq "input"} {
     set path_ends [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
@@ -230,6 +230,10 @@ proc port_timing {port} {
       with_output_to_variable text {report_checks -from $port -path_delay max}
       if {[regexp -line {^\s*(\S+)\s+\S+\s+max_delay$} $text -> limit]} {
         set style [list bound $limit]
+        with_output_to_variable min_text {report_checks -from $port -path_delay min}
+        if {[regexp -line {^\s*(\S+)\s+\S+\s+min_delay$} $min_text -> limit_min]} {
+          lappend style $limit_min
+        }
       }
     } else {
       with_output_to_variable text {report_checks -to $port -path_delay max}
@@ -270,6 +274,9 @@ foreach port [get_ports *] {
   set name [get_full_name $port]
   if {[lindex $style 0] eq "bound"} {
     puts $measured [join [list limit $name [lindex $style 1]] \t]
+    if {[llength $style] > 2} {
+      puts $measured [join [list limit_min $name [lindex $style 2]] \t]
+    }
     set style bound
   }
   dict set port_styles $name $style
@@ -283,22 +290,31 @@ foreach port [get_ports *] {
 # bounds the pin as sign-off does then reads more slack than sign-off, by that end's arrival. Each
 # end is written with its slack and its clock arrival from the pin of the arc's clock; on clk_cfg
 # the arc moves to the divider's output, so the arrival counts from there.
-proc bound_ends {port divider_early} {
+# A set_min_delay -ignore_clock_latency on the same port gives its hold or removal check, with the
+# late clock arrival at the register added, and the chip then reads less slack than sign-off by that
+# arrival. Those ends are written too, each with the kind of its check.
+proc bound_ends {port divider_early divider_late} {
   set lines {}
-  foreach path_end [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 100000 \
-      -endpoint_path_count 1] {
-    set clock [get_property $path_end endpoint_clock]
-    if {$clock in {"" NULL}} {
-      continue
+  foreach {side kind column divider} [list max bound_end 0 $divider_early min bound_end_min 1 $divider_late] {
+    foreach path_end [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 100000 \
+        -endpoint_path_count 1] {
+      set clock [get_property $path_end endpoint_clock]
+      if {$clock in {"" NULL}} {
+        continue
+      }
+      set clock [get_name $clock]
+      set clock_pin [get_property $path_end endpoint_clock_pin]
+      set arrival [lindex [dict get [arrivals $clock_pin] [list $clock ^]] $column]
+      if {$clock eq "clk_cfg"} {
+        set arrival [expr {$arrival - $divider}]
+      }
+      set end [get_full_name [get_property $path_end endpoint]]
+      set line [list $kind $port $clock $end [get_property $path_end slack] [format %.4f $arrival]]
+      if {$side eq "min"} {
+        lappend line [expr {[regexp {/(RESETN|SETN)$} $end] ? "removal" : "hold"}]
+      }
+      lappend lines $line
     }
-    set clock [get_name $clock]
-    set clock_pin [get_property $path_end endpoint_clock_pin]
-    set early [lindex [dict get [arrivals $clock_pin] [list $clock ^]] 0]
-    if {$clock eq "clk_cfg"} {
-      set early [expr {$early - $divider_early}]
-    }
-    lappend lines [list bound_end $port $clock [get_full_name [get_property $path_end endpoint]] \
-      [get_property $path_end slack] [format %.4f $early]]
   }
   return $lines
 }
@@ -316,17 +332,19 @@ if {$mode eq "func"} {
   puts $measured [join [concat divider derated $divider_timing] \t]
   puts $measured [join [concat forwarded derated [clock_timing $forwarded clk_cfg_out $half_period]] \t]
   set divider_early [lindex $divider_timing 0]
+  set divider_late [lindex $divider_timing 1]
 } else {
   set probe [lindex [at_mean_arrival clk_link] end]
   set probe_clock clk_link
   set divider_early 0
+  set divider_late 0
 }
 puts $measured [join [concat probe derated [get_full_name $probe] \
   [lrange [dict get [arrivals $probe] [list $probe_clock ^]] 0 1]] \t]
 
 dict for {name style} $port_styles {
   if {$style eq "bound"} {
-    foreach line [bound_ends $name $divider_early] {
+    foreach line [bound_ends $name $divider_early $divider_late] {
       puts $measured [join $line \t]
     }
   }

@@ -92,11 +92,11 @@ def register_clock(facts, pin):
 
 def read_measured(path):
     """What the views session measured: its reference registers as {clock: (pin, early, late)} in ps,
-    each port's style and register clocks, the ends of the ports that set_max_delay bounds with their
-    slack and the clock arrival that the model's arc holds, and the reconvergence credit that
-    sign-off's reference register adds for outputs on clk_cfg.
+    each port's style and register clocks, the ends of the ports that set_max_delay and set_min_delay
+    bound, by side, with their slack and the clock arrival that the model's arc holds, and the
+    reconvergence credit that sign-off's reference register adds for outputs on clk_cfg.
     """
-    measured = {"references": {}, "ends": {}, "ports": {}, "reconvergence": {}}
+    measured = {"references": {}, "ends": {"max": {}, "min": {}}, "ports": {}, "reconvergence": {}}
     for fields in lines_of(path):
         if fields[0] == "reference":
             measured["references"][fields[1]] = (fields[2], float(fields[3]), float(fields[4]))
@@ -104,9 +104,10 @@ def read_measured(path):
             measured["ports"][fields[1]] = (fields[2], fields[3], fields[4:])
         elif fields[0] == "reconvergence":
             measured["reconvergence"][fields[1]] = {"setup": float(fields[2]), "hold": float(fields[3])}
-        elif fields[0] == "bound_end":
-            measured["ends"].setdefault(fields[1], {})[fields[3]] = (fields[2], float(fields[4]),
-                                                                    float(fields[5]))
+        elif fields[0] in ("bound_end", "bound_end_min"):
+            side = "max" if fields[0] == "bound_end" else "min"
+            measured["ends"][side].setdefault(fields[1], {})[fields[3]] = (fields[2], float(fields[4]),
+                                                                          float(fields[5]))
     for clock in ("clk_link", "clk_fab"):
         if clock not in measured["references"]:
             fail("%s has no reference register of %s" % (path, clock))
@@ -170,7 +171,7 @@ def time_chip(arguments, mode, corner, facts):
                     chip["ports"][(fields[1], side)] = float(value)
             chip["clocks"][fields[1]] = fields[5]
         elif fields[0] == "clocked":
-            chip["resets"][(fields[1], fields[3])] = float(fields[4])
+            chip["resets"][(fields[1], fields[2], fields[3])] = float(fields[4])
         else:
             fail("%s: unreadable line %r" % (stem + ".tsv", "\t".join(fields)))
     return chip, measured
@@ -285,13 +286,17 @@ def pin_checks(library, port):
 
 
 def compare_resets(results, mode, corner, facts, measured, chip):
-    """Ports that the constraints bound with set_max_delay -ignore_clock_latency: the reset pins.
+    """Ports that the constraints bound with set_max_delay and set_min_delay -ignore_clock_latency: the
+    reset pins.
 
     The timing model keeps each register's recovery (or, in shift mode, setup) check as a setup check
     against the clock pin, with that register's early clock arrival taken off, and the arc holds the
     worst end so counted. Sign-off bounds the pin without clock latency, and so does the chip here,
     so at each end the chip reads sign-off's slack plus that end's clock arrival, and its figure is
-    the least of these. The views session wrote each end's slack and clock arrival.
+    the least of these. The minimum bound works the same way on the other side: the model's removal
+    arc (hold, if a data pin binds) has the register's late clock arrival added, so at each end the
+    chip reads sign-off's slack less that arrival. The views session wrote each end's slack and
+    clock arrival.
 
     Sign-off's facts keep one path an end, the worst from any start, so an end where another start
     is worse has no row for the pin. The chip's figure is then compared with the views session's
@@ -303,75 +308,78 @@ def compare_resets(results, mode, corner, facts, measured, chip):
     if not bound:
         fail("the views session found no port that set_max_delay bounds in %s mode at %s" % (mode, corner))
     for port in bound:
-        ends = measured["ends"].get(port, {})
-        listed = {}
-        dead = []
-        for side, role, value, end, start in facts["slacks"]:
-            if start != port or side != "max":
-                continue
-            if end in ends:
-                listed.setdefault(ends[end][0], []).append((value, end))
-            elif register_clock(facts, end) is None:
-                dead.append((value, end))
-            else:
-                results.failures.append("%s %s %s: sign-off bounds the path to %s, which the views session did"
-                                        " not time" % (mode, corner, port, end))
-        clocks = {clock for clock, slack, early in ends.values()}
-        for clock in sorted(clocks | set(listed) | {key[1] for key in chip["resets"] if key[0] == port}):
-            present = (clock in listed, (port, clock) in chip["resets"], clock in clocks)
-            if not all(present):
-                results.one_side(mode, corner, port, "bound against " + clock, present[0], present[1])
-                continue
-            own = {end: (slack, early) for end, (end_clock, slack, early) in ends.items() if end_clock == clock}
-            binding = min(own, key=lambda end: sum(own[end]))
-            block = min(value for value, end in listed[clock])
-            limit = min(value + own[end][1] for value, end in listed[clock])
-            chip_value = chip["resets"][(port, clock)]
-            at_binding = [value for value, end in listed[clock] if end == binding]
-            if at_binding:
-                expected = at_binding[0] + own[binding][1]
-                how = "sign-off's slack there"
-            else:
-                offsets = sorted(value - own[end][0] for value, end in listed[clock])
-                offset = offsets[len(offsets) // 2]
-                expected = sum(own[binding]) + offset
-                how = ("the session's slack there %+.1f ps, its median offset from sign-off's over %d ends"
-                       " (%.1f to %.1f), since sign-off keeps another start at that end" % (
-                           offset, len(offsets), offsets[0], offsets[-1]))
-                if offsets[-1] - offsets[0] > TOLERANCE_PS:
-                    results.failures.append("%s %s %s against %s: the views session's slacks differ from"
-                                            " sign-off's by %.1f to %.1f ps" % (mode, corner, port, clock,
-                                                                                offsets[0], offsets[-1]))
-            results.compare(mode, corner, port, "bound", len(listed[clock]), block, chip_value, expected,
-                            "against %s: %s + %.1f ps of clock arrival held in the arc, at the binding end %s"
-                            % (clock, how, own[binding][1], binding))
-            if chip_value > limit + TOLERANCE_PS:
-                results.failures.append("%s %s %s against %s: %.1f ps at the chip, more than sign-off's listed ends"
-                                        " allow (%.1f ps)" % (mode, corner, port, clock, chip_value, limit))
+        for side, check, sign in (("max", "bound", 1), ("min", "removal", -1)):
+            compare_reset_side(results, mode, corner, facts, measured, chip, port, side, check, sign)
 
-        # Removal: sign-off has set_false_path -hold on the pin, and the model then writes no hold arc
-        holds = [value for side, role, value, end, start in facts["slacks"] if start == port and side == "min"]
-        arcs = [kind for kind in pin_checks(chip["library"], port) if kind.startswith(("hold", "removal"))]
-        if holds or arcs:
-            results.one_side(mode, corner, port, "removal", bool(holds), bool(arcs))
+
+def compare_reset_side(results, mode, corner, facts, measured, chip, port, side, check, sign):
+    """One side of a reset pin: each clock's chip figure against sign-off's slack with the clock
+    arrival of the binding end added (sign 1, the maximum bound) or taken off (sign -1, the minimum)."""
+    ends = measured["ends"][side].get(port, {})
+    listed = {}
+    dead = []
+    for fact_side, role, value, end, start in facts["slacks"]:
+        if start != port or fact_side != side:
+            continue
+        if end in ends:
+            listed.setdefault(ends[end][0], []).append((value, end))
+        elif register_clock(facts, end) is None:
+            dead.append((value, end))
         else:
-            results.not_checked(mode, corner, port, "removal", 0, None,
-                                "sign-off sets no hold check on the pin and the Liberty has no removal or hold arc"
-                                " for it, so neither side times it")
+            results.failures.append("%s %s %s: sign-off bounds the %s path to %s, which the views session did"
+                                    " not time" % (mode, corner, port, side, end))
+    clocks = {clock for clock, slack, arrival in ends.values()}
+    chip_clocks = {key[2] for key in chip["resets"] if key[:2] == (port, side)}
+    if side == "min" and ends and "removal_rising" not in pin_checks(chip["library"], port):
+        results.failures.append("%s %s %s has no removal arc in %s" % (mode, corner, port, chip["library"]))
+    if not clocks | set(listed) | chip_clocks:
+        results.one_side(mode, corner, port, check, False, False)
+    for clock in sorted(clocks | set(listed) | chip_clocks):
+        present = (clock in listed, (port, side, clock) in chip["resets"], clock in clocks)
+        if not all(present):
+            results.one_side(mode, corner, port, "%s against %s" % (check, clock), present[0], present[1])
+            continue
+        own = {end: (slack, sign * arrival) for end, (end_clock, slack, arrival) in ends.items()
+               if end_clock == clock}
+        binding = min(own, key=lambda end: sum(own[end]))
+        block = min(value for value, end in listed[clock])
+        limit = min(value + own[end][1] for value, end in listed[clock] if end in own)
+        chip_value = chip["resets"][(port, side, clock)]
+        at_binding = [value for value, end in listed[clock] if end == binding]
+        if at_binding:
+            expected = at_binding[0] + own[binding][1]
+            how = "sign-off's slack there"
+        else:
+            offsets = sorted(value - own[end][0] for value, end in listed[clock])
+            offset = offsets[len(offsets) // 2]
+            expected = sum(own[binding]) + offset
+            how = ("the session's slack there %+.1f ps, its median offset from sign-off's over %d ends"
+                   " (%.1f to %.1f), since sign-off keeps another start at that end" % (
+                       offset, len(offsets), offsets[0], offsets[-1]))
+            if offsets[-1] - offsets[0] > TOLERANCE_PS:
+                results.failures.append("%s %s %s %s against %s: the views session's slacks differ from"
+                                        " sign-off's by %.1f to %.1f ps" % (mode, corner, port, check, clock,
+                                                                            offsets[0], offsets[-1]))
+        results.compare(mode, corner, port, check, len(listed[clock]), block, chip_value, expected,
+                        "against %s: %s %s %.1f ps of clock arrival held in the arc, at the binding end %s"
+                        % (clock, how, "+" if sign > 0 else "-", abs(own[binding][1]), binding))
+        if chip_value > limit + TOLERANCE_PS:
+            results.failures.append("%s %s %s %s against %s: %.1f ps at the chip, more than sign-off's listed"
+                                    " ends allow (%.1f ps)" % (mode, corner, port, check, clock, chip_value, limit))
 
-        # A path that ends on a pin without a clock is the bypass input of a reset select, which
-        # scan_mode = 0 disconnects from its output.
-        for value, end in sorted(dead):
-            if mode != "func":
-                results.failures.append("%s %s %s ends at %s, which has no clock" % (mode, corner, port, end))
-                continue
-            results.not_checked(mode, corner, port, "bypass", 1, value,
-                                "sign-off's set_max_delay -from the pin ends at %s, the bypass input of a reset"
-                                " select, because scan_mode = 0 disables its arc to the output. No register"
-                                " takes that input in functional mode, so there is no check to carry; the chip"
-                                " can change the path only by the pin's transition, which the Liberty's"
-                                " max_transition bounds. In shift mode the same wire runs on to the registers"
-                                " and is compared there" % end)
+    # A path that ends on a pin without a clock is the bypass input of a reset select, which
+    # scan_mode = 0 disconnects from its output.
+    for value, end in sorted(dead):
+        if mode != "func":
+            results.failures.append("%s %s %s ends at %s, which has no clock" % (mode, corner, port, end))
+            continue
+        results.not_checked(mode, corner, port, "bypass" if side == "max" else "bypass min", 1, value,
+                            "sign-off's set_%s_delay -from the pin ends at %s, the bypass input of a reset"
+                            " select, because scan_mode = 0 disables its arc to the output. No register"
+                            " takes that input in functional mode, so there is no check to carry; the chip"
+                            " can change the path only by the pin's transition, which the Liberty's"
+                            " max_transition bounds. In shift mode the same wire runs on to the registers"
+                            " and is compared there" % (side, end))
 
 
 def main():

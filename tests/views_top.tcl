@@ -135,11 +135,11 @@ foreach chain {0 1 2 3 4 5 6 7} domain $chain_clocks {
   set_output_delay {*}$chain_edge -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
-# Reset pins, bounded as the block's constraints bound them: without clock latency and with no hold
-# check, to the shorter functional period or to what the tester's budget leaves of the shift period
+# Reset pins, bounded as the block's constraints bound them: without clock latency, to the shorter
+# functional period or to what the tester's budget leaves of the shift period, and at least 0
 set reset_ports [get_ports rst_*]
 set_max_delay [expr {$mode eq "func" ? 909 : 2850}] -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+set_min_delay 0 -ignore_clock_latency -from $reset_ports
 
 # Worst slack at each port: an input's paths end on the block's pin, an output's on the port. The
 # block's clock of a port is the one that captures an input and launches an output.
@@ -178,18 +178,20 @@ foreach port $ports {
 # A reset pin reaches synchronizers of more than one clock, so its slack is kept for each
 foreach port $reset_ports {
   set name [get_full_name $port]
-  set worst {}
-  foreach path_end [find_timing_paths -path_delay max -to [get_pins u_block/$name] -group_path_count 100 \
-      -endpoint_path_count 100] {
-    set clock [get_property $path_end endpoint_clock]
-    set clock [expr {$clock in {"" NULL} ? "none" : [get_name $clock]}]
-    set slack [get_property $path_end slack]
-    if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
-      dict set worst $clock $slack
+  foreach side {max min} {
+    set worst {}
+    foreach path_end [find_timing_paths -path_delay $side -to [get_pins u_block/$name] -group_path_count 100 \
+        -endpoint_path_count 100] {
+      set clock [get_property $path_end endpoint_clock]
+      set clock [expr {$clock in {"" NULL} ? "none" : [get_name $clock]}]
+      set slack [get_property $path_end slack]
+      if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
+        dict set worst $clock $slack
+      }
     }
-  }
-  dict for {clock slack} $worst {
-    puts $out [join [list clocked $name max $clock $slack] \t]
+    dict for {clock slack} $worst {
+      puts $out [join [list clocked $name $side $clock $slack] \t]
+    }
   }
 }
 close $out
