@@ -30,3 +30,4 @@ views-3,83254d2,hand-off views,,,,,,,"reset and scan ports compared: chain 7 was
 eco-2,ba6224c,functional ECO,63.8,0,6.2,0,0,,"release 1.1 on the routed 1.0 layout: 191 cells added, 53 removed, 0 moved, 608 nets rerouted; equiv, frozen, goals pass"
 signoff-8,ba6224c,sign-off,63.8,0,6.2,0,0,,"fresh clone, make signoff --record: SIGNOFF PASS for 1.0 (28 checks) and 1.1 (29 checks); own checks pass except the ECO's four-state ID expectation (fixed in d3cd597); views-check passes on 1.1"
 signoff-9,4e0c029,sign-off,63.8,0,6.2,0,0,,"fresh clone, make signoff --record then views of both releases: SIGNOFF PASS for 1.0 (28 checks) and 1.1 (29 checks), own checks pass on both layouts, views-check passes on the 1.1 and 1.0 views; DEFs byte-identical to signoff-8"
+views-4,ac43850,hand-off views,35.1,0,9.2,0,0,,"release 1.0 netlist with pins from release 1.0's table and a minimum bound on the reset pins: placed PINS equal 1.0's (FIXED), LEF pins equal 1.0's, removal arcs within 0.4 ps of sign-off, every bad case fails; partial sign-off (slack, sdc, constrained, exceptions, crossings) passes"
