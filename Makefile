@@ -31,7 +31,7 @@ COMMON_INPUTS := flow/settings.tcl flow/load.tcl $(CONSTRAINTS) $(FLOW_SDC)
 FLOORPLAN_INPUTS := $(COMMON_INPUTS) $(FLOW_NETLIST) flow/floorplan.tcl flow/pin_sides.tcl
 PDN_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/1_floorplan.odb flow/pdn.tcl
 SCAN_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/2_pdn.odb flow/scan_insert.tcl
-PLACE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/3_scan.odb flow/place.tcl flow/pin_sides.tcl flow/spares.tcl \
+PLACE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/3_scan.odb flow/place.tcl flow/spares.tcl \
   flow/scan_stitch.tcl flow/place_report.tcl flow/report_timing.tcl
 CTS_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/4_place.odb flow/cts.tcl flow/report_timing.tcl \
   flow/port_buffers.tcl $(PNR_HOOKS)
@@ -105,6 +105,26 @@ route: $(PD_DIR)/5_route.odb
 eco: $(PD_DIR)/6_eco.odb
 gds: $(PD_DIR)/final.gds
 
+# Pins of release 1.0, which chip integration holds
+# The floorplan places every signal pin exactly as the table read from release 1.0's routed DEF has
+# it, and check-pins holds the placed layout to that table.
+PIN_TABLE := flow/pins.tsv
+$(STAMPS)/floorplan.sha256: $(PIN_TABLE)
+
+.PHONY: check-pins check-pins-bad
+check-pins: $(PD_DIR)/placed.def
+	$(PYTHON_EXE) scripts/pin_table.py $< --compare $(PIN_TABLE)
+
+# Two east pins with their places swapped must fail.
+check-pins-bad: $(PD_DIR)/placed.def
+	@mkdir -p $(BUILD)/tests
+	python3 tests/cases/move_pins.py $< $(BUILD)/tests/pins_swapped.def swap 'phy_tx_flit[1]' 'phy_tx_flit[2]'
+	@if $(PYTHON_EXE) scripts/pin_table.py $(BUILD)/tests/pins_swapped.def --compare $(PIN_TABLE) \
+	    > $(BUILD)/tests/pins_swapped.log; then \
+	  echo "pin_table passed two swapped pins"; exit 1; \
+	fi
+	@grep -h "FAIL.*phy_tx_flit" $(BUILD)/tests/pins_swapped.log
+
 # Hand-off views for chip integration, from the routed layout and the sign-off's extracted wires.
 # Those must be of this layout, so the sign-off's own copy of the DEF is compared first.
 # This checkout builds release 1.2 alone. Releases 1.0 and 1.1 are built from commit 4e0c029.
@@ -153,13 +173,16 @@ $(VIEWS) &: $(VIEWS_STAMP)
 .PHONY: views views-check views-check-bad
 views: $(VIEWS)
 
-# The LEF against the flow's settings, and the Liberty timed in a stand-in chip against the port
-# slacks of the sign-off whose wires the views carry, in both modes
+# The LEF against the flow's settings and against the size, pins and pin order of release 1.0's LEF,
+# and the Liberty timed in a stand-in chip against the port slacks of the sign-off whose wires the
+# views carry, in both modes
 VIEWS_CHECK_DIR := $(BUILD)/tests/views
+LEF_PIN_TABLE := tests/cases/release_1.0_lef_pins.tsv
 views-check: $(VIEWS)
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@CHECK_LEF=$(VIEWS_DIR)/trevally_vcs.lef $(call layout_check,scripts/check_lef.tcl,) \
 	  > $(VIEWS_CHECK_DIR)/lef.log 2>&1; status=$$?; grep -h "^lef:" $(VIEWS_CHECK_DIR)/lef.log; exit $$status
+	$(PYTHON_EXE) scripts/pin_table.py $(VIEWS_DIR)/trevally_vcs.lef --compare $(LEF_PIN_TABLE)
 	$(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_DIR) --measured $(VIEWS_WORK) \
 	  --signoff $(VIEWS_SIGNOFF) --out $(VIEWS_CHECK_DIR)
 
@@ -182,11 +205,13 @@ define views_check_bad
 	  { echo "views_check failed the $(1) case, but not on $(4)"; exit 1; }
 endef
 
-# A LEF pin on the wrong layer must fail, and so must a Liberty without the arcs into clk_cfg_out,
-# one without the recovery arc of rst_link_n, and ones with a check 20 ps too long: the recovery of
-# rst_cfg_n and the hold of scan_in[7] (on clk_cfg) in functional mode, and in the shift-mode views
-# the hold of scan_in[3] and the reset check of rst_link_n.
-VIEWS_BAD_CASES := forwarded reset reset_late chain7 scan shift_reset
+# A LEF pin on the wrong layer must fail, and so must a LEF with two pins' places swapped or one pin
+# moved by a track, a Liberty without the arcs into clk_cfg_out, one without the recovery arc of
+# rst_link_n, and ones with a check 20 ps too long: the recovery of rst_cfg_n, the removal of
+# rst_link_n and the hold of scan_in[7] (on clk_cfg) in functional mode, and in the shift-mode views
+# the hold of scan_in[3], the reset check of rst_link_n and its removal.
+VIEWS_BAD_CASES := forwarded reset reset_late removal chain7 scan shift_reset shift_removal
+TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 views-check-bad: $(VIEWS)
 	@mkdir -p $(addprefix $(VIEWS_CHECK_DIR)/bad/,$(VIEWS_BAD_CASES))
 	python3 tests/cases/move_lef_pin.py $(VIEWS_DIR)/trevally_vcs.lef $(VIEWS_CHECK_DIR)/bad/trevally_vcs.lef
@@ -195,6 +220,21 @@ views-check-bad: $(VIEWS)
 	  echo "check_lef passed a pin on the wrong layer"; exit 1; \
 	fi
 	@grep -h "FAIL" $(VIEWS_CHECK_DIR)/bad/lef.log
+	python3 tests/cases/move_pins.py $(VIEWS_DIR)/trevally_vcs.lef $(VIEWS_CHECK_DIR)/bad/swapped.lef \
+	  swap 'phy_tx_flit[1]' 'phy_tx_flit[2]'
+	@if $(PYTHON_EXE) scripts/pin_table.py $(VIEWS_CHECK_DIR)/bad/swapped.lef --compare $(LEF_PIN_TABLE) \
+	    > $(VIEWS_CHECK_DIR)/bad/swapped.log; then \
+	  echo "pin_table passed a LEF with two pins swapped"; exit 1; \
+	fi
+	@grep -h "FAIL.*place [0-9]*: phy_tx_flit\[2\], where the reference has phy_tx_flit\[1\]" \
+	  $(VIEWS_CHECK_DIR)/bad/swapped.log
+	python3 tests/cases/move_pins.py $(VIEWS_DIR)/trevally_vcs.lef $(VIEWS_CHECK_DIR)/bad/shifted.lef \
+	  shift rst_link_n $(TECH_LEF)
+	@if $(PYTHON_EXE) scripts/pin_table.py $(VIEWS_CHECK_DIR)/bad/shifted.lef --compare $(LEF_PIN_TABLE) \
+	    > $(VIEWS_CHECK_DIR)/bad/shifted.log; then \
+	  echo "pin_table passed a LEF with a pin moved by a track"; exit 1; \
+	fi
+	@grep -h "FAIL.*pin rst_link_n: " $(VIEWS_CHECK_DIR)/bad/shifted.log
 	python3 tests/cases/drop_port_arcs.py $(VIEWS_DIR)/trevally_vcs_ss.lib \
 	  $(VIEWS_CHECK_DIR)/bad/forwarded/trevally_vcs_ss.lib clk_cfg_out
 	$(call views_check_bad,forwarded,SS,func,FAIL func SS (clk_cfg_out|cfg_))
@@ -204,6 +244,9 @@ views-check-bad: $(VIEWS)
 	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/trevally_vcs_ff.lib \
 	  $(VIEWS_CHECK_DIR)/bad/reset_late/trevally_vcs_ff.lib rst_cfg_n setup_rising 20
 	$(call views_check_bad,reset_late,FF,func,FAIL func FF rst_cfg_n bound:)
+	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/trevally_vcs_ff.lib \
+	  $(VIEWS_CHECK_DIR)/bad/removal/trevally_vcs_ff.lib rst_link_n removal_rising 20
+	$(call views_check_bad,removal,FF,func,FAIL func FF rst_link_n removal:)
 	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/trevally_vcs_ss.lib \
 	  $(VIEWS_CHECK_DIR)/bad/chain7/trevally_vcs_ss.lib 'scan_in[7]' hold_rising 20
 	$(call views_check_bad,chain7,SS,func,FAIL func SS scan_in\[7\] hold)
@@ -213,6 +256,9 @@ views-check-bad: $(VIEWS)
 	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/trevally_vcs_shift_ss.lib \
 	  $(VIEWS_CHECK_DIR)/bad/shift_reset/trevally_vcs_shift_ss.lib rst_link_n setup_rising 20
 	$(call views_check_bad,shift_reset,SS,shift,FAIL shift SS rst_link_n bound:)
+	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/trevally_vcs_shift_ff.lib \
+	  $(VIEWS_CHECK_DIR)/bad/shift_removal/trevally_vcs_shift_ff.lib rst_link_n removal_rising 20
+	$(call views_check_bad,shift_removal,FF,shift,FAIL shift FF rst_link_n removal:)
 
 # Picture and floorplan checks
 $(PD_DIR)/layout.png: $(PD_DIR)/placed.def flow/image.tcl flow/settings.tcl
@@ -271,6 +317,8 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
 	$(MAKE) revision-check REVISION_NETLIST=$(PD_DIR)/placed.v
+	$(MAKE) check-pins
+	$(MAKE) check-pins-bad
 
 # Sign-off
 # Everything is built again from the sources, to GDS through the timing ECO stage, before the whole
