@@ -183,12 +183,14 @@ puts "cts: divider clocked from [$link_net getName], the net of the clk_link por
 # clock nearest to it, driven from that buffer's input net. Its latency is then near the leaf's,
 # and an offset can be set for the cluster alone. A macro clock pin loads about as much as fifty
 # register clock pins, so the macro clusters get a stronger buffer.
-# A leaf behind a clock gate never serves, so it must reach its port through buffers alone.
-proc from_port {inst} {
+# A leaf behind a clock gate never serves, so it must reach its clock's port through buffers alone.
+# The port is named because the clk_cfg tree hangs on the net of the clk_cfg_out port, and some
+# clk_cfg registers are listed among the registers of clk_link.
+proc from_port {inst port} {
   while {[string match BUF* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm A] getNet]
     if {[llength [$net getBTerms]] > 0} {
-      return 1
+      return [expr {$port in [lmap bterm [$net getBTerms] {$bterm getName}]}]
     }
     set inst ""
     foreach iterm [$net getITerms] {
@@ -213,7 +215,7 @@ proc leaf_buffers {clock} {
     }
     foreach driver [$net getITerms] {
       if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]
-          && [from_port [$driver getInst]]} {
+          && [from_port [$driver getInst] $clock]} {
         dict set leaves [$driver getInst] 1
       }
     }
