@@ -17,6 +17,9 @@ global_placement -timing_driven -routability_driven -density $place(density)
 source [file join [file dirname [info script]] spares.tcl]
 
 global_placement -timing_driven -routability_driven -density $place(density)
+# This placement moves registers far from where the first put them, so the spare distances are
+# measured on it again, and legal placement makes room for the groups added for its misses.
+cover_misses timing-driven
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

@@ -128,10 +128,19 @@ set place(max_utilization) 80
 # radii are measured on the preliminary placement and stay below the bars for the routed layout,
 # which leave room for the cells that the final placement moves.
 set spares(prefix) spare_
-set spares(control_units) {u_cfg u_reset_ctrl u_arbiter u_credit_mgr u_fab_credit u_credit_return}
+# Registers of the control units, by instance name. The enqueue stage counts with its free list,
+# linked lists and stage registers, but not with the per-entry data and the head and second info.
+set spares(control_registers) {
+  u_cfg.* u_reset_ctrl.* u_arbiter.* u_credit_mgr.* u_fab_credit.* u_credit_return.*
+  u_enqueue.free_* u_enqueue.head_entry* u_enqueue.second_entry* u_enqueue.tail_entry*
+  u_enqueue.next_entry* u_enqueue.occupancy* u_enqueue.occupied* u_enqueue.allocate_entry*
+  u_enqueue.grant_* u_enqueue.fetch_*
+}
 set spares(register_masters) {SDFH* DFF*}
-set spares(control_radius) 11.0
-set spares(buffer_radius) 20.0
+# The bars leave 2 um for the registers' movement to the routed placement (0.6 um seen) and 6 um
+# for the cells that repair adds after the preliminary placement (4 um seen).
+set spares(control_radius) 13.0
+set spares(buffer_radius) 19.0
 set spares(flop_bar) 15.0
 set spares(buffer_bar) 25.0
 # Spare area against the standard cells, taps, fill and spares aside, in percent
@@ -148,7 +157,6 @@ set spares(control_cells) {
   {or2 OR2x2_ASAP7_75t_R 1}
   {xor2 XOR2x2_ASAP7_75t_R 1}
   {and3 AND3x1_ASAP7_75t_R 1}
-  {or3 OR3x1_ASAP7_75t_R 1}
   {aoi21 AOI21x1_ASAP7_75t_R 1}
   {oai21 OAI21x1_ASAP7_75t_R 1}
   {ao22 AO22x1_ASAP7_75t_R 1}
@@ -157,7 +165,7 @@ set spares(control_cells) {
   {inv INVx1_ASAP7_75t_R 2}
   {buf2 BUFx2_ASAP7_75t_R 1}
   {buf4 BUFx4_ASAP7_75t_R 1}
-  {delay HB1xp67_ASAP7_75t_R 2}
+  {delay HB4xp67_ASAP7_75t_R 2}
   {tielo TIELOx1_ASAP7_75t_R 1}
   {tiehi TIEHIx1_ASAP7_75t_R 1}
 }
@@ -165,7 +173,7 @@ set spares(control_anchors) {sdfh dffasr}
 set spares(datapath_cells) {
   {buf2 BUFx2_ASAP7_75t_R 1}
   {buf4 BUFx4_ASAP7_75t_R 1}
-  {delay HB1xp67_ASAP7_75t_R 2}
+  {delay HB4xp67_ASAP7_75t_R 2}
   {inv INVx1_ASAP7_75t_R 2}
   {nand2 NAND2x1_ASAP7_75t_R 1}
   {nor2 NOR2x1_ASAP7_75t_R 1}

@@ -381,8 +381,41 @@ proc nearest {grid bin x y reach} {
 }
 
 # Cells of the preliminary placement
-set control_registers {}
-set cells {}
+proc control_register {name master} {
+  set matched 0
+  foreach pattern $::spares(register_masters) {
+    if {[string match $pattern $master]} {
+      set matched 1
+    }
+  }
+  if {!$matched} {
+    return 0
+  }
+  foreach pattern $::spares(control_registers) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Positions of the control units' registers and of all standard cells but the spares
+proc placed_points {} {
+  set ::control_registers {}
+  set ::cells {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[$master isBlock] || [$master getName] eq $::tap_master || [string match $::spares(prefix)* $name]} {
+      continue
+    }
+    lappend ::cells [list {*}[center $inst] $name]
+    if {[$master isSequential] && [control_register [string map {\\ {}} $name] [$master getName]]} {
+      lappend ::control_registers [list {*}[center $inst] $name]
+    }
+  }
+}
+
 set cell_area 0
 set tap_area 0
 set macro_area 0
@@ -391,30 +424,19 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight]}]
   if {[$master isBlock]} {
     incr macro_area $area
-    continue
-  }
-  if {[$master getName] eq $tap_master} {
+  } elseif {[$master getName] eq $tap_master} {
     incr tap_area $area
-    continue
-  }
-  set name [$inst getName]
-  incr cell_area $area
-  lappend cells [list {*}[center $inst] $name]
-  if {![$master isSequential]} {
-    continue
-  }
-  set unit [lindex [split $name .] 0]
-  if {$unit ni $spares(control_units)} {
-    continue
-  }
-  foreach pattern $spares(register_masters) {
-    if {[string match $pattern [$master getName]]} {
-      lappend control_registers [list {*}[center $inst] $name]
-      break
-    }
+  } else {
+    incr cell_area $area
   }
 }
-puts "spares: [llength $control_registers] registers of the control units [join $spares(control_units) {, }]"
+placed_points
+set registers_by_unit [dict create]
+foreach point $control_registers {
+  dict incr registers_by_unit [lindex [split [string map {\\ {}} [lindex $point 2]] .] 0]
+}
+puts "spares: [llength $control_registers] registers of the control units:\
+  [join [lmap {unit count} $registers_by_unit {string cat $unit " " $count}] {, }]"
 
 # Revision field
 # Each bit's wrapper holds a tie high and a tie low cell, and only one drives the field. The block
@@ -518,133 +540,152 @@ foreach key [lsort -index 0 -integer [lsort -index 1 -integer [dict keys $lattic
 set lattice_groups $control_count
 puts "spares: $lattice_groups control groups on the lattice of radius $spares(control_radius) um"
 
-# Datapath groups
-# Greedy cover: the place that brings the most uncovered cells within the buffer radius of a spare
-# buffer gets a group, until none is left. Cells are counted in bins of 2 um.
-set reach [dbu $spares(buffer_radius)]
-set coarse [dbu 10.0]
-set buffer_grid [grid_of $buffer_points $coarse]
-set uncovered [lmap point $cells {
-  if {[nearest $buffer_grid $coarse {*}[lrange $point 0 1] $reach] ne ""} continue
-  set point
-}]
-set bin [dbu 2.0]
-set bin_reach [expr {$reach / $bin - 1}]
-while {[llength $uncovered] > 0} {
-  set counts [dict create]
-  foreach point $uncovered {
-    dict incr counts [list [expr {[lindex $point 0] / $bin}] [expr {[lindex $point 1] / $bin}]]
-  }
-  set best ""
-  set best_score 0
-  foreach key [lsort [dict keys $counts]] {
-    lassign $key bx by
-    set score 0
-    for {set i [expr {-$bin_reach}]} {$i <= $bin_reach} {incr i} {
-      set rest [expr {$bin_reach - abs($i)}]
-      for {set j [expr {-$rest}]} {$j <= $rest} {incr j} {
-        set other [list [expr {$bx + $i}] [expr {$by + $j}]]
-        if {[dict exists $counts $other]} {
-          incr score [dict get $counts $other]
-        }
-      }
-    }
-    if {$score > $best_score} {
-      set best_score $score
-      set best $key
-    }
-  }
-  lassign $best bx by
-  add_group datapath [expr {$bx * $bin + $bin / 2}] [expr {$by * $bin + $bin / 2}]
-  set buffer_grid [grid_of $buffer_points $coarse]
-  set before [llength $uncovered]
-  set uncovered [lmap point $uncovered {
-    if {[nearest $buffer_grid $coarse {*}[lrange $point 0 1] $reach] ne ""} continue
-    set point
-  }]
-  if {[llength $uncovered] >= $before} {
-    error "spares: a datapath group near [um [expr {$bx * $bin}]] [um [expr {$by * $bin}]] um covered no cell"
-  }
-}
-set greedy_groups $datapath_count
-puts "spares: $greedy_groups datapath groups by greedy cover within $spares(buffer_radius) um"
-
-# Coverage on the preliminary placement
-# A group's flops and buffers stand a little off its centre, and legal places lie off the lattice,
-# so a miss gets a group of its own kind at the missed cell.
-proc first_miss {points targets reach} {
+# Greedy cover
+# The place that brings the most of the given cells within reach of a new group's flops or buffers
+# gets a group, until every cell is covered. Cells are counted in bins of 2 um, and a group that
+# covers none of them stops the stage, since its free place lies too far off.
+proc uncovered {points targets reach} {
   set coarse [dbu 10.0]
   set grid [grid_of $targets $coarse]
-  foreach point $points {
-    if {[nearest $grid $coarse {*}[lrange $point 0 1] $reach] eq ""} {
-      return $point
+  return [lmap point $points {
+    if {[nearest $grid $coarse {*}[lrange $point 0 1] $reach] ne ""} continue
+    set point
+  }]
+}
+
+proc greedy_cover {kind points reach} {
+  set targets [expr {$kind eq "control" ? "::flop_points" : "::buffer_points"}]
+  set points [uncovered $points [set $targets] $reach]
+  set bin [dbu 2.0]
+  set bin_reach [expr {$reach / $bin - 1}]
+  set added 0
+  while {[llength $points] > 0} {
+    set counts [dict create]
+    foreach point $points {
+      dict incr counts [list [expr {[lindex $point 0] / $bin}] [expr {[lindex $point 1] / $bin}]]
+    }
+    set best ""
+    set best_score 0
+    foreach key [lsort [dict keys $counts]] {
+      lassign $key bx by
+      set score 0
+      for {set i [expr {-$bin_reach}]} {$i <= $bin_reach} {incr i} {
+        set rest [expr {$bin_reach - abs($i)}]
+        for {set j [expr {-$rest}]} {$j <= $rest} {incr j} {
+          set other [list [expr {$bx + $i}] [expr {$by + $j}]]
+          if {[dict exists $counts $other]} {
+            incr score [dict get $counts $other]
+          }
+        }
+      }
+      if {$score > $best_score} {
+        set best_score $score
+        set best $key
+      }
+    }
+    lassign $best bx by
+    add_group $kind [expr {$bx * $bin + $bin / 2}] [expr {$by * $bin + $bin / 2}]
+    incr added
+    set before [llength $points]
+    set points [uncovered $points [set $targets] $reach]
+    if {[llength $points] >= $before} {
+      error "spares: a $kind group near [um [expr {$bx * $bin}]] [um [expr {$by * $bin}]] um covered no cell"
     }
   }
-  return ""
+  return $added
 }
 
-set flop_reach $radius
-while {[set miss [first_miss $control_registers $flop_points $flop_reach]] ne ""} {
-  puts "spares: [lindex $miss 2] is farther than $spares(control_radius) um from a spare flop"
-  add_group control {*}[lrange $miss 0 1]
+# Worst distance from a set of covered cells to the nearest spare flop or buffer, as {distance name}
+proc worst_distance {points targets reach} {
+  set coarse [dbu 10.0]
+  set grid [grid_of $targets $coarse]
+  set worst {0 ""}
+  foreach point $points {
+    set found [nearest $grid $coarse {*}[lrange $point 0 1] $reach]
+    if {[lindex $found 0] > [lindex $worst 0]} {
+      set worst [list [lindex $found 0] [lindex $point 2]]
+    }
+  }
+  return $worst
 }
-while {[set miss [first_miss $cells $buffer_points $reach]] ne ""} {
-  puts "spares: [lindex $miss 2] is farther than $spares(buffer_radius) um from a spare buffer"
-  add_group datapath {*}[lrange $miss 0 1]
-}
-puts "spares: [expr {$control_count - $lattice_groups}] control and [expr {$datapath_count - $greedy_groups}] datapath groups added for misses"
 
-set worst_flop {0 ""}
-set flop_grid [grid_of $flop_points [dbu 10.0]]
-foreach point $control_registers {
-  set found [nearest $flop_grid [dbu 10.0] {*}[lrange $point 0 1] $flop_reach]
-  if {[lindex $found 0] > [lindex $worst_flop 0]} {
-    set worst_flop [list [lindex $found 0] [lindex $point 2]]
+# Misses on a placement
+# A group's flops and buffers stand a little off its centre, legal places lie off the lattice, and
+# the placement after this one moves cells, so the distances are measured on each placement and
+# every miss gets a group of its own kind.
+proc cover_misses {placement} {
+  placed_points
+  set misses [llength [uncovered $::control_registers $::flop_points [dbu $::spares(control_radius)]]]
+  set control [greedy_cover control $::control_registers [dbu $::spares(control_radius)]]
+  set cell_misses [llength [uncovered $::cells $::buffer_points [dbu $::spares(buffer_radius)]]]
+  set datapath [greedy_cover datapath $::cells [dbu $::spares(buffer_radius)]]
+  set worst_flop [worst_distance $::control_registers $::flop_points [dbu $::spares(control_radius)]]
+  set worst_buffer [worst_distance $::cells $::buffer_points [dbu $::spares(buffer_radius)]]
+  set lines {}
+  lappend lines "spares: on the $placement placement, $misses control registers farther than\
+    $::spares(control_radius) um from a spare flop and $cell_misses cells farther than\
+    $::spares(buffer_radius) um from a spare buffer, $control control and $datapath datapath groups added"
+  lappend lines [format "spares: on the %s placement, at most %.2f um from a control register to a spare flop (%s)" \
+    $placement [um [lindex $worst_flop 0]] [lindex $worst_flop 1]]
+  lappend lines [format "spares: on the %s placement, at most %.2f um from a cell to a spare buffer (%s)" \
+    $placement [um [lindex $worst_buffer 0]] [lindex $worst_buffer 1]]
+  foreach line $lines {
+    puts $line
+    lappend ::spare_lines $line
+  }
+  if {$control + $datapath > 0} {
+    global_connect
+  }
+  spare_report
+  return [expr {$control + $datapath}]
+}
+
+# Figures and the list of groups, rewritten after each pass
+proc spare_report {} {
+  set spare_area 0
+  set by_master [dict create]
+  set counts [dict create control 0 datapath 0]
+  foreach inst [$::block getInsts] {
+    if {[string match $::spares(prefix)* [$inst getName]]} {
+      set master [$inst getMaster]
+      incr spare_area [expr {[$master getWidth] * [$master getHeight]}]
+      dict incr by_master [$master getName]
+    }
+  }
+  foreach entry $::groups {
+    dict incr counts [lindex $entry 1]
+  }
+  set area_um2 [expr {double($::dbu * $::dbu)}]
+  set lines {}
+  lappend lines "spares: [dict get $counts control] control groups ($::lattice_groups on the lattice),\
+    [dict get $counts datapath] datapath groups ($::greedy_groups by greedy cover)"
+  lappend lines "spares: [tcl::mathop::+ {*}[dict values $by_master]] cells:\
+    [join [lmap {master count} [lsort -stride 2 -index 0 $by_master] {string cat $count " " $master}] {, }]"
+  lappend lines [format "spares: %.1f um2 with the ties, %.2f%% of %.1f um2 of standard cells at the start of placement (taps aside)" \
+    [expr {$spare_area / $area_um2}] [expr {100.0 * $spare_area / $::cell_area}] [expr {$::cell_area / $area_um2}]]
+  set fixed [expr {$::cell_area + $::tap_area + $::macro_area}]
+  lappend lines [format "spares: utilization at the start of placement %.2f%% without spares, %.2f%% with them" \
+    [expr {100.0 * $fixed / $::core_area}] [expr {100.0 * ($fixed + $spare_area) / $::core_area}]]
+  set report [open [file join $::report_dir spares.txt] w]
+  foreach line [concat $::spare_lines $lines] {
+    puts $report $line
+  }
+  foreach entry $::groups {
+    lassign $entry name kind x y
+    puts $report [format "%-12s %-9s %8.2f %8.2f" $name $kind [um $x] [um $y]]
+  }
+  close $report
+  foreach line $lines {
+    puts $line
   }
 }
-set worst_buffer {0 ""}
-set buffer_grid [grid_of $buffer_points [dbu 10.0]]
-foreach point $cells {
-  set found [nearest $buffer_grid [dbu 10.0] {*}[lrange $point 0 1] $reach]
-  if {[lindex $found 0] > [lindex $worst_buffer 0]} {
-    set worst_buffer [list [lindex $found 0] [lindex $point 2]]
-  }
-}
 
-# Supplies and figures
+# Datapath groups by greedy cover
+set greedy_groups [greedy_cover datapath $cells [dbu $spares(buffer_radius)]]
+puts "spares: $greedy_groups datapath groups by greedy cover within $spares(buffer_radius) um"
+
+# Supplies, then the misses of the preliminary placement
 global_connect
-set spare_area 0
-set by_master [dict create]
-foreach inst [$block getInsts] {
-  if {[string match $spares(prefix)* [$inst getName]]} {
-    set master [$inst getMaster]
-    incr spare_area [expr {[$master getWidth] * [$master getHeight]}]
-    dict incr by_master [$master getName]
-  }
-}
 set core_area [expr {[$core dx] * [$core dy]}]
-set lines {}
-lappend lines "spares: $control_count control groups ($lattice_groups on the lattice),\
-  $datapath_count datapath groups ($greedy_groups by greedy cover)"
-lappend lines "spares: [tcl::mathop::+ {*}[dict values $by_master]] cells:\
-  [join [lmap {master count} [lsort -stride 2 -index 0 $by_master] {string cat $count " " $master}] {, }]"
-lappend lines [format "spares: %.1f um2 with the ties, %.2f%% of %.1f um2 of standard cells (taps aside)" \
-  [expr {$spare_area / double($dbu * $dbu)}] [expr {100.0 * $spare_area / $cell_area}] \
-  [expr {$cell_area / double($dbu * $dbu)}]]
-lappend lines [format "spares: utilization at the start of placement %.2f%% without spares, %.2f%% with them" \
-  [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}] \
-  [expr {100.0 * ($cell_area + $tap_area + $macro_area + $spare_area) / $core_area}]]
-lappend lines [format "spares: on the preliminary placement, at most %.2f um from a control register to a spare flop (%s)" \
-  [um [lindex $worst_flop 0]] [lindex $worst_flop 1]]
-lappend lines [format "spares: on the preliminary placement, at most %.2f um from a cell to a spare buffer (%s)" \
-  [um [lindex $worst_buffer 0]] [lindex $worst_buffer 1]]
-set report [open [file join $report_dir spares.txt] w]
-foreach line $lines {
-  puts $line
-  puts $report $line
-}
-foreach entry $groups {
-  lassign $entry name kind x y
-  puts $report [format "%-12s %-9s %8.2f %8.2f" $name $kind [um $x] [um $y]]
-}
-close $report
+set spare_lines {}
+cover_misses preliminary

@@ -5,8 +5,8 @@ import argparse
 import fnmatch
 import sys
 
-from spare_layout import LayoutError, Nearest, cell_table, center, plain, read_def, read_lefs, read_settings, \
-    spare_parts, tcl_words
+from spare_layout import LayoutError, Nearest, cell_table, center, control_register_test, plain, read_def, \
+    read_lefs, read_settings, spare_parts, tcl_words
 
 failures = 0
 
@@ -31,8 +31,7 @@ def main():
     flop_functions = set(tcl_words(settings["flop_functions"]))
     buffer_functions = set(tcl_words(settings["buffer_functions"]))
     tie_high_pins = set(tcl_words(settings["tie_high_pins"]))
-    units = set(tcl_words(settings["control_units"]))
-    register_masters = tcl_words(settings["register_masters"])
+    is_control_register = control_register_test(settings)
     low_share, high_share = (float(value) for value in tcl_words(settings["share"]))
     masters = read_lefs(args.lef)
     layout = read_def(args.def_file)
@@ -135,8 +134,7 @@ def main():
                    if function in flop_functions)
     buffers = points(name for entry in groups.values() for (function, _), name in entry["cells"].items()
                      if function in buffer_functions)
-    registers = [name for name in cells if plain(name).split(".")[0] in units
-                 and any(fnmatch.fnmatchcase(components[name][0], pattern) for pattern in register_masters)]
+    registers = [name for name in cells if is_control_register(name, components[name][0])]
     if not registers or not flops or not buffers:
         raise LayoutError("no control-unit registers, spare flops or spare buffers to measure")
     for label, targets, sources, bar in (("a control-unit register", flops, registers, float(settings["flop_bar"])),

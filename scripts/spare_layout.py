@@ -1,5 +1,6 @@
 """Reading the spare-cell settings, the kit's LEF and a placed or routed DEF, for the spare scripts."""
 
+import fnmatch
 import re
 
 
@@ -103,6 +104,17 @@ def read_lefs(paths):
                 elif words[0] == "END" and len(words) > 1 and pin is not None and words[1] == pin:
                     pin = None
     return masters
+
+
+def control_register_test(settings):
+    """A test of (instance name, master) for the registers of the control units that the settings name"""
+    names = tcl_words(settings["control_registers"])
+    masters = tcl_words(settings["register_masters"])
+
+    def test(name, master):
+        return any(fnmatch.fnmatchcase(master, pattern) for pattern in masters) and \
+            any(fnmatch.fnmatchcase(plain(name), pattern) for pattern in names)
+    return test
 
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")

@@ -4,13 +4,13 @@ control-unit registers: its cells, its tie nets and its GROUPS entry.
 
 Usage: drop_spare_group.py DEF OUT.def SETTINGS LEF...
 """
-import fnmatch
 import os
 import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
-from spare_layout import Nearest, center, plain, read_def, read_lefs, read_settings, spare_parts, tcl_words
+from spare_layout import Nearest, center, control_register_test, read_def, read_lefs, read_settings, spare_parts, \
+    tcl_words
 
 source, target, settings_file = sys.argv[1:4]
 settings = read_settings(settings_file)
@@ -18,8 +18,7 @@ masters = read_lefs(sys.argv[4:])
 layout = read_def(source)
 components = layout["components"]
 prefix = settings["prefix"]
-units = set(tcl_words(settings["control_units"]))
-register_masters = tcl_words(settings["register_masters"])
+is_control_register = control_register_test(settings)
 flop_functions = set(tcl_words(settings["flop_functions"]))
 
 flops = []
@@ -30,8 +29,7 @@ for name, component in components.items():
 nearest = Nearest(flops)
 served = {}
 for name, component in components.items():
-    if spare_parts(name, prefix) is None and plain(name).split(".")[0] in units \
-            and any(fnmatch.fnmatchcase(component[0], pattern) for pattern in register_masters):
+    if spare_parts(name, prefix) is None and is_control_register(name, component[0]):
         group = nearest.find(*center(component, masters, layout["units"]))[1][2]
         served[group] = served.get(group, 0) + 1
 if not served:
