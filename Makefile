@@ -32,7 +32,7 @@ FLOORPLAN_INPUTS := $(COMMON_INPUTS) $(FLOW_NETLIST) flow/floorplan.tcl flow/pin
 PDN_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/1_floorplan.odb flow/pdn.tcl
 SCAN_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/2_pdn.odb flow/scan_insert.tcl
 PLACE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/3_scan.odb flow/place.tcl flow/pin_sides.tcl flow/spares.tcl \
-  flow/scan_stitch.tcl flow/place_report.tcl flow/report_timing.tcl
+  flow/scan_stitch.tcl flow/place_report.tcl flow/report_timing.tcl scripts/spare_check.py scripts/spare_layout.py
 CTS_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/4_place.odb flow/cts.tcl flow/report_timing.tcl \
   flow/port_buffers.tcl $(PNR_HOOKS)
 ROUTE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/4_cts.odb flow/route.tcl flow/route_headroom.tcl flow/report_timing.tcl \
@@ -65,6 +65,7 @@ $(PD_DIR)/3_scan.odb: $(STAMPS)/scan.sha256
 $(PD_DIR)/4_place.odb $(PD_DIR)/placed.def $(PD_DIR)/placed.v &: $(STAMPS)/place.sha256
 	$(call pnr_stage,place)
 	$(call pnr_stage,place_report)
+	$(call spare_distances,$(PD_DIR)/placed.def)
 
 $(PD_DIR)/4_cts.odb: $(STAMPS)/cts.sha256
 	$(call pnr_stage,cts)
@@ -232,7 +233,7 @@ doc-picture: $(PD_DIR)/final.png
 # The spare cells of the routed layout: their map for the next metal-only change, and the README's
 # picture with the groups marked, both committed
 .PHONY: spare-map doc-picture-spares
-spare-map: $(PD_DIR)/final.def scripts/spare_map.py
+spare-map: $(PD_DIR)/final.def scripts/spare_map.py scripts/spare_layout.py
 	python3 scripts/spare_map.py --def $(PD_DIR)/final.def --settings flow/settings.tcl \
 	  $(addprefix --lef ,$(SPARE_LEFS)) --out doc/spare_map.rst
 

@@ -129,11 +129,19 @@ SPARE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)
 spare_check = python3 scripts/spare_check.py --def $(1) --settings flow/settings.tcl $(addprefix --lef ,$(SPARE_LEFS))
 
+# The two distances on the placement stage's legal placement. A miss stops the flow there, and the
+# stage's database is moved aside so that the next make places again.
+define spare_distances
+	@$(call spare_check,$(1)) --distances || \
+	  { mv $(PD_DIR)/4_place.odb $(PD_DIR)/4_place_spare_miss.odb; exit 1; }
+endef
+
 spare-check:
 	$(call spare_check,$(LAYOUT_DEF))
 
 # A layout without the control group that serves the most control registers must fail the flop
-# distance, and one with a spare input cut from its tie net the connections.
+# distance, and one with a spare input cut from its tie net the connections. The legal placement
+# without that group must fail the distances of the placement stage.
 SPARE_BAD_DIR := $(DV_DIR)/spares_bad
 spare-check-bad:
 	@mkdir -p $(SPARE_BAD_DIR)
@@ -149,6 +157,13 @@ spare-check-bad:
 	fi
 	@grep -E "^FAIL every spare input is connected" $(SPARE_BAD_DIR)/floating.log || \
 	  { echo "spare_check failed the floating input, but not on the connections"; exit 1; }
+	python3 tests/cases/drop_spare_group.py $(PD_DIR)/placed.def $(SPARE_BAD_DIR)/placed_dropped.def \
+	  flow/settings.tcl $(SPARE_LEFS)
+	@if $(call spare_check,$(SPARE_BAD_DIR)/placed_dropped.def) --distances > $(SPARE_BAD_DIR)/placed_dropped.log; then \
+	  echo "spare_check --distances passed a placement without a control group"; exit 1; \
+	fi
+	@grep -E "^FAIL .* to a spare flop" $(SPARE_BAD_DIR)/placed_dropped.log || \
+	  { echo "spare_check --distances failed the placement without a control group, but not on the flop distance"; exit 1; }
 
 # Offset trial: the layout is rebuilt from the clock tree stage with the settings' offsets on the
 # placement that is already built, timed by sign-off, and recorded as TRIAL. The checks of a trial

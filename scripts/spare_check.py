@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Checks the spare cells and the revision field of a routed DEF against the flow's settings."""
+"""Checks the spare cells and the revision field of a routed DEF against the flow's settings.
+
+With --distances it measures only the distances to the spare flops and buffers, as the placement
+stage does on its legal placement.
+"""
 
 import argparse
 import fnmatch
@@ -23,6 +27,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--distances", action="store_true", help="measure the two distances alone")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -71,38 +76,39 @@ def main():
     if not groups:
         raise LayoutError(f"no spare cells named {prefix}* in {args.def_file}")
 
-    wrong_cells = []
-    for group, entry in sorted(groups.items()):
-        expected = {(function, index): master for function, (master, count) in tables[entry["kind"]].items()
-                    for index in range(count)}
-        found = {key: components[name][0] for key, name in entry["cells"].items()}
-        if found != expected:
-            wrong_cells.append(group)
-    verdict(not wrong_cells, f"every group holds the cells of its kind"
-            + (f", not {len(wrong_cells)} such as {wrong_cells[0]}" if wrong_cells else ""))
-
     spare_names = {name for entry in groups.values() for name in entry["cells"].values()}
-    unfixed = sorted(plain(name) for name in spare_names if components[name][4] != "FIXED")
-    verdict(not unfixed, "every spare cell is fixed" + (f", not {unfixed[0]}" if unfixed else ""))
+    if not args.distances:
+        wrong_cells = []
+        for group, entry in sorted(groups.items()):
+            expected = {(function, index): master for function, (master, count) in tables[entry["kind"]].items()
+                        for index in range(count)}
+            found = {key: components[name][0] for key, name in entry["cells"].items()}
+            if found != expected:
+                wrong_cells.append(group)
+        verdict(not wrong_cells, f"every group holds the cells of its kind"
+                + (f", not {len(wrong_cells)} such as {wrong_cells[0]}" if wrong_cells else ""))
 
-    def_groups = {plain(name): sorted(plain(member) for member in members)
-                  for name, members in layout["groups"].items()}
-    unlisted = [group for group, entry in sorted(groups.items())
-                if def_groups.get(group) != sorted(plain(name) for name in entry["cells"].values())]
-    verdict(not unlisted, f"the DEF's GROUPS list every spare group with its cells"
-            + (f", not {len(unlisted)} such as {unlisted[0]}" if unlisted else ""))
+        unfixed = sorted(plain(name) for name in spare_names if components[name][4] != "FIXED")
+        verdict(not unfixed, "every spare cell is fixed" + (f", not {unfixed[0]}" if unfixed else ""))
 
-    control_groups = sorted(group for group, entry in groups.items() if entry["kind"] == "control")
-    datapath_groups = sorted(group for group, entry in groups.items() if entry["kind"] == "datapath")
-    print(f"spares: {len(control_groups)} control groups, {len(datapath_groups)} datapath groups, "
-          f"{len(spare_names)} cells")
-    for kind, kind_groups in (("control", control_groups), ("datapath", datapath_groups)):
-        counts = {}
-        for group in kind_groups:
-            for name in groups[group]["cells"].values():
-                counts[components[name][0]] = counts.get(components[name][0], 0) + 1
-        if counts:
-            print(f"spares: {kind} cells: " + ", ".join(f"{count} {master}" for master, count in sorted(counts.items())))
+        def_groups = {plain(name): sorted(plain(member) for member in members)
+                      for name, members in layout["groups"].items()}
+        unlisted = [group for group, entry in sorted(groups.items())
+                    if def_groups.get(group) != sorted(plain(name) for name in entry["cells"].values())]
+        verdict(not unlisted, f"the DEF's GROUPS list every spare group with its cells"
+                + (f", not {len(unlisted)} such as {unlisted[0]}" if unlisted else ""))
+
+        control_groups = sorted(group for group, entry in groups.items() if entry["kind"] == "control")
+        datapath_groups = sorted(group for group, entry in groups.items() if entry["kind"] == "datapath")
+        print(f"spares: {len(control_groups)} control groups, {len(datapath_groups)} datapath groups, "
+              f"{len(spare_names)} cells")
+        for kind, kind_groups in (("control", control_groups), ("datapath", datapath_groups)):
+            counts = {}
+            for group in kind_groups:
+                for name in groups[group]["cells"].values():
+                    counts[components[name][0]] = counts.get(components[name][0], 0) + 1
+            if counts:
+                print(f"spares: {kind} cells: " + ", ".join(f"{count} {master}" for master, count in sorted(counts.items())))
 
     # Area
     revision_wrapper = settings["revision_wrapper"]
@@ -120,11 +126,13 @@ def main():
     spare_area = sum(area(components[name][0]) for name in spare_names)
     tie_area = sum(area(components[name][0]) for name in spare_names if components[name][0].startswith("TIE"))
     share = 100.0 * spare_area / cell_area
-    print(f"spares: {spare_area:.1f} um2 with the ties, {spare_area - tie_area:.1f} um2 without, "
-          f"against {cell_area:.1f} um2 of standard cells (taps, fill and spares aside)")
-    verdict(low_share <= share <= high_share,
-            f"spare area {share:.2f}% of the standard cells with the ties, "
-            f"{100.0 * (spare_area - tie_area) / cell_area:.2f}% without (bounds {low_share}% to {high_share}%, with the ties)")
+    if not args.distances:
+        print(f"spares: {spare_area:.1f} um2 with the ties, {spare_area - tie_area:.1f} um2 without, "
+              f"against {cell_area:.1f} um2 of standard cells (taps, fill and spares aside)")
+        verdict(low_share <= share <= high_share,
+                f"spare area {share:.2f}% of the standard cells with the ties, "
+                f"{100.0 * (spare_area - tie_area) / cell_area:.2f}% without "
+                f"(bounds {low_share}% to {high_share}%, with the ties)")
 
     # Distances
     def points(names):
@@ -149,6 +157,9 @@ def main():
         kind = "flop" if targets is flops else "buffer"
         verdict(worst[0] <= bar, f"at most {worst[0]:.2f} um from {label} to a spare {kind}, "
                 f"{plain(worst[1])} to {plain(worst[2])} (bar {bar:.0f} um, {len(sources)} cells)")
+
+    if args.distances:
+        return finish()
 
     # Connections
     floating = []
@@ -267,6 +278,10 @@ def main():
     print(f"spares: {faults} untested stuck-at faults, {2 * spare_pins} on {spare_pins} spare pins "
           f"and {2 * revision_open} on {revision_open} open revision tie outputs")
 
+    return finish()
+
+
+def finish():
     if failures:
         print(f"spare_check: {failures} FAILED")
         return 1
