@@ -188,6 +188,11 @@ set spares(tie_high_pins) {SETN RESETN}
 # Furthest a group may be moved from its lattice point or chosen place to free row space
 set spares(max_move) 30.0
 
+# Clock leaves in the spare map: each clock's source, a port or an instance, and the cells of the trees
+set spares(clock_sources) {{clk_link clk_link} {clk_fab clk_fab} {clk_cfg *u_clock_div.u_clock_select}}
+set spares(clock_buffers) {BUF*}
+set spares(clock_gates) {ICG*}
+
 # Revision field: the tie cells of each revision bit, placed side by side as one fixed block near
 # the config registers, so that a metal-only change can move each bit to the other tie
 set spares(revision_bits) 8

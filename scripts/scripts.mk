@@ -165,6 +165,28 @@ spare-check-bad:
 	@grep -E "^FAIL .* to a spare flop" $(SPARE_BAD_DIR)/placed_dropped.log || \
 	  { echo "spare_check --distances failed the placement without a control group, but not on the flop distance"; exit 1; }
 
+# Base layers of the routed layout against the digest in the committed spare map. The map is
+# committed from the recorded run, so this check stays out of the own checks of a rebuild.
+SPARE_MAP := doc/spare_map.rst
+base_layers = python3 scripts/base_layers.py --def $(1) --map $(SPARE_MAP)
+
+.PHONY: base-layers-check base-layers-check-bad
+base-layers-check:
+	$(call base_layers,$(LAYOUT_DEF))
+
+# The same layout with one cell moved by one site must fail, and the layout itself must pass, so that
+# the failure comes from the move.
+base-layers-check-bad:
+	@mkdir -p $(SPARE_BAD_DIR)
+	@$(call base_layers,$(LAYOUT_DEF)) > $(SPARE_BAD_DIR)/unmoved.log || \
+	  { cat $(SPARE_BAD_DIR)/unmoved.log; echo "base_layers fails the layout itself"; exit 1; }
+	python3 tests/cases/move_one_cell.py $(LAYOUT_DEF) $(SPARE_BAD_DIR)/moved.def
+	@if $(call base_layers,$(SPARE_BAD_DIR)/moved.def) > $(SPARE_BAD_DIR)/moved.log; then \
+	  echo "base_layers passed a layout with a moved cell"; exit 1; \
+	fi
+	@grep -E "^FAIL the base layers differ" $(SPARE_BAD_DIR)/moved.log || \
+	  { echo "base_layers failed the moved cell, but not on the digest"; exit 1; }
+
 # Offset trial: the layout is rebuilt from the clock tree stage with the settings' offsets on the
 # placement that is already built, timed by sign-off, and recorded as TRIAL. The checks of a trial
 # may fail; the record says so.

@@ -1,6 +1,7 @@
 """Reading the spare-cell settings, the kit's LEF and a placed or routed DEF, for the spare scripts."""
 
 import fnmatch
+import hashlib
 import re
 
 
@@ -253,3 +254,94 @@ class Nearest:
         if best is None:
             raise LayoutError("no points to measure against")
         return best
+
+
+def base_layers_digest(components):
+    """SHA-256 of one line per component, name, master, place and orientation, in name order"""
+    digest = hashlib.sha256()
+    for name in sorted(components):
+        master, x, y, orient, _ = components[name]
+        digest.update(f"{name} {master} {x} {y} {orient}\n".encode())
+    return digest.hexdigest()
+
+
+DIGEST_LINE = re.compile(r"base layers sha256 ([0-9a-f]{64}) over (\d+) components")
+
+
+def clock_leaves(layout, masters, settings, exclude=()):
+    """The leaf nets of the clock trees, as {clock: [(net, gated, [(x, y)])]}.
+
+    A leaf is a net driven by a clock-tree buffer that reaches a register's clock pin. Its clock is
+    found by going up through buffers and clock gates to a source that the settings name, and it is
+    gated when a clock gate lies on that way.
+    """
+    components = layout["components"]
+    nets = layout["nets"]
+    pins = layout["pins"]
+    units = layout["units"]
+    sources = [tcl_words(entry) for entry in tcl_words(settings["clock_sources"])]
+    buffers = tcl_words(settings["clock_buffers"])
+    gates = tcl_words(settings["clock_gates"])
+    registers = tcl_words(settings["register_masters"])
+
+    def matches(name, patterns):
+        return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+    def signal_pins(master, direction, use=None):
+        return [pin for pin, (pin_direction, pin_use) in masters[master]["pins"].items()
+                if pin_direction == direction and pin_use not in ("POWER", "GROUND")
+                and (use is None or pin_use == use)]
+
+    drivers = {}
+    for net, members in nets.items():
+        ports = []
+        for inst, pin in members:
+            if inst == "PIN":
+                ports.append(plain(pin))
+            elif pin in signal_pins(components[inst][0], "OUTPUT"):
+                drivers[net] = (inst, plain(inst))
+        if net not in drivers and ports:
+            drivers[net] = (None, ports[0])
+
+    def source_of(net):
+        gated = False
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            if net not in drivers:
+                return None, gated
+            inst, name = drivers[net]
+            for clock, pattern in sources:
+                if fnmatch.fnmatchcase(name, pattern):
+                    return clock, gated
+            if inst is None:
+                return None, gated
+            master = components[inst][0]
+            if matches(master, gates):
+                gated = True
+                clock_pins = signal_pins(master, "INPUT", "CLOCK")
+            elif matches(master, buffers):
+                clock_pins = signal_pins(master, "INPUT")
+            else:
+                return None, gated
+            if len(clock_pins) != 1:
+                raise LayoutError(f"{master} of {plain(inst)} has no single clock input")
+            net = pins.get((inst, clock_pins[0]))
+        return None, gated
+
+    leaves = {}
+    for net, members in nets.items():
+        driver = drivers.get(net)
+        if driver is None or driver[0] is None or not matches(components[driver[0]][0], buffers):
+            continue
+        sinks = [inst for inst, pin in members if inst != "PIN" and inst not in exclude
+                 and matches(components[inst][0], registers)
+                 and pin in signal_pins(components[inst][0], "INPUT", "CLOCK")]
+        if not sinks:
+            continue
+        clock, gated = source_of(net)
+        if clock is None:
+            raise LayoutError(f"the clock leaf {plain(net)} leads to no clock source of the settings")
+        points = [center(components[inst], masters, units) for inst, pin in members if inst != "PIN"]
+        leaves.setdefault(clock, []).append((net, gated, points))
+    return leaves

@@ -6,8 +6,8 @@ import fnmatch
 import sys
 import textwrap
 
-from spare_layout import LayoutError, cell_table, center, plain, read_def, read_lefs, read_settings, spare_parts, \
-    tcl_words
+from spare_layout import LayoutError, base_layers_digest, cell_table, center, clock_leaves, plain, read_def, \
+    read_lefs, read_settings, spare_parts, tcl_words
 
 
 def table(header, rows):
@@ -84,9 +84,54 @@ def main():
             counts[function] = counts.get(function, 0) + 1
         cells = " ".join(function if counts[function] == 1 else f"{function} x{counts[function]}"
                          for function in functions if function in counts)
+        entry["center"] = ((x0 + x1) / 2, (y0 + y1) / 2)
         rows.append((group, entry["kind"], f"{(x0 + x1) / 2:.2f}", f"{(y0 + y1) / 2:.2f}",
                      f"{x0:.2f} {y0:.2f} {x1:.2f} {y1:.2f}", cells))
     lines += table(("group", "kind", "x", "y", "outline", "cells"), rows)
+
+    # Nearest clock leaves
+    spare_names = {name for entry in groups.values() for function, name in entry["cells"]}
+    leaves = clock_leaves(layout, masters, settings, exclude=spare_names)
+    clocks = [tcl_words(entry)[0] for entry in tcl_words(settings["clock_sources"])]
+    missing = [clock for clock in clocks if not leaves.get(clock)]
+    if missing:
+        raise LayoutError(f"no leaf net of {missing[0]} in {args.def_file}")
+
+    def nearest_leaf(x, y, candidates):
+        best = None
+        for net, gated, points in candidates:
+            distance = min(abs(px - x) + abs(py - y) for px, py in points)
+            if best is None or distance < best[0]:
+                best = (distance, net, gated)
+        return best
+
+    counts = ", ".join(f"{len(leaves[clock])} of {clock} ({sum(1 for leaf in leaves[clock] if leaf[1])} gated)"
+                       for clock in clocks)
+    lines += ["", "Clock leaves", "------------", "",
+              "A spare flop takes its clock from a leaf net of the clock tree, a net that a tree buffer drives "
+              f"and that reaches the clock pins of registers. The layout has {counts}. For each group the "
+              "table gives the nearest leaf of each clock and its distance in um, Manhattan, from the group's "
+              "centre to the nearest cell on the net. A leaf marked gated lies behind a clock gate, and the "
+              "nearest ungated leaf is then listed below the table.", ""]
+    rows = []
+    ungated = []
+    for group in sorted(groups, key=lambda name: (groups[name]["kind"], name)):
+        x, y = groups[group]["center"]
+        row = [group]
+        for clock in clocks:
+            distance, net, gated = nearest_leaf(x, y, leaves[clock])
+            row += [plain(net), f"{distance:.1f}", "gated" if gated else "-"]
+            if gated:
+                other = nearest_leaf(x, y, [leaf for leaf in leaves[clock] if not leaf[1]])
+                if other is not None:
+                    ungated.append((group, clock, plain(other[1]), f"{other[0]:.1f}"))
+        rows.append(row)
+    header = ["group"]
+    for clock in clocks:
+        header += [f"{clock} leaf", "um", "gate"]
+    lines += table(header, rows)
+    if ungated:
+        lines += [""] + table(("group", "clock", "nearest ungated leaf", "um"), ungated)
 
     revision_wrapper = settings["revision_wrapper"]
     revision_ties = tcl_words(settings["revision_ties"])
@@ -124,6 +169,13 @@ def main():
                   f"to {max(ys):.2f} um north, with the centre of each cell below. A bit's value is changed "
                   "by moving its field net to the other tie cell of its pair.", ""]
         lines += table(["bit"] + [f"{cell} (x y)" for cell in revision_ties[0::2]] + ["value"], rows)
+    components_count = len(components)
+    lines += ["", "Base layers", "-----------", "",
+              "The digest is the SHA-256 of one line per component of the routed DEF, its name, master, place "
+              "in DEF units and orientation, separated by single spaces and in the order of the names, with "
+              "taps and fill included. A metal-only change starts from a rebuild whose digest is the one "
+              "below, which ``make base-layers-check`` compares::", "",
+              f"    base layers sha256 {base_layers_digest(components)} over {components_count} components"]
     text = "\n".join(line if line.startswith(("=", "..")) or "  " in line else textwrap.fill(line, 100)
                      for line in lines)
     with open(args.out, "w") as handle:
