@@ -12,13 +12,14 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   -corner_avoidance 4 -min_distance 1 -min_distance_in_tracks
 
 # A first placement shows where the units lie, and the spare cells are fixed there before the
-# design is placed around them.
+# design is placed around them. That placement goes on from the first, so that the units stay
+# where the spares were built for them.
 global_placement -timing_driven -routability_driven -density $place(density)
 source [file join [file dirname [info script]] spares.tcl]
 
-global_placement -timing_driven -routability_driven -density $place(density)
-# This placement moves registers far from where the first put them, so the spare distances are
-# measured on it again, and legal placement makes room for the groups added for its misses.
+global_placement -timing_driven -routability_driven -incremental -density $place(density)
+# It still moves some registers across a macro column, so the spare distances are measured on it
+# again, and legal placement makes room for the groups added for its misses.
 cover_misses timing-driven
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
