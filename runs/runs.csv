@@ -31,3 +31,4 @@ eco-2,ba6224c,functional ECO,63.8,0,6.2,0,0,,"release 1.1 on the routed 1.0 layo
 signoff-8,ba6224c,sign-off,63.8,0,6.2,0,0,,"fresh clone, make signoff --record: SIGNOFF PASS for 1.0 (28 checks) and 1.1 (29 checks); own checks pass except the ECO's four-state ID expectation (fixed in d3cd597); views-check passes on 1.1"
 signoff-9,4e0c029,sign-off,63.8,0,6.2,0,0,,"fresh clone, make signoff --record then views of both releases: SIGNOFF PASS for 1.0 (28 checks) and 1.1 (29 checks), own checks pass on both layouts, views-check passes on the 1.1 and 1.0 views; DEFs byte-identical to signoff-8"
 spares-1,f289b78,sign-off (placement size electrical slack equiv rtl),44.5,0,0.7,0,0,8335,"50 control and 20 datapath spare groups, 1,350 cells, 158.9 um2 (1.94% of the standard cells); at most 11.58 um to a spare flop and 23.19 um to a spare buffer; 0 overflow with 5% and 10% held back; the six checks pass"
+spares-2,a28ce10,sign-off (placement size electrical slack),53.9,0,2.2,0,0,8371,"release 1.2 netlist; enqueue free list and linked lists among the control units, 13 um lattice, HB4xp67 delay cells: 65 control and 12 datapath groups, 1,550 cells, 197.4 um2 (2.42% of the standard cells); at most 13.28 um to a spare flop and 19.44 um to a spare buffer; incremental placement after the spares, 0 overflow with 5% and 10% held back; the four checks pass"
