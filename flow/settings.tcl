@@ -125,8 +125,8 @@ set place(max_utilization) 80
 # Later fixes must be metal-only, so the spares are placed with the first placement. A control group
 # sits on every point of a diamond lattice whose diamond holds a register of a control unit, and a
 # datapath group wherever a cell is farther from every spare buffer than the buffer radius. Both
-# radii are measured on the preliminary placement and stay below the bars for the routed layout,
-# which leave room for the cells that the final placement moves.
+# radii are measured on the preliminary and the timing-driven placement and stay below the bars,
+# which the legal placement and the routed layout are held to.
 set spares(prefix) spare_
 # Registers of the control units, by instance name. The enqueue stage counts with its free list,
 # linked lists and stage registers, but not with the per-entry data and the head and second info.
