@@ -90,7 +90,8 @@ allowance is left. ``make spare-map`` wrote *Trevally-VCS spare map* with each g
 leaf of clk_link, clk_fab and clk_cfg (384, 65 and 34 leaves, of which 68 clk_link leaves lie
 behind a clock gate) and the base-layer digest
 ``9e1813cb4172decc1de9ba201904c3040a6566e1e59f08243acbef4ff95770d9`` over 292,513 components,
-which ``make base-layers-check`` compares. ``make base-layers-check-bad`` failed the layout with
+which ``make base-layers-check`` compares. A rebuild from commit ``75debfd``, whose settings
+differ only in a comment, gave a byte-identical ``final.def``, and the check passed on it. ``make base-layers-check-bad`` failed the layout with
 ``_049279_`` moved by one site, and ``make spare-check-bad`` failed the routed layout without
 ``spare_c36``, with a floating spare input, and the legal placement without ``spare_c36``.
 ``make revision-check`` passed: ID reads 0x5456_0102, and 0x5456_0103 with bit 0 moved to its
