@@ -35,3 +35,4 @@ views-4,ac43850,hand-off views,35.1,0,9.2,0,0,,"release 1.0 netlist with pins fr
 signoff-10,c951120,sign-off,64.0,0,6.2,0,0,,"replaced machine, fresh clone, make signoff (no --record) and the 1.0 views: SIGNOFF PASS for 1.0 (29 checks) and 1.1 (30 checks), own checks pass on both; figures equal signoff-9's"
 signoff-11,30fb2be,sign-off,43.9,0,0.6,0,0,,"release 1.2 RTL before spares and fixed pins: SIGNOFF FAIL on the record check alone (figures differ from 1.0's), 28 checks pass; FF hold +0.6 ps on scan_in[4]"
 hold-1,30fb2be,timing ECO,43.9,0,12.1,0,0,,"ECO stage counts misses within its margins, hold margin 10 ps: 4 hold ends fixed, 170 nets rerouted; sign-off slack check hold +12.1 ps at FF"
+spares-2,a28ce10,sign-off (placement size electrical slack),53.9,0,2.2,0,0,8371,"release 1.2 netlist; enqueue free list and linked lists among the control units, 13 um lattice, HB4xp67 delay cells: 65 control and 12 datapath groups, 1,550 cells, 197.4 um2 (2.42% of the standard cells); at most 13.28 um to a spare flop and 19.44 um to a spare buffer; incremental placement after the spares, 0 overflow with 5% and 10% held back; the four checks pass"
