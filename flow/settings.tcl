@@ -137,9 +137,10 @@ set spares(control_registers) {
   u_enqueue.grant_* u_enqueue.fetch_*
 }
 set spares(register_masters) {SDFH* DFF*}
-# The bars leave 2 um for the registers' movement to the routed placement (0.6 um seen) and 6 um
-# for the cells that repair adds after the preliminary placement (4 um seen).
-set spares(control_radius) 13.0
+# The bars leave 1 um for the registers' movement from the timing-driven to the routed placement
+# (0.3 um seen) and 6 um for the cells that repair adds after the preliminary placement (4 um seen).
+# At 13 um the groups took 2.6% of the standard-cell area, over the 2.5% ceiling.
+set spares(control_radius) 14.0
 set spares(buffer_radius) 19.0
 set spares(flop_bar) 15.0
 set spares(buffer_bar) 25.0
