@@ -331,3 +331,119 @@ sweeping clock phases with and without metastability at each crossing.
      - The interface and the integration notes require clk_fab to run
        whenever a clear may be pending
      - none: an integration requirement
+
+Release 1.2 adds spare cells, a metal-programmable revision field and the 1.1 function in the RTL,
+in release 1.0's outline and pins. Its plan was reviewed in the same way, with the requirements
+and the changed specification only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 29 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 31
+     - A lattice point inside macro column QA moved the group to the TX channel, 12.4 um from a
+       core-column register of its diamond, and a point inside FA put its group 19.6 um from a
+       FIFO-channel register. A group 10 um long could hold its flop 10 um from the point, and
+       the 15 um bar was first checked on the routed layout.
+     - serious
+     - A displaced group goes to the free place nearest to its registers' centroid, lattice
+       points outside the core count, groups are three rows with a flop in each, distances are
+       measured to the spare flop on the preliminary and the timing-driven placement and
+       against the bars after legal placement, where a miss stops the flow
+     - ``make spare-check`` and its bad input (one group removed); the place stage's distance
+       check
+   * - 32
+     - The group count and area were not derived, and the reviewer's count of diamonds that
+       touch rows (81 to 99) would exceed 2.5%
+     - moderate
+     - The count is taken from the control units' registers, not from the rows, and the record
+       gives it with the area share; ``spare-check`` fails outside 1.5% to 2.5%
+     - ``make spare-check``, runs spares-2 and signoff-12
+   * - 33
+     - HB1xp67 gives about 12 ps at FF, hardly more than BUFx2, so a metal-only hold fix had
+       little to work with
+     - moderate
+     - HB4xp67 (about 35 ps) in every group. The specification says that a hold miss across a
+       whole port bus needs new base layers
+     - none: a cell choice
+   * - 34
+     - The interface gave no 1.2 ID value and called ID fixed
+     - moderate
+     - ID 0x5456_0102 for 1.2, with [7:0] as the metal revision
+     - axi (ID after power-up, all 32 bits), ``make revision-check``
+   * - 35
+     - A revision change moves a net with no load if synthesis takes the constant through the
+       wrapper, dont_touch blocks the edit, and a repair or fill step in the ECO breaks
+       ``base_layers``
+     - moderate
+     - The wrapper's output must be a live input of the read multiplexer, and the ECO steps
+       (lift dont_touch, edit, route, restore, no placement, repair or fill) are written down
+     - ``make revision-check`` (each revision net has its load, and a gate-level read gives
+       0x5456_0103 with bit 0 moved) and its bad input (bit 0 taken as a constant)
+   * - 36
+     - dont_touch set before the supplies were connected would leave every spare without VDD
+       and VSS
+     - moderate
+     - The script connects the supplies first
+     - sign-off's LVS and grid checks, the early check's supply check
+   * - 37
+     - The enqueue stage's free list and linked lists were in neither list of units, so a fix
+       there had no spare flop within a guaranteed distance
+     - moderate
+     - They are control units now
+     - ``make spare-check``
+   * - 38
+     - Nothing tied the next ECO's start database to the delivered base layers
+     - moderate
+     - The spare map holds a digest of every cell's master, place and orientation, fill and
+       taps included
+     - ``make base-layers-check`` and its bad input (one cell moved by a site)
+   * - 39
+     - ``clear_request`` clears asynchronously and cannot join a chain, and no list of the
+       registers that join was given
+     - minor
+     - The Scan section lists the eight that join and the four that stay off
+     - the scan shift check through every chain
+   * - 40
+     - The pin comparison with release 1.0 is the project's own, and the sign-off's frozen
+       check could compare pins instead
+     - minor
+     - Kept: the frozen check needs the start's cells, and release 1.0's routed layout is not
+       committed. The floorplan places the pins from a table of release 1.0's, and the LEF is
+       compared with release 1.0's LEF
+     - ``make check-pins``, ``make views-check`` and their bad inputs
+   * - 41
+     - The starting utilization of 1.2 in the fixed outline was not given
+     - minor
+     - The README gives it with and without spares
+     - run signoff-12
+   * - 42
+     - The Columns figures used the core of the first derivation
+     - minor
+     - They follow the fixed core
+     - none: figures
+   * - 43
+     - The spare flops' clock pins are listed as unclocked, among which a real unclocked
+       register would hide
+     - minor
+     - The specification says so. Sign-off's clocks check counts register clock pins without a
+       clock and finds none
+     - sign-off's clocks check
+   * - 44
+     - The spares' faults and their effect on scan coverage were not stated, nor how a used
+       spare flop can join a chain
+     - minor
+     - The record counts the untested faults, and *Using the spares* gives both ways for a
+       used flop
+     - ``make spare-check``
+   * - 45
+     - The nearest clock leaf can be behind a clock gate
+     - minor
+     - The spare map lists each group's nearest leaf of each clock, whether it is gated, and
+       the nearest ungated one
+     - ``make spare-map``

@@ -8,6 +8,40 @@ the CPU die carries eight of them. Each instance sits between the CPU fabric
 are specified in *Trevally-VCS interface*. These notes list what the chip has
 to provide and what it receives.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new base-layer revision in the same outline. For the chip
+it changes the following, and nothing else:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 1.2
+   * - ID
+     - 0x5456_0102. ID[15:8] is the release (0x01) and ID[7:0] the
+       revision, which a metal-only ECO can change. A driver that sees
+       ID[15:0] at 0x0101 or above can clear STATUS[3:1] by writing 1
+   * - error bits
+     - write-one-to-clear as in release 1.1, now built into the RTL
+   * - scan chains
+     - the 1.1 clear registers that are plain flops are on the chains, so
+       chain 0 (clk_fab) has 1,427 flops, chain 6 1,439 and chain 7
+       (clk_cfg) 473, against 1,424, 1,438 and 469 in release 1.0. Chains
+       1 to 5 keep 1,446, 1,439, 1,440, 1,439 and 1,439. The chain list
+       delivered with the netlist gives each chain's clock and inversion
+   * - LEF
+     - unchanged: the outline, every pin's layer, shape and place, and the
+       pin order equal release 1.0's, which the views check compares
+   * - Liberty
+     - each reset pin now has a removal arc against each clock that it
+       reaches (*Reset pins*)
+   * - spare cells
+     - about 2% of the cell area in fixed groups, with tied inputs and open
+       outputs. They draw only leakage and need nothing from the chip
+
 Clocks
 ------
 
@@ -252,9 +286,10 @@ clk_link and clk_fab at 200 MHz. There are eight chains from ``scan_in[i]``
 to ``scan_out[i]``, each within one clock domain. Every scan flop inverts, so
 each chain's data arrives inverted once per flop. The chain list delivered
 with the netlist gives each chain's clock, length and inversion. ``scan_mode``
-must be tied low, or driven low, in functional operation. The 12 registers
-that release 1.1 adds for the error-bit clears are on no chain, so the chains
-and their lengths are those of release 1.0. In shift mode the
+must be tied low, or driven low, in functional operation. In release 1.1
+the 12 registers of the error-bit clears were on no chain. From release 1.2
+the eight of them that are plain flops are on the chains (see *Release
+1.2*). In shift mode the
 reset pins reach their domains' logic past the synchronizers, so the tester
 must hold them still while ``scan_en`` is high. They are timed then like the
 tester's other inputs, 2 ns into the 5 ns period.
@@ -293,10 +328,11 @@ tracks.
 Hand-off views
 --------------
 
-``make views`` builds the views of release 1.1 from the ECO's routed layout
-and from the parasitics that sign-off extracted for that same layout, into
-``build/views/1.1``. ``make views RELEASE=1.0`` builds those of release 1.0.
-Figures that rest on the macros come from their typical-only models and are
+``make views`` builds the views of release 1.2 from the routed layout and
+from the parasitics that sign-off extracted for that same layout, into
+``build/views/1.2``. The views of releases 1.0 and 1.1 are built from their
+commit (``git checkout 4e0c029``, ``make signoff``, then ``make views
+RELEASE=1.0`` or ``make views``). Figures that rest on the macros come from their typical-only models and are
 estimates.
 
 .. list-table::

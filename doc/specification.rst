@@ -777,8 +777,13 @@ synchronizers and the port handshake registers) stay off the chains, because
 the kit's scan flop has no clear. The spare flops stay off the chains too
 (see *Spare cells*). Release 1.1 left the registers of the error-bit clears
 off the chains, so that the chains of release 1.0 stood unchanged. From
-release 1.2 they are ordinary registers of the RTL and are on the chains
-like the others. The clk_cfg divider register is a plain flop
+release 1.2 they are ordinary registers of the RTL. The eight plain flops
+among them are on the chains: ``clear_mask[1:0]`` and the acknowledge
+synchronizer on the clk_cfg chain, the request synchronizer and
+``clear_acknowledge`` on the clk_fab chain, and ``overflow_clear_last`` on a
+clk_link chain. ``clear_pending``, ``clear_request``, ``clear_sent`` and
+``overflow_clear`` clear asynchronously with the AXI handshake at rst_cfg_n,
+so they stay off like the other flops with a clear. The clk_cfg divider register is a plain flop
 and sits on a clk_link chain. In scan mode clk_cfg takes clk_link through the
 select, so the register drives no clock while the chains shift or capture. A
 scan-shift simulation through every chain is one of the project's own checks.
@@ -1200,27 +1205,37 @@ Two distances set the spread:
   flop, so a new register can join its logic on short wires;
 - every standard cell lies within 25 um of a spare buffer.
 
-The control groups sit on a lattice of diamonds of 12 um radius, whose
-points lie 12 m um east and 12 n um north of the core's lower left corner
+The control groups sit on a lattice of diamonds of 14 um radius, whose
+points lie 14 m um east and 14 n um north of the core's lower left corner
 with m + n even, so that the diamonds tile the core. Points just outside the
 core count too, for the registers along its edges. A group goes on each
 point whose diamond holds a control-unit register. Where the point falls on
 a macro, its halo or outside the rows, the group goes to the free place
 nearest to the centroid of that diamond's registers, which keeps it on their
-side of the macro. Each group is built about four rows tall and 2.7 um wide,
-with its flops in the middle rows. On release 1.0's routed layout, 62
-diamonds hold a control-unit register, which gives about 180 um2 of control
-groups. The 3 um between the 12 um radius and the 15 um bar covers the
-movement of registers between the preliminary and the final placement.
+side of the macro. Each control group is three rows of about 3.7 um, with a
+flop in the middle of each row, and each buffer group two rows of 1.7 um.
 
-Buffer groups then go wherever a standard cell is more than 20 um from a
-spare buffer, about 15 of them, mostly in the FIFO and TX channels. The
-spare script finds both regions by query, from the control units' registers
-and the standard cells of a preliminary placement. It then measures both
-distances on that placement, to the spare cells themselves, at 12 um and
-20 um, and adds a group for each miss. The placement stage measures them
-again after legal placement, against the 15 um and 25 um bars, and fails
-on a miss. ``make spare-check`` measures the routed layout.
+Buffer groups then go wherever a standard cell is more than 19 um from a
+spare buffer, each where it serves the most such cells. The registers move
+by 0.3 um at most from the timing-driven to the routed placement, so 1 um
+is left to the 15 um bar. The margin to the 25 um bar is larger, because
+repair adds buffers after the preliminary placement wherever a net needs
+one. A 13 um lattice needed 69 control groups, 2.6% of the standard-cell
+area, and the 14 um lattice needs about 57.
+
+The spare script finds both regions by query, from the control units'
+registers and the standard cells of a preliminary placement, and measures
+both distances on it, to the spare cells themselves, at 14 um and 19 um. It
+adds a group for each miss. The timing-driven placement then continues from
+the preliminary one rather than starting again, so the registers stay near
+the groups placed for them, and the script measures once more on it and
+adds groups for the misses there. A placement from scratch moved some
+registers of the reallocation logic 13 um across the FB column, away from
+the group placed among them, and overflowed the global route under that
+column with 5% of the tracks held back (run spares-2). The placement stage
+measures both distances again after legal placement against the 15 um and
+25 um bars, and stops on a miss. ``make spare-check`` measures the routed
+layout.
 
 Every spare input is tied through its group's tie cell (TIELO for data,
 select, scan and clock pins, TIEHI for the active-low set and clear), and
@@ -1399,6 +1414,13 @@ changes need a reason from a report, a review or a failing test. There has
 been one, at commit ``a4d45f5``: the clk_cfg divider stops synchronously, for
 the runt phase that the asynchronous clear put on clk_cfg at block-reset
 entry (design review, finding 18). The outline stayed as it was fixed.
+
+Release 1.2 changes the RTL twice more, both for a release rather than a
+fault. The write-one-to-clear of STATUS[3:1], which release 1.1 built as an
+ECO from patches, is now in the RTL and the bench (*Clearing the error
+bits*). The revision byte of ID comes from the revision cells (*Revision
+field*), and ID reads 0x5456_0102. The outline and the pins stay those of
+release 1.0.
 
 At freeze the synthesized design has 46,622 cells, 10,601 registers and
 6,450 um2 of standard cells, against the 6,300 um2 estimated above, and
