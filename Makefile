@@ -272,18 +272,14 @@ $(PD_DIR)/final.png: $(PD_DIR)/6_eco.odb $(PD_DIR)/final.def flow/image.tcl flow
 
 image-final: $(PD_DIR)/final.png
 
-# The README's picture: the routed layout scaled down (ImageMagick), committed
-doc-picture: $(PD_DIR)/final.png
-	convert $< -resize 360x -colors 128 doc/layout.png
-
 # The spare cells of the routed layout: their map for the next metal-only change, and the README's
 # picture with the groups marked, both committed
-.PHONY: spare-map doc-picture-spares
+.PHONY: spare-map
 spare-map: $(PD_DIR)/final.def scripts/spare_map.py scripts/spare_layout.py
 	python3 scripts/spare_map.py --def $(PD_DIR)/final.def --settings flow/settings.tcl \
 	  $(addprefix --lef ,$(SPARE_LEFS)) --out doc/spare_map.rst
 
-doc-picture-spares: $(PD_DIR)/final.def scripts/spare_picture.py
+doc-picture: $(PD_DIR)/final.def scripts/spare_picture.py
 	python3 scripts/spare_picture.py --def $(PD_DIR)/final.def --settings flow/settings.tcl \
 	  $(addprefix --lef ,$(SPARE_LEFS)) --width 360 --out doc/layout.png
 
