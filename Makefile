@@ -152,9 +152,12 @@ $(VIEWS_STAMP): $(VIEWS_INPUTS)
 
 # The timing model leaves out the derates on its delays and the divided and forwarded clocks, which
 # the post-processing step adds from the same session's measurements. Each mode and corner has its
-# own session.
+# own session. Sign-off's copy of the DEF lists the spare groups in an order of its own, so the
+# GROUPS section is left out of the comparison.
 $(VIEWS) &: $(VIEWS_STAMP)
-	@cmp -s $(VIEWS_SIGNOFF)/layout/final.def $(VIEWS_PD_DIR)/final.def || \
+	@mkdir -p $(VIEWS_WORK)
+	@sed '/^GROUPS /,/^END GROUPS/d' $(VIEWS_SIGNOFF)/layout/final.def > $(VIEWS_WORK)/signoff_layout.def
+	@sed '/^GROUPS /,/^END GROUPS/d' $(VIEWS_PD_DIR)/final.def | cmp -s - $(VIEWS_WORK)/signoff_layout.def || \
 	  { echo "views: $(VIEWS_SIGNOFF) holds the wires of another layout"; exit 1; }
 	@mkdir -p $(VIEWS_DIR)
 	cp $(VIEWS_PD_DIR)/final.gds $(VIEWS_DIR)/trevally_vcs.gds
