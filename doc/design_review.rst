@@ -431,9 +431,10 @@ and the changed specification only.
      - The spare flops' clock pins are listed as unclocked, among which a real unclocked
        register would hide
      - minor
-     - The specification says so. Sign-off's clocks check counts register clock pins without a
-       clock and finds none
-     - sign-off's clocks check
+     - The specification says so. Sign-off's constrained check finds no register clock pin
+       without a clock in either mode, and its crossings check no register whose clock pin can
+       switch without one
+     - sign-off's constrained and crossings checks
    * - 44
      - The spares' faults and their effect on scan coverage were not stated, nor how a used
        spare flop can join a chain

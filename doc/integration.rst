@@ -27,11 +27,10 @@ it changes the following, and nothing else:
    * - error bits
      - write-one-to-clear as in release 1.1, now built into the RTL
    * - scan chains
-     - the 1.1 clear registers that are plain flops are on the chains, so
-       chain 0 (clk_fab) has 1,427 flops, chain 6 1,439 and chain 7
-       (clk_cfg) 473, against 1,424, 1,438 and 469 in release 1.0. Chains
-       1 to 5 keep 1,446, 1,439, 1,440, 1,439 and 1,439. The chain list
-       delivered with the netlist gives each chain's clock and inversion
+     - the eight clear flops of release 1.1 that are plain flops are on the chains,
+       10,542 scan flops in all against 10,534, and the chains are stitched
+       again by location (lengths below). The chain list delivered with the
+       netlist gives each chain's clock and inversion, which also changed
    * - LEF
      - unchanged: the outline, every pin's layer, shape and place, and the
        pin order equal release 1.0's, which the views check compares
@@ -41,6 +40,19 @@ it changes the following, and nothing else:
    * - spare cells
      - about 2% of the cell area in fixed groups, with tied inputs and open
        outputs. They draw only leakage and need nothing from the chip
+
+==========  ==========  ===========  ===========
+chain       clock       release 1.0  release 1.2
+==========  ==========  ===========  ===========
+0           clk_fab     1,424        1,427
+1           clk_link    1,446        1,446
+2           clk_link    1,439        1,439
+3           clk_link    1,440        1,439
+4           clk_link    1,439        1,440
+5           clk_link    1,439        1,439
+6           clk_link    1,438        1,439
+7           clk_cfg     469          473
+==========  ==========  ===========  ===========
 
 Clocks
 ------

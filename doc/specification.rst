@@ -1197,7 +1197,9 @@ as weak cells, but a spare is placed by the script and not chosen by repair.
 The population is about 2% of standard-cell area, and 1.5% to 2.5% is
 allowed. Release 1.0 has about 8,130 um2 of standard cells (taps and fill
 aside), so the target is about 160 um2 and the ceiling about 205 um2. The
-tie cells count in the spare area.
+tie cells count in the spare area. Release 1.2 has 57 control and 10
+datapath groups, 1,354 cells and 172.7 um2, which is 2.08% of its 8,317 um2
+of standard cells (run signoff-12).
 
 Two distances set the spread:
 

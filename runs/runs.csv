@@ -36,3 +36,6 @@ signoff-10,c951120,sign-off,64.0,0,6.2,0,0,,"replaced machine, fresh clone, make
 signoff-11,30fb2be,sign-off,43.9,0,0.6,0,0,,"release 1.2 RTL before spares and fixed pins: SIGNOFF FAIL on the record check alone (figures differ from 1.0's), 28 checks pass; FF hold +0.6 ps on scan_in[4]"
 hold-1,30fb2be,timing ECO,43.9,0,12.1,0,0,,"ECO stage counts misses within its margins, hold margin 10 ps: 4 hold ends fixed, 170 nets rerouted; sign-off slack check hold +12.1 ps at FF"
 spares-2,a28ce10,sign-off (placement size electrical slack),53.9,0,2.2,0,0,8371,"release 1.2 netlist; enqueue free list and linked lists among the control units, 13 um lattice, HB4xp67 delay cells: 65 control and 12 datapath groups, 1,550 cells, 197.4 um2 (2.42% of the standard cells); at most 13.28 um to a spare flop and 19.44 um to a spare buffer; incremental placement after the spares, 0 overflow with 5% and 10% held back; the four checks pass"
+signoff-12a,ad7e7e8,sign-off (stopped),,,,0,,,"fixed pins, review's spares on a 13 um lattice, ECO margins: 69 control and 12 datapath groups, 209.0 um2, about 2.6% of the standard cells, over the 2.5% ceiling; stopped after the first sign-off checks passed"
+spares-3,008f5a3,timing ECO,,,,0,0,,"14 um lattice: 50 + 7 control and 10 datapath groups, 172.7 um2 (2.08%), at most 13.77 um to a spare flop and 19.76 um to a spare buffer; 0/0 headroom overflow; spare-check passes"
+signoff-12,7034728,sign-off,52.4,0,12.1,0,0,8489,"release 1.2, fresh clone, make signoff --record then views: SIGNOFF PASS (28 checks), own checks pass (scan, four-state, revision, targets, schedule, spares), views-check passes, 11 bad views fail; 59,799 placed cells, 1,354 spares"

@@ -5,19 +5,19 @@ trevally_vcs,bench_refill_flits_per_kcycle,1000
 trevally_vcs,bench_single_vc_flits_per_kcycle,1000
 trevally_vcs,bench_tx_flits_per_kcycle,1000
 trevally_vcs,bench_withheld_flits_per_kcycle,1000
-trevally_vcs,cell_area_um2,8188.22
+trevally_vcs,cell_area_um2,8489.34
 trevally_vcs,core_area_um2,20710.4
 trevally_vcs,die_area_um2,22009.1
-trevally_vcs,excepted_endpoints,6686
-trevally_vcs,exceptions,22
-trevally_vcs,hold_slack_ns,0.006171
+trevally_vcs,excepted_endpoints,6710
+trevally_vcs,exceptions,28
+trevally_vcs,hold_slack_ns,0.0121
 trevally_vcs,max_delays_ns,3.759
 trevally_vcs,period_ns,1
-trevally_vcs,power_mw,146.804
-trevally_vcs,setup_slack_ns,0.063985
-trevally_vcs,synth_cells,46973
-trevally_vcs,timed_endpoints,46298
-trevally_vcs,wire_length_um,375096
+trevally_vcs,power_mw,148.124
+trevally_vcs,setup_slack_ns,0.052372
+trevally_vcs,synth_cells,47202
+trevally_vcs,timed_endpoints,46346
+trevally_vcs,wire_length_um,376373
 trevally_vcs_eco,bench_credit_to_flit_cycles,6
 trevally_vcs_eco,bench_minimum_weight_flits_per_kcycle,1000
 trevally_vcs_eco,bench_refill_flits_per_kcycle,1000
