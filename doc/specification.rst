@@ -958,6 +958,14 @@ Every run checks that each high and low phase of ``clk_cfg_out`` lasts at
 least one clk_link period. Every run also passes in the four-state simulator,
 from unknown register contents at power-up.
 
+From release 1.2 the project's own checks on the layout also cover the
+revision field and the spares. ``make revision-check`` checks that each
+revision net has one driver of its pair and at least one load, and reads ID
+at gate level as built (0x5456_0102) and with bit 0 moved to its tie-high
+cell (0x5456_0103). ``make spare-check`` measures the spare count, the area
+share and both distances on the routed layout, and checks the ties, the open
+outputs and that no spare is on a chain.
+
 The following is not verified yet:
 
 - In simulation a clk_cfg register takes a link-domain value after the
