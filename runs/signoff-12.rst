@@ -114,6 +114,24 @@ The worst register is ``u_credit_mgr.u_realloc.spare_snapshot[0]``, 13.77 um fro
 Scan tests none of the spares' faults: 8,688 stuck-at faults on their 4,344 pins and 16 on the
 open outputs of the 8 unused revision cells, 8,704 in all.
 
+Bad inputs
+----------
+
+``make signoff-own-bad``, run afterwards on the same layout, showed that the scan shift check's
+bad input no longer was one: ``tests/cases/cut_scan_clock.py`` cut the clock of the first scan
+flop in the netlist, which is now ``spare_c01_sdfh_0``, a spare on no chain whose clock is tied
+already, so the check passed it::
+
+    cut_scan_clock: spare_c01_sdfh_0 has no clock
+    scan shift passed a flop without clock
+    signoff-own-bad: not seen to fail: scan-shift-bad
+
+The generator now takes the first scan flop that is not a spare. With it, ``make scan-shift-bad``
+cut ``u_arbiter.after_last[0]`` and the check failed as it must (``SCAN FAIL``). The other bad
+inputs of ``signoff-own-bad`` (four-state, revision, targets, skew schedule, spares) failed their
+checks in the first pass, and ``base-layers-check-bad``, ``check-pins-bad`` and
+``check-floorplan-bad`` failed theirs as well.
+
 Not checked
 -----------
 
