@@ -370,6 +370,19 @@ def against_divided(library, measured):
     return sorted(changed)
 
 
+def raise_tables(checks, required):
+    """Moves every constraint table of the checks up by the amount that their first entry falls short
+    of required, and returns that amount, or 0 where none is short."""
+    tables = [group for timing in checks for group in timing.groups()
+              if group.kind() in ("rise_constraint", "fall_constraint")]
+    short = required - max(table(group)[0][0] for group in tables)
+    if short <= 0.05:
+        return 0
+    for group in tables:
+        group.items = [values_text([[value + short for value in row] for row in table(group)])]
+    return short
+
+
 def raise_bound_checks(library, measured):
     """Raises a bounded port's check to what the session timed at its worst end, where it is short.
 
@@ -389,12 +402,8 @@ def raise_bound_checks(library, measured):
                   and timing.attribute("timing_type") in ("setup_rising", "recovery_rising")]
         if not checks:
             raise ValueError("%s has no setup or recovery check against %s" % (name, clock))
-        tables = [group for timing in checks for group in timing.groups()
-                  if group.kind() in ("rise_constraint", "fall_constraint")]
-        short = required - max(table(group)[0][0] for group in tables)
-        if short > 0.05:
-            for group in tables:
-                group.items = [values_text([[value + short for value in row] for row in table(group)])]
+        short = raise_tables(checks, required)
+        if short:
             raised.append("%s against %s by %.1f ps at %s" % (name, clock, short, end))
     return raised
 
@@ -422,12 +431,8 @@ def raise_removal_checks(library, measured):
         if kind == "removal":
             for timing in checks:
                 timing.set_attribute("timing_type", "removal_rising")
-        tables = [group for timing in checks for group in timing.groups()
-                  if group.kind() in ("rise_constraint", "fall_constraint")]
-        short = required - max(table(group)[0][0] for group in tables)
-        if short > 0.05:
-            for group in tables:
-                group.items = [values_text([[value + short for value in row] for row in table(group)])]
+        short = raise_tables(checks, required)
+        if short:
             raised.append("%s against %s by %.1f ps at %s" % (name, clock, short, end))
     return raised
 
