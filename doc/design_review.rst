@@ -389,7 +389,8 @@ and the changed specification only.
      - dont_touch set before the supplies were connected would leave every spare without VDD
        and VSS
      - moderate
-     - The script connects the supplies first
+     - None needed: the layout tool's supply connection also connects dont_touch cells, and
+       every one of the 1,354 spares is on VDD and VSS in sign-off's netlist of run signoff-12
      - sign-off's LVS and grid checks, the early check's supply check
    * - 37
      - The enqueue stage's free list and linked lists were in neither list of units, so a fix

@@ -1259,10 +1259,12 @@ a real unclocked register is read from that list by name.
 
 The spares are placed after a preliminary global placement and before the
 timing-driven one, so the design is placed around them. The script places
-them, connects their supplies and then marks them fixed and dont_touch, so
-repair neither sizes, buffers nor removes them or their tie nets. They stay
-off the scan chains. Scan tests none of their faults, and the scan coverage
-figure leaves them out as tied faults. The record gives their count.
+them fixed and marks them and their tie nets dont_touch, so repair neither
+sizes, buffers nor removes them, and then connects their supplies, which the
+layout tool does for dont_touch cells too (every spare is on VDD and VSS in
+sign-off's netlist of run signoff-12). They stay off the scan chains. Scan
+tests none of their faults, so a scan coverage figure of the block must
+count them as untestable. The record gives their count.
 
 A metal-only ECO has only the wiring layers to work in, so the layout keeps
 the global-route headroom of release 1.0: no overflow with 5% and with 10%
