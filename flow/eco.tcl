@@ -17,9 +17,9 @@ proc extract_and_read {spef} {
   read_spef $spef
 }
 
-# A path counts as a miss inside the stage's margin, because sign-off's extraction can read a few
-# picoseconds less than this one: a scan input held +0.6 ps at FF in sign-off where the flow saw
-# no miss.
+# A path counts as a miss inside the stage's margin, because sign-off can read a few picoseconds
+# less than this stage: it times a port's input delay from another reference register, and held a
+# scan input at +0.6 ps at FF where the flow saw no miss.
 proc miss_counts {} {
   set setup [llength [find_timing_paths -path_delay max -group_path_count 1000000 \
     -endpoint_path_count 1 -slack_max $::eco(setup_margin)]]
