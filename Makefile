@@ -120,11 +120,7 @@ check-pins: $(PD_DIR)/placed.def
 check-pins-bad: $(PD_DIR)/placed.def
 	@mkdir -p $(BUILD)/tests
 	python3 tests/cases/move_pins.py $< $(BUILD)/tests/pins_swapped.def swap 'phy_tx_flit[1]' 'phy_tx_flit[2]'
-	@if $(PYTHON_EXE) scripts/pin_table.py $(BUILD)/tests/pins_swapped.def --compare $(PIN_TABLE) \
-	    > $(BUILD)/tests/pins_swapped.log; then \
-	  echo "pin_table passed two swapped pins"; exit 1; \
-	fi
-	@grep -h "FAIL.*phy_tx_flit" $(BUILD)/tests/pins_swapped.log
+	$(call must_fail,$(PYTHON_EXE) scripts/pin_table.py $(BUILD)/tests/pins_swapped.def --compare $(PIN_TABLE),$(BUILD)/tests/pins_swapped.log,FAIL.*phy_tx_flit,pin_table passed two swapped pins)
 
 # Hand-off views for chip integration, from the routed layout and the sign-off's extracted wires.
 # Those must be of this layout, so the sign-off's own copy of the DEF is compared first.
@@ -200,13 +196,8 @@ define views_check_bad
 	@if grep -E "$(4)" $(VIEWS_CHECK_DIR)/bad/$(1)/clean/views.log; then \
 	  echo "views_check fails the hand-off views on the line that the $(1) case must bring"; exit 1; \
 	fi
-	@if $(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_CHECK_DIR)/bad/$(1) --measured $(VIEWS_WORK) \
-	    --signoff $(VIEWS_SIGNOFF) --out $(VIEWS_CHECK_DIR)/bad/$(1) --corners $(2) --modes $(3) \
-	    > $(VIEWS_CHECK_DIR)/bad/$(1)/views.log; then \
-	  echo "views_check passed the $(1) case"; exit 1; \
-	fi
-	@grep -E "$(4)" $(VIEWS_CHECK_DIR)/bad/$(1)/views.log || \
-	  { echo "views_check failed the $(1) case, but not on $(4)"; exit 1; }
+	$(call must_fail,$(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_CHECK_DIR)/bad/$(1) --measured $(VIEWS_WORK) \
+	  --signoff $(VIEWS_SIGNOFF) --out $(VIEWS_CHECK_DIR)/bad/$(1) --corners $(2) --modes $(3),$(VIEWS_CHECK_DIR)/bad/$(1)/views.log,$(4),views_check passed the $(1) case)
 endef
 
 # A LEF pin on the wrong layer must fail, and so must a LEF with two pins' places swapped or one pin
@@ -219,26 +210,13 @@ TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 views-check-bad: $(VIEWS)
 	@mkdir -p $(addprefix $(VIEWS_CHECK_DIR)/bad/,$(VIEWS_BAD_CASES))
 	python3 tests/cases/move_lef_pin.py $(VIEWS_DIR)/trevally_vcs.lef $(VIEWS_CHECK_DIR)/bad/trevally_vcs.lef
-	@if CHECK_LEF=$(VIEWS_CHECK_DIR)/bad/trevally_vcs.lef $(call layout_check,scripts/check_lef.tcl,) \
-	    > $(VIEWS_CHECK_DIR)/bad/lef.log 2>&1; then \
-	  echo "check_lef passed a pin on the wrong layer"; exit 1; \
-	fi
-	@grep -h "FAIL" $(VIEWS_CHECK_DIR)/bad/lef.log
+	$(call must_fail,CHECK_LEF=$(VIEWS_CHECK_DIR)/bad/trevally_vcs.lef $(call layout_check,scripts/check_lef.tcl,),$(VIEWS_CHECK_DIR)/bad/lef.log,FAIL,check_lef passed a pin on the wrong layer)
 	python3 tests/cases/move_pins.py $(VIEWS_DIR)/trevally_vcs.lef $(VIEWS_CHECK_DIR)/bad/swapped.lef \
 	  swap 'phy_tx_flit[1]' 'phy_tx_flit[2]'
-	@if $(PYTHON_EXE) scripts/pin_table.py $(VIEWS_CHECK_DIR)/bad/swapped.lef --compare $(LEF_PIN_TABLE) \
-	    > $(VIEWS_CHECK_DIR)/bad/swapped.log; then \
-	  echo "pin_table passed a LEF with two pins swapped"; exit 1; \
-	fi
-	@grep -h "FAIL.*place [0-9]*: phy_tx_flit\[2\], where the reference has phy_tx_flit\[1\]" \
-	  $(VIEWS_CHECK_DIR)/bad/swapped.log
+	$(call must_fail,$(PYTHON_EXE) scripts/pin_table.py $(VIEWS_CHECK_DIR)/bad/swapped.lef --compare $(LEF_PIN_TABLE),$(VIEWS_CHECK_DIR)/bad/swapped.log,FAIL.*place [0-9]*: phy_tx_flit\[2\]$(comma) where the reference has phy_tx_flit\[1\],pin_table passed a LEF with two pins swapped)
 	python3 tests/cases/move_pins.py $(VIEWS_DIR)/trevally_vcs.lef $(VIEWS_CHECK_DIR)/bad/shifted.lef \
 	  shift rst_link_n $(TECH_LEF)
-	@if $(PYTHON_EXE) scripts/pin_table.py $(VIEWS_CHECK_DIR)/bad/shifted.lef --compare $(LEF_PIN_TABLE) \
-	    > $(VIEWS_CHECK_DIR)/bad/shifted.log; then \
-	  echo "pin_table passed a LEF with a pin moved by a track"; exit 1; \
-	fi
-	@grep -h "FAIL.*pin rst_link_n: " $(VIEWS_CHECK_DIR)/bad/shifted.log
+	$(call must_fail,$(PYTHON_EXE) scripts/pin_table.py $(VIEWS_CHECK_DIR)/bad/shifted.lef --compare $(LEF_PIN_TABLE),$(VIEWS_CHECK_DIR)/bad/shifted.log,FAIL.*pin rst_link_n: ,pin_table passed a LEF with a pin moved by a track)
 	python3 tests/cases/drop_port_arcs.py $(VIEWS_DIR)/trevally_vcs_ss.lib \
 	  $(VIEWS_CHECK_DIR)/bad/forwarded/trevally_vcs_ss.lib clk_cfg_out
 	$(call views_check_bad,forwarded,SS,func,FAIL func SS (clk_cfg_out|cfg_))
@@ -293,11 +271,7 @@ check-floorplan: $(PD_DIR)/placed.def
 check-floorplan-bad: $(PD_DIR)/placed.def
 	@mkdir -p $(BUILD)/tests
 	python3 tests/cases/flip_column.py $< $(BUILD)/tests/flipped.def
-	@if $(call layout_check,scripts/check_floorplan.tcl,$(BUILD)/tests/flipped.def) \
-	    > $(BUILD)/tests/flipped.log 2>&1; then \
-	  echo "check_floorplan passed a flipped column"; exit 1; \
-	fi
-	@grep -h "FAIL" $(BUILD)/tests/flipped.log
+	$(call must_fail,$(call layout_check,scripts/check_floorplan.tcl,$(BUILD)/tests/flipped.def),$(BUILD)/tests/flipped.log,FAIL,check_floorplan passed a flipped column)
 
 # Continuous integration
 ci-flow: $(PD_DIR)/placed.def

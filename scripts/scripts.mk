@@ -28,6 +28,17 @@ define layout_run
 	  grep -qE "^(TARGETS|SCHEDULE) PASS" $(4) && exit $$status; exit 1
 endef
 
+# $(call must_fail,COMMAND,LOG,PATTERN,MESSAGE): a check fed a bad input must fail, and its log must
+# hold a line that matches PATTERN, so that the failure is the one the bad input brings. MESSAGE
+# says what the check passed.
+comma := ,
+define must_fail
+	@if $(1) > $(2) 2>&1; then \
+	  echo "$(4)"; exit 1; \
+	fi
+	@grep -hE "$(3)" $(2) || { echo "$(2): the check failed, but on no line that matches $(3)"; exit 1; }
+endef
+
 .PHONY: scan-shift scan-shift-bad revision-check revision-check-bad check-targets check-targets-bad \
   skew-schedule skew-schedule-bad spare-check spare-check-bad signoff-own signoff-own-bad offset-trial
 
@@ -39,11 +50,8 @@ scan-shift:
 scan-shift-bad:
 	@mkdir -p $(DV_DIR)/scan_bad
 	python3 tests/cases/cut_scan_clock.py $(SCAN_NETLIST) $(DV_DIR)/scan_bad/netlist.v
-	@if SCAN_THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh \
-	    $(DV_DIR)/scan_bad/netlist.v $(DV_DIR)/scan_bad > $(DV_DIR)/scan_bad/check.log 2>&1; then \
-	  echo "scan shift passed a flop without clock"; exit 1; \
-	fi
-	@grep -E "FAIL" $(DV_DIR)/scan_bad/check.log
+	$(call must_fail,SCAN_THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh \
+	  $(DV_DIR)/scan_bad/netlist.v $(DV_DIR)/scan_bad,$(DV_DIR)/scan_bad/check.log,FAIL,scan shift passed a flop without clock)
 
 # Revision cells: every bit's net is live, and moving bit 0 to its tie-high cell, as a metal-only
 # ECO would, makes the ID register read revision 0x03 in place of 0x02. Every part runs even when
@@ -71,12 +79,8 @@ REVISION_BAD_DIR := $(DV_DIR)/revision_bad
 revision-check-bad:
 	@mkdir -p $(REVISION_BAD_DIR)
 	python3 tests/cases/unload_revision_bit.py $(REVISION_NETLIST) $(REVISION_BAD_DIR)/netlist.v 0
-	@if $(MAKE) --no-print-directory revision-check REVISION_NETLIST=$(REVISION_BAD_DIR)/netlist.v \
-	    REVISION_DIR=$(REVISION_BAD_DIR)/run > $(REVISION_BAD_DIR)/check.log 2>&1; then \
-	  echo "revision check passed a bit whose net has no load"; exit 1; \
-	fi
-	@grep -E "^revision: FAIL bit 0 " $(REVISION_BAD_DIR)/check.log || \
-	  { echo "revision check did not fail bit 0's net"; exit 1; }
+	$(call must_fail,$(MAKE) --no-print-directory revision-check REVISION_NETLIST=$(REVISION_BAD_DIR)/netlist.v \
+	  REVISION_DIR=$(REVISION_BAD_DIR)/run,$(REVISION_BAD_DIR)/check.log,^revision: FAIL bit 0 ,revision check passed a bit whose net has no load)
 	@grep -E "^fourstate: ID read 54560102, .*expected 54560103" $(REVISION_BAD_DIR)/check.log || \
 	  { echo "revision check did not fail the moved read"; exit 1; }
 
@@ -90,10 +94,7 @@ check-targets-bad:
 	@mkdir -p $(DV_DIR)/targets_bad
 	python3 tests/cases/swap_to_slvt.py $(LAYOUT_DEF) $(DV_DIR)/targets_bad/slvt.def \
 	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-	@if $(MAKE) --no-print-directory check-targets-bad-run > $(DV_DIR)/targets_bad/check.log 2>&1; then \
-	  echo "check_targets passed an all-SLVT layout"; exit 1; \
-	fi
-	@grep -E "FAIL" $(DV_DIR)/targets_bad/check.log
+	$(call must_fail,$(MAKE) --no-print-directory check-targets-bad-run,$(DV_DIR)/targets_bad/check.log,FAIL,check_targets passed an all-SLVT layout)
 
 .PHONY: check-targets-bad-run
 check-targets-bad-run:
@@ -110,15 +111,9 @@ skew-schedule:
 # offset that no trial has timed.
 skew-schedule-bad:
 	@mkdir -p $(DV_DIR)/schedule_bad
-	@if $(MAKE) --no-print-directory skew-schedule-bad-run > $(DV_DIR)/schedule_bad/check.log 2>&1; then \
-	  echo "skew_schedule passed an offset that the layout lacks"; exit 1; \
-	fi
-	@grep -E "FAIL|can't" $(DV_DIR)/schedule_bad/check.log
-	@if CHECK_OFFSETS=tests/cases/missing_offset.tcl python3 scripts/skew_schedule.py $(OFFSET_TRIALS) \
-	    $(DV_DIR)/schedule_bad/skew_schedule.rst > $(DV_DIR)/schedule_bad/document.log 2>&1; then \
-	  echo "skew_schedule.py documented an offset that no trial has timed"; exit 1; \
-	fi
-	@grep -E "FAIL|can't" $(DV_DIR)/schedule_bad/document.log
+	$(call must_fail,$(MAKE) --no-print-directory skew-schedule-bad-run,$(DV_DIR)/schedule_bad/check.log,FAIL|can't,skew_schedule passed an offset that the layout lacks)
+	$(call must_fail,CHECK_OFFSETS=tests/cases/missing_offset.tcl python3 scripts/skew_schedule.py $(OFFSET_TRIALS) \
+	  $(DV_DIR)/schedule_bad/skew_schedule.rst,$(DV_DIR)/schedule_bad/document.log,FAIL|can't,skew_schedule.py documented an offset that no trial has timed)
 
 .PHONY: skew-schedule-bad-run
 skew-schedule-bad-run:
@@ -146,24 +141,12 @@ SPARE_BAD_DIR := $(DV_DIR)/spares_bad
 spare-check-bad:
 	@mkdir -p $(SPARE_BAD_DIR)
 	python3 tests/cases/drop_spare_group.py $(LAYOUT_DEF) $(SPARE_BAD_DIR)/dropped.def flow/settings.tcl $(SPARE_LEFS)
-	@if $(call spare_check,$(SPARE_BAD_DIR)/dropped.def) > $(SPARE_BAD_DIR)/dropped.log; then \
-	  echo "spare_check passed a layout without a control group"; exit 1; \
-	fi
-	@grep -E "^FAIL .* to a spare flop" $(SPARE_BAD_DIR)/dropped.log || \
-	  { echo "spare_check failed the layout without a control group, but not on the flop distance"; exit 1; }
+	$(call must_fail,$(call spare_check,$(SPARE_BAD_DIR)/dropped.def),$(SPARE_BAD_DIR)/dropped.log,^FAIL .* to a spare flop,spare_check passed a layout without a control group)
 	python3 tests/cases/float_spare_input.py $(LAYOUT_DEF) $(SPARE_BAD_DIR)/floating.def
-	@if $(call spare_check,$(SPARE_BAD_DIR)/floating.def) > $(SPARE_BAD_DIR)/floating.log; then \
-	  echo "spare_check passed a floating spare input"; exit 1; \
-	fi
-	@grep -E "^FAIL every spare input is connected" $(SPARE_BAD_DIR)/floating.log || \
-	  { echo "spare_check failed the floating input, but not on the connections"; exit 1; }
+	$(call must_fail,$(call spare_check,$(SPARE_BAD_DIR)/floating.def),$(SPARE_BAD_DIR)/floating.log,^FAIL every spare input is connected,spare_check passed a floating spare input)
 	python3 tests/cases/drop_spare_group.py $(PD_DIR)/placed.def $(SPARE_BAD_DIR)/placed_dropped.def \
 	  flow/settings.tcl $(SPARE_LEFS)
-	@if $(call spare_check,$(SPARE_BAD_DIR)/placed_dropped.def) --distances > $(SPARE_BAD_DIR)/placed_dropped.log; then \
-	  echo "spare_check --distances passed a placement without a control group"; exit 1; \
-	fi
-	@grep -E "^FAIL .* to a spare flop" $(SPARE_BAD_DIR)/placed_dropped.log || \
-	  { echo "spare_check --distances failed the placement without a control group, but not on the flop distance"; exit 1; }
+	$(call must_fail,$(call spare_check,$(SPARE_BAD_DIR)/placed_dropped.def) --distances,$(SPARE_BAD_DIR)/placed_dropped.log,^FAIL .* to a spare flop,spare_check --distances passed a placement without a control group)
 
 # Base layers of the routed layout against the digest in the committed spare map. The map is
 # committed from the recorded run, so this check stays out of the own checks of a rebuild.
@@ -181,11 +164,7 @@ base-layers-check-bad:
 	@$(call base_layers,$(LAYOUT_DEF)) > $(SPARE_BAD_DIR)/unmoved.log || \
 	  { cat $(SPARE_BAD_DIR)/unmoved.log; echo "base_layers fails the layout itself"; exit 1; }
 	python3 tests/cases/move_one_cell.py $(LAYOUT_DEF) $(SPARE_BAD_DIR)/moved.def
-	@if $(call base_layers,$(SPARE_BAD_DIR)/moved.def) > $(SPARE_BAD_DIR)/moved.log; then \
-	  echo "base_layers passed a layout with a moved cell"; exit 1; \
-	fi
-	@grep -E "^FAIL the base layers differ" $(SPARE_BAD_DIR)/moved.log || \
-	  { echo "base_layers failed the moved cell, but not on the digest"; exit 1; }
+	$(call must_fail,$(call base_layers,$(SPARE_BAD_DIR)/moved.def),$(SPARE_BAD_DIR)/moved.log,^FAIL the base layers differ,base_layers passed a layout with a moved cell)
 
 # Offset trial: the layout is rebuilt from the clock tree stage with the settings' offsets on the
 # placement that is already built, timed by sign-off, and recorded as TRIAL. The checks of a trial
