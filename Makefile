@@ -4,6 +4,13 @@ PD_DIR ?= $(BUILD)/pd
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 SIGNOFF_CONFIG := signoff/trevally_vcs.toml
+# Release 1.3, a metal-only ECO on the routed layout of release 1.2
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_PD_DIR := $(ECO_DIR)/pd
+ECO_SIGNOFF_CONFIG := signoff/trevally_vcs_metal.toml
+ECO_STAMPS := $(ECO_DIR)/stamps
 
 .DEFAULT_GOAL := all
 
@@ -310,6 +317,36 @@ signoff:
 
 # The project's own checks of the targets that the sign-off command does not measure
 signoff-own:
+
+# Release 1.3: metal-only ECO
+# The patches in eco/ are applied in this order to a copy of the sources, which is then synthesized
+# with the same script. The release 1.2 sources, constraints and layout scripts stay as they are, so
+# the stages above still rebuild release 1.2, and the ECO stage changes its routed database with
+# spare cells and wiring alone.
+ECO_PATCHES := $(wildcard eco/reserve_refused_rtl.patch eco/reserve_refused_bench.patch)
+ECO_SOURCE_INPUTS := design.json $(sort $(shell find rtl tb tests -type f)) $(ECO_PATCHES) scripts/eco_source.py
+
+.PHONY: eco-source eco-synth
+
+$(ECO_STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(PNR_VERSION)"; sha256sum $(sort $(filter-out FORCE,$^)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_STAMPS)/source.sha256: $(ECO_SOURCE_INPUTS)
+
+$(ECO_SRC)/design.json: $(ECO_STAMPS)/source.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -a rtl tb tests design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "patch -p1 < $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_source.py $@ --prefix $(ECO_SRC)
+
+eco-source: $(ECO_SRC)/design.json
+eco-synth: $(ECO_SYNTH_DIR)/trevally_vcs.v
 
 clean-pd:
 	rm -rf $(PD_DIR)

@@ -538,10 +538,12 @@ Addresses are byte addresses. Reset values are read after a power-up reset.
    * - 0x000
      - ID
      - RO
-     - 0x5456_0100 (1.0), 0x5456_0101 (1.1), 0x5456_0102 (1.2)
+     - 0x5456_0100 (1.0), 0x5456_0101 (1.1), 0x5456_0102 (1.2),
+       0x5456_0103 (1.3)
      -
      - fixed. [15:0] give the release, so that a driver can tell whether
-       STATUS[3:1] clear by writing 1. From release 1.2, [7:0] is the
+       STATUS[3:1] clear by writing 1 (0x0101 and later) and whether
+       STATUS[6] exists (0x0103 and later). From release 1.2, [7:0] is the
        revision byte, and each of its bits comes from a metal-programmable
        cell, so a metal-only revision can change it.
    * - 0x004
@@ -552,7 +554,7 @@ Addresses are byte addresses. Reset values are read after a power-up reset.
      - [0] reallocation enable
    * - 0x008
      - STATUS
-     - RO, W1C [3:1] from release 1.1
+     - RO, W1C [3:1] from release 1.1, W1C [6] from release 1.3
      - 0x0000_0000
      - see fields
      - [0] map pending, high while any RESERVE[v] differs from ACTIVE[v].
@@ -561,7 +563,9 @@ Addresses are byte addresses. Reset values are read after a power-up reset.
        [3] CREDIT_OVF, sticky, cleared by rst_link_n and, from release 1.1,
        by a write of 1. [4] link domain in reset, as its synchronizer sees
        it. [5] block reset in progress, including the 4 link cycles after
-       the request drops.
+       the request drops. [6] RSV_REFUSED (release 1.3), sticky, set by a
+       refused RESERVE write, cleared by a write of 1 and by rst_cfg_n
+       (see *Refused RESERVE writes*). Bits [31:7] read 0.
    * - 0x00C
      - EPOCH
      - RW
@@ -667,7 +671,8 @@ From release 1.1, bits [3:1] are write-one-to-clear. A write to STATUS with
 ``cfg_wstrb[0]`` set clears ERR_VC, ERR_CREDIT and CREDIT_OVF where
 ``cfg_wdata`` bits 1, 2 and 3 are 1. A data bit of 0 leaves its bit as it is,
 a write with ``cfg_wstrb[0]`` clear changes nothing, and bits [0], [4] and [5]
-ignore writes. Every STATUS write responds OKAY.
+ignore writes. Every STATUS write responds OKAY. From release 1.3, bit 6 is
+write-one-to-clear as well (see *Refused RESERVE writes*).
 
 Let H be the write's handshake edge, the edge that ends cycle n+2.
 
@@ -709,6 +714,55 @@ has been accepted. A clear therefore never overtakes or merges with another.
 A write to any other register waits in the same way while an ERR clear
 crosses.
 
+Refused RESERVE writes
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 (ID 0x5456_0103), STATUS[6] RSV_REFUSED records that a
+RESERVE write was refused, so that a driver that posts its writes can tell
+after a map update whether every reserve was taken, by one STATUS read.
+
+- Every refused RESERVE write sets it: a write to RESERVE[v], v below
+  NUM_VC, that would make the pending sum exceed 128. It is set at the edge
+  at which an accepted RESERVE write is stored, the edge after the write's
+  handshake H (the edge that ends cycle n+3), and the write responds with
+  SLVERR in cycle n+4 as before.
+- An accepted RESERVE write, a sum of exactly 128 included, leaves it as it
+  is, and so do a write to an unmapped address (which responds SLVERR), a
+  write to a RESERVE address of a VC at or above NUM_VC (unmapped) and every
+  other write.
+- A STATUS write with ``cfg_wstrb[0]`` set and ``cfg_wdata[6]`` = 1 clears
+  it at the edge after its handshake (the edge that ends cycle n+3). A data
+  bit of 0, or ``cfg_wstrb[0]`` clear, leaves it as it is. The write's other
+  bits act as in *Clearing the error bits*, and it responds OKAY.
+- rst_cfg_n clears it, at the first clk_cfg edge after the pin falls, and it
+  reads 0 after every rst_cfg_n. It is configuration-domain state, so
+  neither rst_link_n, rst_fab_n nor a block reset changes it.
+
+A STATUS read and a refused RESERVE write can meet, since the read and write
+channels are independent. Let H be the write's handshake edge, the edge that
+ends cycle n+2, and R the read's handshake edge, at which STATUS is read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Read handshake R
+     - STATUS[6] returned
+   * - at H or earlier
+     - the old value
+   * - at the edge after H (the edge that sets the bit)
+     - the old value, as for any read and write of one register at one edge
+   * - two edges after H or later
+     - 1, until a later clear write takes effect. A read whose
+       ``cfg_arvalid`` is first high in the cycle in which ``cfg_bvalid``
+       rises returns 1.
+
+The old value is 0 unless an earlier refusal set the bit and no clear came
+since. A clear and a refused write cannot meet, because the slave takes
+one write at a time: a second write waits at the pins until the first has
+responded and its response has been accepted, so the two always act at
+different edges, in the order in which they were written.
+
 Resets
 ------
 
@@ -745,7 +799,8 @@ given.
    * - rst_cfg_n
      - The ready and valid outputs fall with the reset pin, so no handshake
        completes after the fall. A write that is clearing an ERR bit gets no
-       response, and the bit may or may not be cleared.
+       response, and the bit may or may not be cleared. From release 1.3,
+       STATUS[6] is cleared at the first clk_cfg edge after the fall.
      - A request sampled at E3 or later is served. The cut handshake's
        acknowledge has fallen within the reset's 32 ns, so a clear written
        in the first cycle after release responds within the usual bound.
@@ -797,8 +852,8 @@ A flit's error bit is set at the clk_fab edge after the edge at which its
    * - unmapped address
      - read returns 0 with SLVERR, write changes nothing and returns SLVERR
    * - RESERVE write making the pending sum exceed 128
-     - refused with SLVERR, nothing stored. A sum of exactly 128 leaves a
-       pool of 0.
+     - refused with SLVERR, nothing stored, and from release 1.3 STATUS[6]
+       set. A sum of exactly 128 leaves a pool of 0.
    * - RESERVE[v] of 0
      - legal. VC v then depends on the pool, which a VC without GPU credits
        can fill, so every VC in use needs at least 1.
@@ -884,6 +939,13 @@ Requests that meet
        responds once clk_cfg runs again. rst_cfg_n cuts the write with no
        response. A clear after each release is served like any write,
        within the bound above.
+   * - refused RESERVE write and STATUS read (release 1.3)
+     - STATUS[6] is set at the edge after the write's handshake. A read
+       handshaken at that edge or earlier returns the old value, and one
+       handshaken later returns 1 (*Refused RESERVE writes*).
+   * - clear of STATUS[6] and a refused RESERVE write (release 1.3)
+     - cannot meet. The slave takes one write at a time, so they act at
+       different edges, in the order written.
    * - clear and block clear at one clk_fab edge (release 1.1)
      - both bits are cleared, whatever the mask
    * - epoch tick while EPOCH or CONTROL is written
