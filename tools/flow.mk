@@ -56,3 +56,15 @@ define pnr_views
 	  > /dev/null 2>&1 || { grep -E "Error|ERROR" $(VIEWS_PD_DIR)/logs/views_$(1).log | tail -n 20; exit 1; }
 	@grep -h "^views:" $(VIEWS_PD_DIR)/logs/views_$(1).log
 endef
+
+# The metal-only ECO stage: $(call pnr_eco_stage,NAME) runs flow/NAME.tcl on the routed release 1.2
+# layout and writes into the ECO's folder.
+define pnr_eco_stage
+	@mkdir -p $(ECO_PD_DIR)/logs
+	FLOW_HOME=$(FLOW_HOME) PD_DIR=$(ECO_PD_DIR) ECO_START=$(abspath $(PD_DIR)/6_eco.odb) \
+	  ECO_EDITS=$(ECO_PD_DIR)/edits.tcl ECO_TOP_LAYER=$(ECO_TOP_LAYER) FLOW_NETLIST=$(ECO_SYNTH_DIR)/trevally_vcs.v FLOW_SDC=$(FLOW_SDC) \
+	  FLOW_HOOKS=$(PNR_HOOKS) \
+	  taskset -c $(PNR_CPUS) $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit -log $(ECO_PD_DIR)/logs/$(1).log flow/$(1).tcl \
+	  > /dev/null 2>&1 || { grep -E "Error|ERROR" $(ECO_PD_DIR)/logs/$(1).log | tail -n 20; exit 1; }
+	@grep -h "^eco:" $(ECO_PD_DIR)/logs/$(1).log || true
+endef
