@@ -348,5 +348,40 @@ $(ECO_SRC)/design.json: $(ECO_STAMPS)/source.sha256
 eco-source: $(ECO_SRC)/design.json
 eco-synth: $(ECO_SYNTH_DIR)/trevally_vcs.v
 
+# The layout stage starts from the rebuilt release 1.2 layout only when its base layers are those of
+# the spare map, which were delivered. The change is mapped onto free spares by function and by
+# distance, routed, and held to the planned wiring and via layers.
+ECO_CHANGE := eco/reserve_refused_change.txt
+ECO_RELEASE := 1.3
+ECO_TOP_LAYER := M6
+ECO_CHANGE_LAYERS := M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
+ECO_LEFS := $(GDS_LEFS)
+ECO_LAYOUT_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/6_eco.odb $(PD_DIR)/final.def $(PD_DIR)/final.v $(ECO_CHANGE) \
+  $(SPARE_MAP) scripts/eco_map.py scripts/eco_netlist.py scripts/spare_layout.py scripts/base_layers.py \
+  scripts/eco_layers.py flow/eco_metal.tcl flow/report_timing.tcl $(PNR_HOOKS)
+$(ECO_STAMPS)/layout.sha256: $(ECO_LAYOUT_INPUTS)
+
+$(ECO_PD_DIR)/7_metal.odb $(ECO_PD_DIR)/final.def $(ECO_PD_DIR)/final.v &: $(ECO_STAMPS)/layout.sha256
+	@mkdir -p $(ECO_PD_DIR)/reports
+	@$(call base_layers,$(PD_DIR)/final.def) > $(ECO_PD_DIR)/reports/base_layers.txt; status=$$?; \
+	  cat $(ECO_PD_DIR)/reports/base_layers.txt; \
+	  test $$status -eq 0 || { echo "eco: the rebuilt release 1.2 layout is not the delivered one"; exit 1; }
+	python3 scripts/eco_map.py --netlist $(PD_DIR)/final.v --def $(PD_DIR)/final.def \
+	  $(addprefix --lef ,$(filter-out %_tech_1x_201209.lef,$(ECO_LEFS))) --settings flow/settings.tcl \
+	  --map $(SPARE_MAP) --change $(ECO_CHANGE) --release $(ECO_RELEASE) --top-layer $(ECO_TOP_LAYER) \
+	  --edits $(ECO_PD_DIR)/edits.tcl --record $(ECO_PD_DIR)/reports/spares_used.tsv \
+	  > $(ECO_PD_DIR)/reports/eco_map.txt; status=$$?; grep -E "^(eco_map: (group|[0-9]+ nets)|ECO_MAP)" \
+	  $(ECO_PD_DIR)/reports/eco_map.txt; exit $$status
+	$(call pnr_eco_stage,eco_metal)
+	python3 scripts/eco_layers.py --before $(PD_DIR)/final.def --after $(ECO_PD_DIR)/final.def \
+	  --lef $(TECH_LEF) --allowed "$(ECO_CHANGE_LAYERS)" --out $(ECO_PD_DIR)/reports/eco_layers.txt
+
+$(ECO_PD_DIR)/final.gds: $(ECO_PD_DIR)/7_metal.odb $(ECO_PD_DIR)/final.def flow/stream_gds.py
+	$(call stream_gds,$(ECO_PD_DIR)/final.def,$@)
+
+.PHONY: eco-layout eco-gds
+eco-layout: $(ECO_PD_DIR)/7_metal.odb
+eco-gds: $(ECO_PD_DIR)/final.gds
+
 clean-pd:
 	rm -rf $(PD_DIR)

@@ -1308,6 +1308,102 @@ wrapper's output net from one cell to the other, within the group, in the
 steps above. Release 1.2 reads revision 0x02, for example, and an ECO that
 makes it 0x03 moves the net of bit 0 from its TIELO to its TIEHI.
 
+Release 1.3 metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds STATUS[6] RSV_REFUSED (*Trevally-VCS interface*, section
+Refused RESERVE writes) and reads ID 0x5456_0103, with spare cells and
+wiring alone on the routed layout of release 1.2. The RTL and bench changes
+are patches in ``eco/``, which make applies to a copy of the sources. The
+release 1.2 sources and scripts stay as they are, so ``make`` still rebuilds
+the release 1.2 database, and the ECO stage runs on it.
+
+The stage first compares the rebuilt layout's base-layer digest with the
+committed spare map's (``make base-layers-check``) and stops if they differ,
+because a metal-only change is worth something only on the delivered base.
+
+The patched RTL adds one register, ``reserve_refused_seen``, with a
+synchronous clear by the configuration reset like the settings, and one term
+in the STATUS read. At gate level the change is written in
+``eco/reserve_refused_change.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Cell
+     - Spare
+     - Function
+   * - state register
+     - SDFHx1
+     - D = next, QN = not state, clock on a clk_cfg leaf
+   * - set gate
+     - NOR2x1
+     - set = write_execute and reserve_refused, from the inverted
+       write_execute and the inverted refusal
+   * - keep gate
+     - AOI21x1
+     - kept = state and not (write_status and wdata_q[6])
+   * - next gate
+     - AO22x1
+     - next = cfg_reset_n and (set or kept)
+   * - state inverter
+     - INVx1
+     - state from QN
+   * - read gate
+     - AO32x1
+     - the new D of ``link_value[6]`` = its old D or (read_accept and
+       STATUS address and state), with the group's TIEHI on the spare input
+
+``link_value[6]`` is the read snapshot of bit 6 for the link-side words,
+and its old D already carries the multiplexer of the other words, in which
+STATUS gives 0. The revision field's bit 0 moves from its TIELO to its TIEHI
+(*Revision field*). The refusal, the STATUS write decode, the STATUS read
+decode and the reset exist in the netlist as nets. ``scripts/eco_map.py``
+finds each by its function, simulating the netlist on 2,048 random register
+states weighted to the RESERVE and STATUS words, so that no net is named by
+hand. Where a signal has several nets (buffered copies of the reset and of
+read_accept), it takes the nearest one whose wires stay within the planned
+layers. It then picks the control group nearest to all the nets that the
+cells join, simulates the edited netlist once more and compares the new
+register's next state and the new D with the patched RTL's. The equivalence
+check of sign-off against the synthesized patched RTL proves it.
+
+The new register joins the nearest ungated clk_cfg leaf. Every clk_cfg
+register of the block is ungated, and the RTL register has no enable that a
+clock gate would serve. The leaf chosen is the one that clocks
+``link_value[6]``, which the register feeds, so the read path has almost no
+clock skew, and the set and clear paths start at registers of the same
+configuration tree, whose leaves differ by a few picoseconds. Its reset is
+the synchronous one of the RTL, through the AO22. The register stays off the
+scan chains, with SE and SI on the group's TIELO as before. Joining the
+clk_cfg chain would change a chain length that the tester's patterns hold
+and add a shift path to sign off, for one status bit. Its faults and those
+of the five gates count as untested, like the spares' (the record gives the
+count).
+
+The stage cuts the chosen pins from the tie nets and connects them, takes
+up the wires of every net whose pins changed and routes those nets again by
+an incremental global route and detailed route. No placement, sizing,
+buffering, tie or fill step runs, and the stage stops if any cell, fill and
+taps included, has changed master, place or orientation. The spares'
+dont_touch is lifted for the edit and given back after it.
+
+The nets that the change joins are routed today on M1 to M6. The data bit
+``wdata_q[6]`` reaches M6 in both polarities, and the refusal net, the reset
+copies and read_accept reach M4 or M5, so the plan is to change M1 to M6 and
+the vias V1 to V5, and to keep M7, M8, M9 and V6 to V8 (and the pad layers)
+unchanged. The incremental global route is held to M2 to M6 (clock M4 to
+M6) for the rerouted nets, and ``scripts/eco_layers.py`` fails the stage if
+the routed result differs on any layer outside the plan. The frozen table
+of the release 1.3 sign-off keeps the same layers.
+
+The goals are no cell added, removed, resized or moved. The plan reroutes
+19 nets: the 6 new nets, the 9 existing nets that gain a load (the seven
+signals, the STATUS read data net and the clock leaf), the group's two tie
+nets, and the revision bit's two nets. The detailed router may also move
+neighbours, which it did not do in the trial, and the goal allows 25.
+
 Clock trees and offsets
 -----------------------
 

@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+"""Compares the wiring of two routed DEFs net by net and layer by layer.
+
+A net is rerouted when its pins or its wiring differ. Each wire, via and patch is counted on its
+layers (a via on its cut layer and both metals), and the comparison fails when a layer outside the
+allowed list has changed.
+"""
+
+import argparse
+import re
+import sys
+from collections import Counter
+
+ELEMENT = re.compile(r"(?:ROUTED|NEW)\s+(\S+)(.*?)(?=\s+NEW\s|\s*;\s*$|\s+\+\s|$)", re.S)
+
+
+def via_layers(lef_paths, def_path):
+    """{via: [layers]} from the technology LEF's VIA statements and the DEF's VIAS section"""
+    layers = {}
+    for path in lef_paths:
+        via = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "VIA":
+                    via = words[1]
+                    layers[via] = []
+                elif via and words and words[0] == "LAYER":
+                    layers[via].append(words[1].rstrip(";"))
+                elif via and words[:2] == ["END", via]:
+                    via = None
+    section = False
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("VIAS "):
+                section = True
+                continue
+            if line.startswith("END VIAS"):
+                break
+            if section:
+                match = re.match(r"^\s*- (\S+)", line)
+                if match:
+                    via = match.group(1)
+                    layers[via] = []
+                found = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", line)
+                if found:
+                    layers[via] += list(found.groups())
+                for rect in re.findall(r"\+ RECT (\S+)", line):
+                    layers[via].append(rect)
+    return layers
+
+
+def read_nets(path):
+    """{net: (pins, [(layer, text)])}: the connections and each routing element of the NETS section"""
+    nets = {}
+    section = False
+    statement = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                section = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not section:
+                continue
+            statement.append(line.strip())
+            if line.rstrip().endswith(";"):
+                text = " ".join(statement)
+                statement = []
+                name = text.split()[1]
+                head, _, rest = text.partition(" + ")
+                pins = tuple(sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)))
+                elements = [(layer, " ".join(body.split())) for layer, body in ELEMENT.findall(" + " + rest)]
+                nets[name] = (pins, elements)
+    if not nets:
+        raise ValueError(f"no nets in {path}")
+    return nets
+
+
+def element_layers(layer, text, vias):
+    """Layers that one routing element draws on: its metal, and a via's cut and metals"""
+    layers = {layer}
+    words = text.replace("(", " ").replace(")", " ").split()
+    for word in words:
+        if word in vias:
+            layers.update(vias[word])
+    return layers
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--before", required=True)
+    parser.add_argument("--after", required=True)
+    parser.add_argument("--lef", action="append", required=True, help="the technology LEF")
+    parser.add_argument("--allowed", required=True, help="layers that may change, separated by spaces")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    vias = via_layers(args.lef, args.before)
+    vias.update(via_layers(args.lef, args.after))
+    before = read_nets(args.before)
+    after = read_nets(args.after)
+    allowed = set(args.allowed.split())
+
+    rerouted = []
+    changes = Counter()
+    for name in sorted(set(before) | set(after)):
+        old = before.get(name, ((), []))
+        new = after.get(name, ((), []))
+        if old == new:
+            continue
+        rerouted.append(name)
+        removed = Counter(old[1]) - Counter(new[1])
+        added = Counter(new[1]) - Counter(old[1])
+        for (layer, text), count in list(removed.items()) + list(added.items()):
+            for drawn in element_layers(layer, text, vias):
+                changes[drawn] += count
+
+    lines = [f"eco_layers: {len(rerouted)} nets rerouted or reconnected between {args.before} and {args.after}"]
+    lines += [f"eco_layers: layer {layer} {count} elements added or removed" for layer, count in
+              sorted(changes.items(), key=lambda item: (item[0][0], int(re.sub(r"\D", "", item[0]) or 0)))]
+    outside = sorted(layer for layer in changes if layer not in allowed)
+    lines += [f"eco_layers: net {name}" for name in rerouted]
+    if outside:
+        lines.append(f"ECO_LAYERS FAIL layers outside the plan changed: {' '.join(outside)}")
+    else:
+        lines.append(f"ECO_LAYERS PASS changed layers {' '.join(sorted(changes)) or 'none'}, "
+                     f"all in the plan")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    for line in lines:
+        if not line.startswith("eco_layers: net "):
+            print(line)
+    return 1 if outside else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, ValueError, IndexError) as error:
+        print(f"eco_layers: can't run: {error}")
+        print("ECO_LAYERS FAIL")
+        sys.exit(1)
