@@ -131,15 +131,22 @@ check-pins-bad: $(PD_DIR)/placed.def
 
 # Hand-off views for chip integration, from the routed layout and the sign-off's extracted wires.
 # Those must be of this layout, so the sign-off's own copy of the DEF is compared first.
-# This checkout builds release 1.2 alone. Releases 1.0 and 1.1 are built from commit 4e0c029.
-RELEASE ?= 1.2
-ifneq ($(RELEASE),1.2)
-$(error RELEASE can only be 1.2 in this checkout)
-endif
+# RELEASE=1.3 (the default) gives the views of the metal-only ECO's layout, RELEASE=1.2 those of
+# release 1.2. Releases 1.0 and 1.1 are built from commit 4e0c029.
+RELEASE ?= 1.3
+ifeq ($(RELEASE),1.2)
 VIEWS_PD_DIR := $(PD_DIR)
 VIEWS_DB := 6_eco.odb
 VIEWS_STAMP := $(STAMPS)/views.sha256
 VIEWS_SIGNOFF := $(BUILD)/signoff/trevally_vcs
+else ifeq ($(RELEASE),1.3)
+VIEWS_PD_DIR := $(ECO_PD_DIR)
+VIEWS_DB := 7_metal.odb
+VIEWS_STAMP := $(ECO_STAMPS)/views.sha256
+VIEWS_SIGNOFF := $(BUILD)/signoff/trevally_vcs_metal
+else
+$(error RELEASE is 1.2 or 1.3 in this checkout)
+endif
 VIEWS_EXTRA_SDC :=
 VIEWS_DIR := $(BUILD)/views/$(RELEASE)
 VIEWS_WORK := $(VIEWS_PD_DIR)/views
@@ -260,15 +267,16 @@ $(PD_DIR)/final.png: $(PD_DIR)/6_eco.odb $(PD_DIR)/final.def flow/image.tcl flow
 
 image-final: $(PD_DIR)/final.png
 
-# The spare cells of the routed layout: their map for the next metal-only change, and the README's
-# picture with the groups marked, both committed
+# The spare cells of the newest release's routed layout: their map for the next metal-only change,
+# with the spares used so far, and the README's picture with the groups and the used spares marked,
+# both committed. The map keeps the releases of the spares used before.
 .PHONY: spare-map
-spare-map: $(PD_DIR)/final.def scripts/spare_map.py scripts/spare_layout.py
-	python3 scripts/spare_map.py --def $(PD_DIR)/final.def --settings flow/settings.tcl \
-	  $(addprefix --lef ,$(SPARE_LEFS)) --out doc/spare_map.rst
+spare-map: $(ECO_PD_DIR)/final.def scripts/spare_map.py scripts/spare_layout.py scripts/spare_use.py
+	python3 scripts/spare_map.py --def $(ECO_PD_DIR)/final.def --settings flow/settings.tcl \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --release $(ECO_RELEASE) --previous $(SPARE_MAP) --out $(SPARE_MAP)
 
-doc-picture: $(PD_DIR)/final.def scripts/spare_picture.py
-	python3 scripts/spare_picture.py --def $(PD_DIR)/final.def --settings flow/settings.tcl \
+doc-picture: $(ECO_PD_DIR)/final.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $(ECO_PD_DIR)/final.def --settings flow/settings.tcl \
 	  $(addprefix --lef ,$(SPARE_LEFS)) --width 360 --out doc/layout.png
 
 check-floorplan: $(PD_DIR)/placed.def
@@ -292,6 +300,8 @@ ci:
 	$(MAKE) ci-tools
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(BUILD)/signoff/ci
+	$(MAKE) eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci_eco
 	$(MAKE) ci-flow
 	$(MAKE) ci-equivalence
 	$(MAKE) early
@@ -308,11 +318,12 @@ ci:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(SYNTH_DIR) $(PD_DIR)
+	rm -rf $(SYNTH_DIR) $(PD_DIR) $(ECO_DIR)
 	$(MAKE) gds image-final
 	rm -f $(BUILD)/signoff.failed
 	$(SIGNOFF_PIN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 	$(MAKE) signoff-own || touch $(BUILD)/signoff.failed
+	$(MAKE) signoff-eco || touch $(BUILD)/signoff.failed
 	@test ! -e $(BUILD)/signoff.failed
 
 # The project's own checks of the targets that the sign-off command does not measure
@@ -382,6 +393,30 @@ $(ECO_PD_DIR)/final.gds: $(ECO_PD_DIR)/7_metal.odb $(ECO_PD_DIR)/final.def flow/
 .PHONY: eco-layout eco-gds
 eco-layout: $(ECO_PD_DIR)/7_metal.odb
 eco-gds: $(ECO_PD_DIR)/final.gds
+
+# Sign-off of release 1.3, then the project's own checks on its layout, netlist and patched RTL
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/trevally_vcs_metal
+ECO_OWN_VARS = SCAN_NETLIST=$(ECO_PD_DIR)/final.v LAYOUT_DEF=$(ECO_PD_DIR)/final.def \
+  LAYOUT_SPEF=$(ECO_PD_DIR)/final.spef DV_DIR=$(ECO_DIR)/dv SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+  SKEW_SCHEDULE_DOC=$(ECO_DIR)/skew_schedule.rst FOURSTATE_DIR=$(ECO_DIR)/dv/fourstate \
+  FOURSTATE_BENCH=$(ECO_SRC)/tests/fourstate_tb.sv REVISION_NETLIST=$(ECO_PD_DIR)/final.v \
+  REVISION_ID=54560103 REVISION_MOVED_ID=54560102 REVISION_MOVE_FROM=high SPARE_RELEASE=$(ECO_RELEASE) \
+  RTL_FILES="$(shell test -f $(ECO_SRC)/design.json && python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')"
+
+.PHONY: signoff-eco signoff-own-eco mask-layers
+signoff-eco: $(ECO_PD_DIR)/final.gds $(ECO_SYNTH_DIR)/trevally_vcs.v
+	rm -f $(ECO_DIR)/signoff.failed
+	$(SIGNOFF_PIN) signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(ECO_DIR)/signoff.failed
+	$(MAKE) --no-print-directory signoff-own-eco || touch $(ECO_DIR)/signoff.failed
+	@test ! -e $(ECO_DIR)/signoff.failed
+
+signoff-own-eco: $(ECO_PD_DIR)/final.gds
+	$(MAKE) --no-print-directory signoff-own $(ECO_OWN_VARS)
+
+# GDS layers whose shapes differ between the two releases, for the chip team's mask list
+mask-layers: $(PD_DIR)/final.gds $(ECO_PD_DIR)/final.gds scripts/mask_layers.py
+	$(PYTHON_EXE) scripts/mask_layers.py --before $(PD_DIR)/final.gds --after $(ECO_PD_DIR)/final.gds \
+	  --layers $(KIT_DIR)/KLayout/asap7.lyp --out $(ECO_DIR)/mask_layers.txt
 
 clean-pd:
 	rm -rf $(PD_DIR)

@@ -16,6 +16,7 @@ import sys
 from eco_netlist import Evaluator, NetlistError, kit_liberty, read_liberty, read_verilog, register_name
 from spare_layout import LayoutError, center, clock_leaves, plain, read_def, read_lefs, read_settings, \
     spare_parts, tcl_words
+from spare_use import read_used
 
 PATTERNS = 2048
 SEED = 13
@@ -186,7 +187,7 @@ def layer_number(layer):
 
 def read_map(path):
     """Groups of the map as {group: (kind, x, y)}, and its used cells as {cell: release}"""
-    groups, used = {}, {}
+    groups = {}
     section = None
     with open(path) as handle:
         lines = handle.read().splitlines()
@@ -197,11 +198,9 @@ def read_map(path):
         if section == "Groups" and len(words) >= 4 and re.fullmatch(r"\S+[cd]\d+", words[0]) and \
                 words[1] in ("control", "datapath"):
             groups[words[0]] = (words[1], float(words[2]), float(words[3]))
-        if section == "Used spares" and len(words) >= 3 and re.fullmatch(r"\d+\.\d+", words[1]):
-            used[words[0]] = words[1]
     if not groups:
         raise LayoutError(f"no groups in {path}")
-    return groups, used
+    return groups, read_used(path)
 
 
 def main():

@@ -53,11 +53,14 @@ scan-shift-bad:
 	$(call must_fail,SCAN_THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh \
 	  $(DV_DIR)/scan_bad/netlist.v $(DV_DIR)/scan_bad,$(DV_DIR)/scan_bad/check.log,FAIL,scan shift passed a flop without clock)
 
-# Revision cells: every bit's net is live, and moving bit 0 to its tie-high cell, as a metal-only
-# ECO would, makes the ID register read revision 0x03 in place of 0x02. Every part runs even when
-# an earlier one fails.
+# Revision cells: every bit's net is live, and moving bit 0 to its other tie cell, as a metal-only
+# ECO would, changes the ID register's revision (0x02 to 0x03 in release 1.2, 0x03 to 0x02 in
+# release 1.3). Every part runs even when an earlier one fails.
 REVISION_NETLIST ?= $(PD_DIR)/final.v
 REVISION_DIR ?= $(DV_DIR)/revision
+REVISION_ID ?= 54560102
+REVISION_MOVED_ID ?= 54560103
+REVISION_MOVE_FROM ?= low
 revision-check:
 	@test -f $(REVISION_NETLIST) || { echo "revision-check: FAIL: no netlist $(REVISION_NETLIST)"; exit 1; }
 	@rm -rf $(REVISION_DIR) && mkdir -p $(REVISION_DIR)
@@ -67,10 +70,10 @@ revision-check:
 	  > $(REVISION_DIR)/cells.log 2>&1; \
 	grep -E "^(revision:|REVISION)" $(REVISION_DIR)/cells.log; \
 	grep -qx "REVISION PASS" $(REVISION_DIR)/cells.log || failed="$$failed cells"; \
-	$(call fourstate_netlist,$(REVISION_DIR)/unmoved,$(REVISION_NETLIST),54560102) || failed="$$failed unmoved"; \
-	python3 tests/cases/move_revision_bit.py $(REVISION_NETLIST) $(REVISION_DIR)/moved.v 0 --from low \
+	$(call fourstate_netlist,$(REVISION_DIR)/unmoved,$(REVISION_NETLIST),$(REVISION_ID)) || failed="$$failed unmoved"; \
+	python3 tests/cases/move_revision_bit.py $(REVISION_NETLIST) $(REVISION_DIR)/moved.v 0 --from $(REVISION_MOVE_FROM) \
 	  || failed="$$failed move"; \
-	$(call fourstate_netlist,$(REVISION_DIR)/moved,$(REVISION_DIR)/moved.v,54560103) || failed="$$failed moved"; \
+	$(call fourstate_netlist,$(REVISION_DIR)/moved,$(REVISION_DIR)/moved.v,$(REVISION_MOVED_ID)) || failed="$$failed moved"; \
 	if [ -n "$$failed" ]; then echo "revision-check: FAIL:$$failed"; exit 1; fi; \
 	echo "revision-check: PASS"
 
@@ -131,8 +134,10 @@ define spare_distances
 	  { mv $(PD_DIR)/4_place.odb $(PD_DIR)/4_place_spare_miss.odb; exit 1; }
 endef
 
+# The used spares must be those that the map lists up to the layout's release.
+SPARE_RELEASE ?= 1.2
 spare-check:
-	$(call spare_check,$(LAYOUT_DEF))
+	$(call spare_check,$(LAYOUT_DEF)) --map $(SPARE_MAP) --release $(SPARE_RELEASE)
 
 # A layout without the control group that serves the most control registers must fail the flop
 # distance, and one with a spare input cut from its tie net the connections. The legal placement

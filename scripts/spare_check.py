@@ -11,6 +11,7 @@ import sys
 
 from spare_layout import LayoutError, Nearest, cell_table, center, control_register_test, plain, read_def, \
     read_lefs, read_settings, spare_parts, tcl_words
+from spare_use import read_used, used_spares
 
 failures = 0
 
@@ -28,6 +29,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--distances", action="store_true", help="measure the two distances alone")
+    parser.add_argument("--map", help="the spare map, whose used spares this layout must have")
+    parser.add_argument("--release", help="the layout's release, with --map")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -77,6 +80,18 @@ def main():
         raise LayoutError(f"no spare cells named {prefix}* in {args.def_file}")
 
     spare_names = {name for entry in groups.values() for name in entry["cells"].values()}
+
+    # Spares that a metal-only change has used count as logic, and the rest must stay free.
+    used = used_spares(layout, masters, settings)
+    if args.map and not args.distances:
+        release = tuple(int(part) for part in args.release.split("."))
+        listed = {cell for cell, made in read_used(args.map).items()
+                  if tuple(int(part) for part in made.split(".")) <= release}
+        found = {plain(name) for name in used}
+        verdict(found == listed, f"{len(found)} spares used, as the map lists for release {args.release}"
+                + (f", not {sorted(found ^ listed)[0]}" if found != listed else ""))
+    elif used and not args.distances:
+        verdict(False, f"{len(used)} spares are wired up, such as {plain(sorted(used)[0])}, and no map names them")
     if not args.distances:
         wrong_cells = []
         for group, entry in sorted(groups.items()):
@@ -139,9 +154,9 @@ def main():
         return [(*center(components[name], masters, scale), name) for name in names]
 
     flops = points(name for entry in groups.values() for (function, _), name in entry["cells"].items()
-                   if function in flop_functions)
+                   if function in flop_functions and name not in used)
     buffers = points(name for entry in groups.values() for (function, _), name in entry["cells"].items()
-                     if function in buffer_functions)
+                     if function in buffer_functions and name not in used)
     registers = [name for name in cells if is_control_register(name, components[name][0])]
     if not registers or not flops or not buffers:
         raise LayoutError("no control-unit registers, spare flops or spare buffers to measure")
@@ -185,11 +200,13 @@ def main():
                 level = "high" if pin in tie_high_pins else "low"
                 if net is None:
                     floating.append(f"{plain(name)}/{pin}")
+                elif name in used:
+                    continue
                 elif net != ties.get(level):
                     wrong_tie.append(f"{plain(name)}/{pin}")
                 else:
                     spare_nets.add(net)
-            if master.startswith("TIE"):
+            if master.startswith("TIE") or name in used:
                 continue
             for pin in signal_pins(master, "OUTPUT"):
                 net = pins.get((name, pin))

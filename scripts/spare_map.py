@@ -8,6 +8,7 @@ import textwrap
 
 from spare_layout import LayoutError, base_layers_digest, cell_table, center, clock_leaves, plain, read_def, \
     read_lefs, read_settings, spare_parts, tcl_words
+from spare_use import read_used, used_spares
 
 
 def table(header, rows):
@@ -26,6 +27,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--release", required=True, help="the layout's release")
+    parser.add_argument("--previous", help="the map of an earlier release, whose used spares stay listed")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -132,6 +135,36 @@ def main():
     lines += table(header, rows)
     if ungated:
         lines += [""] + table(("group", "clock", "nearest ungated leaf", "um"), ungated)
+
+    # Spares that metal-only changes have used, by release
+    earlier = read_used(args.previous) if args.previous else {}
+    used = {plain(name): name for name in used_spares(layout, masters, settings)}
+    gone = sorted(set(earlier) - set(used))
+    if gone:
+        raise LayoutError(f"{gone[0]} is used in the earlier map but free in {args.def_file}")
+    lines += ["", "Used spares", "-----------", ""]
+    if not used:
+        lines.append(f"No spare is used in release {args.release}.")
+    else:
+        lines += ["These spares are wired into the logic by a metal-only change and are not free for the next "
+                  "one. Each row gives the release that used the cell and the nets on its signal pins.", ""]
+        rows = []
+        for cell in sorted(used, key=lambda name: (earlier.get(name, args.release), name)):
+            name = used[cell]
+            parts = spare_parts(name, prefix)
+            master = components[name][0]
+            joined = " ".join(f"{pin}={plain(layout['pins'][(name, pin)])}"
+                              for pin, (direction, use) in masters[master]["pins"].items()
+                              if use not in ("POWER", "GROUND") and (name, pin) in layout["pins"])
+            rows.append((cell, earlier.get(cell, args.release), parts[2], parts[0], joined))
+        lines += table(("cell", "release", "function", "group", "pins"), rows)
+        counts = {}
+        for entry in groups.values():
+            for function, name in entry["cells"]:
+                if plain(name) not in used:
+                    counts[function] = counts.get(function, 0) + 1
+        lines += ["", "Free spares after these: " + ", ".join(f"{counts[function]} {function}"
+                                                         for function in functions if function in counts) + "."]
 
     revision_wrapper = settings["revision_wrapper"]
     revision_ties = tcl_words(settings["revision_ties"])

@@ -3,6 +3,7 @@
 
 Standard cells are light grey and macros dark grey. Control groups are red, datapath groups blue
 and the revision field green, each drawn at least a few pixels wide so that it shows at a small size.
+Spares that a metal-only change has used are black, drawn over their group.
 """
 
 import argparse
@@ -12,8 +13,10 @@ import sys
 import zlib
 
 from spare_layout import LayoutError, plain, read_def, read_lefs, read_settings, spare_parts
+from spare_use import used_spares
 
-COLOURS = {"control": b"\xe0\x10\x10", "datapath": b"\x10\x40\xe0", "revision": b"\x10\xa0\x30"}
+COLOURS = {"control": b"\xe0\x10\x10", "datapath": b"\x10\x40\xe0", "revision": b"\x10\xa0\x30",
+           "used": b"\x00\x00\x00"}
 
 
 def write_png(path, width, height, pixels, generator):
@@ -100,6 +103,13 @@ def main():
         boxes = [outline(name) for name in names]
         paint_box(min(box[0] for box in boxes), min(box[1] for box in boxes), max(box[2] for box in boxes),
                   max(box[3] for box in boxes), COLOURS[kind], args.marker)
+    used = used_spares(layout, masters, settings)
+    used_groups = {}
+    for name in used:
+        used_groups.setdefault(spare_parts(name, settings["prefix"])[0], []).append(outline(name))
+    for group, boxes in sorted(used_groups.items()):
+        paint_box(min(box[0] for box in boxes), min(box[1] for box in boxes), max(box[2] for box in boxes),
+                  max(box[3] for box in boxes), COLOURS["used"], max(1, args.marker - 2))
     paint_box(0, 0, width / scale, 1 / scale, b"\x00\x00\x00")
     paint_box(0, (height - 1) / scale, width / scale, height / scale, b"\x00\x00\x00")
     paint_box(0, 0, 1 / scale, height / scale, b"\x00\x00\x00")
@@ -110,7 +120,8 @@ def main():
     for kind, group in marked:
         counts[kind] = counts.get(kind, 0) + 1
     print(f"spare_picture: {counts.get('control', 0)} control and {counts.get('datapath', 0)} datapath groups"
-          f"{' and the revision field' if 'revision' in counts else ''}, {width}x{height} pixels in {args.out}")
+          f"{' and the revision field' if 'revision' in counts else ''}, {len(used)} used spares, "
+          f"{width}x{height} pixels in {args.out}")
     return 0
 
 
