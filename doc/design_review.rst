@@ -449,3 +449,109 @@ and the changed specification only.
      - The spare map lists each group's nearest leaf of each clock, whether it is gated, and
        the nearest ungated one
      - ``make spare-map``
+
+Release 1.3 adds STATUS[6] RSV_REFUSED as a metal-only change on the spare cells of the routed
+release 1.2 layout. Its plan, the gate-level change and the trial layout were reviewed in the same
+way. The review traced every case of *Trevally-VCS interface*, section Refused RESERVE writes,
+through the patched RTL and through the trial's netlist: a refused write, a sum of exactly 128, an
+unmapped write, an accepted write after a refused one, STATUS writes with data 1, with data 0 and
+with ``cfg_wstrb[0]`` clear, rst_cfg_n, and a STATUS read at each edge from H - 3 to H + 5. Every outcome
+matched the interface, the nets joined are the right copies in polarity and function, spare_c40 is
+the nearest group with the cells even when the new read net is counted, and sign-off's equivalence
+check of the trial's netlist against the synthesized patched RTL passes. The trial meets setup at
+SS (294.5 ps) and hold at FF (50.1 ps) through the change, and the scan shift check passes
+through all eight chains of its netlist, since the new flop stays off them. The faults below are
+in the sign-off configuration, the layer plan, the bench and the checks that the next change relies
+on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 29 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 46
+     - The frozen table of the release 1.3 sign-off keeps M5, M6 and V5, which the plan changes.
+       Sign-off's frozen check fails on the trial: M5 with 6 changes (``_010249_`` gains a VIA45
+       at 55.836 177.708), M6 and V5 with 2 each (a VIA56 added on ``_011958_`` at 47.724
+       141.776 and one removed from ``net3162`` at 49.596 163.536). The specification says the
+       table keeps the layers of the plan.
+     - serious
+     - ``layers`` lists what stays frozen, so it must be M7, M8, M9, V6, V7 and V8, as the plan
+       says, or whatever smaller plan row 47 leads to
+     - sign-off's frozen check (``--only frozen``), 10 of 13 items pass on the trial today
+   * - 47
+     - M6 and V5 change only because the stage removes every wire of each joined net and routes
+       the whole net again. Both M6 changes are via landings on old parts of the nets. The VIA56
+       added on ``_011958_`` lies about 40 um from its new pin (spare_c40_aoi21_0/A2 at 58.9
+       170.1), and the one removed from ``net3162`` is on its old connection. The six new nets
+       use only M2 to M4. The plan also says the refusal net reaches M4 or M5, but ``net3162``
+       reached M6 in release 1.2.
+     - moderate
+     - Keep the existing wires of the nine joined nets and route only the new branches, then
+       plan the layers that the branches need (M6 and V5 at least are saved). If the router
+       cannot do that, keep M6 and V5 in the plan and say that only the reroute changes them
+     - none yet. ``eco_layers.txt`` gives the changed layers but not why they changed
+   * - 48
+     - ``detailed_route`` in the metal ECO stage takes its top layer from ``route_layers`` (M7).
+       Only the global route is held to ``ECO_TOP_LAYER``, so a rerouted net can get an M7
+       wire, and the stage only finds out from the layer comparison after the run
+     - minor
+     - Pass ``$eco_top_layer`` as the detailed router's top layer
+     - ``scripts/eco_layers.py`` after the stage, which catches it but does not prevent it
+   * - 49
+     - The ``nets_rerouted`` goal in the sign-off configuration is 100. The plan allows 25, so a
+       change that disturbed 60 neighbours would pass. Sign-off counts 18 for the trial, not
+       the 19 planned, because the open net of revision bit 0 (``_025535_``) has no wire.
+     - moderate
+     - Set ``max = 25`` and say in the plan that the figure counts routed nets (18 planned)
+     - sign-off's goals check
+   * - 50
+     - The bench patch that the Makefile names (``eco/reserve_refused_bench.patch``) does not
+       exist, and ``$(wildcard)`` drops it without a message. The release 1.3 copy therefore runs
+       the release 1.2 bench. Its model expects ID 0x5456_0102 and a STATUS field mask of 0x3F,
+       so the axi run, which compares all 32 bits of ID, fails on 0x5456_0103. No run sets or
+       clears STATUS[6] or checks its read table.
+     - serious
+     - Write the bench patch: ID 0x5456_0103, mask 0x7F, bit 6 in the model, and the cases
+       listed above with a read at each edge from H - 1 to H + 4 and rst_cfg_n in mid-traffic.
+       Name the patches without ``$(wildcard)`` so that a missing one stops the build
+     - none yet. The review ran a throw-away simulation of the patched configuration block,
+       which is not in the project
+   * - 51
+     - Every own check runs on the release 1.2 build only. ``spare-check`` on the trial's layout
+       fails with 17 spare inputs off their tie nets (``spare_c40_ao22_0/A1`` and others) and 6
+       spare outputs in use. ``revision-check`` expects 0x5456_0102 unmoved and moves bit 0 from
+       its tie-low, and both fail on 1.3. The four-state bench reads ID but not STATUS, so it
+       never looks at the new flop, which has no reset until clk_cfg runs.
+     - moderate
+     - Run the own checks on the ECO's netlist and layout. ``spare-check`` passes over the
+       spares that a release has used, ``revision-check`` takes the release's ID and moves a bit
+       from its current cell, and the four-state bench reads STATUS and requires bit 6 known
+       and 0
+     - none yet. ``spare_check.py`` on the trial's DEF gives ``spare_check: 2 FAILED``
+   * - 52
+     - The spare map cannot carry the used spares to the next change. ``scripts/spare_map.py``
+       never writes the *Used spares* section that ``scripts/eco_map.py`` reads to skip cells of
+       earlier releases, and ``make spare-map`` reads the release 1.2 layout. A release 1.4
+       change in the configuration block would find spare_c40 cheapest again and take
+       ``spare_c40_ao32_0`` and the other used cells first, since they come first in index order.
+       It would then move their pins and break STATUS[6]. ``eco_map.py`` checks only the new change,
+       so only sign-off's equivalence check would see it. The map's revision table would also
+       still show bit 0 as 0.
+     - moderate
+     - Release 1.3 commits its own map, made from its layout, with the used cells and their
+       release. ``eco_map.py`` refuses any spare whose inputs are not all on its group's tie nets
+     - none yet
+   * - 53
+     - The plan says the set and clear paths start at registers whose clock leaves differ from
+       the new flop's by a few picoseconds. On the trial's worst setup path,
+       ``u_cfg.awaddr_q[4]`` has 382.6 ps of clock latency at SS and the new flop has 326.5 ps,
+       a difference of 56 ps. That leaves 694.3 ps of slack, so nothing fails, but the figure in
+       the plan is wrong.
+     - minor
+     - Give the skew as the trial's path report measures it
+     - ``eco_metal_paths.rpt`` of the trial
