@@ -348,5 +348,27 @@ $(ECO_SRC)/design.json: $(ECO_STAMPS)/source.sha256
 eco-source: $(ECO_SRC)/design.json
 eco-synth: $(ECO_SYNTH_DIR)/trevally_vcs.v
 
+# The patched testbench in the simulator, every run that the copy's design.json lists. It takes the
+# copy's RTL unless ECO_BENCH_RTL names other files. The lists are read when the recipe runs, after
+# the copy exists.
+eco_design = $(shell python3 -c 'import functools, json, sys; \
+  value = functools.reduce(lambda item, key: item[key], sys.argv[2:], json.load(open(sys.argv[1]))); \
+  print(" ".join(value) if isinstance(value, list) else value)' $(ECO_SRC)/design.json $(1))
+ECO_BENCH_DIR ?= $(ECO_DIR)/bench
+ECO_BENCH_RTL ?= $(call eco_design,files)
+
+.PHONY: eco-bench eco-bench-bad
+eco-bench: $(ECO_SRC)/design.json
+	$(call bench_runs,$(ECO_BENCH_DIR),$(ECO_BENCH_RTL),$(call eco_design,bench files),$(call eco_design,bench top),\
+	  $(call eco_design,bench plusargs))
+
+# The release 1.3 bench must fail on the release 1.2 RTL, on the ID and on STATUS[6].
+ECO_BENCH_BAD_DIR := $(ECO_DIR)/bench_bad
+eco-bench-bad: $(ECO_SRC)/design.json
+	$(call must_fail,$(MAKE) --no-print-directory eco-bench ECO_BENCH_DIR=$(ECO_BENCH_BAD_DIR) ECO_BENCH_RTL="$(RTL_FILES)",\
+	  $(ECO_BENCH_BAD_DIR).log,STATUS\[6\] reads 0$(comma) expected 1,the release 1.3 bench passed the release 1.2 RTL)
+	@grep -m 1 -hE "read 0x000: 0x54560102, expected 0x54560103" $(ECO_BENCH_BAD_DIR).log || \
+	  { echo "the release 1.3 bench did not fail the release 1.2 ID"; exit 1; }
+
 clean-pd:
 	rm -rf $(PD_DIR)
