@@ -334,7 +334,7 @@ signoff-own:
 # with the same script. The release 1.2 sources, constraints and layout scripts stay as they are, so
 # the stages above still rebuild release 1.2, and the ECO stage changes its routed database with
 # spare cells and wiring alone.
-ECO_PATCHES := $(wildcard eco/reserve_refused_rtl.patch eco/reserve_refused_bench.patch)
+ECO_PATCHES := eco/reserve_refused_rtl.patch eco/reserve_refused_bench.patch
 ECO_SOURCE_INPUTS := design.json $(sort $(shell find rtl tb tests -type f)) $(ECO_PATCHES) scripts/eco_source.py
 
 .PHONY: eco-source eco-synth

@@ -480,9 +480,8 @@ on.
        141.776 and one removed from ``net3162`` at 49.596 163.536). The specification says the
        table keeps the layers of the plan.
      - serious
-     - ``layers`` lists what stays frozen, so it must be M7, M8, M9, V6, V7 and V8, as the plan
-       says, or whatever smaller plan row 47 leads to
-     - sign-off's frozen check (``--only frozen``), 10 of 13 items pass on the trial today
+     - ``layers`` now lists M7, M8, M9, V6, V7 and V8, the layers that the plan keeps
+     - sign-off's frozen check, 10 of 10 items on the branch-routed trial and in run signoff-13
    * - 47
      - M6 and V5 change only because the stage removes every wire of each joined net and routes
        the whole net again. Both M6 changes are via landings on old parts of the nets. The VIA56
@@ -491,24 +490,29 @@ on.
        use only M2 to M4. The plan also says the refusal net reaches M4 or M5, but ``net3162``
        reached M6 in release 1.2.
      - moderate
-     - Keep the existing wires of the nine joined nets and route only the new branches, then
-       plan the layers that the branches need (M6 and V5 at least are saved). If the router
-       cannot do that, keep M6 and V5 in the plan and say that only the reroute changes them
-     - none yet. ``eco_layers.txt`` gives the changed layers but not why they changed
+     - Nets that only gain pins now keep their wires and get new branches, which cut the shapes
+       changed on M6 from 9 to 3. The branches still reached M5 and M6, and with the global route
+       held to M4 the router reworked the reset net on M7, so M6 and V5 stay in the plan. The
+       specification says why, and that the held-net method was not tried
+     - ``scripts/eco_layers.py`` in the stage, which lists the changed elements of each layer,
+       and sign-off's frozen check
    * - 48
      - ``detailed_route`` in the metal ECO stage takes its top layer from ``route_layers`` (M7).
        Only the global route is held to ``ECO_TOP_LAYER``, so a rerouted net can get an M7
        wire, and the stage only finds out from the layer comparison after the run
      - minor
-     - Pass ``$eco_top_layer`` as the detailed router's top layer
-     - ``scripts/eco_layers.py`` after the stage, which catches it but does not prevent it
+     - Not adopted. Held to M6, the detailed router reworked nets with pins and wires on M7 (145
+       violations at first, 2 left outside the die at ``scan_in[4]``). The global route stays
+       held to M6, and a stray layer stops the stage
+     - ``scripts/eco_layers.py`` in the stage, and sign-off's frozen check
    * - 49
      - The ``nets_rerouted`` goal in the sign-off configuration is 100. The plan allows 25, so a
        change that disturbed 60 neighbours would pass. Sign-off counts 18 for the trial, not
        the 19 planned, because the open net of revision bit 0 (``_025535_``) has no wire.
      - moderate
-     - Set ``max = 25`` and say in the plan that the figure counts routed nets (18 planned)
-     - sign-off's goals check
+     - ``max = 22``: the 18 routed nets that the plan touches and a fifth more. The plan says
+       that the figure counts nets whose wires change
+     - sign-off's goals check (18 in the trials)
    * - 50
      - The bench patch that the Makefile names (``eco/reserve_refused_bench.patch``) does not
        exist, and ``$(wildcard)`` drops it without a message. The release 1.3 copy therefore runs
@@ -516,11 +520,12 @@ on.
        so the axi run, which compares all 32 bits of ID, fails on 0x5456_0103. No run sets or
        clears STATUS[6] or checks its read table.
      - serious
-     - Write the bench patch: ID 0x5456_0103, mask 0x7F, bit 6 in the model, and the cases
-       listed above with a read at each edge from H - 1 to H + 4 and rst_cfg_n in mid-traffic.
-       Name the patches without ``$(wildcard)`` so that a missing one stops the build
-     - none yet. The review ran a throw-away simulation of the patched configuration block,
-       which is not in the project
+     - ``eco/reserve_refused_bench.patch``, written from the interface: ID 0x5456_0103, bit 6 in
+       the model on every STATUS read, and directed cases for each outcome and each read edge
+       from H - 3 to H + 4. The patches are named without ``$(wildcard)``. Three faults in the
+       new bit's logic, which the mutant draw does not reach, are planted by sign-off
+     - sign-off's bench (16 of 16 runs), ``make eco-bench-bad`` (the release 1.2 RTL fails on
+       the ID and on STATUS[6]) and sign-off's faults check
    * - 51
      - Every own check runs on the release 1.2 build only. ``spare-check`` on the trial's layout
        fails with 17 spare inputs off their tie nets (``spare_c40_ao22_0/A1`` and others) and 6
@@ -528,11 +533,12 @@ on.
        its tie-low, and both fail on 1.3. The four-state bench reads ID but not STATUS, so it
        never looks at the new flop, which has no reset until clk_cfg runs.
      - moderate
-     - Run the own checks on the ECO's netlist and layout. ``spare-check`` passes over the
-       spares that a release has used, ``revision-check`` takes the release's ID and moves a bit
-       from its current cell, and the four-state bench reads STATUS and requires bit 6 known
-       and 0
-     - none yet. ``spare_check.py`` on the trial's DEF gives ``spare_check: 2 FAILED``
+     - ``make signoff`` runs every own check on the release 1.3 netlist and layout as well.
+       ``spare-check`` requires the used spares to be those that the map lists up to the
+       layout's release and measures the distances to the free ones, and ``revision-check``
+       takes the release's ID and moves bit 0 from its current cell. The four-state bench does
+       not read STATUS, because no bad input for that read could be built without the patch
+     - ``signoff-own-eco`` in run signoff-13. The four-state read of STATUS[6] is left open
    * - 52
      - The spare map cannot carry the used spares to the next change. ``scripts/spare_map.py``
        never writes the *Used spares* section that ``scripts/eco_map.py`` reads to skip cells of
@@ -543,9 +549,10 @@ on.
        so only sign-off's equivalence check would see it. The map's revision table would also
        still show bit 0 as 0.
      - moderate
-     - Release 1.3 commits its own map, made from its layout, with the used cells and their
-       release. ``eco_map.py`` refuses any spare whose inputs are not all on its group's tie nets
-     - none yet
+     - ``make spare-map`` now reads the release 1.3 layout and writes a table of the used cells
+       with their release, and the picture marks them. ``eco_map.py`` takes neither a cell that
+       the map lists for an earlier release nor one that is wired up in its start layout
+     - ``spare-check`` on the release 1.3 layout against the committed map
    * - 53
      - The plan says the set and clear paths start at registers whose clock leaves differ from
        the new flop's by a few picoseconds. On the trial's worst setup path,
@@ -553,5 +560,5 @@ on.
        a difference of 56 ps. That leaves 694.3 ps of slack, so nothing fails, but the figure in
        the plan is wrong.
      - minor
-     - Give the skew as the trial's path report measures it
-     - ``eco_metal_paths.rpt`` of the trial
+     - The plan gives the 56 ps that the path report measures
+     - ``eco_metal_paths.rpt`` of the stage

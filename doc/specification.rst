@@ -1373,36 +1373,52 @@ The new register joins the nearest ungated clk_cfg leaf. Every clk_cfg
 register of the block is ungated, and the RTL register has no enable that a
 clock gate would serve. The leaf chosen is the one that clocks
 ``link_value[6]``, which the register feeds, so the read path has almost no
-clock skew, and the set and clear paths start at registers of the same
-configuration tree, whose leaves differ by a few picoseconds. Its reset is
-the synchronous one of the RTL, through the AO22. The register stays off the
+clock skew. The set and clear paths start at registers on other leaves of
+the configuration tree, up to 56 ps later than the new register's (382.6
+against 326.5 ps at SS for ``awaddr_q[4]``), which costs setup on a 2 ns
+path and helps hold. Its reset is the synchronous one of the RTL, through
+the AO22. The register stays off the
 scan chains, with SE and SI on the group's TIELO as before. Joining the
 clk_cfg chain would change a chain length that the tester's patterns hold
 and add a shift path to sign off, for one status bit. Its faults and those
 of the five gates count as untested, like the spares' (the record gives the
 count).
 
-The stage cuts the chosen pins from the tie nets and connects them, takes
-up the wires of every net whose pins changed and routes those nets again by
-an incremental global route and detailed route. No placement, sizing,
+The stage cuts the chosen pins from the tie nets and connects them. A net
+that lost a pin (the group's TIELO net, the old D net of ``link_value[6]``
+and the revision bit's net) loses its wires and is routed again. A net that
+only gained pins keeps its wires, and the incremental global route and the
+detailed route add the new branches to them. No placement, sizing,
 buffering, tie or fill step runs, and the stage stops if any cell, fill and
 taps included, has changed master, place or orientation. The spares'
 dont_touch is lifted for the edit and given back after it.
 
 The nets that the change joins are routed today on M1 to M6. The data bit
-``wdata_q[6]`` reaches M6 in both polarities, and the refusal net, the reset
-copies and read_accept reach M4 or M5, so the plan is to change M1 to M6 and
-the vias V1 to V5, and to keep M7, M8, M9 and V6 to V8 (and the pad layers)
-unchanged. The incremental global route is held to M2 to M6 (clock M4 to
-M6) for the rerouted nets, and ``scripts/eco_layers.py`` fails the stage if
-the routed result differs on any layer outside the plan. The frozen table
-of the release 1.3 sign-off keeps the same layers.
+``wdata_q[6]`` reaches M6 in both polarities and so does the refusal net
+that is nearest to the group. The router reworks parts of a joined net
+beyond its new branch, so the plan is to change M1 to M6 and the vias V1 to
+V5, and to keep M7, M8, M9 and V6 to V8 unchanged, with each signal taken
+from a net that lies within M6. The incremental global route is held to M2
+to M6 (clock M4 to M6), and ``scripts/eco_layers.py`` fails the stage if the
+routed result differs on any layer outside the plan. The frozen table of the
+release 1.3 sign-off keeps the same layers.
 
-The goals are no cell added, removed, resized or moved. The plan reroutes
-19 nets: the 6 new nets, the 9 existing nets that gain a load (the seven
+A smaller plan did not hold. With the global route held to M4 and the nets
+taken regardless of their layers, the router still put M5 and M6 wires on
+the new branches and reworked the 40-pin reset net on M7. Holding the
+detailed router to M6 made it rework nets with pins and wires on M7 (145
+violations at first, and 2 left outside the die at ``scan_in[4]``). Keeping
+M5 and M6 would take the held-net method: every other net made a fixed
+special net in a scratch session, the changed nets routed there and spliced
+back. It was not tried for this release.
+
+The goals are no cell added, removed, resized or moved. The plan touches 19
+nets: the 6 new nets, the 9 existing nets that gain a load (the seven
 signals, the STATUS read data net and the clock leaf), the group's two tie
-nets, and the revision bit's two nets. The detailed router may also move
-neighbours, which it did not do in the trial, and the goal allows 25.
+nets, and the revision bit's two nets. Sign-off counts a net as rerouted
+when its wires change, so the open net of the revision bit's TIELO, which
+has no wire, is not counted, and 18 are planned. The goal allows 22, a
+fifth more for neighbours that the router may move.
 
 Clock trees and offsets
 -----------------------

@@ -89,23 +89,25 @@ foreach net [$block getNets] {
   }
 }
 
-# Wires of every net whose pins changed are routed afresh.
+# A net that lost a pin is routed afresh, since its old wires reach that pin. A net that only
+# gained pins keeps its wires, and the router adds the branches to them.
 set pins_after [net_pins]
 set touched {}
-dict for {name pins} $pins_after {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    lappend touched $name
-  }
-}
 set unrouted 0
-foreach name $touched {
+dict for {name pins} $pins_after {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+    continue
+  }
+  lappend touched $name
+  set old_pins [expr {[dict exists $pins_before $name] ? [dict get $pins_before $name] : {}}]
+  set lost [lmap pin $old_pins {expr {$pin in $pins ? [continue] : $pin}}]
   set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
+  if {[llength $lost] > 0 && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr unrouted
   }
 }
-note "[llength $eco_edits] pin connections, [llength $touched] nets with changed pins, $unrouted of them had wires"
+note "[llength $eco_edits] pin connections, [llength $touched] nets with changed pins, $unrouted of them lost a pin and were unrouted"
 note "nets with changed pins: [join [lsort $touched] { }]"
 
 utl::teeStringBegin

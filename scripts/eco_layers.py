@@ -88,6 +88,34 @@ def element_layers(layer, text, vias):
     return layers
 
 
+POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+
+
+def wire_length(elements, units):
+    """Length in um of a net's wires, from the points of each element (a RECT patch has none)"""
+    total = 0
+    for layer, text in elements:
+        body = text.split(" RECT ")[0]
+        points = POINT.findall(body)
+        x = y = None
+        for px, py in points:
+            nx = x if px == "*" else int(px)
+            ny = y if py == "*" else int(py)
+            if x is not None:
+                total += abs(nx - x) + abs(ny - y)
+            x, y = nx, ny
+    return total / units
+
+
+def def_units(path):
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                return int(match.group(1))
+    raise ValueError(f"no units in {path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--before", required=True)
@@ -121,7 +149,10 @@ def main():
     lines += [f"eco_layers: layer {layer} {count} elements added or removed" for layer, count in
               sorted(changes.items(), key=lambda item: (item[0][0], int(re.sub(r"\D", "", item[0]) or 0)))]
     outside = sorted(layer for layer in changes if layer not in allowed)
-    lines += [f"eco_layers: net {name}" for name in rerouted]
+    units = def_units(args.after)
+    lines += [f"eco_layers: net {name} {len(after.get(name, ((), []))[0])} pins, "
+              f"{wire_length(before.get(name, ((), []))[1], units):.2f} um before, "
+              f"{wire_length(after.get(name, ((), []))[1], units):.2f} um after" for name in rerouted]
     if outside:
         lines.append(f"ECO_LAYERS FAIL layers outside the plan changed: {' '.join(outside)}")
     else:

@@ -16,7 +16,7 @@ import sys
 from eco_netlist import Evaluator, NetlistError, kit_liberty, read_liberty, read_verilog, register_name
 from spare_layout import LayoutError, center, clock_leaves, plain, read_def, read_lefs, read_settings, \
     spare_parts, tcl_words
-from spare_use import read_used
+from spare_use import read_used, used_spares
 
 PATTERNS = 2048
 SEED = 13
@@ -212,7 +212,7 @@ def main():
     parser.add_argument("--map", required=True, help="the spare map")
     parser.add_argument("--change", required=True)
     parser.add_argument("--release", required=True, help="the release that the change makes")
-    parser.add_argument("--top-layer", required=True, help="highest metal that a rerouted net may have used")
+    parser.add_argument("--top-layer", required=True, help="highest metal of the nets that the change joins")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--edits", required=True, help="Tcl list of the connections, for the layout stage")
     parser.add_argument("--record", required=True, help="table of the cells used")
@@ -243,6 +243,7 @@ def main():
         if kind == "pin":
             instance, pin = find_pin(netlist, what)
             net = netlist["instances"][instance][1][pin]
+            # The net loses this pin and is routed again, so it must lie within the plan's layers.
             if any(layer_number(layer) > top for layer in wires.get(net, ())):
                 raise NetlistError(f"{what} is on {net}, which is routed above {args.top_layer}")
             candidates[signal] = [net]
@@ -256,7 +257,8 @@ def main():
                        and net not in netlist["outputs"])
         if not found:
             raise NetlistError(f"no net of the netlist is {kind} {what}")
-        # A joined net is routed again, so one whose wires reach above the plan's layers is passed over.
+        # The router may rework a joined net as a whole, so one whose wires reach above the plan's
+        # layers is passed over.
         low = [net for net in found if all(layer_number(layer) <= top for layer in wires.get(net, ()))]
         if not low:
             raise NetlistError(f"every net that is {kind} {what} is routed above {args.top_layer}")
@@ -305,8 +307,10 @@ def main():
         return min((min(abs(px - x) + abs(py - y) for px, py in places), net) for net, places in leaves)
 
     # Free spares of the map by group and function
+    # A spare that an earlier release used, by the map or by its wiring in the start layout, is not free.
     groups, used = read_map(args.map)
     earlier = {cell for cell, release in used.items() if release != args.release}
+    earlier |= {plain(name) for name in used_spares(layout, masters, settings)}
     free = {}
     for name in components:
         parts = spare_parts(name, prefix)

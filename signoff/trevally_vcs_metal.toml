@@ -121,14 +121,16 @@ reason = "Scan flops and chains are added after placement. The RTL has the scan 
 
 # The routed release 1.2 layout that make rebuilds, as its DEF (sign-off does not read the router's
 # database). Every cell keeps its master, place and orientation, fill and taps included, and the
-# change is made in the wiring alone.
+# change is made in the wiring alone. The change's nets reach M6, so M1 to M6 and V1 to V5 may
+# change, and the layers above keep their masks (see the ECO plan in the specification).
 [frozen]
 start = "build/pd/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
 
-# Goals for the size of the change: no cell is added, removed, resized or moved. Nets rerouted: see
-# the ECO plan in the specification.
+# Goals for the size of the change: no cell is added, removed, resized or moved. Nets rerouted: the
+# 18 routed nets that the change touches (specification, Release 1.3 metal-only ECO) and a fifth more
+# for neighbours that the router may move.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -147,4 +149,20 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 22
+
+# Faults in the new bit's logic, which the mutant draw does not reach: each must fail the bench
+[[fault]]
+patch = "tests/cases/fault_status6_clear_bit5.patch"
+build = "make eco-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_status6_set_on_accept.patch"
+build = "make eco-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_status6_clear_any_write.patch"
+build = "make eco-source"
+fails = "bench"
