@@ -426,13 +426,13 @@ ECO_OWN_VARS = SCAN_NETLIST=$(ECO_PD_DIR)/final.v LAYOUT_DEF=$(ECO_PD_DIR)/final
   RTL_FILES="$(shell test -f $(ECO_SRC)/design.json && python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')"
 
 .PHONY: signoff-eco signoff-own-eco mask-layers
-signoff-eco: $(ECO_PD_DIR)/final.gds $(ECO_SYNTH_DIR)/trevally_vcs.v
+signoff-eco: $(ECO_SRC)/design.json $(ECO_PD_DIR)/final.gds $(ECO_SYNTH_DIR)/trevally_vcs.v
 	rm -f $(ECO_DIR)/signoff.failed
 	$(SIGNOFF_PIN) signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(ECO_DIR)/signoff.failed
 	$(MAKE) --no-print-directory signoff-own-eco || touch $(ECO_DIR)/signoff.failed
 	@test ! -e $(ECO_DIR)/signoff.failed
 
-signoff-own-eco: $(ECO_PD_DIR)/final.gds
+signoff-own-eco: $(ECO_SRC)/design.json $(ECO_PD_DIR)/final.gds
 	$(MAKE) --no-print-directory signoff-own $(ECO_OWN_VARS)
 
 # GDS layers whose shapes differ between the two releases, for the chip team's mask list

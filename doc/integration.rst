@@ -8,6 +8,60 @@ the CPU die carries eight of them. Each instance sits between the CPU fabric
 are specified in *Trevally-VCS interface*. These notes list what the chip has
 to provide and what it receives.
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only revision of release 1.2: the same base layers,
+cells and places, with new wiring on spare cells. For the chip it changes
+the following, and nothing else:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 1.3
+   * - ID
+     - 0x5456_0103. A driver that sees ID[15:0] at 0x0103 or above can read
+       STATUS[6]
+   * - STATUS[6]
+     - RSV_REFUSED, sticky, set by every refused RESERVE write and cleared
+       by a STATUS write of 1 with ``cfg_wstrb[0]`` set or by rst_cfg_n
+       (*Trevally-VCS interface*, section Refused RESERVE writes). A driver
+       that posts a map update reads STATUS once after it, and a 1 in bit 6
+       means that at least one RESERVE write was not taken
+   * - masks
+     - the GDS layers below differ from release 1.2's, and every other layer
+       is the same (``make mask-layers``). The cell layouts and places are
+       the same, so only these masks are made again
+   * - scan chains
+     - unchanged: the same eight chains, lengths and order as release 1.2.
+       The new register is on no chain
+   * - LEF
+     - unchanged: the outline, every pin's layer, shape and place, and the
+       pin order equal release 1.0's, which the views check compares
+   * - Liberty
+     - rebuilt from the release 1.3 layout, with the same arcs
+
+==========  =============  ========
+GDS layer   name           release 1.3
+==========  =============  ========
+19/0        M1             changed
+21/0        V1             changed
+20/0        M2             changed
+25/0        V2             changed
+30/0        M3             changed
+35/0        V3             changed
+40/0        M4             changed
+45/0        V4             changed
+50/0        M5             changed
+55/0        V5             changed
+60/0        M6             changed
+==========  =============  ========
+
+M7, M8, M9, V6 to V8 and every base layer, the pin and label layers
+included, are the same as in release 1.2.
+
 Release 1.2
 -----------
 

@@ -783,7 +783,10 @@ synchronizer on the clk_cfg chain, the request synchronizer and
 ``clear_acknowledge`` on the clk_fab chain, and ``overflow_clear_last`` on a
 clk_link chain. ``clear_pending``, ``clear_request``, ``clear_sent`` and
 ``overflow_clear`` clear asynchronously with the AXI handshake at rst_cfg_n,
-so they stay off like the other flops with a clear. The clk_cfg divider register is a plain flop
+so they stay off like the other flops with a clear. The STATUS[6] register
+of release 1.3 is a spare flop and stays off the chains as well (see
+*Release 1.3 metal-only ECO*), so the chains of release 1.2 stand
+unchanged. The clk_cfg divider register is a plain flop
 and sits on a clk_link chain. In scan mode clk_cfg takes clk_link through the
 select, so the register drives no clock while the chains shift or capture. A
 scan-shift simulation through every chain is one of the project's own checks.
@@ -966,6 +969,43 @@ cell (0x5456_0103). ``make spare-check`` measures the spare count, the area
 share and both distances on the routed layout, and checks the ties, the open
 outputs and that no spare is on a chain.
 
+Release 1.3 adds STATUS[6] in the bench patch, written from *Trevally-VCS
+interface* and not from the RTL patch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Adds
+   * - every run
+     - the reference model holds STATUS[6], and every STATUS read checks bit
+       6 and that bits [31:7] read 0, except while a write that can change
+       the bit is open
+   * - axi
+     - ID 0x5456_0103. STATUS[6] set by a pending sum of 129 (a partial
+       strobe and a write of 255 included) with SLVERR, and left by a sum of
+       exactly 128, by unmapped and read-only writes, by bit-6 writes to
+       other registers and by accepted writes after a refusal. Not cleared
+       by data bit 6 of 0 or without strobe 0, cleared by strobe 0001, by
+       0x40 and by all ones. rst_cfg_n in mid-traffic and in each cycle n to
+       n+5 of a refused write, with a read and a refused write in the first
+       cycle after release. A STATUS read at each handshake edge from H-3 to
+       H+4 of a refused write, with the bit 0 and 1 before it, and a clear
+       against a read from H-1 to H+4
+   * - reset_fab, reset_link, reset_block
+     - the bit set before each reset, held across rst_fab_n, rst_link_n and
+       a block reset, and cleared when all three resets assert together
+
+The sign-off run plants three faults in the new bit's logic (a clear on
+data bit 5, a set by accepted RESERVE writes, and a clear by a bit-6 write to
+any register), since the mutant draw does not reach it, and each must fail
+the bench. ``make eco-bench-bad`` runs the patched bench on the release 1.2
+RTL, which must fail on the ID and on STATUS[6]. On the release 1.3 layout,
+``make revision-check`` reads ID 0x5456_0103 as built and 0x5456_0102 with
+bit 0 moved back, and ``make spare-check`` requires the used spares to be
+those that the spare map lists up to release 1.3.
+
 The following is not verified yet:
 
 - In simulation a clk_cfg register takes a link-domain value after the
@@ -978,6 +1018,11 @@ The following is not verified yet:
   not checked against a GPU that breaks them.
 - Liveness of the link pipeline model is not checked (see *Protocol
   models*).
+- The four-state bench reads ID but not STATUS, so STATUS[6] being known
+  after reset is checked only by the two-state bench and sign-off's
+  gate-level runs.
+- A RESERVE write to a VC at or above NUM_VC cannot be tested at NUM_VC 16,
+  and the clear edge of rst_cfg_n is seen only as a 0 read afterwards.
 
 Floorplan
 ---------
@@ -1545,6 +1590,10 @@ ECO from patches, is now in the RTL and the bench (*Clearing the error
 bits*). The revision byte of ID comes from the revision cells (*Revision
 field*), and ID reads 0x5456_0102. The outline and the pins stay those of
 release 1.0.
+
+Release 1.3 leaves the RTL and scripts of release 1.2 as they are. Its RTL
+and bench changes are patches in ``eco/``, which make applies to a copy, and
+the layout change is the metal-only ECO stage.
 
 At freeze the synthesized design has 46,622 cells, 10,601 registers and
 6,450 um2 of standard cells, against the 6,300 um2 estimated above, and
