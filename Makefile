@@ -435,6 +435,26 @@ signoff-eco: $(ECO_SRC)/design.json $(ECO_PD_DIR)/final.gds $(ECO_SYNTH_DIR)/tre
 signoff-own-eco: $(ECO_SRC)/design.json $(ECO_PD_DIR)/final.gds
 	$(MAKE) --no-print-directory signoff-own $(ECO_OWN_VARS)
 
+# The ECO's own checks on bad inputs: a change whose keep gate reads the wrong signal, a layer plan
+# without M5 and M6, a GDS with one cell moved, and the release 1.3 layout against a map that lists
+# no used spares. Each must fail on its own line.
+ECO_BAD_DIR := $(ECO_DIR)/bad
+.PHONY: eco-checks-bad
+eco-checks-bad: $(ECO_PD_DIR)/final.gds $(PD_DIR)/final.gds
+	@mkdir -p $(ECO_BAD_DIR)
+	python3 tests/cases/weaken_change.py $(ECO_CHANGE) $(ECO_BAD_DIR)/change.txt keep_gate A2 write_status
+	$(call must_fail,python3 scripts/eco_map.py --netlist $(PD_DIR)/final.v --def $(PD_DIR)/final.def \
+	  $(addprefix --lef ,$(filter-out %_tech_1x_201209.lef,$(ECO_LEFS))) --settings flow/settings.tcl \
+	  --map $(SPARE_MAP) --change $(ECO_BAD_DIR)/change.txt --release $(ECO_RELEASE) --top-layer $(ECO_TOP_LAYER) \
+	  --edits $(ECO_BAD_DIR)/edits.tcl --record $(ECO_BAD_DIR)/spares_used.tsv,$(ECO_BAD_DIR)/eco_map.log,FAIL the new register's next state,eco_map passed a change that clears on the wrong signal)
+	$(call must_fail,python3 scripts/eco_layers.py --before $(PD_DIR)/final.def --after $(ECO_PD_DIR)/final.def \
+	  --lef $(TECH_LEF) --allowed "M1 M2 M3 M4 V1 V2 V3" --out $(ECO_BAD_DIR)/eco_layers.txt,$(ECO_BAD_DIR)/eco_layers.log,^ECO_LAYERS FAIL layers outside the plan changed: M5 M6 V4 V5,eco_layers passed a plan without M5 and M6)
+	$(PYTHON_EXE) tests/cases/move_gds_instance.py $(ECO_PD_DIR)/final.gds $(ECO_BAD_DIR)/moved.gds
+	$(call must_fail,$(PYTHON_EXE) scripts/mask_layers.py --before $(PD_DIR)/final.gds --after $(ECO_BAD_DIR)/moved.gds \
+	  --layers $(KIT_DIR)/KLayout/asap7.lyp --out $(ECO_BAD_DIR)/mask_layers.txt,$(ECO_BAD_DIR)/mask_layers.log,^FAIL the top cell's instances differ,mask_layers passed a GDS with a moved cell)
+	sed '/^Used spares$$/,/^Revision field$$/{/^Revision field$$/!d}' $(SPARE_MAP) > $(ECO_BAD_DIR)/spare_map.rst
+	$(call must_fail,$(call spare_check,$(ECO_PD_DIR)/final.def) --map $(ECO_BAD_DIR)/spare_map.rst --release $(ECO_RELEASE),$(ECO_BAD_DIR)/spare_check.log,^FAIL 6 spares used,spare_check passed used spares that the map does not list)
+
 # GDS layers whose shapes differ between the two releases, for the chip team's mask list
 mask-layers: $(PD_DIR)/final.gds $(ECO_PD_DIR)/final.gds scripts/mask_layers.py
 	$(PYTHON_EXE) scripts/mask_layers.py --before $(PD_DIR)/final.gds --after $(ECO_PD_DIR)/final.gds \
