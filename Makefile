@@ -455,6 +455,14 @@ eco-checks-bad: $(ECO_PD_DIR)/final.gds $(PD_DIR)/final.gds
 	sed '/^Used spares$$/,/^Revision field$$/{/^Revision field$$/!d}' $(SPARE_MAP) > $(ECO_BAD_DIR)/spare_map.rst
 	$(call must_fail,$(call spare_check,$(ECO_PD_DIR)/final.def) --map $(ECO_BAD_DIR)/spare_map.rst --release $(ECO_RELEASE),$(ECO_BAD_DIR)/spare_check.log,^FAIL 6 spares used,spare_check passed used spares that the map does not list)
 
+# Windows of sign-off's DRC runs on the release 1.3 layout against the changed wiring:
+# make drc-windows DRC_RUNS="default=build/signoff/trevally_vcs_metal/drc seed2=..."
+DRC_RUNS ?= default=$(ECO_SIGNOFF_OUT)/drc
+.PHONY: drc-windows
+drc-windows: $(ECO_PD_DIR)/final.def
+	$(PYTHON_EXE) scripts/drc_windows.py $(addprefix --drc ,$(DRC_RUNS)) --def $(ECO_PD_DIR)/final.def \
+	  --nets $(ECO_PD_DIR)/reports/eco_layers.txt
+
 # GDS layers whose shapes differ between the two releases, for the chip team's mask list
 mask-layers: $(PD_DIR)/final.gds $(ECO_PD_DIR)/final.gds scripts/mask_layers.py
 	$(PYTHON_EXE) scripts/mask_layers.py --before $(PD_DIR)/final.gds --after $(ECO_PD_DIR)/final.gds \
