@@ -436,8 +436,8 @@ signoff-own-eco: $(ECO_SRC)/design.json $(ECO_PD_DIR)/final.gds
 	$(MAKE) --no-print-directory signoff-own $(ECO_OWN_VARS)
 
 # The ECO's own checks on bad inputs: a change whose keep gate reads the wrong signal, a layer plan
-# without M5 and M6, a GDS with one cell moved, and the release 1.3 layout against a map that lists
-# no used spares. Each must fail on its own line.
+# without M5 and M6, a GDS with one cell moved, the stage with clk_cfg's setup made 1.8 ns tighter,
+# and the release 1.3 layout against a map that lists no used spares. Each must fail on its own line.
 ECO_BAD_DIR := $(ECO_DIR)/bad
 .PHONY: eco-checks-bad
 eco-checks-bad: $(ECO_PD_DIR)/final.gds $(PD_DIR)/final.gds
@@ -452,6 +452,8 @@ eco-checks-bad: $(ECO_PD_DIR)/final.gds $(PD_DIR)/final.gds
 	$(PYTHON_EXE) tests/cases/move_gds_instance.py $(ECO_PD_DIR)/final.gds $(ECO_BAD_DIR)/moved.gds
 	$(call must_fail,$(PYTHON_EXE) scripts/mask_layers.py --before $(PD_DIR)/final.gds --after $(ECO_BAD_DIR)/moved.gds \
 	  --layers $(KIT_DIR)/KLayout/asap7.lyp --out $(ECO_BAD_DIR)/mask_layers.txt,$(ECO_BAD_DIR)/mask_layers.log,^FAIL the top cell's instances differ,mask_layers passed a GDS with a moved cell)
+	@mkdir -p $(ECO_BAD_DIR)/pd && cp $(ECO_PD_DIR)/edits.tcl $(ECO_BAD_DIR)/pd/edits.tcl
+	$(call must_fail,$(MAKE) --no-print-directory eco-stage-run ECO_PD_DIR=$(ECO_BAD_DIR)/pd FLOW_SDC=tests/cases/eco_miss.sdc,$(ECO_BAD_DIR)/miss.log,eco: a path through the change misses,the ECO stage passed a change that misses setup)
 	sed '/^Used spares$$/,/^Revision field$$/{/^Revision field$$/!d}' $(SPARE_MAP) > $(ECO_BAD_DIR)/spare_map.rst
 	$(call must_fail,$(call spare_check,$(ECO_PD_DIR)/final.def) --map $(ECO_BAD_DIR)/spare_map.rst --release $(ECO_RELEASE),$(ECO_BAD_DIR)/spare_check.log,^FAIL 6 spares used,spare_check passed used spares that the map does not list)
 
@@ -462,6 +464,11 @@ DRC_RUNS ?= default=$(ECO_SIGNOFF_OUT)/drc
 drc-windows: $(ECO_PD_DIR)/final.def
 	$(PYTHON_EXE) scripts/drc_windows.py $(addprefix --drc ,$(DRC_RUNS)) --def $(ECO_PD_DIR)/final.def \
 	  --nets $(ECO_PD_DIR)/reports/eco_layers.txt
+
+# The layout stage alone, on the edits already in ECO_PD_DIR, for a bad input
+.PHONY: eco-stage-run
+eco-stage-run:
+	$(call pnr_eco_stage,eco_metal)
 
 # GDS layers whose shapes differ between the two releases, for the chip team's mask list
 mask-layers: $(PD_DIR)/final.gds $(ECO_PD_DIR)/final.gds scripts/mask_layers.py

@@ -81,7 +81,7 @@ foreach edit $eco_edits {
   lappend dont_touch_held {*}$held
 }
 
-# A net left with no pin is removed, as a tie cell's open net was never there
+# A net that has no pin left is removed
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     note "net [$net getName] has no pin and is removed"
@@ -177,6 +177,7 @@ foreach edit $eco_edits {
   }
 }
 set report [file join $report_dir eco_metal_paths.rpt]
+set change_slacks {}
 foreach corner {slow fast} {
   foreach delay {max min} {
     set paths [find_timing_paths -through $change_pins -path_delay $delay -corner $corner -group_path_count 20 \
@@ -187,6 +188,7 @@ foreach corner {slow fast} {
     set worst [get_property [lindex $paths 0] slack]
     note [format "through the change, %s %s slack %.1f ps to %s" $corner $delay $worst \
       [get_full_name [get_property [lindex $paths 0] endpoint]]]
+    lappend change_slacks $worst
   }
 }
 with_output_to_variable paths_text {
@@ -195,4 +197,10 @@ with_output_to_variable paths_text {
 set channel [open $report w]
 puts $channel $paths_text
 close $channel
+
+# A miss through the change is mended in the change file with spare delay cells or buffers, since
+# the stage may add no cell.
+if {[tcl::mathfunc::min {*}$change_slacks] < 0} {
+  error "eco: a path through the change misses, see $report"
+}
 close $summary
