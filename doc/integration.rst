@@ -35,32 +35,34 @@ the following, and nothing else:
        is the same (``make mask-layers``). The cell layouts and places are
        the same, so only these masks are made again
    * - scan chains
-     - unchanged: the same eight chains, lengths and order as release 1.2.
-       The new register is on no chain
+     - unchanged: the eight chains of release 1.2 with their lengths (the
+       table below), order and inversion, 10,542 scan flops. The new
+       register is on no chain, and its faults are not tested by scan
    * - LEF
      - unchanged: the outline, every pin's layer, shape and place, and the
        pin order equal release 1.0's, which the views check compares
    * - Liberty
      - rebuilt from the release 1.3 layout, with the same arcs
 
-==========  =============  ========
-GDS layer   name           release 1.3
-==========  =============  ========
-19/0        M1             changed
-21/0        V1             changed
-20/0        M2             changed
-25/0        V2             changed
-30/0        M3             changed
-35/0        V3             changed
-40/0        M4             changed
-45/0        V4             changed
-50/0        M5             changed
-55/0        V5             changed
-60/0        M6             changed
-==========  =============  ========
+=========  =====  ============================  ===================
+GDS layer  name   polygons in the XOR (run      XOR area (um2)
+                  signoff-13)
+=========  =====  ============================  ===================
+19/0       M1     61                            0.024
+21/0       V1     61                            0.020
+20/0       M2     75                            0.477
+25/0       V2     94                            0.030
+30/0       M3     56                            0.467
+35/0       V3     46                            0.020
+40/0       M4     30                            0.955
+45/0       V4     13                            0.007
+50/0       M5     7                             0.857
+55/0       V5     2                             0.002
+60/0       M6     1                             0.209
+=========  =====  ============================  ===================
 
 M7, M8, M9, V6 to V8 and every base layer, the pin and label layers
-included, are the same as in release 1.2.
+included, are the same as in release 1.2 (38 other layers compared equal).
 
 Release 1.2
 -----------

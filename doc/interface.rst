@@ -689,7 +689,8 @@ Let H be the write's handshake edge, the edge that ends cycle n+2.
        handshaken at the edge that ends n+4 or later returns the cleared
        one, unless an overflow came at or after the clearing edge. This
        holds whether or not the write also clears an ERR bit.
-   * - clears no ERR bit (CREDIT_OVF only, or nothing)
+   * - clears no ERR bit (CREDIT_OVF or, from release 1.3, STATUS[6]
+       only, or nothing)
      - ``cfg_bvalid`` rises in cycle n+4 as for any write.
    * - clears ERR_VC or ERR_CREDIT
      - The clear crosses to clk_fab and acts at one clk_fab edge, the clear

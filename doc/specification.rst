@@ -1422,12 +1422,12 @@ clock skew. The set and clear paths start at registers on other leaves of
 the configuration tree, up to 56 ps later than the new register's (382.6
 against 326.5 ps at SS for ``awaddr_q[4]``), which costs setup on a 2 ns
 path and helps hold. Its reset is the synchronous one of the RTL, through
-the AO22. The register stays off the
-scan chains, with SE and SI on the group's TIELO as before. Joining the
-clk_cfg chain would change a chain length that the tester's patterns hold
-and add a shift path to sign off, for one status bit. Its faults and those
-of the five gates count as untested, like the spares' (the record gives the
-count).
+the AO22. The register stays off the scan chains, with SE and SI on the
+group's TIELO as before. Joining the clk_cfg chain would change a chain
+length that the tester's patterns hold and add a shift path to sign off, for
+one status bit. The faults of the six cells' 25 pins (50 stuck-at faults)
+stay untested, and ``make spare-check`` still counts them among the spares'
+8,704.
 
 The stage cuts the chosen pins from the tie nets and connects them. A net
 that lost a pin (the group's TIELO net, the old D net of ``link_value[6]``
@@ -1436,7 +1436,12 @@ only gained pins keeps its wires, and the incremental global route and the
 detailed route add the new branches to them. No placement, sizing,
 buffering, tie or fill step runs, and the stage stops if any cell, fill and
 taps included, has changed master, place or orientation. The spares'
-dont_touch is lifted for the edit and given back after it.
+dont_touch is lifted for the edit and given back after it. The stage times
+the paths through the change on its extracted wires at both corners and
+stops on a miss, which is then mended in the change file with spare delay
+cells or buffers placed like any gate. None was needed: the worst hold path
+at FF is the new register's own loop at +49.9 ps, and the worst setup path at
+SS has +293.0 ps.
 
 The nets that the change joins are routed today on M1 to M6. The data bit
 ``wdata_q[6]`` reaches M6 in both polarities and so does the refusal net

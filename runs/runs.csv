@@ -39,3 +39,5 @@ spares-2,a28ce10,sign-off (placement size electrical slack),53.9,0,2.2,0,0,8371,
 signoff-12a,ad7e7e8,sign-off (stopped),,,,0,,,"fixed pins, review's spares on a 13 um lattice, ECO margins: 69 control and 12 datapath groups, 209.0 um2, about 2.6% of the standard cells, over the 2.5% ceiling; stopped after the first sign-off checks passed"
 spares-3,008f5a3,timing ECO,,,,0,0,,"14 um lattice: 50 + 7 control and 10 datapath groups, 172.7 um2 (2.08%), at most 13.77 um to a spare flop and 19.76 um to a spare buffer; 0/0 headroom overflow; spare-check passes"
 signoff-12,7034728,sign-off,52.4,0,12.1,0,0,8489,"release 1.2, fresh clone, make signoff --record then views: SIGNOFF PASS (28 checks), own checks pass (scan, four-state, revision, targets, schedule, spares), views-check passes, 11 bad views fail; 59,799 placed cells, 1,354 spares"
+eco-3,67e9407,metal-only ECO (trials),,,,0,0,,"release 1.3 on the release 1.2 layout: 6 spares of spare_c40, 19 nets with changed pins, 0 cells changed; five routing trials, held to M1-M6 and V1-V5 (a smaller plan did not hold); frozen 10/10 and LVS 7/7 on the committed stage"
+signoff-13,f37d8e8,sign-off,52.4,0,12.1,0,0,8489,"release 1.2 rebuilt and release 1.3 as its metal-only ECO, fresh clone, make signoff --record: SIGNOFF PASS on both (28 and 30 checks), own checks pass on both; 18 nets rerouted, no cell added, removed, resized or moved; masks M1-M6 and V1-V5; views of both releases pass views-check, 11 bad views fail; DRC with seeds 2 to 5 clean"

@@ -37,3 +37,22 @@ trevally_vcs_eco,setup_slack_ns,0.06376
 trevally_vcs_eco,synth_cells,46607
 trevally_vcs_eco,timed_endpoints,46330
 trevally_vcs_eco,wire_length_um,377021
+trevally_vcs_metal,bench_credit_to_flit_cycles,6
+trevally_vcs_metal,bench_minimum_weight_flits_per_kcycle,1000
+trevally_vcs_metal,bench_refill_flits_per_kcycle,1000
+trevally_vcs_metal,bench_single_vc_flits_per_kcycle,1000
+trevally_vcs_metal,bench_tx_flits_per_kcycle,1000
+trevally_vcs_metal,bench_withheld_flits_per_kcycle,1000
+trevally_vcs_metal,cell_area_um2,8489.34
+trevally_vcs_metal,core_area_um2,20710.4
+trevally_vcs_metal,die_area_um2,22009.1
+trevally_vcs_metal,excepted_endpoints,6712
+trevally_vcs_metal,exceptions,28
+trevally_vcs_metal,hold_slack_ns,0.0121
+trevally_vcs_metal,max_delays_ns,3.759
+trevally_vcs_metal,period_ns,1
+trevally_vcs_metal,power_mw,148.125
+trevally_vcs_metal,setup_slack_ns,0.052372
+trevally_vcs_metal,synth_cells,47326
+trevally_vcs_metal,timed_endpoints,46348
+trevally_vcs_metal,wire_length_um,376476
