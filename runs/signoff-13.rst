@@ -37,7 +37,8 @@ The record check wrote release 1.3's 19 figures to ``runs/signoff.csv`` (a new n
     PASS  goals        7 of 7 items passed, 0 s
     PASS  faults       3 of 3 items passed, 126 s
 
-The goals read ``cells_added 0``, ``cells_removed 0``, ``cells_resized 0``, ``cells_moved 0`` and
+The frozen table keeps the base layers, pins, pin order, outline and the layers M7 to M9 and V6 to
+V8, with no ``except``: the change alters none of the kept items. The goals read ``cells_added 0``, ``cells_removed 0``, ``cells_resized 0``, ``cells_moved 0`` and
 ``nets_rerouted 18 (at most 22)``. Equivalence proved 10,616 of 10,616 registers' next states,
 clocks and resets and 577 outputs against the synthesized patched RTL. The three planted faults
 were each caught by the axi run, for example::
