@@ -14,6 +14,18 @@ from collections import Counter
 ELEMENT = re.compile(r"(?:ROUTED|NEW)\s+(\S+)(.*?)(?=\s+NEW\s|\s*;\s*$|\s+\+\s|$)", re.S)
 
 
+def section_lines(path, name):
+    """The lines of a DEF's section NAME, between its opening statement and END NAME"""
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith(name + " "):
+                break
+        for line in handle:
+            if line.startswith("END " + name):
+                return
+            yield line
+
+
 def via_layers(lef_paths, def_path):
     """{via: [layers]} from the technology LEF's VIA statements and the DEF's VIAS section"""
     layers = {}
@@ -29,50 +41,33 @@ def via_layers(lef_paths, def_path):
                     layers[via].append(words[1].rstrip(";"))
                 elif via and words[:2] == ["END", via]:
                     via = None
-    section = False
-    with open(def_path) as handle:
-        for line in handle:
-            if line.startswith("VIAS "):
-                section = True
-                continue
-            if line.startswith("END VIAS"):
-                break
-            if section:
-                match = re.match(r"^\s*- (\S+)", line)
-                if match:
-                    via = match.group(1)
-                    layers[via] = []
-                found = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", line)
-                if found:
-                    layers[via] += list(found.groups())
-                for rect in re.findall(r"\+ RECT (\S+)", line):
-                    layers[via].append(rect)
+    for line in section_lines(def_path, "VIAS"):
+        match = re.match(r"^\s*- (\S+)", line)
+        if match:
+            via = match.group(1)
+            layers[via] = []
+        found = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", line)
+        if found:
+            layers[via] += list(found.groups())
+        for rect in re.findall(r"\+ RECT (\S+)", line):
+            layers[via].append(rect)
     return layers
 
 
 def read_nets(path):
     """{net: (pins, [(layer, text)])}: the connections and each routing element of the NETS section"""
     nets = {}
-    section = False
     statement = []
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("NETS "):
-                section = True
-                continue
-            if line.startswith("END NETS"):
-                break
-            if not section:
-                continue
-            statement.append(line.strip())
-            if line.rstrip().endswith(";"):
-                text = " ".join(statement)
-                statement = []
-                name = text.split()[1]
-                head, _, rest = text.partition(" + ")
-                pins = tuple(sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)))
-                elements = [(layer, " ".join(body.split())) for layer, body in ELEMENT.findall(" + " + rest)]
-                nets[name] = (pins, elements)
+    for line in section_lines(path, "NETS"):
+        statement.append(line.strip())
+        if line.rstrip().endswith(";"):
+            text = " ".join(statement)
+            statement = []
+            name = text.split()[1]
+            head, _, rest = text.partition(" + ")
+            pins = tuple(sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)))
+            elements = [(layer, " ".join(body.split())) for layer, body in ELEMENT.findall(" + " + rest)]
+            nets[name] = (pins, elements)
     if not nets:
         raise ValueError(f"no nets in {path}")
     return nets

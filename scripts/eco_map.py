@@ -13,6 +13,7 @@ import random
 import re
 import sys
 
+from eco_layers import read_nets
 from eco_netlist import Evaluator, NetlistError, kit_liberty, read_liberty, read_verilog, register_name
 from spare_layout import LayoutError, center, clock_leaves, plain, read_def, read_lefs, read_settings, \
     spare_parts, tcl_words
@@ -156,29 +157,6 @@ def find_pin(netlist, pattern):
     return found[0], pin
 
 
-def routed_layers(path):
-    """{net: set of metal layers} of the routing in a DEF's NETS section"""
-    layers = {}
-    section = False
-    net = None
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("NETS "):
-                section = True
-                continue
-            if line.startswith("END NETS"):
-                break
-            if not section:
-                continue
-            match = re.match(r"^\s*- (\S+)", line)
-            if match:
-                net = plain(match.group(1))
-                layers[net] = set()
-            for layer in re.findall(r"(?:ROUTED|NEW) (M\d+)", line):
-                layers[net].add(layer)
-    return layers
-
-
 def layer_number(layer):
     return int(layer[1:])
 
@@ -236,7 +214,9 @@ def main():
     mask = (1 << PATTERNS) - 1
     nets = evaluator.run(free_values(evaluator, netlist, patterns), PATTERNS)
     targets = {name: word_of(patterns, function) for name, function in FUNCTIONS.items()}
-    wires = routed_layers(args.def_file)
+    # Metal layers of each net's routing
+    wires = {plain(name): {layer for layer, _ in elements if re.fullmatch(r"M\d+", layer)}
+             for name, (_, elements) in read_nets(args.def_file).items()}
     top = layer_number(args.top_layer)
     candidates = {}
     for signal, (kind, what) in change["signals"].items():
