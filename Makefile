@@ -3,14 +3,18 @@ BUILD ?= build
 PD_DIR ?= $(BUILD)/pd
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
-SIGNOFF_CONFIG := signoff/trevally_vcs.toml
-# Release 1.3, a metal-only ECO on the routed layout of release 1.2
+# The head is release 2.0, the 1.1 GHz speed grade (clk_link at 909 ps). The same die is signed off
+# for the 1.0 GHz grade by signoff/trevally_vcs.toml.
+SIGNOFF_CONFIG := signoff/trevally_vcs_1100.toml
+SIGNOFF_NAME := trevally_vcs_1100
+# A metal-only revision of release 2.0 (2.x) gives its patches, change and release in eco/revision.mk;
+# the head has none. The ECO's folders:
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_PD_DIR := $(ECO_DIR)/pd
-ECO_SIGNOFF_CONFIG := signoff/trevally_vcs_metal.toml
 ECO_STAMPS := $(ECO_DIR)/stamps
+-include eco/revision.mk
 
 .DEFAULT_GOAL := all
 
@@ -131,21 +135,22 @@ check-pins-bad: $(PD_DIR)/placed.def
 
 # Hand-off views for chip integration, from the routed layout and the sign-off's extracted wires.
 # Those must be of this layout, so the sign-off's own copy of the DEF is compared first.
-# RELEASE=1.3 (the default) gives the views of the metal-only ECO's layout, RELEASE=1.2 those of
-# release 1.2. Releases 1.0 and 1.1 are built from commit 4e0c029.
-RELEASE ?= 1.3
-ifeq ($(RELEASE),1.2)
+# RELEASE=2.0 (the default) gives the views of the base layout; a metal-only revision's own release
+# gives those of its layout. Releases 1.0 and 1.1 are built from commit 4e0c029, release 1.2 and 1.3
+# from commit f37d8e8.
+RELEASE ?= 2.0
+ifeq ($(RELEASE),2.0)
 VIEWS_PD_DIR := $(PD_DIR)
 VIEWS_DB := 6_eco.odb
 VIEWS_STAMP := $(STAMPS)/views.sha256
-VIEWS_SIGNOFF := $(BUILD)/signoff/trevally_vcs
-else ifeq ($(RELEASE),1.3)
+VIEWS_SIGNOFF := $(BUILD)/signoff/$(SIGNOFF_NAME)
+else ifeq ($(RELEASE),$(ECO_RELEASE))
 VIEWS_PD_DIR := $(ECO_PD_DIR)
 VIEWS_DB := 7_metal.odb
 VIEWS_STAMP := $(ECO_STAMPS)/views.sha256
-VIEWS_SIGNOFF := $(BUILD)/signoff/trevally_vcs_metal
+VIEWS_SIGNOFF := $(BUILD)/signoff/$(ECO_SIGNOFF_NAME)
 else
-$(error RELEASE is 1.2 or 1.3 in this checkout)
+$(error RELEASE is 2.0 or a metal-only revision's release in this checkout)
 endif
 VIEWS_EXTRA_SDC :=
 VIEWS_DIR := $(BUILD)/views/$(RELEASE)
@@ -267,16 +272,19 @@ $(PD_DIR)/final.png: $(PD_DIR)/6_eco.odb $(PD_DIR)/final.def flow/image.tcl flow
 
 image-final: $(PD_DIR)/final.png
 
-# The spare cells of the newest release's routed layout: their map for the next metal-only change,
-# with the spares used so far, and the README's picture with the groups and the used spares marked,
-# both committed. The map keeps the releases of the spares used before.
+# The spare cells of the newest release's routed layout (the base, or its metal-only revision): their
+# map for the next metal-only change, with the spares used so far, and the README's picture with the
+# groups and the used spares marked, both committed. A revision's map keeps the releases of the
+# spares used before; the base's starts with none used, since release 2.0 is a new die.
+NEWEST_DEF := $(if $(ECO_RELEASE),$(ECO_PD_DIR),$(PD_DIR))/final.def
 .PHONY: spare-map
-spare-map: $(ECO_PD_DIR)/final.def scripts/spare_map.py scripts/spare_layout.py scripts/spare_use.py
-	python3 scripts/spare_map.py --def $(ECO_PD_DIR)/final.def --settings flow/settings.tcl \
-	  $(addprefix --lef ,$(SPARE_LEFS)) --release $(ECO_RELEASE) --previous $(SPARE_MAP) --out $(SPARE_MAP)
+spare-map: $(NEWEST_DEF) scripts/spare_map.py scripts/spare_layout.py scripts/spare_use.py
+	python3 scripts/spare_map.py --def $(NEWEST_DEF) --settings flow/settings.tcl \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --release $(or $(ECO_RELEASE),2.0) \
+	  $(if $(ECO_RELEASE),--previous $(SPARE_MAP)) --out $(SPARE_MAP)
 
-doc-picture: $(ECO_PD_DIR)/final.def scripts/spare_picture.py
-	python3 scripts/spare_picture.py --def $(ECO_PD_DIR)/final.def --settings flow/settings.tcl \
+doc-picture: $(NEWEST_DEF) scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $(NEWEST_DEF) --settings flow/settings.tcl \
 	  $(addprefix --lef ,$(SPARE_LEFS)) --width 360 --out doc/layout.png
 
 check-floorplan: $(PD_DIR)/placed.def
@@ -300,8 +308,6 @@ ci:
 	$(MAKE) ci-tools
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(BUILD)/signoff/ci
-	$(MAKE) eco-source
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci_eco
 	$(MAKE) ci-flow
 	$(MAKE) ci-equivalence
 	$(MAKE) early
@@ -323,18 +329,24 @@ signoff:
 	rm -f $(BUILD)/signoff.failed
 	$(SIGNOFF_PIN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 	$(MAKE) signoff-own || touch $(BUILD)/signoff.failed
+ifdef ECO_RELEASE
 	$(MAKE) signoff-eco || touch $(BUILD)/signoff.failed
+endif
 	@test ! -e $(BUILD)/signoff.failed
 
 # The project's own checks of the targets that the sign-off command does not measure
 signoff-own:
 
-# Release 1.3: metal-only ECO
-# The patches in eco/ are applied in this order to a copy of the sources, which is then synthesized
-# with the same script. The release 1.2 sources, constraints and layout scripts stay as they are, so
-# the stages above still rebuild release 1.2, and the ECO stage changes its routed database with
-# spare cells and wiring alone.
-ECO_PATCHES := eco/reserve_refused_rtl.patch eco/reserve_refused_bench.patch
+# Metal-only revisions (release 1.3's method, for 2.x)
+# Defined only when eco/revision.mk gives the revision: ECO_RELEASE, ECO_PATCHES (applied in this
+# order to a copy of the sources, which is then synthesized with the same script), ECO_CHANGE (the
+# gate-level change), ECO_SIGNOFF_CONFIG and ECO_SIGNOFF_NAME, ECO_TOP_LAYER and ECO_CHANGE_LAYERS
+# (the layer plan), ECO_REVISION_ID, ECO_REVISION_MOVED_ID and ECO_REVISION_MOVE_FROM (the revision
+# check), ECO_SPARES_USED (the count of spares the change takes), and the bad inputs' edits below.
+# The base sources, constraints and layout scripts stay as they are, so the stages above still
+# rebuild the base release, and the ECO stage changes its routed database with spare cells and
+# wiring alone. Release 1.3's values are at commit f37d8e8.
+ifdef ECO_RELEASE
 ECO_SOURCE_INPUTS := design.json $(sort $(shell find rtl tb tests -type f)) $(ECO_PATCHES) scripts/eco_source.py
 
 .PHONY: eco-source eco-synth
@@ -373,21 +385,18 @@ eco-bench: $(ECO_SRC)/design.json
 	$(call bench_runs,$(ECO_BENCH_DIR),$(ECO_BENCH_RTL),$(call eco_design,bench files),$(call eco_design,bench top),\
 	  $(call eco_design,bench plusargs))
 
-# The release 1.3 bench must fail on the release 1.2 RTL, on the ID and on STATUS[6].
+# The revision's bench must fail on the base RTL, on ECO_BENCH_BAD_SAYS (its new function) and on the
+# ID (ECO_BENCH_BAD_ID).
 ECO_BENCH_BAD_DIR := $(ECO_DIR)/bench_bad
 eco-bench-bad: $(ECO_SRC)/design.json
 	$(call must_fail,$(MAKE) --no-print-directory eco-bench ECO_BENCH_DIR=$(ECO_BENCH_BAD_DIR) ECO_BENCH_RTL="$(RTL_FILES)",\
-	  $(ECO_BENCH_BAD_DIR).log,STATUS\[6\] reads 0$(comma) expected 1,the release 1.3 bench passed the release 1.2 RTL)
-	@grep -m 1 -hE "read 0x000: 0x54560102, expected 0x54560103" $(ECO_BENCH_BAD_DIR).log || \
-	  { echo "the release 1.3 bench did not fail the release 1.2 ID"; exit 1; }
+	  $(ECO_BENCH_BAD_DIR).log,$(ECO_BENCH_BAD_SAYS),the release $(ECO_RELEASE) bench passed the base RTL)
+	@grep -m 1 -hE "$(ECO_BENCH_BAD_ID)" $(ECO_BENCH_BAD_DIR).log || \
+	  { echo "the release $(ECO_RELEASE) bench did not fail the base ID"; exit 1; }
 
-# The layout stage starts from the rebuilt release 1.2 layout only when its base layers are those of
-# the spare map, which were delivered. The change is mapped onto free spares by function and by
+# The layout stage starts from the rebuilt base layout only when its base layers are those of the
+# spare map, which were delivered. The change is mapped onto free spares by function and by
 # distance, routed, and held to the planned wiring and via layers.
-ECO_CHANGE := eco/reserve_refused_change.txt
-ECO_RELEASE := 1.3
-ECO_TOP_LAYER := M6
-ECO_CHANGE_LAYERS := M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
 ECO_LEFS := $(GDS_LEFS)
 ECO_LAYOUT_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/6_eco.odb $(PD_DIR)/final.def $(PD_DIR)/final.v $(ECO_CHANGE) \
   $(SPARE_MAP) scripts/eco_map.py scripts/eco_netlist.py scripts/spare_layout.py scripts/base_layers.py \
@@ -398,7 +407,7 @@ $(ECO_PD_DIR)/7_metal.odb $(ECO_PD_DIR)/final.def $(ECO_PD_DIR)/final.v &: $(ECO
 	@mkdir -p $(ECO_PD_DIR)/reports
 	@$(call base_layers,$(PD_DIR)/final.def) > $(ECO_PD_DIR)/reports/base_layers.txt; status=$$?; \
 	  cat $(ECO_PD_DIR)/reports/base_layers.txt; \
-	  test $$status -eq 0 || { echo "eco: the rebuilt release 1.2 layout is not the delivered one"; exit 1; }
+	  test $$status -eq 0 || { echo "eco: the rebuilt base layout is not the delivered one"; exit 1; }
 	python3 scripts/eco_map.py --netlist $(PD_DIR)/final.v --def $(PD_DIR)/final.def \
 	  $(addprefix --lef ,$(filter-out %_tech_1x_201209.lef,$(ECO_LEFS))) --settings flow/settings.tcl \
 	  --map $(SPARE_MAP) --change $(ECO_CHANGE) --release $(ECO_RELEASE) --top-layer $(ECO_TOP_LAYER) \
@@ -416,13 +425,13 @@ $(ECO_PD_DIR)/final.gds: $(ECO_PD_DIR)/7_metal.odb $(ECO_PD_DIR)/final.def flow/
 eco-layout: $(ECO_PD_DIR)/7_metal.odb
 eco-gds: $(ECO_PD_DIR)/final.gds
 
-# Sign-off of release 1.3, then the project's own checks on its layout, netlist and patched RTL
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/trevally_vcs_metal
+# Sign-off of the revision, then the project's own checks on its layout, netlist and patched RTL
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(ECO_SIGNOFF_NAME)
 ECO_OWN_VARS = SCAN_NETLIST=$(ECO_PD_DIR)/final.v LAYOUT_DEF=$(ECO_PD_DIR)/final.def \
   LAYOUT_SPEF=$(ECO_PD_DIR)/final.spef DV_DIR=$(ECO_DIR)/dv SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
   SKEW_SCHEDULE_DOC=$(ECO_DIR)/skew_schedule.rst FOURSTATE_DIR=$(ECO_DIR)/dv/fourstate \
   FOURSTATE_BENCH=$(ECO_SRC)/tests/fourstate_tb.sv REVISION_NETLIST=$(ECO_PD_DIR)/final.v \
-  REVISION_ID=54560103 REVISION_MOVED_ID=54560102 REVISION_MOVE_FROM=high SPARE_RELEASE=$(ECO_RELEASE) \
+  REVISION_ID=$(ECO_REVISION_ID) REVISION_MOVED_ID=$(ECO_REVISION_MOVED_ID) REVISION_MOVE_FROM=$(ECO_REVISION_MOVE_FROM) SPARE_RELEASE=$(ECO_RELEASE) \
   RTL_FILES="$(shell test -f $(ECO_SRC)/design.json && python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')"
 
 .PHONY: signoff-eco signoff-own-eco mask-layers
@@ -435,30 +444,33 @@ signoff-eco: $(ECO_SRC)/design.json $(ECO_PD_DIR)/final.gds $(ECO_SYNTH_DIR)/tre
 signoff-own-eco: $(ECO_SRC)/design.json $(ECO_PD_DIR)/final.gds
 	$(MAKE) --no-print-directory signoff-own $(ECO_OWN_VARS)
 
-# The ECO's own checks on bad inputs: a change whose keep gate reads the wrong signal, a layer plan
-# without M5 and M6, a GDS with one cell moved, the stage with clk_cfg's setup made 1.8 ns tighter,
-# and the release 1.3 layout against a map that lists no used spares. Each must fail on its own line.
+# The ECO's own checks on bad inputs: a change with one gate input moved (ECO_BAD_EDIT, for
+# tests/cases/weaken_change.py, failing with ECO_BAD_EDIT_SAYS), a layer plan without the top layers
+# that the change uses (ECO_BAD_LAYERS, failing with ECO_BAD_LAYERS_SAYS), a GDS with one cell moved,
+# the stage with clk_cfg's setup made 1.8 ns tighter, and the revision's layout against a map that
+# lists no used spares. Each must fail on its own line. Release 1.3 used keep_gate A2 write_status, and
+# M1 M2 M3 M4 V1 V2 V3.
 ECO_BAD_DIR := $(ECO_DIR)/bad
 .PHONY: eco-checks-bad
 eco-checks-bad: $(ECO_PD_DIR)/final.gds $(PD_DIR)/final.gds
 	@mkdir -p $(ECO_BAD_DIR)
-	python3 tests/cases/weaken_change.py $(ECO_CHANGE) $(ECO_BAD_DIR)/change.txt keep_gate A2 write_status
+	python3 tests/cases/weaken_change.py $(ECO_CHANGE) $(ECO_BAD_DIR)/change.txt $(ECO_BAD_EDIT)
 	$(call must_fail,python3 scripts/eco_map.py --netlist $(PD_DIR)/final.v --def $(PD_DIR)/final.def \
 	  $(addprefix --lef ,$(filter-out %_tech_1x_201209.lef,$(ECO_LEFS))) --settings flow/settings.tcl \
 	  --map $(SPARE_MAP) --change $(ECO_BAD_DIR)/change.txt --release $(ECO_RELEASE) --top-layer $(ECO_TOP_LAYER) \
-	  --edits $(ECO_BAD_DIR)/edits.tcl --record $(ECO_BAD_DIR)/spares_used.tsv,$(ECO_BAD_DIR)/eco_map.log,FAIL the new register's next state,eco_map passed a change that clears on the wrong signal)
+	  --edits $(ECO_BAD_DIR)/edits.tcl --record $(ECO_BAD_DIR)/spares_used.tsv,$(ECO_BAD_DIR)/eco_map.log,$(ECO_BAD_EDIT_SAYS),eco_map passed a change with a gate input moved)
 	$(call must_fail,python3 scripts/eco_layers.py --before $(PD_DIR)/final.def --after $(ECO_PD_DIR)/final.def \
-	  --lef $(TECH_LEF) --allowed "M1 M2 M3 M4 V1 V2 V3" --out $(ECO_BAD_DIR)/eco_layers.txt,$(ECO_BAD_DIR)/eco_layers.log,^ECO_LAYERS FAIL layers outside the plan changed: M5 M6 V4 V5,eco_layers passed a plan without M5 and M6)
+	  --lef $(TECH_LEF) --allowed "$(ECO_BAD_LAYERS)" --out $(ECO_BAD_DIR)/eco_layers.txt,$(ECO_BAD_DIR)/eco_layers.log,$(ECO_BAD_LAYERS_SAYS),eco_layers passed a plan without the change's top layers)
 	$(PYTHON_EXE) tests/cases/move_gds_instance.py $(ECO_PD_DIR)/final.gds $(ECO_BAD_DIR)/moved.gds
 	$(call must_fail,$(PYTHON_EXE) scripts/mask_layers.py --before $(PD_DIR)/final.gds --after $(ECO_BAD_DIR)/moved.gds \
 	  --layers $(KIT_DIR)/KLayout/asap7.lyp --out $(ECO_BAD_DIR)/mask_layers.txt,$(ECO_BAD_DIR)/mask_layers.log,^FAIL the top cell's instances differ,mask_layers passed a GDS with a moved cell)
 	@mkdir -p $(ECO_BAD_DIR)/pd && cp $(ECO_PD_DIR)/edits.tcl $(ECO_BAD_DIR)/pd/edits.tcl
 	$(call must_fail,$(MAKE) --no-print-directory eco-stage-run ECO_PD_DIR=$(ECO_BAD_DIR)/pd FLOW_SDC=tests/cases/eco_miss.sdc,$(ECO_BAD_DIR)/miss.log,eco: a path through the change misses,the ECO stage passed a change that misses setup)
 	sed '/^Used spares$$/,/^Revision field$$/{/^Revision field$$/!d}' $(SPARE_MAP) > $(ECO_BAD_DIR)/spare_map.rst
-	$(call must_fail,$(call spare_check,$(ECO_PD_DIR)/final.def) --map $(ECO_BAD_DIR)/spare_map.rst --release $(ECO_RELEASE),$(ECO_BAD_DIR)/spare_check.log,^FAIL 6 spares used,spare_check passed used spares that the map does not list)
+	$(call must_fail,$(call spare_check,$(ECO_PD_DIR)/final.def) --map $(ECO_BAD_DIR)/spare_map.rst --release $(ECO_RELEASE),$(ECO_BAD_DIR)/spare_check.log,^FAIL $(ECO_SPARES_USED) spares used,spare_check passed used spares that the map does not list)
 
-# Windows of sign-off's DRC runs on the release 1.3 layout against the changed wiring:
-# make drc-windows DRC_RUNS="default=build/signoff/trevally_vcs_metal/drc seed2=..."
+# Windows of sign-off's DRC runs on the revision's layout against the changed wiring:
+# make drc-windows DRC_RUNS="default=$(ECO_SIGNOFF_OUT)/drc seed2=..."
 DRC_RUNS ?= default=$(ECO_SIGNOFF_OUT)/drc
 .PHONY: drc-windows
 drc-windows: $(ECO_PD_DIR)/final.def
@@ -470,10 +482,12 @@ drc-windows: $(ECO_PD_DIR)/final.def
 eco-stage-run:
 	$(call pnr_eco_stage,eco_metal)
 
-# GDS layers whose shapes differ between the two releases, for the chip team's mask list
+# GDS layers whose shapes differ between the base and the revision, for the chip team's mask list
 mask-layers: $(PD_DIR)/final.gds $(ECO_PD_DIR)/final.gds scripts/mask_layers.py
 	$(PYTHON_EXE) scripts/mask_layers.py --before $(PD_DIR)/final.gds --after $(ECO_PD_DIR)/final.gds \
 	  --layers $(KIT_DIR)/KLayout/asap7.lyp --out $(ECO_DIR)/mask_layers.txt
+
+endif
 
 clean-pd:
 	rm -rf $(PD_DIR)

@@ -23,7 +23,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_link", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk_link", "period_ns": 0.909, "target_ns": 0.909},
     {"port": "clk_fab", "period_ns": 0.909, "target_ns": 0.909}
   ],
   "reset": {"port": "rst_link_n", "active": "low", "sync": false},

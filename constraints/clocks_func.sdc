@@ -1,10 +1,25 @@
 # Functional clocks
 
-# clk_link from the PHY adapter
-create_clock -name clk_link -period 1000 [get_ports clk_link]
+# The speed grade's link period, in ps, is set here and only here: 909 for the 1.1 GHz grade (the
+# default), 1000 for the 1.0 GHz grade, whose sign-off sets LINK_PERIOD_PS. Every figure below that
+# follows a period is derived from it or from the fabric's period.
+if {[info exists ::env(LINK_PERIOD_PS)]} {
+  set link_period $::env(LINK_PERIOD_PS)
+} else {
+  set link_period 909
+}
+# clk_fab is timed at its fastest DVFS point, 1.1 GHz, in both grades.
+set fab_period 909
+# clk_cfg is clk_link divided by two.
+set cfg_period [expr {2 * $link_period}]
+# Crossings and reset pins are bounded by the shorter of the two source clocks' periods.
+set crossing_bound [expr {min($link_period, $fab_period)}]
 
-# clk_fab from the CPU fabric, timed at its fastest DVFS point (1.1 GHz)
-create_clock -name clk_fab -period 909 [get_ports clk_fab]
+# clk_link from the PHY adapter
+create_clock -name clk_link -period $link_period [get_ports clk_link]
+
+# clk_fab from the CPU fabric
+create_clock -name clk_fab -period $fab_period [get_ports clk_fab]
 
 # clk_cfg is defined on the clock-select cell behind the divider register. A clock on the divider's
 # own output stops the tree builder, and with scan_mode held at 0 only the register path reaches it.
@@ -14,8 +29,12 @@ create_generated_clock -name clk_cfg -source [get_ports clk_link] -divide_by 2 $
 # clk_cfg forwarded to the AXI master
 create_generated_clock -name clk_cfg_out -source $cfg_root -master_clock clk_cfg -divide_by 1 [get_ports clk_cfg_out]
 
-# Uncertainty: 3% of each period for setup, 8 ps for hold
-set_clock_uncertainty -setup 30 [get_clocks clk_link]
-set_clock_uncertainty -setup 27.3 [get_clocks clk_fab]
-set_clock_uncertainty -setup 60 [get_clocks {clk_cfg clk_cfg_out}]
+# Uncertainty: 3% of each period for setup, rounded up to 0.1 ps (30, 27.3 and 60 ps at a 1000 ps
+# link period; 27.3, 27.3 and 54.6 ps at 909), 8 ps for hold
+proc setup_uncertainty {period} {
+  return [expr {ceil(3.0 * $period / 10.0) / 10.0}]
+}
+set_clock_uncertainty -setup [setup_uncertainty $link_period] [get_clocks clk_link]
+set_clock_uncertainty -setup [setup_uncertainty $fab_period] [get_clocks clk_fab]
+set_clock_uncertainty -setup [setup_uncertainty $cfg_period] [get_clocks {clk_cfg clk_cfg_out}]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -1,4 +1,4 @@
-# Functional mode (1.0 GHz link, 1.1 GHz fabric)
+# Functional mode (link at the speed grade's period, fabric at 1.1 GHz)
 set constraints_dir [file dirname [info script]]
 
 source $constraints_dir/clocks_func.sdc

@@ -89,7 +89,8 @@ Ports
      - 1
      -
      - must run
-     - link clock, 1.0 GHz
+     - link clock: 1.0 GHz in releases 1.x and the 1.0 GHz grade, 1.1 GHz
+       in the 1.1 GHz grade of release 2.0
    * - ``rst_link_n``
      - in
      - 1
@@ -539,13 +540,17 @@ Addresses are byte addresses. Reset values are read after a power-up reset.
      - ID
      - RO
      - 0x5456_0100 (1.0), 0x5456_0101 (1.1), 0x5456_0102 (1.2),
-       0x5456_0103 (1.3)
+       0x5456_0103 (1.3), 0x5456_0200 (2.0)
      -
      - fixed. [15:0] give the release, so that a driver can tell whether
        STATUS[3:1] clear by writing 1 (0x0101 and later) and whether
        STATUS[6] exists (0x0103 and later). From release 1.2, [7:0] is the
        revision byte, and each of its bits comes from a metal-programmable
-       cell, so a metal-only revision can change it.
+       cell, so a metal-only revision can change it. [15:8] count the
+       base-layer dies: release 2.0, the 1.1 GHz speed grade, has a new die
+       with release 1.3's function, reads 0x0200 as built, and leaves
+       [7:0] for its metal-only revisions, so 0x0103 and later (read as one
+       number) has every release 1.3 feature.
    * - 0x004
      - CONTROL
      - RW
@@ -718,7 +723,7 @@ crosses.
 Refused RESERVE writes
 ~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.3 (ID 0x5456_0103), STATUS[6] RSV_REFUSED records that a
+From release 1.3 (ID 0x5456_0103, and in every later release), STATUS[6] RSV_REFUSED records that a
 RESERVE write was refused, so that a driver that posts its writes can tell
 after a map update whether every reserve was taken, by one STATUS read.
 

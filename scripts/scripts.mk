@@ -3,7 +3,7 @@ BUILD ?= build
 PD_DIR ?= $(BUILD)/pd
 FLOW_HOME ?= /opt/orfs/flow
 DV_DIR ?= $(BUILD)/dv
-SIGNOFF_OUT ?= $(BUILD)/signoff/trevally_vcs
+SIGNOFF_OUT ?= $(BUILD)/signoff/trevally_vcs_1100
 SCAN_NETLIST ?= $(PD_DIR)/final.v
 LAYOUT_DEF ?= $(PD_DIR)/final.def
 LAYOUT_SPEF ?= $(PD_DIR)/final.spef
@@ -54,12 +54,12 @@ scan-shift-bad:
 	  $(DV_DIR)/scan_bad/netlist.v $(DV_DIR)/scan_bad,$(DV_DIR)/scan_bad/check.log,FAIL,scan shift passed a flop without clock)
 
 # Revision cells: every bit's net is live, and moving bit 0 to its other tie cell, as a metal-only
-# ECO would, changes the ID register's revision (0x02 to 0x03 in release 1.2, 0x03 to 0x02 in
-# release 1.3). Every part runs even when an earlier one fails.
+# ECO would, changes the ID register's revision (0x00 to 0x01 from release 2.0; 0x02 to 0x03 in
+# release 1.2, 0x03 to 0x02 in release 1.3). Every part runs even when an earlier one fails.
 REVISION_NETLIST ?= $(PD_DIR)/final.v
 REVISION_DIR ?= $(DV_DIR)/revision
-REVISION_ID ?= 54560102
-REVISION_MOVED_ID ?= 54560103
+REVISION_ID ?= 54560200
+REVISION_MOVED_ID ?= 54560201
 REVISION_MOVE_FROM ?= low
 revision-check:
 	@test -f $(REVISION_NETLIST) || { echo "revision-check: FAIL: no netlist $(REVISION_NETLIST)"; exit 1; }
@@ -84,7 +84,7 @@ revision-check-bad:
 	python3 tests/cases/unload_revision_bit.py $(REVISION_NETLIST) $(REVISION_BAD_DIR)/netlist.v 0
 	$(call must_fail,$(MAKE) --no-print-directory revision-check REVISION_NETLIST=$(REVISION_BAD_DIR)/netlist.v \
 	  REVISION_DIR=$(REVISION_BAD_DIR)/run,$(REVISION_BAD_DIR)/check.log,^revision: FAIL bit 0 ,revision check passed a bit whose net has no load)
-	@grep -E "^fourstate: ID read 54560102, .*expected 54560103" $(REVISION_BAD_DIR)/check.log || \
+	@grep -E "^fourstate: ID read 54560200, .*expected 54560201" $(REVISION_BAD_DIR)/check.log || \
 	  { echo "revision check did not fail the moved read"; exit 1; }
 
 # Skew, insertion delay, offsets, hold buffers, Vt mix and utilization, at each corner
@@ -135,7 +135,7 @@ define spare_distances
 endef
 
 # The used spares must be those that the map lists up to the layout's release.
-SPARE_RELEASE ?= 1.2
+SPARE_RELEASE ?= 2.0
 spare-check:
 	$(call spare_check,$(LAYOUT_DEF)) --map $(SPARE_MAP) --release $(SPARE_RELEASE)
 

@@ -26,7 +26,7 @@ package trv_ref_model_pkg;
   localparam logic [11:0] ADDR_VCSTAT = 12'h100;
   localparam logic [11:0] ADDR_ACTIVE = 12'h140;
 
-  localparam logic [31:0] ID_VALUE = 32'h5456_0102;
+  localparam logic [31:0] ID_VALUE = 32'h5456_0200;
 
   // STATUS bits
   localparam int STATUS_MAP_PENDING = 0;
@@ -35,6 +35,7 @@ package trv_ref_model_pkg;
   localparam int STATUS_CREDIT_OVF = 3;
   localparam int STATUS_LINK_RESET = 4;
   localparam int STATUS_BLOCK_RESET = 5;
+  localparam int STATUS_RSV_REFUSED = 6;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -120,7 +121,7 @@ package trv_ref_model_pkg;
     case (address)
       ADDR_ID: return 32'hFFFF_FFFF;
       ADDR_CONTROL: return 32'h0000_0001;
-      ADDR_STATUS: return 32'h0000_003F;
+      ADDR_STATUS: return 32'h0000_007F;
       ADDR_EPOCH: return 32'h0000_FFFF;
       ADDR_GAIN: return 32'h0000_0007;
       ADDR_FLOOR: return 32'h0000_00FF;
@@ -162,6 +163,7 @@ package trv_ref_model_pkg;
     // Configuration registers as the slave should hold them
     logic [31:0] registers [logic [11:0]];
     int active_reserve [NUM_VC];
+    bit rsv_refused;
 
     // Expected flits per VC, oldest first
     int expected_sequence [NUM_VC][$];
@@ -193,6 +195,7 @@ package trv_ref_model_pkg;
     // Register file
     function void config_reset();
       registers.delete();
+      rsv_refused = 1'b0;
       for (int a = 0; a < 12'h180; a += 4) begin
         if (register_kind(12'(a)) == REG_READ_WRITE) registers[12'(a)] = reset_value(12'(a));
       end
@@ -231,6 +234,7 @@ package trv_ref_model_pkg;
       logic [31:0] previous;
       kind = register_kind(address);
       if (kind == REG_UNMAPPED) return RESP_SLVERR;
+      if (address == ADDR_STATUS && strobe[0] && data[STATUS_RSV_REFUSED]) rsv_refused = 1'b0;
       if (kind != REG_READ_WRITE) return RESP_OKAY;
       previous = registers[address];
       merged = (previous & ~strobe_mask(strobe)) | (data & strobe_mask(strobe));
@@ -241,6 +245,7 @@ package trv_ref_model_pkg;
         registers[address] = merged;
         if (pending_reserve_sum() > QUEUE_ENTRIES) begin
           registers[address] = previous;
+          rsv_refused = 1'b1;
           return RESP_SLVERR;
         end
       end
@@ -264,6 +269,10 @@ package trv_ref_model_pkg;
       end else if (kind == REG_READ_WRITE) begin
         data = registers[address];
         compare = field_mask(address);
+      end else if (address == ADDR_STATUS) begin
+        // Bits [5:0] are judged by the tests that set them
+        data[STATUS_RSV_REFUSED] = rsv_refused;
+        compare = ~32'h0000_003F;
       end else if (address == ADDR_POOL) begin
         data = 32'(active_pool());
         compare = field_mask(address);

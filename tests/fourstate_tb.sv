@@ -91,7 +91,7 @@ module fourstate_tb;
   // A netlist with a changed revision byte gives its own ID.
   logic [31:0] expected_id;
   initial begin
-    if (!$value$plusargs("expected_id=%h", expected_id)) expected_id = 32'h5456_0102;
+    if (!$value$plusargs("expected_id=%h", expected_id)) expected_id = 32'h5456_0200;
   end
 
   int unknown_count;

@@ -1,21 +1,9 @@
-include = "signoff/trevally_vcs.limits.toml"
-# Release 1.3: the refused-reserve status bit, built as a metal-only ECO on the routed release 1.2
-# layout. The name keeps its recorded figures apart from those of release 1.2 and of release 1.1's ECO.
-design = "build/eco/src/design.json"
-
+# Trevally-VCS: what both speed grades of the release 2.0 die share. Each grade's configuration
+# includes its locked limits and this file, and gives its modes.
 [files]
-synth = "build/eco/synth/trevally_vcs.v"
-def = "build/eco/pd/final.def"
-gds = "build/eco/pd/final.gds"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc", "constraints/func_test_off.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+synth = "build/synth/trevally_vcs.v"
+def = "build/pd/final.def"
+gds = "build/pd/final.gds"
 
 # Tester budgets, which the specification leaves open: scan ports in functional mode, every port in shift
 [[timing.port]]
@@ -39,13 +27,13 @@ output_ns = [0.0, 2.0]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
-model = ["build/eco/src/tb/models/fakeregfile_64x64.sv"]
+model = ["tb/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
-model = ["build/eco/src/tb/models/fakeregfile_128x64.sv"]
+model = ["tb/models/fakeregfile_128x64.sv"]
 
 # Crossings between clk_fab and clk_link
 [[crossing]]
@@ -119,50 +107,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops and chains are added after placement. The RTL has the scan ports, with scan_out tied low."
 
-# The routed release 1.2 layout that make rebuilds, as its DEF (sign-off does not read the router's
-# database). Every cell keeps its master, place and orientation, fill and taps included, and the
-# change is made in the wiring alone. The change's nets reach M6, so M1 to M6 and V1 to V5 may
-# change, and the layers above keep their masks (see the ECO plan in the specification).
-[frozen]
-start = "build/pd/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
-
-# Goals for the size of the change: no cell is added, removed, resized or moved. Nets rerouted: the
-# 18 routed nets that the change touches (specification, Release 1.3 metal-only ECO) and a fifth more
-# for neighbours that the router may move.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 22
-
-# Faults in the new bit's logic, which the mutant draw does not reach: each must fail the bench
+# Faults in the logic of STATUS[6] (refused RESERVE writes), which the mutant draw does not reach:
+# each must fail the bench
 [[fault]]
 patch = "tests/cases/fault_status6_clear_bit5.patch"
-build = "make eco-source"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/fault_status6_set_on_accept.patch"
-build = "make eco-source"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/fault_status6_clear_any_write.patch"
-build = "make eco-source"
 fails = "bench"
