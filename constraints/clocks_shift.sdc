@@ -1,5 +1,8 @@
 # Shift clocks from the tester
 
+# The crossing bounds keep the functional grade's figure
+source [file join [file dirname [info script]] grade.sdc]
+
 create_clock -name clk_link -period 5000 [get_ports clk_link]
 create_clock -name clk_fab -period 5000 [get_ports clk_fab]
 
