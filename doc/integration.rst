@@ -8,6 +8,37 @@ the CPU die carries eight of them. Each instance sits between the CPU fabric
 are specified in *Trevally-VCS interface*. These notes list what the chip has
 to provide and what it receives.
 
+Release 2.0 (in work)
+---------------------
+
+Release 2.0 is a new die for a 1.1 GHz speed grade: clk_link at 1.1 GHz
+(PHY lanes at 35.2 Gb/s) and clk_cfg at 550 MHz, with clk_fab as before.
+The same die also serves the 1.0 GHz grade. It is not yet closed or signed
+off, and no views are delivered for it. What the chip can plan on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 2.0
+   * - function
+     - release 1.3's, STATUS[6] included
+   * - ID
+     - 0x5456_0200 as built, with the revision byte for its metal-only
+       revisions. A driver that tests ID[15:0] for 0x0103 or above finds
+       every release 1.3 feature
+   * - outline, pins, LEF
+     - release 1.0's outline, pins and pin order, so the LEF is to equal
+       release 1.0's
+   * - port budgets
+     - in nanoseconds, as in release 1.x: 650 ps in and out at the PHY,
+       400 ps in and 450 ps out at the fabric, 1.0 ns each at the AXI port
+       against ``clk_cfg_out`` at its pin
+   * - scan
+     - the STATUS[6] register joins the clk_cfg chain, so chain 7 has one
+       flop more than in release 1.2 (474 in run trial-1)
+
 Release 1.3
 -----------
 

@@ -9,6 +9,9 @@ package link bridge. It takes 512-bit flits with a 32-bit header from the CPU
 fabric on ``clk_fab``, queues them by virtual channel (VC) on ``clk_link``, and
 sends one flit per link cycle to the PHY adapter whenever the GPU has credits
 for it. At 1.0 GHz that is 512 Gb/s, the rate of one 16-lane, 32 Gb/s link.
+Release 2.0 adds a 1.1 GHz speed grade (563 Gb/s, lanes at 35.2 Gb/s) on a
+new die that also serves the 1.0 GHz grade; its plan is in section
+Release 2.0, the 1.1 GHz speed grade.
 
 The block is flat, with the top module ``trevally_vcs``, about 50,000 placed
 cells (an estimate until the first synthesis) and 18 register-file macros. It
@@ -372,15 +375,15 @@ Clocks and modes
      - Contents
    * - clk_link
      - port, from the PHY adapter
-     - 1.000 ns
+     - 1.000 ns (0.909 ns in the 1.1 GHz grade)
      - FIFO read side, enqueue, queue, arbiter, credit manager, TX
    * - clk_cfg
      - divide-by-two register on clk_link
-     - 2.000 ns
+     - 2.000 ns (1.818 ns)
      - AXI slave and registers
    * - clk_cfg_out
      - clk_cfg forwarded to its port
-     - 2.000 ns
+     - 2.000 ns (1.818 ns)
      - nothing inside
    * - clk_fab
      - port, from the CPU fabric
@@ -395,7 +398,11 @@ clear handshake cross. clk_cfg is
 synchronous to clk_link, and paths between them are timed as ordinary paths.
 The link domain reads configuration registers directly, and a pulse from the
 link domain to clk_cfg is held for two link cycles. Setup uncertainty is 3% of
-each period, hold uncertainty 8 ps, and the timing carries 5% OCV.
+each period, hold uncertainty 8 ps, and the timing carries 5% OCV. The
+constraints set the link period once, for the speed grade, and derive clk_cfg,
+the uncertainties and the crossing bounds from it. Crossings are bounded by
+the shorter of the clk_link and clk_fab periods, 909 ps in both grades. In the
+1.1 GHz grade clk_link and clk_fab can run at the same frequency.
 
 The AXI ports are timed against ``clk_cfg_out`` at its pin, because the AXI
 master runs on the forwarded clock. The divider keeps running through any
@@ -786,7 +793,8 @@ clk_link chain. ``clear_pending``, ``clear_request``, ``clear_sent`` and
 so they stay off like the other flops with a clear. The STATUS[6] register
 of release 1.3 is a spare flop and stays off the chains as well (see
 *Release 1.3 metal-only ECO*), so the chains of release 1.2 stand
-unchanged. The clk_cfg divider register is a plain flop
+unchanged. From release 2.0 it is an ordinary register of the RTL with a
+synchronous clear, and it joins the clk_cfg chain. The clk_cfg divider register is a plain flop
 and sits on a clk_link chain. In scan mode clk_cfg takes clk_link through the
 select, so the register drives no clock while the chains shift or capture. A
 scan-shift simulation through every chain is one of the project's own checks.
@@ -964,8 +972,8 @@ from unknown register contents at power-up.
 From release 1.2 the project's own checks on the layout also cover the
 revision field and the spares. ``make revision-check`` checks that each
 revision net has one driver of its pair and at least one load, and reads ID
-at gate level as built (0x5456_0102) and with bit 0 moved to its tie-high
-cell (0x5456_0103). ``make spare-check`` measures the spare count, the area
+at gate level as built (0x5456_0102; 0x5456_0200 from release 2.0) and with
+bit 0 moved to its tie-high cell (0x5456_0103; 0x5456_0201). ``make spare-check`` measures the spare count, the area
 share and both distances on the routed layout, and checks the ties, the open
 outputs and that no spare is on a chain.
 
@@ -1000,8 +1008,9 @@ interface* and not from the RTL patch:
 The sign-off run plants three faults in the new bit's logic (a clear on
 data bit 5, a set by accepted RESERVE writes, and a clear by a bit-6 write to
 any register), since the mutant draw does not reach it, and each must fail
-the bench. ``make eco-bench-bad`` runs the patched bench on the release 1.2
-RTL, which must fail on the ID and on STATUS[6]. On the release 1.3 layout,
+the bench. In release 1.3 ``make eco-bench-bad`` ran the patched bench on the
+release 1.2 RTL, which failed on the ID and on STATUS[6]. From release 2.0
+the bench and the faults run on the RTL itself. On the release 1.3 layout,
 ``make revision-check`` reads ID 0x5456_0103 as built and 0x5456_0102 with
 bit 0 moved back, and ``make spare-check`` requires the used spares to be
 those that the spare map lists up to release 1.3.
@@ -1599,6 +1608,9 @@ release 1.0.
 Release 1.3 leaves the RTL and scripts of release 1.2 as they are. Its RTL
 and bench changes are patches in ``eco/``, which make applies to a copy, and
 the layout change is the metal-only ECO stage.
+
+Release 2.0 is a new die, so its RTL takes release 1.3's patches, and ID
+reads 0x5456_0200. Releases 1.2 and 1.3 build from commit ``f37d8e8``.
 
 At freeze the synthesized design has 46,622 cells, 10,601 registers and
 6,450 um2 of standard cells, against the 6,300 um2 estimated above, and
