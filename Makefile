@@ -27,7 +27,7 @@ FLOW_SDC ?= constraints/flow.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 STAMPS := $(PD_DIR)/stamps
 
-.PHONY: all synth floorplan pdn scan place cts route eco gds image image-final doc-picture check-floorplan \
+.PHONY: all synth floorplan pdn scan place cts groute route eco gds image image-final doc-picture check-floorplan \
   check-floorplan-bad ci-flow ci early signoff signoff-own clean-pd FORCE
 
 all: place image check-floorplan
@@ -46,8 +46,9 @@ PLACE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/3_scan.odb flow/place.tcl flow/spares
   flow/scan_stitch.tcl flow/place_report.tcl flow/report_timing.tcl scripts/spare_check.py scripts/spare_layout.py
 CTS_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/4_place.odb flow/cts.tcl flow/report_timing.tcl \
   flow/port_buffers.tcl $(PNR_HOOKS)
-ROUTE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/4_cts.odb flow/route.tcl flow/route_headroom.tcl flow/report_timing.tcl \
-  $(PNR_HOOKS)
+GROUTE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/4_cts.odb flow/groute.tcl flow/report_timing.tcl $(PNR_HOOKS)
+ROUTE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/5_groute.odb $(PD_DIR)/reports/groute_summary.txt flow/route.tcl \
+  flow/route_headroom.tcl flow/report_timing.tcl $(PNR_HOOKS)
 ECO_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/5_route.odb flow/eco.tcl flow/report_timing.tcl \
   flow/port_buffers.tcl $(PNR_HOOKS)
 
@@ -61,6 +62,7 @@ $(STAMPS)/pdn.sha256: $(PDN_INPUTS)
 $(STAMPS)/scan.sha256: $(SCAN_INPUTS)
 $(STAMPS)/place.sha256: $(PLACE_INPUTS)
 $(STAMPS)/cts.sha256: $(CTS_INPUTS)
+$(STAMPS)/groute.sha256: $(GROUTE_INPUTS)
 $(STAMPS)/route.sha256: $(ROUTE_INPUTS)
 $(STAMPS)/eco.sha256: $(ECO_INPUTS)
 
@@ -80,6 +82,9 @@ $(PD_DIR)/4_place.odb $(PD_DIR)/placed.def $(PD_DIR)/placed.v &: $(STAMPS)/place
 
 $(PD_DIR)/4_cts.odb: $(STAMPS)/cts.sha256
 	$(call pnr_stage,cts)
+
+$(PD_DIR)/5_groute.odb $(PD_DIR)/groute.def $(PD_DIR)/reports/groute_summary.txt &: $(STAMPS)/groute.sha256
+	$(call pnr_stage,groute)
 
 $(PD_DIR)/5_route.odb $(PD_DIR)/final.def $(PD_DIR)/final.v &: $(STAMPS)/route.sha256
 	$(call pnr_stage,route)
@@ -113,6 +118,7 @@ pdn: $(PD_DIR)/2_pdn.odb
 scan: $(PD_DIR)/3_scan.odb
 place: $(PD_DIR)/4_place.odb
 cts: $(PD_DIR)/4_cts.odb
+groute: $(PD_DIR)/5_groute.odb
 route: $(PD_DIR)/5_route.odb
 eco: $(PD_DIR)/6_eco.odb
 gds: $(PD_DIR)/final.gds

@@ -1,8 +1,8 @@
-# Routing: global route and its congestion, detailed route, filler cells
+# Routing: floor check on the global routes, detailed route, filler cells
 
 set ::clock_tree_built 1
 set flow_corners {slow fast}
-set load_from 4_cts.odb
+set load_from 5_groute.odb
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report_timing.tcl]
 
@@ -10,44 +10,19 @@ set report_dir [file join $build_dir reports]
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $cts(wire_layer)
 set_routing_layers -signal $route_layers -clock $clock_layers
-set_global_routing_layer_adjustment $route_layers $route(layer_adjustment)
 
-# Global route
-utl::teeStringBegin
-global_route -allow_congestion -verbose -congestion_report_file [file join $report_dir route_congestion.rpt]
-lassign [route_overflow [utl::teeStringEnd]] overflow overflow_h overflow_v
-puts "route: global route overflow $overflow (H $overflow_h, V $overflow_v)"
-estimate_parasitics -global_routing
-slack_table groute [file join $report_dir groute_slack.txt]
-
-# Repair on the global routes
-# It runs on every build, not only after a miss, because the setup margin that it adds here
-# carries through to the extracted wires.
-set setup_wns [worst_slack -max]
-set hold_wns [worst_slack -min]
-puts [format "route: at global route setup %.1f ps, hold %.1f ps" $setup_wns $hold_wns]
-set tool_options {}
-if {[info procs ::tool_groute_setup_options] ne ""} {
-  set tool_options [::tool_groute_setup_options]
-}
-global_route -start_incremental
-repair_design -max_utilization $cts(max_utilization)
-repair_timing -setup -setup_margin $cts(setup_margin) -max_utilization $cts(max_utilization) \
-  {*}$tool_options
-repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $cts(max_utilization)
-detailed_placement
-utl::teeStringBegin
-global_route -end_incremental -congestion_report_file [file join $report_dir route_congestion.rpt]
-set incremental_log [utl::teeStringEnd]
-if {[regexp {Total\s+\d+\s+\d+\s+[\d.]+%} $incremental_log]} {
-  lassign [route_overflow $incremental_log] overflow overflow_h overflow_v
-  puts "route: global route overflow after repair $overflow (H $overflow_h, V $overflow_v)"
+# Floor check
+# Overflow comes from the global route stage's summary; timing is taken again on the saved routes.
+set channel [open [file join $report_dir groute_summary.txt]]
+set groute_summary [read $channel]
+close $channel
+if {![regexp -line {^overflow (\d+) (\d+) (\d+)$} $groute_summary -> overflow overflow_h overflow_v]} {
+  error "route: no overflow in the global route summary"
 }
 estimate_parasitics -global_routing
-slack_table grepair [file join $report_dir groute_repair_slack.txt]
 set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
-puts [format "route: after repair at global route setup %.1f ps, hold %.1f ps" $setup_wns $hold_wns]
+puts [format "route: on the global routes overflow %d, setup %.1f ps, hold %.1f ps" $overflow $setup_wns $hold_wns]
 
 # Detailed routing starts only on a clean global route with timing nearly met.
 if {$overflow > $route(overflow_max)} {
@@ -56,7 +31,6 @@ if {$overflow > $route(overflow_max)} {
 if {$setup_wns < $route(setup_floor) || $hold_wns < $route(hold_floor)} {
   error [format "route: timing too far off at global route (setup %.1f ps, hold %.1f ps)" $setup_wns $hold_wns]
 }
-write_db [file join $build_dir 5_groute.odb]
 
 # Detailed route
 set drc_report [file join $report_dir route_drc.rpt]
