@@ -41,4 +41,7 @@ set scan_chain_clocks {clk_fab clk_link clk_link clk_link clk_link clk_link clk_
 set scan_port_delay 2000
 source $constraints_dir/scan_ports.sdc
 
+# The crossings keep the bound they have in functional mode, the 909 ps fabric period, because the
+# shift clocks set no crossing_bound of their own.
+set crossing_bound 909
 source $constraints_dir/crossings.sdc
