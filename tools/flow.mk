@@ -21,6 +21,16 @@ define pnr_stage
 	@grep -hE "^(floorplan|pins|scan|spares|place|cts|route|eco):" $(PD_DIR)/logs/$(1).log || true
 endef
 
+# A session on a saved stage: $(call pnr_session,SCRIPT,LOG,VARIABLES,PREFIX) runs SCRIPT with the
+# VARIABLES (NAME=VALUE ...) in its environment and shows its lines that begin with PREFIX.
+define pnr_session
+	@mkdir -p $(dir $(2))
+	$(3) FLOW_HOME=$(FLOW_HOME) PD_DIR=$(PD_DIR) FLOW_HOOKS=$(PNR_HOOKS) \
+	  taskset -c $(PNR_CPUS) $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit -log $(2) $(1) \
+	  > /dev/null 2>&1 || { grep -E "Error|ERROR" $(2) | tail -n 20; exit 1; }
+	@grep -h "^$(4)" $(2) || true
+endef
+
 # Picture of a DEF: $(call layout_image,DEF,PNG)
 define layout_image
 	@mkdir -p $(PD_DIR)/logs $(PD_DIR)/.xdg && chmod 700 $(PD_DIR)/.xdg
