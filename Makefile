@@ -267,6 +267,27 @@ views-check-bad: $(VIEWS)
 	  $(VIEWS_CHECK_DIR)/bad/shift_removal/trevally_vcs_shift_ff.lib rst_link_n removal_rising 20
 	$(call views_check_bad,shift_removal,FF,shift,FAIL shift FF rst_link_n removal:)
 
+# Timing trial on the global-routed layout
+# Setup at SS and hold at FF in both modes, one corner and mode a session, and setup at SS for the
+# 1.0 GHz grade on the same database. The hold sessions also repair hold in a copy that is not saved.
+TRIAL_DIR := $(PD_DIR)/trial
+.PHONY: trial-report trial-picture
+trial-report: $(PD_DIR)/5_groute.odb
+	@rm -rf $(TRIAL_DIR)
+	$(call trial_session,ss_func,slow,func,909)
+	$(call trial_session,ff_func,fast,func,909)
+	$(call trial_session,ss_shift,slow,shift,909)
+	$(call trial_session,ff_shift,fast,shift,909)
+	$(call trial_session,ss_func_1000,slow,func,1000)
+
+# $(call trial_session,LABEL,CORNER,MODE,LINK_PERIOD_PS)
+trial_session = $(call pnr_session,flow/trial_report.tcl,$(TRIAL_DIR)/$(1).log,TRIAL_LABEL=$(1) \
+  TRIAL_CORNER=$(2) TRIAL_MODE=$(3) LINK_PERIOD_PS=$(4) TRIAL_DIR=$(TRIAL_DIR),trial:)
+
+# The picture of the trial's layout at global route, committed with its run record
+trial-picture: $(PD_DIR)/5_groute.odb $(PD_DIR)/groute.def flow/image.tcl flow/settings.tcl
+	$(call layout_image,$(PD_DIR)/groute.def,runs/trial-1.png)
+
 # Picture and floorplan checks
 $(PD_DIR)/layout.png: $(PD_DIR)/placed.def flow/image.tcl flow/settings.tcl
 	$(call layout_image,$<,$@)
