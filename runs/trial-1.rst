@@ -243,7 +243,19 @@ The split stages
 The routing stage ran once from this ``5_groute.odb`` at ``b74026d`` to check the split: it read
 the floor check's figures (overflow 0, setup +25.3 ps and hold +9.8 ps on the saved routes), left
 0 router violations and gave +29.0 ps of setup and +8.8 ps of hold on extracted wires, with no
-overflow with 5% or 10% of the tracks held back. That is the flow's figure, not sign-off's.
+overflow with 5% or 10% of the tracks held back. Sign-off's slack check then ran on that routed
+DEF (``make route`` only, without the timing ECO stage) at ``c6f20f3``, in a folder of its own::
+
+    taskset -c 0-7 signoff run signoff/trevally_vcs_1100.toml --only slack -j 8 --out build/signoff/trial1_slack
+    PASS  slack        48 of 48 items passed, 228 s
+    figures: period_ns=0.909 setup_slack_ns=0.035411 hold_slack_ns=0.008686
+
+Its worst setup end at SS is the credit input (``phy_credit[13]``, +35.4 ps), then the TX output
+(``phy_tx_flit[374]``, +61.5 ps), and its worst hold end at FF is ``head_info[13][2]`` into
+``second_info[12][4]``/SI (+8.7 ps, the same in both modes). Shift mode has +584.7 ps of setup at
+SS. So once routed and extracted the inner classes gain more than the port classes, and the
+credit input is the block's worst path. The run also read the shift constraints of ``7b00c27``
+without an error. It is a partial run and signs nothing off.
 
 Found on the way
 ----------------
@@ -260,9 +272,9 @@ shift mode to the functional 909 ps.
 Not run or not checked
 ----------------------
 
-- No sign-off run, no extraction and no detailed routing but the check of the split, so no
-  figure here is sign-off's. The SRAM figures rest on the macros' typical view with its 10%
-  derate and are estimates.
+- Only sign-off's slack check ran, on the routed check layout without its timing ECO stage;
+  every other figure is the flow's timer on global routes. The SRAM figures rest on the macros'
+  typical view with its 10% derate and are estimates.
 - The report's classes are rules on register names and ports. The boundary between the grant loop
   and the enqueue is one of them: the worst enqueue path is the list advance on a grant, but it
   starts at ``head_entry``, which the grant loop's eligibility set leaves out.
