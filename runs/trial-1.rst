@@ -266,8 +266,9 @@ only the functional clocks set, and the first shift session stopped with::
     Error: shift.sdc, 44 can't read "crossing_bound": no such variable
 
 Sign-off reads ``shift.sdc`` alone in each of its shift sessions, in both grades, and so do the
-shift views, so all of them would have stopped the same way. Commit ``7b00c27`` sets the bound in
-shift mode to the functional 909 ps.
+shift views, so we expect all of them to stop the same way at ``85042ea`` (not run there). Commit
+``7b00c27`` sets the bound in shift mode to the functional 909 ps, and sign-off's slack check read
+it.
 
 Not run or not checked
 ----------------------
