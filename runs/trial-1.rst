@@ -170,16 +170,16 @@ crossing bound (+576.7 ps) and every other class has over 2.4 ns.
 
 None of the classes needs a change at the ports to close at 909 ps. The two port classes are the
 tightest by their window: the input credit has +35.8 ps of setup and +7.7 ps of hold, and the TX
-output +39.7 ps and +25.0 ps, so a clock offset on either register moves slack from one side to
-the other rather than adding it. An earlier TX register clock would give tx_out setup and cost hold at
+output +39.7 ps and +25.0 ps, so a clock offset on either register moves slack from one side to the
+other rather than adding it. An earlier TX register clock would give tx_out setup and cost hold at
 FF on ``phy_tx_*`` and on the 638 scan paths from the TX register into the bypass registers in
-shift mode, whose worst has +13.7 ps at FF (a query on the same database outside the report). A later credit input clock would cost hold on ``phy_credit``, which
-already carries three hold buffers. Margin on the inner classes would come from the RTL without a
-change at the ports: a registered held-not-zero flag in ``u_fab_credit``, a prefetched third entry
-for the list advance in ``u_enqueue``, and idle counts with their grant-adjusted values ready
-ahead of the pick in ``u_credit_mgr``. Vt has room (10.3% of cells are SLVT against 25%), but the
-enqueue and grant paths are mostly SLVT already, and only fab_logic and credit_mgr have LVT and
-RVT adders to swap.
+shift mode, whose worst has +13.7 ps at FF (a query on the same database outside the report). A
+later credit input clock would cost hold on ``phy_credit``, which already carries three hold
+buffers. Margin on the inner classes would come from the RTL without a change at the ports: a
+registered held-not-zero flag in ``u_fab_credit``, a prefetched third entry for the list advance in
+``u_enqueue``, and idle counts with their grant-adjusted values ready ahead of the pick in
+``u_credit_mgr``. Vt has room (10.3% of cells are SLVT against 25%), but the enqueue and grant
+paths are mostly SLVT already, and only fab_logic and credit_mgr have LVT and RVT adders to swap.
 
 Hold at FF
 ----------
