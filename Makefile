@@ -27,7 +27,7 @@ FLOW_SDC ?= constraints/flow.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 STAMPS := $(PD_DIR)/stamps
 
-.PHONY: all synth floorplan pdn scan place cts route eco gds image image-final doc-picture check-floorplan \
+.PHONY: all synth floorplan pdn scan place cts groute route eco gds image image-final doc-picture check-floorplan \
   check-floorplan-bad ci-flow ci early signoff signoff-own clean-pd FORCE
 
 all: place image check-floorplan
@@ -46,8 +46,9 @@ PLACE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/3_scan.odb flow/place.tcl flow/spares
   flow/scan_stitch.tcl flow/place_report.tcl flow/report_timing.tcl scripts/spare_check.py scripts/spare_layout.py
 CTS_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/4_place.odb flow/cts.tcl flow/report_timing.tcl \
   flow/port_buffers.tcl $(PNR_HOOKS)
-ROUTE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/4_cts.odb flow/route.tcl flow/route_headroom.tcl flow/report_timing.tcl \
-  $(PNR_HOOKS)
+GROUTE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/4_cts.odb flow/groute.tcl flow/report_timing.tcl $(PNR_HOOKS)
+ROUTE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/5_groute.odb $(PD_DIR)/reports/groute_summary.txt flow/route.tcl \
+  flow/route_headroom.tcl flow/report_timing.tcl $(PNR_HOOKS)
 ECO_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/5_route.odb flow/eco.tcl flow/report_timing.tcl \
   flow/port_buffers.tcl $(PNR_HOOKS)
 
@@ -61,6 +62,7 @@ $(STAMPS)/pdn.sha256: $(PDN_INPUTS)
 $(STAMPS)/scan.sha256: $(SCAN_INPUTS)
 $(STAMPS)/place.sha256: $(PLACE_INPUTS)
 $(STAMPS)/cts.sha256: $(CTS_INPUTS)
+$(STAMPS)/groute.sha256: $(GROUTE_INPUTS)
 $(STAMPS)/route.sha256: $(ROUTE_INPUTS)
 $(STAMPS)/eco.sha256: $(ECO_INPUTS)
 
@@ -80,6 +82,9 @@ $(PD_DIR)/4_place.odb $(PD_DIR)/placed.def $(PD_DIR)/placed.v &: $(STAMPS)/place
 
 $(PD_DIR)/4_cts.odb: $(STAMPS)/cts.sha256
 	$(call pnr_stage,cts)
+
+$(PD_DIR)/5_groute.odb $(PD_DIR)/groute.def $(PD_DIR)/reports/groute_summary.txt &: $(STAMPS)/groute.sha256
+	$(call pnr_stage,groute)
 
 $(PD_DIR)/5_route.odb $(PD_DIR)/final.def $(PD_DIR)/final.v &: $(STAMPS)/route.sha256
 	$(call pnr_stage,route)
@@ -113,6 +118,7 @@ pdn: $(PD_DIR)/2_pdn.odb
 scan: $(PD_DIR)/3_scan.odb
 place: $(PD_DIR)/4_place.odb
 cts: $(PD_DIR)/4_cts.odb
+groute: $(PD_DIR)/5_groute.odb
 route: $(PD_DIR)/5_route.odb
 eco: $(PD_DIR)/6_eco.odb
 gds: $(PD_DIR)/final.gds
@@ -260,6 +266,29 @@ views-check-bad: $(VIEWS)
 	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/trevally_vcs_shift_ff.lib \
 	  $(VIEWS_CHECK_DIR)/bad/shift_removal/trevally_vcs_shift_ff.lib rst_link_n removal_rising 20
 	$(call views_check_bad,shift_removal,FF,shift,FAIL shift FF rst_link_n removal:)
+
+# Timing trial on the global-routed layout
+# Setup at SS and hold at FF in both modes, one corner and mode a session, and setup at SS for the
+# 1.0 GHz grade on the same database. The hold sessions also repair hold in a copy that is not saved.
+TRIAL_DIR := $(PD_DIR)/trial
+.PHONY: trial-report trial-picture
+trial-report: $(PD_DIR)/5_groute.odb
+	@rm -rf $(TRIAL_DIR)
+	$(call trial_session,ss_func,slow,func,909)
+	$(call trial_session,ff_func,fast,func,909)
+	$(call trial_session,ss_shift,slow,shift,909)
+	$(call trial_session,ff_shift,fast,shift,909)
+	$(call trial_session,ss_func_1000,slow,func,1000)
+
+# $(call trial_session,LABEL,CORNER,MODE,LINK_PERIOD_PS)
+trial_session = $(call pnr_session,flow/trial_report.tcl,$(TRIAL_DIR)/$(1).log,TRIAL_LABEL=$(1) \
+  TRIAL_CORNER=$(2) TRIAL_MODE=$(3) LINK_PERIOD_PS=$(4) TRIAL_DIR=$(TRIAL_DIR),trial:)
+
+# The picture of the trial's layout at global route, committed with its run record, drawn like the
+# README's with the spare groups and the revision field marked
+trial-picture: $(PD_DIR)/5_groute.odb $(PD_DIR)/groute.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $(PD_DIR)/groute.def --settings flow/settings.tcl \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --width 360 --out runs/trial-1.png
 
 # Picture and floorplan checks
 $(PD_DIR)/layout.png: $(PD_DIR)/placed.def flow/image.tcl flow/settings.tcl
