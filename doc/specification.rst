@@ -1587,6 +1587,262 @@ where RVT misses, and the count is checked against 25% after each placement.
 All timing and power figures that include the macros are estimates until a
 corner-accurate macro model exists.
 
+Release 2.0, the 1.1 GHz speed grade
+------------------------------------
+
+Release 2.0 is a new base-layer die that runs clk_link at 1.1 GHz and also
+serves the 1.0 GHz grade. Its function is release 1.3's, and ID reads
+0x5456_0200. The outline, the pins and their order are release 1.0's, so the
+LEF stays the same, and the spare cells and the revision field are placed as
+in release 1.2. Every other target of the requirements stands. The die is
+signed off under the limits of both grades, and nothing visible at the ports
+changes between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Figure
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+     - Note
+   * - clk_link
+     - 1000 ps
+     - 909 ps
+     - PHY lanes at 32 and 35.2 Gb/s
+   * - clk_cfg, clk_cfg_out
+     - 2000 ps
+     - 1818 ps
+     - clk_link divided by two
+   * - clk_fab
+     - 909 ps
+     - 909 ps
+     - 0.8 to 1.1 GHz under DVFS, timed at 1.1 GHz
+   * - setup uncertainty
+     - 30, 27.3, 60 ps
+     - 27.3, 27.3, 54.6 ps
+     - 3% of clk_link, clk_fab and clk_cfg, rounded up to 0.1 ps
+   * - crossing and reset bounds
+     - 909 ps
+     - 909 ps
+     - the shorter of clk_link and clk_fab
+   * - port budgets
+     - the same in ns
+     - the same in ns
+     - PHY 650 ps, fabric 400 and 450 ps, AXI 1.0 ns
+
+The constraints read the link period once, in ``constraints/grade.sdc``
+(909 ps, or ``LINK_PERIOD_PS``), and derive the rest from it.
+
+Budgets at 909 ps
+~~~~~~~~~~~~~~~~~
+
+The port budgets are fixed in nanoseconds by the PHY adapter's serializer
+retiming, so the faster clock takes its time from the logic at the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Budget
+     - Derivation
+     - Figure
+   * - east ports
+     - 909 - 650 - 27.3
+     - 231.7 ps each way (320 ps at 1.0 GHz)
+   * - west ports
+     - in 909 - 400 - 27.3, out 909 - 450 - 27.3
+     - 481.7 ps in, 431.7 ps out (unchanged)
+   * - north ports
+     - 1818 - 1000 - 54.6, against ``clk_cfg_out``
+     - 763.4 ps each way (940 ps)
+   * - queue read to TX
+     - 909 - 27.3 - 240 (read data) - mux, wire and setup
+     - about 540 ps spare (estimate)
+   * - credit loop
+     - the link pipeline, both end cycles counted
+     - 6 cycles, 5.45 ns
+   * - one-cycle loops
+     - 909 - 27.3, less the flop's clock to output and setup
+     - about 800 ps of logic and wire
+
+The credit-to-flit bound and the throughput target are counted in link
+cycles, so the pipeline keeps its stages and the GPU sizes its buffer on the
+same 6 cycles. With equal link and fabric frequencies the ingress must still
+move one flit per link cycle, since the fabric can offer one in every clk_fab
+cycle.
+
+Timing trial
+~~~~~~~~~~~~
+
+Run trial-1 built the folded RTL through global route at 909 ps with the
+floorplan and scripts of release 1.2, scan, clock gates, OCV and uncertainty
+in, and nothing changed for speed. No end fails. The table gives the worst
+setup slack of each class at SS in functional mode on the global routes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - Class
+     - 909 ps
+     - 1000 ps
+     - What binds
+   * - fabric counters (clk_fab)
+     - +25.3
+     - +25.3
+     - held-not-zero flags select the spend into a ripple of seven full
+       adders of the owed count; the capture flop is clocked 29 ps early
+   * - enqueue list advance
+     - +28.9
+     - +117.2
+     - entry compare and a 128-way select with two large fan-outs, 23 of
+       25 cells already SLVT
+   * - grant loop
+     - +31.1
+     - +119.4
+     - eligibility, priority after the last grant and the idle-credit
+       update, 20 of 24 cells SLVT; the grant register itself has +71.9
+   * - PHY credit inputs
+     - +35.8
+     - +124.1
+     - 650 ps input delay, three hold buffers (101 ps at SS), port buffer
+   * - TX outputs
+     - +39.7
+     - +128.0
+     - clock to output 75 ps, port buffer 41 ps, one hold buffer 50.5 ps
+   * - credit manager, reallocation
+     - +42.7
+     - +131.0
+     - the ratio product, full adders in LVT
+   * - configuration to and from clk_link
+     - +51.2
+     - +139.5
+     - clk_cfg reset synchronizer to the pool size
+   * - queue read through the bypass mux
+     - +201.5
+     - +289.8
+     - bypass select to 516 mux inputs; the read data has +507.1
+   * - configuration at 1818 ps
+     - +415.1
+     - +591.7
+     - AXI address register to the pending settings
+   * - crossing bounds
+     - +576.7
+     - +576.7
+     - clear mask to the error bits, against 909 ps
+
+Hold at FF is +7.7 ps in functional mode and +7.1 ps in shift mode, both on
+``phy_credit[3]``. The 5,281 hold buffers take 5.13% of the standard-cell
+area, and a repair to the flow's 10 ps margin would add about 142 more. SLVT
+cells are 10.3% of the cells. Skew at SS is 35.5, 22.5 and 2.6 ps for
+clk_link, clk_fab and clk_cfg, and insertion delay 273.7, 168.8 and
+372.7 ps, within every target. The same layout, routed, passed sign-off's
+slack check with +35.4 ps of setup and +8.7 ps of hold, which is not a
+sign-off of the block.
+
+Plan by class
+~~~~~~~~~~~~~
+
+No class needs a change at the ports to close at 909 ps, and none needs one
+now. The block meets the grade with the scripts of release 1.2, so the next
+release keeps them and closes with sign-off's whole run in both grades. The
+margins are thin (25 to 43 ps on the six tightest classes), so each class has
+a planned fix, in the order in which it is to be tried if a later netlist or
+sign-off's extraction takes the margin away.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Class
+     - Fix and where it belongs
+     - Expected gain
+   * - fabric counters
+     - Vt first: the seven full adders of the owed count and the flag
+       gates are RVT and LVT, and SLVT has room under its 25% budget. Then
+       the RTL: a registered held-not-zero flag for each VC, written with
+       the counts, takes the flag gates out of the cycle without changing
+       a port's cycle. The early capture leaf is the tree's, and an offset
+       there would cost hold at FF.
+     - an estimated 60 to 100 ps from Vt (the seven adders spend about
+       320 ps, and a full adder's carry is 20 to 40% faster in SLVT than in
+       LVT and RVT, see the record of run trial-1), and the flag gates'
+       share of the path from the flag register
+   * - enqueue list advance
+     - the RTL, since the path is almost all SLVT: keep the entry after
+       the second (the third) ready in a register, so that an advance on a
+       grant selects among registers instead of reading the 128-entry
+       table in the same cycle. The queue's order and the pipeline's
+       cycles stay the same.
+     - most of the select's stages, an estimated 100 to 200 ps of the
+       path's 697 ps of cells
+   * - grant loop
+     - the RTL: the credit manager computes the idle counts after the
+       granted VC's update ahead of the pick, and the pick selects among
+       them, which leaves the grant register and the credit-to-flit bound
+       as they are. Placement: the arbiter and the credit manager's idle
+       counters sit together already.
+     - the idle-credit update's stages after the pick, an estimated 100 ps
+   * - PHY credit inputs
+     - none in logic, since the path is the input delay, three hold
+       buffers and the port buffer. Its window is fixed by the port:
+       setup +35.8 ps at SS against hold +7.7 ps at FF. A later clock on
+       the credit input register would move setup to hold one for one, so
+       no offset is planned. If the margin goes, the hold buffers are
+       resized (one larger delay cell in place of three buffers) at the
+       ECO stage.
+     - part of the 101 ps of hold buffers at SS, an estimate
+   * - TX outputs
+     - the hold buffer on the output path is the first to go: the output
+       has +25.0 ps of hold at FF, so the ECO stage's hold margin can let
+       most paths keep a single port buffer. An earlier TX register clock,
+       inside the 120 ps window, is the second step: every ps costs one of
+       the 25.0 ps of output hold at FF and of the 13.7 ps of the shift
+       paths from the TX register into the bypass registers, so at most
+       about 10 ps is available without new hold buffers.
+     - up to the hold buffer's 50.5 ps, and about 10 ps from an offset
+   * - credit manager, reallocation
+     - Vt: the full adders of the ratio product are LVT, and SLVT has room.
+       The RTL is left as it is, because the move's cycle after the epoch
+       tick is specified, and a register in the product would move it.
+     - an estimated 20 to 40 ps, a fifth of the adders' delay
+   * - configuration to clk_link
+     - none needed; a multicycle path is not planned, because the pool
+       size loads only while its consumer is held, and a proof of that
+       would be the cost
+     - none
+   * - queue read, configuration, crossings
+     - none
+     - none
+
+A class that could not close at 909 ps without a change visible at the
+ports would be one whose path is all port budget. Only the two PHY classes
+come close: 650 ps of the 909 ps period belong to the PHY adapter, and what
+is left (231.7 ps) holds a register, a port buffer and the hold repair that
+the 0 ps minimum delay calls for. Both fit, with +35.8 and +39.7 ps, so the
+ports keep their cycles, budgets and registers.
+
+What else the grade needs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Hold in shift mode at 200 MHz is unchanged by the grade, and hold at FF
+  uses the same margins, so the hold-buffer budget (10%) has room.
+- The skew schedule is made again at 909 ps. No offset is planned (see
+  above).
+- The spare cells are placed by the release 1.2 script on the new netlist:
+  59 control and 11 datapath groups in run trial-1, 2.37% of the
+  standard-cell area at the start of placement against the 2.5% ceiling,
+  with the worst register 13.8 um from a spare flop. A new spare map and
+  base-layer digest are written from the routed release 2.0 layout, with no
+  spare used.
+- The outline and pins are held by ``make check-pins`` and the views check
+  against release 1.0's tables, as in release 1.2.
+- The 1.0 GHz grade is signed off from ``signoff/trevally_vcs.toml``, which
+  gives ``LINK_PERIOD_PS`` = 1000 to the constraints. The design file gives
+  sign-off one clock period for the bench, 0.909 ns, so that grade's
+  configuration needs its own design file with 1.0 ns before its run.
+
 RTL freeze
 ----------
 

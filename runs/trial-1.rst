@@ -238,6 +238,21 @@ The picture is the trial's placement at global route (``make trial-picture``), d
 ``groute.def`` like the README's: macros dark grey, standard cells light grey, the 59 control
 spare groups red, the 11 datapath groups blue and the revision field green.
 
+Vt of a full adder
+------------------
+
+The plan's Vt estimates rest on one measurement outside the report: a full adder driving an
+inverter, timed alone in OpenSTA with the kit's SS Liberty of each Vt, a 30 ps input slew and a
+1 fF load, from CI to the inverter's output through CON::
+
+    FAx1 and INVx1, RVT   33.2 + 22.5 = 55.7 ps
+    FAx1 and INVx1, LVT   26.9 + 14.9 = 41.7 ps (rounded as printed)
+    FAx1 and INVx1, SLVT  22.7 + 10.8 = 33.5 ps
+
+With the inverter SLVT takes 20% off LVT's delay and 40% off RVT's, and on the carry alone 16% and
+32%. Loads in the block are
+larger than 1 fF, so the figures are only the ratio between the Vts.
+
 The split stages
 ----------------
 
