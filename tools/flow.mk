@@ -67,8 +67,8 @@ define pnr_views
 	@grep -h "^views:" $(VIEWS_PD_DIR)/logs/views_$(1).log
 endef
 
-# The metal-only ECO stage: $(call pnr_eco_stage,NAME) runs flow/NAME.tcl on the routed release 1.2
-# layout and writes into the ECO's folder.
+# The metal-only ECO stage: $(call pnr_eco_stage,NAME) runs flow/NAME.tcl on the routed base layout
+# and writes into the ECO's folder.
 define pnr_eco_stage
 	@mkdir -p $(ECO_PD_DIR)/logs
 	FLOW_HOME=$(FLOW_HOME) PD_DIR=$(ECO_PD_DIR) ECO_START=$(abspath $(PD_DIR)/6_eco.odb) \

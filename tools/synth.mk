@@ -22,7 +22,7 @@ $(SYNTH_DIR)/trevally_vcs.v: $(SYNTH_DIR)/inputs.sha256
 synth-netlist: $(SYNTH_DIR)/trevally_vcs.v
 synth-inputs:
 
-# Release 1.3's patched copy, with the same script and constraints
+# A metal-only revision's patched copy, with the same script and constraints
 eco_rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 
 $(ECO_SYNTH_DIR)/inputs.sha256: eco-synth-inputs $(ECO_SRC)/design.json
