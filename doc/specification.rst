@@ -1738,8 +1738,10 @@ area, and a repair to the flow's 10 ps margin would add about 142 more. SLVT
 cells are 10.3% of the cells. Skew at SS is 35.5, 22.5 and 2.6 ps for
 clk_link, clk_fab and clk_cfg, and insertion delay 273.7, 168.8 and
 372.7 ps, within every target. The same layout, routed, passed sign-off's
-slack check with +35.4 ps of setup and +8.7 ps of hold, which is not a
-sign-off of the block.
+slack check with +35.4 ps of setup and +8.7 ps of hold. Run trial-2 took it
+on through the timing ECO stage, and sign-off's slack, clock and electrical
+checks passed with +33.5 ps of setup at SS on the PHY credit input and
++9.4 ps of hold at FF. Neither is a sign-off of the block.
 
 Plan by class
 ~~~~~~~~~~~~~
