@@ -4,9 +4,11 @@ PD_DIR ?= $(BUILD)/pd
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 # The head is release 2.0, the 1.1 GHz speed grade (clk_link at 909 ps). The same die is signed off
-# for the 1.0 GHz grade by signoff/trevally_vcs.toml.
+# for the 1.0 GHz grade by signoff/trevally_vcs_1000.toml, whose design file make writes.
 SIGNOFF_CONFIG := signoff/trevally_vcs_1100.toml
 SIGNOFF_NAME := trevally_vcs_1100
+SIGNOFF_1000_CONFIG := signoff/trevally_vcs_1000.toml
+GRADE_1000_DESIGN := $(BUILD)/grade_1000/design.json
 # A metal-only revision of release 2.0 (2.x) gives its patches, change and release in eco/revision.mk;
 # the head has none. The ECO's folders:
 ECO_DIR := $(BUILD)/eco
@@ -324,6 +326,14 @@ check-floorplan-bad: $(PD_DIR)/placed.def
 	@mkdir -p $(BUILD)/tests
 	python3 tests/cases/flip_column.py $< $(BUILD)/tests/flipped.def
 	$(call must_fail,$(call layout_check,scripts/check_floorplan.tcl,$(BUILD)/tests/flipped.def),$(BUILD)/tests/flipped.log,FAIL,check_floorplan passed a flipped column)
+
+# The 1.0 GHz grade's design file: design.json with clk_link at 1.0 ns, so that sign-off's bench
+# runs at that grade's period
+.PHONY: grade-1000-design
+grade-1000-design: $(GRADE_1000_DESIGN)
+$(GRADE_1000_DESIGN): design.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py design.json --link-period-ns 1.0 --out $@
 
 # Continuous integration
 ci-flow: $(PD_DIR)/placed.def

@@ -562,3 +562,137 @@ on.
      - minor
      - The plan gives the 56 ps that the path report measures
      - ``eco_metal_paths.rpt`` of the stage
+
+Release 2.0 is the 1.1 GHz speed grade on a new die. Its plan (the
+specification's section *Release 2.0, the 1.1 GHz speed grade*, with runs
+trial-1 and trial-2) was reviewed in the same way, with the requirements, the
+interface and the plan only. The review worked the grant loop with grants in
+two cycles running from one VC, the PHY budgets after the queue read, the
+credit-to-flit bound in cycles, equal link and fabric clocks in the ingress,
+hold at FF and in shift mode with early clocks, the spares and the revision
+field, and the outline and pins. It found no serious fault and no failing
+end; the cycle structure holds at 909 ps. The faults were in the plan's
+budget derivations, in the gains it claimed for its fallback fixes, and in
+what it left unplanned for the 1.0 GHz grade and the throughput figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 29 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 54
+     - The budget rows of the release 2.0 plan leave out the clock tree's OCV and, for the east input,
+       the capturing flop's setup. On run trial-1's paths they take 26 to 49 ps, as much as the
+       margins the plan quotes: the grant loop has 752.9 ps for logic and wire, not about 800; the
+       credit input 183.1 ps, not 231.7; the TX output 217.6 ps.
+     - moderate
+     - The budget rows give the OCV and setup terms and what is left on the trial's worst paths
+     - runs trial-1 and trial-2 (sign-off's slack check on the routed layout)
+   * - 55
+     - The enqueue fix (a prefetched third entry) does not work for grants in two cycles running from
+       one VC. With entries A, B, C, D, a grant of A then B makes C the head from a register, but the
+       second entry must become D, the next of C, and its fields must be read, which is two 128-way
+       selects in one cycle, the trial's worst enqueue path today.
+     - moderate
+     - The plan splits the refill over two cycles (next pointer after the grant, fields one cycle
+       later) and asks for the sequence on lists of 1 to 4 entries with an append in a grant cycle;
+       its gain is not claimed
+     - testbench run single_vc (grants every cycle from one VC) and make trial-report, once the RTL
+       changes; not covered yet
+   * - 56
+     - The grant-loop gain of about 100 ps cannot be reached. The idle counts are already selected
+       from precomputed values, what follows the pick is six select cells (216.8 ps), and the class
+       also holds the grant register's own path at +71.9 ps, which the fix leaves as it is.
+     - moderate
+     - The plan tries Vt on the five RVT and LVT select cells first and gives at most 40.8 ps for the
+       class
+     - make trial-report, grant_loop class; testbench runs single_vc and realloc
+   * - 57
+     - The TX-output fallbacks are not derived. The +25.0 ps of hold belongs to an output without a
+       hold buffer, and the shift paths from the TX register into the bypass registers have only 3.7
+       ps above the 10 ps margin, which allows about 6 ps of early offset, not 10.
+     - moderate
+     - The plan gives about 6 ps for an offset and asks for the buffered outputs and offsets of -6 and
+       -10 ps to be timed in both modes before a gain is claimed
+     - not covered yet: a skew-schedule trial of the TX register at -6 and -10 ps with sign-off's
+       slack check
+   * - 58
+     - The credit-input fallback (one delay cell in place of three hold buffers) gains about 16 ps,
+       not part of 101 ps: three BUFx2 give 100.6 ps at SS and 37.2 ps at FF, one HB4xp67 gives the
+       same 37.2 ps at FF for about 84 ps at SS. Repair does not use that cell.
+     - minor
+     - The plan gives about 16 ps and says that the ECO script places the cell
+     - not covered yet: an ECO-stage trial with sign-off's slack check
+   * - 59
+     - The Vt gains do not follow from the trial record: the record gives 16% and 32% on the carry,
+       the plan quoted 20 to 40%, and its credit-manager figure contradicted its own fifth of 338.3
+       ps.
+     - minor
+     - Both gains are restated from the carry figures: about 56 ps for the fabric counters, about 54
+       ps for the ratio product
+     - make trial-report after a Vt swap; not run
+   * - 60
+     - The throughput figure is neither defined nor measured for the 1.1 GHz grade. The interface
+       defined the workload run at clk_link 1.0 GHz, and at 909 ps on both clocks 1000 holds only with
+       no lost cycle; with clk_fab at 0.8 GHz the figure is at most 727.
+     - moderate
+     - The interface and the plan say that the figure of 1000 needs clk_fab at least as fast as
+       clk_link and is measured with both at 909 ps
+     - testbench run workload at 0.909 ns in sign-off's bench (make ci)
+   * - 61
+     - Signing off the 1.0 GHz grade was not planned. Its configuration kept the name of release 1.2's
+       recorded figures, so a run would fail the record check or overwrite them, and both grades'
+       benches ran at 0.909 ns.
+     - moderate
+     - The 1.0 GHz grade has its own configuration (signoff/trevally_vcs_1000.toml) and a design file
+       with clk_link at 1.0 ns that make writes
+     - sign-off's lock, design and bench checks of that configuration in make ci; its whole run is for
+       the release
+   * - 62
+     - The plan said that hold in shift mode is unchanged by the grade. On its own data it drops:
+       +12.1 ps in release 1.2 against +7.1, +8.7 and +9.4 ps at 909 ps, and the shift-only paths from
+       clk_cfg into clk_link registers sit at about +7 ps, which the flow's functional repair never
+       sees.
+     - minor
+     - The plan has the timing ECO stage repair hold to 10 ps in sign-off's view of each mode, shift
+       included, within the hold-buffer budget
+     - runs trial-1 and trial-2; the repair itself is not covered yet
+   * - 63
+     - The queue-read row quoted an estimate where run trial-1 measured +507.1 ps on the read data,
+       and left out the class's binding path, the bypass select to 516 mux inputs (+201.5 ps).
+     - minor
+     - The row gives both measured figures
+     - run trial-1
+   * - 64
+     - Figures cited to run trial-1 were not in its record or were disclaimed there: the spare area
+       and distances, skew and insertion called within every target, and a shift-path figure from a
+       query outside the report.
+     - minor
+     - The plan names the placement log as the spares' source and says that the trial's clock figures
+       are not the target check's
+     - make spare-check on the routed release 2.0 layout; not run yet
+   * - 65
+     - The interface's port timing table still gave clk_link at 1.0 ns with 320 ps inside the block
+       and clk_cfg_out at 2.0 ns with 940 ps, and the plan said that nothing visible at the ports
+       changes.
+     - minor
+     - The table gives both grades, and the plan says that only the grade's own periods change at the
+       ports
+     - documents only
+   * - 66
+     - The constraints give clk_cfg 54.6 ps of setup uncertainty where the specification's limit says
+       54.5 ps, so the north budget is 763.4 ps against 763.5.
+     - minor
+     - The plan states the rounding up to 0.1 ps as deliberate pessimism (3% of 1818 ps is 54.54 ps)
+     - sign-off's sdc check, which requires at least the limit
+   * - 67
+     - The claim that the LEF stays the same is checked only for the outline and the signal pins. The
+       supply pins and obstructions are never compared with release 1.0's.
+     - minor
+     - Left open: the plan says so, and the views check's reference table is to take the supply shapes
+       and obstructions with the release 2.0 views
+     - not covered yet

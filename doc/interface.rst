@@ -238,20 +238,20 @@ Port timing
      - Output delay
      - Budget inside the block
    * - east ``phy_*``
-     - clk_link, 1.0 ns
+     - clk_link, 1.0 ns (0.909 ns in the 1.1 GHz grade)
      - 650 ps
      - 650 ps
-     - 320 ps each way
+     - 320 ps each way (231.7 ps)
    * - west ``fab_*``
      - clk_fab, 0.909 ns
      - 400 ps
      - 450 ps
      - 482 ps in, 432 ps out
    * - north ``cfg_*``
-     - clk_cfg_out, 2.0 ns, at the pin
+     - clk_cfg_out, 2.0 ns (1.818 ns), at the pin
      - 1.0 ns
      - 1.0 ns
-     - 940 ps each way
+     - 940 ps each way (763.4 ps)
 
 Minimum input and output delays are 0. Delays count from the mean clock
 arrival at the block's registers, except on the north side, where they count
@@ -968,6 +968,13 @@ least 20,000 consecutive link cycles in which the fabric offers a flit in
 every clk_fab cycle where it holds credits and the GPU returns every credit.
 clk_fab runs at 1.1 GHz, every VC carries messages of 1 to 16 flits, and the
 GPU advertises more credits than one round trip uses. The goal is 1000.
+
+In the 1.1 GHz grade clk_link and clk_fab both run at 909 ps in the workload
+run. The link can send one flit per link cycle only while the fabric offers
+one as often, so the figure of 1000 needs clk_fab at least as fast as
+clk_link. With clk_fab slower (a lower DVFS point) the block sends every
+flit that the fabric offers, and the figure falls to the ratio of the two
+clock frequencies (about 727 with clk_fab at 0.8 GHz).
 
 Scan
 ----

@@ -360,7 +360,8 @@ saturated when the fabric offers a flit in every clk_fab cycle in which it
 holds credits and the GPU returns every credit, with more credits advertised
 than the round trip uses. The run uses clk_fab at 1.1 GHz, clk_link at
 1.0 GHz, all VCs, and messages of 1 to 16 flits. The goal is 1000, and the
-workload run reports 1000.
+workload run reports 1000. In the 1.1 GHz grade both clocks run at 909 ps,
+and the figure of 1000 needs clk_fab at least as fast as clk_link.
 
 Clocks and modes
 ----------------
@@ -1621,7 +1622,9 @@ changes between them.
    * - setup uncertainty
      - 30, 27.3, 60 ps
      - 27.3, 27.3, 54.6 ps
-     - 3% of clk_link, clk_fab and clk_cfg, rounded up to 0.1 ps
+     - 3% of clk_link, clk_fab and clk_cfg, rounded up to 0.1 ps. 3% of
+       1818 ps is 54.54 ps, so the constraints' 54.6 ps lies above the
+       specification's 54.5 ps on purpose
    * - crossing and reset bounds
      - 909 ps
      - 909 ps
@@ -1639,6 +1642,11 @@ Budgets at 909 ps
 
 The port budgets are fixed in nanoseconds by the PHY adapter's serializer
 retiming, so the faster clock takes its time from the logic at the east edge.
+The first figure of each row is the period less the budget and the
+uncertainty. On the trial's paths the clock tree's OCV (the late launch
+against the early capture, less the pessimism that the common path removes)
+and the capturing flop's setup take more, and the last column gives what is
+left for logic and wire on the worst path of run trial-1.
 
 .. list-table::
    :header-rows: 1
@@ -1648,8 +1656,11 @@ retiming, so the faster clock takes its time from the logic at the east edge.
      - Derivation
      - Figure
    * - east ports
-     - 909 - 650 - 27.3
-     - 231.7 ps each way (320 ps at 1.0 GHz)
+     - 909 - 650 - 27.3; the input also loses 31.1 ps of clock OCV (the
+       reference pin late, the capture early) and 17.5 ps of setup, the
+       output 26.3 ps of OCV less 12.2 ps of common path
+     - 231.7 ps each way (320 ps at 1.0 GHz); 183.1 ps in and 217.6 ps out
+       on the trial's paths
    * - west ports
      - in 909 - 400 - 27.3, out 909 - 450 - 27.3
      - 481.7 ps in, 431.7 ps out (unchanged)
@@ -1658,19 +1669,25 @@ retiming, so the faster clock takes its time from the logic at the east edge.
      - 763.4 ps each way (940 ps)
    * - queue read to TX
      - 909 - 27.3 - 240 (read data) - mux, wire and setup
-     - about 540 ps spare (estimate)
+     - +507.1 ps on the read data and +201.5 ps on the bypass select to the
+       516 mux inputs in run trial-1 (estimates, from the macros' typical
+       view)
    * - credit loop
      - the link pipeline, both end cycles counted
      - 6 cycles, 5.45 ns
    * - one-cycle loops
-     - 909 - 27.3, less the flop's clock to output and setup
-     - about 800 ps of logic and wire
+     - 909 - 27.3 - 26.4 (clock OCV on the grant loop, after 12.2 ps of
+       common path), less the flop's clock to output and setup
+     - 752.9 ps on the grant loop's worst path, of which it uses 721.7 ps
 
 The credit-to-flit bound and the throughput target are counted in link
 cycles, so the pipeline keeps its stages and the GPU sizes its buffer on the
 same 6 cycles. With equal link and fabric frequencies the ingress must still
 move one flit per link cycle, since the fabric can offer one in every clk_fab
-cycle.
+cycle. The throughput figure of 1000 then needs clk_fab at least as fast as
+clk_link, and the grade's workload run measures it with both at 909 ps
+(*Trevally-VCS interface*, section Throughput figure). At a lower DVFS point
+of clk_fab the link sends what the fabric offers.
 
 Timing trial
 ~~~~~~~~~~~~
@@ -1735,9 +1752,11 @@ setup slack of each class at SS in functional mode on the global routes.
 Hold at FF is +7.7 ps in functional mode and +7.1 ps in shift mode, both on
 ``phy_credit[3]``. The 5,281 hold buffers take 5.13% of the standard-cell
 area, and a repair to the flow's 10 ps margin would add about 142 more. SLVT
-cells are 10.3% of the cells. Skew at SS is 35.5, 22.5 and 2.6 ps for
-clk_link, clk_fab and clk_cfg, and insertion delay 273.7, 168.8 and
-372.7 ps, within every target. The same layout, routed, passed sign-off's
+cells are 10.3% of the cells. The trial's report gives a spread of the
+clock arrivals at SS of 35.5, 22.5 and 2.6 ps for clk_link, clk_fab and
+clk_cfg, and a largest latency of 273.7, 168.8 and 372.7 ps. These are not
+the figures of the project's target check (the divider's register is left
+out and FF takes late latency), but they lie well inside the targets. The same layout, routed, passed sign-off's
 slack check with +35.4 ps of setup and +8.7 ps of hold. Run trial-2 took it
 on through the timing ECO stage, and sign-off's slack, clock and electrical
 checks passed with +33.5 ps of setup at SS on the PHY credit input and
@@ -1751,7 +1770,9 @@ now. The block meets the grade with the scripts of release 1.2, so the next
 release keeps them and closes with sign-off's whole run in both grades. The
 margins are thin (25 to 43 ps on the six tightest classes), so each class has
 a planned fix, in the order in which it is to be tried if a later netlist or
-sign-off's extraction takes the margin away.
+sign-off's extraction takes the margin away. The Vt gains come from the
+carry delays of the kit's full adder in the record of run trial-1 (SLVT 16%
+faster than LVT and 32% faster than RVT) applied to the adders of each path.
 
 .. list-table::
    :header-rows: 1
@@ -1761,54 +1782,61 @@ sign-off's extraction takes the margin away.
      - Fix and where it belongs
      - Expected gain
    * - fabric counters
-     - Vt first: the seven full adders of the owed count and the flag
-       gates are RVT and LVT, and SLVT has room under its 25% budget. Then
-       the RTL: a registered held-not-zero flag for each VC, written with
-       the counts, takes the flag gates out of the cycle without changing
-       a port's cycle. The early capture leaf is the tree's, and an offset
-       there would cost hold at FF.
-     - an estimated 60 to 100 ps from Vt (the seven adders spend about
-       320 ps, and a full adder's carry is 20 to 40% faster in SLVT than in
-       LVT and RVT, see the record of run trial-1), and the flag gates'
-       share of the path from the flag register
+     - Vt first: six of the seven carries of the owed count are LVT and one
+       is RVT, and SLVT has room under its 25% budget. Then the RTL: a
+       registered held-not-zero flag for each VC, written with the counts,
+       takes the flag gates out of the cycle without changing a port's
+       cycle. The early capture leaf is the tree's, and an offset there
+       would cost hold at FF.
+     - about 56 ps from Vt (16% of 255.3 ps of LVT carries, 32% of 46.6 ps
+       of RVT), capped by the next 15 ends under 50 ps; the flag gates'
+       share from the register
    * - enqueue list advance
-     - the RTL, since the path is almost all SLVT: keep the entry after
-       the second (the third) ready in a register, so that an advance on a
-       grant selects among registers instead of reading the 128-entry
-       table in the same cycle. The queue's order and the pipeline's
-       cycles stay the same.
-     - most of the select's stages, an estimated 100 to 200 ps of the
-       path's 697 ps of cells
+     - the RTL, since the path is almost all SLVT. A prefetched third entry
+       alone does not help: after grants in two cycles running from one VC
+       the new second entry is the next of the third, so two table selects
+       still fall in one cycle. The refill is split over two cycles instead
+       (the next pointer is read in the cycle after the grant, the entry's
+       fields one cycle later), with a fourth pointer or the third entry's
+       fields one cycle behind. The sequence must be shown for lists of 1
+       to 4 entries with an append in a grant cycle, and the queue's order
+       and the pipeline's cycles stay the same.
+     - one of the two 128-way selects, not yet estimated from a path
    * - grant loop
-     - the RTL: the credit manager computes the idle counts after the
-       granted VC's update ahead of the pick, and the pick selects among
-       them, which leaves the grant register and the credit-to-flit bound
-       as they are. Placement: the arbiter and the credit manager's idle
-       counters sit together already.
-     - the idle-credit update's stages after the pick, an estimated 100 ps
+     - Vt first: five of the six select cells after the pick (183.9 of
+       216.8 ps) are RVT or LVT. The idle counts are already selected from
+       precomputed values, so the RTL has only the select left; a registered
+       one-hot donor and receiver would make the grant's use an AND instead
+       of a mux. The class also holds the grant register's own path
+       (+71.9 ps), which neither fix touches.
+     - at most 40.8 ps for the class (up to the grant register's +71.9 ps)
    * - PHY credit inputs
      - none in logic, since the path is the input delay, three hold
        buffers and the port buffer. Its window is fixed by the port:
        setup +35.8 ps at SS against hold +7.7 ps at FF. A later clock on
-       the credit input register would move setup to hold one for one, so
-       no offset is planned. If the margin goes, the hold buffers are
-       resized (one larger delay cell in place of three buffers) at the
-       ECO stage.
-     - part of the 101 ps of hold buffers at SS, an estimate
+       the credit input register would move setup to hold one for one, and
+       the hold buffers then cost 2.2 to 2.7 times as much at SS, so no
+       offset is planned. If the margin goes, the three buffers are
+       replaced by one HB4xp67 delay cell at the ECO stage, placed by its
+       script, since repair does not use that cell.
+     - about 16 ps (one delay cell gives the same 37.2 ps at FF for about
+       84 ps at SS, against 100.6 ps)
    * - TX outputs
-     - the hold buffer on the output path is the first to go: the output
-       has +25.0 ps of hold at FF, so the ECO stage's hold margin can let
-       most paths keep a single port buffer. An earlier TX register clock,
-       inside the 120 ps window, is the second step: every ps costs one of
-       the 25.0 ps of output hold at FF and of the 13.7 ps of the shift
-       paths from the TX register into the bypass registers, so at most
-       about 10 ps is available without new hold buffers.
-     - up to the hold buffer's 50.5 ps, and about 10 ps from an offset
+     - the buffered outputs (``phy_tx_flit[74]`` has one of 50.5 ps) got
+       their hold buffer from the repair because they were under its 10 ps
+       margin, so their hold without it is to be timed before it is taken
+       out. An earlier TX register clock is the second step: the shift
+       paths from the TX register into the bypass registers have +13.7 ps
+       of hold at FF, 3.7 ps above the margin, and an early offset at SS
+       shrinks to 0.59 of itself at FF, so about 6 ps of offset is free of
+       new hold buffers.
+     - not yet derived for the hold buffer; about 6 ps from an offset. Both
+       to be timed by sign-off at -6 and -10 ps in both modes first
    * - credit manager, reallocation
-     - Vt: the full adders of the ratio product are LVT, and SLVT has room.
-       The RTL is left as it is, because the move's cycle after the epoch
-       tick is specified, and a register in the product would move it.
-     - an estimated 20 to 40 ps, a fifth of the adders' delay
+     - Vt: the nine carries of the ratio product are LVT, and SLVT has
+       room. The RTL is left as it is, because the move's cycle after the
+       epoch tick is specified, and a register in the product would move it.
+     - about 54 ps (16% of 338.3 ps)
    * - configuration to clk_link
      - none needed; a multicycle path is not planned, because the pool
        size loads only while its consumer is held, and a proof of that
@@ -1821,29 +1849,47 @@ sign-off's extraction takes the margin away.
 A class that could not close at 909 ps without a change visible at the
 ports would be one whose path is all port budget. Only the two PHY classes
 come close: 650 ps of the 909 ps period belong to the PHY adapter, and what
-is left (231.7 ps) holds a register, a port buffer and the hold repair that
-the 0 ps minimum delay calls for. Both fit, with +35.8 and +39.7 ps, so the
-ports keep their cycles, budgets and registers.
+is left (183.1 ps in and 217.6 ps out on the trial's paths) holds a register,
+a port buffer and the hold repair that the 0 ps minimum delay calls for. Both
+fit, with +35.8 and +39.7 ps, so the ports keep their cycles, budgets and
+registers. What changes at the ports is only what the grade itself changes:
+the clk_link and ``clk_cfg_out`` periods and, with them, the time left
+inside the block for the budgets in nanoseconds.
 
 What else the grade needs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Hold in shift mode at 200 MHz is unchanged by the grade, and hold at FF
-  uses the same margins, so the hold-buffer budget (10%) has room.
+- Hold margins shrink with the grade. Release 1.2 signed off with +12.1 ps
+  at FF, while the 909 ps layout has +7.1 ps in shift mode on the global
+  routes (run trial-1), +8.7 ps routed and +9.4 ps after the timing ECO
+  stage (run trial-2), all under the flow's 10 ps margin. The setup repair
+  at 909 ps swapped 5,548 cells' Vt and shortened minimum paths, and the
+  shift-only paths from clk_cfg into clk_link registers, which the flow's
+  functional repair never sees, sit at about +7 ps. The timing ECO stage is
+  therefore to repair hold to 10 ps in sign-off's view of each mode, shift
+  mode included (about 146 cells in the trial's estimate), within the 10%
+  hold-buffer budget.
 - The skew schedule is made again at 909 ps. No offset is planned (see
   above).
-- The spare cells are placed by the release 1.2 script on the new netlist:
-  59 control and 11 datapath groups in run trial-1, 2.37% of the
-  standard-cell area at the start of placement against the 2.5% ceiling,
-  with the worst register 13.8 um from a spare flop. A new spare map and
+- The spare cells are placed by the release 1.2 script on the new netlist.
+  The placement stage's log of run trial-1 gives 59 control and 11
+  datapath groups, 179.3 um2 and 2.37% of the standard-cell area at the
+  start of placement against the 2.5% ceiling (about 10 um2, three control
+  groups, below it), and the worst register 13.77 um from a spare flop and
+  the worst cell 18.11 um from a spare buffer. A new spare map and
   base-layer digest are written from the routed release 2.0 layout, with no
-  spare used.
-- The outline and pins are held by ``make check-pins`` and the views check
-  against release 1.0's tables, as in release 1.2.
-- The 1.0 GHz grade is signed off from ``signoff/trevally_vcs.toml``, which
-  gives ``LINK_PERIOD_PS`` = 1000 to the constraints. The design file gives
-  sign-off one clock period for the bench, 0.909 ns, so that grade's
-  configuration needs its own design file with 1.0 ns before its run.
+  spare used, and ``make spare-check`` measures them there.
+- The outline and signal pins are held by ``make check-pins`` and the views
+  check against release 1.0's tables, as in release 1.2. The supply pins and
+  the obstructions of the LEF are not yet compared with release 1.0's.
+- The 1.0 GHz grade of the die has its own sign-off configuration,
+  ``signoff/trevally_vcs_1000.toml``, with a design file whose clk_link is
+  1.0 ns, written from the head's by make, and ``LINK_PERIOD_PS`` = 1000 for
+  the constraints. Its own name keeps its recorded figures apart from those
+  of release 1.2 under the same limits. At 1.0 GHz the fabric side, timed at
+  909 ps in both grades, binds (+25.3 ps on the trial's global routes).
+- IR drop scales with the clock: release 1.2's 2.06% becomes about 2.3% at
+  1.1 GHz if the power does, under 3%. Sign-off measures it.
 
 RTL freeze
 ----------

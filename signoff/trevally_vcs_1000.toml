@@ -1,7 +1,7 @@
-# The 1.0 GHz speed grade: clk_link at 1000 ps, given to the constraints by LINK_PERIOD_PS. The name
-# keeps the recorded figures of releases 1.0 to 1.2, which were timed at this grade.
+# Release 2.0 at the 1.0 GHz speed grade: clk_link at 1000 ps, given to the constraints by
+# LINK_PERIOD_PS, and a design file with the same period for the bench (make grade-1000-design)
 include = ["signoff/trevally_vcs.limits.toml", "signoff/trevally_vcs_common.toml"]
-design = "design.json"
+design = "build/grade_1000/design.json"
 
 # Modes
 [[mode]]
