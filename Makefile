@@ -335,6 +335,16 @@ $(GRADE_1000_DESIGN): design.json scripts/grade_design.py
 	@mkdir -p $(@D)
 	python3 scripts/grade_design.py design.json --link-period-ns 1.0 --out $@
 
+# A design file whose first clock is clk_fab must be refused, since the bench would then run at the
+# fabric's period.
+.PHONY: grade-1000-design-bad
+grade-1000-design-bad:
+	@mkdir -p $(BUILD)/tests
+	python3 -c 'import json, sys; design = json.load(open("design.json")); design["clocks"].reverse(); \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $(BUILD)/tests/fab_first.json
+	$(call must_fail,python3 scripts/grade_design.py $(BUILD)/tests/fab_first.json --link-period-ns 1.0 \
+	  --out $(BUILD)/tests/fab_first_1000.json,$(BUILD)/tests/fab_first.log,FAIL the first clock,grade_design passed a design file whose first clock is clk_fab)
+
 # Continuous integration
 ci-flow: $(PD_DIR)/placed.def
 
