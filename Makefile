@@ -357,6 +357,8 @@ ci:
 	$(MAKE) ci-tools
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(BUILD)/signoff/ci
+	$(MAKE) grade-1000-design grade-1000-design-bad
+	signoff run $(SIGNOFF_1000_CONFIG) --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci_1000
 	$(MAKE) ci-flow
 	$(MAKE) ci-equivalence
 	$(MAKE) early
