@@ -120,3 +120,17 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/fault_status6_clear_any_write.patch"
 fails = "bench"
+
+# Queueing delay off by one cycle either way, which the head delays of the delay_wrap run must show
+[[fault]]
+patch = "tests/cases/fault_delay_plus_one.patch"
+fails = "bench:run/test=delay_wrap"
+
+[[fault]]
+patch = "tests/cases/fault_delay_minus_one.patch"
+fails = "bench:run/test=delay_wrap"
+
+# FIFO-slot credits at half rate, which the workload run's throughput and fabric-port counts must show
+[[fault]]
+patch = "tests/cases/fault_slot_credit_every_other_cycle.patch"
+fails = "bench:run/test=workload"

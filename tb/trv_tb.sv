@@ -97,6 +97,8 @@ module trv_tb;
   int failures;
   int checks;
   real link_period;
+  int link_high_ps;
+  int link_low_ps;
   int fab_high_ps;
   int fab_low_ps;
   bit started;
@@ -128,12 +130,17 @@ module trv_tb;
   endtask
 
   // Clock generation
+  // Both clocks have whole-picosecond phases, so the period in use is exactly the one that
+  // link_period holds. Half of 909 ps as a real would round to 455 ps each way and run clk_link at
+  // 910 ps, one picosecond a cycle slower than clk_fab.
   initial begin
     clk_link = 1'b0;
     #(0.25);
     forever begin
-      #(link_period / 2.0);
-      clk_link = ~clk_link;
+      #(link_low_ps / 1000.0);
+      clk_link = 1'b1;
+      #(link_high_ps / 1000.0);
+      clk_link = 1'b0;
     end
   end
 
@@ -274,6 +281,46 @@ module trv_tb;
   logic error_on_pins;
   bit probe_fab;
 
+  // Queue write cycle of each flit from the fabric port timing (Trevally-VCS interface, section
+  // Fabric port): a flit sampled at clk_fab edge F is written into the FIFO at F + 1, and into the
+  // queue at the INGRESS_LINK_EDGES-th clk_link edge after that or one link cycle after the flit
+  // before it, whichever is later. A link edge within 2 ps of the FIFO write leaves the order to the
+  // simulator, so each flit has an early and a late cycle, which differ only then.
+  localparam int INGRESS_LINK_EDGES = 5;
+  bit ingress_presented;
+  int ingress_presented_key;
+  bit ingress_sampled;
+  int ingress_sampled_key;
+  longint ingress_early [int];
+  longint ingress_late [int];
+  longint ingress_last_early;
+  longint ingress_last_late;
+
+  function automatic int flit_key(int vc, int sequence_number);
+    return vc * 65536 + sequence_number;
+  endfunction
+
+  task automatic ingress_written(int key);
+    real position;
+    real nearest;
+    longint first_after;
+    longint last_taken;
+    position = ($realtime - 0.25 - link_low_ps / 1000.0) / link_period;
+    nearest = $floor(position + 0.5);
+    first_after = longint'($floor(position)) + 2;
+    last_taken = first_after;
+    if ((position - nearest) * link_period < 0.002 && (nearest - position) * link_period < 0.002) begin
+      first_after = longint'(nearest) + 1;
+      last_taken = longint'(nearest) + 2;
+    end
+    ingress_early[key] = first_after + INGRESS_LINK_EDGES - 1;
+    ingress_late[key] = last_taken + INGRESS_LINK_EDGES - 1;
+    if (ingress_early[key] <= ingress_last_early) ingress_early[key] = ingress_last_early + 1;
+    if (ingress_late[key] <= ingress_last_late) ingress_late[key] = ingress_last_late + 1;
+    ingress_last_early = ingress_early[key];
+    ingress_last_late = ingress_late[key];
+  endtask
+
   task automatic unsend(int vc);
     model.drop_last(vc);
     message_left[vc]++;
@@ -281,6 +328,10 @@ module trv_tb;
   endtask
 
   always @(posedge clk_fab) begin
+    if (ingress_sampled) ingress_written(ingress_sampled_key);
+    ingress_sampled = ingress_presented && rst_fab_n;
+    ingress_sampled_key = ingress_presented_key;
+    ingress_presented = 1'b0;
     if (!rst_fab_n) begin
       if (presented) unsend(presented_vc);
       presented = 1'b0;
@@ -343,6 +394,9 @@ module trv_tb;
         fab_valid <= 1'b1;
         presented = 1'b1;
         presented_vc = chosen;
+        ingress_presented = 1'b1;
+        flits_in++;
+        ingress_presented_key = flit_key(chosen, sequence_number);
         round_robin_next = (chosen + 1) % NUM_VC;
       end else if (chosen == -1) begin
         fab_valid <= 1'b0;
@@ -386,6 +440,7 @@ module trv_tb;
   longint credit_edge [NUM_VC];
   longint flit_edge [NUM_VC];
   int flits_out;
+  int flits_in;
   int flits_out_vc [NUM_VC];
   int release_trigger_vc;
   int release_vc;
@@ -1027,26 +1082,54 @@ module trv_tb;
 
   // STATUS error bits
   // Response latency is counted from the write's handshake cycle (n+2) to its first cycle with
-  // cfg_bvalid high: n+4 for any write that clears no ERR bit, and n+12 to n+19 for an ERR clear,
-  // which responds at the 9th to 16th clk_cfg edge after the handshake.
+  // cfg_bvalid high: n+4 for any write that clears no ERR bit. An ERR clear sets cfg_bvalid at the
+  // k-th clk_cfg edge after the handshake and responds in n+3+k, with k within the 9th to 14th
+  // edge at a fixed clk_fab period and by the 16th across a block reset.
   localparam int WRITE_LATENCY = 2;
-  localparam int CLEAR_LATENCY_MIN = 10;
-  localparam int CLEAR_LATENCY_MAX = 17;
+  localparam int CLEAR_EDGES_FIXED_MIN = 9;
+  localparam int CLEAR_EDGES_FIXED_MAX = 14;
+  localparam int CLEAR_EDGES_MAX = 16;
   int clear_latencies [int];
 
-  // While a block reset stops clk_cfg, clk_fab runs on, so only the upper bound holds then.
+  // Edges of an ERR clear without metastability, from both periods. The request rises at the 2nd
+  // clk_cfg edge after the handshake. Each half of the handshake then takes three clk_fab edges,
+  // which end 2 to 3 clk_fab periods after the clk_cfg edge that starts them, and three clk_cfg
+  // edges after that, so it spans floor(x / T_cfg) + 3 clk_cfg edges for an x in that range.
+  function automatic int clear_edges_min();
+    real fab_period;
+    int half;
+    fab_period = (fab_high_ps + fab_low_ps) / 1000.0;
+    half = $rtoi($floor(2.0 * fab_period / (2.0 * link_period))) + 3;
+    return 2 + 2 * half > CLEAR_EDGES_FIXED_MIN ? 2 + 2 * half : CLEAR_EDGES_FIXED_MIN;
+  endfunction
+
+  function automatic int clear_edges_max();
+    real fab_period;
+    int half;
+    fab_period = (fab_high_ps + fab_low_ps) / 1000.0;
+    half = $rtoi($floor(3.0 * fab_period / (2.0 * link_period))) + 3;
+    return 2 + 2 * half < CLEAR_EDGES_FIXED_MAX ? 2 + 2 * half : CLEAR_EDGES_FIXED_MAX;
+  endfunction
+
+  // While a block reset stops clk_cfg, clk_fab runs on, so only the upper bound in running clk_cfg
+  // edges holds then.
   task automatic status_write(logic [31:0] data, logic [3:0] strobe, string where);
     int latency;
     int latency_min;
+    int latency_max;
+    latency_min = clear_edges_min() + 1;
+    latency_max = clear_edges_max() + 1;
     config_write(ADDR_STATUS, data, strobe);
     latency = int'(write_response_cycle - write_handshake_cycle);
-    latency_min = CLEAR_LATENCY_MIN;
-    if (write_response_edge - write_handshake_edge > (latency - 1) * 2.0 * link_period + 0.01) latency_min = WRITE_LATENCY;
+    if (write_response_edge - write_handshake_edge > (latency - 1) * 2.0 * link_period + 0.01) begin
+      latency_min = WRITE_LATENCY;
+      latency_max = CLEAR_EDGES_MAX + 1;
+    end
     if (strobe[0] && data[2:1] != 2'b00) begin
       clear_latencies[latency] = clear_latencies.exists(latency) ? clear_latencies[latency] + 1 : 1;
-      check(latency >= latency_min && latency <= CLEAR_LATENCY_MAX,
+      check(latency >= latency_min && latency <= latency_max,
             $sformatf("%s: ERR clear 0x%08h responded in cycle n+%0d, expected n+%0d to n+%0d", where, data, latency + 2,
-                      latency_min + 2, CLEAR_LATENCY_MAX + 2));
+                      latency_min + 2, latency_max + 2));
     end else begin
       check(latency == WRITE_LATENCY, $sformatf("%s: STATUS write 0x%08h strobe %b responded in cycle n+%0d, expected n+%0d",
                                                 where, data, strobe, latency + 2, WRITE_LATENCY + 2));
@@ -1360,13 +1443,13 @@ module trv_tb;
     cfg_bready = 1'b0;
     check(first_handshake >= 0 && accepted >= 0 && second_handshake >= 0 && second_response >= 0,
           $sformatf("%s: a write got no handshake or no response", where));
-    check(accepted - first_handshake >= CLEAR_LATENCY_MIN && accepted - first_handshake <= CLEAR_LATENCY_MAX,
+    check(accepted - first_handshake >= clear_edges_min() + 1 && accepted - first_handshake <= clear_edges_max() + 1,
           $sformatf("%s: clear responded in cycle n+%0d", where, accepted - first_handshake + 2));
     check(second_handshake == accepted + 2,
           $sformatf("%s: second write taken %0d cycles after the clear's response was accepted, expected 2", where,
                     second_handshake - accepted));
     if (address == ADDR_STATUS && data[2:1] != 2'b00) begin
-      check(second_response - second_handshake >= CLEAR_LATENCY_MIN && second_response - second_handshake <= CLEAR_LATENCY_MAX,
+      check(second_response - second_handshake >= clear_edges_min() + 1 && second_response - second_handshake <= clear_edges_max() + 1,
             $sformatf("%s: second clear responded in cycle n+%0d", where, second_response - second_handshake + 2));
     end else begin
       check(second_response - second_handshake == WRITE_LATENCY,
@@ -1611,15 +1694,27 @@ module trv_tb;
   task automatic test_workload();
     int figure;
     int counts [NUM_VC];
+    int flits_in_start;
+    int ingress;
     gpu_defaults(15, 8, 24);
     gpu_check_per_vc = 1'b0;
     traffic_defaults();
     power_up();
     traffic_on = 1'b1;
     link_cycles(2000);
+    flits_in_start = flits_in;
     measure(20000, figure, counts);
     $display("FIGURE tx_flits_per_kcycle %0d", figure);
     check(figure >= 1000, $sformatf("workload: %0d flits per 1000 link cycles, expected 1000", figure));
+
+    // The fabric port takes a flit in every link cycle when clk_fab is at least as fast. Its count
+    // runs on clk_fab edges, so a window of link cycles may cut one flit at each end.
+    ingress = flits_in - flits_in_start;
+    $display("NOTE workload: fabric port took %0d flits in 20000 link cycles with clk_fab at %0d ps", ingress,
+             fab_high_ps + fab_low_ps);
+    if (fab_high_ps + fab_low_ps <= link_high_ps + link_low_ps) begin
+      check(ingress >= 20000 - 2, $sformatf("workload: fabric port took %0d flits in 20000 link cycles, expected 20000", ingress));
+    end
     // Reallocation may shift shares, but no VC may starve
     for (int v = 0; v < NUM_VC; v++) begin
       check(counts[v] >= 20000 / NUM_VC / 4,
@@ -1682,7 +1777,7 @@ module trv_tb;
       link_cycles(60);
       gpu_manual[v] = 4;
       link_cycles(offset / 2);
-      if (offset % 2 == 1) #(0.5);
+      if (offset % 2 == 1) #(link_period / 2.0);
       vc_budget[v] = 1;
       link_cycles(80);
       check(model.outstanding(v) == 0, $sformatf("bypass after queue on VC %0d: %0d flits left", v, model.outstanding(v)));
@@ -2280,22 +2375,29 @@ module trv_tb;
     delay = int'(data[27:16]);
   endtask
 
-  // Delay of the head flit against its age at the snapshot. The flit is written into the queue
-  // DELAY_LAG_MIN to DELAY_LAG_MAX link cycles after the fabric presents it (pin register, FIFO
-  // write, pointer synchronizer and prefetch), so an error of a few cycles shows.
-  localparam int DELAY_LAG_MIN = 4;
-  localparam int DELAY_LAG_MAX = 12;
+  // Delay of the head flit at the snapshot, against the cycles since its queue write
+  task automatic delay_expected(int vc, output int low, output int high);
+    int key;
+    longint snapshot;
+    key = flit_key(vc, model.expected_sequence[vc][0]);
+    snapshot = link_cycle_at(read_snapshot_time);
+    low = expected_delay(snapshot - ingress_late[key]);
+    high = expected_delay(snapshot - ingress_early[key]);
+  endtask
 
   task automatic delay_check(int vc, string where);
     int delay;
-    longint sent;
+    int low;
+    int high;
     longint age;
-    sent = model.oldest_time(vc);
     delay_read(vc, delay);
-    age = link_cycle_at(read_snapshot_time) - sent;
-    $display("NOTE %s: head of VC %0d aged %0d cycles at the fabric port reads delay %0d", where, vc, age, delay);
-    check(age - delay >= DELAY_LAG_MIN && age - delay <= DELAY_LAG_MAX,
-          $sformatf("%s: head of VC %0d presented %0d cycles before the snapshot reads delay %0d", where, vc, age, delay));
+    delay_expected(vc, low, high);
+    age = link_cycle_at(read_snapshot_time) - model.oldest_time(vc);
+    $display("NOTE %s: head of VC %0d aged %0d cycles at the fabric port reads delay %0d, expected %0d%s", where, vc, age,
+             delay, high, low == high ? "" : $sformatf(" or %0d", low));
+    check(delay >= low && delay <= high,
+          $sformatf("%s: head of VC %0d reads delay %0d, expected %0d%s from its queue write", where, vc, delay, high,
+                    low == high ? "" : $sformatf(" or %0d", low)));
   endtask
 
   task automatic test_delay_wrap();
@@ -2354,19 +2456,8 @@ module trv_tb;
     sent = model.oldest_time(3);
     targets = '{100, 2000, 4040, 4125, 4200, 8300, 12400};
     foreach (targets[i]) begin
-      longint age;
       while (link_cycle < sent + targets[i]) @(posedge clk_link);
-      delay_read(3, delay);
-      age = link_cycle_at(read_snapshot_time) - sent;
-      $display("NOTE head flit of VC 3 aged %0d cycles at the fabric port reads delay %0d", age, delay);
-      if (age - DELAY_LAG_MAX > DELAY_MAX) begin
-        check(delay == DELAY_MAX, $sformatf("head aged %0d cycles reads delay %0d, expected %0d", age, delay, DELAY_MAX));
-      end else if (age - DELAY_LAG_MIN <= DELAY_MAX) begin
-        check(age - delay >= DELAY_LAG_MIN && age - delay <= DELAY_LAG_MAX,
-              $sformatf("head aged %0d cycles reads delay %0d", age, delay));
-      end else begin
-        check(delay >= age - DELAY_LAG_MAX, $sformatf("head aged %0d cycles reads delay %0d", age, delay));
-      end
+      delay_check(3, $sformatf("head flit %0d cycles after its presentation", targets[i]));
     end
     delay_read(5, delay);
     check(delay == 0, $sformatf("empty VC 5 reads delay %0d", delay));
@@ -3035,7 +3126,7 @@ module trv_tb;
     probe_fab = 1'b1;
     for (int step = 0; step < 16; step++) begin
       @(posedge clk_fab);
-      #(0.05 + step * 0.227);
+      #(0.05 + step * (fab_high_ps + fab_low_ps) / 16000.0);
       reset_fab(32.0);
       link_cycles(random_range(120, 260));
     end
@@ -3085,7 +3176,7 @@ module trv_tb;
     link_cycles(random_range(100, 900));
     for (int step = 0; step < 16; step++) begin
       @(posedge clk_link);
-      #(0.05 + step * 0.25);
+      #(0.05 + step * link_period / 16.0);
       reset_link(32.0, step % NUM_VC);
       link_cycles(random_range(120, 260));
     end
@@ -3174,7 +3265,7 @@ module trv_tb;
     for (int step = 0; step < 8; step++) begin
       link_cycles(random_range(100, 600));
       @(posedge clk_fab);
-      #(0.05 + step * 0.227);
+      #(0.05 + step * (fab_high_ps + fab_low_ps) / 8000.0);
       reset_block(32.0);
       link_cycles(60);
       drain(5000);
@@ -3232,16 +3323,16 @@ module trv_tb;
     check_quiescent("two fabric resets in one link reset", -1);
     traffic_on = 1'b1;
 
-    // Near misses: one pin rises shortly before the other falls. Within about two link cycles the
-    // synchronized copies still overlap and both sides clear together, and beyond that each side
-    // takes its own reset. A changed pending map shows at ACTIVE which of the two happened.
+    // Near misses: one pin rises 0 to 4 link periods before the other falls. Within about two link
+    // cycles the synchronized copies still overlap and both sides clear together, and beyond that
+    // each side takes its own reset. A changed pending map shows at ACTIVE which of the two happened.
     for (int order = 0; order < 2; order++) begin
       for (int step = 0; step < 10; step++) begin
         realtime spacing;
         int count_before;
         bit block_seen;
         logic [31:0] data;
-        spacing = step * 0.45;
+        spacing = step * 0.45 * link_period;
         config_write(ADDR_RESERVE, 32'(model.active_reserve[0] == 4 ? 5 : 4));
         count_before = block_resets;
         link_cycles(random_range(200, 500));
@@ -3264,7 +3355,7 @@ module trv_tb;
         $display("NOTE near miss, %s first, %0.2f ns apart: %s", order == 0 ? "rst_link_n" : "rst_fab_n", spacing,
                  block_seen ? "block reset" : "separate resets");
         if (step == 0) check(block_seen, "bench: pins meeting at one instant not seen as a block reset");
-        if (step == 9) check(!block_seen, "bench: pins 4 ns apart seen as a block reset");
+        if (step == 9) check(!block_seen, "bench: pins 4 link periods apart seen as a block reset");
         check_quiescent($sformatf("near miss %0d.%0d", order, step), -1);
         config_read_check(ADDR_ACTIVE);
         config_read_check(ADDR_POOL);
@@ -3304,8 +3395,13 @@ module trv_tb;
     check_all_registers();
     for (int order = 0; order < 2; order++) begin
       realtime offsets [20];
-      offsets = '{0.0, 0.001, 0.125, 0.25, 0.375, 0.5, 0.625, 0.75, 0.875, 0.999,
-                  1.0, 1.001, 1.125, 1.25, 1.375, 1.5, 1.625, 1.75, 1.875, 1.999};
+      real periods [20];
+      realtime nudges [20];
+      periods = '{0.0, 0.0, 0.125, 0.25, 0.375, 0.5, 0.625, 0.75, 0.875, 1.0,
+                  1.0, 1.0, 1.125, 1.25, 1.375, 1.5, 1.625, 1.75, 1.875, 2.0};
+      nudges = '{0.0, 0.001, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, -0.001,
+                 0.0, 0.001, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, -0.001};
+      foreach (offsets[i]) offsets[i] = periods[i] * link_period + nudges[i];
       foreach (offsets[i]) begin
         int count_before;
         count_before = block_resets;
@@ -3336,9 +3432,10 @@ module trv_tb;
     check_quiescent("block resets at every clk_cfg phase", -1);
 
     // STATUS reads around a block reset seen at one link edge
-    // One pin rises 0.2 ns after a clk_link edge and the other falls 0.3 or 0.7 ns after the next one,
-    // so the two synchronized copies overlap at exactly one edge. The read's handshake is swept over
-    // four clk_cfg edges and both clk_cfg phases, so one read lands on the first clk_cfg edge after it.
+    // One pin rises 0.2 link periods after a clk_link edge and the other falls 0.3 or 0.7 periods
+    // after the next one, so the two synchronized copies overlap at exactly one edge. The read's
+    // handshake is swept over four clk_cfg edges and both clk_cfg phases, so one read lands on the
+    // first clk_cfg edge after it.
     begin
       int first_edge_reads;
       first_edge_reads = 0;
@@ -3358,10 +3455,10 @@ module trv_tb;
               @(posedge clk_cfg_out);
               fork
                 begin
-                  #(8.2 + shift);
+                  #((8.2 + shift) * link_period);
                   if (order == 0) rst_fab_n = 1'b1;
                   else rst_link_n = 1'b1;
-                  #(1.1 + 0.4 * late);
+                  #((1.1 + 0.4 * late) * link_period);
                   assert_reset_pin(order == 0);
                   #(32.0);
                   away_from_edges();
@@ -3491,7 +3588,7 @@ module trv_tb;
     rsv_refused_check(1'b1, "after the error clears");
   endtask
 
-  // Watchdog
+  // Watchdog, 400,000 link cycles
   realtime watchdog_ns;
 
   initial begin
@@ -3540,7 +3637,12 @@ module trv_tb;
     receiver_first_grant = -1;
     release_trigger_vc = -1;
     round_robin_next = 0;
+    ingress_presented = 1'b0;
+    ingress_sampled = 1'b0;
+    ingress_last_early = 0;
+    ingress_last_late = 0;
     flits_out = 0;
+    flits_in = 0;
     held_slot = 0;
     held_pool = 0;
     gpu_credit = '0;
@@ -3602,12 +3704,14 @@ module trv_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_argument)) period_argument = 1.0;
-    link_period = period_argument;
+    link_high_ps = $rtoi(period_argument * 1000.0 + 0.5) / 2;
+    link_low_ps = $rtoi(period_argument * 1000.0 + 0.5) - link_high_ps;
+    link_period = (link_high_ps + link_low_ps) / 1000.0;
     fab_high_ps = 454;
     fab_low_ps = 455;
     random_state = 32'h1234_5678 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) random_state = 32'h1;
-    watchdog_ns = 400000.0;
+    watchdog_ns = 400000.0 * link_period;
     $display("NOTE test %s seed %0d link period %0.3f ns fabric period %0d ps", test_name, seed, link_period,
              fab_high_ps + fab_low_ps);
 
