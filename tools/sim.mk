@@ -53,16 +53,17 @@ fourstate_netlist = { mkdir -p $(1) && \
     grep -E "^(fourstate|FOURSTATE)" $(1)/run.log; \
     test $$status -eq 0 && test "$$(grep -E '^FOURSTATE (PASS|FAIL)' $(1)/run.log | tail -n 1)" = "FOURSTATE PASS"; }; }
 
-# $(call bench_runs,DIR,RTL FILES,BENCH FILES,TOP,PLUSARGS): the self-checking testbench in four
-# states, one run a plusarg entry with its own log. It prints each run's verdict and a failing run's
-# first errors, and exits 0 only when every run ends with BENCH PASS and the simulator exits 0.
+# $(call bench_runs,DIR,RTL FILES,BENCH FILES,TOP,PLUSARGS[,COMMON]): the self-checking testbench in
+# four states, one run a plusarg entry with its own log, each with the plusargs COMMON added last. It
+# prints each run's verdict and a failing run's first errors, and exits 0 only when every run ends
+# with BENCH PASS and the simulator exits 0.
 define bench_runs
 	@mkdir -p $(1)
 	@printf '%s\n' $(2) $(3) > $(1)/files.f
 	@failed=""; for run in $(5); do \
 	  log=$(1)/$$(printf '%s' "$$run" | tr -c 'A-Za-z0-9' '_').log; \
 	  $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_CELLS) -f $(1)/files.f \
-	    --top $(4) --seed $(SIM_SEED) $$run > $$log 2>&1; status=$$?; \
+	    --top $(4) --seed $(SIM_SEED) $$run $(6) > $$log 2>&1; status=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
 	  echo "bench $$run: $${verdict:-no verdict} (exit $$status)"; \
 	  if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then \
