@@ -296,6 +296,18 @@ check-floorplan-bad: $(PD_DIR)/placed.def
 	python3 tests/cases/flip_column.py $< $(BUILD)/tests/flipped.def
 	$(call must_fail,$(call layout_check,scripts/check_floorplan.tcl,$(BUILD)/tests/flipped.def),$(BUILD)/tests/flipped.log,FAIL,check_floorplan passed a flipped column)
 
+# The self-checking testbench at the 1.0 GHz grade's link period, every run that design.json lists.
+# Sign-off runs the same runs at design.json's first clock period, the 1.1 GHz grade's 909 ps.
+head_design = $(shell python3 -c 'import functools, json, sys; \
+  value = functools.reduce(lambda item, key: item[key], sys.argv[2:], json.load(open(sys.argv[1]))); \
+  print(" ".join(value) if isinstance(value, list) else value)' design.json $(1))
+BENCH_1000_DIR := $(BUILD)/dv/bench_1000
+
+.PHONY: bench-1000
+bench-1000:
+	$(call bench_runs,$(BENCH_1000_DIR),$(RTL_FILES),$(call head_design,bench files),$(call head_design,bench top),\
+	  $(call head_design,bench plusargs),+period_ns=1.0)
+
 # Continuous integration
 ci-flow: $(PD_DIR)/placed.def
 
@@ -308,6 +320,7 @@ ci:
 	$(MAKE) ci-tools
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(BUILD)/signoff/ci
+	$(MAKE) bench-1000
 	$(MAKE) ci-flow
 	$(MAKE) ci-equivalence
 	$(MAKE) early
