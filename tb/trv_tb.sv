@@ -280,6 +280,7 @@ module trv_tb;
   bit inject_pool;
   logic error_on_pins;
   bit probe_fab;
+  int flits_in;
 
   // Queue write cycle of each flit from the fabric port timing (Trevally-VCS interface, section
   // Fabric port): a flit sampled at clk_fab edge F is written into the FIFO at F + 1, and into the
@@ -440,7 +441,6 @@ module trv_tb;
   longint credit_edge [NUM_VC];
   longint flit_edge [NUM_VC];
   int flits_out;
-  int flits_in;
   int flits_out_vc [NUM_VC];
   int release_trigger_vc;
   int release_vc;
