@@ -114,6 +114,43 @@ module fourstate_tb;
     end
   endtask
 
+  task automatic register_read(logic [11:0] address, logic [31:0] expected, string name);
+    @(negedge clk_cfg_out);
+    cfg_araddr = address;
+    cfg_arvalid = 1'b1;
+    cfg_rready = 1'b1;
+    fork
+      begin
+        do begin
+          @(posedge clk_cfg_out);
+          #0.1ns;
+          check_outputs({"the ", name, " read address"});
+        end while (cfg_arready !== 1'b1);
+        @(negedge clk_cfg_out);
+        cfg_arvalid = 1'b0;
+        cfg_araddr = 'x;
+        do begin
+          @(posedge clk_cfg_out);
+          #0.1ns;
+          check_outputs({"the ", name, " read data"});
+        end while (cfg_rvalid !== 1'b1);
+        $display("fourstate: %s read %h, response %b, expected %h", name, cfg_rdata, cfg_rresp, expected);
+        if (cfg_rdata !== expected || cfg_rresp !== 2'b00) unknown_count++;
+        repeat (8) begin
+          @(posedge clk_cfg_out);
+          #0.1ns;
+          check_outputs({"the ", name, " read"});
+        end
+      end
+      begin
+        #200ns;
+        $display("fourstate: the %s read did not complete", name);
+        unknown_count++;
+      end
+    join_any
+    disable fork;
+  endtask
+
   initial begin
     $timeformat(-9, 3, " ns", 0);
     unknown_count = 0;
@@ -156,41 +193,10 @@ module fourstate_tb;
       end
     join
 
-    // One read of the ID register: handshakes and responses stay known
-    @(negedge clk_cfg_out);
-    cfg_araddr = 12'h000;
-    cfg_arvalid = 1'b1;
-    cfg_rready = 1'b1;
-    fork
-      begin
-        do begin
-          @(posedge clk_cfg_out);
-          #0.1ns;
-          check_outputs("the read address");
-        end while (cfg_arready !== 1'b1);
-        @(negedge clk_cfg_out);
-        cfg_arvalid = 1'b0;
-        cfg_araddr = 'x;
-        do begin
-          @(posedge clk_cfg_out);
-          #0.1ns;
-          check_outputs("the read data");
-        end while (cfg_rvalid !== 1'b1);
-        $display("fourstate: ID read %h, response %b, expected %h", cfg_rdata, cfg_rresp, expected_id);
-        if (cfg_rdata !== expected_id || cfg_rresp !== 2'b00) unknown_count++;
-        repeat (8) begin
-          @(posedge clk_cfg_out);
-          #0.1ns;
-          check_outputs("the read");
-        end
-      end
-      begin
-        #200ns;
-        $display("fourstate: the ID read did not complete");
-        unknown_count++;
-      end
-    join_any
-    disable fork;
+    // Reads of ID and of STATUS, which is 0 after power-up with RSV_REFUSED (bit 6) cleared by
+    // rst_cfg_n: handshakes, responses and data stay known
+    register_read(12'h000, expected_id, "ID");
+    register_read(12'h008, 32'h0000_0000, "STATUS");
 
     // One clear of the error bits: the clear handshake's synchronizers have no reset
     @(negedge clk_cfg_out);
