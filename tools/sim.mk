@@ -24,12 +24,12 @@ define fourstate_run
 	  test $$status -eq 0 && test "$$(grep -E '^FOURSTATE (PASS|FAIL)' $(1)/run.log | tail -n 1)" = "FOURSTATE PASS"
 endef
 
-.PHONY: fourstate fourstate-bad
+.PHONY: fourstate fourstate-bad fourstate-bad-status6
 fourstate:
 	$(call fourstate_run,$(FOURSTATE_DIR),$(RTL_FILES))
 
-# A write-response valid without reset must be caught.
-fourstate-bad:
+# A write-response valid without reset must be caught, and so must STATUS[6] without reset.
+fourstate-bad: fourstate-bad-status6
 	@mkdir -p $(FOURSTATE_BAD_DIR)
 	python3 tests/cases/drop_reset.py rtl/trv_cfg.sv $(FOURSTATE_BAD_DIR)/trv_cfg.sv
 	@if $(MAKE) --no-print-directory fourstate FOURSTATE_DIR=$(FOURSTATE_BAD_DIR)/run \
@@ -38,6 +38,19 @@ fourstate-bad:
 	  echo "fourstate passed a register without reset"; exit 1; \
 	fi
 	@grep -E "unknown|FOURSTATE FAIL" $(FOURSTATE_BAD_DIR)/make.log
+
+# STATUS[6] without reset must be caught by the STATUS read.
+FOURSTATE_STATUS6_DIR := $(BUILD)/dv/fourstate_bad_status6
+fourstate-bad-status6:
+	@mkdir -p $(FOURSTATE_STATUS6_DIR)
+	python3 tests/cases/drop_status6_reset.py rtl/trv_cfg.sv $(FOURSTATE_STATUS6_DIR)/trv_cfg.sv
+	@if $(MAKE) --no-print-directory fourstate FOURSTATE_DIR=$(FOURSTATE_STATUS6_DIR)/run \
+	    RTL_FILES="$(patsubst rtl/trv_cfg.sv,$(FOURSTATE_STATUS6_DIR)/trv_cfg.sv,$(RTL_FILES))" \
+	    > $(FOURSTATE_STATUS6_DIR)/make.log 2>&1; then \
+	  echo "fourstate passed STATUS[6] without reset"; exit 1; \
+	fi
+	@grep -E "^fourstate: STATUS read [0-9a-f]*[xX]" $(FOURSTATE_STATUS6_DIR)/make.log || \
+	  { echo "fourstate failed, but not on an unknown STATUS read"; exit 1; }
 
 # Netlists take the kit's model of every cell, LVT and SLVT names included.
 SIM_NETLIST_MODELS := $(addprefix $(SIM_CELL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
