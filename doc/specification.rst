@@ -862,7 +862,9 @@ GPU model, the fabric's held credits against the capacities, and LOST against
 the flits seen lost. Assertions in the RTL check the credit sum against ADV
 and that every grant has an idle credit, and the queue macro model flags a
 read and a write of one address on one edge. Each run is selected with
-``+test=NAME``, and all 12 pass in Verilator.
+``+test=NAME``, and all 12 pass in Verilator at the 1.1 GHz grade's link
+period of 909 ps (sign-off's bench) and in the four-state simulator at the
+1.0 GHz grade's 1.0 ns (``make bench-1000``, in CI).
 
 .. list-table::
    :header-rows: 1
@@ -873,7 +875,9 @@ read and a write of one address on one edge. Each run is selected with
    * - workload
      - All VCs, messages of 1 to 16 flits and clk_fab at 1.1 GHz over 20,000
        saturated cycles. Prints the throughput figure (1000) and checks that
-       no VC starves.
+       no VC starves, and that the fabric port takes a flit in every link
+       cycle (20,000 less at most one at each end of the window) when clk_fab
+       is at least as fast as clk_link, as at 909 ps for both.
    * - credit
      - Credit to flit on every VC for a first flit and a continuation (at
        most 6 cycles, 6 measured), a bypass right after a VC's last queued
@@ -899,7 +903,9 @@ read and a write of one address on one edge. Each run is selected with
      - The delay of a head flit before and past 4,096 cycles, 0 for an empty
        VC, moves towards the saturated VC, and every one of the 128 entries
        held through two timestamp rollovers while third or later in its VC,
-       each read as 4,095.
+       each read as 4,095. Every head delay below saturation must equal the
+       cycles since the flit's queue write, which the bench places from the
+       clock edges (see below).
    * - axi
      - Reset values, every register with full and partial strobes, unmapped
        and read-only addresses, a read and a write of one register at one
@@ -955,11 +961,67 @@ From release 1.1 six of the runs also cover the clears:
      - one clear of ERR_VC, ERR_CREDIT and CREDIT_OVF after power-up from
        unknown register contents, with every output known at each clk_cfg
        edge through the write, its response and 8 cycles after it, and the
-       response OKAY within 200 ns
+       response OKAY within 200 ns. Before it, reads of ID and of STATUS,
+       which must return 0x0000_0000 with STATUS[6] known and clear
+       (``make fourstate-bad`` also runs a copy whose STATUS[6] register has
+       no reset, which must fail)
 
 Every run checks that each high and low phase of ``clk_cfg_out`` lasts at
 least one clk_link period. Every run also passes in the four-state simulator,
 from unknown register contents at power-up.
+
+The bench generates both clocks with whole-picosecond phases (454 and
+455 ps at 909 ps), so clk_link runs at exactly the period it is given and
+the bench's cycle counts stay aligned with its edge times. Its bounds and
+waits follow the two periods:
+
+- The queue write of a flit sampled at clk_fab edge F is taken to be the
+  fifth clk_link edge after F + 1, the FIFO write, or one link cycle after
+  the previous flit's queue write, whichever is later. A link edge within
+  2 ps of the FIFO write may fall on either side. From the cycle in which the
+  fabric presents the flit, the delay_wrap run sees 7 link cycles at 909 ps
+  for both clocks (sign-off's bench) and 6 to 8 at 1.0 ns with clk_fab at
+  909 ps (``make bench-1000``).
+- An ERR clear responds at the k-th clk_cfg edge after its handshake. Without
+  metastability and at a fixed clk_fab period, the request rises at the 2nd
+  edge, and each half of the handshake spans floor(x / T_cfg) + 3 clk_cfg
+  edges, where x is the 2 to 3 clk_fab periods that its three clk_fab edges
+  take. The bench takes the range of k from the periods, within the 9th to
+  14th edge of *Trevally-VCS interface*, section Clearing the error bits,
+  and keeps the interface's 16th running edge across a block reset.
+- Reset phases (16 across a clk_fab or clk_link period, 8 across clk_fab
+  for the block reset), the 20 block-reset offsets across a clk_cfg period,
+  the one-edge overlap, the near-miss spacings (0 to 4 link periods) and the
+  watchdog (400,000 link cycles) are set in periods.
+
+Sign-off plants three faults for these checks: a queueing delay one more
+and one less than the head's age, each of which must fail the delay_wrap
+run, and FIFO-slot credits at half rate, which must fail the workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 30 38
+
+   * - clk_link
+     - clk_fab
+     - ERR clear, k allowed
+     - k seen (sign-off's bench, ``make bench-1000``)
+   * - 909 ps
+     - 909 ps
+     - 10
+     - 10
+   * - 909 ps
+     - 1250 ps
+     - 10 to 12
+     - 10 and 11
+   * - 1.0 ns
+     - 909 ps
+     - 9 or 10
+     - 9 and 10
+   * - 1.0 ns
+     - 1250 ps
+     - 10
+     - 10
 
 From release 1.2 the project's own checks on the layout also cover the
 revision field and the spares. ``make revision-check`` checks that each
@@ -1018,9 +1080,12 @@ The following is not verified yet:
   not checked against a GPU that breaks them.
 - Liveness of the link pipeline model is not checked (see *Protocol
   models*).
-- The four-state bench reads ID but not STATUS, so STATUS[6] being known
-  after reset is checked only by the two-state bench and sign-off's
-  gate-level runs.
+- The queue-write latency that the delay_wrap run assumes (the fifth
+  clk_link edge after the FIFO write) is not stated in *Trevally-VCS
+  interface*, which gives no latency from the fabric port to the queue. The
+  bench's figure matches the RTL's lag at both periods, and a delay off by
+  one cycle either way fails the run.
+- The four-state bench runs at clk_link 1.0 ns only.
 - A RESERVE write to a VC at or above NUM_VC cannot be tested at NUM_VC 16,
   and the clear edge of rst_cfg_n is seen only as a 0 read afterwards.
 
