@@ -355,9 +355,10 @@ of cycles with ``phy_tx_valid`` high per 1000 link cycles, rounded down, over
 a window of at least 20,000 consecutive saturated link cycles. A cycle is
 saturated when the fabric offers a flit in every clk_fab cycle in which it
 holds credits and the GPU returns every credit, with more credits advertised
-than the round trip uses. The run uses clk_fab at 1.1 GHz, clk_link at
-1.0 GHz, all VCs, and messages of 1 to 16 flits. The goal is 1000, and the
-workload run reports 1000.
+than the round trip uses. The run uses clk_fab at 1.1 GHz, all VCs, and
+messages of 1 to 16 flits, with clk_link at 1.1 GHz in sign-off's bench and at
+1.0 GHz in ``make bench-1000``. The goal is 1000, and the workload run reports
+1000 at both.
 
 Clocks and modes
 ----------------
