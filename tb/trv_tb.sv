@@ -1261,59 +1261,86 @@ module trv_tb;
   bit error_cut_known;
   int error_cleared_last;
 
+  // One trial: a new error at the given clk_fab edge into the write. Gives the error's pin edge
+  // counted from the predicted clear edge, or 1000 when the edge is left to the simulator.
+  task automatic error_clear_trial(int trial, string label, inout int kept_first, inout int cleared_last,
+                                   output int relative);
+    logic [31:0] first_read;
+    logic [31:0] settled;
+    longint clear_edge;
+    realtime error_time;
+    bit kept;
+    string where;
+    relative = 1000;
+    where = $sformatf("%s, error %0d clk_fab edges into the write", label, trial);
+    raise_credit_error(where);
+    @(negedge clk_cfg_out);
+    edge_log_start();
+    fork
+      begin
+        status_write(32'h0000_0004, 4'hF, where);
+        status_read_next(first_read);
+      end
+      begin
+        @(negedge clk_cfg_out);
+        repeat (trial) @(posedge clk_fab);
+        #(0.05);
+        inject_error = 1'b1;
+      end
+    join
+    link_cycles(24);
+    config_read(ADDR_STATUS, settled);
+    edge_log_on = 1'b0;
+    if (error_log.size() != 1) begin
+      fail($sformatf("bench: %s: %0d flits without credit seen", where, error_log.size()));
+      return;
+    end
+    kept = settled[STATUS_ERR_CREDIT];
+    error_time = fab_edge_log[error_log[0]];
+    if (error_time < write_handshake_edge) check(!kept, $sformatf("%s: error sampled before the handshake survived the clear", where));
+    if (error_time > write_response_edge) check(kept, $sformatf("%s: error sampled after cfg_bvalid rose was cleared", where));
+    if (!kept) begin
+      check(first_read[STATUS_ERR_CREDIT] == 1'b0,
+            $sformatf("%s: first read after the response shows ERR_CREDIT, which settles clear", where));
+    end
+    clear_edge = predicted_clear_edge(write_handshake_edge);
+    if (clear_edge < 0) return;
+    relative = int'(error_log[0] - clear_edge);
+    if (kept && relative < kept_first) kept_first = relative;
+    else if (!kept && relative > cleared_last) cleared_last = relative;
+  endtask
+
   task automatic error_clear_sweep(int trials, string label);
     int kept_first;
     int cleared_last;
     int ambiguous;
+    int trial_at [int];
     kept_first = 1000;
     cleared_last = -1000;
     ambiguous = 0;
     for (int trial = 0; trial < trials; trial++) begin
-      logic [31:0] first_read;
-      logic [31:0] settled;
-      longint clear_edge;
-      realtime error_time;
-      bit kept;
-      string where;
-      where = $sformatf("%s, error %0d clk_fab edges into the write", label, trial);
-      raise_credit_error(where);
-      @(negedge clk_cfg_out);
-      edge_log_start();
-      fork
-        begin
-          status_write(32'h0000_0004, 4'hF, where);
-          status_read_next(first_read);
-        end
-        begin
-          @(negedge clk_cfg_out);
-          repeat (trial) @(posedge clk_fab);
-          #(0.05);
-          inject_error = 1'b1;
-        end
-      join
-      link_cycles(24);
-      config_read(ADDR_STATUS, settled);
-      edge_log_on = 1'b0;
-      if (error_log.size() != 1) begin
-        fail($sformatf("bench: %s: %0d flits without credit seen", where, error_log.size()));
-        continue;
-      end
-      kept = settled[STATUS_ERR_CREDIT];
-      error_time = fab_edge_log[error_log[0]];
-      if (error_time < write_handshake_edge) check(!kept, $sformatf("%s: error sampled before the handshake survived the clear", where));
-      if (error_time > write_response_edge) check(kept, $sformatf("%s: error sampled after cfg_bvalid rose was cleared", where));
-      if (!kept) begin
-        check(first_read[STATUS_ERR_CREDIT] == 1'b0,
-              $sformatf("%s: first read after the response shows ERR_CREDIT, which settles clear", where));
-      end
-      clear_edge = predicted_clear_edge(write_handshake_edge);
-      if (clear_edge < 0) ambiguous++;
-      else if (kept && error_log[0] - clear_edge < kept_first) kept_first = int'(error_log[0] - clear_edge);
-      else if (!kept && error_log[0] - clear_edge > cleared_last) cleared_last = int'(error_log[0] - clear_edge);
+      int relative;
+      error_clear_trial(trial, label, kept_first, cleared_last, relative);
+      if (relative == 1000) ambiguous++;
+      else trial_at[relative] = trial;
+    end
+    // With clk_link unlike clk_fab the clear edge drifts against the write's start from trial to
+    // trial, so a sweep can step over the two edges next to the cut. Trials then repeat next to it,
+    // each from another phase, until both have been seen.
+    for (int extra = 0; extra < 30 && !(trial_at.exists(-1) && trial_at.exists(-2)); extra++) begin
+      int relative;
+      int base;
+      base = trial_at.exists(0) ? trial_at[0] - 1 : (trial_at.exists(-3) ? trial_at[-3] + 2 : trials / 2);
+      error_clear_trial(base + extra % 3 - 1, label, kept_first, cleared_last, relative);
+      if (relative == 1000) ambiguous++;
+      else trial_at[relative] = base + extra % 3 - 1;
     end
     $display("NOTE %s: errors sampled from clk_fab edge %0d after the clear edge on are kept, up to edge %0d cleared (%0d trials left out)",
              label, kept_first, cleared_last, ambiguous);
     report_clear_latencies(label);
+    check(trial_at.exists(-1) && trial_at.exists(-2),
+          $sformatf("bench: %s: no trial sampled its error at clk_fab edge %s before the clear edge", label,
+                    trial_at.exists(-1) ? "2" : "1"));
     check(kept_first < 1000 && cleared_last > -1000, $sformatf("bench: %s: the sweep did not reach both sides of the cut", label));
     check(cleared_last < kept_first, $sformatf("%s: no single cut: an error at clk_fab edge %0d from the clear edge was kept and one at %0d cleared",
                                                label, kept_first, cleared_last));
