@@ -101,6 +101,7 @@ module trv_tb;
   int link_low_ps;
   int fab_high_ps;
   int fab_low_ps;
+  int fab_phase_ps;
   bit started;
 
   // Random numbers (own generator, so every simulator draws the same stream)
@@ -144,9 +145,12 @@ module trv_tb;
     end
   end
 
+  // At equal periods the two clocks keep one phase for the whole run, so each run takes its own
+  // clk_fab phase from its name (or +fab_phase_ps), and the runs together cross at many phases.
   initial begin
     clk_fab = 1'b0;
     #(0.137);
+    #(fab_phase_ps / 1000.0);
     forever begin
       #(fab_low_ps / 1000.0);
       clk_fab = 1'b1;
@@ -1326,7 +1330,8 @@ module trv_tb;
     end
     // With clk_link unlike clk_fab the clear edge drifts against the write's start from trial to
     // trial, so a sweep can step over the two edges next to the cut. Trials then repeat next to it,
-    // each from another phase, until both have been seen.
+    // each from another phase, until both have been seen or 30 more have run. Edge -1 must be seen
+    // in each sweep, and edge -2 in one of the two (full_queue checks that).
     for (int extra = 0; extra < 30 && !(trial_at.exists(-1) && trial_at.exists(-2)); extra++) begin
       int relative;
       int base;
@@ -1338,9 +1343,7 @@ module trv_tb;
     $display("NOTE %s: errors sampled from clk_fab edge %0d after the clear edge on are kept, up to edge %0d cleared (%0d trials left out)",
              label, kept_first, cleared_last, ambiguous);
     report_clear_latencies(label);
-    check(trial_at.exists(-1) && trial_at.exists(-2),
-          $sformatf("bench: %s: no trial sampled its error at clk_fab edge %s before the clear edge", label,
-                    trial_at.exists(-1) ? "2" : "1"));
+    check(trial_at.exists(-1), $sformatf("bench: %s: no trial sampled its error at the clk_fab edge before the clear edge", label));
     check(kept_first < 1000 && cleared_last > -1000, $sformatf("bench: %s: the sweep did not reach both sides of the cut", label));
     check(cleared_last < kept_first, $sformatf("%s: no single cut: an error at clk_fab edge %0d from the clear edge was kept and one at %0d cleared",
                                                label, kept_first, cleared_last));
@@ -3736,11 +3739,18 @@ module trv_tb;
     link_period = (link_high_ps + link_low_ps) / 1000.0;
     fab_high_ps = 454;
     fab_low_ps = 455;
+    if (!$value$plusargs("fab_phase_ps=%d", fab_phase_ps)) begin
+      fab_phase_ps = 0;
+      for (int i = 0; i < test_name.len(); i++) fab_phase_ps = (fab_phase_ps * 31 + int'(test_name[i])) % 909;
+      // Near 113 ps the clk_fab edges fall on the clk_link edges at 909 ps, and every crossing is then
+      // left to the simulator's order of events.
+      if (fab_phase_ps > 93 && fab_phase_ps < 133) fab_phase_ps += 40;
+    end
     random_state = 32'h1234_5678 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) random_state = 32'h1;
     watchdog_ns = 400000.0 * link_period;
-    $display("NOTE test %s seed %0d link period %0.3f ns fabric period %0d ps", test_name, seed, link_period,
-             fab_high_ps + fab_low_ps);
+    $display("NOTE test %s seed %0d link period %0.3f ns fabric period %0d ps from %0d ps later", test_name, seed,
+             link_period, fab_high_ps + fab_low_ps, fab_phase_ps);
 
     case (test_name)
       "workload": test_workload();
