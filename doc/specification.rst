@@ -973,8 +973,11 @@ from unknown register contents at power-up.
 
 The bench generates both clocks with whole-picosecond phases (454 and
 455 ps at 909 ps), so clk_link runs at exactly the period it is given and
-the bench's cycle counts stay aligned with its edge times. Its bounds and
-waits follow the two periods:
+the bench's cycle counts stay aligned with its edge times. At equal periods
+the two clocks keep one phase for a whole run, so each run starts clk_fab at
+its own phase, taken from the run's name and kept at least 20 ps from the
+clk_link edges (``+fab_phase_ps`` sets it). Its bounds and waits follow the
+two periods:
 
 - The queue write of a flit sampled at clk_fab edge F is taken to be the
   fifth clk_link edge after F + 1, the FIFO write, or one link cycle after
@@ -1087,6 +1090,10 @@ The following is not verified yet:
   bench's figure matches the RTL's lag at both periods, and a delay off by
   one cycle either way fails the run.
 - The four-state bench runs at clk_link 1.0 ns only.
+- A clk_fab phase whose edges fall within a few picoseconds of the clk_link
+  edges (113 ps at 909 ps) leaves every crossing to the simulator's order of
+  events. The bench keeps its runs away from it, because the full_queue run's
+  ERR_CREDIT sweep cannot place the clear edge there and fails.
 - A RESERVE write to a VC at or above NUM_VC cannot be tested at NUM_VC 16,
   and the clear edge of rst_cfg_n is seen only as a 0 read afterwards.
 
