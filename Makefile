@@ -345,6 +345,18 @@ grade-1000-design-bad:
 	$(call must_fail,python3 scripts/grade_design.py $(BUILD)/tests/fab_first.json --link-period-ns 1.0 \
 	  --out $(BUILD)/tests/fab_first_1000.json,$(BUILD)/tests/fab_first.log,FAIL the first clock,grade_design passed a design file whose first clock is clk_fab)
 
+# The self-checking testbench at the 1.0 GHz grade's link period, every run that design.json lists.
+# Sign-off runs the same runs at design.json's first clock period, the 1.1 GHz grade's 909 ps.
+head_design = $(shell python3 -c 'import functools, json, sys; \
+  value = functools.reduce(lambda item, key: item[key], sys.argv[2:], json.load(open(sys.argv[1]))); \
+  print(" ".join(value) if isinstance(value, list) else value)' design.json $(1))
+BENCH_1000_DIR := $(BUILD)/dv/bench_1000
+
+.PHONY: bench-1000
+bench-1000:
+	$(call bench_runs,$(BENCH_1000_DIR),$(RTL_FILES),$(call head_design,bench files),$(call head_design,bench top),\
+	  $(call head_design,bench plusargs),+period_ns=1.0)
+
 # Continuous integration
 ci-flow: $(PD_DIR)/placed.def
 
@@ -359,6 +371,7 @@ ci:
 	  --out $(BUILD)/signoff/ci
 	$(MAKE) grade-1000-design grade-1000-design-bad
 	signoff run $(SIGNOFF_1000_CONFIG) --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci_1000
+	$(MAKE) bench-1000
 	$(MAKE) ci-flow
 	$(MAKE) ci-equivalence
 	$(MAKE) early

@@ -324,6 +324,14 @@ two link cycles after its grant, whether the flit was queued or bypassed. The
 return latency is not fixed. The fabric never holds more than a kind's
 capacity, and every credit spent comes back.
 
+An accepted flit is written into the ingress FIFO at the next clk_fab edge,
+and into its queue entry at the fifth clk_link edge after that FIFO write, or
+at the clk_link edge after the previous flit's queue write if that is later.
+A clk_link edge within a few picoseconds of the FIFO write may count on
+either side, and metastability on the pointer synchronizer can add one more
+clk_link edge. Its queueing delay then reads 1 in the first link cycle after
+the queue write. The testbench checks each head's delay against this rule.
+
 A flit that is not accepted for want of a credit or for its VC is dropped and
 sets a sticky error bit (see `Errors`_). Flits sampled while the fabric
 domain is closed are ignored without an error.

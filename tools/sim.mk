@@ -24,12 +24,12 @@ define fourstate_run
 	  test $$status -eq 0 && test "$$(grep -E '^FOURSTATE (PASS|FAIL)' $(1)/run.log | tail -n 1)" = "FOURSTATE PASS"
 endef
 
-.PHONY: fourstate fourstate-bad
+.PHONY: fourstate fourstate-bad fourstate-bad-status6
 fourstate:
 	$(call fourstate_run,$(FOURSTATE_DIR),$(RTL_FILES))
 
-# A write-response valid without reset must be caught.
-fourstate-bad:
+# A write-response valid without reset must be caught, and so must STATUS[6] without reset.
+fourstate-bad: fourstate-bad-status6
 	@mkdir -p $(FOURSTATE_BAD_DIR)
 	python3 tests/cases/drop_reset.py rtl/trv_cfg.sv $(FOURSTATE_BAD_DIR)/trv_cfg.sv
 	@if $(MAKE) --no-print-directory fourstate FOURSTATE_DIR=$(FOURSTATE_BAD_DIR)/run \
@@ -38,6 +38,19 @@ fourstate-bad:
 	  echo "fourstate passed a register without reset"; exit 1; \
 	fi
 	@grep -E "unknown|FOURSTATE FAIL" $(FOURSTATE_BAD_DIR)/make.log
+
+# STATUS[6] without reset must be caught by the STATUS read.
+FOURSTATE_STATUS6_DIR := $(BUILD)/dv/fourstate_bad_status6
+fourstate-bad-status6:
+	@mkdir -p $(FOURSTATE_STATUS6_DIR)
+	python3 tests/cases/drop_status6_reset.py rtl/trv_cfg.sv $(FOURSTATE_STATUS6_DIR)/trv_cfg.sv
+	@if $(MAKE) --no-print-directory fourstate FOURSTATE_DIR=$(FOURSTATE_STATUS6_DIR)/run \
+	    RTL_FILES="$(patsubst rtl/trv_cfg.sv,$(FOURSTATE_STATUS6_DIR)/trv_cfg.sv,$(RTL_FILES))" \
+	    > $(FOURSTATE_STATUS6_DIR)/make.log 2>&1; then \
+	  echo "fourstate passed STATUS[6] without reset"; exit 1; \
+	fi
+	@grep -E "^fourstate: STATUS read [0-9a-f]*[xX]" $(FOURSTATE_STATUS6_DIR)/make.log || \
+	  { echo "fourstate failed, but not on an unknown STATUS read"; exit 1; }
 
 # Netlists take the kit's model of every cell, LVT and SLVT names included.
 SIM_NETLIST_MODELS := $(addprefix $(SIM_CELL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
@@ -53,16 +66,17 @@ fourstate_netlist = { mkdir -p $(1) && \
     grep -E "^(fourstate|FOURSTATE)" $(1)/run.log; \
     test $$status -eq 0 && test "$$(grep -E '^FOURSTATE (PASS|FAIL)' $(1)/run.log | tail -n 1)" = "FOURSTATE PASS"; }; }
 
-# $(call bench_runs,DIR,RTL FILES,BENCH FILES,TOP,PLUSARGS): the self-checking testbench in four
-# states, one run a plusarg entry with its own log. It prints each run's verdict and a failing run's
-# first errors, and exits 0 only when every run ends with BENCH PASS and the simulator exits 0.
+# $(call bench_runs,DIR,RTL FILES,BENCH FILES,TOP,PLUSARGS[,COMMON]): the self-checking testbench in
+# four states, one run a plusarg entry with its own log, each with the plusargs COMMON added last. It
+# prints each run's verdict and a failing run's first errors, and exits 0 only when every run ends
+# with BENCH PASS and the simulator exits 0.
 define bench_runs
 	@mkdir -p $(1)
 	@printf '%s\n' $(2) $(3) > $(1)/files.f
 	@failed=""; for run in $(5); do \
 	  log=$(1)/$$(printf '%s' "$$run" | tr -c 'A-Za-z0-9' '_').log; \
 	  $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_CELLS) -f $(1)/files.f \
-	    --top $(4) --seed $(SIM_SEED) $$run > $$log 2>&1; status=$$?; \
+	    --top $(4) --seed $(SIM_SEED) $$run $(6) > $$log 2>&1; status=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
 	  echo "bench $$run: $${verdict:-no verdict} (exit $$status)"; \
 	  if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then \
