@@ -1834,7 +1834,10 @@ out and FF takes late latency), but they lie well inside the targets. The same l
 slack check with +35.4 ps of setup and +8.7 ps of hold. Run trial-2 took it
 on through the timing ECO stage, and sign-off's slack, clock and electrical
 checks passed with +33.5 ps of setup at SS on the PHY credit input and
-+9.4 ps of hold at FF. Neither is a sign-off of the block.
++9.4 ps of hold at FF. Run trial-3, the whole sign-off at this grade
+without a recorded row, passed every check of sign-off but the record (setup
++35.1 ps, hold +9.7 ps) and every own check but the spare check, which still
+reads release 1.3's spare map. None of them is a sign-off of the block.
 
 Plan by class
 ~~~~~~~~~~~~~
