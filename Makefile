@@ -276,15 +276,15 @@ TRIAL_DIR := $(PD_DIR)/trial
 .PHONY: trial-report trial-picture
 trial-report: $(PD_DIR)/5_groute.odb
 	@rm -rf $(TRIAL_DIR)
-	$(call trial_session,ss_func,slow,func,909)
-	$(call trial_session,ff_func,fast,func,909)
-	$(call trial_session,ss_shift,slow,shift,909)
-	$(call trial_session,ff_shift,fast,shift,909)
+	$(call trial_session,ss_func,slow,func)
+	$(call trial_session,ff_func,fast,func)
+	$(call trial_session,ss_shift,slow,shift)
+	$(call trial_session,ff_shift,fast,shift)
 	$(call trial_session,ss_func_1000,slow,func,1000)
 
-# $(call trial_session,LABEL,CORNER,MODE,LINK_PERIOD_PS)
+# $(call trial_session,LABEL,CORNER,MODE[,LINK_PERIOD_PS]): without a period, the constraints' own
 trial_session = $(call pnr_session,flow/trial_report.tcl,$(TRIAL_DIR)/$(1).log,TRIAL_LABEL=$(1) \
-  TRIAL_CORNER=$(2) TRIAL_MODE=$(3) LINK_PERIOD_PS=$(4) TRIAL_DIR=$(TRIAL_DIR),trial:)
+  TRIAL_CORNER=$(2) TRIAL_MODE=$(3) $(if $(4),LINK_PERIOD_PS=$(4)) TRIAL_DIR=$(TRIAL_DIR),trial:)
 
 # The picture of the trial's layout at global route, committed with its run record, drawn like the
 # README's with the spare groups and the revision field marked
@@ -347,9 +347,11 @@ grade-1000-design-bad:
 
 # The self-checking testbench at the 1.0 GHz grade's link period, every run that design.json lists.
 # Sign-off runs the same runs at design.json's first clock period, the 1.1 GHz grade's 909 ps.
-head_design = $(shell python3 -c 'import functools, json, sys; \
+# $(call design_value,FILE,KEYS): a value of a design file, a list joined by spaces
+design_value = $(shell python3 -c 'import functools, json, sys; \
   value = functools.reduce(lambda item, key: item[key], sys.argv[2:], json.load(open(sys.argv[1]))); \
-  print(" ".join(value) if isinstance(value, list) else value)' design.json $(1))
+  print(" ".join(value) if isinstance(value, list) else value)' $(1) $(2))
+head_design = $(call design_value,design.json,$(1))
 BENCH_1000_DIR := $(BUILD)/dv/bench_1000
 
 .PHONY: bench-1000
@@ -438,9 +440,7 @@ eco-synth: $(ECO_SYNTH_DIR)/trevally_vcs.v
 # The patched testbench in the simulator, every run that the copy's design.json lists. It takes the
 # copy's RTL unless ECO_BENCH_RTL names other files. The lists are read when the recipe runs, after
 # the copy exists.
-eco_design = $(shell python3 -c 'import functools, json, sys; \
-  value = functools.reduce(lambda item, key: item[key], sys.argv[2:], json.load(open(sys.argv[1]))); \
-  print(" ".join(value) if isinstance(value, list) else value)' $(ECO_SRC)/design.json $(1))
+eco_design = $(call design_value,$(ECO_SRC)/design.json,$(1))
 ECO_BENCH_DIR ?= $(ECO_DIR)/bench
 ECO_BENCH_RTL ?= $(call eco_design,files)
 
