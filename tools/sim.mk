@@ -8,6 +8,8 @@ FOURSTATE_DIR ?= $(BUILD)/dv/fourstate
 FOURSTATE_BAD_DIR := $(BUILD)/dv/fourstate_bad
 SIM_MACRO_MODELS := tb/models/fakeregfile_64x64.sv tb/models/fakeregfile_128x64.sv
 FOURSTATE_BENCH ?= tests/fourstate_tb.sv
+# The speed grade's link period for the four-state bench: 909 (1.1 GHz) or 1000 (1.0 GHz)
+FOURSTATE_PERIOD_PS ?= 909
 
 # Kit cells that the RTL instantiates, with the primitives they use
 SIM_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -19,7 +21,7 @@ define fourstate_run
 	@mkdir -p $(1)
 	@printf '%s\n' $(SIM_MACRO_MODELS) $(2) $(FOURSTATE_BENCH) > $(1)/files.f
 	$(SIM) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_CELLS) -f $(1)/files.f \
-	  --top fourstate_tb --seed $(SIM_SEED) > $(1)/run.log 2>&1; status=$$?; \
+	  --top fourstate_tb --seed $(SIM_SEED) +link_period_ps=$(FOURSTATE_PERIOD_PS) > $(1)/run.log 2>&1; status=$$?; \
 	  grep -E "^(fourstate|FOURSTATE)" $(1)/run.log; \
 	  test $$status -eq 0 && test "$$(grep -E '^FOURSTATE (PASS|FAIL)' $(1)/run.log | tail -n 1)" = "FOURSTATE PASS"
 endef
@@ -62,7 +64,8 @@ fourstate_netlist = { mkdir -p $(1) && \
   python3 scripts/cell_aliases.py --kit-flops $(1)/cell_aliases.v $(SIM_NETLIST_MODELS) > $(1)/aliases.log && \
   printf '%s\n' $(SIM_MACRO_MODELS) $(1)/cell_aliases.v $(2) $(FOURSTATE_BENCH) > $(1)/files.f && \
   { $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) $(addprefix -v ,$(SIM_NETLIST_MODELS)) \
-      -f $(1)/files.f --top fourstate_tb --seed $(SIM_SEED) +expected_id=$(3) > $(1)/run.log 2>&1; status=$$?; \
+      -f $(1)/files.f --top fourstate_tb --seed $(SIM_SEED) +expected_id=$(3) +link_period_ps=$(FOURSTATE_PERIOD_PS) \
+      > $(1)/run.log 2>&1; status=$$?; \
     grep -E "^(fourstate|FOURSTATE)" $(1)/run.log; \
     test $$status -eq 0 && test "$$(grep -E '^FOURSTATE (PASS|FAIL)' $(1)/run.log | tail -n 1)" = "FOURSTATE PASS"; }; }
 
