@@ -3,8 +3,7 @@
 
 module fourstate_tb;
 
-  localparam realtime LinkPeriod = 1.0ns;
-  localparam realtime FabPeriod = 0.909ns;
+  localparam int FabPeriodPs = 909;
   localparam realtime ResetTime = 32ns;
   localparam realtime SettleTime = 4ns;
   localparam int CheckCycles = 400;
@@ -50,15 +49,30 @@ module fourstate_tb;
   trevally_vcs dut (.*);
 
   // Clocks from time zero
+  // The link period is the speed grade's (+link_period_ps, 909 by default). Both halves of each
+  // clock are whole picoseconds, so that an odd period is not rounded up by the time precision.
+  int link_period_ps;
   initial begin
+    if (!$value$plusargs("link_period_ps=%d", link_period_ps)) link_period_ps = 909;
+    $display("fourstate: clk_link period %0d ps, clk_fab period %0d ps", link_period_ps, FabPeriodPs);
     clk_link = 1'b0;
-    forever #(LinkPeriod / 2) clk_link = !clk_link;
+    forever begin
+      #((link_period_ps - link_period_ps / 2) * 1ps);
+      clk_link = 1'b1;
+      #((link_period_ps / 2) * 1ps);
+      clk_link = 1'b0;
+    end
   end
 
   initial begin
     clk_fab = 1'b0;
     #0.2ns;
-    forever #(FabPeriod / 2) clk_fab = !clk_fab;
+    forever begin
+      #((FabPeriodPs - FabPeriodPs / 2) * 1ps);
+      clk_fab = 1'b1;
+      #((FabPeriodPs / 2) * 1ps);
+      clk_fab = 1'b0;
+    end
   end
 
   // Data inputs stay unknown while their valids are low.
