@@ -384,16 +384,18 @@ ci:
 	$(MAKE) check-pins-bad
 
 # Sign-off
-# Everything is built again from the sources, to GDS through the timing ECO stage, before the whole
-# run. The project's own checks run after it whatever its verdict, and any failure fails the target.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
+# Everything is built again from the sources, to GDS through the timing ECO stage. Both speed grades'
+# whole runs then judge that one layout, one run after the other. The project's own checks run after
+# them whatever their verdicts, and any failure fails the target. SIGNOFF_FLAGS=--record renews both
+# grades' rows of runs/signoff.csv, which is then committed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(SYNTH_DIR) $(PD_DIR) $(ECO_DIR)
-	$(MAKE) gds image-final
+	$(MAKE) gds image-final grade-1000-design
 	rm -f $(BUILD)/signoff.failed
 	$(SIGNOFF_PIN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
+	$(SIGNOFF_PIN) signoff run $(SIGNOFF_1000_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 	$(MAKE) signoff-own || touch $(BUILD)/signoff.failed
 ifdef ECO_RELEASE
 	$(MAKE) signoff-eco || touch $(BUILD)/signoff.failed
@@ -403,11 +405,40 @@ endif
 # The project's own checks of the targets that the sign-off command does not measure
 signoff-own:
 
+# DRC over the whole die
+# Sign-off's drc check runs the deck on 46 of the die's 228 windows of about 10 um, drawn by the run's
+# seed and not by the layout. The whole run's draw and these seeds' draws together reach every window.
+# Run them side by side after the whole run, for example make -j 7 drc-seeds, then drc-coverage.
+DRC_SEEDS :=
+DRC_SEED_JOBS ?= 2
+DRC_SEED_OUT := $(BUILD)/signoff/drc_seed
+DRC_DEFAULT_RUN := default=$(BUILD)/signoff/$(SIGNOFF_NAME)/drc
+DRC_SEED_RUNS := $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(DRC_SEED_OUT)_$(seed)/drc)
+.PHONY: drc-seeds drc-coverage drc-coverage-bad $(addprefix drc-seed-,$(DRC_SEEDS))
+$(addprefix drc-seed-,$(DRC_SEEDS)): drc-seed-%:
+	@$(SIGNOFF_PIN) signoff run $(SIGNOFF_CONFIG) --only drc --seed $* -j $(DRC_SEED_JOBS) \
+	  --out $(DRC_SEED_OUT)_$* > $(DRC_SEED_OUT)_$*.log 2>&1; status=$$?; \
+	  echo "seed $*: $$(tail -n 1 $(DRC_SEED_OUT)_$*.log)"; exit $$status
+
+drc-seeds: $(addprefix drc-seed-,$(DRC_SEEDS))
+
+# Every run's drc check must have passed, and every window must have been drawn.
+drc-coverage:
+	$(PYTHON_EXE) scripts/drc_windows.py --require-all --def $(PD_DIR)/final.def \
+	  $(addprefix --drc ,$(DRC_DEFAULT_RUN) $(DRC_SEED_RUNS))
+
+# The whole run's draw alone must fail.
+drc-coverage-bad:
+	@mkdir -p $(BUILD)/tests
+	$(call must_fail,$(PYTHON_EXE) scripts/drc_windows.py --require-all --def $(PD_DIR)/final.def \
+	  --drc $(DRC_DEFAULT_RUN),$(BUILD)/tests/drc_coverage.log,^FAIL [0-9]+ tiles never drawn,drc_windows passed a single run's draw)
+
 # Metal-only revisions (release 1.3's method, for 2.x)
 # Defined only when eco/revision.mk gives the revision: ECO_RELEASE, ECO_PATCHES (applied in this
 # order to a copy of the sources, which is then synthesized with the same script), ECO_CHANGE (the
-# gate-level change), ECO_SIGNOFF_CONFIG and ECO_SIGNOFF_NAME, ECO_TOP_LAYER and ECO_CHANGE_LAYERS
-# (the layer plan), ECO_REVISION_ID, ECO_REVISION_MOVED_ID and ECO_REVISION_MOVE_FROM (the revision
+# gate-level change), ECO_SIGNOFF_CONFIG and ECO_SIGNOFF_NAME (the 1.1 GHz grade's configuration),
+# ECO_SIGNOFF_1000_CONFIG and ECO_SIGNOFF_1000_NAME (the 1.0 GHz grade's), ECO_TOP_LAYER and
+# ECO_CHANGE_LAYERS (the layer plan), ECO_REVISION_ID, ECO_REVISION_MOVED_ID and ECO_REVISION_MOVE_FROM (the revision
 # check), ECO_SPARES_USED (the count of spares the change takes), and the bad inputs' edits below.
 # The base sources, constraints and layout scripts stay as they are, so the stages above still
 # rebuild the base release, and the ECO stage changes its routed database with spare cells and
@@ -493,7 +524,8 @@ eco-gds: $(ECO_PD_DIR)/final.gds
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(ECO_SIGNOFF_NAME)
 ECO_OWN_VARS = SCAN_NETLIST=$(ECO_PD_DIR)/final.v LAYOUT_DEF=$(ECO_PD_DIR)/final.def \
   LAYOUT_SPEF=$(ECO_PD_DIR)/final.spef DV_DIR=$(ECO_DIR)/dv SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
-  SKEW_SCHEDULE_DOC=$(ECO_DIR)/skew_schedule.rst FOURSTATE_DIR=$(ECO_DIR)/dv/fourstate \
+  GRADE_SIGNOFF_1100=$(ECO_SIGNOFF_OUT) GRADE_SIGNOFF_1000=$(BUILD)/signoff/$(ECO_SIGNOFF_1000_NAME) \
+  SKEW_SCHEDULE_DOC=$(ECO_DIR)/skew_schedule.rst \
   FOURSTATE_BENCH=$(ECO_SRC)/tests/fourstate_tb.sv REVISION_NETLIST=$(ECO_PD_DIR)/final.v \
   REVISION_ID=$(ECO_REVISION_ID) REVISION_MOVED_ID=$(ECO_REVISION_MOVED_ID) REVISION_MOVE_FROM=$(ECO_REVISION_MOVE_FROM) SPARE_RELEASE=$(ECO_RELEASE) \
   RTL_FILES="$(shell test -f $(ECO_SRC)/design.json && python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')"
@@ -502,6 +534,7 @@ ECO_OWN_VARS = SCAN_NETLIST=$(ECO_PD_DIR)/final.v LAYOUT_DEF=$(ECO_PD_DIR)/final
 signoff-eco: $(ECO_SRC)/design.json $(ECO_PD_DIR)/final.gds $(ECO_SYNTH_DIR)/trevally_vcs.v
 	rm -f $(ECO_DIR)/signoff.failed
 	$(SIGNOFF_PIN) signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(ECO_DIR)/signoff.failed
+	$(SIGNOFF_PIN) signoff run $(ECO_SIGNOFF_1000_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(ECO_DIR)/signoff.failed
 	$(MAKE) --no-print-directory signoff-own-eco || touch $(ECO_DIR)/signoff.failed
 	@test ! -e $(ECO_DIR)/signoff.failed
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Lists the windows that sign-off's DRC runs drew and how many of them hold wiring of the changed nets.
+"""Lists the windows that sign-off's DRC runs drew, the tiles that no run drew and, for a metal-only
+change, how many windows hold wiring of the changed nets.
 
 Each window is a GDS cut-out, whose lowest via layer gives its place on the die. The die is taken as
 tiles of about 10 um (its width and height divided by their number of 10 um steps, rounded up), and
@@ -9,6 +10,7 @@ layer comparison lists, and a tile holds one of them when a point of its wires l
 
 import argparse
 import glob
+import json
 import os
 import re
 import sys
@@ -27,16 +29,14 @@ def windows(folder):
         layout = db.Layout()
         layout.read(path)
         top = [cell for cell in layout.top_cells() if cell.name != "$$$CONTEXT_INFO$$$"][0]
-        # Straps, long wires and pins reach past the window, so the extent is that of the first cut
-        # layers (V1 and V2), whose shapes are cut at the window's edge.
-        # Over a macro the window may hold no cut, and the next layers down the list place it.
+        # Straps, long wires and pins reach past the window, so the extent is that of the cut
+        # layers (V1 to V6), whose shapes are cut at the window's edge. Over a macro a window may
+        # hold few cuts on the lower layers, so every cut layer counts.
         box = db.Box()
         for layer in (21, 25, 35, 45, 55, 65):
             index = layout.find_layer(layer, 0)
             if index is not None:
                 box += db.Region(top.begin_shapes_rec(index)).bbox()
-            if not box.empty():
-                break
         if box.empty():
             raise ValueError(f"{path} holds no via shape")
         box = box.to_dtype(layout.dbu)
@@ -50,15 +50,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--drc", action="append", required=True, help="a DRC run's folder, LABEL=FOLDER")
     parser.add_argument("--def", dest="def_file", required=True, help="the changed layout")
-    parser.add_argument("--nets", required=True, help="the layer comparison's report")
+    parser.add_argument("--nets", help="the layer comparison's report, for a metal-only change")
+    parser.add_argument("--require-all", action="store_true",
+                        help="fail unless every run's drc check passed and every tile was drawn")
     args = parser.parse_args()
 
-    with open(args.nets) as handle:
-        changed = [line.split()[2] for line in handle if line.startswith("eco_layers: net ")]
-    if not changed:
-        raise ValueError(f"no changed nets in {args.nets}")
+    changed = []
+    if args.nets:
+        with open(args.nets) as handle:
+            changed = [line.split()[2] for line in handle if line.startswith("eco_layers: net ")]
+        if not changed:
+            raise ValueError(f"no changed nets in {args.nets}")
     units = def_units(args.def_file)
-    nets = read_nets(args.def_file)
+    nets = read_nets(args.def_file) if changed else {}
     points = []
     for name in changed:
         for layer, text in nets.get(name, ((), []))[1]:
@@ -67,7 +71,8 @@ def main():
                 x = x if px == "*" else int(px)
                 y = y if py == "*" else int(py)
                 points.append((x / units, y / units))
-    print(f"drc_windows: {len(changed)} changed nets, {len(points)} wire points")
+    if changed:
+        print(f"drc_windows: {len(changed)} changed nets, {len(points)} wire points")
 
     with open(args.def_file) as handle:
         die = next(tuple(int(value) / units for value in match.groups()) for match in
@@ -85,20 +90,43 @@ def main():
         return best[1], best[2]
 
     changed_tiles = {(int((x - die[0]) // width), int((y - die[1]) // height)) for x, y in points}
-    print(f"drc_windows: {columns} x {rows} tiles of {width:.2f} x {height:.2f} um; the changed wiring lies in "
-          f"{len(changed_tiles)}: {' '.join(f'{c},{r}' for c, r in sorted(changed_tiles))}")
+    print(f"drc_windows: {columns} x {rows} tiles of {width:.2f} x {height:.2f} um"
+          + (f"; the changed wiring lies in {len(changed_tiles)}: "
+             f"{' '.join(f'{c},{r}' for c, r in sorted(changed_tiles))}" if changed else ""))
     union = set()
+    unclean = []
     for entry in args.drc:
         label, folder = entry.split("=", 1)
+        with open(os.path.join(folder, os.pardir, "report.json")) as handle:
+            check = json.load(handle)["checks"].get("drc")
+        if check is None:
+            raise ValueError(f"{folder}: the run's report has no drc check")
+        violations = check.get("figures", {}).get("drc_violations", {}).get("value")
+        print(f"drc_windows: {label}: drc {check['status']}, {violations} violations")
+        if check["status"] != "pass" or violations != 0:
+            unclean.append(label)
         drawn = {name: tile_of(box) for name, box in windows(folder)}
         tiles = set(drawn.values())
         union |= tiles
+        new = tiles - union
+        union |= tiles
         hit = sorted(tiles & changed_tiles)
-        print(f"drc_windows: {label}: {len(drawn)} windows, {len(hit)} of them on changed wiring"
+        print(f"drc_windows: {label}: {len(drawn)} windows on {len(tiles)} tiles, {len(new)} not drawn by an "
+              f"earlier run" + (f", {len(hit)} on changed wiring" if changed else "")
               + (f" ({' '.join(f'{c},{r}' for c, r in hit)})" if hit else ""))
         print(f"drc_windows: {label} tiles: {' '.join(f'{c},{r}' for c, r in sorted(tiles))}")
-    print(f"drc_windows: all runs: {len(union)} of {columns * rows} tiles drawn, "
-          f"{len(union & changed_tiles)} of the {len(changed_tiles)} with changed wiring")
+    missing = sorted({(c, r) for c in range(columns) for r in range(rows)} - union)
+    print(f"drc_windows: all runs: {len(union)} of {columns * rows} tiles drawn"
+          + (f", {len(union & changed_tiles)} of the {len(changed_tiles)} with changed wiring" if changed else ""))
+    print(f"drc_windows: never drawn: {' '.join(f'{c},{r}' for c, r in missing) if missing else 'none'}")
+    if args.require_all:
+        if unclean:
+            print(f"FAIL drc not clean in {' '.join(unclean)}")
+        if missing:
+            print(f"FAIL {len(missing)} tiles never drawn")
+        if unclean or missing:
+            return 1
+        print(f"PASS every run clean, every one of the {columns * rows} tiles drawn")
     return 0
 
 
