@@ -374,6 +374,7 @@ ci:
 	$(MAKE) grade-1000-design grade-1000-design-bad
 	signoff run $(SIGNOFF_1000_CONFIG) --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci_1000
 	$(MAKE) bench-1000
+	$(MAKE) fourstate-1100 fourstate-1000
 	$(MAKE) ci-flow
 	$(MAKE) ci-equivalence
 	$(MAKE) early
