@@ -5,6 +5,7 @@ set flow_dir [file dirname [info script]]
 set project_dir [file normalize [file join $flow_dir ..]]
 source [file join $flow_dir settings.tcl]
 source [file join $flow_dir report_timing.tcl]
+source [file join $project_dir scripts census.tcl]
 
 set corner $::env(TRIAL_CORNER)
 set mode $::env(TRIAL_MODE)
@@ -423,51 +424,12 @@ say ""
 say "Clock latency at $corner_tag, late rising edge at register and macro clock pins (ps)"
 tree_figures
 
-# Cells, utilization, Vt mix and hold buffers, macros and taps aside
-set cells 0
-set cell_area 0.0
-set tap_area 0.0
-set macro_area 0.0
-set hold_count 0
-set hold_area 0.0
-set vt_cells [dict create R 0 L 0 SL 0]
-set vt_area [dict create R 0.0 L 0.0 SL 0.0]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  if {[$master getName] eq $tap_master} {
-    set tap_area [expr {$tap_area + $area}]
-    continue
-  }
-  incr cells
-  set cell_area [expr {$cell_area + $area}]
-  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
-    dict incr vt_cells $vt
-    dict set vt_area $vt [expr {[dict get $vt_area $vt] + $area}]
-  }
-  if {[string match hold* [$inst getName]]} {
-    incr hold_count
-    set hold_area [expr {$hold_area + $area}]
-  }
-}
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+# Census of cells, Vt mix and hold buffers
+set census [census $block]
 say ""
-say [format "cells %d standard (taps aside), %.1f um2; macros %.1f um2; taps %.1f um2; core %.1f um2" \
-  $cells $cell_area $macro_area $tap_area $core_area]
-say [format "utilization %.1f%% (standard cells, taps and macros over the core)" \
-  [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
-foreach vt {R L SL} {
-  say [format "Vt %-2s %6d cells (%.2f%%), %.1f um2 (%.2f%% of standard-cell area)" $vt \
-    [dict get $vt_cells $vt] [expr {100.0 * [dict get $vt_cells $vt] / $cells}] \
-    [dict get $vt_area $vt] [expr {100.0 * [dict get $vt_area $vt] / $cell_area}]]
+foreach line [census_lines $census] {
+  say $line
 }
-say [format "hold buffers already in: %d, %.1f um2, %.2f%% of standard-cell area" \
-  $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}]]
 
 # Hold repair in this session alone, never saved, to show what the mode and corner would still ask
 if {$check eq "hold"} {
@@ -485,9 +447,10 @@ if {$check eq "hold"} {
       set added_area [expr {$added_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     }
   }
+  set hold_area [expr {[dict get $census hold_area] + $added_area}]
+  set cell_area [expr {[dict get $census cell_area] + $added_area}]
   say [format "hold repair estimate (margin %.0f ps, not saved): %d cells added, %.1f um2, hold buffers would be %.2f%% of standard-cell area; worst hold after it %.1f ps" \
-    $cts(hold_margin) $added $added_area [expr {100.0 * ($hold_area + $added_area) / ($cell_area + $added_area)}] \
-    [worst_slack -min]]
+    $cts(hold_margin) $added $added_area [expr {100.0 * $hold_area / $cell_area}] [worst_slack -min]]
 }
 
 close $report

@@ -13,13 +13,13 @@ proc result {name figure limit passed} {
 
 if {[catch {
   source [file join [file dirname [info script]] layout_session.tcl]
+  source [file join $script_dir census.tcl]
 
   set skew_limit 80.0
   set insertion_limit [dict create clk_link 350.0 clk_fab 350.0 clk_cfg 420.0]
   set offset_window 120.0
   set hold_share_limit 10.0
   set slvt_share_limit 25.0
-  set hold_pattern hold*
 
   # Offsets of the flow settings
   set offsets [dict create]
@@ -96,70 +96,22 @@ if {[catch {
     puts "targets: no offsets in the settings or the layout"
   }
 
-  # Cell area and Vt mix, macros and physical cells aside
+  # Census of cells, Vt mix and hold buffers
   if {$corner eq "SS"} {
-    set cell_area 0.0
-    set hold_area 0.0
-    set hold_count 0
-    set cells 0
-    set slvt_cells 0
-    set physical_area 0.0
-    set macro_area 0.0
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-      if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-        continue
-      }
-      if {[$master getType] ne "CORE"} {
-        if {[$master getType] eq "CORE_WELLTAP"} {
-          set physical_area [expr {$physical_area + $area}]
-        }
-        continue
-      }
-      set name [$master getName]
-      if {[string match FILLER* $name] || [string match DECAP* $name] || [string match TAPCELL* $name]} {
-        continue
-      }
-      incr cells
-      set cell_area [expr {$cell_area + $area}]
-      if {[string match *_ASAP7_75t_SL $name]} {
-        incr slvt_cells
-      }
-      if {[string match $hold_pattern [$inst getName]]} {
-        incr hold_count
-        set hold_area [expr {$hold_area + $area}]
-      }
+    set census [census $block]
+    foreach line [census_lines $census] {
+      puts "targets: $line"
     }
-    if {$cells == 0} {
-      error "the layout has no standard cells"
+    if {[dict get $census hold_cells] == 0} {
+      error "the layout has no hold buffer"
     }
-    if {$hold_count == 0} {
-      error "no instance matches the hold buffer names $hold_pattern"
-    }
-    set hold_share [expr {100.0 * $hold_area / $cell_area}]
-    puts [format "targets: %d hold buffers, %.1f um2 of %.1f um2 of standard cells" \
-      $hold_count $hold_area $cell_area]
+    set hold_share [census_hold_share $census]
     result "hold buffer area" [format "%.2f %%" $hold_share] "< $hold_share_limit %" \
       [expr {$hold_share < $hold_share_limit}]
-    set slvt_share [expr {100.0 * $slvt_cells / $cells}]
-    puts "targets: $slvt_cells SLVT of $cells standard cells"
+    set slvt_share [census_vt_share $census SL]
     result "SLVT cells" [format "%.2f %%" $slvt_share] "<= $slvt_share_limit %" \
       [expr {$slvt_share <= $slvt_share_limit}]
-
-    # Utilization: cells, taps and macros over the core, which the rows span
-    set rows [$block getRows]
-    if {[llength $rows] == 0} {
-      error "the layout has no rows"
-    }
-    set boxes [lmap row $rows {$row getBBox}]
-    set core_width [expr {([tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] \
-      - [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]) / double($dbu)}]
-    set core_height [expr {([tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] \
-      - [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]) / double($dbu)}]
-    set core_area [expr {$core_width * $core_height}]
-    set utilization [expr {100.0 * ($cell_area + $physical_area + $macro_area) / $core_area}]
+    set utilization [census_utilization $census]
     result "utilization" [format "%.1f %%" $utilization] "<= $place(max_utilization) %" \
       [expr {$utilization <= $place(max_utilization)}]
   }
