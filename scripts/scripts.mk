@@ -92,8 +92,9 @@ check-targets:
 	$(call layout_run,scripts/check_targets.tcl,$(LAYOUT_DEF),SS,$(DV_DIR)/targets_SS.log)
 	$(call layout_run,scripts/check_targets.tcl,$(LAYOUT_DEF),FF,$(DV_DIR)/targets_FF.log)
 
-# A layout with every logic cell in SLVT must fail the Vt mix.
-check-targets-bad:
+# A layout with every logic cell in SLVT must fail the Vt mix, and the census must stop on a cell
+# whose Vt it can't read.
+check-targets-bad: census-bad
 	@mkdir -p $(DV_DIR)/targets_bad
 	python3 tests/cases/swap_to_slvt.py $(LAYOUT_DEF) $(DV_DIR)/targets_bad/slvt.def \
 	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -102,6 +103,26 @@ check-targets-bad:
 .PHONY: check-targets-bad-run
 check-targets-bad-run:
 	$(call layout_run,scripts/check_targets.tcl,$(DV_DIR)/targets_bad/slvt.def,SS,$(DV_DIR)/targets_bad/SS.log)
+
+# Census of cells, Vt mix and hold buffers on one layout's DEF, as the target check and the trial
+# report take it
+CENSUS_LAYOUT ?= $(LAYOUT_DEF)
+census_command = CENSUS_LAYOUT=$(1) CENSUS_LEFS="$(2)" FLOW_HOME=$(FLOW_HOME) \
+  $(STA_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/census_layout.tcl
+
+.PHONY: census census-bad
+census:
+	@mkdir -p $(DV_DIR)
+	@$(call census_command,$(CENSUS_LAYOUT),) > $(DV_DIR)/census.log 2>&1; status=$$?; \
+	  grep "^census: " $(DV_DIR)/census.log; exit $$status
+
+# One hold buffer in the kit's SRAM Vt, which has no place in the Vt mix, must stop the census.
+CENSUS_BAD_DIR := $(DV_DIR)/census_bad
+SRAM_VT_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef
+census-bad:
+	@mkdir -p $(CENSUS_BAD_DIR)
+	python3 tests/cases/swap_one_vt.py $(LAYOUT_DEF) $(CENSUS_BAD_DIR)/sram_vt.def $(SRAM_VT_LEF)
+	$(call must_fail,$(call census_command,$(CENSUS_BAD_DIR)/sram_vt.def,$(SRAM_VT_LEF)),$(CENSUS_BAD_DIR)/census.log,^census: can't count: can't read the Vt of master ,the census counted a cell whose Vt it can't read)
 
 # Skew schedule: setup at SS, hold at FF, then the document from the recorded trials
 OFFSET_TRIALS := runs/offset_trials.csv
