@@ -1659,6 +1659,11 @@ drop of the chip's grid to the block's supply pins adds to it.
 
 SLVT cells are kept for the arbiter's one-cycle loop and the east port paths
 where RVT misses, and the count is checked against 25% after each placement.
+The hold-buffer and SLVT shares count the same cells: every standard cell of
+the layout, tie cells, spares, clock-tree buffers and hold buffers included,
+with macros, taps, fill and decap set aside. A hold buffer is one that hold
+repair has inserted (named ``hold`` and a number), and a cell's Vt is read
+from the end of its master's name, so a cell of any other Vt stops the count.
 All timing and power figures that include the macros are estimates until a
 corner-accurate macro model exists.
 
