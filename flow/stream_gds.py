@@ -59,7 +59,10 @@ def main():
         print(f"stream: cells without a layout: {' '.join(sorted(empty))}", file=sys.stderr)
         return 1
 
-    layout.write(args.out)
+    # Without timestamps, a rebuild of the same layout gives the same bytes.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"stream: wrote {args.out}, {len(top.called_cells())} cells under {top.name}")
     return 0
 
