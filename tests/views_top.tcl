@@ -13,16 +13,22 @@ link_design views_top
 # internal pin and takes the chip's clk_link port as its source, because from the block's pin, which
 # carries pulse-width checks against itself, the timer's search for its latency does not end.
 # The shift-mode Liberty has no arc to clk_cfg_out, so that port gets no clock there.
+# The speed grade's periods come from the block's own grade file (LINK_PERIOD_PS), and setup
+# uncertainty is 3% of each, rounded up to 0.1 ps.
+source [file join [file dirname [info script]] .. constraints grade.sdc]
+proc setup_uncertainty {period} {
+  return [expr {ceil(3.0 * $period / 10.0) / 10.0}]
+}
 if {$mode eq "func"} {
-  create_clock -name clk_link -period 1000 [get_ports {clk_link clk_link_chip}]
-  create_clock -name clk_fab -period 909 [get_ports {clk_fab clk_fab_chip}]
+  create_clock -name clk_link -period $link_period [get_ports {clk_link clk_link_chip}]
+  create_clock -name clk_fab -period $fab_period [get_ports {clk_fab clk_fab_chip}]
   create_generated_clock -name clk_cfg -source [get_ports clk_link] -divide_by 2 [get_pins u_block/clk_cfg]
   create_generated_clock -name clk_cfg_out -source [get_pins u_block/clk_cfg] -master_clock clk_cfg \
     -divide_by 1 [get_pins u_block/clk_cfg_out]
   set_propagated_clock [all_clocks]
-  set_clock_uncertainty -setup 30 [get_clocks clk_link]
-  set_clock_uncertainty -setup 27.3 [get_clocks clk_fab]
-  set_clock_uncertainty -setup 60 [get_clocks {clk_cfg clk_cfg_out}]
+  set_clock_uncertainty -setup [setup_uncertainty $link_period] [get_clocks clk_link]
+  set_clock_uncertainty -setup [setup_uncertainty $fab_period] [get_clocks clk_fab]
+  set_clock_uncertainty -setup [setup_uncertainty $cfg_period] [get_clocks {clk_cfg clk_cfg_out}]
   set_clock_uncertainty -hold 8 [all_clocks]
 } else {
   create_clock -name clk_link -period 5000 [get_ports {clk_link clk_link_chip}]
@@ -138,7 +144,7 @@ foreach chain {0 1 2 3 4 5 6 7} domain $chain_clocks {
 # Reset pins, bounded as the block's constraints bound them: without clock latency, to the shorter
 # functional period or to what the tester's budget leaves of the shift period, and at least 0
 set reset_ports [get_ports rst_*]
-set_max_delay [expr {$mode eq "func" ? 909 : 2850}] -ignore_clock_latency -from $reset_ports
+set_max_delay [expr {$mode eq "func" ? $crossing_bound : 2850}] -ignore_clock_latency -from $reset_ports
 set_min_delay 0 -ignore_clock_latency -from $reset_ports
 
 # Worst slack at each port: an input's paths end on the block's pin, an output's on the port. The
