@@ -8,6 +8,7 @@ export FLOW_HOME
 SIGNOFF_CONFIG := signoff/trevally_vcs_1100.toml
 SIGNOFF_NAME := trevally_vcs_1100
 SIGNOFF_1000_CONFIG := signoff/trevally_vcs_1000.toml
+SIGNOFF_1000_NAME := trevally_vcs_1000
 GRADE_1000_DESIGN := $(BUILD)/grade_1000/design.json
 # A metal-only revision of release 2.0 (2.x) gives its patches, change and release in eco/revision.mk;
 # the head has none. The ECO's folders:
@@ -142,102 +143,181 @@ check-pins-bad: $(PD_DIR)/placed.def
 	$(call must_fail,$(PYTHON_EXE) scripts/pin_table.py $(BUILD)/tests/pins_swapped.def --compare $(PIN_TABLE),$(BUILD)/tests/pins_swapped.log,FAIL.*phy_tx_flit,pin_table passed two swapped pins)
 
 # Hand-off views for chip integration, from the routed layout and the sign-off's extracted wires.
-# Those must be of this layout, so the sign-off's own copy of the DEF is compared first.
+# Those must be of this layout, so each sign-off's own copy of the DEF is compared first.
 # RELEASE=2.0 (the default) gives the views of the base layout; a metal-only revision's own release
-# gives those of its layout. Releases 1.0 and 1.1 are built from commit 4e0c029, release 1.2 and 1.3
-# from commit f37d8e8.
+# gives those of its layout, from the sign-off runs that eco/revision.mk names for each grade
+# (ECO_SIGNOFF_NAME and ECO_SIGNOFF_1000_NAME). Releases 1.0 and 1.1 are built from commit 4e0c029,
+# release 1.2 and 1.3 from commit f37d8e8.
 RELEASE ?= 2.0
 ifeq ($(RELEASE),2.0)
 VIEWS_PD_DIR := $(PD_DIR)
 VIEWS_DB := 6_eco.odb
-VIEWS_STAMP := $(STAMPS)/views.sha256
-VIEWS_SIGNOFF := $(BUILD)/signoff/$(SIGNOFF_NAME)
+VIEWS_STAMPS := $(STAMPS)
+VIEWS_SIGNOFF_1100 := $(BUILD)/signoff/$(SIGNOFF_NAME)
+VIEWS_SIGNOFF_1000 := $(BUILD)/signoff/$(SIGNOFF_1000_NAME)
 else ifeq ($(RELEASE),$(ECO_RELEASE))
 VIEWS_PD_DIR := $(ECO_PD_DIR)
 VIEWS_DB := 7_metal.odb
-VIEWS_STAMP := $(ECO_STAMPS)/views.sha256
-VIEWS_SIGNOFF := $(BUILD)/signoff/$(ECO_SIGNOFF_NAME)
+VIEWS_STAMPS := $(ECO_STAMPS)
+VIEWS_SIGNOFF_1100 := $(BUILD)/signoff/$(ECO_SIGNOFF_NAME)
+VIEWS_SIGNOFF_1000 := $(BUILD)/signoff/$(ECO_SIGNOFF_1000_NAME)
 else
 $(error RELEASE is 2.0 or a metal-only revision's release in this checkout)
 endif
 VIEWS_EXTRA_SDC :=
 VIEWS_DIR := $(BUILD)/views/$(RELEASE)
 VIEWS_WORK := $(VIEWS_PD_DIR)/views
-VIEWS_PARASITICS := $(VIEWS_SIGNOFF)/parasitics
-VIEWS := $(addprefix $(VIEWS_DIR)/trevally_vcs,.gds .lef .v .sdc _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib \
-  _ss.spef _ff.spef)
-VIEWS_INPUTS := flow/settings.tcl flow/views.tcl flow/forwarded_clock.py $(CONSTRAINTS) $(VIEWS_EXTRA_SDC) \
-  $(VIEWS_PD_DIR)/$(VIEWS_DB) $(VIEWS_PD_DIR)/final.def $(VIEWS_PD_DIR)/final.v $(VIEWS_PD_DIR)/final.gds \
-  $(VIEWS_PARASITICS)/SS.spef $(VIEWS_PARASITICS)/FF.spef \
-  $(VIEWS_SIGNOFF)/timing/func/SS/effective.sdc $(VIEWS_SIGNOFF)/timing/func/FF/effective.sdc
 
-$(VIEWS_STAMP): $(VIEWS_INPUTS)
+# Speed grades by clk_link in MHz, with the link period in ps that the constraints take
+GRADES := 1100 1000
+LINK_PERIOD_1100 := 909
+LINK_PERIOD_1000 := 1000
 
-# The timing model leaves out the derates on its delays and the divided and forwarded clocks, which
-# the post-processing step adds from the same session's measurements. Each mode and corner has its
-# own session. Sign-off's copy of the DEF lists the spare groups in an order of its own, so the
-# GROUPS section is left out of the comparison.
-$(VIEWS) &: $(VIEWS_STAMP)
+# Views of the layout, the same for both grades. The extracted wires are taken from the 1.1 GHz
+# grade's sign-off, and the other grade's must be the same but for the date line.
+VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/trevally_vcs,.gds .lef .v _ss.spef _ff.spef)
+VIEWS_LAYOUT_INPUTS := flow/settings.tcl flow/views.tcl $(VIEWS_PD_DIR)/$(VIEWS_DB) $(VIEWS_PD_DIR)/final.def \
+  $(VIEWS_PD_DIR)/final.v $(VIEWS_PD_DIR)/final.gds \
+  $(foreach grade,$(GRADES),$(VIEWS_SIGNOFF_$(grade))/parasitics/SS.spef $(VIEWS_SIGNOFF_$(grade))/parasitics/FF.spef)
+$(VIEWS_STAMPS)/views.sha256: $(VIEWS_LAYOUT_INPUTS)
+
+# $(call views_same_layout,SIGNOFF): the sign-off's copy of the DEF is this layout. That copy lists
+# the spare groups in an order of its own, so the GROUPS section is left out of the comparison.
+define views_same_layout
 	@mkdir -p $(VIEWS_WORK)
-	@sed '/^GROUPS /,/^END GROUPS/d' $(VIEWS_SIGNOFF)/layout/final.def > $(VIEWS_WORK)/signoff_layout.def
+	@sed '/^GROUPS /,/^END GROUPS/d' $(1)/layout/final.def > $(VIEWS_WORK)/signoff_layout.def
 	@sed '/^GROUPS /,/^END GROUPS/d' $(VIEWS_PD_DIR)/final.def | cmp -s - $(VIEWS_WORK)/signoff_layout.def || \
-	  { echo "views: $(VIEWS_SIGNOFF) holds the wires of another layout"; exit 1; }
+	  { echo "views: $(1) holds the wires of another layout"; exit 1; }
+endef
+
+$(VIEWS_LAYOUT) &: $(VIEWS_STAMPS)/views.sha256
+	$(call views_same_layout,$(VIEWS_SIGNOFF_1100))
+	$(call views_same_layout,$(VIEWS_SIGNOFF_1000))
+	@for corner in SS FF; do \
+	  sed '/^\*DATE /d' $(VIEWS_SIGNOFF_1100)/parasitics/$$corner.spef > $(VIEWS_WORK)/signoff_wires.spef; \
+	  sed '/^\*DATE /d' $(VIEWS_SIGNOFF_1000)/parasitics/$$corner.spef | cmp -s - $(VIEWS_WORK)/signoff_wires.spef || \
+	    { echo "views: the two grades' sign-off runs extracted different $$corner wires"; exit 1; }; \
+	done
+	@rm -f $(VIEWS_WORK)/signoff_wires.spef
 	@mkdir -p $(VIEWS_DIR)
 	cp $(VIEWS_PD_DIR)/final.gds $(VIEWS_DIR)/trevally_vcs.gds
 	cp $(VIEWS_PD_DIR)/final.v $(VIEWS_DIR)/trevally_vcs.v
-	cp $(VIEWS_PARASITICS)/SS.spef $(VIEWS_DIR)/trevally_vcs_ss.spef
-	cp $(VIEWS_PARASITICS)/FF.spef $(VIEWS_DIR)/trevally_vcs_ff.spef
+	cp $(VIEWS_SIGNOFF_1100)/parasitics/SS.spef $(VIEWS_DIR)/trevally_vcs_ss.spef
+	cp $(VIEWS_SIGNOFF_1100)/parasitics/FF.spef $(VIEWS_DIR)/trevally_vcs_ff.spef
 	$(call pnr_views,abstract)
-	$(call pnr_views,slow)
-	$(call pnr_views,fast)
-	$(call pnr_views,shift_slow)
-	$(call pnr_views,shift_fast)
-	for stem in trevally_vcs_ss trevally_vcs_ff trevally_vcs_shift_ss trevally_vcs_shift_ff; do \
-	  $(PYTHON_EXE) flow/forwarded_clock.py --model $(VIEWS_WORK)/$$stem.lib \
-	    --measured $(VIEWS_WORK)/$$stem.tsv --out $(VIEWS_DIR)/$$stem.lib || exit 1; \
+
+$(VIEWS_LAYOUT): private export VIEWS_WORK := $(VIEWS_WORK)
+$(VIEWS_LAYOUT): private VIEWS_PARASITICS := $(VIEWS_SIGNOFF_1100)/parasitics
+
+# Views of each grade: its SDC, and its Liberty in the grade's work folder. Each grade's sessions run
+# at its own link period against its own sign-off. The timing model leaves out the derates on its
+# delays and the divided and forwarded clocks, which the post-processing step adds from the same
+# session's measurements. Each mode and corner has its own session.
+VIEWS_LIBRARIES := ss ff shift_ss shift_ff
+grade_libraries = $(foreach stem,$(VIEWS_LIBRARIES),$(VIEWS_WORK)/$(1)/liberty/trevally_vcs_$(stem).lib)
+views_of_grade = $(VIEWS_DIR)/trevally_vcs_$(1).sdc $(call grade_libraries,$(1))
+VIEWS_GRADE_INPUTS := flow/settings.tcl flow/views.tcl flow/forwarded_clock.py $(CONSTRAINTS) $(VIEWS_EXTRA_SDC) \
+  $(VIEWS_PD_DIR)/$(VIEWS_DB) $(VIEWS_PD_DIR)/final.def
+views_grade_inputs = $(VIEWS_GRADE_INPUTS) $(VIEWS_SIGNOFF_$(1))/parasitics/SS.spef $(VIEWS_SIGNOFF_$(1))/parasitics/FF.spef \
+  $(VIEWS_SIGNOFF_$(1))/timing/func/SS/effective.sdc $(VIEWS_SIGNOFF_$(1))/timing/func/FF/effective.sdc
+$(VIEWS_STAMPS)/views_1100.sha256: $(call views_grade_inputs,1100)
+$(VIEWS_STAMPS)/views_1000.sha256: $(call views_grade_inputs,1000)
+
+define views_grade
+$(call views_of_grade,$(1)) &: $(VIEWS_STAMPS)/views_$(1).sha256
+	$$(call views_same_layout,$(VIEWS_SIGNOFF_$(1)))
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)/$(1)/liberty
+	$$(call pnr_views,constraints)
+	$$(call pnr_views,slow)
+	$$(call pnr_views,fast)
+	$$(call pnr_views,shift_slow)
+	$$(call pnr_views,shift_fast)
+	cp $(foreach part,constraints slow fast shift_slow shift_fast,$(VIEWS_PD_DIR)/logs/views_$(part).log) $(VIEWS_WORK)/$(1)/
+	for stem in $(VIEWS_LIBRARIES); do \
+	  $(PYTHON_EXE) flow/forwarded_clock.py --model $(VIEWS_WORK)/$(1)/trevally_vcs_$$$$stem.lib \
+	    --measured $(VIEWS_WORK)/$(1)/trevally_vcs_$$$$stem.tsv \
+	    --out $(VIEWS_WORK)/$(1)/liberty/trevally_vcs_$$$$stem.lib || exit 1; \
 	done
+
+$(call views_of_grade,$(1)): private export LINK_PERIOD_PS := $(LINK_PERIOD_$(1))
+$(call views_of_grade,$(1)): private export VIEWS_WORK := $(VIEWS_WORK)/$(1)
+$(call views_of_grade,$(1)): private export VIEWS_SDC := $(VIEWS_DIR)/trevally_vcs_$(1).sdc
+$(call views_of_grade,$(1)): private VIEWS_PARASITICS := $(VIEWS_SIGNOFF_$(1))/parasitics
+endef
+$(foreach grade,$(GRADES),$(eval $(call views_grade,$(grade))))
+
+# The grades' sessions write the same log files, so they run one after the other.
+$(call views_of_grade,1000): | $(call views_of_grade,1100)
+
+# One Liberty for both grades: the two grades' models differ only in clk_link's minimum period, by
+# their setup uncertainty, which views-check holds. The 1.1 GHz grade's is handed off.
+LIBERTY_GRADE := 1100
+VIEWS_LIBERTY := $(foreach stem,$(VIEWS_LIBRARIES),$(VIEWS_DIR)/trevally_vcs_$(stem).lib)
+$(VIEWS_LIBERTY) &: $(call grade_libraries,$(LIBERTY_GRADE))
+	cp $^ $(VIEWS_DIR)/
+
+VIEWS := $(VIEWS_LAYOUT) $(VIEWS_LIBERTY) $(foreach grade,$(GRADES),$(call views_of_grade,$(grade)))
 
 .PHONY: views views-check views-check-bad
 views: $(VIEWS)
 
 # The LEF against the flow's settings and against the size, pins and pin order of release 1.0's LEF,
-# and the Liberty timed in a stand-in chip against the port slacks of the sign-off whose wires the
-# views carry, in both modes
+# the two grades' Liberty against each other, and, for each grade, the hand-off Liberty timed in a
+# stand-in chip at the grade's periods against the port slacks of the grade's sign-off, in both modes
 VIEWS_CHECK_DIR := $(BUILD)/tests/views
 LEF_PIN_TABLE := tests/cases/release_1.0_lef_pins.tsv
+
+# $(call views_check,GRADE,VIEWS,OUT[,OPTIONS])
+views_check = LINK_PERIOD_PS=$(LINK_PERIOD_$(1)) $(PYTHON_EXE) scripts/views_check.py --views $(2) \
+  --measured $(VIEWS_WORK)/$(1) --signoff $(VIEWS_SIGNOFF_$(1)) --out $(3) $(4)
+
+# $(call liberty_grades,LIBRARY,SECOND): the 1.1 GHz grade's Liberty against the 1.0 GHz grade's
+liberty_grades = $(PYTHON_EXE) scripts/liberty_grades.py \
+  --grade 1100 $(LINK_PERIOD_1100) $(VIEWS_WORK)/1100/liberty/trevally_vcs_$(1).lib \
+  --grade 1000 $(LINK_PERIOD_1000) $(2)
+
 views-check: $(VIEWS)
-	@mkdir -p $(VIEWS_CHECK_DIR)
+	@mkdir -p $(addprefix $(VIEWS_CHECK_DIR)/,$(GRADES))
 	@CHECK_LEF=$(VIEWS_DIR)/trevally_vcs.lef $(call layout_check,scripts/check_lef.tcl,) \
 	  > $(VIEWS_CHECK_DIR)/lef.log 2>&1; status=$$?; grep -h "^lef:" $(VIEWS_CHECK_DIR)/lef.log; exit $$status
 	$(PYTHON_EXE) scripts/pin_table.py $(VIEWS_DIR)/trevally_vcs.lef --compare $(LEF_PIN_TABLE)
-	$(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_DIR) --measured $(VIEWS_WORK) \
-	  --signoff $(VIEWS_SIGNOFF) --out $(VIEWS_CHECK_DIR)
+	for library in $(VIEWS_LIBRARIES); do \
+	  $(call liberty_grades,$$library,$(VIEWS_WORK)/1000/liberty/trevally_vcs_$$library.lib) || exit 1; \
+	done
+	$(call views_check,1100,$(VIEWS_DIR),$(VIEWS_CHECK_DIR)/1100)
+	$(call views_check,1000,$(VIEWS_DIR),$(VIEWS_CHECK_DIR)/1000)
 
-# $(call views_check_bad,CASE,CORNER,MODE,PATTERN): the check must fail on the views in bad/CASE with a
-# line that matches PATTERN, and the same run on the hand-off views must have no such line.
+# $(call views_check_bad,CASE,CORNER,MODE,PATTERN): at the 1.1 GHz grade, the check must fail on the
+# views in bad/CASE with a line that matches PATTERN, and the same run on the hand-off views must have
+# no such line.
 define views_check_bad
 	@mkdir -p $(VIEWS_CHECK_DIR)/bad/$(1)/clean
-	@$(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_DIR) --measured $(VIEWS_WORK) \
-	  --signoff $(VIEWS_SIGNOFF) --out $(VIEWS_CHECK_DIR)/bad/$(1)/clean --corners $(2) --modes $(3) \
+	@$(call views_check,1100,$(VIEWS_DIR),$(VIEWS_CHECK_DIR)/bad/$(1)/clean,--corners $(2) --modes $(3)) \
 	  > $(VIEWS_CHECK_DIR)/bad/$(1)/clean/views.log || true
 	@if grep -E "$(4)" $(VIEWS_CHECK_DIR)/bad/$(1)/clean/views.log; then \
 	  echo "views_check fails the hand-off views on the line that the $(1) case must bring"; exit 1; \
 	fi
-	$(call must_fail,$(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_CHECK_DIR)/bad/$(1) --measured $(VIEWS_WORK) \
-	  --signoff $(VIEWS_SIGNOFF) --out $(VIEWS_CHECK_DIR)/bad/$(1) --corners $(2) --modes $(3),$(VIEWS_CHECK_DIR)/bad/$(1)/views.log,$(4),views_check passed the $(1) case)
+	$(call must_fail,$(call views_check,1100,$(VIEWS_CHECK_DIR)/bad/$(1),$(VIEWS_CHECK_DIR)/bad/$(1),--corners $(2) --modes $(3)),$(VIEWS_CHECK_DIR)/bad/$(1)/views.log,$(4),views_check passed the $(1) case)
 endef
 
 # A LEF pin on the wrong layer must fail, and so must a LEF with two pins' places swapped or one pin
-# moved by a track, a Liberty without the arcs into clk_cfg_out, one without the recovery arc of
-# rst_link_n, and ones with a check 20 ps too long: the recovery of rst_cfg_n, the removal of
-# rst_link_n and the hold of scan_in[7] (on clk_cfg) in functional mode, and in the shift-mode views
-# the hold of scan_in[3], the reset check of rst_link_n and its removal.
+# moved by a track; a 1.0 GHz Liberty with one check 20 ps longer than the 1.1 GHz one; the stand-in
+# chip timed at the 1.1 GHz grade's periods against the 1.0 GHz grade's sign-off; a Liberty without the arcs into
+# clk_cfg_out, one without the recovery arc of rst_link_n, and ones with a check 20 ps too long:
+# the recovery of rst_cfg_n, the removal of rst_link_n and the hold of scan_in[7] (on clk_cfg) in
+# functional mode, and in the shift-mode views the hold of scan_in[3], the reset check of rst_link_n
+# and its removal.
 VIEWS_BAD_CASES := forwarded reset reset_late removal chain7 scan shift_reset shift_removal
 TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 views-check-bad: $(VIEWS)
-	@mkdir -p $(addprefix $(VIEWS_CHECK_DIR)/bad/,$(VIEWS_BAD_CASES))
+	@mkdir -p $(addprefix $(VIEWS_CHECK_DIR)/bad/,$(VIEWS_BAD_CASES) grade)
 	python3 tests/cases/move_lef_pin.py $(VIEWS_DIR)/trevally_vcs.lef $(VIEWS_CHECK_DIR)/bad/trevally_vcs.lef
 	$(call must_fail,CHECK_LEF=$(VIEWS_CHECK_DIR)/bad/trevally_vcs.lef $(call layout_check,scripts/check_lef.tcl,),$(VIEWS_CHECK_DIR)/bad/lef.log,FAIL,check_lef passed a pin on the wrong layer)
+	python3 tests/cases/lengthen_port_check.py $(VIEWS_WORK)/1000/liberty/trevally_vcs_ff.lib \
+	  $(VIEWS_CHECK_DIR)/bad/grade/trevally_vcs_ff.lib rst_cfg_n setup_rising 20
+	$(call must_fail,$(call liberty_grades,ff,$(VIEWS_CHECK_DIR)/bad/grade/trevally_vcs_ff.lib),$(VIEWS_CHECK_DIR)/bad/grade/liberty.log,FAIL.*\(pin rst_cfg_n$(comma) setup_rising\),liberty_grades passed two grades' Liberty with different checks)
+	$(call must_fail,LINK_PERIOD_PS=$(LINK_PERIOD_1100) $(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_DIR) \
+	  --measured $(VIEWS_WORK)/1000 --signoff $(VIEWS_SIGNOFF_1000) --out $(VIEWS_CHECK_DIR)/bad/grade --corners SS --modes func,$(VIEWS_CHECK_DIR)/bad/grade/views.log,FAIL func SS phy_,views_check passed the chip at the 1.1 GHz periods against the 1.0 GHz sign-off)
 	python3 tests/cases/move_pins.py $(VIEWS_DIR)/trevally_vcs.lef $(VIEWS_CHECK_DIR)/bad/swapped.lef \
 	  swap 'phy_tx_flit[1]' 'phy_tx_flit[2]'
 	$(call must_fail,$(PYTHON_EXE) scripts/pin_table.py $(VIEWS_CHECK_DIR)/bad/swapped.lef --compare $(LEF_PIN_TABLE),$(VIEWS_CHECK_DIR)/bad/swapped.log,FAIL.*place [0-9]*: phy_tx_flit\[2\]$(comma) where the reference has phy_tx_flit\[1\],pin_table passed a LEF with two pins swapped)

@@ -8,10 +8,11 @@ set part $::env(VIEWS_PART)
 file mkdir $views_dir
 
 # Each session loads one corner. With both loaded, the fast model would take the slow corner's
-# clock-to-output. Parts: abstract, slow, fast, shift_slow, shift_fast.
+# clock-to-output. Parts: abstract, constraints, slow, fast, shift_slow, shift_fast. Each but the
+# abstract is of one speed grade, whose link period LINK_PERIOD_PS gives to the constraints.
 set mode func
 set corner $part
-if {$part eq "abstract"} {
+if {$part in {abstract constraints}} {
   set corner slow
 } elseif {[regexp {^shift_(\w+)$} $part -> corner]} {
   set mode shift
@@ -80,14 +81,18 @@ proc read_constraints {files} {
   }
 }
 
-set work_dir [file join $build_dir views]
+set work_dir $::env(VIEWS_WORK)
 file mkdir $work_dir
 
-if {$part eq "abstract"} {
+if {$part eq "constraints"} {
   # Functional mode as sign-off reads it, written out flat, with the clock arrivals resolved
   read_constraints [list [file join $constraints_dir func.sdc] [file join $constraints_dir func_test_off.sdc]]
-  write_sdc -digits 4 [file join $views_dir $design_top.sdc]
+  write_sdc -digits 4 $::env(VIEWS_SDC)
+  puts "views: [file tail $::env(VIEWS_SDC)] written with clk_link at [get_property [get_clocks clk_link] period] ps"
+  exit
+}
 
+if {$part eq "abstract"} {
   # Abstract for the chip's router. Grown to merge, the shapes leave tracks on which the chip can
   # route through the block, and beside a pin they break the spacing of the route to it. So the
   # exact shapes are kept between core and die edge, where the pins are reached, and the core is
@@ -148,7 +153,7 @@ if {$part eq "abstract"} {
   close $exact
   close $abstract
   file delete $exact_lef
-  puts "views: $design_top.sdc and $design_top.lef written, the core obstructed on [join $covered {, }]\
+  puts "views: $design_top.lef written, the core obstructed on [join $covered {, }]\
     and $kept exact shapes kept outside it"
   exit
 }
