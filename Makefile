@@ -261,11 +261,14 @@ VIEWS := $(VIEWS_LAYOUT) $(VIEWS_LIBERTY) $(foreach grade,$(GRADES),$(call views
 .PHONY: views views-check views-check-bad
 views: $(VIEWS)
 
-# The LEF against the flow's settings and against the size, pins and pin order of release 1.0's LEF,
-# the two grades' Liberty against each other, and, for each grade, the hand-off Liberty timed in a
-# stand-in chip at the grade's periods against the port slacks of the grade's sign-off, in both modes
+# The LEF against the flow's settings, and against release 1.0's LEF: size, signal pins and their
+# order, supply pins and obstructions. The router's own wires between the core and the die edge are
+# not compared, because the router makes them again for every netlist. Then the two grades' Liberty
+# against each other, and, for each grade, the hand-off Liberty timed in a stand-in chip at the
+# grade's periods against the port slacks of the grade's sign-off, in both modes.
 VIEWS_CHECK_DIR := $(BUILD)/tests/views
 LEF_PIN_TABLE := tests/cases/release_1.0_lef_pins.tsv
+LEF_SHAPE_TABLE := tests/cases/release_1.0_lef_shapes.tsv
 
 # $(call views_check,GRADE,VIEWS,OUT[,OPTIONS])
 views_check = LINK_PERIOD_PS=$(LINK_PERIOD_$(1)) $(PYTHON_EXE) scripts/views_check.py --views $(2) \
@@ -281,6 +284,7 @@ views-check: $(VIEWS)
 	@CHECK_LEF=$(VIEWS_DIR)/trevally_vcs.lef $(call layout_check,scripts/check_lef.tcl,) \
 	  > $(VIEWS_CHECK_DIR)/lef.log 2>&1; status=$$?; grep -h "^lef:" $(VIEWS_CHECK_DIR)/lef.log; exit $$status
 	$(PYTHON_EXE) scripts/pin_table.py $(VIEWS_DIR)/trevally_vcs.lef --compare $(LEF_PIN_TABLE)
+	$(PYTHON_EXE) scripts/lef_shapes.py $(VIEWS_DIR)/trevally_vcs.lef --compare $(LEF_SHAPE_TABLE)
 	for library in $(VIEWS_LIBRARIES); do \
 	  $(call liberty_grades,$$library,$(VIEWS_WORK)/1000/liberty/trevally_vcs_$$library.lib) || exit 1; \
 	done
@@ -300,9 +304,10 @@ define views_check_bad
 	$(call must_fail,$(call views_check,1100,$(VIEWS_CHECK_DIR)/bad/$(1),$(VIEWS_CHECK_DIR)/bad/$(1),--corners $(2) --modes $(3)),$(VIEWS_CHECK_DIR)/bad/$(1)/views.log,$(4),views_check passed the $(1) case)
 endef
 
-# A LEF pin on the wrong layer must fail, and so must a LEF with two pins' places swapped or one pin
-# moved by a track; a 1.0 GHz Liberty with one check 20 ps longer than the 1.1 GHz one; the stand-in
-# chip timed at the 1.1 GHz grade's periods against the 1.0 GHz grade's sign-off; a Liberty without the arcs into
+# A LEF pin on the wrong layer must fail, and so must a LEF with two pins' places swapped, one pin
+# moved by a track, a VDD strap moved by half its pitch or an M8 obstruction moved by 0.4 um; a
+# 1.0 GHz Liberty with one check 20 ps longer than the 1.1 GHz one; the stand-in chip timed at the
+# 1.1 GHz grade's periods against the 1.0 GHz grade's sign-off; a Liberty without the arcs into
 # clk_cfg_out, one without the recovery arc of rst_link_n, and ones with a check 20 ps too long:
 # the recovery of rst_cfg_n, the removal of rst_link_n and the hold of scan_in[7] (on clk_cfg) in
 # functional mode, and in the shift-mode views the hold of scan_in[3], the reset check of rst_link_n
@@ -313,6 +318,12 @@ views-check-bad: $(VIEWS)
 	@mkdir -p $(addprefix $(VIEWS_CHECK_DIR)/bad/,$(VIEWS_BAD_CASES) grade)
 	python3 tests/cases/move_lef_pin.py $(VIEWS_DIR)/trevally_vcs.lef $(VIEWS_CHECK_DIR)/bad/trevally_vcs.lef
 	$(call must_fail,CHECK_LEF=$(VIEWS_CHECK_DIR)/bad/trevally_vcs.lef $(call layout_check,scripts/check_lef.tcl,),$(VIEWS_CHECK_DIR)/bad/lef.log,FAIL,check_lef passed a pin on the wrong layer)
+	python3 tests/cases/move_lef_shape.py $(VIEWS_DIR)/trevally_vcs.lef $(VIEWS_CHECK_DIR)/bad/supply.lef \
+	  supply VDD M9 5.4 0
+	$(call must_fail,$(PYTHON_EXE) scripts/lef_shapes.py $(VIEWS_CHECK_DIR)/bad/supply.lef --compare $(LEF_SHAPE_TABLE),$(VIEWS_CHECK_DIR)/bad/supply.log,FAIL.*supply pin VDD: M9 ,lef_shapes passed a LEF with a VDD strap moved)
+	python3 tests/cases/move_lef_shape.py $(VIEWS_DIR)/trevally_vcs.lef $(VIEWS_CHECK_DIR)/bad/obstruction.lef \
+	  obstruction M8 0 0.4
+	$(call must_fail,$(PYTHON_EXE) scripts/lef_shapes.py $(VIEWS_CHECK_DIR)/bad/obstruction.lef --compare $(LEF_SHAPE_TABLE),$(VIEWS_CHECK_DIR)/bad/obstruction.log,FAIL.*obstruction M8 .* is not in the reference,lef_shapes passed a LEF with an obstruction moved)
 	python3 tests/cases/lengthen_port_check.py $(VIEWS_WORK)/1000/liberty/trevally_vcs_ff.lib \
 	  $(VIEWS_CHECK_DIR)/bad/grade/trevally_vcs_ff.lib rst_cfg_n setup_rising 20
 	$(call must_fail,$(call liberty_grades,ff,$(VIEWS_CHECK_DIR)/bad/grade/trevally_vcs_ff.lib),$(VIEWS_CHECK_DIR)/bad/grade/liberty.log,FAIL.*\(pin rst_cfg_n$(comma) setup_rising\),liberty_grades passed two grades' Liberty with different checks)

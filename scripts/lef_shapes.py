@@ -1,0 +1,302 @@
+#!/usr/bin/env python3
+"""Supply pins and obstructions of the block's LEF, written as a table and compared against one."""
+
+import argparse
+import re
+import sys
+from decimal import Decimal
+
+COLUMNS = ("kind", "name", "direction", "use", "layer", "x1_um", "y1_um", "x2_um", "y2_um")
+SUPPLY_USES = ("POWER", "GROUND")
+STEP = Decimal("0.0001")
+
+
+class ShapeError(Exception):
+    pass
+
+
+def steps(value):
+    return int((Decimal(value) / STEP).to_integral_value())
+
+
+def microns(value):
+    text = "%.4f" % (value * STEP)
+    return text[:-1] if text.endswith("0") else text
+
+
+def box(values):
+    x1, y1, x2, y2 = values
+    return min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)
+
+
+def shape_text(shape):
+    return "%s %s" % (shape[0], " ".join(microns(value) for value in shape[1:]))
+
+
+class Abstract:
+    def __init__(self, name, source):
+        self.name = name
+        self.source = source
+        self.size = None
+        self.supplies = {}
+        self.obstructions = set()
+
+
+def read_lef(path, macro=None):
+    """The macro's size, supply pins with their direction, use and shapes, and its obstructions."""
+    with open(path) as handle:
+        lines = [line.split("#", 1)[0].strip() for line in handle]
+    abstract = None
+    block = None
+    pin = None
+    layer = None
+    for number, line in enumerate(lines, 1):
+        if not line:
+            continue
+        words = line.rstrip(";").split()
+        head = words[0]
+        where = "%s:%d" % (path, number)
+        if abstract is None:
+            if head == "MACRO" and (macro is None or words[1] == macro):
+                abstract = Abstract(words[1], path)
+                block = "macro"
+            continue
+        if block == "macro":
+            if head == "SIZE":
+                if len(words) != 4 or words[2] != "BY":
+                    raise ShapeError("%s: unreadable SIZE" % where)
+                abstract.size = (steps(words[1]), steps(words[3]))
+            elif head == "ORIGIN" and (steps(words[1]), steps(words[2])) != (0, 0):
+                raise ShapeError("%s: an ORIGIN other than 0 0 is not read" % where)
+            elif head == "PIN":
+                pin = {"name": words[1], "direction": "-", "use": "SIGNAL", "shapes": set()}
+                block = "pin"
+            elif head == "OBS":
+                block = "obs"
+                layer = None
+            elif head == "END" and len(words) > 1 and words[1] == abstract.name:
+                break
+        elif block == "pin":
+            if head == "DIRECTION":
+                pin["direction"] = words[1].lower()
+            elif head == "USE":
+                pin["use"] = words[1]
+            elif head == "PORT":
+                block = "port"
+                layer = None
+            elif head == "END" and len(words) > 1 and words[1] == pin["name"]:
+                if pin["use"] in SUPPLY_USES:
+                    if pin["name"] in abstract.supplies:
+                        raise ShapeError("%s: supply pin %s is given twice" % (where, pin["name"]))
+                    abstract.supplies[pin["name"]] = pin
+                pin = None
+                block = "macro"
+            else:
+                raise ShapeError("%s: %s in PIN %s is not read" % (where, head, pin["name"]))
+        elif block in ("port", "obs"):
+            if head == "END" and len(words) == 1:
+                block = "pin" if block == "port" else "macro"
+            elif head == "LAYER":
+                if len(words) != 2:
+                    raise ShapeError("%s: a LAYER with %s is not read" % (where, " ".join(words[2:])))
+                layer = words[1]
+            elif head == "RECT":
+                values = words[1:]
+                if len(values) != 4 or layer is None:
+                    raise ShapeError("%s: unreadable RECT" % where)
+                shape = (layer,) + box([steps(value) for value in values])
+                if block == "obs":
+                    abstract.obstructions.add(shape)
+                elif pin["use"] in SUPPLY_USES:
+                    pin["shapes"].add(shape)
+            else:
+                raise ShapeError("%s: %s in a %s is not read" % (where, head, "PORT" if block == "port" else "OBS"))
+    if abstract is None:
+        raise ShapeError("%s has no MACRO%s" % (path, " " + macro if macro else ""))
+    if abstract.size is None:
+        raise ShapeError("%s: MACRO %s has no SIZE" % (path, abstract.name))
+    if not abstract.supplies:
+        raise ShapeError("%s: MACRO %s has no supply pin" % (path, abstract.name))
+    return abstract
+
+
+class Reference:
+    """A committed table: the outline, the core, the router's layers, the supply pins and the
+    obstructions that a later LEF must give exactly."""
+
+    def __init__(self, source):
+        self.source = source
+        self.name = None
+        self.size = None
+        self.core = None
+        self.routed = []
+        self.supplies = {}
+        self.obstructions = set()
+
+    def is_router_wire(self, shape):
+        """A shape of the router's wires between the core and the die edge: on a routing layer and
+        not inside the core, which the blanket obstructions cover."""
+        layer, x1, y1, x2, y2 = shape
+        core_x1, core_y1, core_x2, core_y2 = self.core
+        inside = x1 >= core_x1 and y1 >= core_y1 and x2 <= core_x2 and y2 <= core_y2
+        return layer in self.routed and not inside
+
+
+def read_table(path):
+    reference = Reference(path)
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if tuple(fields) == COLUMNS:
+                continue
+            if len(fields) != len(COLUMNS):
+                raise ShapeError("%s:%d: %d fields, not %d" % (path, number, len(fields), len(COLUMNS)))
+            kind, name, direction, use, layer = fields[:5]
+            corners = tuple(steps(value) for value in fields[5:]) if kind != "routed" else None
+            if kind == "outline":
+                reference.name, reference.size = name, corners[2:]
+            elif kind == "core":
+                reference.core = corners
+            elif kind == "routed":
+                reference.routed.append(layer)
+            elif kind == "supply":
+                pin = reference.supplies.setdefault(name, {"name": name, "direction": direction, "use": use,
+                                                           "shapes": set()})
+                pin["shapes"].add((layer,) + corners)
+            elif kind == "obstruction":
+                reference.obstructions.add((layer,) + corners)
+            else:
+                raise ShapeError("%s:%d: unreadable row" % (path, number))
+    for part, value in (("outline", reference.size), ("core", reference.core), ("routed", reference.routed),
+                        ("supply", reference.supplies), ("obstruction", reference.obstructions)):
+        if not value:
+            raise ShapeError("%s has no %s row" % (path, part))
+    return reference
+
+
+def read_settings(path):
+    """The core rectangle and the router's layers, from the flow's settings."""
+    with open(path) as handle:
+        text = handle.read()
+    core = re.search(r"^set floorplan\(core\)\s+\{([^}]*)\}", text, re.M)
+    routed = re.search(r"^set route_layers\s+M(\d+)-M(\d+)\s*$", text, re.M)
+    if core is None or routed is None or len(core.group(1).split()) != 4:
+        raise ShapeError("%s gives no floorplan(core) or route_layers" % path)
+    layers = ["M%d" % level for level in range(int(routed.group(1)), int(routed.group(2)) + 1)]
+    return box([steps(value) for value in core.group(1).split()]), layers
+
+
+def router_wire_counts(reference, shapes):
+    counts = {}
+    for shape in shapes:
+        if reference.is_router_wire(shape):
+            counts[shape[0]] = counts.get(shape[0], 0) + 1
+    return ", ".join("%s %d" % (layer, counts.get(layer, 0)) for layer in reference.routed)
+
+
+def write_table(abstract, core, routed, path, notes):
+    reference = Reference(path)
+    reference.core, reference.routed = core, routed
+    kept = sorted(shape for shape in abstract.obstructions if not reference.is_router_wire(shape))
+    with open(path, "w") as out:
+        out.write("# Generated by scripts/lef_shapes.py; do not edit.\n")
+        for note in notes:
+            out.write("# %s\n" % note)
+        out.write("# Not in the table: the router's wires between the core and the die edge (%s).\n"
+                  % router_wire_counts(reference, abstract.obstructions))
+        out.write("\t".join(COLUMNS) + "\n")
+        out.write("\t".join(("outline", abstract.name, "-", "-", "-", "0", "0", microns(abstract.size[0]),
+                             microns(abstract.size[1]))) + "\n")
+        out.write("\t".join(("core", "-", "-", "-", "-") + tuple(microns(value) for value in core)) + "\n")
+        for layer in routed:
+            out.write("\t".join(("routed", "-", "-", "-", layer, "-", "-", "-", "-")) + "\n")
+        for name in sorted(abstract.supplies):
+            pin = abstract.supplies[name]
+            for shape in sorted(pin["shapes"]):
+                out.write("\t".join(("supply", name, pin["direction"], pin["use"], shape[0]) +
+                                    tuple(microns(value) for value in shape[1:])) + "\n")
+        for shape in kept:
+            out.write("\t".join(("obstruction", "-", "-", "-", shape[0]) +
+                                tuple(microns(value) for value in shape[1:])) + "\n")
+    return len(kept)
+
+
+def first_difference(reference, abstract):
+    """The first way in which the LEF differs from the reference, or None."""
+    if abstract.name != reference.name:
+        return "macro %s, %s in the reference" % (abstract.name, reference.name)
+    if abstract.size != reference.size:
+        return "outline %s x %s um, %s x %s um in the reference" % (
+            microns(abstract.size[0]), microns(abstract.size[1]), microns(reference.size[0]),
+            microns(reference.size[1]))
+    for name in sorted(set(reference.supplies) | set(abstract.supplies)):
+        if name not in abstract.supplies:
+            return "supply pin %s is missing" % name
+        if name not in reference.supplies:
+            return "supply pin %s is not in the reference" % name
+        want, have = reference.supplies[name], abstract.supplies[name]
+        for field in ("direction", "use"):
+            if have[field] != want[field]:
+                return "supply pin %s has %s %s, %s in the reference" % (name, field, have[field], want[field])
+        extra = sorted(have["shapes"] - want["shapes"])
+        if extra:
+            return "supply pin %s: %s is not in the reference (%d shapes differ)" % (
+                name, shape_text(extra[0]), len(extra))
+        missing = sorted(want["shapes"] - have["shapes"])
+        if missing:
+            return "supply pin %s: the reference's %s is missing (%d shapes differ)" % (
+                name, shape_text(missing[0]), len(missing))
+    outside = sorted(shape for shape in abstract.obstructions if reference.is_router_wire(shape) and (
+        shape[1] < 0 or shape[2] < 0 or shape[3] > abstract.size[0] or shape[4] > abstract.size[1]))
+    if outside:
+        return "obstruction %s lies outside the outline" % shape_text(outside[0])
+    exact = set(shape for shape in abstract.obstructions if not reference.is_router_wire(shape))
+    extra = sorted(exact - reference.obstructions)
+    if extra:
+        return "obstruction %s is not in the reference (%d shapes differ)" % (shape_text(extra[0]), len(extra))
+    missing = sorted(reference.obstructions - exact)
+    if missing:
+        return "the reference's obstruction %s is missing (%d shapes differ)" % (shape_text(missing[0]), len(missing))
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("lef", help="the block's LEF")
+    parser.add_argument("--out", help="write the LEF's table here")
+    parser.add_argument("--settings", help="flow settings that give the core and the router's layers, with --out")
+    parser.add_argument("--note", action="append", default=[], help="a line for the table's header")
+    parser.add_argument("--compare", metavar="REFERENCE", help="compare the LEF with this table")
+    arguments = parser.parse_args()
+    if not arguments.out and not arguments.compare:
+        parser.error("give --out, --compare or both")
+    if arguments.out and not arguments.settings:
+        parser.error("--out needs --settings")
+    try:
+        abstract = read_lef(arguments.lef)
+        if arguments.out:
+            core, routed = read_settings(arguments.settings)
+            kept = write_table(abstract, core, routed, arguments.out, arguments.note)
+            print("lef_shapes: %s: %d supply pins and %d obstructions written to %s" % (
+                arguments.lef, len(abstract.supplies), kept, arguments.out))
+        if arguments.compare:
+            reference = read_table(arguments.compare)
+            difference = first_difference(reference, abstract)
+            if difference:
+                print("lef_shapes: FAIL %s against %s: %s" % (arguments.lef, arguments.compare, difference))
+                sys.exit(1)
+            supplies = "; ".join("%s %s, %d shapes" % (name, pin["use"], len(pin["shapes"]))
+                                 for name, pin in sorted(abstract.supplies.items()))
+            print("lef_shapes: PASS %s: supply pins (%s) and %d obstructions as in %s" % (
+                arguments.lef, supplies, len(reference.obstructions), arguments.compare))
+            print("lef_shapes: not compared, the router's wires between the core and the die edge: %s" %
+                  router_wire_counts(reference, abstract.obstructions))
+    except (ShapeError, OSError, ValueError, IndexError) as error:
+        print("lef_shapes: FAIL %s" % error)
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
