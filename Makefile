@@ -307,7 +307,8 @@ endef
 # A LEF pin on the wrong layer must fail, and so must a LEF with two pins' places swapped, one pin
 # moved by a track, a VDD strap moved by half its pitch or an M8 obstruction moved by 0.4 um; a
 # 1.0 GHz Liberty with one check 20 ps longer than the 1.1 GHz one; the stand-in chip timed at the
-# 1.1 GHz grade's periods against the 1.0 GHz grade's sign-off; a Liberty without the arcs into
+# 1.1 GHz grade's periods against the 1.0 GHz grade's sign-off; a views session that gives one
+# end of rst_fab_n 20 ps more slack than sign-off's timing allows; a Liberty without the arcs into
 # clk_cfg_out, one without the recovery arc of rst_link_n, and ones with a check 20 ps too long:
 # the recovery of rst_cfg_n, the removal of rst_link_n and the hold of scan_in[7] (on clk_cfg) in
 # functional mode, and in the shift-mode views the hold of scan_in[3], the reset check of rst_link_n
@@ -329,6 +330,12 @@ views-check-bad: $(VIEWS)
 	$(call must_fail,$(call liberty_grades,ff,$(VIEWS_CHECK_DIR)/bad/grade/trevally_vcs_ff.lib),$(VIEWS_CHECK_DIR)/bad/grade/liberty.log,FAIL.*\(pin rst_cfg_n$(comma) setup_rising\),liberty_grades passed two grades' Liberty with different checks)
 	$(call must_fail,LINK_PERIOD_PS=$(LINK_PERIOD_1100) $(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_DIR) \
 	  --measured $(VIEWS_WORK)/1000 --signoff $(VIEWS_SIGNOFF_1000) --out $(VIEWS_CHECK_DIR)/bad/grade --corners SS --modes func,$(VIEWS_CHECK_DIR)/bad/grade/views.log,FAIL func SS phy_,views_check passed the chip at the 1.1 GHz periods against the 1.0 GHz sign-off)
+	@mkdir -p $(VIEWS_CHECK_DIR)/bad/session/measured
+	python3 tests/cases/raise_bound_end.py $(VIEWS_WORK)/1100/trevally_vcs_shift_ss.tsv \
+	  $(VIEWS_CHECK_DIR)/bad/session/measured/trevally_vcs_shift_ss.tsv rst_fab_n 'u_fab_credit.pool_held[0]$$_DFF_P_/D' 20
+	$(call must_fail,LINK_PERIOD_PS=$(LINK_PERIOD_1100) $(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_DIR) \
+	  --measured $(VIEWS_CHECK_DIR)/bad/session/measured --signoff $(VIEWS_SIGNOFF_1100) --out $(VIEWS_CHECK_DIR)/bad/session \
+	  --corners SS --modes shift,$(VIEWS_CHECK_DIR)/bad/session/views.log,FAIL shift SS rst_fab_n bound against clk_fab: the views session reads more slack,views_check passed a session that timed one reset end faster than sign-off)
 	python3 tests/cases/move_pins.py $(VIEWS_DIR)/trevally_vcs.lef $(VIEWS_CHECK_DIR)/bad/swapped.lef \
 	  swap 'phy_tx_flit[1]' 'phy_tx_flit[2]'
 	$(call must_fail,$(PYTHON_EXE) scripts/pin_table.py $(VIEWS_CHECK_DIR)/bad/swapped.lef --compare $(LEF_PIN_TABLE),$(VIEWS_CHECK_DIR)/bad/swapped.log,FAIL.*place [0-9]*: phy_tx_flit\[2\]$(comma) where the reference has phy_tx_flit\[1\],pin_table passed a LEF with two pins swapped)

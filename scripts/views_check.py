@@ -183,6 +183,7 @@ class Results:
         self.failures = []
         self.uncarried = []
         self.unchecked = []
+        self.slower = []
 
     def compare(self, mode, corner, port, check, count, block, chip, expected=None, note="", reason=""):
         """A row that passes when the chip is within the tolerance of sign-off, or of what it implies."""
@@ -350,16 +351,29 @@ def compare_reset_side(results, mode, corner, facts, measured, chip, port, side,
             expected = at_binding[0] + own[binding][1]
             how = "sign-off's slack there"
         else:
-            offsets = sorted(value - own[end][0] for value, end in listed[clock])
-            offset = offsets[len(offsets) // 2]
+            offsets = sorted((value - own[end][0], end) for value, end in listed[clock])
+            offset = offsets[len(offsets) // 2][0]
             expected = sum(own[binding]) + offset
             how = ("the session's slack there %+.1f ps, its median offset from sign-off's over %d ends"
                    " (%.1f to %.1f), since sign-off keeps another start at that end" % (
-                       offset, len(offsets), offsets[0], offsets[-1]))
-            if offsets[-1] - offsets[0] > TOLERANCE_PS:
-                results.failures.append("%s %s %s %s against %s: the views session's slacks differ from"
-                                        " sign-off's by %.1f to %.1f ps" % (mode, corner, port, check, clock,
-                                                                            offsets[0], offsets[-1]))
+                       offset, len(offsets), offsets[0][0], offsets[-1][0]))
+            # An end where the session reads less slack than the median offset gives is timed slower in
+            # the session than at sign-off, so the Liberty's arc can only be pessimistic there. One
+            # where it reads more would make the expected figure optimistic, and fails.
+            ahead = [(gap, end) for gap, end in offsets if gap < offset - TOLERANCE_PS]
+            behind = [(gap, end) for gap, end in offsets if gap > offset + TOLERANCE_PS]
+            if ahead:
+                results.failures.append("%s %s %s %s against %s: the views session reads more slack than"
+                                        " sign-off, past the median offset of %.1f ps, at %d of %d ends (%.1f"
+                                        " to %.1f ps, first %s)" % (
+                                            mode, corner, port, check, clock, offset, len(ahead), len(offsets),
+                                            ahead[0][0], ahead[-1][0], ahead[0][1]))
+            if behind:
+                results.slower.append("%s %s %s %s against %s: %d of %d ends read %.1f to %.1f ps less slack in"
+                                      " the views session than the median offset of %.1f ps gives (most at %s);"
+                                      " there the Liberty can only be pessimistic" % (
+                                          mode, corner, port, check, clock, len(behind), len(offsets),
+                                          behind[0][0] - offset, behind[-1][0] - offset, offset, behind[-1][1]))
         results.compare(mode, corner, port, check, len(listed[clock]), block, chip_value, expected,
                         "against %s: %s %s %.1f ps of clock arrival held in the arc, at the binding end %s"
                         % (clock, how, "+" if sign > 0 else "-", abs(own[binding][1]), binding))
@@ -427,6 +441,8 @@ def main():
             "-" if chip is None else "%.1f" % chip, gap, note))
     for item in results.unchecked:
         print("views_check: NOT CHECKED %s" % item)
+    for item in results.slower:
+        print("views_check: SLOWER IN THE VIEWS %s" % item)
     for failure in results.failures:
         print("views_check: FAIL %s" % failure)
     for item in results.uncarried:
