@@ -88,7 +88,7 @@ if {$part eq "constraints"} {
   # Functional mode as sign-off reads it, written out flat, with the clock arrivals resolved
   read_constraints [list [file join $constraints_dir func.sdc] [file join $constraints_dir func_test_off.sdc]]
   write_sdc -digits 4 $::env(VIEWS_SDC)
-  puts "views: [file tail $::env(VIEWS_SDC)] written with clk_link at [get_property [get_clocks clk_link] period] ps"
+  puts "views: [file tail $::env(VIEWS_SDC)] written with clk_link at [format %g [get_property [get_clocks clk_link] period]] ps"
   exit
 }
 
