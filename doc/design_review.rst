@@ -693,6 +693,7 @@ what it left unplanned for the 1.0 GHz grade and the throughput figure.
      - The claim that the LEF stays the same is checked only for the outline and the signal pins. The
        supply pins and obstructions are never compared with release 1.0's.
      - minor
-     - Left open: the plan says so, and the views check's reference table is to take the supply shapes
-       and obstructions with the release 2.0 views
-     - not covered yet
+     - The views check compares the supply pins and obstructions with a table of release 1.0's LEF,
+       exactly but for the router's wires between the core and the die edge, a difference that the
+       integration notes list with its reason
+     - ``make views-check`` (``scripts/lef_shapes.py``) and its bad inputs; run views-5

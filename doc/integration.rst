@@ -14,7 +14,8 @@ Release 2.0 (in work)
 Release 2.0 is a new die for a 1.1 GHz speed grade: clk_link at 1.1 GHz
 (PHY lanes at 35.2 Gb/s) and clk_cfg at 550 MHz, with clk_fab as before.
 The same die also serves the 1.0 GHz grade. It is not yet closed or signed
-off, and no views are delivered for it. What the chip can plan on:
+off. ``make views`` builds its views for both grades (see *Hand-off views*),
+but none are delivered until it is signed off. What the chip can plan on:
 
 .. list-table::
    :header-rows: 1
@@ -29,15 +30,77 @@ off, and no views are delivered for it. What the chip can plan on:
        revisions. A driver that tests ID[15:0] for 0x0103 or above finds
        every release 1.3 feature
    * - outline, pins, LEF
-     - release 1.0's outline, pins and pin order, so the LEF is to equal
-       release 1.0's
+     - release 1.0's outline, signal pins and pin order, supply pins and
+       obstructions. Only the router's own wires between the core and the
+       die edge differ (below)
    * - port budgets
      - in nanoseconds, as in release 1.x: 650 ps in and out at the PHY,
        400 ps in and 450 ps out at the fabric, 1.0 ns each at the AXI port
        against ``clk_cfg_out`` at its pin
+   * - timing views
+     - one Liberty view for each corner and mode serves both grades, and
+       each grade has its own SDC (below)
    * - scan
      - the STATUS[6] register joins the clk_cfg chain, so chain 7 has one
        flop more than in release 1.2 (474 in run trial-1)
+
+LEF against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The views check compares the release 2.0 LEF with release 1.0's hand-off
+LEF, the one that ``make views RELEASE=1.0`` writes at commit ``4e0c029``
+from the layout of run signoff-10. Everything ahead of the obstructions is
+the same line for line: the outline, the 1,226 signal pins with their
+layers, rectangles and order, and VDD and VSS with their 27 and 28 straps
+on M8 and M9. The power grid has not changed, so the supply pins need no
+exception. The obstructions differ in one class of shapes only (run
+views-5):
+
+===============================================  ===========  ===========  ================
+obstruction shapes                               release 1.0  release 2.0  compared
+===============================================  ===========  ===========  ================
+core obstructed whole, M1 to M7                  7            7            exactly
+M1 rails along the core's south and north edges  2            2            exactly
+supply straps, M8 and M9                         55           55           exactly
+router's wires between core and die edge,        3,409        3,437        inside the
+M2 to M7                                                                   outline only
+===============================================  ===========  ===========  ================
+
+Those wires are the block's own routes from each pin into the core. The
+router lays them again for every netlist, and release 2.0 has a new one, so
+they cannot stay as they were. They lie in the 2.16 um band between the core
+and the die edge, where the LEF keeps exact shapes so that the chip's router
+can reach the pins (see *Pins and obstructions*). A chip route must reach
+each pin from outside the outline and must not use a free track of that
+band, because the free tracks move with every base-layer release.
+
+One Liberty for both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We wrote the timing views at both link periods from the same layout and
+compared them (run views-5). In every mode and corner the two grades'
+models are equal line for line, every delay, check, forwarded-clock arc and
+reset arc included, except for the minimum period of clk_link in functional
+mode:
+
+=========================  ==============  ==============
+Liberty view               909 ps grade    1.0 ns grade
+=========================  ==============  ==============
+SS, functional             859.02 ps       861.72 ps
+FF, functional             506.82 ps       509.52 ps
+SS and FF, shift           equal           equal
+=========================  ==============  ==============
+
+The 2.7 ps between the two is the difference between the grades' setup
+uncertainty on clk_link (27.3 and 30.0 ps), which the model counts into its
+minimum period. Both figures lie at least 47 ps below both periods, so that
+limit does not bind. Nothing else depends on the period, because the port budgets are in
+nanoseconds and the reset pins are bounded by 909 ps in both grades. So one
+Liberty view for each corner and mode, the one written at 909 ps, serves
+both grades, and only the SDC is written for each grade. ``make
+views-check`` compares the two grades' models again on every build and fails
+on any other difference, and it times the hand-off Liberty against each
+grade's own sign-off run.
 
 Release 1.3
 -----------
@@ -427,38 +490,56 @@ tracks.
 Hand-off views
 --------------
 
-``make views`` builds the views of release 1.2 from the routed layout and
-from the parasitics that sign-off extracted for that same layout, into
-``build/views/1.2``. The views of releases 1.0 and 1.1 are built from their
-commit (``git checkout 4e0c029``, ``make signoff``, then ``make views
-RELEASE=1.0`` or ``make views``). Figures that rest on the macros come from their typical-only models and are
-estimates.
+``make views`` builds the views of release 2.0 into ``build/views/2.0``,
+after the sign-off of each grade: ``make signoff`` for the 1.1 GHz grade,
+and a run of ``signoff/trevally_vcs_1000.toml`` (after ``make
+grade-1000-design``) into ``build/signoff/trevally_vcs_1000`` for the 1.0 GHz
+grade. The views come from the routed layout and from the parasitics that
+sign-off extracted for it. Both sign-off runs must hold that same layout and
+the same parasitics, or make stops. Each grade's timing sessions run at that
+grade's link period against its own sign-off run. Releases 1.2 and 1.3 are
+built from commit ``f37d8e8`` and releases 1.0 and 1.1 from commit
+``4e0c029`` (``make signoff``, then ``make views`` or ``make views
+RELEASE=1.0``), each with one grade. Figures that rest on the macros come
+from their typical-only models and are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 20 30 50
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``trevally_vcs.gds``
      - the block with its cells merged (the register-file macros stay empty)
    * - LEF
+     - ``trevally_vcs.lef``
      - outline, signal pins on their edges, VDD and VSS straps on M8 and M9,
        and obstructions for the chip's router
    * - Liberty, SS
-     - port timing at 0.63 V and 100 C, with the block's on-chip variation
+     - ``trevally_vcs_ss.lib``
+     - port timing at 0.63 V and 100 C, with the block's on-chip variation,
+       for both grades
    * - Liberty, FF
+     - ``trevally_vcs_ff.lib``
      - port timing at 0.77 V and 0 C, likewise
    * - Liberty, shift SS and FF
+     - ``trevally_vcs_shift_ss.lib``, ``trevally_vcs_shift_ff.lib``
      - port timing in scan shift (``scan_mode`` and ``scan_en`` high), with
        every chain on clk_link at 200 MHz and no arc to ``clk_cfg_out``
    * - netlist
+     - ``trevally_vcs.v``
      - the routed netlist with the scan chains stitched
    * - SPEF
+     - ``trevally_vcs_ss.spef``, ``trevally_vcs_ff.spef``
      - parasitics of the routed block, one file a corner
    * - SDC
-     - the block's functional constraints, written out flat
+     - ``trevally_vcs_1100.sdc``, ``trevally_vcs_1000.sdc``
+     - the block's functional constraints of each grade, written out flat,
+       with clk_link at 909 ps and at 1.0 ns
    * - skew schedule
+     -
      - each clock offset with its path and that path's slack with and
        without it, as sign-off timed them
 
@@ -516,10 +597,12 @@ Pins and obstructions
 East and west pins are on M4 and M6, north and south pins on M5 and M7, and
 ``clk_link`` and ``clk_fab`` on M4 at mid-height. Every signal pin has the
 layer, rectangle and place along its edge of release 1.0, so a chip built
-for release 1.0 takes later releases with its routes to the block unchanged. The core is obstructed whole
+for release 1.0 takes later releases with its routes to the block unchanged,
+as long as those routes stay outside the outline. The core is obstructed whole
 on M1 to M7, so no route of the chip crosses the block. Between the core and
 the die edge the LEF keeps the block's exact shapes, and the chip's router
-reaches every pin from outside. We do not use the abstract writer's default,
+reaches every pin from outside. Those shapes are the block's own routes to
+its pins, which change with every new netlist (*LEF against release 1.0*). We do not use the abstract writer's default,
 which grows the shapes to merge them. That leaves open tracks over the core
 and puts grown shapes closer to the pins than a route to them may come. An
 abstract obstructed whole on every layer, pins included, leaves the router no
@@ -563,26 +646,53 @@ Checking the views
 ~~~~~~~~~~~~~~~~~~
 
 ``make views-check`` holds the LEF to the pin sides and layers of the flow's
-settings and times both Liberty views in a stand-in chip
-(``tests/views_top.v``). That chip has one register a port group, on
-clk_link, clk_fab and clk_cfg_out, and applies the limits' port delays, driver
-and loads. Each port's setup and hold slack must then lie within 6 ps of
-sign-off's own for the same layout, in functional mode and, with the shift
-views and the tester's budgets, in shift mode. This covers the functional
-groups, every scan port and each reset pin against each clock that it
-reaches, on both bounds, where each reset row converts sign-off's bound to the
-Liberty's arc and prints the conversion. Sign-off's functional bounds from
-each reset pin to the unused input of its scan-mode select, which no register
-takes while ``scan_mode`` is low, are printed as checked by neither side. ``scan_en`` and ``scan_mode`` are held by case analysis on both sides. They differ at all only because
+settings and times the Liberty views in a stand-in chip
+(``tests/views_top.v``), once for each grade at that grade's periods. That
+chip has one register a port group, on clk_link, clk_fab and clk_cfg_out, and
+applies the limits' port delays, driver and loads. Each port's setup and hold
+slack must then lie within 6 ps of that grade's sign-off for the same layout,
+in functional mode and, with the shift views and the tester's budgets, in
+shift mode. This covers the functional groups, every scan port and each reset
+pin against each clock that it reaches, on both bounds, where each reset row
+converts sign-off's bound to the Liberty's arc and prints the conversion.
+Sign-off's functional bounds from each reset pin to the unused input of its
+scan-mode select, which no register takes while ``scan_mode`` is low, are
+printed as checked by neither side. ``scan_en`` and ``scan_mode`` are held by
+case analysis on both sides. The two sides differ at all only because
 sign-off drives the clock ports through a BUFx4, which the chip's tree does
 not, and the derate spread on that delay reaches 4.5 ps on clk_fab inputs at
-SS. The LEF must also keep release 1.0's size, pins and pin order: its pins are
+SS.
+
+Where sign-off keeps another start at a reset pin's binding end, the chip is
+compared with the views session's own figure there, moved by the median
+offset between the session's slacks and sign-off's at the ends that both
+time. An end where the session reads more slack than that offset allows, by
+over 6 ps, fails, because the expected figure could then be optimistic. An
+end where it reads less is printed as ``SLOWER IN THE VIEWS`` and passes,
+because there the Liberty can only be pessimistic. In run views-5 this holds
+for 4 of the 190 clk_fab ends of ``rst_fab_n`` in shift mode at SS, by 6.3 to
+9.8 ps. On their paths the views session's timer gives the A to CON arc of
+one FAx1_ASAP7_75t_L 39.5 ps where sign-off's gives 30.1 ps, with the same
+input slew and load.
+
+The LEF must also keep release 1.0's size, pins and pin order: its pins are
 compared with a table read from release 1.0's LEF, each pin's direction,
 layer and rectangle and its place along its edge, and the first difference
-is named. ``make views-check-bad`` shows the checks failing on a pin moved to
-a wrong layer, on two pins swapped, on a pin moved by one track, and on eight
-broken models: without the arcs into clk_cfg_out, without the reset arcs of
-``rst_link_n``, and with 20 ps added to the recovery of ``rst_cfg_n``, to the
-removal of ``rst_link_n``, to the hold of ``scan_in[7]``, and in shift mode to
-the hold of ``scan_in[3]`` and to the reset and removal checks of
-``rst_link_n``.
+is named. Its supply pins and obstructions are compared with a second table
+read from the same LEF (``tests/cases/release_1.0_lef_shapes.tsv``, written
+by ``scripts/lef_shapes.py``), every shape exactly but the router's wires
+between the core and the die edge (*LEF against release 1.0*). The two
+grades' Liberty views must be equal line for line but for clk_link's minimum
+period, and that must lie below each grade's period.
+
+``make views-check-bad`` shows the checks failing on a pin moved to a wrong
+layer, on two pins swapped, on a pin moved by one track, on a VDD strap moved
+by half its pitch, on an M8 obstruction moved by 0.4 um, on a 1.0 GHz model
+with one check 20 ps longer than the 1.1 GHz one, on the chip timed at the
+1.1 GHz grade's periods against the 1.0 GHz grade's sign-off, on a views
+session that gives one end of ``rst_fab_n`` 20 ps more slack than sign-off
+allows, and on eight broken models: without the arcs into clk_cfg_out,
+without the reset arcs of ``rst_link_n``, and with 20 ps added to the
+recovery of ``rst_cfg_n``, to the removal of ``rst_link_n``, to the hold of
+``scan_in[7]``, and in shift mode to the hold of ``scan_in[3]`` and to the
+reset and removal checks of ``rst_link_n``.

@@ -1957,8 +1957,10 @@ What else the grade needs
   base-layer digest are written from the routed release 2.0 layout, with no
   spare used, and ``make spare-check`` measures them there.
 - The outline and signal pins are held by ``make check-pins`` and the views
-  check against release 1.0's tables, as in release 1.2. The supply pins and
-  the obstructions of the LEF are not yet compared with release 1.0's.
+  check against release 1.0's tables, as in release 1.2. The views check
+  also holds the LEF's supply pins and obstructions to a table of release
+  1.0's LEF, all but the router's wires between the core and the die edge,
+  which a new netlist changes. The integration notes list that difference.
 - The 1.0 GHz grade of the die has its own sign-off configuration,
   ``signoff/trevally_vcs_1000.toml``, with a design file whose clk_link is
   1.0 ns, written from the head's by make, and ``LINK_PERIOD_PS`` = 1000 for

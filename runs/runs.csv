@@ -45,3 +45,4 @@ trial-1,e651435,global route,25.3,0,7.1,0,,8412,"909 ps on the global routes, si
 trial-1r,b74026d,routed (check of the split),35.4,0,8.7,0,0,8412,"route stage from the trial-1 database, no ECO stage; signoff --only slack at c6f20f3: PASS 48 of 48, setup SS +35.4 (phy_credit[13]), output setup +61.5, hold FF +8.7 in both modes, shift setup +584.7; flow extracted +29.0 / +8.8; 0 router violations, 0 overflow with 5% and 10% held back"
 trial-2,85042ea,sign-off timing (partial),33.5,0,9.4,0,0,,"folded RTL through the timing ECO stage and GDS at 909 ps, signoff --only slack,clocks,electrical (constraints of ae61b3a): PASS 48, 19 and 13 items; setup SS +33.5 (phy_credit[15]), hold FF +9.5 func, +9.4 shift; shift setup +591.4; partial run"
 trial-3,1e88abf,sign-off (whole run),35.1,0,9.7,0,0,8491,"fresh clone, make signoff at 909 ps without --record: 29 checks pass, record fails (no trevally_vcs_1100 row yet); own checks pass but spare-check (committed map is release 1.3s); hold FF +9.7 func, +9.8 shift; IR 2.14%; 156.9 mW; 60,419 placed cells; hold buffers 6.04%, SLVT 10.40%"
+views-5,dad3e47,hand-off views,39.1,0,9.7,0,,,"release 2.0 views at both grades from the trial-3 layout; 1.0 GHz sign-off --only parasitics,slack passes (setup +39.1 on clk_fab, hold +9.7); the two grades' Liberty equal but for clk_link's minimum period, one Liberty handed off; every port within 6 ps of each grade's sign-off; LEF supply pins and 64 obstructions equal release 1.0's, router wires in the edge band differ; 16 bad inputs fail"
