@@ -168,10 +168,7 @@ VIEWS_EXTRA_SDC :=
 VIEWS_DIR := $(BUILD)/views/$(RELEASE)
 VIEWS_WORK := $(VIEWS_PD_DIR)/views
 
-# Speed grades by clk_link in MHz, with the link period in ps that the constraints take
-GRADES := 1100 1000
-LINK_PERIOD_1100 := 909
-LINK_PERIOD_1000 := 1000
+# The speed grades and their link periods are set with the own checks (scripts/scripts.mk).
 
 # Views of the layout, the same for both grades. The extracted wires are taken from the 1.1 GHz
 # grade's sign-off, and the other grade's must be the same but for the date line.

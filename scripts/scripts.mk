@@ -204,25 +204,26 @@ offset-trial:
 	python3 scripts/offset_trial.py $(TRIAL) $(TRIAL_OUT) $(PD_DIR) $(BUILD)/offset_$(TRIAL)_targets.log \
 	  $(OFFSET_TRIALS)
 
-# Speed grades: the link period of each and the folder of its sign-off run. The checks whose figures
-# follow the constraints or the bench's clock run once a grade, with that grade's period.
+# Speed grades by clk_link in MHz, with the link period in ps that the constraints take, and the
+# folder of each grade's sign-off run. The checks whose figures follow the constraints or the bench's
+# clock run once a grade, with that grade's period.
 GRADES := 1100 1000
-GRADE_PERIOD_PS_1100 := 909
-GRADE_PERIOD_PS_1000 := 1000
+LINK_PERIOD_1100 := 909
+LINK_PERIOD_1000 := 1000
 GRADE_SIGNOFF_1100 ?= $(BUILD)/signoff/trevally_vcs_1100
 GRADE_SIGNOFF_1000 ?= $(BUILD)/signoff/trevally_vcs_1000
 GRADE_CHECKS := $(foreach grade,$(GRADES),fourstate-$(grade) check-targets-$(grade) skew-schedule-$(grade))
 
 .PHONY: $(GRADE_CHECKS)
 $(addprefix fourstate-,$(GRADES)): fourstate-%:
-	$(MAKE) --no-print-directory fourstate FOURSTATE_DIR=$(DV_DIR)/fourstate_$* FOURSTATE_PERIOD_PS=$(GRADE_PERIOD_PS_$*)
+	$(MAKE) --no-print-directory fourstate FOURSTATE_DIR=$(DV_DIR)/fourstate_$* FOURSTATE_PERIOD_PS=$(LINK_PERIOD_$*)
 
 $(addprefix check-targets-,$(GRADES)): check-targets-%:
-	LINK_PERIOD_PS=$(GRADE_PERIOD_PS_$*) $(MAKE) --no-print-directory check-targets \
+	LINK_PERIOD_PS=$(LINK_PERIOD_$*) $(MAKE) --no-print-directory check-targets \
 	  SIGNOFF_OUT=$(GRADE_SIGNOFF_$*) DV_DIR=$(DV_DIR)/grade_$*
 
 $(addprefix skew-schedule-,$(GRADES)): skew-schedule-%:
-	LINK_PERIOD_PS=$(GRADE_PERIOD_PS_$*) $(MAKE) --no-print-directory skew-schedule \
+	LINK_PERIOD_PS=$(LINK_PERIOD_$*) $(MAKE) --no-print-directory skew-schedule \
 	  SIGNOFF_OUT=$(GRADE_SIGNOFF_$*) DV_DIR=$(DV_DIR)/grade_$*
 
 # Every own check runs, and the target fails if any of them does.
