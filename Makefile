@@ -51,8 +51,8 @@ CTS_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/4_place.odb flow/cts.tcl flow/report_ti
 GROUTE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/4_cts.odb flow/groute.tcl flow/report_timing.tcl $(PNR_HOOKS)
 ROUTE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/5_groute.odb $(PD_DIR)/reports/groute_summary.txt flow/route.tcl \
   flow/route_headroom.tcl flow/report_timing.tcl $(PNR_HOOKS)
-ECO_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/5_route.odb flow/eco.tcl flow/eco_route.tcl \
-  flow/report_timing.tcl flow/port_buffers.tcl $(PNR_HOOKS)
+ECO_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/5_route.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_check.tcl \
+  flow/eco_route.tcl flow/report_timing.tcl flow/port_buffers.tcl $(PNR_HOOKS)
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -92,9 +92,16 @@ $(PD_DIR)/5_route.odb $(PD_DIR)/final.def $(PD_DIR)/final.v &: $(STAMPS)/route.s
 	$(call pnr_stage,route)
 	$(call pnr_stage,route_headroom)
 
-# The ECO stage rewrites final.def and final.v only when it changes the routed design.
+# The ECO stage rewrites final.def and final.v only when it changes the routed design. After the
+# repair in the flow's constraints at both corners, hold is repaired in each of sign-off's modes at
+# the fast corner, and the result is timed again at both corners in the flow's constraints.
 $(PD_DIR)/6_eco.odb: $(STAMPS)/eco.sha256
 	$(call pnr_stage,eco)
+	$(call eco_hold_session,func)
+	$(call eco_hold_session,shift)
+	$(call pnr_stage,eco_check)
+
+eco_hold_session = $(call pnr_session,flow/eco_hold.tcl,$(PD_DIR)/logs/eco_hold_$(1).log,ECO_MODE=$(1),eco:)
 
 # GDS with the cells' own layouts; the register-file macros have none and stay empty cells.
 KIT_DIR := $(FLOW_HOME)/platforms/asap7

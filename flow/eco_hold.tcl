@@ -1,0 +1,88 @@
+# Hold repair in one of sign-off's modes at the fast corner, on the ECO's database
+
+set ::clock_tree_built 1
+set flow_dir [file dirname [info script]]
+set project_dir [file normalize [file join $flow_dir ..]]
+source [file join $flow_dir settings.tcl]
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+source [file join $flow_dir report_timing.tcl]
+source [file join $flow_dir eco_route.tcl]
+
+set mode $::env(ECO_MODE)
+set build_dir $::env(PD_DIR)
+set report_dir [file join $build_dir reports]
+
+# Fast corner only
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [concat [dict get $corner_libs fast] $macro_libs] {
+  read_liberty $lib
+}
+read_db [file join $build_dir 6_eco.odb]
+
+source [file join $platform_dir setRC.tcl]
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $route_layers -clock $clock_layers
+define_process_corner -ext_model_index 0 X
+extract_and_read [file join $build_dir eco_${mode}_in.spef]
+
+# Sign-off's constraints of the mode, read on the extracted wires as sign-off reads them. The port
+# budgets count from the register whose clock arrives nearest the mean, and that register is picked
+# when the constraints are read.
+set mode_constraints [dict create func {func.sdc func_test_off.sdc} shift {shift.sdc}]
+utl::teeStringBegin
+foreach sdc [dict get $mode_constraints $mode] {
+  read_sdc [file join $project_dir constraints $sdc]
+}
+set sdc_messages [utl::teeStringEnd]
+if {[regexp {\[WARNING STA-\d+[^\n]*} $sdc_messages first_warning]} {
+  error "constraints: $first_warning"
+}
+set_propagated_clock [all_clocks]
+
+proc hold_misses {} {
+  return [llength [find_timing_paths -path_delay min -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max $::eco(hold_margin)]]
+}
+
+set summary [open [file join $report_dir eco_${mode}_summary.txt] w]
+set misses [hold_misses]
+eco_say $summary [format "%s FF hold before repair: %d misses within the %g ps margin, worst %.1f ps" \
+  $mode $misses $eco(hold_margin) [worst_slack -min]]
+
+if {$misses == 0} {
+  eco_say $summary [format "%s FF hold repair added 0 cells and kept the database as it is, hold buffers %.2f%% of standard-cell area" \
+    $mode [hold_buffer_share]]
+  eco_say $summary [format "%s FF hold after repair: 0 misses within the %g ps margin, worst %.1f ps" \
+    $mode $eco(hold_margin) [worst_slack -min]]
+  close $summary
+  exit
+}
+
+set before [placement_snapshot]
+
+# Repair on the extracted wires
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $cts(max_utilization)
+source [file join $flow_dir port_buffers.tcl]
+buffer_bare_ports $cts(port_buffer)
+detailed_placement
+lassign [added_cells $before] added added_area
+
+reroute_changed $before $summary [file join $report_dir eco_${mode}_drc.rpt]
+
+write_layout
+
+extract_and_read [file join $build_dir final.spef]
+eco_say $summary [format "%s FF hold repair added %d cells (%.1f um2), hold buffers now %.2f%% of standard-cell area" \
+  $mode $added $added_area [hold_buffer_share]]
+eco_say $summary [format "%s FF hold after repair: %d misses within the %g ps margin, worst %.1f ps" \
+  $mode [hold_misses] $eco(hold_margin) [worst_slack -min]]
+close $summary
