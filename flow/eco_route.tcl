@@ -47,23 +47,11 @@ proc added_cells {snapshot} {
   return [list $count $area]
 }
 
-# Hold buffers' share of the standard-cell area in percent, macros, taps and fill aside
+# Hold buffers' share of the standard-cell area in percent, by the project's cell census
+source [file join [file dirname [info script]] .. scripts census.tcl]
+
 proc hold_buffer_share {} {
-  set cell_area 0.0
-  set hold_area 0.0
-  foreach inst [$::block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || [string match FILLER* [$master getName]]
-        || [string match TAPCELL* [$master getName]]} {
-      continue
-    }
-    set area [expr {double([$master getWidth]) * [$master getHeight] / ($::dbu * $::dbu)}]
-    set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [$inst getName]]} {
-      set hold_area [expr {$hold_area + $area}]
-    }
-  }
-  return [expr {100.0 * $hold_area / $cell_area}]
+  return [census_hold_share [census $::block]]
 }
 
 # After a repair between global_route -start_incremental and here: the wires of every net whose
