@@ -519,6 +519,7 @@ DRC_DEFAULT_RUN := default=$(BUILD)/signoff/$(SIGNOFF_NAME)/drc
 DRC_SEED_RUNS := $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(DRC_SEED_OUT)_$(seed)/drc)
 .PHONY: drc-seeds drc-coverage drc-coverage-bad $(addprefix drc-seed-,$(DRC_SEEDS))
 $(addprefix drc-seed-,$(DRC_SEEDS)): drc-seed-%:
+	@mkdir -p $(dir $(DRC_SEED_OUT))
 	@$(SIGNOFF_PIN) signoff run $(SIGNOFF_CONFIG) --only drc --seed $* -j $(DRC_SEED_JOBS) \
 	  --out $(DRC_SEED_OUT)_$* > $(DRC_SEED_OUT)_$*.log 2>&1; status=$$?; \
 	  echo "seed $*: $$(tail -n 1 $(DRC_SEED_OUT)_$*.log)"; exit $$status
