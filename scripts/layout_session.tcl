@@ -63,6 +63,7 @@ if {[info exists ::env(CHECK_EXTRA_SDC)]} {
 set_propagated_clock [all_clocks]
 set dbu [$block getDbUnitsPerMicron]
 puts "layout: $layout_def at $corner, parasitics $layout_spef"
+puts [format "layout: functional constraints with clk_link at %g ps" [get_property [get_clocks clk_link] period]]
 
 # Late arrival of the clock's rising edge at a clock pin, in ps, or "" when the clock does not reach it
 proc sink_latency {pin clock} {
