@@ -510,9 +510,11 @@ signoff-own:
 
 # DRC over the whole die
 # Sign-off's drc check runs the deck on 46 of the die's 228 windows of about 10 um, drawn by the run's
-# seed and not by the layout. The whole run's draw and these seeds' draws together reach every window.
-# Run them side by side after the whole run, for example make -j 7 drc-seeds, then drc-coverage.
-DRC_SEEDS :=
+# seed and not by the layout. Seeds 2 to 101 were drawn once each and stopped before the deck ran, and
+# these 24 were chosen, each in turn the one that adds the most windows to the whole run's draw and
+# the earlier ones. Together they reach 216 windows; the other 12 were in none of the 101 draws.
+# Run them side by side after the whole run, for example make -j 2 drc-seeds, then drc-coverage.
+DRC_SEEDS := 24 71 6 25 65 30 38 60 40 22 37 45 10 34 63 66 4 5 15 23 26 33 57 61
 DRC_SEED_JOBS ?= 2
 DRC_SEED_OUT := $(BUILD)/signoff/drc_seed
 DRC_DEFAULT_RUN := default=$(BUILD)/signoff/$(SIGNOFF_NAME)/drc
