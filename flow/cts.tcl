@@ -292,7 +292,8 @@ detailed_placement
 # than the leaf it was built beside. A negative count moves the cluster's driver that many levels
 # up the tree, so it clocks earlier. The TX register's cluster is the subtree of its clock gate,
 # which the builder hangs on the root buffer, so one level up puts the gate on the port's own net
-# and no further move is possible.
+# and no further move is possible. A count of 0 gives the cluster's driver the named cell, another
+# size or Vt of it, for an offset of a few picoseconds that a cell or a level would overshoot.
 proc tree_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -328,6 +329,9 @@ foreach offset $cts(offsets) {
   lassign $offset name cell count
   lassign [dict get $clusters $name] driver iterms
   set input [expr {$name eq "tx_register" ? [$driver findITerm CLK] : [$driver findITerm A]}]
+  if {$count == 0} {
+    replace_cell [get_cells [$driver getName]] $cell
+  }
   for {set step 0} {$step < $count} {incr step} {
     insert_buffer -buffer_cell $cell -load_pins [iterm_names [list $input]] \
       -buffer_name clk_${name}_offset -net_name clk_${name}_offset
