@@ -10,8 +10,9 @@ from pathlib import Path
 
 HEADER = "# Written by scripts/offset_trial.py from the sign-off runs of the offset trials"
 FIELDS = [
-    "trial", "cluster", "count", "cell", "flow_offset_ps", "signoff_offset_ps",
-    "setup_in_ps", "setup_in_path", "setup_out_ps", "setup_out_path", "hold_in_ps", "hold_out_ps",
+    "trial", "link_period_ps", "cluster", "count", "cell", "flow_offset_ps", "signoff_offset_ps",
+    "setup_in_ps", "setup_in_path", "setup_out_ps", "setup_out_path", "setup_in_shift_ps",
+    "setup_out_shift_ps", "hold_in_func_ps", "hold_in_shift_ps", "hold_out_func_ps", "hold_out_shift_ps",
     "setup_func_ss_ps", "setup_shift_ss_ps", "hold_func_ff_ps", "hold_shift_ff_ps",
     "hold_buffer_pct", "router_violations", "slack_check", "clocks_check", "clocks_note",
 ]
@@ -93,13 +94,19 @@ def timing_rows(signoff_out, mode, corner):
 
 
 def worst(rows, kinds, pattern, side):
-    """Worst slack of the paths that end (side 2) or start (side 3) on the cluster's pins."""
+    """Worst slack of the paths that end (side 2) or start (side 3) on the cluster's pins. A path
+    with both ends in the cluster is left out, since an offset moves both of its clocks."""
     best = None
+    other = 5 - side
     for row in rows:
-        if row[0] in kinds and pattern.match(row[side]):
+        if row[0] in kinds and pattern.match(row[side]) and not pattern.match(row[other]):
             if best is None or row[1] < best[1]:
                 best = row
     return best
+
+
+def slack(path):
+    return f"{path[1]:.1f}" if path else ""
 
 
 def signoff_offset(sinks, pattern):
@@ -134,6 +141,9 @@ def main(argv):
         if name not in checks:
             fail(f"the sign-off run in {signoff_out} has no {name} check")
     figures = report.get("figures", {})
+    if "period_clk_link_ns" not in figures:
+        fail(f"the sign-off run in {signoff_out} gives no clk_link period")
+    period = f"{figures['period_clk_link_ns'] * 1000.0:.0f}"
     block = {}
     for field, figure in (("setup_func_ss_ps", "setup_slack_func_SS_ns"),
                           ("setup_shift_ss_ps", "setup_slack_shift_SS_ns"),
@@ -148,9 +158,8 @@ def main(argv):
     applied, cluster_offsets = flow_offsets(flow_dir)
     names = sorted(applied) if applied else sorted(cluster_offsets)
     setup_rows, sinks = timing_rows(signoff_out, "func", "SS")
-    hold_rows = []
-    for mode in ("func", "shift"):
-        hold_rows += timing_rows(signoff_out, mode, "FF")[0]
+    shift_setup_rows = timing_rows(signoff_out, "shift", "SS")[0]
+    hold_rows = {mode: timing_rows(signoff_out, mode, "FF")[0] for mode in ("func", "shift")}
     hold_share = targets_hold_share(targets_log)
     violations = router_violations(flow_dir)
 
@@ -162,24 +171,25 @@ def main(argv):
         count, cell = applied.get(cluster, (0, ""))
         setup_in = worst(setup_rows, {"setup"}, pattern, 2)
         setup_out = worst(setup_rows, {"setup", "output setup"}, pattern, 3)
-        hold_in = worst(hold_rows, {"hold"}, pattern, 2)
-        hold_out = worst(hold_rows, {"hold", "output hold"}, pattern, 3)
         row = {
-            "trial": trial, "cluster": cluster, "count": count, "cell": cell,
+            "trial": trial, "link_period_ps": period, "cluster": cluster, "count": count, "cell": cell,
             "flow_offset_ps": f"{cluster_offsets[cluster]:.1f}",
             "signoff_offset_ps": signoff_offset(sinks, pattern),
             "setup_in_ps": f"{setup_in[1]:.1f}" if setup_in else "",
             "setup_in_path": f"{setup_in[3]} to {setup_in[2]}" if setup_in else "",
             "setup_out_ps": f"{setup_out[1]:.1f}" if setup_out else "",
             "setup_out_path": f"{setup_out[3]} to {setup_out[2]}" if setup_out else "",
-            "hold_in_ps": f"{hold_in[1]:.1f}" if hold_in else "",
-            "hold_out_ps": f"{hold_out[1]:.1f}" if hold_out else "",
+            "setup_in_shift_ps": slack(worst(shift_setup_rows, {"setup"}, pattern, 2)),
+            "setup_out_shift_ps": slack(worst(shift_setup_rows, {"setup", "output setup"}, pattern, 3)),
             "hold_buffer_pct": hold_share,
             "router_violations": violations,
             "slack_check": checks["slack"]["status"],
             "clocks_check": checks["clocks"]["status"],
             "clocks_note": clocks_note,
         }
+        for mode in ("func", "shift"):
+            row[f"hold_in_{mode}_ps"] = slack(worst(hold_rows[mode], {"hold"}, pattern, 2))
+            row[f"hold_out_{mode}_ps"] = slack(worst(hold_rows[mode], {"hold", "output hold"}, pattern, 3))
         row.update(block)
         rows.append(row)
 
@@ -196,8 +206,10 @@ def main(argv):
         writer.writeheader()
         writer.writerows(kept + rows)
     for row in rows:
-        print(f"offset_trial: {trial} {row['cluster']} {row['count']} {row['flow_offset_ps']} ps, "
-              f"setup in {row['setup_in_ps']} out {row['setup_out_ps']}, block setup "
+        print(f"offset_trial: {trial} at {period} ps, {row['cluster']} {row['count']} {row['cell']} "
+              f"{row['flow_offset_ps']} ps, setup in {row['setup_in_ps']} out {row['setup_out_ps']}, "
+              f"hold in {row['hold_in_func_ps']}/{row['hold_in_shift_ps']} "
+              f"out {row['hold_out_func_ps']}/{row['hold_out_shift_ps']}, block setup "
               f"{row['setup_func_ss_ps']}/{row['setup_shift_ss_ps']}, hold "
               f"{row['hold_func_ff_ps']}/{row['hold_shift_ff_ps']}, hold buffers {hold_share}%")
 

@@ -111,12 +111,14 @@ skew-schedule:
 	python3 scripts/skew_schedule.py $(OFFSET_TRIALS) $(SKEW_SCHEDULE_DOC)
 
 # An offset that the settings list and the layout lacks must fail, and so must the document of an
-# offset that no trial has timed.
+# offset that no trial has timed and the document of trials at two clk_link periods.
 skew-schedule-bad:
 	@mkdir -p $(DV_DIR)/schedule_bad
 	$(call must_fail,$(MAKE) --no-print-directory skew-schedule-bad-run,$(DV_DIR)/schedule_bad/check.log,FAIL|can't,skew_schedule passed an offset that the layout lacks)
 	$(call must_fail,CHECK_OFFSETS=tests/cases/missing_offset.tcl python3 scripts/skew_schedule.py $(OFFSET_TRIALS) \
 	  $(DV_DIR)/schedule_bad/skew_schedule.rst,$(DV_DIR)/schedule_bad/document.log,FAIL|can't,skew_schedule.py documented an offset that no trial has timed)
+	$(call must_fail,python3 scripts/skew_schedule.py tests/cases/mixed_period_trials.csv \
+	  $(DV_DIR)/schedule_bad/mixed.rst,$(DV_DIR)/schedule_bad/mixed.log,mixes clk_link periods,skew_schedule.py documented trials at two clk_link periods)
 
 .PHONY: skew-schedule-bad-run
 skew-schedule-bad-run:

@@ -1,4 +1,4 @@
-# Written by scripts/offset_trial.py from the sign-off runs of the offset trials
+# Release 1.x offset trials with clk_link at 1.0 ns, written by scripts/offset_trial.py in its columns of then; the skew schedule of release 2.0 does not read them
 trial,cluster,count,cell,flow_offset_ps,signoff_offset_ps,setup_in_ps,setup_in_path,setup_out_ps,setup_out_path,hold_in_ps,hold_out_ps,setup_func_ss_ps,setup_shift_ss_ps,hold_func_ff_ps,hold_shift_ff_ps,hold_buffer_pct,router_violations,slack_check,clocks_check,clocks_note
 baseline,credit_input,0,,2.0,-1.3,107.7,phy_credit[10] to u_credit_mgr.credit_in[10]$_DFF_P_/D,741.8,u_credit_mgr.credit_in[1]$_DFF_P_/QN to u_tx_format.phy_tx_flit[276]$_DFF_P_/SI,14.3,30.8,64.0,601.7,6.2,6.8,5.05,0,pass,pass,
 baseline,fifo_read_0,0,,-10.2,,351.7,u_ingress_fifo.read_binary[5]$_DFFE_PP_/QN to u_ingress_fifo.u_ram.g_slice[0].u_macro/ren_in,,,62.4,,64.0,601.7,6.2,6.8,5.05,0,pass,pass,
