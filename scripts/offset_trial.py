@@ -67,14 +67,16 @@ def flow_offsets(flow_dir):
 
 
 def router_violations(flow_dir):
-    """Violations that detailed routing left, after the ECO stage where it routed again."""
+    """Violations that detailed routing left, after the ECO stage and its hold sessions of each mode
+    where it routed again."""
     logs = flow_dir / "logs"
     found = re.findall(r"^route: detailed route left (\d+) violations", read_text(logs / "route.log"), re.M)
     if not found:
         fail(f"{logs / 'route.log'} gives no count of routing violations")
-    eco = logs / "eco.log"
-    if eco.is_file() and eco.stat().st_mtime >= (logs / "route.log").stat().st_mtime:
-        found += re.findall(r"^eco: detailed route left (\d+) violations", eco.read_text(), re.M)
+    for name in ("eco.log", "eco_hold_func.log", "eco_hold_shift.log"):
+        eco = logs / name
+        if eco.is_file() and eco.stat().st_mtime >= (logs / "route.log").stat().st_mtime:
+            found += re.findall(r"^eco: detailed route left (\d+) violations", eco.read_text(), re.M)
     return found[-1]
 
 
@@ -137,9 +139,8 @@ def main(argv):
 
     report = json.loads(read_text(signoff_out / "report.json"))
     checks = report.get("checks", {})
-    for name in ("slack", "clocks"):
-        if name not in checks:
-            fail(f"the sign-off run in {signoff_out} has no {name} check")
+    if "slack" not in checks:
+        fail(f"the sign-off run in {signoff_out} has no slack check")
     figures = report.get("figures", {})
     if "period_clk_link_ns" not in figures:
         fail(f"the sign-off run in {signoff_out} gives no clk_link period")
@@ -152,7 +153,10 @@ def main(argv):
         if figure not in figures:
             fail(f"the sign-off run gives no {figure}")
         block[field] = f"{figures[figure] * 1000.0:.1f}"
-    clocks_note = "; ".join(item["text"] for item in checks["clocks"].get("items", [])
+    # A trial timed by the slack check alone records its clocks check as not run, which keeps it
+    # out of the settings.
+    clocks = checks.get("clocks", {"status": "not run", "items": []})
+    clocks_note = "; ".join(item["text"] for item in clocks.get("items", [])
                             if isinstance(item, dict) and item.get("status") != "pass")
 
     applied, cluster_offsets = flow_offsets(flow_dir)
@@ -184,7 +188,7 @@ def main(argv):
             "hold_buffer_pct": hold_share,
             "router_violations": violations,
             "slack_check": checks["slack"]["status"],
-            "clocks_check": checks["clocks"]["status"],
+            "clocks_check": clocks["status"],
             "clocks_note": clocks_note,
         }
         for mode in ("func", "shift"):

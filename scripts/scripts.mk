@@ -176,11 +176,13 @@ base-layers-check-bad:
 # Offset trial: the layout is rebuilt from the clock tree stage with the settings' offsets on the
 # placement that is already built, timed by sign-off, and recorded as TRIAL. The checks of a trial
 # may fail; the record says so.
+# TRIAL_CHECKS=slack leaves the clocks check out, and the trial is then never kept.
 TRIAL_OUT = $(BUILD)/signoff/offset_$(TRIAL)
+TRIAL_CHECKS ?= slack,clocks
 offset-trial:
 	@test -n "$(TRIAL)" || { echo "offset-trial: name the trial, TRIAL=NAME"; exit 1; }
 	$(MAKE) --no-print-directory -o $(PD_DIR)/4_place.odb eco
-	-$(SIGNOFF_PIN) signoff run $(SIGNOFF_CONFIG) --only slack,clocks -j $(CHECK_THREADS) --out $(TRIAL_OUT)
+	-$(SIGNOFF_PIN) signoff run $(SIGNOFF_CONFIG) --only $(TRIAL_CHECKS) -j $(CHECK_THREADS) --out $(TRIAL_OUT)
 	-$(MAKE) --no-print-directory check-targets SIGNOFF_OUT=$(TRIAL_OUT) > $(BUILD)/offset_$(TRIAL)_targets.log 2>&1
 	python3 scripts/offset_trial.py $(TRIAL) $(TRIAL_OUT) $(PD_DIR) $(BUILD)/offset_$(TRIAL)_targets.log \
 	  $(OFFSET_TRIALS)

@@ -90,6 +90,8 @@ def judge(row, base):
         if value is not None and abs(value) > OFFSET_WINDOW_PS:
             return f"the offset is {value:+.1f} ps from the median"
     for check in ("slack", "clocks"):
+        if row[check + "_check"] == "not run":
+            return f"sign-off's {check} check was not run"
         if row[check + "_check"] != "pass":
             note = f" ({row['clocks_note']})" if check == "clocks" and row["clocks_note"] else ""
             return f"sign-off's {check} check failed{note}"
