@@ -75,6 +75,9 @@ def judge(row, base):
     with_offset = number(row, path + "_ps")
     without = number(base, path + "_ps")
     if with_offset is None or without is None:
+        if block_setup(row) <= block_setup(base):
+            return (f"no sign-off path to judge it by, and the worst setup slack at SS went from "
+                    f"{block_setup(base):+.1f} to {block_setup(row):+.1f} ps")
         return "no sign-off path to judge it by"
     if with_offset <= without:
         return f"its path's slack went from {without:+.1f} to {with_offset:+.1f} ps"
@@ -202,13 +205,14 @@ def main(argv):
         f"under {HOLD_SHARE_LIMIT:.0f}% of standard-cell area and the offset stays within {OFFSET_WINDOW_PS:.0f} ps of",
         "its tree's median latency. The trial must also route clean and pass both sign-off checks.",
         "",
-        "Each trial is the layout rebuilt from the clock tree stage on the same placement, timed by",
-        "sign-off's slack and clocks checks. The slack of a path is the worst slack at SS of the",
-        "endpoints where that path is the worst one in functional mode, and the shift mode figure is",
-        "the worst setup slack at SS of the same side of the cluster in shift mode. An offset is given",
-        "against its tree's median at SS, from sign-off's register latencies, or from the clock tree",
-        "stage's report for a macro, whose clock pin sign-off does not list. The figure in parentheses",
-        "is its shift from the baseline.",
+        "Each trial is the layout rebuilt from the clock tree stage on the same placement and timed",
+        "by sign-off's slack check. An offset also needs sign-off's clocks check before it is kept,",
+        "and the block figures say where that check ran. The slack of a path is the worst slack at SS",
+        "of the endpoints where that path is the worst one in functional mode, and the shift mode",
+        "figure is the worst setup slack at SS of the same side of the cluster in shift mode. An offset",
+        "is given against its tree's median at SS, from sign-off's register latencies, or from the",
+        "clock tree stage's report for a macro, whose clock pin sign-off does not list. The figure in",
+        "parentheses is its shift from the baseline.",
         "",
         "Kept offsets",
         "------------",
@@ -225,7 +229,8 @@ def main(argv):
         lines += table(["Cluster", "Setting", "Offset (ps)", "Path", "Setup func, without / with (ps)",
                         "Setup shift, without / with (ps)"], [12, 12, 12, 36, 14, 14], body)
     else:
-        lines.append("No offset is kept, so every cluster clocks at its tree's balanced latency.")
+        lines.append("No offset is kept, because every trial breaks one of the rules above, as the table")
+        lines.append("below gives. Every cluster clocks at its tree's balanced latency.")
     lines += ["", "Offsets tried", "-------------", ""]
     if trials:
         body = []
