@@ -4,9 +4,9 @@ cts-3: clock offsets on the signed-off layout, each timed by sign-off
 The layout of signoff-4 (commit ``3a093a6``) rebuilt from the clock tree stage on its own
 placement, once for each offset, on 4 threads, by the steps that ``make offset-trial
 TRIAL=NAME`` runs: the flow from ``4_place.odb`` through the ECO stage, ``signoff run --only
-slack,clocks``, the target check, and a row per cluster in ``runs/offset_trials.csv``. The rebuild with no offset reproduced the
-signed-off databases bit for bit, so the baseline is the signoff-4 layout itself. The skew
-schedule is generated from those rows.
+slack,clocks``, the target check, and a row per cluster in ``runs/offset_trials_1000ps.csv``.
+The rebuild with no offset reproduced the signed-off databases bit for bit, so the baseline is
+the signoff-4 layout itself. The skew schedule is generated from those rows.
 
 Paths of the clusters
 ---------------------

@@ -64,7 +64,7 @@ Result
 ------
 
 No offset is kept, ``cts(offsets)`` stays empty, and ``doc/skew_schedule.rst`` is generated from
-these rows (``runs/offset_trials.csv``). Every offset stayed inside 120 ps of its tree's median,
+these rows (``runs/offset_trials_1000ps.csv``). Every offset stayed inside 120 ps of its tree's median,
 and every trial passed the slack and clocks checks.
 
 Not checked: offsets on the FIFO clusters, a TX or credit offset with the hold repair held back

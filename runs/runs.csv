@@ -45,3 +45,4 @@ trial-1,e651435,global route,25.3,0,7.1,0,,8412,"909 ps on the global routes, si
 trial-1r,b74026d,routed (check of the split),35.4,0,8.7,0,0,8412,"route stage from the trial-1 database, no ECO stage; signoff --only slack at c6f20f3: PASS 48 of 48, setup SS +35.4 (phy_credit[13]), output setup +61.5, hold FF +8.7 in both modes, shift setup +584.7; flow extracted +29.0 / +8.8; 0 router violations, 0 overflow with 5% and 10% held back"
 trial-2,85042ea,sign-off timing (partial),33.5,0,9.4,0,0,,"folded RTL through the timing ECO stage and GDS at 909 ps, signoff --only slack,clocks,electrical (constraints of ae61b3a): PASS 48, 19 and 13 items; setup SS +33.5 (phy_credit[15]), hold FF +9.5 func, +9.4 shift; shift setup +591.4; partial run"
 trial-3,1e88abf,sign-off (whole run),35.1,0,9.7,0,0,8491,"fresh clone, make signoff at 909 ps without --record: 29 checks pass, record fails (no trevally_vcs_1100 row yet); own checks pass but spare-check (committed map is release 1.3s); hold FF +9.7 func, +9.8 shift; IR 2.14%; 156.9 mW; 60,419 placed cells; hold buffers 6.04%, SLVT 10.40%"
+cts-5,10323f6,clock tree (trials),35.1,0,9.7,0,0,,"five offset trials at 909 ps on the trial-3 layout, each timed by sign-off's slack check: TX register -5.8 ps (gate ICGx1 LVT) outputs 61.8 -> 69.4 but block 35.1 -> 32.7; -10.9 ps (ICGx2 LVT) outputs -> 48.6 after output hold buffers; credit input +4.5 ps (BUFx3 RVT) 35.1 -> 34.5; queue and FIFO read clusters one level up fail setup at phy_credit (-9.4, -2.1); none kept; clocks check not run (errored on a full disk)"
