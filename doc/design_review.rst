@@ -618,15 +618,16 @@ what it left unplanned for the 1.0 GHz grade and the throughput figure.
      - moderate
      - The plan gives about 6 ps for an offset and asks for the buffered outputs and offsets of -6 and
        -10 ps to be timed in both modes before a gain is claimed
-     - not covered yet: a skew-schedule trial of the TX register at -6 and -10 ps with sign-off's
-       slack check
+     - run cts-5 (the TX register at -5.8 and -10.9 ps, sign-off's slack check in both modes): the
+       outputs gain 7.6 ps at -5.8 ps with no new hold buffer and lose 13.2 ps at -10.9 ps
    * - 58
      - The credit-input fallback (one delay cell in place of three hold buffers) gains about 16 ps,
        not part of 101 ps: three BUFx2 give 100.6 ps at SS and 37.2 ps at FF, one HB4xp67 gives the
        same 37.2 ps at FF for about 84 ps at SS. Repair does not use that cell.
      - minor
      - The plan gives about 16 ps and says that the ECO script places the cell
-     - not covered yet: an ECO-stage trial with sign-off's slack check
+     - not covered yet: an ECO-stage trial with sign-off's slack check. Run cts-5 timed the other
+       way to move the window, a credit input clock 4.5 ps late, which lost 0.6 ps
    * - 59
      - The Vt gains do not follow from the trial record: the record gives 16% and 32% on the carry,
        the plan quoted 20 to 40%, and its credit-manager figure contradicted its own fifth of 338.3

@@ -176,7 +176,8 @@ Clocks
 The block's constraints use 3% of each period as setup uncertainty and 8 ps
 for hold. Inside the block clock insertion is at most 350 ps (420 ps for
 clk_cfg) and skew at most 80 ps per domain. The skew schedule lists no
-offset, because every offset that was tried lost slack (run cts-4). The
+offset, because no offset that was tried raised the block's worst setup
+slack (run cts-5 at 909 ps, run cts-4 at 1.0 GHz). The
 signed-off layout (run signoff-5) has these latencies from the clock pins, at SS
 and FF:
 

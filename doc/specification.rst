@@ -1949,8 +1949,12 @@ What else the grade needs
   mode (+11.0 ps func, +10.7 ps shift, on ``phy_credit[3]``), so the layout
   is kept, and sign-off still reads +9.7 and +9.8 ps in its run folder
   ``hold_1100``, because its extraction gives that path about 1.2 ps less.
-- The skew schedule is made again at 909 ps. No offset is planned (see
-  above).
+- The skew schedule is made again at 909 ps (run cts-5), and no offset is
+  kept. The TX register 5.8 ps early raised its outputs from +61.8 to
+  +69.4 ps with no new hold buffer, but it cannot raise the block's worst
+  setup, which is the PHY credit input. At 10.9 ps early the TX outputs
+  took hold buffers and fell to +48.6 ps, and the credit input 4.5 ps late
+  lost 0.6 ps.
 - The spare cells are placed by the release 1.2 script on the new netlist.
   The placement stage's log of run trial-1 gives 59 control and 11
   datapath groups, 179.3 um2 and 2.37% of the standard-cell area at the
