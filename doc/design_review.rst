@@ -619,7 +619,7 @@ what it left unplanned for the 1.0 GHz grade and the throughput figure.
      - The plan gives about 6 ps for an offset and asks for the buffered outputs and offsets of -6 and
        -10 ps to be timed in both modes before a gain is claimed
      - run cts-5 (the TX register at -5.8 and -10.9 ps, sign-off's slack check in both modes): the
-       outputs gain 7.6 ps at -5.8 ps with no new hold buffer and lose 13.2 ps at -10.9 ps
+       outputs gain 7.6 ps at -5.8 ps with 2 hold buffers more and lose 13.2 ps at -10.9 ps
    * - 58
      - The credit-input fallback (one delay cell in place of three hold buffers) gains about 16 ps,
        not part of 101 ps: three BUFx2 give 100.6 ps at SS and 37.2 ps at FF, one HB4xp67 gives the

@@ -1951,7 +1951,7 @@ What else the grade needs
   ``hold_1100``, because its extraction gives that path about 1.2 ps less.
 - The skew schedule is made again at 909 ps (run cts-5), and no offset is
   kept. The TX register 5.8 ps early raised its outputs from +61.8 to
-  +69.4 ps with no new hold buffer, but it cannot raise the block's worst
+  +69.4 ps with 2 hold buffers more, but it cannot raise the block's worst
   setup, which is the PHY credit input. At 10.9 ps early the TX outputs
   took hold buffers and fell to +48.6 ps, and the credit input 4.5 ps late
   lost 0.6 ps.

@@ -91,8 +91,8 @@ registers in shift mode, the ``phy_credit`` ports), at FF in functional and shif
 Every trial routed with no violation and kept every offset within 120 ps of its tree's median.
 
 The TX register at -5.8 ps raised its output path from +61.8 to +69.4 ps, and hold from the TX
-register into the bypass registers stayed at +17.4 ps, so the review's 6 ps costs no hold buffer
-on this layout. At -10.9 ps the output path fell to +48.6 ps: hold at the TX outputs (0 ps
+register into the bypass registers stayed at +17.4 ps. The layout has 6,248 hold buffers against
+the baseline's 6,246, so the review's 6 ps costs next to nothing in hold on this layout. At -10.9 ps the output path fell to +48.6 ps: hold at the TX outputs (0 ps
 minimum output delay) went under the flow's margin, and the repair added two BUFx2 on the worst
 outputs, 75.7 ps at SS (``phy_tx_flit[142]``), and 214 hold buffers more in all (6.28% of the
 standard-cell area against 6.04%). The later credit input clock did the same on the ``phy_credit`` inputs: its hold rose from +9.7 to
