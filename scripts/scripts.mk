@@ -132,12 +132,14 @@ skew-schedule:
 	python3 scripts/skew_schedule.py $(OFFSET_TRIALS) $(SKEW_SCHEDULE_DOC)
 
 # An offset that the settings list and the layout lacks must fail, and so must the document of an
-# offset that no trial has timed.
+# offset that no trial has timed and the document of trials at two clk_link periods.
 skew-schedule-bad:
 	@mkdir -p $(DV_DIR)/schedule_bad
 	$(call must_fail,$(MAKE) --no-print-directory skew-schedule-bad-run,$(DV_DIR)/schedule_bad/check.log,FAIL|can't,skew_schedule passed an offset that the layout lacks)
 	$(call must_fail,CHECK_OFFSETS=tests/cases/missing_offset.tcl python3 scripts/skew_schedule.py $(OFFSET_TRIALS) \
 	  $(DV_DIR)/schedule_bad/skew_schedule.rst,$(DV_DIR)/schedule_bad/document.log,FAIL|can't,skew_schedule.py documented an offset that no trial has timed)
+	$(call must_fail,python3 scripts/skew_schedule.py tests/cases/mixed_period_trials.csv \
+	  $(DV_DIR)/schedule_bad/mixed.rst,$(DV_DIR)/schedule_bad/mixed.log,mixes clk_link periods,skew_schedule.py documented trials at two clk_link periods)
 
 .PHONY: skew-schedule-bad-run
 skew-schedule-bad-run:
@@ -195,11 +197,13 @@ base-layers-check-bad:
 # Offset trial: the layout is rebuilt from the clock tree stage with the settings' offsets on the
 # placement that is already built, timed by sign-off, and recorded as TRIAL. The checks of a trial
 # may fail; the record says so.
+# TRIAL_CHECKS=slack leaves the clocks check out, and the trial is then never kept.
 TRIAL_OUT = $(BUILD)/signoff/offset_$(TRIAL)
+TRIAL_CHECKS ?= slack,clocks
 offset-trial:
 	@test -n "$(TRIAL)" || { echo "offset-trial: name the trial, TRIAL=NAME"; exit 1; }
 	$(MAKE) --no-print-directory -o $(PD_DIR)/4_place.odb eco
-	-$(SIGNOFF_PIN) signoff run $(SIGNOFF_CONFIG) --only slack,clocks -j $(CHECK_THREADS) --out $(TRIAL_OUT)
+	-$(SIGNOFF_PIN) signoff run $(SIGNOFF_CONFIG) --only $(TRIAL_CHECKS) -j $(CHECK_THREADS) --out $(TRIAL_OUT)
 	-$(MAKE) --no-print-directory check-targets SIGNOFF_OUT=$(TRIAL_OUT) > $(BUILD)/offset_$(TRIAL)_targets.log 2>&1
 	python3 scripts/offset_trial.py $(TRIAL) $(TRIAL_OUT) $(PD_DIR) $(BUILD)/offset_$(TRIAL)_targets.log \
 	  $(OFFSET_TRIALS)
