@@ -107,7 +107,6 @@ def main():
             unclean.append(label)
         drawn = {name: tile_of(box) for name, box in windows(folder)}
         tiles = set(drawn.values())
-        union |= tiles
         new = tiles - union
         union |= tiles
         hit = sorted(tiles & changed_tiles)
