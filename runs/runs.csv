@@ -47,3 +47,4 @@ trial-2,85042ea,sign-off timing (partial),33.5,0,9.4,0,0,,"folded RTL through th
 trial-3,1e88abf,sign-off (whole run),35.1,0,9.7,0,0,8491,"fresh clone, make signoff at 909 ps without --record: 29 checks pass, record fails (no trevally_vcs_1100 row yet); own checks pass but spare-check (committed map is release 1.3s); hold FF +9.7 func, +9.8 shift; IR 2.14%; 156.9 mW; 60,419 placed cells; hold buffers 6.04%, SLVT 10.40%"
 views-5,dad3e47,hand-off views,39.1,0,9.7,0,,,"release 2.0 views at both grades from the trial-3 layout; 1.0 GHz sign-off --only parasitics,slack passes (setup +39.1 on clk_fab, hold +9.7); the two grades' Liberty equal but for clk_link's minimum period, one Liberty handed off; every port within 6 ps of each grade's sign-off; LEF supply pins and 64 obstructions equal release 1.0's, router wires in the edge band differ; 16 bad inputs fail"
 cts-5,10323f6,clock tree (trials),35.1,0,9.7,0,0,,"five offset trials at 909 ps on the trial-3 layout, each timed by sign-off's slack check: TX register -5.8 ps (gate ICGx1 LVT) outputs 61.8 -> 69.4 but block 35.1 -> 32.7; -10.9 ps (ICGx2 LVT) outputs -> 48.6 after output hold buffers; credit input +4.5 ps (BUFx3 RVT) 35.1 -> 34.5; queue and FIFO read clusters one level up fail setup at phy_credit (-9.4, -2.1); none kept; clocks check not run (errored on a full disk)"
+signoff-20,0976266,sign-off (whole run),35.1,0,9.7,0,0,8491,"release 2.0: fresh clone, make signoff SIGNOFF_FLAGS=--record; SIGNOFF PASS trevally_vcs_1100 (setup +35.1 SS, hold +9.7 FF) and trevally_vcs_1000 (setup +39.1) on one layout, own checks pass at both grades; views pass at both grades (5.4 ps); 24 DRC seeds clean, 216 of 228 windows drawn"
