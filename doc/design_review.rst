@@ -591,7 +591,8 @@ what it left unplanned for the 1.0 GHz grade and the throughput figure.
        credit input 183.1 ps, not 231.7; the TX output 217.6 ps.
      - moderate
      - The budget rows give the OCV and setup terms and what is left on the trial's worst paths
-     - runs trial-1 and trial-2 (sign-off's slack check on the routed layout)
+     - runs trial-1 and trial-2, and run signoff-20 (sign-off's slack check on the release layout
+       at both grades)
    * - 55
      - The enqueue fix (a prefetched third entry) does not work for grants in two cycles running from
        one VC. With entries A, B, C, D, a grant of A then B makes C the head from a register, but the
@@ -601,8 +602,8 @@ what it left unplanned for the 1.0 GHz grade and the throughput figure.
      - The plan splits the refill over two cycles (next pointer after the grant, fields one cycle
        later) and asks for the sequence on lists of 1 to 4 entries with an append in a grant cycle;
        its gain is not claimed
-     - testbench run single_vc (grants every cycle from one VC) and make trial-report, once the RTL
-       changes; not covered yet
+     - none: the fix was not built, because run signoff-20 met setup at both grades without an RTL
+       change. Testbench run single_vc would cover it once the RTL changes
    * - 56
      - The grant-loop gain of about 100 ps cannot be reached. The idle counts are already selected
        from precomputed values, what follows the pick is six select cells (216.8 ps), and the class
@@ -610,7 +611,8 @@ what it left unplanned for the 1.0 GHz grade and the throughput figure.
      - moderate
      - The plan tries Vt on the five RVT and LVT select cells first and gives at most 40.8 ps for the
        class
-     - make trial-report, grant_loop class; testbench runs single_vc and realloc
+     - none for the Vt swap, which was not needed and not tried; run signoff-20's slack check
+       covers the class as built (it passes at both grades)
    * - 57
      - The TX-output fallbacks are not derived. The +25.0 ps of hold belongs to an output without a
        hold buffer, and the shift paths from the TX register into the bypass registers have only 3.7
@@ -635,7 +637,7 @@ what it left unplanned for the 1.0 GHz grade and the throughput figure.
      - minor
      - Both gains are restated from the carry figures: about 56 ps for the fabric counters, about 54
        ps for the ratio product
-     - make trial-report after a Vt swap; not run
+     - none: no Vt swap was tried, since run signoff-20 met setup without one
    * - 60
      - The throughput figure is neither defined nor measured for the 1.1 GHz grade. The interface
        defined the workload run at clk_link 1.0 GHz, and at 909 ps on both clocks 1000 holds only with
@@ -651,8 +653,8 @@ what it left unplanned for the 1.0 GHz grade and the throughput figure.
      - moderate
      - The 1.0 GHz grade has its own configuration (signoff/trevally_vcs_1000.toml) and a design file
        with clk_link at 1.0 ns that make writes
-     - sign-off's lock, design and bench checks of that configuration in make ci; its whole run is for
-       the release
+     - run signoff-20 (the whole run of ``signoff/trevally_vcs_1000.toml`` on the release layout,
+       with its own row in ``runs/signoff.csv``), and its lock, design and bench checks in make ci
    * - 62
      - The plan said that hold in shift mode is unchanged by the grade. On its own data it drops:
        +12.1 ps in release 1.2 against +7.1, +8.7 and +9.4 ps at 909 ps, and the shift-only paths from
@@ -661,7 +663,12 @@ what it left unplanned for the 1.0 GHz grade and the throughput figure.
      - minor
      - The plan has the timing ECO stage repair hold to 10 ps in sign-off's view of each mode, shift
        included, within the hold-buffer budget
-     - runs trial-1 and trial-2; the repair itself is not covered yet
+     - run signoff-20: the ECO stage's hold sessions in each mode's sign-off constraints at FF found
+       no end within the 10 ps margin (+11.0 ps func, +10.7 ps shift in the flow's timer) and added
+       no cell; sign-off reads +9.7 and +9.8 ps, about 1.2 ps less by its own extraction, so the
+       10 ps margin is not met in sign-off's view (the target of 0 ps is). On the routed layout
+       the worst hold end in both modes is the input ``phy_credit[3]``, not a shift path from the
+       clk_cfg registers, which run on clk_link in shift mode
    * - 63
      - The queue-read row quoted an estimate where run trial-1 measured +507.1 ps on the read data,
        and left out the class's binding path, the bypass select to 516 mux inputs (+201.5 ps).
@@ -675,7 +682,7 @@ what it left unplanned for the 1.0 GHz grade and the throughput figure.
      - minor
      - The plan names the placement log as the spares' source and says that the trial's clock figures
        are not the target check's
-     - make spare-check on the routed release 2.0 layout; not run yet
+     - make spare-check on the release layout in run signoff-20 (area 2.16%, 13.74 um and 19.82 um)
    * - 65
      - The interface's port timing table still gave clk_link at 1.0 ns with 320 ps inside the block
        and clk_cfg_out at 2.0 ns with 940 ps, and the plan said that nothing visible at the ports
@@ -683,7 +690,7 @@ what it left unplanned for the 1.0 GHz grade and the throughput figure.
      - minor
      - The table gives both grades, and the plan says that only the grade's own periods change at the
        ports
-     - documents only
+     - make views-check at both grades in run signoff-20
    * - 66
      - The constraints give clk_cfg 54.6 ps of setup uncertainty where the specification's limit says
        54.5 ps, so the north budget is 763.4 ps against 763.5.

@@ -8,14 +8,16 @@ the CPU die carries eight of them. Each instance sits between the CPU fabric
 are specified in *Trevally-VCS interface*. These notes list what the chip has
 to provide and what it receives.
 
-Release 2.0 (in work)
----------------------
+Release 2.0
+-----------
 
 Release 2.0 is a new die for a 1.1 GHz speed grade: clk_link at 1.1 GHz
 (PHY lanes at 35.2 Gb/s) and clk_cfg at 550 MHz, with clk_fab as before.
-The same die also serves the 1.0 GHz grade. It is not yet closed or signed
-off. ``make views`` builds its views for both grades (see *Hand-off views*),
-but none are delivered until it is signed off. What the chip can plan on:
+The same die, with the same GDS, LEF, netlist, parasitics and Liberty, also
+serves the 1.0 GHz grade, and both grades are signed off on it (run
+signoff-20). It drops into a release 1.x socket: the outline, signal pins,
+pin order, supply pins and port budgets are release 1.0's, and only the ID
+and the scan chain 7 length change. What the chip sees:
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +44,26 @@ but none are delivered until it is signed off. What the chip can plan on:
        each grade has its own SDC (below)
    * - scan
      - the STATUS[6] register joins the clk_cfg chain, so chain 7 has one
-       flop more than in release 1.2 (474 in run trial-1)
+       flop more than in release 1.2 (474 flops)
+
+The two grades differ only in their clocks, and so in their SDC and their
+sign-off configuration:
+
+==============================  ===========================  ===========================
+item                            1.1 GHz grade                1.0 GHz grade
+==============================  ===========================  ===========================
+clk_link period                 909 ps                       1000 ps
+clk_cfg and ``clk_cfg_out``     1818 ps                      2000 ps
+setup uncertainty, link /       27.3 / 27.3 / 54.6 ps        30.0 / 27.3 / 60.0 ps
+fab / cfg
+SDC view                        ``trevally_vcs_1100.sdc``    ``trevally_vcs_1000.sdc``
+sign-off configuration          ``trevally_vcs_1100``        ``trevally_vcs_1000``
+GDS, LEF, netlist, SPEF,        the same files               the same files
+Liberty
+==============================  ===========================  ===========================
+
+The throughput of one flit per link cycle needs clk_fab at least as fast as
+clk_link, so at the 1.1 GHz grade the fabric clock must run at 1.1 GHz too.
 
 LEF against release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -492,10 +513,9 @@ Hand-off views
 --------------
 
 ``make views`` builds the views of release 2.0 into ``build/views/2.0``,
-after the sign-off of each grade: ``make signoff`` for the 1.1 GHz grade,
-and a run of ``signoff/trevally_vcs_1000.toml`` (after ``make
-grade-1000-design``) into ``build/signoff/trevally_vcs_1000`` for the 1.0 GHz
-grade. The views come from the routed layout and from the parasitics that
+after ``make signoff``, which signs off both grades on the one layout
+(``build/signoff/trevally_vcs_1100`` and ``build/signoff/trevally_vcs_1000``).
+The views of release 2.0 are those of run signoff-20. The views come from the routed layout and from the parasitics that
 sign-off extracted for it. Both sign-off runs must hold that same layout and
 the same parasitics, or make stops. Each grade's timing sessions run at that
 grade's link period against its own sign-off run. Releases 1.2 and 1.3 are

@@ -1952,8 +1952,9 @@ What else the grade needs
   10 ps margin in each mode's sign-off constraints with the fast corner
   alone. On run trial-3's layout the flow's timer finds no miss in either
   mode (+11.0 ps func, +10.7 ps shift, on ``phy_credit[3]``), so the layout
-  is kept, and sign-off still reads +9.7 and +9.8 ps in its run folder
-  ``hold_1100``, because its extraction gives that path about 1.2 ps less.
+  is kept, and sign-off still reads +9.7 and +9.8 ps (run signoff-20),
+  because its extraction gives that path about 1.2 ps less. The 0 ps target
+  is met and the flow's margin is not, in sign-off's view.
 - The skew schedule is made again at 909 ps (run cts-5), and no offset is
   kept. The TX register 5.8 ps early raised its outputs from +61.8 to
   +69.4 ps with 2 hold buffers more, but it cannot raise the block's worst
@@ -1980,7 +1981,14 @@ What else the grade needs
   of release 1.2 under the same limits. At 1.0 GHz the fabric side, timed at
   909 ps in both grades, binds (+25.3 ps on the trial's global routes).
 - IR drop scales with the clock: release 1.2's 2.06% becomes about 2.3% at
-  1.1 GHz if the power does, under 3%. Sign-off measures it.
+  1.1 GHz if the power does, under 3%. Sign-off measured 2.14% (VDD) at
+  1.1 GHz and 2.06% at 1.0 GHz (run signoff-20).
+
+Run signoff-20 signed the die off at both grades from one clean build:
+SIGNOFF PASS under ``signoff/trevally_vcs_1100.toml`` with setup +35.1 ps
+at SS and hold +9.7 ps at FF, and under ``signoff/trevally_vcs_1000.toml``
+with setup +39.1 ps, with every own check passing at both grades. None of
+the fallback fixes above was needed, so none was built.
 
 RTL freeze
 ----------
