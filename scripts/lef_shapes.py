@@ -2,26 +2,18 @@
 """Supply pins and obstructions of the block's LEF, written as a table and compared against one."""
 
 import argparse
+import os
 import re
 import sys
-from decimal import Decimal
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pin_table import SUPPLY_USES, microns, steps  # noqa: E402
 
 COLUMNS = ("kind", "name", "direction", "use", "layer", "x1_um", "y1_um", "x2_um", "y2_um")
-SUPPLY_USES = ("POWER", "GROUND")
-STEP = Decimal("0.0001")
 
 
 class ShapeError(Exception):
     pass
-
-
-def steps(value):
-    return int((Decimal(value) / STEP).to_integral_value())
-
-
-def microns(value):
-    text = "%.4f" % (value * STEP)
-    return text[:-1] if text.endswith("0") else text
 
 
 def box(values):
