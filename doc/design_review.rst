@@ -240,7 +240,8 @@ read again for cases that sign-off cannot see. That found five more.
      - The README gave two counts of placed cells and the drop of one rail
      - minor
      - Every figure names its run, and the IR row gives both rails
-     - README, against the record of the run named there
+     - the targets tables of the README and of *Trevally-VCS releases*,
+       against the record of the run named there
 
 Release 1.1: write-one-to-clear error bits
 ------------------------------------------
@@ -421,7 +422,8 @@ and the changed specification only.
    * - 41
      - The starting utilization of 1.2 in the fixed outline was not given
      - minor
-     - The README gives it with and without spares
+     - *Trevally-VCS releases*, section Targets and results, gives it with
+       and without spares
      - run signoff-12
    * - 42
      - The Columns figures used the core of the first derivation
