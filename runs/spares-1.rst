@@ -1,5 +1,5 @@
 spares-1: spare cells in the release 1.2 base layout
-===================================================
+====================================================
 
 Commit ``f289b78`` and its checks, built to GDS on three threads from the synthesized netlist of
 release 1.0, then ``signoff run signoff/trevally_vcs.toml --only placement,size,electrical,slack``

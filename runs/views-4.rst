@@ -56,16 +56,16 @@ clock arrival give::
     views_check: FAIL func FF rst_link_n removal: -85.3 ps at the chip against -65.4 ps expected
       from sign-off's 68.3 ps
 
-==========================================  ================  ============
+===========================================  ================  ============
 figure                                       release 1.0       this run
-==========================================  ================  ============
+===========================================  ================  ============
 setup slack SS, func                         +64.0 ps          +35.1 ps
 hold slack FF, func                          +6.2 ps           +9.2 ps
 hold buffers after the clock tree            4.12%             4.56%
 worst removal slack from a reset pin, FF     not timed         +34.9 ps
 reset pins with a removal arc, func / shift  0 / 0             3 / 3
 items checked by neither side                20                16
-==========================================  ================  ============
+===========================================  ================  ============
 
 Not done in this run
 --------------------
