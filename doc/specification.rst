@@ -11,7 +11,9 @@ sends one flit per link cycle to the PHY adapter whenever the GPU has credits
 for it. At 1.0 GHz that is 512 Gb/s, the rate of one 16-lane, 32 Gb/s link.
 Release 2.0 adds a 1.1 GHz speed grade (563 Gb/s, lanes at 35.2 Gb/s) on a
 new die that also serves the 1.0 GHz grade; its plan is in section
-Release 2.0, the 1.1 GHz speed grade.
+Release 2.0, the 1.1 GHz speed grade. Release 2.1 takes power and cells
+out of that die with the same outline, pins and function (section
+Release 2.1, power and area recovery).
 
 The block is flat, with the top module ``trevally_vcs``, about 50,000 placed
 cells (an estimate until the first synthesis) and 18 register-file macros. It
@@ -1989,6 +1991,498 @@ SIGNOFF PASS under ``signoff/trevally_vcs_1100.toml`` with setup +35.1 ps
 at SS and hold +9.7 ps at FF, and under ``signoff/trevally_vcs_1000.toml``
 with setup +39.1 ps, with every own check passing at both grades. None of
 the fallback fixes above was needed, so none was built.
+
+Release 2.1, power and area recovery
+------------------------------------
+
+Release 2.1 is the release 2.0 die with less power and fewer cells. Its
+function, register map, ID, outline, pins, pin order, macro places and
+floorplan are release 2.0's, and it is signed off again at both grades. The
+push to 909 ps left the standard cells with 28.13 mW on the workload, 60,419
+placed cells against the estimate of about 50,000, hold buffers at 6.00% of
+the standard-cell area and SLVT at 10.16% of the cells. Only the TX
+formatter's three register groups sit behind clock gates, and every other
+register that loads now and then holds its value through a multiplexer that
+is clocked in every cycle.
+
+ID still reads 0x5456_0200, because the function and the register map do
+not change and the testbench reads that ID. Software therefore sees the same
+block, and release 2.1 is told apart from release 2.0 by its layout: its
+GDS and base-layer digest (*Spare cells*), the hand-off views built from it,
+and the release table, which gives each release's commit and run. Its
+revision field works as in release 2.0, so a metal-only revision of 2.1 that
+moves bit 0 reads 0x5456_0201.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off measures power on the workload run of the testbench at the TT
+corner in functional mode, with clk_link at the grade's period and clk_fab
+at 909 ps. Its figures of run signoff-20 are these (mW). Standard-cell power
+is the total less the macros'. The macro figure is what their typical-only
+model gives plus the 1.2 and 0.9 mW per macro that the sign-off limits
+state, so it and the totals are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 909 ps
+     - 1.0 ns
+   * - power_mw
+     - 156.861
+     - 147.442
+   * - internal, switching, leakage
+     - 126.365, 9.187, 2.409
+     - 117.642, 8.491, 2.409
+   * - clock, sequential, combinational
+     - 6.138, 15.983, 6.008
+     - 5.676, 14.732, 5.639
+   * - macros
+     - 128.732
+     - 121.394
+   * - standard cells
+     - 28.129
+     - 26.047
+   * - standard-cell leakage
+     - 0.089
+     - 0.089
+
+The macros take 82% of the total, since the saturated workload reads and
+writes them in every cycle, and nothing in this release changes their
+access. The recovery is in the standard cells. ``scripts/power_breakdown.py``
+sums sign-off's power table per instance by kind of cell and by unit, with
+the routed netlist for connectivity, and checks its sums against the
+figures above to 0.01 mW. Its tables for run signoff-20 are in
+*Trevally-VCS power breakdown*, and the main ones follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Kind (run signoff-20)
+     - Cells
+     - 909 ps
+     - 1.0 ns
+   * - registers with a load enable
+     - 6,425
+     - 8.392
+     - 7.631
+   * - other registers
+     - 4,191
+     - 7.591
+     - 7.101
+   * - clock-tree buffers
+     - 561
+     - 6.129
+     - 5.668
+   * - clock gates, the divider
+     - 4
+     - 0.009
+     - 0.008
+   * - enable logic
+     - 8,521
+     - 0.053
+     - 0.049
+   * - hold buffers
+     - 6,246
+     - 2.532
+     - 2.416
+   * - other logic
+     - 31,809
+     - 3.423
+     - 3.174
+   * - spares and tie cells
+     - 2,662
+     - 0.000
+     - 0.000
+   * - standard cells
+     - 60,419
+     - 28.129
+     - 26.047
+
+A register's power is mostly its clock pin. Fitted over the 9,431 SDFHx1
+RVT registers, one draws 1.264 uW at 909 ps with an output that never
+changes and 1.399 uW more per transition a cycle, so the 10,616 registers
+spend about 13.4 mW on their clock pins alone. The 482 leaf buffers draw
+4.569 mW, 0.430 uW for each register clock pin that they drive, and the
+tree above them 1.560 mW. Clock pins and the tree are therefore about 19.5
+of the 28.1 mW.
+
+Enable logic is the set of cells in a register's D cone that serve only
+that register and carry its own value back to its D, which is the
+multiplexer that holds the value when the register does not load. A cell
+counts when its output loads only the register's D or other such cells,
+and when the register's QN reaches one of its inputs, directly, through
+inverters and buffers, or through other enable cells. Adders and parity
+cells (XOR, XNOR, FA, HA, MAJ) compute a next value, so they neither count
+nor pass the value on. Hold buffers keep their own kind. The rule finds
+enable logic in front of 6,425 registers, and synthesis names 6,939 as
+enable registers, with 6,325 in both. The enable logic draws almost nothing
+(0.053 mW), because its output changes only when the register loads, but
+it is 8,521 cells.
+
+By unit, the enqueue holds 21,793 cells and 6.82 mW at 909 ps, the TX
+formatter 3.89 mW and the fabric credits 3.29 mW, and the clk_link tree
+4.06 mW. A cell without a unit prefix is counted to the unit that it feeds,
+and a clock-tree cell to the source of its clock.
+
+Leakage of the standard cells is 0.089 mW at both grades, of 2.409 mW in
+all (the macros' 2.320 mW is the rest). The 6,137 SLVT cells leak 0.0725 mW
+of it (11.8 nW each at TT), the 9,176 LVT cells 0.0105 mW (1.1 nW) and the
+45,106 RVT cells 0.0059 mW (0.13 nW).
+
+Hold buffers are classed by the path that they sit on, in this order: a
+chain that ends on a scan input; one with an input or output port, or a
+macro pin, at either end through buffers and inverters alone; one whose
+launching and capturing registers hang on more than one clock source; and
+the rest, between leaf clusters of one tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Class (run signoff-20)
+     - Buffers
+     - um2
+     - Share
+     - 909 ps, mW
+   * - scan output to scan input
+     - 1,558
+     - 121.5
+     - 1.43%
+     - 0.397
+   * - port inputs and outputs
+     - 2,088
+     - 175.0
+     - 2.06%
+     - 1.081
+   * - macro pins
+     - 2,506
+     - 205.4
+     - 2.42%
+     - 1.035
+   * - shift-mode and other paths between clock domains
+     - 12
+     - 1.0
+     - 0.01%
+     - 0.000
+   * - leaf cluster to leaf cluster
+     - 82
+     - 6.2
+     - 0.07%
+     - 0.019
+   * - all
+     - 6,246
+     - 509.1
+     - 6.00%
+     - 2.532
+
+Four paths hold two thirds of them. ``fab_flit`` takes 1,347 buffers
+(116.5 um2) from the port to the fabric input register, and that register
+takes 1,139 more (87.5 um2) to the FIFO macros' write data. The FIFO head
+register takes 1,209 (104.5 um2) to the queue macros' write data and the
+first bypass register, and the TX register 416 to ``phy_tx_flit``. About
+half of the scan class (813 buffers) lies between the TX formatter's gated
+trees and their neighbours (the two bypass registers, the TX register and
+the FIFO head), because the three gates reach them from the root of
+clk_link through trees of their own.
+
+Goals
+~~~~~
+
+The targets of the requirements stand at both grades as in release 2.0.
+The recovery's own goals are set against run signoff-20 on the same
+workload. Standard-cell power must be at least 10% lower, so at most
+0.9 x 28.129 = 25.316 mW at 909 ps and 0.9 x 26.047 = 23.443 mW at 1.0 ns.
+Each grade's own sign-off configuration carries that goal as a limit on
+``power_mw`` with the macros at signoff-20's figure: 128.732 + 25.316 =
+154.048 mW at 909 ps and 121.394 + 23.443 = 144.837 mW at 1.0 ns. Because
+the macro figure is an estimate, the release record also gives the
+standard-cell figure of each grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Goal
+     - Release 2.0 (run signoff-20)
+     - Release 2.1
+   * - standard-cell power, 909 ps and 1.0 ns
+     - 28.129, 26.047 mW
+     - at most 25.316, 23.443 mW
+   * - ``power_mw``, 909 ps and 1.0 ns
+     - 156.861, 147.442 mW
+     - at most 154.048, 144.837 mW
+   * - standard-cell leakage, both grades
+     - 0.089 mW
+     - lower
+   * - placed cells, spares included
+     - 60,419
+     - at most 58,400
+   * - hold buffers
+     - 6.00% of standard-cell area
+     - at most 5.0%
+   * - hold at FF, sign-off
+     - +9.7 ps func, +9.8 ps shift
+     - at least +10 ps in both modes
+   * - SLVT
+     - 10.16% of cells
+     - at most 10.16%
+   * - setup at SS, functional mode, 909 ps
+     - +35.1 ps
+     - at least +20 ps
+
+The SLVT and hold-buffer shares are taken on the new design, so fewer cells
+make them harder: the SLVT count and the hold-buffer area must fall at
+least as fast as the cells and the area do.
+
+Recovery plan by class
+~~~~~~~~~~~~~~~~~~~~~~
+
+The gains below are estimates from the tables of run signoff-20 and the
+workload's activity, and they assume that the rest of the netlist stays as
+it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Measure
+     - 909 ps, mW
+     - 1.0 ns, mW
+     - Cells
+   * - (a) clock gates on rarely loading groups
+     - 6.76 (8.72 with exact enables throughout)
+     - 6.22 (8.02)
+     - -4,281 (-6,797)
+   * - (b) gates as leaf drivers, the TX gates at the leaves
+     - 0.18, besides the leaf buffers counted in (a)
+     - 0.16
+     - about -15
+   * - (c) Vt and drive recovery
+     - 0.006 of leakage, drive not estimated
+     - 0.006
+     - none
+   * - (d) hold buffers at their cause
+     - 0.53 for 1,300 buffers
+     - 0.50
+     - -1,300
+   * - (e) flow parasitics as sign-off's
+     - none
+     - none
+     - none
+   * - all
+     - 7.47, to about 20.66 mW
+     - 6.89, to about 19.16 mW
+     - about 54,820 cells
+
+That is about 26% below release 2.0 at both grades. The 10% goal needs
+2.81 mW at 909 ps and 2.60 mW at 1.0 ns, which the per-entry gates alone
+give twice over (5.14 and 4.73 mW). The cell goal holds with (a) alone. On
+about 54,820 cells, 10.16% allows 5,570 SLVT cells, so (c) must take at
+least about 545 cells off SLVT beyond the 22 that (a) removes. The standard-cell area falls to about
+8,066 um2 with (a), so the hold buffers must come down to 403 um2, at least
+106 um2 (about 1,300 buffers) below today.
+
+Clock gating
+^^^^^^^^^^^^
+
+Each gate is a ``trv_clock_gate`` (ICGx2, SE tied to ``scan_mode``). A
+register behind a gate loads its new data on every gated edge, so its
+enable multiplexer goes, and a register with a synchronous clear keeps one
+gate for the clear. At 909 ps a gated register saves its 1.264 uW of clock
+pin and its 0.430 uW share of the leaf buffer in every cycle that the gate
+stays shut. A gate costs 1.300 uW (the TX gates' own internal power) and,
+for every leaf driver that the gates add, 3.236 uW of the tree above the
+leaves. The open share of a gate on its exact load condition is taken as
+twice the transitions per cycle of the busiest register behind it. A gate on
+a registered superset of the load is taken to be open in every cycle if any
+of its registers loads on the workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 10 8 10 12 12
+
+   * - Group
+     - Gate per
+     - Registers
+     - Gates
+     - Enable
+     - 909 ps, mW
+     - Cells
+   * - enqueue entry state (timestamp 12, length 4, first, kind, wrap 2,
+       next_entry 7 per entry)
+     - entry, with next_entry on a gate of its own (256)
+     - 3,456
+     - 256
+     - exact
+     - 5.138
+     - -3,508
+   * - list heads and info
+     - VC, head and tail apart
+     - 944
+     - 32
+     - superset
+     - 0.183 (exact 1.598)
+     - -11 (-1,670)
+   * - deficits
+     - VC
+     - 144
+     - 16
+     - superset
+     - -0.051 (exact 0.142)
+     - +9 (+3)
+   * - idle and in-flight credits
+     - VC, each count apart
+     - 256
+     - 32
+     - superset
+     - -0.108 (exact 0.244)
+     - +20 (-831)
+   * - reallocation weighted, delay_snapshot, group limits
+     - array
+     - 520
+     - 4
+     - exact
+     - 0.940
+     - -686
+   * - region map
+     - the map
+     - 128
+     - 1
+     - exact
+     - 0.231
+     - -133
+   * - configuration registers (weights, region sizes, ratios, epoch)
+     - byte written by one AXI write
+     - 336
+     - 42
+     - exact
+     - 0.428
+     - +27
+   * - all
+     -
+     - 5,784
+     - 383
+     -
+     - 6.761
+     - -4,281
+
+The gated registers are 54% of the 10,616 register clock pins. The list
+heads, deficits and credits load on the grant of the same cycle, whose
+path is the grant loop, so their exact enables would reach the gate deep in
+that loop. They are planned with registered supersets (a VC that is
+eligible, gets a credit back, takes part in a move or appends, or a
+timestamp rollover), and the exact enable is tried only where sign-off
+times it with the gate's earlier clock and the loop keeps the setup goal.
+On this workload all 16 VCs are served, so their deficits and credits
+change and a superset gate is taken as open in every cycle. They are gated
+all the same, as the scope of this release asks, at a cost of about
+0.16 mW, and the list heads give 0.18 mW. The per-entry state is the saving, because only the
+timestamps of entries 0 to 2 change on the workload, so the gates of the
+other 125 entries stay shut.
+
+The rules for every gate are these.
+
+- Clock. A gate takes its clock from the input net of the leaf buffer
+  nearest its registers and drives those registers directly, so they keep
+  the leaf latency and count in their domain's skew and insertion targets.
+  No gate drives another gate or a buffer. The gate's clock is one leaf
+  buffer earlier than its registers', and the enable must meet the gate's
+  setup at SS against that clock, which sign-off's slack check times.
+- Enable. Every enable is a register or comes from registers through at
+  most four cells, so it arrives early in the cycle. A group's enable is
+  true in every cycle in which any of its registers would load or clear.
+- Scan. SE is ``scan_mode``, so every gate is transparent in shift mode and
+  the chains shift through gated registers on every edge, as today. The
+  enable and its logic are on the chains like any other register.
+- Reset. A synchronous clear is part of its group's enable, so the gate
+  opens while the clear is asserted and the registers take their reset
+  value. Every clear is held for at least two edges of its clock by its
+  reset synchronizer, which covers the latch's half cycle, so the minimum
+  reset lengths do not change. Groups without a clear (the entry and
+  reallocation state) are written before they are read, as today.
+- Four-state. The gate's latch is unknown at power-up until the first low
+  phase of its clock. A clear's enable is 1 while the reset is asserted, so
+  the latch and the registers are known by the end of reset, and the
+  four-state test must show no control output unknown after reset.
+
+Clock tree
+^^^^^^^^^^
+
+With every gate hung as a leaf driver, the gated registers no longer load
+the leaf buffers, so about 263 leaf buffers' worth of load goes, and the
+tree builder balances the remaining leaf buffers over the ungated loads. A
+gate with more registers than a leaf buffer drives today (about 24) is
+cloned, one per leaf cluster, with the same enable. The TX formatter's three
+gates, which drive 1,544 registers through trees of their own from the root
+of clk_link and are open 97.6% of the cycles, are hung the same way. That
+removes the 15 buffers above their 69 leaves (0.179 mW at 909 ps,
+0.163 mW at 1.0 ns) and puts the TX registers on the leaf latency of their
+neighbours, which the scan class of hold buffers needs.
+
+Vt and drive recovery
+^^^^^^^^^^^^^^^^^^^^^
+
+After the timing ECO, a scripted stage moves cells to the next higher Vt
+(SLVT to LVT, LVT to RVT) or the next smaller drive, one cell at a time,
+largest slack first. A move is kept when every path through the cell keeps
+at least +25 ps of setup at SS in functional mode and at least 0 ps in shift
+mode, and hold at FF stays at least +10 ps in both modes. The 5 ps above
+the +20 ps goal covers the difference between the flow's timer and
+sign-off's. The stage reports the SLVT count and share and the leakage
+before and after, and it fails when SLVT ends above 10.16% of the cells.
+Each SLVT cell moved to LVT saves about 10.7 nW at TT, so the 545 moves
+that the share needs save about 6 uW, and leakage falls with the first
+one.
+
+Hold buffers
+^^^^^^^^^^^^
+
+Each large class is fixed where it starts. The flow's 10 ps hold margin
+stays.
+
+- Port inputs. The fabric input registers see ``fab_flit`` and
+  ``fab_hdr`` with a 0 ps minimum delay against their clock latency, so
+  2.6 buffers a bit make up the latency. Their cluster is clocked earlier,
+  within 120 ps of the tree's median, out of the 481.7 ps that the fabric
+  input budget leaves. The ``phy_tx_flit`` outputs keep the 650 ps budget
+  and are timed without their buffers first.
+- Macro pins. The fabric input register reaches the FIFO macros' write
+  data, and the FIFO head register the queue macros' write data, through an
+  inverter alone, against the macros' clock pins. Run cts-3 found the
+  queue clusters 13.7 to 26.2 ps late, which their read side does not need
+  (the queue read data has +507 ps at 909 ps). Both groups of clock pins
+  move to the latency of the registers that write them, the FIFO's with
+  the early fabric input cluster. Each cause is confirmed on sign-off's hold paths at FF before
+  the change.
+- Scan output to scan input. The TX registers move to leaf latency with
+  the gates (above), and the chains are stitched in leaf-cluster order, so
+  that a chain leaves a cluster only where it must. Where it crosses between
+  clusters of different latency, one lockup latch (DLLx1) replaces the
+  buffers.
+- Paths between clock domains and leaf cluster to leaf cluster stay with
+  the repair, since they hold 94 buffers.
+
+Flow parasitics
+^^^^^^^^^^^^^^^
+
+Sign-off reads hold on ``phy_credit[3]`` 1.2 ps worse than the flow's
+timer, and the views session times one FAx1 arc 9.5 ps slower than
+sign-off. One difference shows in the scripts: sign-off sets each cut
+layer's resistance before it extracts (V1 to V3 17.2, V4 and V5 11.8, V6
+and V7 8.2, V8 and V9 6.3 ohm), the kit's technology LEF states none, and
+the flow's extraction sets none either, so its vias are expected to come
+out without resistance. Both time every corner on one extraction. The
+flow and sign-off are compared on the worst 100 setup ends at SS and the
+worst 100 hold ends at FF in each mode, before and after the cut
+resistances are set in the flow's extraction. The flow's
+parasitic model and corners are then set so that its hold is never
+optimistic against sign-off's on those ends, and the record gives the
+differences before and after. The FAx1 arc's cause is named for its whole
+class of ends from the same comparison.
 
 RTL freeze
 ----------

@@ -13,6 +13,7 @@ TABLE_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "
 FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
            "sequential_power_mw", "combinational_power_mw", "macro_power_mw"]
 VTS = ["R", "L", "SL"]
+HOLD_PATHS = 15
 # Sums of the table and sign-off's figures differ by rounding only.
 AGREEMENT_MW = 0.01
 
@@ -20,15 +21,17 @@ AGREEMENT_MW = 0.01
 # first index of a register; a gate serves the registers that give one key: the array and its
 # index ("index"), eight bits of a byte-wide configuration array ("byte"), the whole array
 # ("array") or the whole group ("group"). Arrays that load together share a gate, under the
-# name given in SHARED.
+# name given in SHARED. A group whose load depends on the same cycle's grant may have to be gated
+# by a registered superset of its load ("superset") instead of the load itself ("exact"), and
+# both are estimated; the last field is the plan's choice.
 GATED_GROUPS = [
-    ("enqueue entry state", r"u_enqueue\.(entry_timestamp|entry_length|entry_first|entry_kind|entry_wrap|next_entry)\[(\d+)\]", "index"),
-    ("enqueue list heads", r"u_enqueue\.(head_info|second_info|head_entry|second_entry|tail_entry)\[(\d+)\]", "index"),
-    ("arbiter deficits", r"u_arbiter\.(deficit)\[(\d+)\]", "index"),
-    ("idle and in-flight credits", r"u_credit_mgr\.(idle|inflight)\[(\d+)\]", "index"),
-    ("reallocation state", r"u_credit_mgr\.u_realloc\.(weighted|delay_snapshot|group_low|group_high)\[(\d+)\]", "array"),
-    ("region map", r"u_region_map\.(active_map)\[(\d+)\]", "group"),
-    ("configuration registers", r"u_cfg\.(weight_stored|pending_stored|ratio_stored|epoch_stored)\[(\d+)\]", "byte"),
+    ("enqueue entry state", r"u_enqueue\.(entry_timestamp|entry_length|entry_first|entry_kind|entry_wrap|next_entry)\[(\d+)\]", "index", "exact"),
+    ("enqueue list heads", r"u_enqueue\.(head_info|second_info|head_entry|second_entry|tail_entry)\[(\d+)\]", "index", "superset"),
+    ("arbiter deficits", r"u_arbiter\.(deficit)\[(\d+)\]", "index", "superset"),
+    ("idle and in-flight credits", r"u_credit_mgr\.(idle|inflight)\[(\d+)\]", "index", "superset"),
+    ("reallocation state", r"u_credit_mgr\.u_realloc\.(weighted|delay_snapshot|group_low|group_high)\[(\d+)\]", "array", "exact"),
+    ("region map", r"u_region_map\.(active_map)\[(\d+)\]", "group", "exact"),
+    ("configuration registers", r"u_cfg\.(weight_stored|pending_stored|ratio_stored|epoch_stored)\[(\d+)\]", "byte", "exact"),
 ]
 SHARED = {"entry_timestamp": "entry", "entry_length": "entry", "entry_first": "entry", "entry_kind": "entry",
           "entry_wrap": "entry", "head_info": "head", "second_info": "head", "head_entry": "head", "second_entry": "head"}
@@ -523,7 +526,7 @@ def breakdown(grade, folder, instances, drivers, loads, ports, masters):
     # Gating estimate per planned group
     estimates = []
     claimed = set()
-    for label, pattern, scope in GATED_GROUPS:
+    for label, pattern, scope, enable in GATED_GROUPS:
         members = defaultdict(list)
         for name in rate:
             match = re.match(pattern, name)
@@ -533,24 +536,25 @@ def breakdown(grade, folder, instances, drivers, loads, ports, masters):
         flops = [name for names in members.values() for name in names]
         if not flops:
             raise Fault(f"{grade}: the group '{label}' matches no register")
-        saving = 0.0
-        open_sum = 0.0
-        for names in members.values():
-            opening = min(1.0, 2.0 * max(rate[name] for name in names))
-            open_sum += opening * len(names)
-            saving += len(names) * (clock_pin + leaf_power / leaf_sinks) * (1.0 - opening)
         enables = set().union(*(enable_of.get(name, set()) for name in flops))
         enable_power = sum(table[name][4] for name in enables)
         leaf_buffers = len(flops) * leaf_cells / leaf_sinks
-        saving += enable_power - gate_cost * len(members) - upper_share * (len(members) - leaf_buffers)
+        gate_power = gate_cost * len(members) + upper_share * (len(members) - leaf_buffers)
         # A register with a synchronous clear keeps one gate for it.
         clears = sum(1 for name in flops if re.search(r"\$_SDFF", name))
-        removed = max(0, len(enables) - clears)
+        saving = {"exact": enable_power - gate_power, "superset": -gate_power}
+        open_sum = {"exact": 0.0, "superset": 0.0}
+        for names in members.values():
+            busiest = max(rate[name] for name in names)
+            for way, opening in (("exact", min(1.0, 2.0 * busiest)), ("superset", 1.0 if busiest > 0 else 0.0)):
+                open_sum[way] += opening * len(names)
+                saving[way] += len(names) * (clock_pin + leaf_power / leaf_sinks) * (1.0 - opening)
+        removed = {"exact": max(0, len(enables) - clears), "superset": 0}
         estimates.append({
-            "group": label, "flops": len(flops), "gates": len(members),
-            "flop_power": sum(table[name][4] for name in flops), "open": open_sum / len(flops),
-            "enable_cells": len(enables), "enable_power": enable_power, "saving": saving,
-            "leaf_buffers": leaf_buffers, "cells": len(members) - leaf_buffers - removed,
+            "group": label, "flops": len(flops), "gates": len(members), "enable": enable,
+            "flop_power": sum(table[name][4] for name in flops), "enable_cells": len(enables), "enable_power": enable_power,
+            "leaf_buffers": leaf_buffers, "open": {way: total / len(flops) for way, total in open_sum.items()},
+            "saving": saving, "cells": {way: len(members) - leaf_buffers - count for way, count in removed.items()},
         })
 
     # Hold buffers by the path they sit on: from the chain's start (the cell that drives its first
@@ -617,7 +621,47 @@ def breakdown(grade, folder, instances, drivers, loads, ports, masters):
                     stack.extend((next_load, next_pin, instances[next_load][0]) for next_load, next_pin in loads[net])
         return found
 
+    def array_of(name):
+        return re.sub(r"\[\d+\]", "", name.split("$")[0])
+
+    def named_start(net):
+        while True:
+            if is_port(net, ports):
+                return re.sub(r"\[\d+\]$", "", net)
+            driver = drivers.get(net)
+            if not driver:
+                return "no driver"
+            master = instances[driver[0]][0]
+            if kind.get(driver[0]) == "macro":
+                return f"{master} {driver[1]}"
+            if is_flop(master):
+                return array_of(driver[0])
+            if not re.match(r"(INV|BUF)", master):
+                return "logic"
+            net = input_nets(instances[driver[0]])[0]
+
+    def named_ends(ends):
+        found = set()
+        stack = list(ends)
+        while stack:
+            load, pin, master = stack.pop()
+            if load == "port":
+                found.add("port")
+            elif kind.get(load) == "macro":
+                found.add(f"{master} {pin}")
+            elif is_flop(master):
+                found.add(f"{array_of(load)} {pin}")
+            elif re.match(r"(INV|BUF)", master):
+                for net in output_nets(instances[load]):
+                    if is_port(net, ports):
+                        found.add(re.sub(r"\[\d+\]$", "", net))
+                    stack.extend((next_load, next_pin, instances[next_load][0]) for next_load, next_pin in loads[net])
+            else:
+                found.add("logic")
+        return ", ".join(sorted(found - {"port"}) or sorted(found))
+
     hold_classes = defaultdict(lambda: [0, 0.0, 0.0])
+    hold_paths = defaultdict(lambda: [0, 0.0])
     for name in hold:
         net = input_nets(instances[name])[0]
         while drivers.get(net, ("",))[0] in hold:
@@ -650,6 +694,9 @@ def breakdown(grade, folder, instances, drivers, loads, ports, masters):
         hold_classes[label][0] += 1
         hold_classes[label][1] += masters[instances[name][0]][2]
         hold_classes[label][2] += table[name][4]
+        path = (label, named_start(start), named_ends(ends))
+        hold_paths[path][0] += 1
+        hold_paths[path][1] += masters[instances[name][0]][2]
     cell_area = sum(masters[instances[name][0]][2] for name in cells)
 
     named_enable = sum(1 for name in rate if re.search(r"\$_(S?DFFC?E|DFFSRE|ALDFFE)_", name))
@@ -662,6 +709,7 @@ def breakdown(grade, folder, instances, drivers, loads, ports, masters):
         "leaf": (leaf_power, leaf_sinks, leaf_cells), "gate_cost": gate_cost, "upper_share": upper_share, "estimates": estimates,
         "enable_check": (named_enable, rule_enable, both), "shared_enable": shared_enable,
         "period_ps": link_period * 1e12, "hold_classes": dict(hold_classes), "cell_area": cell_area,
+        "hold_paths": dict(hold_paths),
     }
 
 
@@ -763,12 +811,21 @@ def document(run, results):
     lines += list_table(["Class", "Buffers", "um2", "Share of cell area"] + [f"{other['grade']} mW" for other in results],
                         rows, [32, 12, 12, 12] + [12] * len(results))
 
+    lines += ["The paths with the most hold buffers, named by the register array, port or macro pin at each",
+              "end of the chain through buffers and inverters ('logic' where a logic cell stands between):", ""]
+    paths = sorted(result["hold_paths"].items(), key=lambda item: -item[1][0])[:HOLD_PATHS]
+    rows = [[label, start, end, f"{count:,}", f"{area:.1f}"] for (label, start, end), (count, area) in paths]
+    lines += list_table(["Class", "From", "To", "Buffers", "um2"], rows, [22, 28, 30, 10, 10])
+
     lines += ["Clock gating estimate", "---------------------", "",
               "A register's clock-pin power is the intercept of a straight line fitted to its internal power",
               "against its QN transitions per clk_link cycle, over every register of the most common master.",
               "A leaf buffer's power is shared out over the register clock pins it drives. Behind a gate, both",
               "fall to the share of cycles in which the gate opens, taken here as twice the transitions per",
-              "cycle of the busiest register behind that gate (at most 1). The gate costs the internal power",
+              "cycle of the busiest register behind that gate (at most 1) for a gate on the exact load",
+              "condition. A gate on a registered superset of the load opens in every cycle if any register",
+              "behind it loads on the workload, and its registers keep their enable logic. The enable",
+              "column gives the plan's choice, which the last row sums. The gate costs the internal power",
               "of the block's own gates, and each leaf driver that the gates add costs the tree above the",
               "leaves its power per leaf buffer today. The enable logic goes away, all but one cell per",
               "register with a synchronous clear, and the cells column adds the gates and takes off that",
@@ -785,17 +842,23 @@ def document(run, results):
             f"per leaf driver, and a gate draws {result['gate_cost'] * 1e6:.3f} uW. "
             f"Synthesis named {named:,} registers as enable registers, the rule finds enable logic in front of "
             f"{ruled:,}, and {both:,} are both.", ""]
-        rows = [[estimate["group"], f"{estimate['flops']:,}", f"{estimate['gates']}", f"{mw(estimate['flop_power']):.3f}",
-                 f"{estimate['open']:.3f}", f"{estimate['enable_cells']:,}", f"{mw(estimate['enable_power']):.3f}",
-                 f"{estimate['leaf_buffers']:.0f}", f"{estimate['cells']:+,.0f}", f"{mw(estimate['saving']):.3f}"]
-                for estimate in result["estimates"]]
-        estimates = result["estimates"]
-        rows.append(["all groups", f"{sum(e['flops'] for e in estimates):,}", f"{sum(e['gates'] for e in estimates)}",
-                     f"{mw(sum(e['flop_power'] for e in estimates)):.3f}", "", f"{sum(e['enable_cells'] for e in estimates):,}",
-                     f"{mw(sum(e['enable_power'] for e in estimates)):.3f}", f"{sum(e['leaf_buffers'] for e in estimates):.0f}",
-                     f"{sum(e['cells'] for e in estimates):+,.0f}", f"{mw(sum(e['saving'] for e in estimates)):.3f}"])
-        lines += list_table(["Group", "Registers", "Gates", "Register mW", "Open share", "Enable cells", "Enable mW",
-                             "Leaf buffers", "Cells", "Saving mW"], rows, [20, 9, 7, 9, 9, 9, 9, 9, 9, 9])
+        rows = []
+        for estimate in result["estimates"] + [None]:
+            chosen = (lambda e, key: e[key][e["enable"]])
+            if estimate:
+                rows.append([estimate["group"], estimate["enable"], f"{estimate['flops']:,}", f"{estimate['gates']}",
+                             f"{mw(estimate['flop_power']):.3f}", f"{estimate['enable_cells']:,}", f"{estimate['leaf_buffers']:.0f}",
+                             f"{estimate['open']['exact']:.3f}", f"{estimate['cells']['exact']:+,.0f}", f"{mw(estimate['saving']['exact']):.3f}",
+                             f"{estimate['open']['superset']:.3f}", f"{mw(estimate['saving']['superset']):.3f}"])
+            else:
+                every = result["estimates"]
+                rows.append(["all groups, as planned", "", f"{sum(e['flops'] for e in every):,}", f"{sum(e['gates'] for e in every)}",
+                             f"{mw(sum(e['flop_power'] for e in every)):.3f}", f"{sum(e['enable_cells'] for e in every):,}",
+                             f"{sum(e['leaf_buffers'] for e in every):.0f}", "",
+                             f"{sum(chosen(e, 'cells') for e in every):+,.0f}", f"{mw(sum(chosen(e, 'saving') for e in every)):.3f}", "", ""])
+        lines += list_table(["Group", "Enable", "Registers", "Gates", "Register mW", "Enable cells", "Leaf buffers",
+                             "Open share, exact", "Cells, exact", "Saving mW, exact", "Open share, superset", "Saving mW, superset"],
+                            rows, [16, 8, 8, 6, 8, 8, 8, 8, 8, 8, 8, 8])
     return "\n".join(lines)
 
 
