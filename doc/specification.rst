@@ -2066,13 +2066,13 @@ figures above to 0.01 mW. Its tables for run signoff-20 are in
      - 909 ps
      - 1.0 ns
    * - registers with a load enable
-     - 6,425
-     - 8.392
-     - 7.631
+     - 6,963
+     - 9.526
+     - 8.662
    * - other registers
-     - 4,191
-     - 7.591
-     - 7.101
+     - 3,653
+     - 6.457
+     - 6.070
    * - clock-tree buffers
      - 561
      - 6.129
@@ -2082,17 +2082,17 @@ figures above to 0.01 mW. Its tables for run signoff-20 are in
      - 0.009
      - 0.008
    * - enable logic
-     - 8,521
-     - 0.053
-     - 0.049
+     - 9,060
+     - 0.207
+     - 0.189
    * - hold buffers
      - 6,246
      - 2.532
      - 2.416
    * - other logic
-     - 31,809
-     - 3.423
-     - 3.174
+     - 31,270
+     - 3.269
+     - 3.034
    * - spares and tie cells
      - 2,662
      - 0.000
@@ -2115,13 +2115,15 @@ that register and carry its own value back to its D, which is the
 multiplexer that holds the value when the register does not load. A cell
 counts when its output loads only the register's D or other such cells,
 and when the register's QN reaches one of its inputs, directly, through
-inverters and buffers, or through other enable cells. Adders and parity
+inverters and buffers (hold buffers included), or through other enable
+cells. Adders and parity
 cells (XOR, XNOR, FA, HA, MAJ) compute a next value, so they neither count
 nor pass the value on. Hold buffers keep their own kind. The rule finds
-enable logic in front of 6,425 registers, and synthesis names 6,939 as
-enable registers, with 6,325 in both. The enable logic draws almost nothing
-(0.053 mW), because its output changes only when the register loads, but
-it is 8,521 cells.
+enable logic in front of 6,963 registers, and synthesis names 6,939 as
+enable registers, with 6,863 in both. The enable logic draws little
+(0.207 mW, most of it in front of the FIFO head register, which loads
+nearly every cycle), because its output changes only when the register
+loads, but it is 9,060 cells.
 
 By unit, the enqueue holds 21,793 cells and 6.82 mW at 909 ps, the TX
 formatter 3.89 mW and the fabric credits 3.29 mW, and the clk_link tree

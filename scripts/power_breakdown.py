@@ -255,7 +255,8 @@ def enable_cells(flop_name, instances, drivers, loads, hold):
 
     A cell is private when every load of its output is the flop's D or another private cell. Of
     those, a cell is enable logic when the flop's own value (QN, or QN through inverters and
-    buffers, shared or not) reaches one of its inputs directly or through private enable cells.
+    buffers, hold buffers and shared cells included) reaches one of its inputs directly or through
+    private enable cells.
     Adders and parity cells compute a next value, so they are neither enable logic nor pass the
     value on. Hold buffers keep their own kind."""
     flop = instances[flop_name]
@@ -280,13 +281,13 @@ def enable_cells(flop_name, instances, drivers, loads, hold):
             frontier.extend(load for load, _ in loads[outputs[0]] if load != flop_name)
         if len(private) > 64:
             break
-    # The register's own value: QN and the outputs of inverters and buffers that it drives
+    # The register's own value: QN and the outputs of inverters and buffers that it drives, hold
+    # buffers included
     own = {qn_net}
     chain = [qn_net]
     while chain:
         for load, _ in loads[chain.pop()]:
-            if load in instances and not is_flop(instances[load][0]) and load not in hold and \
-                    re.match(r"(INV|BUF)", instances[load][0]):
+            if load in instances and re.match(r"(INV|BUF)", instances[load][0]):
                 for net in output_nets(instances[load]):
                     if net not in own:
                         own.add(net)
