@@ -169,9 +169,10 @@ def read_figures(path):
     missing = [name for name in FIGURES if not isinstance(figures.get(name), (int, float))]
     if missing:
         raise Fault(f"{path} lacks the figures {', '.join(missing)}")
-    if report.get("verdict") is None:
-        raise Fault(f"{path} has no verdict")
-    return report, {name: figures[name] for name in FIGURES}
+    status = report.get("checks", {}).get("power", {}).get("status")
+    if status != "pass":
+        raise Fault(f"{path}: sign-off's power check is {status or 'missing'}, not pass")
+    return {name: figures[name] for name in FIGURES}
 
 
 def read_groups(path):
@@ -343,7 +344,7 @@ def fit_line(points):
 
 def breakdown(grade, folder, instances, drivers, loads, ports, masters):
     table = read_table(folder / "power" / "instances.tsv")
-    report, figures = read_figures(folder / "report.json")
+    figures = read_figures(folder / "report.json")
     groups, clocks = read_groups(folder / "power" / "clocks.log")
     activity = read_activity(folder / "activity" / "activity.tcl")
 
@@ -362,7 +363,7 @@ def breakdown(grade, folder, instances, drivers, loads, ports, masters):
     kind = {}
     hold = set()
     cells = {}
-    for name, (master, pins) in instances.items():
+    for name, (master, _) in instances.items():
         cell_class = masters[master][0]
         if cell_class.startswith("BLOCK"):
             kind[name] = "macro"
@@ -391,17 +392,16 @@ def breakdown(grade, folder, instances, drivers, loads, ports, masters):
             found = enable_cells(name, instances, drivers, loads, hold)
             enable_of[name] = found
             kind[name] = "registers with a load enable" if found else "registers, other"
+        elif is_flop(master):
+            raise Fault(f"{grade}: {name} ({master}) is in neither the sequential nor the clock group of sign-off")
         elif name in hold:
             kind[name] = "hold buffers"
         elif master.startswith("TIE"):
             kind[name] = "spare and tie cells"
         else:
             kind[name] = "other logic"
-    shared_enable = 0
-    for flop, found in enable_of.items():
+    for found in enable_of.values():
         for name in found:
-            if kind.get(name) == "enable logic":
-                shared_enable += 1
             kind[name] = "enable logic"
 
     # Units: a cell without a unit prefix takes the unit of what it feeds; a clock-network cell is
@@ -470,11 +470,11 @@ def breakdown(grade, folder, instances, drivers, loads, ports, masters):
     standard = sum(row["total"] for row in by_kind.values())
 
     # Against sign-off's own figures
-    total_table = sum(row[4] for row in table.values())
     stated = figures["macro_power_mw"] - mw(macro["total"])
+    if stated < -AGREEMENT_MW:
+        raise Fault(f"{grade}: sign-off's macro power {figures['macro_power_mw']:.4f} mW is below the table's {mw(macro['total']):.4f} mW")
     checks = [
         ("standard cells", mw(standard), figures["power_mw"] - figures["macro_power_mw"]),
-        ("whole table with the stated macro power", mw(total_table) + stated, figures["power_mw"]),
         ("leakage", mw(sum(row[3] for row in table.values())), figures["leakage_power_mw"]),
     ]
     for group, figure in (("clock", "clock_power_mw"), ("sequential", "sequential_power_mw"), ("combinational", "combinational_power_mw")):
@@ -704,11 +704,11 @@ def breakdown(grade, folder, instances, drivers, loads, ports, masters):
     rule_enable = sum(1 for name in rate if kind[name] == "registers with a load enable")
     both = sum(1 for name in rate if kind[name] == "registers with a load enable" and re.search(r"\$_(S?DFFC?E|DFFSRE|ALDFFE)_", name))
     return {
-        "grade": grade, "report": report, "figures": figures, "by_kind": by_kind, "by_unit": by_unit, "by_vt": by_vt,
+        "grade": grade, "figures": figures, "by_kind": by_kind, "by_unit": by_unit, "by_vt": by_vt,
         "macro": macro, "stated": stated, "standard": standard, "hold": len(hold), "cells": len(cells),
         "clock_pin": clock_pin, "fit": fits[main_master], "fit_master": main_master,
         "leaf": (leaf_power, leaf_sinks, leaf_cells), "gate_cost": gate_cost, "upper_share": upper_share, "estimates": estimates,
-        "enable_check": (named_enable, rule_enable, both), "shared_enable": shared_enable,
+        "enable_check": (named_enable, rule_enable, both),
         "period_ps": link_period * 1e12, "hold_classes": dict(hold_classes), "cell_area": cell_area,
         "hold_paths": dict(hold_paths),
     }
