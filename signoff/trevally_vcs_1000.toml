@@ -12,3 +12,14 @@ vars = { LINK_PERIOD_PS = "1000" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Release 2.1 power goals (specification, Release 2.1, power and area recovery, Goals): standard
+# cells at least 10% under run signoff-20's figure at 1.0 ns, with the macros at that run's figure
+[[goal]]
+figure = "power_mw"
+max = 144.837
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 23.443

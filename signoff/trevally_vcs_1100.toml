@@ -10,3 +10,14 @@ sdc = ["constraints/func.sdc", "constraints/func_test_off.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Release 2.1 power goals (specification, Release 2.1, power and area recovery, Goals): standard
+# cells at least 10% under run signoff-20's figure at 909 ps, with the macros at that run's figure
+[[goal]]
+figure = "power_mw"
+max = 154.048
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 25.316
