@@ -203,6 +203,7 @@ module trevally_vcs #(
     .clk_link            (clk_link),
     .link_reset_n        (link_reset_n),
     .link_block_clear    (link_block_clear),
+    .scan_mode           (scan_mode),
     .head_valid          (head_valid),
     .head_header         (head_header[9:0]),
     .head_take           (head_take),

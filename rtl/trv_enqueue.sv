@@ -4,12 +4,14 @@
 // its first two entries in registers, and the entry after them is fetched through the next pointers
 // in the cycle after a grant, so one VC can be granted in every cycle. A granted entry is freed one
 // cycle after the queue macros have sampled its read address, and its credit goes to the fabric side.
+// The entry flops load through clock gates, one per entry for its write and one for its link.
 module trv_enqueue #(
   parameter int NUM_VC = 16
 ) (
   input  logic                    clk_link,
   input  logic                    link_reset_n,
   input  logic                    link_block_clear,
+  input  logic                    scan_mode,
 
   // FIFO head
   input  logic                    head_valid,
@@ -100,6 +102,8 @@ module trv_enqueue #(
   logic              any_grant;
   logic [3:0]        grant_index;
   logic [6:0]        granted_entry;
+  logic              link_valid;
+  logic [6:0]        link_tail;
 
   function automatic logic [1:0] wrap_step(input logic [1:0] wrap, input logic step);
     wrap_step = (step && wrap != 2'd3) ? wrap + 2'd1 : wrap;
@@ -176,25 +180,73 @@ module trv_enqueue #(
   assign queue_write_enable  = head_valid;
   assign queue_write_address = allocate_entry;
 
+  // Link the new entry behind its VC's tail, which an empty list does not have
+  assign link_valid = head_valid && occupied[arrival_vc];
+  assign link_tail  = tail_entry[arrival_vc];
+
   // Entry flops
-  always_ff @(posedge clk_link) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (head_valid && allocate_entry == 7'(e)) begin
-        entry_first[e]     <= arrival_info.first;
-        entry_length[e]    <= arrival_info.length;
-        entry_kind[e]      <= head_header[9];
-        entry_timestamp[e] <= now;
-        entry_wrap[e]      <= 2'd0;
-      end else begin
-        entry_wrap[e]      <= wrap_step(entry_wrap[e], rollover);
-      end
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic entry_write;
+    logic entry_link;
+    logic entry_clock;
+    logic link_clock;
+
+    assign entry_write = head_valid && allocate_entry == 7'(e);
+    assign entry_link  = link_valid && link_tail == 7'(e);
+
+    // Release 2.0 sign-off power, per-instance table, u_enqueue.entry_timestamp 1536 flops 2.04 mW
+    trv_clock_gate u_gate_entry (
+      .clk       (clk_link),
+      .enable    (entry_write),
+      .scan_mode (scan_mode),
+      .gated_clk (entry_clock)
+    );
+
+    // Release 2.0 sign-off power, per-instance table, u_enqueue.next_entry 896 flops 1.19 mW
+    trv_clock_gate u_gate_link (
+      .clk       (clk_link),
+      .enable    (entry_link),
+      .scan_mode (scan_mode),
+      .gated_clk (link_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_first[e]     <= arrival_info.first;
+      entry_length[e]    <= arrival_info.length;
+      entry_kind[e]      <= head_header[9];
+      entry_timestamp[e] <= now;
+    end
+
+    always_ff @(posedge link_clock) begin
+      next_entry[e] <= allocate_entry;
     end
   end
 
-  // Link the new entry behind its VC's tail, which an empty list does not have
-  always_ff @(posedge clk_link) begin
-    if (head_valid && occupied[arrival_vc]) begin
-      next_entry[tail_entry[arrival_vc]] <= allocate_entry;
+  // Wrap counts, eight entries a gate
+  // The gate opens at a rollover and at a write into its group, and a count that is not written
+  // steps only at a rollover, so the siblings of a written entry keep their counts.
+  for (genvar g = 0; g < ENTRIES / 8; g++) begin : g_wrap
+    logic wrap_load;
+    logic wrap_clock;
+
+    assign wrap_load = rollover || (head_valid && allocate_entry[6:3] == 4'(g));
+
+    // Release 2.0 sign-off power, per-instance table, u_enqueue.entry_wrap 256 flops
+    trv_clock_gate u_gate_wrap (
+      .clk       (clk_link),
+      .enable    (wrap_load),
+      .scan_mode (scan_mode),
+      .gated_clk (wrap_clock)
+    );
+
+    always_ff @(posedge wrap_clock) begin
+      for (int i = 0; i < 8; i++) begin
+        if (head_valid && allocate_entry == 7'(8 * g + i)) begin
+          entry_wrap[8*g+i] <= 2'd0;
+        end else begin
+          entry_wrap[8*g+i] <= wrap_step(entry_wrap[8*g+i], rollover);
+        end
+      end
     end
   end
 
