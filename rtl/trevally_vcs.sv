@@ -215,6 +215,7 @@ module trevally_vcs #(
     .head_first          (head_first),
     .head_length         (head_length),
     .grant               (grant),
+    .credit_ready        (credit_ready),
     .timestamp           (timestamp),
     .vc_occupied         (vc_occupied),
     .head_timestamp      (head_timestamp),

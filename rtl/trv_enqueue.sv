@@ -4,7 +4,8 @@
 // its first two entries in registers, and the entry after them is fetched through the next pointers
 // in the cycle after a grant, so one VC can be granted in every cycle. A granted entry is freed one
 // cycle after the queue macros have sampled its read address, and its credit goes to the fabric side.
-// The entry flops load through clock gates, one per entry for its write and one for its link.
+// The entry flops load through clock gates, one per entry for its write and one for its link, and
+// each VC's list registers through two gates of their own.
 module trv_enqueue #(
   parameter int NUM_VC = 16
 ) (
@@ -29,6 +30,7 @@ module trv_enqueue #(
   output logic [NUM_VC-1:0]       head_first,
   output logic [NUM_VC-1:0][3:0]  head_length,
   input  logic [NUM_VC-1:0]       grant,
+  input  logic [NUM_VC-1:0]       credit_ready,
 
   // Queueing delay
   output logic [11:0]             timestamp,
@@ -267,6 +269,10 @@ module trv_enqueue #(
     logic       fetched;
     logic [6:0] successor_entry;
     head_info_t successor_info;
+    logic       head_load;
+    logic       second_load;
+    logic       head_clock;
+    logic       second_clock;
 
     assign at_least_two    = |occupancy[v][7:1];
     assign at_least_three  = at_least_two && occupancy[v] != 8'd2;
@@ -277,7 +283,29 @@ module trv_enqueue #(
     assign successor_info  = fetched ? fetch_info : second_info[v];
     assign needs_fetch[v]  = queued_grant && at_least_three;
 
-    always_ff @(posedge clk_link) begin
+    // List clock gates
+    // The grant comes too late for a gate, so the head opens wherever a grant is possible (a queued
+    // flit and an idle credit), and the enables below still pick the edges that load.
+    assign head_load   = link_block_clear || rollover || arrival[v] || (occupied[v] && credit_ready[v]);
+    assign second_load = rollover || arrival[v] || fetched;
+
+    // Release 2.0 sign-off power, per-instance table, u_enqueue.head_info 304 flops and head_entry 112 flops
+    trv_clock_gate u_gate_head (
+      .clk       (clk_link),
+      .enable    (head_load),
+      .scan_mode (scan_mode),
+      .gated_clk (head_clock)
+    );
+
+    // Release 2.0 sign-off power, per-instance table, u_enqueue.second_info 304 flops, second_entry and tail_entry 112 flops each
+    trv_clock_gate u_gate_second (
+      .clk       (clk_link),
+      .enable    (second_load),
+      .scan_mode (scan_mode),
+      .gated_clk (second_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
       if (link_block_clear) begin
         occupancy[v] <= '0;
         occupied[v]  <= 1'b0;
@@ -287,14 +315,14 @@ module trv_enqueue #(
       end
     end
 
-    always_ff @(posedge clk_link) begin
+    always_ff @(posedge second_clock) begin
       if (append) begin
         tail_entry[v] <= allocate_entry;
       end
     end
 
     // Head: the second entry moves up on a grant, a new entry enters an empty list
-    always_ff @(posedge clk_link) begin
+    always_ff @(posedge head_clock) begin
       if (queued_grant && at_least_two) begin
         head_entry[v] <= successor_entry;
         head_info[v]  <= info_step(successor_info, rollover);
@@ -307,7 +335,7 @@ module trv_enqueue #(
     end
 
     // Second: fetched after a grant, or the new entry when it becomes second
-    always_ff @(posedge clk_link) begin
+    always_ff @(posedge second_clock) begin
       if (append && (queued_grant ? occupancy[v] == 8'd2 : occupancy[v] == 8'd1)) begin
         second_entry[v] <= allocate_entry;
         second_info[v]  <= arrival_info;
