@@ -266,6 +266,7 @@ module trevally_vcs #(
   ) u_arbiter (
     .clk_link     (clk_link),
     .link_reset_n (link_reset_n),
+    .scan_mode    (scan_mode),
     .vc_has_flit  (vc_has_flit),
     .head_first   (head_first),
     .head_length  (head_length),

@@ -2,12 +2,14 @@
 // Every input is a register that already accounts for the grant made in the previous cycle, so the
 // grant, the deficit update and the round-robin pointer close in one cycle. When no VC that has a
 // flit and an idle credit holds a positive deficit, all of those VCs add their quantum and the grant
-// is taken from the refilled values in the same cycle. The grant goes out combinationally.
+// is taken from the refilled values in the same cycle. The grant goes out combinationally. Deficits
+// and quantum copies load through clock gates.
 module trv_arbiter #(
   parameter int NUM_VC = 16
 ) (
   input  logic                   clk_link,
   input  logic                   link_reset_n,
+  input  logic                   scan_mode,
   input  logic [NUM_VC-1:0]      vc_has_flit,
   input  logic [NUM_VC-1:0]      head_first,
   input  logic [NUM_VC-1:0][3:0] head_length,
@@ -16,7 +18,11 @@ module trv_arbiter #(
   output logic [NUM_VC-1:0]      grant
 );
 
+  localparam int QUANTUM_GATES = (NUM_VC + 3) / 4;
+
   logic [7:0]        quantum       [NUM_VC];
+  logic [4*QUANTUM_GATES-1:0] quantum_stale;
+  logic [QUANTUM_GATES-1:0]   quantum_clock;
   logic signed [8:0] deficit       [NUM_VC];
   logic [NUM_VC-1:0] deficit_positive;
   logic [NUM_VC-1:0] after_last;
@@ -42,8 +48,32 @@ module trv_arbiter #(
   endfunction
 
   // Quantum copies keep the configuration clock off the deficit paths
-  always_ff @(posedge clk_link) begin
-    for (int v = 0; v < NUM_VC; v++) begin
+  // A copy loads only when its weight differs, and also through the link reset, so that it leaves
+  // the reset known in a four-state simulation.
+  for (genvar v = 0; v < 4 * QUANTUM_GATES; v++) begin : g_quantum_stale
+    if (v < NUM_VC) begin : g_used
+      assign quantum_stale[v] = quantum[v] != weight[v];
+    end else begin : g_unused
+      assign quantum_stale[v] = 1'b0;
+    end
+  end
+
+  for (genvar g = 0; g < QUANTUM_GATES; g++) begin : g_quantum
+    logic quantum_load;
+
+    assign quantum_load = !link_reset_n || |quantum_stale[4*g+:4];
+
+    // Release 2.0 sign-off power, per-instance table, u_arbiter.quantum 128 flops
+    trv_clock_gate u_gate_quantum (
+      .clk       (clk_link),
+      .enable    (quantum_load),
+      .scan_mode (scan_mode),
+      .gated_clk (quantum_clock[g])
+    );
+  end
+
+  for (genvar v = 0; v < NUM_VC; v++) begin : g_quantum_copy
+    always_ff @(posedge quantum_clock[v/4]) begin
       quantum[v] <= weight[v];
     end
   end
@@ -78,6 +108,8 @@ module trv_arbiter #(
     logic signed [8:0] refilled_charged;
     logic signed [8:0] deficit_next;
     logic              positive_next;
+    logic              deficit_load;
+    logic              deficit_clock;
 
     // Every candidate value comes from registers, so the grant only selects among them
     assign refill_here      = refill && candidate[v];
@@ -100,7 +132,18 @@ module trv_arbiter #(
       end
     end
 
-    always_ff @(posedge clk_link) begin
+    // A deficit changes only for a candidate or when a positive one clears on an empty queue
+    assign deficit_load = !link_reset_n || candidate[v] || (deficit_positive[v] && !vc_has_flit[v]);
+
+    // Release 2.0 sign-off power, per-instance table, u_arbiter.deficit 144 flops
+    trv_clock_gate u_gate_deficit (
+      .clk       (clk_link),
+      .enable    (deficit_load),
+      .scan_mode (scan_mode),
+      .gated_clk (deficit_clock)
+    );
+
+    always_ff @(posedge deficit_clock) begin
       if (!link_reset_n) begin
         deficit[v]          <= 9'sd0;
         deficit_positive[v] <= 1'b0;
