@@ -280,7 +280,9 @@ module trevally_vcs #(
   ) u_credit_mgr (
     .clk_link        (clk_link),
     .link_reset_n    (link_reset_n),
+    .scan_mode       (scan_mode),
     .phy_credit      (phy_credit),
+    .vc_has_flit     (vc_has_flit),
     .grant           (grant),
     .credit_ready    (credit_ready),
     .timestamp       (timestamp),

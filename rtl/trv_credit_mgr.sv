@@ -3,17 +3,20 @@
 // A returned credit moves from in flight to idle, and a pulse on a VC with nothing in flight is a new
 // advertisement. Every EPOCH cycles a move is chosen over four cycles from a delay snapshot, its
 // spare count is prepared in the next cycle, and the move is applied together with that cycle's
-// grant and returns, so idle plus in-flight credits always equal the advertised total.
+// grant and returns, so idle plus in-flight credits always equal the advertised total. Settings
+// copies, per-VC counts and the prepared move load through clock gates.
 module trv_credit_mgr #(
   parameter int NUM_VC = 16
 ) (
   input  logic                    clk_link,
   input  logic                    link_reset_n,
+  input  logic                    scan_mode,
 
   // PHY credit return
   input  logic [15:0]             phy_credit,
 
   // Arbiter
+  input  logic [NUM_VC-1:0]       vc_has_flit,
   input  logic [NUM_VC-1:0]       grant,
   output logic [NUM_VC-1:0]       credit_ready,
 
@@ -52,6 +55,13 @@ module trv_credit_mgr #(
   logic [2:0]        gain_setting;
   logic [7:0]        floor_setting;
   logic [7:0][7:0]   ratio_setting;
+  logic              control_load;
+  logic              ratio_low_load;
+  logic              ratio_high_load;
+  logic              control_clock;
+  logic              ratio_low_clock;
+  logic              ratio_high_clock;
+  logic              choice_clock;
 
   logic [15:0]       credit_in;
   logic [7:0]        idle         [NUM_VC];
@@ -126,12 +136,50 @@ module trv_credit_mgr #(
     move_amount = (shifted == 8'd0) ? 8'd1 : shifted;
   endfunction
 
-  always_ff @(posedge clk_link) begin
+  // Settings copies
+  // A group loads only when its source differs, and also through the link reset, so that it leaves
+  // the reset known in a four-state simulation.
+  assign control_load    = !link_reset_n || {realloc_enable, epoch, gain, floor} !=
+                           {enable_setting, epoch_setting, gain_setting, floor_setting};
+  assign ratio_low_load  = !link_reset_n || ratio[3:0] != ratio_setting[3:0];
+  assign ratio_high_load = !link_reset_n || ratio[7:4] != ratio_setting[7:4];
+
+  // Release 2.0 sign-off power, per-instance table, u_credit_mgr configuration copies
+  trv_clock_gate u_gate_control (
+    .clk       (clk_link),
+    .enable    (control_load),
+    .scan_mode (scan_mode),
+    .gated_clk (control_clock)
+  );
+
+  // Release 2.0 sign-off power, per-instance table, u_credit_mgr.ratio_setting 64 flops
+  trv_clock_gate u_gate_ratio_low (
+    .clk       (clk_link),
+    .enable    (ratio_low_load),
+    .scan_mode (scan_mode),
+    .gated_clk (ratio_low_clock)
+  );
+
+  trv_clock_gate u_gate_ratio_high (
+    .clk       (clk_link),
+    .enable    (ratio_high_load),
+    .scan_mode (scan_mode),
+    .gated_clk (ratio_high_clock)
+  );
+
+  always_ff @(posedge control_clock) begin
     enable_setting <= realloc_enable;
     epoch_setting  <= epoch;
     gain_setting   <= gain;
     floor_setting  <= floor;
-    ratio_setting  <= ratio;
+  end
+
+  always_ff @(posedge ratio_low_clock) begin
+    ratio_setting[3:0] <= ratio[3:0];
+  end
+
+  always_ff @(posedge ratio_high_clock) begin
+    ratio_setting[7:4] <= ratio[7:4];
   end
 
   // Credit input register, straight from the port
@@ -210,6 +258,7 @@ module trv_credit_mgr #(
   ) u_realloc (
     .clk_link     (clk_link),
     .link_reset_n (link_reset_n),
+    .scan_mode    (scan_mode),
     .start        (epoch_tick),
     .delay        (delay),
     .scale        (scale),
@@ -232,13 +281,19 @@ module trv_credit_mgr #(
     end
   end
 
-  always_ff @(posedge clk_link) begin
-    if (choice_valid) begin
-      move_receiver <= choice_receiver;
-      move_donor    <= choice_donor;
-      spare         <= choice_spare;
-      spare_less    <= choice_spare_less;
-    end
+  // Release 2.0 sign-off power, per-instance table, u_credit_mgr prepared move
+  trv_clock_gate u_gate_choice (
+    .clk       (clk_link),
+    .enable    (choice_valid),
+    .scan_mode (scan_mode),
+    .gated_clk (choice_clock)
+  );
+
+  always_ff @(posedge choice_clock) begin
+    move_receiver <= choice_receiver;
+    move_donor    <= choice_donor;
+    spare         <= choice_spare;
+    spare_less    <= choice_spare_less;
   end
 
   // Apply: a donor granted in this cycle spares one credit less. Both outcomes are prepared, so
@@ -269,13 +324,27 @@ module trv_credit_mgr #(
     logic       is_receiver;
     logic [7:0] idle_step;
     logic       ready_step;
+    logic       count_load;
+    logic       count_clock;
 
     assign is_donor    = move_donor == 4'(v);
     assign is_receiver = move_receiver == 4'(v);
     assign idle_step   = step_count(idle[v], accepted[v], grant[v]);
     assign ready_step  = accepted[v] || (grant[v] ? |idle[v][7:1] : credit_ready[v]);
 
-    always_ff @(posedge clk_link) begin
+    // The grant comes too late for a gate, so the gate opens wherever a grant is possible
+    assign count_load = !link_reset_n || credit_in[v] || (vc_has_flit[v] && credit_ready[v]) ||
+                        (move_armed && (is_donor || is_receiver));
+
+    // Release 2.0 sign-off power, per-instance table, u_credit_mgr idle 128 flops and inflight 128 flops
+    trv_clock_gate u_gate_count (
+      .clk       (clk_link),
+      .enable    (count_load),
+      .scan_mode (scan_mode),
+      .gated_clk (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
       if (!link_reset_n) begin
         idle[v]         <= '0;
         inflight[v]     <= '0;

@@ -3,11 +3,13 @@
 // and reduced to the VC with the largest weighted delay (receiver) and the donor-capable VC with the
 // smallest one, lowest index on ties. The reduction is pipelined over four cycles and ends in a
 // one-cycle choice pulse, raised only when the receiver's delay is positive and the donor's is smaller.
+// Every stage loads through clock gates that its own valid opens.
 module trv_realloc #(
   parameter int NUM_VC = 16
 ) (
   input  logic                    clk_link,
   input  logic                    link_reset_n,
+  input  logic                    scan_mode,
   input  logic                    start,
   input  logic [NUM_VC-1:0][11:0] delay,
   input  logic [NUM_VC-1:0][3:0]  scale,
@@ -16,6 +18,8 @@ module trv_realloc #(
   output logic [3:0]              receiver,
   output logic [3:0]              donor
 );
+
+  localparam int PAIRS = (NUM_VC + 1) / 2;
 
   typedef struct packed {
     logic        valid;
@@ -30,6 +34,9 @@ module trv_realloc #(
   logic [NUM_VC-1:0] spare_weighted;
   candidate_t        group_high     [4];
   candidate_t        group_low      [4];
+  logic [PAIRS-1:0]  snapshot_clock;
+  logic [PAIRS-1:0]  weight_clock;
+  logic              choice_clock;
 
   // Larger value wins, the lower index on a tie
   function automatic candidate_t pick_high(input candidate_t lower, input candidate_t upper);
@@ -49,32 +56,39 @@ module trv_realloc #(
     end
   end
 
-  // Snapshot
-  always_ff @(posedge clk_link) begin
-    if (start) begin
-      for (int v = 0; v < NUM_VC; v++) begin
-        delay_snapshot[v] <= delay[v];
-      end
-      spare_snapshot <= spare;
-    end
+  // Stage clock gates, two VCs a gate
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    // Release 2.0 sign-off power, per-instance table, u_credit_mgr.u_realloc delay_snapshot 192 flops
+    trv_clock_gate u_gate_snapshot (
+      .clk       (clk_link),
+      .enable    (start),
+      .scan_mode (scan_mode),
+      .gated_clk (snapshot_clock[p])
+    );
+
+    // Release 2.0 sign-off power, per-instance table, u_credit_mgr.u_realloc weighted 192 flops
+    trv_clock_gate u_gate_weight (
+      .clk       (clk_link),
+      .enable    (stage_valid[0]),
+      .scan_mode (scan_mode),
+      .gated_clk (weight_clock[p])
+    );
   end
 
-  // Weighted delay, saturating at 4095
+  // Snapshot, and the weighted delay saturating at 4095
   for (genvar v = 0; v < NUM_VC; v++) begin : g_weight
     logic [15:0] product;
 
     assign product = delay_snapshot[v] * scale[v];
 
-    always_ff @(posedge clk_link) begin
-      if (stage_valid[0]) begin
-        weighted[v] <= |product[15:14] ? 12'hfff : product[13:2];
-      end
+    always_ff @(posedge snapshot_clock[v/2]) begin
+      delay_snapshot[v] <= delay[v];
+      spare_snapshot[v] <= spare[v];
     end
-  end
 
-  always_ff @(posedge clk_link) begin
-    if (stage_valid[0]) begin
-      spare_weighted <= spare_snapshot;
+    always_ff @(posedge weight_clock[v/2]) begin
+      weighted[v]       <= |product[15:14] ? 12'hfff : product[13:2];
+      spare_weighted[v] <= spare_snapshot[v];
     end
   end
 
@@ -93,11 +107,19 @@ module trv_realloc #(
       end
     end
 
-    always_ff @(posedge clk_link) begin
-      if (stage_valid[1]) begin
-        group_high[g] <= pick_high(pick_high(member_high[0], member_high[1]), pick_high(member_high[2], member_high[3]));
-        group_low[g]  <= pick_low(pick_low(member_low[0], member_low[1]), pick_low(member_low[2], member_low[3]));
-      end
+    logic group_clock;
+
+    // Release 2.0 sign-off power, per-instance table, u_credit_mgr.u_realloc group_high and group_low
+    trv_clock_gate u_gate_group (
+      .clk       (clk_link),
+      .enable    (stage_valid[1]),
+      .scan_mode (scan_mode),
+      .gated_clk (group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+      group_high[g] <= pick_high(pick_high(member_high[0], member_high[1]), pick_high(member_high[2], member_high[3]));
+      group_low[g]  <= pick_low(pick_low(member_low[0], member_low[1]), pick_low(member_low[2], member_low[3]));
     end
   end
 
@@ -116,11 +138,16 @@ module trv_realloc #(
     end
   end
 
-  always_ff @(posedge clk_link) begin
-    if (stage_valid[2]) begin
-      receiver <= best_high.index;
-      donor    <= best_low.index;
-    end
+  trv_clock_gate u_gate_choice (
+    .clk       (clk_link),
+    .enable    (stage_valid[2]),
+    .scan_mode (scan_mode),
+    .gated_clk (choice_clock)
+  );
+
+  always_ff @(posedge choice_clock) begin
+    receiver <= best_high.index;
+    donor    <= best_low.index;
   end
 
 endmodule
