@@ -245,6 +245,7 @@ module trevally_vcs #(
   ) u_credit_return (
     .clk_link         (clk_link),
     .link_block_clear (link_block_clear),
+    .scan_mode        (scan_mode),
     .free_valid       (free_valid),
     .free_vc          (free_vc),
     .free_kind        (free_kind),
@@ -254,6 +255,7 @@ module trevally_vcs #(
 
   trv_region_map u_region_map (
     .clk_link    (clk_link),
+    .scan_mode   (scan_mode),
     .map_load    (map_load),
     .pending_map (pending_map),
     .active_map  (active_map),
