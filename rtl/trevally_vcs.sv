@@ -332,6 +332,7 @@ module trevally_vcs #(
   ) u_cfg (
     .clk_cfg         (clk_cfg),
     .cfg_reset_n     (cfg_reset_n),
+    .scan_mode       (scan_mode),
     .cfg_awaddr      (cfg_awaddr),
     .cfg_awvalid     (cfg_awvalid),
     .cfg_awready     (cfg_awready),

@@ -3,12 +3,14 @@
 // time, raising a ready for one cycle and making the access from the registered address and data,
 // and holds the response until it is accepted. A read takes its snapshot on the handshake edge and
 // a write takes effect one edge after its own, so a read handshaken together with a write to the
-// same register returns the old value.
+// same register returns the old value. Each setting register loads through a clock gate that opens
+// at its own write and through the reset.
 module trv_cfg #(
   parameter int NUM_VC = 16
 ) (
   input  logic             clk_cfg,
   input  logic             cfg_reset_n,
+  input  logic             scan_mode,
 
   // AXI4-Lite pins (address bits 1:0, data bits 31:16 and strobes 3:2 carry nothing)
   input  logic [11:0]      cfg_awaddr,
@@ -153,6 +155,9 @@ module trv_cfg #(
   logic        clear_seen;
   logic        clear_done;
 
+  logic        settings_load;
+  logic        settings_clock;
+
   // Pin registers
   always_ff @(posedge clk_cfg) begin
     awaddr_q <= cfg_awaddr[11:2];
@@ -228,14 +233,24 @@ module trv_cfg #(
   assign write_response = (write_mapped && !reserve_refused) ? OKAY : SLVERR;
 
   // Settings
-  always_ff @(posedge clk_cfg) begin
+  assign settings_load = !cfg_reset_n || (write_execute && (write_word == CONTROL_WORD || write_word == EPOCH_WORD ||
+                                                           write_word == GAIN_WORD || write_word == FLOOR_WORD));
+
+  // Release 2.0 sign-off power, per-instance table, u_cfg setting registers
+  trv_clock_gate u_gate_settings (
+    .clk       (clk_cfg),
+    .enable    (settings_load),
+    .scan_mode (scan_mode),
+    .gated_clk (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock) begin
     if (!cfg_reset_n) begin
       realloc_stored <= 1'b1;
       epoch_stored <= 16'h0400;
       gain_stored <= 3'd2;
       floor_stored <= 8'd2;
-      ratio_stored <= {8{8'h44}};
-    end else if (write_execute) begin
+    end else begin
       if (write_word == CONTROL_WORD && wstrb_q[0]) begin
         realloc_stored <= wdata_q[0];
       end
@@ -252,27 +267,71 @@ module trv_cfg #(
       if (write_word == FLOOR_WORD && wstrb_q[0]) begin
         floor_stored <= (write_byte == 8'd0) ? 8'd1 : write_byte;
       end
-      if (write_ratio && wstrb_q[0]) begin
-        ratio_stored[write_word[2:0]] <= write_byte;
+    end
+  end
+
+  for (genvar index = 0; index < 8; index++) begin : g_ratio_register
+    logic ratio_load;
+    logic ratio_clock;
+
+    assign ratio_load = !cfg_reset_n || (write_execute && write_ratio && wstrb_q[0] && write_word[2:0] == 3'(index));
+
+    // Release 2.0 sign-off power, per-instance table, u_cfg.ratio_stored 64 flops
+    trv_clock_gate u_gate_ratio (
+      .clk       (clk_cfg),
+      .enable    (ratio_load),
+      .scan_mode (scan_mode),
+      .gated_clk (ratio_clock)
+    );
+
+    always_ff @(posedge ratio_clock) begin
+      if (!cfg_reset_n) begin
+        ratio_stored[index] <= 8'h44;
+      end else begin
+        ratio_stored[index] <= write_byte;
       end
     end
   end
 
   for (genvar vc = 0; vc < 16; vc++) begin : g_vc_register
     if (vc < NUM_VC) begin : g_used
+      logic weight_load;
+      logic pending_load;
+      logic weight_clock;
+      logic pending_clock;
+
+      assign weight_load  = !cfg_reset_n || (write_execute && write_word == {WEIGHT_GROUP, 4'(vc)} && wstrb_q[0]);
+      assign pending_load = !cfg_reset_n || (write_execute && write_word == {RESERVE_GROUP, 4'(vc)} && !reserve_refused);
+
+      // Release 2.0 sign-off power, per-instance table, u_cfg.weight_stored 128 flops
+      trv_clock_gate u_gate_weight (
+        .clk       (clk_cfg),
+        .enable    (weight_load),
+        .scan_mode (scan_mode),
+        .gated_clk (weight_clock)
+      );
+
+      // Release 2.0 sign-off power, per-instance table, u_cfg.pending_stored 128 flops
+      trv_clock_gate u_gate_pending (
+        .clk       (clk_cfg),
+        .enable    (pending_load),
+        .scan_mode (scan_mode),
+        .gated_clk (pending_clock)
+      );
+
       // A quantum below the longest message would cost idle refill cycles, so it is stored as 16
-      always_ff @(posedge clk_cfg) begin
+      always_ff @(posedge weight_clock) begin
         if (!cfg_reset_n) begin
           weight_stored[vc] <= 8'd16;
-        end else if (write_execute && write_word == {WEIGHT_GROUP, 4'(vc)} && wstrb_q[0]) begin
+        end else begin
           weight_stored[vc] <= (write_byte < 8'd16) ? 8'd16 : write_byte;
         end
       end
 
-      always_ff @(posedge clk_cfg) begin
+      always_ff @(posedge pending_clock) begin
         if (!cfg_reset_n) begin
           pending_stored[vc] <= 8'd4;
-        end else if (write_execute && write_word == {RESERVE_GROUP, 4'(vc)} && !reserve_refused) begin
+        end else begin
           pending_stored[vc] <= reserve_new;
         end
       end
