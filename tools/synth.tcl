@@ -46,9 +46,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_dont_touch [get_cells {u_cfg.g_revision*.u_revision_bit.u_tie_high u_cfg.g_revision*.u_revision_bit.u_tie_low}]
 
 # Case analysis here cuts only the paths that start at scan_mode, so the reset pins would still reach
-# registers and outputs through the synchronizers' scan bypass, which is dead while scan_mode is 0.
-# Only their paths to the synchronizers' asynchronous pins stay bounded.
+# registers, clock-gate enables and outputs through the synchronizers' scan bypass, which is dead
+# while scan_mode is 0. Only their paths to the synchronizers' asynchronous pins stay bounded.
 set_false_path -from [get_ports {rst_link_n rst_fab_n rst_cfg_n}] -to [all_registers -data_pins]
+set_false_path -from [get_ports {rst_link_n rst_fab_n rst_cfg_n}] -to [get_pins -hierarchical *.u_cell/ENA]
 set_false_path -from [get_ports {rst_link_n rst_fab_n rst_cfg_n}] -to [all_outputs]
 
 synthesize -stages $out_dir/stages
