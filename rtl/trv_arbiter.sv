@@ -20,10 +20,9 @@ module trv_arbiter #(
 
   localparam int QUANTUM_GATES = (NUM_VC + 3) / 4;
 
-  logic [7:0]        quantum       [NUM_VC];
+  logic [NUM_VC-1:0][7:0] quantum;
   logic [4*QUANTUM_GATES-1:0] quantum_stale;
   logic [QUANTUM_GATES-1:0]   quantum_clock;
-  logic signed [8:0] deficit       [NUM_VC];
   logic [NUM_VC-1:0] deficit_positive;
   logic [NUM_VC-1:0] after_last;
 
@@ -101,6 +100,7 @@ module trv_arbiter #(
 
   // Deficits
   for (genvar v = 0; v < NUM_VC; v++) begin : g_deficit
+    logic signed [8:0] deficit;
     logic              refill_here;
     logic signed [8:0] length_cost;
     logic signed [8:0] refilled;
@@ -114,20 +114,20 @@ module trv_arbiter #(
     // Every candidate value comes from registers, so the grant only selects among them
     assign refill_here      = refill && candidate[v];
     assign length_cost      = $signed({5'b0, head_length[v]}) + 9'sd1;
-    assign refilled         = deficit[v] + $signed({1'b0, quantum[v]});
-    assign charged          = deficit[v] - length_cost;
+    assign refilled         = deficit + $signed({1'b0, quantum[v]});
+    assign charged          = deficit - length_cost;
     assign refilled_charged = refilled - length_cost;
 
     // A refill only reaches VCs whose deficit is zero or below, so it never passes the quantum
     always_comb begin
       if (!vc_has_flit[v]) begin
-        deficit_next  = deficit_positive[v] ? 9'sd0 : deficit[v];
+        deficit_next  = deficit_positive[v] ? 9'sd0 : deficit;
         positive_next = 1'b0;
       end else if (grant[v] && head_first[v]) begin
         deficit_next  = refill_here ? refilled_charged : charged;
         positive_next = refill_here ? refilled_charged > 9'sd0 : charged > 9'sd0;
       end else begin
-        deficit_next  = refill_here ? refilled : deficit[v];
+        deficit_next  = refill_here ? refilled : deficit;
         positive_next = refill_here || deficit_positive[v];
       end
     end
@@ -145,10 +145,10 @@ module trv_arbiter #(
 
     always_ff @(posedge deficit_clock) begin
       if (!link_reset_n) begin
-        deficit[v]          <= 9'sd0;
+        deficit             <= 9'sd0;
         deficit_positive[v] <= 1'b0;
       end else begin
-        deficit[v]          <= deficit_next;
+        deficit             <= deficit_next;
         deficit_positive[v] <= positive_next;
       end
     end

@@ -64,8 +64,8 @@ module trv_credit_mgr #(
   logic              choice_clock;
 
   logic [15:0]       credit_in;
-  logic [7:0]        idle         [NUM_VC];
-  logic [7:0]        inflight     [NUM_VC];
+  logic [NUM_VC-1:0][7:0] idle;
+  logic [NUM_VC-1:0][7:0] inflight;
   logic [NUM_VC-1:0] pulse;
   logic [NUM_VC-1:0] returning;
   logic [NUM_VC-1:0] announcing;

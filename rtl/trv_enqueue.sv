@@ -58,21 +58,21 @@ module trv_enqueue #(
     logic [1:0]  wrap;
   } head_info_t;
 
-  // Entry flops
-  logic [6:0]  next_entry      [ENTRIES];
-  logic        entry_first     [ENTRIES];
-  logic [3:0]  entry_length    [ENTRIES];
-  logic        entry_kind      [ENTRIES];
-  logic [11:0] entry_timestamp [ENTRIES];
-  logic [1:0]  entry_wrap      [ENTRIES];
+  // Entry flops, packed because each element has its own gated clock
+  logic [ENTRIES-1:0][6:0]  next_entry;
+  logic [ENTRIES-1:0]       entry_first;
+  logic [ENTRIES-1:0][3:0]  entry_length;
+  logic [ENTRIES-1:0]       entry_kind;
+  logic [ENTRIES-1:0][11:0] entry_timestamp;
+  logic [ENTRIES-1:0][1:0]  entry_wrap;
 
   // Per-VC lists
-  logic [6:0]  head_entry   [NUM_VC];
-  logic [6:0]  second_entry [NUM_VC];
-  logic [6:0]  tail_entry   [NUM_VC];
-  head_info_t  head_info    [NUM_VC];
-  head_info_t  second_info  [NUM_VC];
-  logic [7:0]  occupancy    [NUM_VC];
+  logic [NUM_VC-1:0][6:0] head_entry;
+  logic [NUM_VC-1:0][6:0] second_entry;
+  logic [NUM_VC-1:0][6:0] tail_entry;
+  head_info_t [NUM_VC-1:0] head_info;
+  head_info_t [NUM_VC-1:0] second_info;
+  logic [NUM_VC-1:0][7:0] occupancy;
   logic [NUM_VC-1:0] occupied;
   logic [NUM_VC-1:0] needs_fetch;
 

@@ -28,12 +28,12 @@ module trv_realloc #(
   } candidate_t;
 
   logic [2:0]        stage_valid;
-  logic [11:0]       delay_snapshot [NUM_VC];
+  logic [NUM_VC-1:0][11:0] delay_snapshot;
   logic [NUM_VC-1:0] spare_snapshot;
-  logic [11:0]       weighted       [NUM_VC];
+  logic [NUM_VC-1:0][11:0] weighted;
   logic [NUM_VC-1:0] spare_weighted;
-  candidate_t        group_high     [4];
-  candidate_t        group_low      [4];
+  candidate_t [3:0]  group_high;
+  candidate_t [3:0]  group_low;
   logic [PAIRS-1:0]  snapshot_clock;
   logic [PAIRS-1:0]  weight_clock;
   logic              choice_clock;
