@@ -297,7 +297,7 @@ module trv_enqueue #(
       .gated_clk (head_clock)
     );
 
-    // Release 2.0 sign-off power, per-instance table, u_enqueue.second_info 304 flops, second_entry and tail_entry 112 flops each
+    // Release 2.0 sign-off power, per-instance table, u_enqueue.second_info 304 flops, second_entry and tail_entry 112 each
     trv_clock_gate u_gate_second (
       .clk       (clk_link),
       .enable    (second_load),
