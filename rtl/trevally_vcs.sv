@@ -203,6 +203,7 @@ module trevally_vcs #(
     .clk_link            (clk_link),
     .link_reset_n        (link_reset_n),
     .link_block_clear    (link_block_clear),
+    .scan_mode           (scan_mode),
     .head_valid          (head_valid),
     .head_header         (head_header[9:0]),
     .head_take           (head_take),
@@ -214,6 +215,7 @@ module trevally_vcs #(
     .head_first          (head_first),
     .head_length         (head_length),
     .grant               (grant),
+    .credit_ready        (credit_ready),
     .timestamp           (timestamp),
     .vc_occupied         (vc_occupied),
     .head_timestamp      (head_timestamp),
@@ -243,6 +245,7 @@ module trevally_vcs #(
   ) u_credit_return (
     .clk_link         (clk_link),
     .link_block_clear (link_block_clear),
+    .scan_mode        (scan_mode),
     .free_valid       (free_valid),
     .free_vc          (free_vc),
     .free_kind        (free_kind),
@@ -252,6 +255,7 @@ module trevally_vcs #(
 
   trv_region_map u_region_map (
     .clk_link    (clk_link),
+    .scan_mode   (scan_mode),
     .map_load    (map_load),
     .pending_map (pending_map),
     .active_map  (active_map),
@@ -264,6 +268,7 @@ module trevally_vcs #(
   ) u_arbiter (
     .clk_link     (clk_link),
     .link_reset_n (link_reset_n),
+    .scan_mode    (scan_mode),
     .vc_has_flit  (vc_has_flit),
     .head_first   (head_first),
     .head_length  (head_length),
@@ -277,7 +282,9 @@ module trevally_vcs #(
   ) u_credit_mgr (
     .clk_link        (clk_link),
     .link_reset_n    (link_reset_n),
+    .scan_mode       (scan_mode),
     .phy_credit      (phy_credit),
+    .vc_has_flit     (vc_has_flit),
     .grant           (grant),
     .credit_ready    (credit_ready),
     .timestamp       (timestamp),
@@ -325,6 +332,7 @@ module trevally_vcs #(
   ) u_cfg (
     .clk_cfg         (clk_cfg),
     .cfg_reset_n     (cfg_reset_n),
+    .scan_mode       (scan_mode),
     .cfg_awaddr      (cfg_awaddr),
     .cfg_awvalid     (cfg_awvalid),
     .cfg_awready     (cfg_awready),

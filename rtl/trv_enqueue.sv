@@ -4,12 +4,15 @@
 // its first two entries in registers, and the entry after them is fetched through the next pointers
 // in the cycle after a grant, so one VC can be granted in every cycle. A granted entry is freed one
 // cycle after the queue macros have sampled its read address, and its credit goes to the fabric side.
+// The entry flops load through clock gates, one per entry for its write and one for its link, and
+// each VC's list registers through two gates of their own.
 module trv_enqueue #(
   parameter int NUM_VC = 16
 ) (
   input  logic                    clk_link,
   input  logic                    link_reset_n,
   input  logic                    link_block_clear,
+  input  logic                    scan_mode,
 
   // FIFO head
   input  logic                    head_valid,
@@ -27,6 +30,7 @@ module trv_enqueue #(
   output logic [NUM_VC-1:0]       head_first,
   output logic [NUM_VC-1:0][3:0]  head_length,
   input  logic [NUM_VC-1:0]       grant,
+  input  logic [NUM_VC-1:0]       credit_ready,
 
   // Queueing delay
   output logic [11:0]             timestamp,
@@ -54,21 +58,21 @@ module trv_enqueue #(
     logic [1:0]  wrap;
   } head_info_t;
 
-  // Entry flops
-  logic [6:0]  next_entry      [ENTRIES];
-  logic        entry_first     [ENTRIES];
-  logic [3:0]  entry_length    [ENTRIES];
-  logic        entry_kind      [ENTRIES];
-  logic [11:0] entry_timestamp [ENTRIES];
-  logic [1:0]  entry_wrap      [ENTRIES];
+  // Entry flops, packed because each element has its own gated clock
+  logic [ENTRIES-1:0][6:0]  next_entry;
+  logic [ENTRIES-1:0]       entry_first;
+  logic [ENTRIES-1:0][3:0]  entry_length;
+  logic [ENTRIES-1:0]       entry_kind;
+  logic [ENTRIES-1:0][11:0] entry_timestamp;
+  logic [ENTRIES-1:0][1:0]  entry_wrap;
 
   // Per-VC lists
-  logic [6:0]  head_entry   [NUM_VC];
-  logic [6:0]  second_entry [NUM_VC];
-  logic [6:0]  tail_entry   [NUM_VC];
-  head_info_t  head_info    [NUM_VC];
-  head_info_t  second_info  [NUM_VC];
-  logic [7:0]  occupancy    [NUM_VC];
+  logic [NUM_VC-1:0][6:0] head_entry;
+  logic [NUM_VC-1:0][6:0] second_entry;
+  logic [NUM_VC-1:0][6:0] tail_entry;
+  head_info_t [NUM_VC-1:0] head_info;
+  head_info_t [NUM_VC-1:0] second_info;
+  logic [NUM_VC-1:0][7:0] occupancy;
   logic [NUM_VC-1:0] occupied;
   logic [NUM_VC-1:0] needs_fetch;
 
@@ -100,6 +104,8 @@ module trv_enqueue #(
   logic              any_grant;
   logic [3:0]        grant_index;
   logic [6:0]        granted_entry;
+  logic              link_valid;
+  logic [6:0]        link_tail;
 
   function automatic logic [1:0] wrap_step(input logic [1:0] wrap, input logic step);
     wrap_step = (step && wrap != 2'd3) ? wrap + 2'd1 : wrap;
@@ -176,25 +182,73 @@ module trv_enqueue #(
   assign queue_write_enable  = head_valid;
   assign queue_write_address = allocate_entry;
 
+  // Link the new entry behind its VC's tail, which an empty list does not have
+  assign link_valid = head_valid && occupied[arrival_vc];
+  assign link_tail  = tail_entry[arrival_vc];
+
   // Entry flops
-  always_ff @(posedge clk_link) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (head_valid && allocate_entry == 7'(e)) begin
-        entry_first[e]     <= arrival_info.first;
-        entry_length[e]    <= arrival_info.length;
-        entry_kind[e]      <= head_header[9];
-        entry_timestamp[e] <= now;
-        entry_wrap[e]      <= 2'd0;
-      end else begin
-        entry_wrap[e]      <= wrap_step(entry_wrap[e], rollover);
-      end
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic entry_write;
+    logic entry_link;
+    logic entry_clock;
+    logic link_clock;
+
+    assign entry_write = head_valid && allocate_entry == 7'(e);
+    assign entry_link  = link_valid && link_tail == 7'(e);
+
+    // Release 2.0 sign-off power, per-instance table, u_enqueue.entry_timestamp 1536 flops 2.04 mW
+    trv_clock_gate u_gate_entry (
+      .clk       (clk_link),
+      .enable    (entry_write),
+      .scan_mode (scan_mode),
+      .gated_clk (entry_clock)
+    );
+
+    // Release 2.0 sign-off power, per-instance table, u_enqueue.next_entry 896 flops 1.19 mW
+    trv_clock_gate u_gate_link (
+      .clk       (clk_link),
+      .enable    (entry_link),
+      .scan_mode (scan_mode),
+      .gated_clk (link_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_first[e]     <= arrival_info.first;
+      entry_length[e]    <= arrival_info.length;
+      entry_kind[e]      <= head_header[9];
+      entry_timestamp[e] <= now;
+    end
+
+    always_ff @(posedge link_clock) begin
+      next_entry[e] <= allocate_entry;
     end
   end
 
-  // Link the new entry behind its VC's tail, which an empty list does not have
-  always_ff @(posedge clk_link) begin
-    if (head_valid && occupied[arrival_vc]) begin
-      next_entry[tail_entry[arrival_vc]] <= allocate_entry;
+  // Wrap counts, eight entries a gate
+  // The gate opens at a rollover and at a write into its group, and a count that is not written
+  // steps only at a rollover, so the siblings of a written entry keep their counts.
+  for (genvar g = 0; g < ENTRIES / 8; g++) begin : g_wrap
+    logic wrap_load;
+    logic wrap_clock;
+
+    assign wrap_load = rollover || (head_valid && allocate_entry[6:3] == 4'(g));
+
+    // Release 2.0 sign-off power, per-instance table, u_enqueue.entry_wrap 256 flops
+    trv_clock_gate u_gate_wrap (
+      .clk       (clk_link),
+      .enable    (wrap_load),
+      .scan_mode (scan_mode),
+      .gated_clk (wrap_clock)
+    );
+
+    always_ff @(posedge wrap_clock) begin
+      for (int i = 0; i < 8; i++) begin
+        if (head_valid && allocate_entry == 7'(8 * g + i)) begin
+          entry_wrap[8*g+i] <= 2'd0;
+        end else begin
+          entry_wrap[8*g+i] <= wrap_step(entry_wrap[8*g+i], rollover);
+        end
+      end
     end
   end
 
@@ -215,6 +269,10 @@ module trv_enqueue #(
     logic       fetched;
     logic [6:0] successor_entry;
     head_info_t successor_info;
+    logic       head_load;
+    logic       second_load;
+    logic       head_clock;
+    logic       second_clock;
 
     assign at_least_two    = |occupancy[v][7:1];
     assign at_least_three  = at_least_two && occupancy[v] != 8'd2;
@@ -225,7 +283,29 @@ module trv_enqueue #(
     assign successor_info  = fetched ? fetch_info : second_info[v];
     assign needs_fetch[v]  = queued_grant && at_least_three;
 
-    always_ff @(posedge clk_link) begin
+    // List clock gates
+    // The grant comes too late for a gate, so the head opens wherever a grant is possible (a queued
+    // flit and an idle credit), and the enables below still pick the edges that load.
+    assign head_load   = link_block_clear || rollover || arrival[v] || (occupied[v] && credit_ready[v]);
+    assign second_load = rollover || arrival[v] || fetched;
+
+    // Release 2.0 sign-off power, per-instance table, u_enqueue.head_info 304 flops and head_entry 112 flops
+    trv_clock_gate u_gate_head (
+      .clk       (clk_link),
+      .enable    (head_load),
+      .scan_mode (scan_mode),
+      .gated_clk (head_clock)
+    );
+
+    // Release 2.0 sign-off power, per-instance table, u_enqueue.second_info 304 flops, second_entry and tail_entry 112 each
+    trv_clock_gate u_gate_second (
+      .clk       (clk_link),
+      .enable    (second_load),
+      .scan_mode (scan_mode),
+      .gated_clk (second_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
       if (link_block_clear) begin
         occupancy[v] <= '0;
         occupied[v]  <= 1'b0;
@@ -235,14 +315,14 @@ module trv_enqueue #(
       end
     end
 
-    always_ff @(posedge clk_link) begin
+    always_ff @(posedge second_clock) begin
       if (append) begin
         tail_entry[v] <= allocate_entry;
       end
     end
 
     // Head: the second entry moves up on a grant, a new entry enters an empty list
-    always_ff @(posedge clk_link) begin
+    always_ff @(posedge head_clock) begin
       if (queued_grant && at_least_two) begin
         head_entry[v] <= successor_entry;
         head_info[v]  <= info_step(successor_info, rollover);
@@ -255,7 +335,7 @@ module trv_enqueue #(
     end
 
     // Second: fetched after a grant, or the new entry when it becomes second
-    always_ff @(posedge clk_link) begin
+    always_ff @(posedge second_clock) begin
       if (append && (queued_grant ? occupancy[v] == 8'd2 : occupancy[v] == 8'd1)) begin
         second_entry[v] <= allocate_entry;
         second_info[v]  <= arrival_info;
