@@ -41,17 +41,18 @@ synth: synth-netlist
 # Each stage reruns when the content of its inputs changes. A stamp holds their checksums and is
 # rewritten only when one differs, so dates alone never start a stage.
 # Every stage reads the settings and the constraints.
-COMMON_INPUTS := flow/settings.tcl flow/load.tcl $(CONSTRAINTS) $(FLOW_SDC)
+COMMON_INPUTS := flow/settings.tcl flow/load.tcl flow/mode_constraints.tcl $(CONSTRAINTS) $(FLOW_SDC)
 FLOORPLAN_INPUTS := $(COMMON_INPUTS) $(FLOW_NETLIST) flow/floorplan.tcl flow/pin_sides.tcl
 PDN_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/1_floorplan.odb flow/pdn.tcl
 SCAN_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/2_pdn.odb flow/scan_insert.tcl
 PLACE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/3_scan.odb flow/place.tcl flow/spares.tcl \
-  flow/scan_stitch.tcl flow/place_report.tcl flow/report_timing.tcl scripts/spare_check.py scripts/spare_layout.py
+  flow/scan_stitch.tcl flow/place_report.tcl flow/report_timing.tcl scripts/census.tcl scripts/spare_check.py \
+  scripts/spare_layout.py
 CTS_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/4_place.odb flow/cts.tcl flow/report_timing.tcl \
   flow/port_buffers.tcl $(PNR_HOOKS)
 GROUTE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/4_cts.odb flow/groute.tcl flow/report_timing.tcl $(PNR_HOOKS)
 ROUTE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/5_groute.odb $(PD_DIR)/reports/groute_summary.txt flow/route.tcl \
-  flow/route_headroom.tcl flow/report_timing.tcl $(PNR_HOOKS)
+  flow/route_headroom.tcl flow/report_timing.tcl scripts/census.tcl $(PNR_HOOKS)
 ECO_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/5_route.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_check.tcl \
   flow/eco_route.tcl flow/report_timing.tcl flow/port_buffers.tcl scripts/census.tcl $(PNR_HOOKS)
 

@@ -2,7 +2,6 @@
 
 set ::clock_tree_built 1
 set flow_dir [file dirname [info script]]
-set project_dir [file normalize [file join $flow_dir ..]]
 source [file join $flow_dir settings.tcl]
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
   source $::env(FLOW_HOOKS)
@@ -35,15 +34,8 @@ extract_and_read [file join $build_dir eco_${mode}_in.spef]
 # Sign-off's constraints of the mode, read on the extracted wires as sign-off reads them. The port
 # budgets count from the register whose clock arrives nearest the mean, and that register is picked
 # when the constraints are read.
-set mode_constraints [dict create func {func.sdc func_test_off.sdc} shift {shift.sdc}]
-utl::teeStringBegin
-foreach sdc [dict get $mode_constraints $mode] {
-  read_sdc [file join $project_dir constraints $sdc]
-}
-set sdc_messages [utl::teeStringEnd]
-if {[regexp {\[WARNING STA-\d+[^\n]*} $sdc_messages first_warning]} {
-  error "constraints: $first_warning"
-}
+source [file join $flow_dir mode_constraints.tcl]
+read_mode_sdc $mode constraints
 set_propagated_clock [all_clocks]
 
 proc hold_misses {} {

@@ -37,13 +37,8 @@ if {[info exists load_from]} {
   link_design $design_top
 }
 
-# Every constraint must match something, so a warning while reading fails the stage.
-utl::teeStringBegin
-read_sdc $::env(FLOW_SDC)
-set sdc_messages [utl::teeStringEnd]
-if {[regexp {\[WARNING STA-\d+[^\n]*} $sdc_messages first_warning]} {
-  error "constraints: $first_warning"
-}
+source [file join [file dirname [info script]] mode_constraints.tcl]
+read_checked_sdc [list $::env(FLOW_SDC)] constraints
 source [file join $platform_dir setRC.tcl]
 set_dont_use $dont_use_cells
 

@@ -24,33 +24,12 @@ foreach clock [lsort [lmap clock_object [all_clocks] {get_full_name $clock_objec
     > [file join $report_dir place_$clock.rpt]
 }
 
-set cell_area 0.0
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER}} {
-    continue
-  }
-  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+# Census of cells, Vt mix and hold buffers
+source [file join [file dirname [info script]] .. scripts census.tcl]
+foreach line [census_lines [census $block]] {
+  puts "place: $line"
+  puts $summary "place: $line"
 }
-set line [format "place: utilization %.1f%% (%.0f um2 of cells, taps and macros in %.0f um2 of core), %d instances" \
-  [expr {100.0 * $cell_area / $core_area}] $cell_area $core_area [llength [$block getInsts]]]
-puts $line
-puts $summary $line
-
-# Threshold voltage mix
-set flavors [dict create R 0 L 0 SL 0]
-foreach inst [$block getInsts] {
-  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavor]} {
-    dict incr flavors $flavor
-  }
-}
-set cells [expr {[dict get $flavors R] + [dict get $flavors L] + [dict get $flavors SL]}]
-set line [format "place: cells by threshold RVT %d, LVT %d, SLVT %d (%.1f%% SLVT)" \
-  [dict get $flavors R] [dict get $flavors L] [dict get $flavors SL] [expr {100.0 * [dict get $flavors SL] / $cells}]]
-puts $line
-puts $summary $line
 
 set_routing_layers -signal $route_layers -clock $clock_layers
 utl::teeStringBegin

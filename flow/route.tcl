@@ -63,26 +63,14 @@ foreach clock {clk_link clk_fab clk_cfg} {
   report_checks -path_group $clock -group_path_count 5 -fields {fanout cap slew} -digits 1 \
     -format full_clock_expanded > [file join $report_dir route_$clock.rpt]
 }
-# Hold buffers, which the repairs name hold*, against the standard cells without taps and fill
-set cell_area 0.0
-set hold_area 0.0
-set hold_count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getName] eq $tap_master || [$master getName] in $route(fill_cells)} {
-    continue
-  }
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-    incr hold_count
-  }
-}
+# Hold buffers by the cell census
+source [file join [file dirname [info script]] .. scripts census.tcl]
+set census [census $block]
 
 set summary [open [file join $report_dir route_summary.txt] w]
 puts $summary [format "route: %d hold buffers, %.1f um2, %.2f%% of %.1f um2 of standard cells" \
-  $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+  [dict get $census hold_cells] [dict get $census hold_area] [census_hold_share $census] \
+  [dict get $census cell_area]]
 puts $summary "route: global route overflow $overflow (H $overflow_h, V $overflow_v)"
 puts $summary "route: detailed route left $violations violations"
 puts $summary [format "route: extracted setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]

@@ -43,15 +43,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Sign-off's constraints of the mode
-set mode_constraints [dict create func {func.sdc func_test_off.sdc} shift {shift.sdc}]
-utl::teeStringBegin
-foreach sdc [dict get $mode_constraints $mode] {
-  read_sdc [file join $project_dir constraints $sdc]
-}
-set sdc_messages [utl::teeStringEnd]
-if {[regexp {\[WARNING STA-\d+[^\n]*} $sdc_messages first_warning]} {
-  error "trial: $first_warning"
-}
+source [file join $flow_dir mode_constraints.tcl]
+read_mode_sdc $mode trial
 set_propagated_clock [all_clocks]
 # The constraints set port loads, which take effect when the wires are estimated again.
 estimate_parasitics -global_routing

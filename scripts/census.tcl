@@ -35,6 +35,7 @@ proc census {block} {
   set dbu [$block getDbUnitsPerMicron]
   set cells 0
   set cell_area 0.0
+  set tap_cells 0
   set tap_area 0.0
   set macro_area 0.0
   set hold_cells 0
@@ -54,6 +55,7 @@ proc census {block} {
     switch -- [$master getType] {
       CORE - CORE_TIEHIGH - CORE_TIELOW {}
       CORE_WELLTAP {
+        incr tap_cells
         set tap_area [expr {$tap_area + $area}]
         continue
       }
@@ -86,7 +88,7 @@ proc census {block} {
   if {$core_area <= 0} {
     error "the layout has no core area"
   }
-  return [dict create cells $cells cell_area $cell_area tap_area $tap_area macro_area $macro_area \
+  return [dict create cells $cells cell_area $cell_area tap_cells $tap_cells tap_area $tap_area macro_area $macro_area \
     hold_cells $hold_cells hold_area $hold_area vt_cells $vt_cells vt_area $vt_area core_area $core_area]
 }
 

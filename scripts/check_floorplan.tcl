@@ -49,33 +49,27 @@ set core_urx [um [$core xMax]]
 set core_ury [um [$core yMax]]
 set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
 
-# Utilization
-set cell_area 0.0
-set macro_area 0.0
+# Utilization and taps by the cell census
+source [file join [file dirname [info script]] census.tcl]
+set census [census $block]
+set taps [dict get $census tap_cells]
+set placed_utilization [expr {[census_utilization $census] / 100.0}]
+verdict [expr {$placed_utilization >= $floorplan(utilization) && $placed_utilization <= $place(max_utilization) / 100.0}] \
+  [format "placed utilization %.1f%% (start %.0f%%, limit %.0f%%)" [expr {100.0 * $placed_utilization}] \
+    [expr {100.0 * $floorplan(utilization)}] $place(max_utilization)]
+
 set macros {}
 set scan_flops {}
-set taps 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-  if {[$master getName] eq $tap_master} {
-    incr taps
   }
   # Spare flops have their clock tied off and are on no chain.
   if {[string match SDFH* [$master getName]] && ![string match $spares(prefix)* [$inst getName]]} {
     lappend scan_flops $inst
   }
 }
-set placed_utilization [expr {($cell_area + $macro_area) / $core_area}]
-verdict [expr {$placed_utilization >= $floorplan(utilization) && $placed_utilization <= $place(max_utilization) / 100.0}] \
-  [format "placed utilization %.1f%% (start %.0f%%, limit %.0f%%)" [expr {100.0 * $placed_utilization}] \
-    [expr {100.0 * $floorplan(utilization)}] $place(max_utilization)]
 
 if {[info exists ::env(CHECK_NETLIST)] && $::env(CHECK_NETLIST) ne ""} {
   set netlist_area 0.0
