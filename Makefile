@@ -30,7 +30,7 @@ FLOW_SDC ?= constraints/flow.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 STAMPS := $(PD_DIR)/stamps
 
-.PHONY: all synth floorplan pdn scan place cts groute route eco gds image image-final doc-picture check-floorplan \
+.PHONY: all synth floorplan pdn scan place cts groute route eco recover gds image image-final doc-picture check-floorplan \
   check-floorplan-bad ci-flow ci early signoff signoff-own clean-pd FORCE
 
 all: place image check-floorplan
@@ -55,6 +55,8 @@ ROUTE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/5_groute.odb $(PD_DIR)/reports/groute
   flow/route_headroom.tcl flow/report_timing.tcl scripts/census.tcl $(PNR_HOOKS)
 ECO_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/5_route.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_check.tcl \
   flow/eco_route.tcl flow/report_timing.tcl flow/port_buffers.tcl scripts/census.tcl $(PNR_HOOKS)
+RECOVER_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/6_eco.odb flow/recover.tcl flow/eco_route.tcl \
+  flow/report_timing.tcl scripts/census.tcl $(PNR_HOOKS)
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -69,6 +71,7 @@ $(STAMPS)/cts.sha256: $(CTS_INPUTS)
 $(STAMPS)/groute.sha256: $(GROUTE_INPUTS)
 $(STAMPS)/route.sha256: $(ROUTE_INPUTS)
 $(STAMPS)/eco.sha256: $(ECO_INPUTS)
+$(STAMPS)/recover.sha256: $(RECOVER_INPUTS)
 
 $(PD_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sha256
 	$(call pnr_stage,floorplan)
@@ -105,6 +108,18 @@ $(PD_DIR)/6_eco.odb: $(STAMPS)/eco.sha256
 
 eco_hold_session = $(call pnr_session,flow/eco_hold.tcl,$(PD_DIR)/logs/eco_hold_$(1).log,ECO_MODE=$(1),eco:)
 
+# Vt recovery on the ECO's database, which it leaves as it is. The swaps are searched in functional
+# mode, undone where they break the rule in shift mode, and the result is checked in functional mode
+# again; each session times both corners in sign-off's constraints of its mode. The stage writes
+# final.def and final.v.
+$(PD_DIR)/6_recover.odb: $(STAMPS)/recover.sha256
+	$(call recover_session,func,search)
+	$(call recover_session,shift,verify)
+	$(call recover_session,func,check)
+
+recover_session = $(call pnr_session,flow/recover.tcl,$(PD_DIR)/logs/recover_$(1)_$(2).log,\
+  RECOVER_MODE=$(1) RECOVER_PASS=$(2),recover:)
+
 # GDS with the cells' own layouts; the register-file macros have none and stay empty cells.
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -121,7 +136,7 @@ define stream_gds
 	  --out $(2)
 endef
 
-$(PD_DIR)/final.gds: $(PD_DIR)/6_eco.odb $(PD_DIR)/final.def flow/stream_gds.py
+$(PD_DIR)/final.gds: $(PD_DIR)/6_recover.odb $(PD_DIR)/final.def flow/stream_gds.py
 	$(call stream_gds,$(PD_DIR)/final.def,$@)
 
 floorplan: $(PD_DIR)/1_floorplan.odb
@@ -132,6 +147,7 @@ cts: $(PD_DIR)/4_cts.odb
 groute: $(PD_DIR)/5_groute.odb
 route: $(PD_DIR)/5_route.odb
 eco: $(PD_DIR)/6_eco.odb
+recover: $(PD_DIR)/6_recover.odb
 gds: $(PD_DIR)/final.gds
 
 # Pins of release 1.0, which chip integration holds
@@ -159,7 +175,7 @@ check-pins-bad: $(PD_DIR)/placed.def
 RELEASE ?= 2.0
 ifeq ($(RELEASE),2.0)
 VIEWS_PD_DIR := $(PD_DIR)
-VIEWS_DB := 6_eco.odb
+VIEWS_DB := 6_recover.odb
 VIEWS_STAMPS := $(STAMPS)
 VIEWS_SIGNOFF_1100 := $(BUILD)/signoff/$(SIGNOFF_NAME)
 VIEWS_SIGNOFF_1000 := $(BUILD)/signoff/$(SIGNOFF_1000_NAME)
@@ -401,7 +417,7 @@ $(PD_DIR)/layout.png: $(PD_DIR)/placed.def flow/image.tcl flow/settings.tcl
 
 image: $(PD_DIR)/layout.png
 
-$(PD_DIR)/final.png: $(PD_DIR)/6_eco.odb $(PD_DIR)/final.def flow/image.tcl flow/settings.tcl
+$(PD_DIR)/final.png: $(PD_DIR)/6_recover.odb $(PD_DIR)/final.def flow/image.tcl flow/settings.tcl
 	$(call layout_image,$(PD_DIR)/final.def,$@)
 
 image-final: $(PD_DIR)/final.png
@@ -600,7 +616,7 @@ eco-bench-bad: $(ECO_SRC)/design.json
 # spare map, which were delivered. The change is mapped onto free spares by function and by
 # distance, routed, and held to the planned wiring and via layers.
 ECO_LEFS := $(GDS_LEFS)
-ECO_LAYOUT_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/6_eco.odb $(PD_DIR)/final.def $(PD_DIR)/final.v $(ECO_CHANGE) \
+ECO_LAYOUT_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/6_recover.odb $(PD_DIR)/final.def $(PD_DIR)/final.v $(ECO_CHANGE) \
   $(SPARE_MAP) scripts/eco_map.py scripts/eco_netlist.py scripts/spare_layout.py scripts/base_layers.py \
   scripts/eco_layers.py flow/eco_metal.tcl flow/report_timing.tcl $(PNR_HOOKS)
 $(ECO_STAMPS)/layout.sha256: $(ECO_LAYOUT_INPUTS)

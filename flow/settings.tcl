@@ -255,3 +255,14 @@ set eco(setup_margin) 5
 # A port's input delay counts from a reference register's clock arrival, which the flow's timer and
 # sign-off's pick apart: 121.2 against 116.6 ps for scan_in[4] at FF, so sign-off read 5 ps less hold.
 set eco(hold_margin) 10
+
+# Vt recovery after the ECO
+# A cell goes up one Vt step (SLVT to LVT, then LVT to RVT) only where, after the swap, the worst path
+# through it keeps this setup slack at SS in every mode. The floor lies 5 ps above the setup that the
+# 1.1 GHz grade must keep in sign-off's view (+20 ps), for the flow's timer and sign-off's differ by
+# a few picoseconds. Hold at FF through the cell must stay at the ECO's margin or not fall.
+set recover(setup_floor) 25
+set recover(hold_floor) $eco(hold_margin)
+set recover(steps) {{SL L} {L R}}
+set recover(first_batch) 1024
+set recover(batch_divisor) 8
