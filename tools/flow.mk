@@ -71,7 +71,7 @@ endef
 # and writes into the ECO's folder.
 define pnr_eco_stage
 	@mkdir -p $(ECO_PD_DIR)/logs
-	FLOW_HOME=$(FLOW_HOME) PD_DIR=$(ECO_PD_DIR) ECO_START=$(abspath $(PD_DIR)/6_eco.odb) \
+	FLOW_HOME=$(FLOW_HOME) PD_DIR=$(ECO_PD_DIR) ECO_START=$(abspath $(PD_DIR)/6_recover.odb) \
 	  ECO_EDITS=$(ECO_PD_DIR)/edits.tcl ECO_TOP_LAYER=$(ECO_TOP_LAYER) FLOW_NETLIST=$(ECO_SYNTH_DIR)/trevally_vcs.v FLOW_SDC=$(FLOW_SDC) \
 	  FLOW_HOOKS=$(PNR_HOOKS) \
 	  taskset -c $(PNR_CPUS) $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit -log $(ECO_PD_DIR)/logs/$(1).log flow/$(1).tcl \
