@@ -48,3 +48,4 @@ trial-3,1e88abf,sign-off (whole run),35.1,0,9.7,0,0,8491,"fresh clone, make sign
 views-5,dad3e47,hand-off views,39.1,0,9.7,0,,,"release 2.0 views at both grades from the trial-3 layout; 1.0 GHz sign-off --only parasitics,slack passes (setup +39.1 on clk_fab, hold +9.7); the two grades' Liberty equal but for clk_link's minimum period, one Liberty handed off; every port within 6 ps of each grade's sign-off; LEF supply pins and 64 obstructions equal release 1.0's, router wires in the edge band differ; 16 bad inputs fail"
 cts-5,10323f6,clock tree (trials),35.1,0,9.7,0,0,,"five offset trials at 909 ps on the trial-3 layout, each timed by sign-off's slack check: TX register -5.8 ps (gate ICGx1 LVT) outputs 61.8 -> 69.4 but block 35.1 -> 32.7; -10.9 ps (ICGx2 LVT) outputs -> 48.6 after output hold buffers; credit input +4.5 ps (BUFx3 RVT) 35.1 -> 34.5; queue and FIFO read clusters one level up fail setup at phy_credit (-9.4, -2.1); none kept; clocks check not run (errored on a full disk)"
 signoff-20,0976266,sign-off (whole run),35.1,0,9.7,0,0,8491,"release 2.0: fresh clone, make signoff SIGNOFF_FLAGS=--record; SIGNOFF PASS trevally_vcs_1100 (setup +35.1 SS, hold +9.7 FF) and trevally_vcs_1000 (setup +39.1) on one layout, own checks pass at both grades; views pass at both grades (5.4 ps); 24 DRC seeds clean, 216 of 228 windows drawn"
+recover-1,053088d,"Vt recovery (sign-off slack, electrical, power)",27.5,0,9.7,0,,8491,"release 2.0 layout, make gds with the new stage: 9,830 cells to a higher Vt (registers and clock cells kept), SLVT 10.16% -> 2.09%; sign-off at 909 ps setup SS func +35.1 -> +27.5, hold FF +9.661 / +9.782 unchanged, power 156.861 -> 156.756 mW, standard-cell leakage TT 0.0888 -> 0.0383 mW, SS (flow) 0.513 -> 0.270 mW; 1.0 GHz 147.342 mW, setup +29.1; first version with registers swapped lost 0.16 ps of shift hold at phy_credit ends (so_recover1)"
