@@ -25,7 +25,8 @@ target                         what it does
 =============================  ==============================================================
 ``make``                       synthesis, floorplan, power grid, scan, placement with the
                                spare cells, picture, check
-``make gds``                   clock trees, routing, timing ECO, final DEF, netlist and GDS
+``make gds``                   clock trees, routing, timing ECO, Vt recovery, final DEF,
+                               netlist and GDS
 ``make groute``                clock trees and global route with its repair (``5_groute.odb``),
                                from which routing starts
 ``make trial-report``          the timing trial on the global routes: setup at SS and hold at
@@ -47,8 +48,8 @@ target                         what it does
                                ``DRC_SEEDS``, each with its own folder (``make -j 2``)
 ``make drc-coverage``          the windows that the whole run and the seeds drew, every run
                                clean and every window drawn
-``make census``                the cell census of a DEF: cells, Vt and hold buffers, as the
-                               trial report and the target check count them
+``make census``                the cell census of a DEF: cells, Vt and hold buffers, as every
+                               report and check of the flow counts them
 ``make revision-check``        the revision cells of a netlist, and a gate-level ID read with
                                bit 0 moved as a metal-only ECO would move it
 ``make spare-check``           spare count, area share, distances, ties, open outputs and the

@@ -111,8 +111,7 @@ Layout checks
   fails on anything else.
 - The DRC seeds were chosen from draws that were cut and stopped before the deck ran, and a
   window's place is read from the cut layers in its GDS. Twelve windows were in none of 101 draws.
-- The cell census reads Vt from this kit's master names. The placement report, the route stage's
-  hold-buffer line and the floorplan check still count with rules of their own.
+- The cell census reads Vt from this kit's master names.
 
 Spare cells and metal-only ECOs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
