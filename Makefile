@@ -53,7 +53,7 @@ GROUTE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/4_cts.odb flow/groute.tcl flow/repor
 ROUTE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/5_groute.odb $(PD_DIR)/reports/groute_summary.txt flow/route.tcl \
   flow/route_headroom.tcl flow/report_timing.tcl $(PNR_HOOKS)
 ECO_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/5_route.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_check.tcl \
-  flow/eco_route.tcl flow/report_timing.tcl flow/port_buffers.tcl scripts/census.tcl $(PNR_HOOKS)
+  flow/eco_route.tcl flow/eco_extract.tcl flow/report_timing.tcl flow/port_buffers.tcl scripts/census.tcl $(PNR_HOOKS)
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)

@@ -6,6 +6,9 @@ set load_from 5_route.odb
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report_timing.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
+if {[info commands tool_signoff_timing] ne ""} {
+  tool_signoff_timing
+}
 
 set report_dir [file join $build_dir reports]
 set_propagated_clock [all_clocks]
@@ -36,7 +39,11 @@ if {$electrical_misses > 0} {
 if {$setup_misses > 0} {
   repair_timing -setup -setup_margin $eco(setup_margin) -max_utilization $cts(max_utilization)
 }
-repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $cts(max_utilization)
+set hold_options {}
+if {[info procs ::tool_eco_hold_options] ne ""} {
+  set hold_options [::tool_eco_hold_options]
+}
+repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $cts(max_utilization) {*}$hold_options
 source [file join [file dirname [info script]] port_buffers.tcl]
 buffer_bare_ports $cts(port_buffer)
 detailed_placement

@@ -6,6 +6,9 @@ set load_from 6_eco.odb
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report_timing.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
+if {[info commands tool_signoff_timing] ne ""} {
+  tool_signoff_timing
+}
 
 set report_dir [file join $build_dir reports]
 set_propagated_clock [all_clocks]

@@ -45,6 +45,11 @@ if {[regexp {\[WARNING STA-\d+[^\n]*} $sdc_messages first_warning]} {
   error "constraints: $first_warning"
 }
 set_propagated_clock [all_clocks]
+# Read again, because the arrivals that pick the reference registers keep each net's reduced model.
+read_spef [file join $build_dir eco_${mode}_in.spef]
+if {[info commands tool_signoff_timing] ne ""} {
+  tool_signoff_timing
+}
 
 proc hold_misses {} {
   return [llength [find_timing_paths -path_delay min -group_path_count 1000000 \
@@ -70,7 +75,11 @@ set before [placement_snapshot]
 # Repair on the extracted wires
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $cts(max_utilization)
+set hold_options {}
+if {[info procs ::tool_eco_hold_options] ne ""} {
+  set hold_options [::tool_eco_hold_options]
+}
+repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $cts(max_utilization) {*}$hold_options
 source [file join $flow_dir port_buffers.tcl]
 buffer_bare_ports $cts(port_buffer)
 detailed_placement

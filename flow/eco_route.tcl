@@ -1,9 +1,25 @@
 # Extraction, miss counts, hold-buffer share and the incremental reroute of the ECO sessions
 
+set eco_flow_dir [file dirname [info script]]
+
 proc extract_and_read {spef} {
-  extract_parasitics -ext_model_file $::rcx_rules
-  write_spef $spef
-  read_spef $spef
+  set def [file rootname $spef]_extract.def
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  exec $::eco(extractor) -no_init -no_splash -threads 1 -exit \
+    [file join $::eco_flow_dir eco_extract.tcl] >& [file rootname $spef]_extract.log
+  file delete $def
+  # Each corner reads the file on its own, since a file read once for several corners left
+  # fast-corner hold off sign-off's in an earlier flow.
+  set scenes [sta::scenes]
+  if {[llength $scenes] == 1} {
+    read_spef $spef
+    return
+  }
+  foreach scene $scenes {
+    read_spef -corner [$scene name] $spef
+  }
 }
 
 # A path counts as a miss inside the stage's margin, because sign-off can read a few picoseconds

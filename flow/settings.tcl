@@ -251,6 +251,11 @@ foreach tag $vt_tags {
 set rcx_rules [file join $platform_dir rcx_patterns.rules]
 
 # ECO on extracted wires
+# The router's own extraction read about 9% more capacitance than sign-off's on the same wires, so
+# its hold was up to 1.8 ps above sign-off's on the worst ends at FF. The ECO sessions therefore
+# take their parasitics from the extractor that sign-off runs, with the kit's via resistances.
+set eco(extractor) openroad
+set eco(via_resistance) {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
 set eco(setup_margin) 5
 # A port's input delay counts from a reference register's clock arrival, which the flow's timer and
 # sign-off's pick apart: 121.2 against 116.6 ps for scan_in[4] at FF, so sign-off read 5 ps less hold.
