@@ -157,7 +157,23 @@ dict for {domain units} $units_of {
 }
 
 # Each domain is cut into vertical strips of equal count; a chain climbs the west half of
-# its strip and comes down the east half, so both ends sit near the south edge.
+# its strip and comes down the east half, so both ends sit near the south edge. Each half is run
+# in narrow columns, up and down in turn, so that a chain stays inside a leaf clock cluster for
+# longer: in a half strip 9 um wide sorted by height alone, half of the hops crossed into another
+# leaf cluster, and those took nearly all of the scan path's hold buffers.
+proc serpentine {units columns rising} {
+  set units [lsort -integer -index 0 $units]
+  set per_column [expr {int(ceil(double([llength $units]) / $columns))}]
+  set order {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set part [lrange $units [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
+    set direction [expr {$rising ? "-increasing" : "-decreasing"}]
+    lappend order {*}[lsort -integer $direction -index 1 $part]
+    set rising [expr {!$rising}]
+  }
+  return $order
+}
+
 set orders_of [dict create]
 foreach domain $clock_order {
   if {![dict exists $units_of $domain]} {
@@ -169,8 +185,8 @@ foreach domain $clock_order {
   for {set strip 0} {$strip < $chains} {incr strip} {
     set strip_units [lrange $units [expr {$strip * $per_chain}] [expr {($strip + 1) * $per_chain - 1}]]
     set half [expr {[llength $strip_units] / 2}]
-    set west [lsort -integer -increasing -index 1 [lrange $strip_units 0 [expr {$half - 1}]]]
-    set east [lsort -integer -decreasing -index 1 [lrange $strip_units $half end]]
+    set west [serpentine [lrange $strip_units 0 [expr {$half - 1}]] $scan(half_strip_columns) 1]
+    set east [serpentine [lrange $strip_units $half end] $scan(half_strip_columns) 0]
     set order {}
     foreach unit [concat $west $east] {
       lappend order {*}[lindex $unit 2]

@@ -115,6 +115,8 @@ set scan(enable_port) scan_en
 set scan(in_port) scan_in
 set scan(out_port) scan_out
 set scan(clock_groups) {{clk_link clk_cfg} {clk_fab}}
+# Columns in each half of a chain's strip, an odd count so that each half ends at the far edge
+set scan(half_strip_columns) 3
 
 # Placement
 set place(density) 0.62
