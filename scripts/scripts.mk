@@ -246,3 +246,45 @@ signoff-own-bad:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-own-bad: not seen to fail:$$failed"; exit 1; fi; \
 	echo "signoff-own-bad: every check failed on its bad input"
+
+# The flow's timing against sign-off's on sign-off's worst 100 ends of each mode: hold at FF, setup
+# at SS. The flow's side extracts and times the ECO database as the ECO sessions do; the paths of
+# the worst differences are timed again there and, on sign-off's parasitics, in the open timer.
+AGREEMENT_DIR ?= $(BUILD)/agreement
+AGREEMENT_CASES := func:fast:FF:min shift:fast:FF:min func:slow:SS:max shift:slow:SS:max
+
+# $(call agreement_session,MODE,CORNER,OUT,MORE ENVIRONMENT)
+agreement_session = $(call pnr_session,scripts/timing_agreement.tcl,$(3).log,AGREE_LAYOUT=$(PD_DIR)/6_eco.odb \
+  AGREE_MODE=$(1) AGREE_CORNER=$(2) AGREE_OUT=$(3) $(4),agreement:)
+
+.PHONY: timing-agreement
+timing-agreement:
+	@mkdir -p $(AGREEMENT_DIR)
+	$(foreach case,$(AGREEMENT_CASES),$(call agreement_case,$(subst :, ,$(case))))
+
+# $(call agreement_case,MODE CORNER TAG SIDE)
+agreement_case = $(call agreement_steps,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)),$(word 4,$(1)),$(AGREEMENT_DIR)/$(word 1,$(1))_$(word 3,$(1)))
+define agreement_steps
+	$(call agreement_session,$(1),$(2),$(5).tsv,)
+	$(PYTHON_EXE) scripts/timing_agreement.py --signoff $(SIGNOFF_OUT)/timing/$(1)/$(3)/sta.tsv --flow $(5).tsv \
+	  --side $(4) --label "$(1) $(3)" --out $(5).table --ends-out $(5).ends
+	$(call agreement_session,$(1),$(2),$(5).tsv,AGREE_ENDS=$(5).ends)
+	AGREE_LAYOUT=$(LAYOUT_DEF) AGREE_MODE=$(1) AGREE_CORNER=$(2) AGREE_OUT=$(5)_signoff.tsv AGREE_ENDS=$(5).ends \
+	  AGREE_SPEF=$(SIGNOFF_OUT)/parasitics/$(3).spef FLOW_HOME=$(FLOW_HOME) \
+	  $(SIGNOFF_PIN) $(STA_TOOL) -no_init -no_splash -threads 1 -exit scripts/timing_agreement.tcl > $(5)_signoff.log 2>&1
+	$(PYTHON_EXE) scripts/timing_agreement.py --signoff $(SIGNOFF_OUT)/timing/$(1)/$(3)/sta.tsv --flow $(5).tsv \
+	  --side $(4) --label "$(1) $(3)" --out $(5).table --flow-paths $(5).paths --signoff-paths $(5)_signoff.paths \
+	  --flow-spef $(5).spef --signoff-spef $(SIGNOFF_OUT)/parasitics/$(3).spef
+
+endef
+
+# Hold buffers of the routed layout by the path that they sit on, at FF on sign-off's parasitics
+HOLD_CLASSES := $(BUILD)/hold/classes.tsv
+.PHONY: hold-classes
+hold-classes:
+	@mkdir -p $(dir $(HOLD_CLASSES))
+	CHECK_DEF=$(LAYOUT_DEF) CHECK_SPEF=$(call layout_spef,FF) CHECK_CORNER=FF CHECK_REPORT=$(HOLD_CLASSES) \
+	  FLOW_HOME=$(FLOW_HOME) $(SIGNOFF_PIN) $(STA_TOOL) -no_init -no_splash -threads 1 -exit scripts/hold_classes.tcl \
+	  > $(HOLD_CLASSES).log 2>&1 || { tail -n 20 $(HOLD_CLASSES).log; exit 1; }
+	@grep -h "hold buffers" $(HOLD_CLASSES).log
+	@column -t -s '	' $(HOLD_CLASSES)
