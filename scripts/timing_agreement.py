@@ -88,7 +88,14 @@ def path_points(path, side, end):
     parts = text.split(f"### {side} {end}\n", 1)
     if len(parts) < 2:
         return []
-    body = parts[1].split("### ", 1)[0].split("data arrival time", 1)[0]
+    reports = parts[1].split("\n### ", 1)[0].split("Startpoint:")[1:]
+    if not reports:
+        return []
+    # A report per path group; the worst of them is the end's slack.
+    def slack(report):
+        match = re.search(r"(-?\d+\.\d+)\s+slack", report)
+        return float(match.group(1)) if match else float("inf")
+    body = min(reports, key=slack).split("data arrival time", 1)[0]
     points = []
     for line in body.splitlines():
         match = POINT.match(line)
