@@ -10,8 +10,7 @@ proc extract_and_read {spef} {
   exec $::eco(extractor) -no_init -no_splash -threads 1 -exit \
     [file join $::eco_flow_dir eco_extract.tcl] >& [file rootname $spef]_extract.log
   file delete $def
-  # Each corner reads the file on its own, since a file read once for several corners left
-  # fast-corner hold off sign-off's in an earlier flow.
+  # Each corner of the session reads the file
   set scenes [sta::scenes]
   if {[llength $scenes] == 1} {
     read_spef $spef
