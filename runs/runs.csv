@@ -50,5 +50,5 @@ cts-5,10323f6,clock tree (trials),35.1,0,9.7,0,0,,"five offset trials at 909 ps 
 signoff-20,0976266,sign-off (whole run),35.1,0,9.7,0,0,8491,"release 2.0: fresh clone, make signoff SIGNOFF_FLAGS=--record; SIGNOFF PASS trevally_vcs_1100 (setup +35.1 SS, hold +9.7 FF) and trevally_vcs_1000 (setup +39.1) on one layout, own checks pass at both grades; views pass at both grades (5.4 ps); 24 DRC seeds clean, 216 of 228 windows drawn"
 sta-1,f781057,ECO (timing comparison),35.1,0,9.7,0,,8491,"release 2.0 layout rebuilt from f781057 (final DEF equal to signoff-20's): the ECO's own extraction read 9.5% more C than sign-off's, flow hold at FF up to +1.77 ps optimistic on sign-off's worst 100 ends; router's timer with joint input switching up to 13.4 ps slow on adder and AO32 ends in shift at SS; hold buffers by class: macro pins 2.42%, port inputs 1.72%, scan hops 1.39%, port outputs 0.36%"
 so_eco1,bae04e8,ECO (sign-off parasitics and slack),35.2,0,10.1,0,,,"ECO sessions on the open extractor's SPEF (equal to sign-off's), inputs one at a time, hold repair of misses only: sign-off hold +10.079 ps at FF in both modes, setup +35.2 func and +584.7 shift at SS; flow hold buffers 5.14% (6.00%); flow less sign-off on the worst 100 hold ends -0.06 to +0.20 ps"
-so_scan1,6d3640b,ECO (sign-off parasitics and slack),41.3,0,10.2,0,,,"scan chains in three columns a half strip: 3,617 of 10,517 hops cross leaf clusters (5,211 of 10,481), 616 hold buffers on scan hops (1,561); sign-off hold +10.224 ps at FF in both modes, setup +41.3 func and +604.8 shift at SS; flow hold buffers 4.95%"
+so_scan1,6d3640b,ECO (sign-off parasitics and slack),41.3,0,10.2,0,,8416,"scan chains in three columns a half strip: 3,617 of 10,517 hops cross leaf clusters (5,211 of 10,481), 616 hold buffers on scan hops (1,561); sign-off hold +10.224 ps at FF in both modes, setup +41.3 func and +604.8 shift at SS; flow hold buffers 4.95%"
 so_scan2,6d3640b+,ECO (sign-off parasitics and slack),30.0,0,10.2,0,,,"trial, not kept: five columns a half strip; 3,550 hops cross, 582 buffers on scan hops; sign-off hold +10.245 ps, setup +30.0 func at SS; flow hold buffers 4.85%"
