@@ -60,7 +60,7 @@ ci-equivalence: eqcheck-placed
 # or shift_fast, of the release that VIEWS_PD_DIR holds
 define pnr_views
 	@mkdir -p $(VIEWS_PD_DIR)/logs
-	FLOW_HOME=$(FLOW_HOME) PD_DIR=$(VIEWS_PD_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_EXTRA_SDC="$(VIEWS_EXTRA_SDC)" \
+	FLOW_HOME=$(FLOW_HOME) FLOW_HOOKS=$(PNR_HOOKS) PD_DIR=$(VIEWS_PD_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_EXTRA_SDC="$(VIEWS_EXTRA_SDC)" \
 	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_PART=$(1) PARASITICS_DIR=$(VIEWS_PARASITICS) \
 	  taskset -c $(PNR_CPUS) $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit -log $(VIEWS_PD_DIR)/logs/views_$(1).log flow/views.tcl \
 	  > /dev/null 2>&1 || { grep -E "Error|ERROR" $(VIEWS_PD_DIR)/logs/views_$(1).log | tail -n 20; exit 1; }
