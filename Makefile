@@ -197,7 +197,7 @@ VIEWS_WORK := $(VIEWS_PD_DIR)/views
 # Views of the layout, the same for both grades. The extracted wires are taken from the 1.1 GHz
 # grade's sign-off, and the other grade's must be the same but for the date line.
 VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/trevally_vcs,.gds .lef .v _ss.spef _ff.spef)
-VIEWS_LAYOUT_INPUTS := flow/settings.tcl flow/views.tcl $(VIEWS_PD_DIR)/$(VIEWS_DB) $(VIEWS_PD_DIR)/final.def \
+VIEWS_LAYOUT_INPUTS := flow/settings.tcl flow/views.tcl $(PNR_HOOKS) $(VIEWS_PD_DIR)/$(VIEWS_DB) $(VIEWS_PD_DIR)/final.def \
   $(VIEWS_PD_DIR)/final.v $(VIEWS_PD_DIR)/final.gds \
   $(foreach grade,$(GRADES),$(VIEWS_SIGNOFF_$(grade))/parasitics/SS.spef $(VIEWS_SIGNOFF_$(grade))/parasitics/FF.spef)
 $(VIEWS_STAMPS)/views.sha256: $(VIEWS_LAYOUT_INPUTS)
@@ -237,7 +237,7 @@ $(VIEWS_LAYOUT): private VIEWS_PARASITICS := $(VIEWS_SIGNOFF_1100)/parasitics
 VIEWS_LIBRARIES := ss ff shift_ss shift_ff
 grade_libraries = $(foreach stem,$(VIEWS_LIBRARIES),$(VIEWS_WORK)/$(1)/liberty/trevally_vcs_$(stem).lib)
 views_of_grade = $(VIEWS_DIR)/trevally_vcs_$(1).sdc $(call grade_libraries,$(1))
-VIEWS_GRADE_INPUTS := flow/settings.tcl flow/views.tcl flow/forwarded_clock.py $(CONSTRAINTS) $(VIEWS_EXTRA_SDC) \
+VIEWS_GRADE_INPUTS := flow/settings.tcl flow/views.tcl $(PNR_HOOKS) flow/forwarded_clock.py $(CONSTRAINTS) $(VIEWS_EXTRA_SDC) \
   $(VIEWS_PD_DIR)/$(VIEWS_DB) $(VIEWS_PD_DIR)/final.def
 views_grade_inputs = $(VIEWS_GRADE_INPUTS) $(VIEWS_SIGNOFF_$(1))/parasitics/SS.spef $(VIEWS_SIGNOFF_$(1))/parasitics/FF.spef \
   $(VIEWS_SIGNOFF_$(1))/timing/func/SS/effective.sdc $(VIEWS_SIGNOFF_$(1))/timing/func/FF/effective.sdc

@@ -1,6 +1,9 @@
 # Hand-off views of the routed block, one session each for the abstract and for each mode and corner
 
 source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
 set constraints_dir [file normalize [file join [file dirname [info script]] .. constraints]]
 set build_dir $::env(PD_DIR)
 set views_dir $::env(VIEWS_DIR)
@@ -168,6 +171,11 @@ if {$mode eq "func"} {
   unset ::views_without_drivers
 }
 set_propagated_clock [all_clocks]
+
+# Gate inputs timed one at a time, as sign-off times them, for every arc of the model
+if {[info commands tool_signoff_timing] ne ""} {
+  tool_signoff_timing
+}
 
 # The raw model and the measurements that complete it go to the work folder, and the
 # post-processing step writes the hand-off Liberty from both.
