@@ -16,31 +16,9 @@ rm -rf "$work"
 mkdir -p "$work/in"
 work=$(realpath "$work")
 
-lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
-libs=()
-for vt in RVT LVT SLVT; do
-  libs+=("$lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz")
-  libs+=("$lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz")
-  libs+=("$lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz")
-  libs+=("$lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz")
-  libs+=("$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
-done
-libs+=("$lib_dir/fakeregfile_64x64.lib" "$lib_dir/fakeregfile_128x64.lib")
-
-# Plain copies of the libraries, so every input lies below the work folder
-lib_list=""
-for lib in "${libs[@]}"; do
-  name=$(basename "$lib" .gz)
-  case $lib in
-    *.gz) gunzip -c "$lib" > "$work/in/$name" ;;
-    *) cp "$lib" "$work/in/$name" ;;
-  esac
-  lib_list="$lib_list'in/$name', "
-done
+source "$tools_dir/eqcheck_libs.sh"
 
 # Reference and netlist without the scan outputs, which the RTL ties low and layout stitches
-lib_args=()
-for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
 gatesyn ref --top trevally_vcs "${lib_args[@]}" --remove-port scan_out \
   --findings "$work/in/reference.findings" -o "$work/in/reference.v" "$@"
 python3 "$tools_dir/drop_output_port.py" scan_out trevally_vcs < "$netlist" > "$work/in/netlist.v"
@@ -57,7 +35,7 @@ input_paths:
   - ['in/netlist.v', 'in/reference.v.boxes']
 verilog_design1_top: 'trevally_vcs'
 verilog_design2_top: 'trevally_vcs'
-liberty_files: [${lib_list%, }]
+liberty_files: [$lib_list]
 mode: replace
 golden_x: free
 coarse_cells: true

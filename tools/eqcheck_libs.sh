@@ -1,0 +1,24 @@
+# Kit libraries for the equivalence jobs, copied into $work/in (sets lib_args and lib_list)
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+libs=()
+for vt in RVT LVT SLVT; do
+  libs+=("$lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz")
+  libs+=("$lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz")
+  libs+=("$lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz")
+  libs+=("$lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz")
+  libs+=("$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
+done
+libs+=("$lib_dir/fakeregfile_64x64.lib" "$lib_dir/fakeregfile_128x64.lib")
+
+lib_list=""
+lib_args=()
+for lib in "${libs[@]}"; do
+  name=$(basename "$lib" .gz)
+  case $lib in
+    *.gz) gunzip -c "$lib" > "$work/in/$name" ;;
+    *) cp "$lib" "$work/in/$name" ;;
+  esac
+  lib_list="$lib_list'in/$name', "
+  lib_args+=(--lib "$lib")
+done
+lib_list=${lib_list%, }
