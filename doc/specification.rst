@@ -2394,9 +2394,9 @@ The rules for every gate are these.
   No gate drives another gate or a buffer. The gate's clock is one leaf
   buffer earlier than its registers', and the enable must meet the gate's
   setup at SS against that clock, which sign-off's slack check times.
-- Enable. Every enable is a register or comes from registers through at
-  most four cells, so it arrives early in the cycle. A group's enable is
-  true in every cycle in which any of its registers would load or clear.
+- Enable. Every enable must reach its gate in time at SS, and sign-off's
+  slack check times each one. A group's enable is true in every cycle in
+  which any of its registers would load or clear.
 - Scan. SE is ``scan_mode``, so every gate is transparent in shift mode and
   the chains shift through gated registers on every edge, as today. The
   enable and its logic are on the chains like any other register.
@@ -2410,6 +2410,133 @@ The rules for every gate are these.
   phase of its clock. A clear's enable is 1 while the reset is asserted, so
   the latch and the registers are known by the end of reset, and the
   four-state test must show no control output unknown after reset.
+
+Gates as built
+^^^^^^^^^^^^^^
+
+The RTL puts 8,084 of the 10,616 registers (76.2%) behind 430 gates, three
+of which are the TX formatter's from release 2.0. Most groups are gated on
+their exact load condition, and their hold multiplexers are gone. The list
+heads, deficits and credit counts load on the grant of the same cycle, which
+comes too late for a gate. Their gates open on a superset of the load, and
+the registers keep their own enable logic and hold multiplexer, so a gate
+that opens without a load costs only power. The wrap counts
+have gates of their own, eight entries a gate, which open at a rollover and
+at a write into the group. Each count keeps its step logic, so the siblings
+of a written entry keep their counts.
+
+Depth is the number of cells between registers and the gate's enable pin.
+Several enables are deeper than four cells, and sign-off's slack check
+times every gate's enable at SS against the gate's clock. For the worst
+enable slack, see the release 2.1 record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 34 10 12
+
+   * - Group
+     - Gates x registers
+     - Enable
+     - Kind
+     - Depth
+   * - entry timestamp, length, first bit and kind
+     - 128 x 18
+     - ``head_valid`` and ``allocate_entry`` equal to the entry
+     - exact
+     - 2 to 3
+   * - ``next_entry``
+     - 128 x 7
+     - a new entry linked behind this one
+     - exact
+     - 6 to 8
+   * - wrap counts
+     - 16 x 16
+     - a rollover, or a write into the group's eight entries
+     - exact
+     - 3
+   * - list head
+     - 16 x 35
+     - block clear, rollover, an arrival, or a queued flit with an idle
+       credit
+     - superset
+     - 3 to 4
+   * - second entry
+     - 16 x 33
+     - rollover, an arrival, or the VC's successor fetch
+     - superset
+     - 3
+   * - deficit
+     - 16 x 10
+     - link reset, a candidate VC, or a positive deficit with no flit
+     - superset
+     - about 5
+   * - quantum copies
+     - 4 x 32
+     - link reset, or a weight of the gate's four VCs changed
+     - exact
+     - about 6
+   * - idle and in-flight credits
+     - 16 x 17
+     - link reset, a credit pulse, a flit with an idle credit, or an
+       armed move that names the VC
+     - superset
+     - about 5
+   * - credit manager setting copies
+     - 3 gates of 28, 32 and 32
+     - link reset, or the setting changed
+     - exact
+     - about 6
+   * - prepared move
+     - 1 x 28
+     - ``choice_valid``
+     - exact
+     - 0
+   * - reallocation snapshot
+     - 8 x 26
+     - ``start``
+     - exact
+     - 12 to 14
+   * - reallocation weighted delay
+     - 8 x 26
+     - first stage valid
+     - exact
+     - 0
+   * - reallocation groups, choice
+     - 4 x 34, 1 x 8
+     - second and third stage valid
+     - exact
+     - 0
+   * - region map
+     - 4 x 32, with the pool size (8)
+     - block reset until its acknowledge
+     - exact
+     - 2
+   * - credit-return counts
+     - 16 x 16, pool 1 x 16
+     - block clear, or a freed entry of the VC (of the pool)
+     - exact
+     - about 6
+   * - configuration settings (clk_cfg)
+     - 1 x 28
+     - configuration reset, or a write of CONTROL, EPOCH, GAIN or FLOOR
+     - exact
+     - about 4
+   * - ratios, weights, region sizes (clk_cfg)
+     - 8 x 8, 16 x 8, 16 x 8
+     - configuration reset, or a write of that byte (for a region size, a
+       RESERVE write that is not refused)
+     - exact
+     - up to about 15
+   * - TX formatter (release 2.0)
+     - 3 gates, 1,544 registers
+     - ``bypass_grant``, ``bypass_shift``, ``read_valid``
+     - exact
+     - as in release 2.0
+   * - all
+     - 430 gates, 8,084 registers
+     -
+     -
+     -
 
 Clock tree
 ^^^^^^^^^^
