@@ -707,3 +707,193 @@ what it left unplanned for the 1.0 GHz grade and the throughput figure.
        exactly but for the router's wires between the core and the die edge, a difference that the
        integration notes list with its reason
      - ``make views-check`` (``scripts/lef_shapes.py``) and its bad inputs; run views-5
+
+Release 2.1 recovers power and area on the release 2.0 die. Its plan (the
+specification's section *Release 2.1, power and area recovery*) puts most
+registers behind clock gates, which changes the clock structure, so it was
+reviewed in the same way, with the requirements and the plan only. The
+review worked through the enable timing at each gate at SS, hold and skew
+through the gates at FF and in shift mode, the scan and four-state behaviour
+of each gate, the reset of each gated group and the workload's activity. It
+found three serious faults, all in the gating: supersets that miss loads, a
+wrap count that shared the timestamp's gate, and gates that clock their
+registers late. The fix and coverage columns describe the design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 29 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 68
+     - The plan's registered supersets for the list heads, deficits and credits (a VC that is
+       eligible, gets a credit back, takes part in a move or appends, or a rollover) miss loads
+       of the RTL. VC 4 sends a one-flit message with quantum 16 and empties, so its deficit of
+       +15 must clear in the next cycle, in which it has no flit, no credit pulse, no move and no
+       append. Its gate stays shut, the deficit keeps +15 while ``deficit_positive`` (not gated)
+       falls, and with weight 255 the refill of its next message gives 270, which wraps the 9-bit
+       deficit to -242. VC 2 holds entries 10, 11 and 12 and one idle credit, so after its grant
+       it has no credit in the fetch cycle and is not eligible. Its second entry stays 11 and the
+       next grant sends entry 11 twice. The first grant after reset is a refill grant to a head
+       first flit with deficit 0, which the arbiter's ``eligible`` leaves out, so that flit
+       spends no credit. Taken from the previous cycle instead, the same terms miss a VC that is
+       refilled and granted in the cycle its flit first reaches the FIFO head.
+     - serious
+     - The superset gates (the enqueue's ``g_list`` gates for the list heads and second
+       entries, ``u_arbiter.g_deficit`` and ``u_credit_mgr.g_count``) keep each register's own
+       enable logic and hold multiplexer, so an enable wider than the load costs only power and
+       never loses a load. Every other group is gated on its exact load condition, and its hold
+       multiplexer is removed. Equivalence proves the gated netlist equal to release 2.0's RTL
+       with ``scan_mode`` and ``scan_en`` at 0. For its bad input, the deficit gate without the
+       emptied-VC term, see the release 2.1 record.
+     - ``make eqcheck-release-2.0``, equivalent on the whole design in 31.6 s in one run. Its
+       run time varies, and one attempt was stopped after 6 minutes, so it is not in CI. The
+       locked bench passes on the gated RTL at both grades (sign-off's bench check, 16 runs).
+   * - 69
+     - In the plan the 2-bit wrap count shares its entry's gate with the timestamp, length,
+       first bit and kind. At a rollover every entry's gate opens for the wrap step, and with the
+       hold multiplexers gone the other 18 bits take the FIFO head's flit. Entry 9 holds the
+       first flit of a 16-flit VC 3 message of reserve kind when ``now`` is 4095 and a pool flit
+       of VC 7 is written into entry 0. Entry 9 then reads as a one-flit continuation of pool
+       kind stamped 4095, so the message is charged nothing, its credit goes back to the pool
+       and its delay restarts. On the workload the kind of the bypassed entries still waiting to
+       be freed is overwritten in the same way.
+     - serious
+     - The wrap counts have gates of their own, 16 gates of eight entries each, which open at a
+       rollover or a write into the group. No wrap count shares a gate with a timestamp, so the
+       case does not arise in the RTL as built.
+     - ``make eqcheck-release-2.0`` (finding 68), and the locked bench, whose delay_wrap and
+       workload runs pass on the gated RTL
+   * - 70
+     - A gate hung as a leaf driver does not keep the leaf latency. By the kit's Liberty at
+       30 ps input slew, ICGx2_ASAP7_75t_R takes 73.4 ps at SS and 34.4 ps at FF into 15 fF, and
+       89.5 ps (146 ps output slew) and 41.0 ps into 20 fF, which is the load of about 24
+       register clock pins (0.448 fF each) and their wire. The BUFx8_ASAP7_75t_L leaf that it
+       replaces takes 39.4 and 43.0 ps at SS, so the 5,784 gated registers and the 1,544 TX
+       registers clock 34 to 46 ps late at SS (up to 59 ps against BUFx12f_ASAP7_75t_L). Every
+       path from a gated register to an ungated one loses that at SS. The grant loop (+31.1 ps
+       in run trial-1) runs from ``head_info`` (list-head gate) through eligibility and the
+       grant into ``credit_ready`` and the round-robin pointer, which are not gated, and the
+       ``phy_tx_flit`` outputs fall from +61.8 ps to about +16 to +28 ps against the +20 ps
+       goal. The known risk asks for an early TX clock, and this makes it late. clk_link skew at
+       SS rises from 27.3 ps (run signoff-20) to 61 to 86 ps against 80 ps, and clk_cfg
+       insertion from 357.6 ps to 392 to 417 ps against 420 ps.
+     - serious
+     - see the release 2.1 record
+     - see the release 2.1 record
+   * - 71
+     - Hold at FF and in shift mode through the gates. The RVT ICGx2 slows 2.18 times from FF
+       to SS and the LVT BUFx8 leaf 1.69 times, so gated and ungated registers cannot match at
+       both corners. Left unbalanced, gated registers are 15.6 ps late at FF. Balanced at SS,
+       they are about 12 ps early at FF. Every short path and every chain hop from the earlier
+       side to the later side loses 12 to 16 ps against release 2.0's +9.7 and +9.8 ps and the
+       flow's 10 ps margin. The plan names this same cause for the 813 scan-class buffers around
+       the TX trees, and it would now reach 69% of the register clock pins. One example is
+       ``head_flit`` into ``bypass_first``, with 89 buffers on SI and the 1,209-buffer chain on
+       D that also feeds the queue macros. Moving the queue macros' clocks cannot remove that
+       chain while ``bypass_first`` clocks late.
+     - moderate
+     - see the release 2.1 record
+     - see the release 2.1 record
+   * - 72
+     - SE tied to ``scan_mode`` also opens every gate in capture. With the hold multiplexers
+       gone, a load condition lives only at a gate's ENA pin. A stuck-at-1 on entry 5's enable
+       passes every scan pattern and in function rewrites entry 5 at every edge, where release
+       2.0 had that condition in the D cone that capture tests. For a superset gate, which keeps
+       its multiplexer, an inverted SE pin is equivalent at the ports and the prover cannot see
+       through the kit's gate. That is mutant-all-8 of the TX gate in release 2.0, and the plan
+       makes it possible at 80 more gates.
+     - moderate
+     - None. Release 2.0's gates already tie SE to ``scan_mode``. The project has no ATPG, and
+       in capture the gated registers load in every cycle, so their data paths are still
+       exercised. The enable logic is covered in function by the bench and by the equivalence
+       proof of finding 68.
+     - the locked bench and ``make eqcheck-release-2.0``. The surviving SE mutant is listed in
+       the pending list.
+   * - 73
+     - The goal of +10 ps hold in sign-off (+9.7 and +9.8 ps in release 2.0) and measure (e),
+       which sets the flow's parasitics so that its hold is never optimistic, are priced at no
+       cells or power. Run signoff-20 records that a repair on sign-off's parasitics added about
+       990 hold buffers a mode (6.04% to 6.91% of standard-cell area) for the 0.3 ps. That is up
+       to about 1,980 buffers, 161 um2 and 0.80 mW, more than the 1,300 that (d) removes.
+       Measure (c) checks its moves with the flow's timer, which reads that path 1.2 ps high
+       until (e) is in.
+     - moderate
+     - Fixed at the cause, with no margin added. The ECO sessions time on sign-off's
+       extraction, with gate inputs switching one at a time, and pad only the ends that miss.
+       The Vt recovery stage times on the same parasitics.
+     - run sta-1 on the release 2.0 layout: sign-off's hold at FF is +10.079 ps (trial so_eco1)
+       and +10.224 ps (trial so_scan1) in both modes, with hold buffers at 5.14% and 4.95% of
+       standard-cell area. Run recover-1 leaves hold unchanged.
+   * - 74
+     - The hold-buffer arithmetic leaves 403 um2 on 8,066 um2. Taking the 106 um2 out leaves
+       7,960 um2, and 403 um2 of that is 5.06%. The 1.0 ns power limit rounds 0.9 x 26.047 =
+       23.4423 mW up to 23.443 mW, so 144.837 mW is looser than 144.836 mW.
+     - minor
+     - Accepted for the hold buffers, which must come to at most 397.7 um2 on about 7,960 um2.
+       The 1.0 ns power goal stays at 144.837 mW as the sign-off configuration rounds it,
+       because run signoff-20's unrounded figures give 121.3943 + 0.9 x 26.0475 = 144.8370 mW.
+     - the record of the release 2.1 run
+   * - 75
+     - The offsets of (d) cannot pass the project's skew schedule. The fabric input cluster and
+       the FIFO macros' write clocks move early for hold, but the schedule keeps an offset only
+       when the block's worst setup at SS rises. That is ``phy_credit`` on clk_link at
+       +35.1 ps, which no clk_fab offset touches, so the trial is dropped and
+       ``make skew-schedule`` fails on an offset that the settings hold but whose trial fails.
+     - moderate
+     - Not built. No clock offset is used for hold.
+     - For the skew schedule made again on the 2.1 layout, see the release 2.1 record.
+   * - 76
+     - The chains are stitched in the placement stage, before the tree builder forms the leaf
+       clusters, so no leaf-cluster order exists to stitch by. A DLLx1 lockup latch in a chain
+       also stops the project's tracer, which follows only a scan flop's QN to its SI and
+       single-input buffers and inverters. ``make scan-shift`` then reports the chain as
+       reaching the latch rather than ``scan_in`` and fails, and the chain check of the placed
+       design follows buffers alone as well.
+     - moderate
+     - Not built as planned. The chains are stitched after the first placement, each half of a
+       chain's strip in three columns (``flow/scan_stitch.tcl``), with no lockup latches.
+     - run sta-1, trial so_scan1: the hops that cross between clusters fell from 5,211 to 3,617
+       of about 10,500, and the hold buffers on scan hops from 1,561 to 616. ``make
+       scan-shift`` passes on the gated placement (8 chains, 10,543 flops).
+   * - 77
+     - The cost model of (a) is left out of the gate counts and of (b). Groups above about 24
+       registers a gate are cloned: the reallocation state's 4 gates become about 22, the region
+       map's 1 becomes 6, and each list-head gate of about 59 registers becomes 3. That is about
+       55 gates more at 4.5 uW each. (b) counts the 15 buffers above the TX leaves (0.179 mW)
+       but not 66 more gates (0.086 mW) or its 69 new loads on the main tree's leaf nets, which
+       (a) prices at 3.236 uW each (0.223 mW). At those units (b) costs about 0.13 mW, and (a)
+       saves about 0.25 mW less.
+     - minor
+     - The power measured on the gates as built, in the release run, takes the place of the
+       estimates.
+     - see the release 2.1 record
+   * - 78
+     - The superset gates are taken to be open in every cycle because all 16 VCs are served,
+       but each gate serves one VC. On the workload every flit bypasses (only entries 0 to 2 are
+       used), so a VC has a flit in about 1 cycle of 16 and a credit pulse in about 1 of 16. A
+       corrected superset is then open about 1 cycle in 8. At the plan's unit costs, deficits
+       save about 0.16 mW, credits 0.27 mW and list heads about 1.4 mW, where the plan gives
+       -0.05, -0.11 and 0.18 mW.
+     - minor
+     - The power measured on the superset gates as built, in the release run, takes the place of
+       the estimates.
+     - see the release 2.1 record
+   * - 79
+     - Several enables break the rule of a register or at most four cells from registers. The
+       reallocation snapshot's start is a 16-bit decrement and compare of the epoch timer. The
+       RESERVE write's gate has the refusal (a 16-way select, a 9-bit subtract and add, a
+       compare). ``next_entry`` selects one of 16 tails and compares 7 bits, and the TX gates'
+       ``bypass_grant`` comes from the grant. Their timing is not at risk, because at SS an
+       enable at the gate has about 650 ps at 909 ps and 740 ps at 1.0 ns. That is the period,
+       less the uncertainty, 26.4 ps of clock OCV, a 43 ps leaf, about 65 ps of the ICGx2's
+       enable setup and 97 ps of clock to output. The rule as written is still not met.
+     - minor
+     - The rule of four cells is dropped. The enables as built and their depth are listed in
+       the specification's section *Release 2.1, power and area recovery* (*Gates as built*),
+       and each is timed at the gate at SS instead.
+     - sign-off's slack check at SS, which times every gate's enable. For its figure, see the
+       release 2.1 record.
