@@ -8,6 +8,37 @@ the CPU die carries eight of them. Each instance sits between the CPU fabric
 are specified in *Trevally-VCS interface*. These notes list what the chip has
 to provide and what it receives.
 
+Release 2.1
+-----------
+
+Release 2.1 is the release 2.0 die with less power and fewer cells. Most of
+its registers now sit behind clock gates inside the block, and its layout
+was built again. Software sees the same block: ID reads 0x5456_0200 as in
+release 2.0, and the register map, the function and the cycle latencies are
+unchanged. The outline, the signal pins and their order, the macro places,
+the supply pins and the LEF abstract are release 2.0's as well, so release
+2.1 takes release 2.0's place in the floorplan and in the chip's routes
+without a change.
+
+What differs for the chip team is the GDS, the netlist, the parasitics and
+the Liberty timing. They are hand-off views rebuilt from the 2.1 layout,
+and they replace release 2.0's as a set. Because ID does not tell the two
+releases apart, the release table in *Trevally-VCS releases* names the
+commit and the run that built each.
+
+The clock gates lie between the clock pins and the registers, and they are
+held open in scan mode. They change no port timing beyond what the views
+give. The latencies from the clock pins are these:
+
+==============================  ==============================
+clock                           release 2.1, SS and FF
+==============================  ==============================
+clk_link registers, median      see the release 2.1 record
+clk_fab registers, median       see the release 2.1 record
+clk_cfg registers, median       see the release 2.1 record
+clk_cfg_out at its pin          see the release 2.1 record
+==============================  ==============================
+
 Release 2.0
 -----------
 
