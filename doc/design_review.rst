@@ -895,5 +895,5 @@ registers late. The fix and coverage columns describe the design as built.
      - The rule of four cells is dropped. The enables as built and their depth are listed in
        the specification's section *Release 2.1, power and area recovery* (*Gates as built*),
        and each is timed at the gate at SS instead.
-     - sign-off's slack check at SS, which times every gate's enable. For its figure, see the
-       release 2.1 record.
+     - sign-off's slack check at SS, which times every gate's enable. For its figure,
+       see the release 2.1 record.
