@@ -309,34 +309,33 @@ if {$pass eq "search"} {
 
 # Verify and check
 # Swaps that break the rule in this mode are undone, and the rest are timed again until none does.
-if {$pass ne "search"} {
-  set undone 0
-  while 1 {
-    set broken {}
-    foreach name [lsort [dict keys $swaps]] {
-      lassign [dict get $swaps $name] original changed
-      if {$original ne $changed && ![holds_rule $name]} {
-        lappend broken $name
-      }
+# The search ends the same way, since a later swap can slow a path through an earlier one.
+set undone 0
+while 1 {
+  set broken {}
+  foreach name [lsort [dict keys $swaps]] {
+    lassign [dict get $swaps $name] original changed
+    if {$original ne $changed && ![holds_rule $name]} {
+      lappend broken $name
     }
-    if {[llength $broken] == 0 && ![design_holds_rule]} {
-      error [format "recover: the design's worst slack breaks the rule (setup %.1f ps, hold %.1f ps) where no swapped cell does" \
-        [worst_slack -max] [worst_slack -min]]
-    }
-    if {[llength $broken] == 0} {
-      break
-    }
-    if {$pass eq "check"} {
-      error "recover: [llength $broken] swapped cells break the rule, first [lindex $broken 0]"
-    }
-    foreach name $broken {
-      swap_master $name [lindex [dict get $swaps $name] 0]
-      dict set swaps $name [list [lindex [dict get $swaps $name] 0] [lindex [dict get $swaps $name] 0]]
-    }
-    incr undone [llength $broken]
   }
-  say "$undone swaps undone"
+  if {[llength $broken] == 0 && ![design_holds_rule]} {
+    error [format "recover: the design's worst slack breaks the rule (setup %.1f ps, hold %.1f ps) where no swapped cell does" \
+      [worst_slack -max] [worst_slack -min]]
+  }
+  if {[llength $broken] == 0} {
+    break
+  }
+  if {$pass eq "check"} {
+    error "recover: [llength $broken] swapped cells break the rule, first [lindex $broken 0]"
+  }
+  foreach name $broken {
+    swap_master $name [lindex [dict get $swaps $name] 0]
+    dict set swaps $name [list [lindex [dict get $swaps $name] 0] [lindex [dict get $swaps $name] 0]]
+  }
+  incr undone [llength $broken]
 }
+say "$undone swaps undone"
 
 # Swaps kept, the database and the layout files
 set channel [open $swap_file w]
