@@ -25,3 +25,9 @@ proc tool_signoff_timing {} {
 proc tool_eco_hold_options {} {
   return {-hold_missed_only}
 }
+
+# Hold repair in the clock tree and global route stages: only ends under the margin are padded,
+# as in the ECO sessions
+proc tool_hold_repair_options {} {
+  return {-hold_missed_only}
+}
