@@ -415,12 +415,17 @@ set case_ports [get_ports $cts(case_ports)]
 unset_case_analysis $case_ports
 repair_design -slew_margin $cts(case_slew_margin) -max_utilization $cts(max_utilization)
 set_case_analysis 0 $case_ports
+# Hold repair pads only ends under the margin where the router can be told so
+set hold_options {}
+if {[info procs ::tool_hold_repair_options] ne ""} {
+  set hold_options [::tool_hold_repair_options]
+}
 repair_timing -setup -setup_margin $cts(setup_margin) -max_utilization $cts(max_utilization)
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1
 }
-repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $cts(max_utilization)
+repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $cts(max_utilization) {*}$hold_options
 set hold_area 0.0
 set hold_count 0
 foreach inst [$block getInsts] {
@@ -431,7 +436,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[buffer_bare_ports $cts(port_buffer)] > 0} {
-  repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $cts(max_utilization)
+  repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $cts(max_utilization) {*}$hold_options
 }
 detailed_placement
 check_placement -verbose

@@ -34,7 +34,12 @@ global_route -start_incremental
 repair_design -max_utilization $cts(max_utilization)
 repair_timing -setup -setup_margin $cts(setup_margin) -max_utilization $cts(max_utilization) \
   {*}$tool_options
-repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $cts(max_utilization)
+# Hold repair pads only ends under the margin where the router can be told so
+set hold_options {}
+if {[info procs ::tool_hold_repair_options] ne ""} {
+  set hold_options [::tool_hold_repair_options]
+}
+repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $cts(max_utilization) {*}$hold_options
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file [file join $report_dir route_congestion.rpt]
