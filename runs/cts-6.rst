@@ -81,7 +81,7 @@ clk_cfg insertion SS        357.6                 354.8                 377.1
 setup SS func / shift       +35.1 / +584.8        +24.4 / +614.2        -6.1 / +625.2
 hold FF func / shift        +9.7 / +9.8           +11.7 / +11.7         +11.8 / +8.8
 worst gate enable, SS       (TX gates only)       +70.1 (TX), +219.6    +90.0 (TX), +120.6
-clock pin slew at TT        (limit 60)            59.6                  see below
+clock pin slew at TT        (limit 60)            59.6                  87.0, 1,065 pins over
 hold buffers, flow census   6.00%                 8.34%                 11.12%
 standard cells at groute    60,419 placed         53,454                54,350
 ==========================  ====================  ====================  ====================
@@ -93,7 +93,9 @@ the ECO stage, against the 5.0% goal. The clock pin slew of 59.6 ps at TT
 clk_link skew misses the 80 ps target by 2.3 ps at SS, setup misses by 6.1 ps on
 ``phy_credit[10]`` (the port budget counts from the mean arrival, which the gated registers
 moved 29 ps later), shift hold at FF is 8.8 ps, and the hold buffers, 11.12%, are over the 10%
-limit. The late gates are the credit manager's and credit return's count gates (+47 to +59 ps),
+limit. Sign-off's clocks check fails on clock pin slew at TT: 1,065 pins over 60 ps, worst
+87.0 ps at ``u_enqueue.occupied[12]``, behind the smallest tree buffer (BUFx4) that the stage puts
+under a gate of more than 24 registers. The late gates are the credit manager's and credit return's count gates (+47 to +59 ps),
 under a tree branch whose copies loaded the root buffer to 16 loads.
 
 Shift mode
@@ -119,8 +121,7 @@ file makes the shift sessions correct under it too.
 Not checked
 -----------
 
-- The clocks check on cts-6c had not ended when this was written. The other sign-off checks and
-  the 1.0 GHz grade were not run on either layout.
+- The other sign-off checks and the 1.0 GHz grade were not run on either layout.
 - The hold-buffer share rests on the ECO stage as it is on this branch. Its shift-mode session
   added 1,064 buffers on cts-6c for 83 ends, and the ECO changes for hold are not merged here.
 - Placement that keeps each gate's registers together (which would let a gate drive one leaf

@@ -54,4 +54,4 @@ so_eco1,bae04e8,ECO (sign-off parasitics and slack),35.2,0,10.1,0,,,"ECO session
 so_scan1,6d3640b,ECO (sign-off parasitics and slack),41.3,0,10.2,0,,8416,"scan chains in three columns a half strip: 3,617 of 10,517 hops cross leaf clusters (5,211 of 10,481), 616 hold buffers on scan hops (1,561); sign-off hold +10.224 ps at FF in both modes, setup +41.3 func and +604.8 shift at SS; flow hold buffers 4.95%"
 so_scan2,6d3640b+,ECO (sign-off parasitics and slack),30.0,0,10.2,0,,,"trial, not kept: five columns a half strip; 3,550 hops cross, 582 buffers on scan hops; sign-off hold +10.245 ps, setup +30.0 func at SS; flow hold buffers 4.85%"
 cts-6b,823f777,route (sign-off slack and clocks),24.4,0,11.7,0,0,,"trees through the 272 per-entry clock gates of RTL 566394d, each gate in place of a leaf buffer, overloaded tree buffers split; sign-off clk_link skew 51.4/36.4 ps SS/FF, fab 19.1, cfg 2.6, insertion 251.2 and 354.8 ps; worst gate enable +219.6 ps at SS; hold buffers 8.34% after the ECO stage; gates beside the nearest leaf of a tree over the free registers gave 428 ps at the tree stage"
-cts-6c,a0598d9,route (sign-off slack and clocks),-6.1,-6.1,8.8,0,0,,"trees through all release 2.1 gates of RTL 5778228 (430 gates, 8,084 of 10,616 registers); sign-off clk_link skew 82.3/63.6 ps SS/FF over the 80 ps target, fab 17.7, cfg 26.8, insertion 305.1 and 377.1 ps; setup -6.1 ps at phy_credit[10], shift hold +8.8 ps; hold buffers 11.12%; misses listed in cts-6"
+cts-6c,a0598d9,route (sign-off slack and clocks),-6.1,-6.1,8.8,0,0,,"trees through all release 2.1 gates of RTL 5778228 (430 gates, 8,084 of 10,616 registers); sign-off clk_link skew 82.3/63.6 ps SS/FF over the 80 ps target, fab 17.7, cfg 26.8, insertion 305.1 and 377.1 ps; setup -6.1 ps at phy_credit[10], shift hold +8.8 ps; clocks check fails on slew at TT (1,065 pins over 60 ps, 87.0); hold buffers 11.12%; misses listed in cts-6"
