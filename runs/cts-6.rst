@@ -95,8 +95,9 @@ clk_link skew misses the 80 ps target by 2.3 ps at SS, setup misses by 6.1 ps on
 moved 29 ps later), shift hold at FF is 8.8 ps, and the hold buffers, 11.12%, are over the 10%
 limit. Sign-off's clocks check fails on clock pin slew at TT: 1,065 pins over 60 ps, worst
 87.0 ps at ``u_enqueue.occupied[12]``, behind the smallest tree buffer (BUFx4) that the stage puts
-under a gate of more than 24 registers. The late gates are the credit manager's and credit return's count gates (+47 to +59 ps),
-under a tree branch whose copies loaded the root buffer to 16 loads.
+under a gate of more than 24 registers (35 registers on that net). The late gates are the credit
+manager's and credit return's count gates (+47 to +59 ps at the tree stage), under a tree branch
+whose copies loaded the root buffer to 16 loads.
 
 Shift mode
 ----------
