@@ -3,14 +3,16 @@ BUILD ?= build
 PD_DIR ?= $(BUILD)/pd
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
-# The head is release 2.0, the 1.1 GHz speed grade (clk_link at 909 ps). The same die is signed off
-# for the 1.0 GHz grade by signoff/trevally_vcs_1000.toml, whose design file make writes.
+# The head is release 2.1, the release 2.0 die (the 1.1 GHz speed grade, clk_link at 909 ps) with
+# its power and cells recovered. The same die is signed off for the 1.0 GHz grade by
+# signoff/trevally_vcs_1000.toml, whose design file make writes. Release 2.0 builds from 0976266.
+BASE_RELEASE := 2.1
 SIGNOFF_CONFIG := signoff/trevally_vcs_1100.toml
 SIGNOFF_NAME := trevally_vcs_1100
 SIGNOFF_1000_CONFIG := signoff/trevally_vcs_1000.toml
 SIGNOFF_1000_NAME := trevally_vcs_1000
 GRADE_1000_DESIGN := $(BUILD)/grade_1000/design.json
-# A metal-only revision of release 2.0 (2.x) gives its patches, change and release in eco/revision.mk;
+# A metal-only revision of the base release gives its patches, change and release in eco/revision.mk;
 # the head has none. The ECO's folders:
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -168,12 +170,12 @@ check-pins-bad: $(PD_DIR)/placed.def
 
 # Hand-off views for chip integration, from the routed layout and the sign-off's extracted wires.
 # Those must be of this layout, so each sign-off's own copy of the DEF is compared first.
-# RELEASE=2.0 (the default) gives the views of the base layout; a metal-only revision's own release
+# RELEASE=$(BASE_RELEASE) (the default) gives the views of the base layout; a metal-only revision's own release
 # gives those of its layout, from the sign-off runs that eco/revision.mk names for each grade
 # (ECO_SIGNOFF_NAME and ECO_SIGNOFF_1000_NAME). Releases 1.0 and 1.1 are built from commit 4e0c029,
-# release 1.2 and 1.3 from commit f37d8e8.
-RELEASE ?= 2.0
-ifeq ($(RELEASE),2.0)
+# release 1.2 and 1.3 from commit f37d8e8, release 2.0 from commit 0976266.
+RELEASE ?= $(BASE_RELEASE)
+ifeq ($(RELEASE),$(BASE_RELEASE))
 VIEWS_PD_DIR := $(PD_DIR)
 VIEWS_DB := 6_recover.odb
 VIEWS_STAMPS := $(STAMPS)
@@ -186,7 +188,7 @@ VIEWS_STAMPS := $(ECO_STAMPS)
 VIEWS_SIGNOFF_1100 := $(BUILD)/signoff/$(ECO_SIGNOFF_NAME)
 VIEWS_SIGNOFF_1000 := $(BUILD)/signoff/$(ECO_SIGNOFF_1000_NAME)
 else
-$(error RELEASE is 2.0 or a metal-only revision's release in this checkout)
+$(error RELEASE is $(BASE_RELEASE) or a metal-only revision's release in this checkout)
 endif
 VIEWS_EXTRA_SDC :=
 VIEWS_DIR := $(BUILD)/views/$(RELEASE)
@@ -425,12 +427,12 @@ image-final: $(PD_DIR)/final.png
 # The spare cells of the newest release's routed layout (the base, or its metal-only revision): their
 # map for the next metal-only change, with the spares used so far, and the README's picture with the
 # groups and the used spares marked, both committed. A revision's map keeps the releases of the
-# spares used before; the base's starts with none used, since release 2.0 is a new die.
+# spares used before; the base's starts with none used, since the base release is a new layout.
 NEWEST_DEF := $(if $(ECO_RELEASE),$(ECO_PD_DIR),$(PD_DIR))/final.def
 .PHONY: spare-map
 spare-map: $(NEWEST_DEF) scripts/spare_map.py scripts/spare_layout.py scripts/spare_use.py
 	python3 scripts/spare_map.py --def $(NEWEST_DEF) --settings flow/settings.tcl \
-	  $(addprefix --lef ,$(SPARE_LEFS)) --release $(or $(ECO_RELEASE),2.0) \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --release $(or $(ECO_RELEASE),$(BASE_RELEASE)) \
 	  $(if $(ECO_RELEASE),--previous $(SPARE_MAP)) --out $(SPARE_MAP)
 
 doc-picture: $(NEWEST_DEF) scripts/spare_picture.py

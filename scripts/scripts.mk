@@ -54,7 +54,7 @@ scan-shift-bad:
 	  $(DV_DIR)/scan_bad/netlist.v $(DV_DIR)/scan_bad,$(DV_DIR)/scan_bad/check.log,FAIL,scan shift passed a flop without clock)
 
 # Revision cells: every bit's net is live, and moving bit 0 to its other tie cell, as a metal-only
-# ECO would, changes the ID register's revision (0x00 to 0x01 from release 2.0; 0x02 to 0x03 in
+# ECO would, changes the ID register's revision (0x00 to 0x01 from releases 2.0 and 2.1; 0x02 to 0x03 in
 # release 1.2, 0x03 to 0x02 in release 1.3). Every part runs even when an earlier one fails.
 REVISION_NETLIST ?= $(PD_DIR)/final.v
 REVISION_DIR ?= $(DV_DIR)/revision
@@ -158,7 +158,7 @@ define spare_distances
 endef
 
 # The used spares must be those that the map lists up to the layout's release.
-SPARE_RELEASE ?= 2.0
+SPARE_RELEASE ?= $(BASE_RELEASE)
 spare-check:
 	$(call spare_check,$(LAYOUT_DEF)) --map $(SPARE_MAP) --release $(SPARE_RELEASE)
 
