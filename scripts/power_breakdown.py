@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Standard-cell power of sign-off's workload run, by unit and by kind of cell, with a clock-gating estimate."""
+"""Standard-cell power of sign-off's workload run, by unit and by kind of cell, with the clock gates' share and activity."""
 
 import argparse
 import json
@@ -14,6 +14,8 @@ FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power
            "sequential_power_mw", "combinational_power_mw", "macro_power_mw"]
 VTS = ["R", "L", "SL"]
 HOLD_PATHS = 15
+# A register's clock pin and its gate's GCLK carry the same edges through the buffers between them.
+CLOCK_AGREEMENT = 0.01
 # Sums of the table and sign-off's figures differ by rounding only.
 AGREEMENT_MW = 0.01
 
@@ -328,6 +330,39 @@ def clock_source(name, instances, drivers, groups, ports):
     return name
 
 
+def trace_clock(net, instances, drivers, ports, masters):
+    """The gate nearest a clock pin, the buffers and inverters between them, and the clock's root.
+
+    The walk goes back through buffers, inverters and gates (from GCLK to CLK) and ends at a port
+    or at the first other cell (a clock select or a divider), which is the root."""
+    gate = None
+    between = []
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        if is_port(net, ports):
+            return gate, between, net
+        driver = drivers.get(net)
+        if driver is None:
+            return gate, between, None
+        name = driver[0]
+        master = instances[name][0]
+        if master.startswith("ICG"):
+            gate = gate or name
+            net = pin_net(instances[name], "CLK")
+        elif is_buffer(masters, master):
+            if gate is None:
+                between.append(name)
+            net = input_nets(instances[name])[0]
+        else:
+            return gate, between, name
+    raise Fault(f"the clock net {net} lies on a loop")
+
+
+def gate_group(gate):
+    return re.sub(r"\[\d+\]", "[*]", re.sub(r"\.u_cell$", "", gate))
+
+
 def fit_line(points):
     """Least squares of y on x: (intercept, slope)."""
     count = len(points)
@@ -496,6 +531,44 @@ def breakdown(grade, folder, instances, drivers, loads, ports, masters):
             if key not in activity:
                 raise Fault(f"{grade}: no activity for {key}")
             rate[name] = activity[key] / cycles
+
+    # Registers behind clock gates, and the edges that reach them per 1000 clk_link cycles
+    def edges(pin):
+        if pin not in activity:
+            raise Fault(f"{grade}: no activity for {pin}, so its clock edges are unknown")
+        return activity[pin] / 2.0 * link_period * 1000.0
+
+    gate_of = {}
+    behind = defaultdict(list)
+    gate_buffers = set()
+    for name in rate:
+        net = pin_net(instances[name], "CLK")
+        gate, between, root = trace_clock(net, instances, drivers, ports, masters) if net else (None, [], None)
+        if root is None:
+            raise Fault(f"{grade}: the clock of register {name} can't be traced to a port or a clock source")
+        gate_of[name] = gate
+        if gate:
+            behind[gate].append(name)
+            gate_buffers.update(between)
+    gates = sorted(name for name in cells if instances[name][0].startswith("ICG"))
+    for gate in gates:
+        if kind[gate] != "clock gates":
+            raise Fault(f"{grade}: the gate {gate} is not in sign-off's clock group")
+    gating = {}
+    for gate in gates:
+        opened, source = edges(f"{gate}.GCLK"), edges(f"{gate}.CLK")
+        if source <= 0:
+            raise Fault(f"{grade}: the clock of gate {gate} does not toggle on the workload")
+        for name in behind[gate]:
+            # An annotation that names the wrong pins shows up here first.
+            if abs(edges(f"{name}.CLK") - opened) > CLOCK_AGREEMENT * max(opened, 1.0):
+                raise Fault(f"{grade}: {name} sees {edges(name + '.CLK'):.1f} clock edges per 1000 cycles, "
+                            f"its gate {gate} passes {opened:.1f}")
+        gating[gate] = {"edges": opened, "source": source, "open": opened / source, "registers": behind[gate], "power": table[gate][1:]}
+    ungated_edges = [edges(f"{name}.CLK") for name in rate if not gate_of[name]]
+    gated_edges = [edges(f"{name}.CLK") for name in rate if gate_of[name]]
+    planned_gated = sorted({label for label, pattern, _, _ in GATED_GROUPS for name in rate
+                            if gate_of[name] and re.match(pattern, name)})
     fits = {}
     for master in sorted({instances[name][0] for name in rate}):
         points = [(rate[name], table[name][1]) for name in rate if instances[name][0] == master]
@@ -521,13 +594,12 @@ def breakdown(grade, folder, instances, drivers, loads, ports, masters):
     # leaves, which is charged at its power per leaf buffer today.
     upper = sum(table[name][4] for name in cells if kind[name] == "clock-tree buffers") - leaf_power
     upper_share = upper / leaf_cells
-    gates = [name for name in cells if kind[name] == "clock gates"]
     gate_cost = sum(table[name][1] for name in gates) / len(gates) if gates else 0.0
 
-    # Gating estimate per planned group
+    # Gating estimate per planned group, for a layout that gates none of them yet
     estimates = []
     claimed = set()
-    for label, pattern, scope, enable in GATED_GROUPS:
+    for label, pattern, scope, enable in [] if planned_gated else GATED_GROUPS:
         members = defaultdict(list)
         for name in rate:
             match = re.match(pattern, name)
@@ -567,9 +639,13 @@ def breakdown(grade, folder, instances, drivers, loads, ports, masters):
         if flop not in domain:
             net = pin_net(instances[flop], "CLK")
             driver = drivers.get(net, (net,))[0] if net else None
-            source = "none" if driver is None else driver if driver in ports else \
-                clock_source(driver, instances, drivers, groups, ports) if groups.get(driver) == "clock" else "none"
-            domain[flop] = {"u_clock_div": "clk_cfg", "u_tx_format": "clk_link"}.get(source, source)
+            source = "none"
+            if driver in ports:
+                source = driver
+            elif groups.get(driver) == "clock":
+                _, _, root = trace_clock(net, instances, drivers, ports, masters)
+                source = "none" if root is None else root if is_port(root, ports) else unit_of(root) or root
+            domain[flop] = {"u_clock_div": "clk_cfg"}.get(source, source)
         return domain[flop]
 
     def passes(name, logic):
@@ -700,6 +776,17 @@ def breakdown(grade, folder, instances, drivers, loads, ports, masters):
         hold_paths[path][1] += masters[instances[name][0]][2]
     cell_area = sum(masters[instances[name][0]][2] for name in cells)
 
+    def clock_classes():
+        members = {
+            "clock gates": gates,
+            "clock-tree buffers behind gates": [name for name in gate_buffers if kind[name] == "clock-tree buffers"],
+            "registers behind gates": [name for name in rate if gate_of[name]],
+            "other clock-tree buffers": [name for name in cells if kind[name] == "clock-tree buffers" and name not in gate_buffers],
+            "registers not behind a gate": [name for name in rate if not gate_of[name]],
+        }
+        return {label: (len(names), *[sum(table[name][index] for name in names) for index in range(1, 5)])
+                for label, names in members.items()}
+
     named_enable = sum(1 for name in rate if re.search(r"\$_(S?DFFC?E|DFFSRE|ALDFFE)_", name))
     rule_enable = sum(1 for name in rate if kind[name] == "registers with a load enable")
     both = sum(1 for name in rate if kind[name] == "registers with a load enable" and re.search(r"\$_(S?DFFC?E|DFFSRE|ALDFFE)_", name))
@@ -711,6 +798,9 @@ def breakdown(grade, folder, instances, drivers, loads, ports, masters):
         "enable_check": (named_enable, rule_enable, both),
         "period_ps": link_period * 1e12, "hold_classes": dict(hold_classes), "cell_area": cell_area,
         "hold_paths": dict(hold_paths),
+        "gating": gating, "gate_of": gate_of, "planned_gated": planned_gated,
+        "gated_edges": gated_edges, "ungated_edges": ungated_edges,
+        "clock_classes": clock_classes(),
     }
 
 
@@ -720,6 +810,70 @@ def list_table(header, rows, widths):
         lines.append(f"   * - {row[0]}")
         lines.extend(f"     - {cell}" for cell in row[1:])
     lines.append("")
+    return lines
+
+
+def gating_section(results):
+    first = results[0]
+    gate_of = first["gate_of"]
+    registers = len(gate_of)
+    gated = sum(1 for gate in gate_of.values() if gate)
+    lines = ["Clock gating", "------------", "",
+             "A register is gated when its clock pin is reached from a gate's GCLK through clock buffers and",
+             "inverters only, as the routed netlist connects them. The gates are the ICG cells of the layout.",
+             f"Of the layout's {registers:,} registers (spares left out), {gated:,} ({100.0 * gated / registers:.2f}%)",
+             f"sit behind {len(first['gating'])} gates.", ""]
+    units = defaultdict(lambda: [0, 0, set()])
+    for name, gate in gate_of.items():
+        row = units[unit_of(name) or "top level"]
+        row[0] += 1
+        if gate:
+            row[1] += 1
+            row[2].add(gate)
+    rows = [[unit, f"{count:,}", f"{count_gated:,}", f"{100.0 * count_gated / count:.1f}%", f"{len(unit_gates)}"]
+            for unit, (count, count_gated, unit_gates) in sorted(units.items(), key=lambda item: -item[1][0])]
+    rows.append(["all units", f"{registers:,}", f"{gated:,}", f"{100.0 * gated / registers:.1f}%", f"{len(first['gating'])}"])
+    lines += list_table(["Unit", "Registers", "Behind a gate", "Share", "Gates"], rows, [34, 14, 14, 14, 14])
+    if not first["gating"]:
+        return lines
+
+    lines += ["The activity of a gate is the number of rising edges on its GCLK per 1000 clk_link cycles of",
+              "the workload, from sign-off's activity annotation, and its open share is that number over the",
+              "edges on its CLK. A clk_cfg gate sees at most the divided clock's edges. Every gated register's",
+              "clock pin is checked to carry the edges of its gate's GCLK. Gates are grouped by their instance",
+              "name with the indices left out, and the mean and the maximum are taken over the gates of a group.", ""]
+    for result in results:
+        groups = defaultdict(list)
+        for gate, figures in result["gating"].items():
+            groups[gate_group(gate)].append(figures)
+        rows = []
+        for group, members in sorted(groups.items(), key=lambda item: -sum(len(f["registers"]) for f in item[1])) + \
+                [("all gates", list(result["gating"].values()))]:
+            count = sum(len(f["registers"]) for f in members)
+            rows.append([group, f"{len(members)}", f"{count:,}",
+                         f"{sum(f['edges'] for f in members) / len(members):.1f}", f"{max(f['edges'] for f in members):.1f}",
+                         f"{sum(f['open'] for f in members) / len(members):.3f}",
+                         f"{mw(sum(f['power'][3] for f in members)):.4f}"])
+        gated_edges, ungated_edges = result["gated_edges"], result["ungated_edges"]
+        delivered = sum(gated_edges) + sum(ungated_edges)
+        full = sum(result["gating"][gate]["source"] for gate in result["gate_of"].values() if gate) \
+            + sum(ungated_edges)
+        lines += [f"At {result['period_ps']:.0f} ps ({result['grade']}), a gated register sees "
+                  f"{sum(gated_edges) / max(len(gated_edges), 1):.1f} clock edges per 1000 clk_link cycles on average and "
+                  f"an ungated one {sum(ungated_edges) / max(len(ungated_edges), 1):.1f}. All register clock pins together "
+                  f"receive {100.0 * delivered / full:.1f}% of the edges that they would receive without the gates.", ""]
+        lines += list_table(["Gate group", "Gates", "Registers", "Mean edges", "Max edges", "Mean open share", "Gates mW"],
+                            rows, [40, 8, 10, 10, 10, 10, 10])
+
+    lines += ["The power of the gates, of the registers behind them and of the clock-tree buffers between a",
+              "gate and its registers, against the registers and clock-tree buffers that no gate serves:", ""]
+    for result in results:
+        rows = [[label, f"{count:,}", f"{mw(internal):.3f}", f"{mw(switching):.3f}", f"{mw(leakage):.4f}", f"{mw(total):.3f}",
+                 f"{total / count * 1e6:.3f}" if count else ""]
+                for label, (count, internal, switching, leakage, total) in result["clock_classes"].items()]
+        lines += [f"At {result['period_ps']:.0f} ps ({result['grade']}), in mW and uW per cell:", ""]
+        lines += list_table(["Class", "Cells", "Internal", "Switching", "Leakage", "Total", "uW per cell"],
+                            rows, [34, 10, 10, 10, 10, 10, 10])
     return lines
 
 
@@ -818,6 +972,15 @@ def document(run, results):
     rows = [[label, start, end, f"{count:,}", f"{area:.1f}"] for (label, start, end), (count, area) in paths]
     lines += list_table(["Class", "From", "To", "Buffers", "um2"], rows, [22, 28, 30, 10, 10])
 
+    lines += gating_section(results)
+
+    if not all(result["estimates"] for result in results):
+        planned = sorted({label for result in results for label in result["planned_gated"]})
+        lines += ["Clock gating estimate", "---------------------", "",
+                  "No estimate is made, because registers of the planned groups already sit behind gates in",
+                  f"this layout ({', '.join(planned)}). The measured figures are those of the section above.", ""]
+        return "\n".join(lines)
+
     lines += ["Clock gating estimate", "---------------------", "",
               "A register's clock-pin power is the intercept of a straight line fitted to its internal power",
               "against its QN transitions per clk_link cycle, over every register of the most common master.",
@@ -887,8 +1050,10 @@ def main():
         return 1
     Path(arguments.out).write_text(text)
     for result in results:
+        gated = sum(1 for gate in result["gate_of"].values() if gate)
         print(f"power: {result['grade']} standard cells {mw(result['standard']):.3f} mW, macros "
-              f"{result['figures']['macro_power_mw']:.3f} mW, hold buffers {result['hold']}")
+              f"{result['figures']['macro_power_mw']:.3f} mW, hold buffers {result['hold']}, gated registers "
+              f"{gated:,} of {len(result['gate_of']):,} behind {len(result['gating'])} gates")
     print("POWER PASS")
     return 0
 

@@ -247,24 +247,30 @@ signoff-own-bad:
 	if [ -n "$$failed" ]; then echo "signoff-own-bad: not seen to fail:$$failed"; exit 1; fi; \
 	echo "signoff-own-bad: every check failed on its bad input"
 
-# Power of both grades' workload runs by kind of cell and by unit, with the clock gating estimate,
-# written to a document. POWER_RUN names the sign-off run in it.
+# Power of the grades' workload runs by kind of cell and by unit, with the gated registers and their
+# clock activity, or the clock gating estimate for a layout that gates none of the planned groups,
+# written to a document. POWER_RUN names the sign-off run in it. POWER_GRADES can name fewer grades
+# while a grade has no sign-off run yet.
 POWER_NETLIST ?= $(PD_DIR)/final.v
 POWER_DOC ?= doc/power_breakdown.rst
+POWER_GRADES ?= $(GRADES)
 power_breakdown = python3 scripts/power_breakdown.py --run $(1) --netlist $(POWER_NETLIST) $(addprefix --lef ,$(SPARE_LEFS)) \
   $(addprefix --grade ,$(2)) --out $(3)
 
 .PHONY: power-breakdown power-breakdown-bad
 power-breakdown:
 	@test -n "$(POWER_RUN)" || { echo "power-breakdown: name the sign-off run, POWER_RUN=NAME"; exit 1; }
-	$(call power_breakdown,$(POWER_RUN),$(foreach grade,$(GRADES),trevally_vcs_$(grade)=$(GRADE_SIGNOFF_$(grade))),$(POWER_DOC))
+	$(call power_breakdown,$(POWER_RUN),$(foreach grade,$(POWER_GRADES),trevally_vcs_$(grade)=$(GRADE_SIGNOFF_$(grade))),$(POWER_DOC))
 
-# A power table cut off inside a row must stop the breakdown on that row.
+# A power table cut off inside a row must stop the breakdown on that row, and a gate whose GCLK has
+# no activity must stop it too, rather than count as a gate that never opens.
 POWER_BAD_DIR := $(DV_DIR)/power_bad
 power-breakdown-bad:
 	@mkdir -p $(POWER_BAD_DIR)
 	python3 tests/cases/truncate_power_table.py $(GRADE_SIGNOFF_1100) $(POWER_BAD_DIR)/trevally_vcs_1100
 	$(call must_fail,$(call power_breakdown,bad,trevally_vcs_1100=$(POWER_BAD_DIR)/trevally_vcs_1100,$(POWER_BAD_DIR)/power_breakdown.rst),$(POWER_BAD_DIR)/check.log,instances.tsv line [0-9]+: 3 columns,power_breakdown.py read a truncated power table)
+	python3 tests/cases/drop_gate_activity.py $(GRADE_SIGNOFF_1100) $(POWER_BAD_DIR)/gate_activity
+	$(call must_fail,$(call power_breakdown,bad,trevally_vcs_1100=$(POWER_BAD_DIR)/gate_activity,$(POWER_BAD_DIR)/gate_activity.rst),$(POWER_BAD_DIR)/gate_activity.log,no activity for \S+\.GCLK,power_breakdown.py read a gate without GCLK activity as a closed gate)
 
 # The flow's timing against sign-off's on sign-off's worst 100 ends of each mode: hold at FF, setup
 # at SS. The flow's side extracts and times the ECO database as the ECO sessions do; the paths of
