@@ -127,6 +127,19 @@ detailed_placement
 puts "cts: divider [join [lmap inst [concat [list $select] $near_cells] {$inst getName}] {, }] at x $channel_x um, y $middle_y um"
 puts "cts: other loads of the divider register, behind a buffer: [llength $far_loads]"
 
+# The divider in the fastest flavour
+# clk_cfg's insertion delay counts from the clk_link port through the divider register, its
+# inverter and the select cell, so those take the SLVT flavour of their cells.
+foreach inst [concat [list $select] $divider_cells] {
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_SL fast
+  if {$fast ne $master} {
+    unset_dont_touch [get_cells [$inst getName]]
+    replace_cell [get_cells [$inst getName]] $fast
+  }
+}
+puts "cts: divider cells [join [lmap inst [concat [list $select] $divider_cells] {[$inst getMaster] getName}] {, }]"
+
 # Divider off the clk_link tree
 # The divider register and the select cell come off the clock net while the tree is built and go
 # back on the port's own net afterwards, ahead of every tree buffer. They are so clocked from the
@@ -160,6 +173,25 @@ set cfg_tree_net [[$trunk_end findITerm Y] getNet]
 create_ndr -name $cts(trunk_rule) -width *2 -spacing *2
 assign_ndr -ndr $cts(trunk_rule) -net [$trunk_net getName]
 puts [format "cts: clk_cfg trunk %s to %.1f %.1f um, tree net %s" [$trunk_net getName] $cfg_x $cfg_y [$cfg_tree_net getName]]
+
+# Clock gates in the tree buffers' flavour
+# Synthesis leaves the gates as the RTL wrapper names them (ICGx2, RVT). In that flavour a gate slows
+# by a larger factor from FF to SS than the LVT tree buffers do, so gated and free registers cannot
+# match at both corners, and the builder pads every free branch by the slower gate at SS. Each gate
+# on a clock net takes the tree buffers' flavour and a size up; the spare gates stay as placed.
+set gates_swapped 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {[$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  replace_cell [get_cells [$inst getName]] $cts(gate_cell)
+  incr gates_swapped
+}
+puts "cts: $gates_swapped clock gates set to $cts(gate_cell)"
 
 # Trees
 set tool_options {}

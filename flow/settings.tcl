@@ -229,6 +229,8 @@ set cts(trunk_rule) clock_trunk
 # queue_N, fifo_read_N, fifo_write_N, credit_input and tx_register. None is set: every trial and
 # the figure that dropped it is in the skew schedule.
 set cts(offsets) {}
+# Cell of every clock gate on a clock net: the tree buffers' flavour (LVT), one size above the RTL's
+set cts(gate_cell) ICGx3_ASAP7_75t_L
 set cts(setup_margin) 10
 set cts(hold_margin) 10
 set cts(max_utilization) 80
