@@ -129,7 +129,7 @@ puts "cts: other loads of the divider register, behind a buffer: [llength $far_l
 
 # The divider in the fastest flavour
 # clk_cfg's insertion delay counts from the clk_link port through the divider register, its
-# inverter and the select cell, so those take the SLVT flavour of their cells.
+# inverter and the select cell, so those take the SLVT flavour of their cells and keep it.
 foreach inst [concat [list $select] $divider_cells] {
   set master [[$inst getMaster] getName]
   regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_SL fast
@@ -137,6 +137,8 @@ foreach inst [concat [list $select] $divider_cells] {
     unset_dont_touch [get_cells [$inst getName]]
     replace_cell [get_cells [$inst getName]] $fast
   }
+  # No later repair or recovery resizes them
+  set_dont_touch [get_cells [$inst getName]]
 }
 puts "cts: divider cells [join [lmap inst [concat [list $select] $divider_cells] {[$inst getMaster] getName}] {, }]"
 
