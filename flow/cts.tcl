@@ -137,8 +137,6 @@ foreach inst [concat [list $select] $divider_cells] {
     unset_dont_touch [get_cells [$inst getName]]
     replace_cell [get_cells [$inst getName]] $fast
   }
-  # No later repair or recovery resizes them
-  set_dont_touch [get_cells [$inst getName]]
 }
 puts "cts: divider cells [join [lmap inst [concat [list $select] $divider_cells] {[$inst getMaster] getName}] {, }]"
 
@@ -209,7 +207,10 @@ set link_net [$link_port getNet]
 foreach iterm $divider_clock_pins {
   $iterm connect $link_net
 }
-set_dont_touch [get_cells [$select getName]]
+# The divider's cells stay as they are from here on, so no later repair or recovery resizes them
+foreach inst [concat [list $select] $divider_cells] {
+  set_dont_touch [get_cells [$inst getName]]
+}
 puts "cts: divider clocked from [$link_net getName], the net of the clk_link port"
 
 # Leaf clusters
