@@ -2286,7 +2286,9 @@ give twice over (5.14 and 4.73 mW). The cell goal holds with (a) alone. On
 about 54,820 cells, 10.16% allows 5,570 SLVT cells, so (c) must take at
 least about 545 cells off SLVT beyond the 22 that (a) removes. The standard-cell area falls to about
 8,066 um2 with (a), so the hold buffers must come down to 403 um2, at least
-106 um2 (about 1,300 buffers) below today.
+106 um2 (about 1,300 buffers) below today. On the design review's figure of
+about 7,960 um2 that is 397.7 um2 (review row 74); the goal is the share, at
+most 5.0%, on the area that the release measures.
 
 Clock gating
 ^^^^^^^^^^^^
