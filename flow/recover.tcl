@@ -172,6 +172,11 @@ foreach inst [$block getInsts] {
     dict incr left_out dont_touch
     continue
   }
+  # Clock gates keep the flavour that the clock tree stage gave them
+  if {[string match ICG* [$master getName]]} {
+    dict incr left_out clock
+    continue
+  }
   set on_clock ""
   foreach pin [get_pins -of_objects [dict get $sta_cells $name]] {
     set net [get_property $pin net]
@@ -179,7 +184,8 @@ foreach inst [$block getInsts] {
       set on_clock register
       break
     }
-    if {[llength [get_property $pin clocks]] > 0 || ($net ne "" && [dict exists $clock_nets [get_full_name $net]])} {
+    # An open pin gives no net, which the timer spells NULL
+    if {[llength [get_property $pin clocks]] > 0 || ($net ni {"" NULL} && [dict exists $clock_nets [get_full_name $net]])} {
       set on_clock clock
       break
     }
