@@ -128,3 +128,11 @@ Not checked
 - Placement that keeps each gate's registers together (which would let a gate drive one leaf
   cluster) was not tried, since it is outside the clock tree stage.
 
+
+Outcome
+-------
+
+Neither way of hanging the gates was kept, and neither was ``constraints/shift_gates_open.sdc``,
+since the router's own timer, which every flow session uses, already times the gated registers in
+shift mode. Release 2.1 leaves the gates to the tree builder and changes their cell instead (run
+cts-7).

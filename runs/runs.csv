@@ -55,3 +55,7 @@ so_scan1,6d3640b,ECO (sign-off parasitics and slack),41.3,0,10.2,0,,8416,"scan c
 so_scan2,6d3640b+,ECO (sign-off parasitics and slack),30.0,0,10.2,0,,,"trial, not kept: five columns a half strip; 3,550 hops cross, 582 buffers on scan hops; sign-off hold +10.245 ps, setup +30.0 func at SS; flow hold buffers 4.85%"
 cts-6b,823f777,route (sign-off slack and clocks),24.4,0,11.7,0,0,,"trees through the 272 per-entry clock gates of RTL 566394d, each gate in place of a leaf buffer, overloaded tree buffers split; sign-off clk_link skew 51.4/36.4 ps SS/FF, fab 19.1, cfg 2.6, insertion 251.2 and 354.8 ps; worst gate enable +219.6 ps at SS; hold buffers 8.34% after the ECO stage; gates beside the nearest leaf of a tree over the free registers gave 428 ps at the tree stage"
 cts-6c,a0598d9,route (sign-off slack and clocks),-6.1,-6.1,8.8,0,0,,"trees through all release 2.1 gates of RTL 5778228 (430 gates, 8,084 of 10,616 registers); sign-off clk_link skew 82.3/63.6 ps SS/FF over the 80 ps target, fab 17.7, cfg 26.8, insertion 305.1 and 377.1 ps; setup -6.1 ps at phy_credit[10], shift hold +8.8 ps; clocks check fails on slew at TT (1,065 pins over 60 ps, 87.0); hold buffers 11.12%; misses listed in cts-6"
+int-2,1cc979f,sign-off timing and power (partial),5.4,0,10.1,0,,7985,"gated RTL through the release 2.0 clock tree stage (builder-native gates, ICGx2 RVT), ECO of run sta-1, Vt recovery: sign-off parasitics, slack, clocks, electrical pass; setup +5.4 ps SS on phy_credit[3], hold +10.055 ps FF both modes; power 146.69 mW, standard cells 17.99 mW; targets fail clk_cfg insertion 440.4 ps; hold buffers 6.00%; 52,091 cells"
+off-1,eae68ef,sign-off timing (offset trial),5.4,0,10.0,0,,,"int-2's tree with the credit input cluster one BUFx2_ASAP7_75t_R later and hold repair of misses only in the tree and global route stages: sign-off setup +5.4 ps (phy_credit[4]), hold +9.999 ps FF, slack and clocks pass; hold buffers 5.14%; dropped"
+eco-25,eae68ef,ECO (flow only),7.6,0,10.1,0,,,"ECO setup margin 25 ps instead of 5: 16 setup ends inside the margin before and after repair, all PHY credit inputs bound by hold; dropped without sign-off"
+cts-7,255662c,sign-off timing (partial),23.9,0,10.0,0,,,"gates ICGx3 LVT and the clk_cfg divider SLVT in the clock tree stage: targets pass on the ECO database (clk_cfg insertion 341.4 ps, skew 51.4/22.9/23.0 ps SS), hold buffers 4.98%; after Vt recovery sign-off setup +23.9 ps (909) and +25.1 ps (1.0 ns) SS func, hold +10.023 ps FF both modes"
