@@ -747,8 +747,8 @@ registers late. The fix and coverage columns describe the design as built.
        enable logic and hold multiplexer, so an enable wider than the load costs only power and
        never loses a load. Every other group is gated on its exact load condition, and its hold
        multiplexer is removed. Equivalence proves the gated netlist equal to release 2.0's RTL
-       with ``scan_mode`` and ``scan_en`` at 0. For its bad input, the deficit gate without the
-       emptied-VC term, see the release 2.1 record.
+       with ``scan_mode`` and ``scan_en`` at 0. Its bad input, the deficit gate without the
+       emptied-VC term, is found not equivalent (``make eqcheck-release-2.0-bad``, exit 1).
      - ``make eqcheck-release-2.0``, equivalent on the whole design in 31.6 s in one run. Its
        run time varies, and one attempt was stopped after 6 minutes, so it is not in CI. The
        locked bench passes on the gated RTL at both grades (sign-off's bench check, 16 runs).
@@ -782,8 +782,12 @@ registers late. The fix and coverage columns describe the design as built.
        SS rises from 27.3 ps (run signoff-20) to 61 to 86 ps against 80 ps, and clk_cfg
        insertion from 357.6 ps to 392 to 417 ps against 420 ps.
      - serious
-     - see the release 2.1 record
-     - see the release 2.1 record
+     - The clock tree stage leaves the gates to the tree builder, which balances gated and free
+       branches, and gives every gate the tree buffers' flavour and a size up
+       (ICGx3_ASAP7_75t_L) and the clk_cfg divider the SLVT flavour. Gates hung as leaf drivers
+       were tried and dropped (run cts-6: 82.3 ps of clk_link skew at SS).
+     - Run cts-7: skew 51.4 ps and insertion 306.1 ps (clk_link) and 341.4 ps (clk_cfg) at SS,
+       setup +23.9 ps; sign-off's clocks check and ``make check-targets`` in run signoff-21
    * - 71
      - Hold at FF and in shift mode through the gates. The RVT ICGx2 slows 2.18 times from FF
        to SS and the LVT BUFx8 leaf 1.69 times, so gated and ungated registers cannot match at
@@ -796,8 +800,11 @@ registers late. The fix and coverage columns describe the design as built.
        D that also feeds the queue macros. Moving the queue macros' clocks cannot remove that
        chain while ``bypass_first`` clocks late.
      - moderate
-     - see the release 2.1 record
-     - see the release 2.1 record
+     - The same change: in the tree buffers' flavour a gate slows from FF to SS by about the
+       leaves' factor. The flow pads what remains, misses only and on sign-off's parasitics (run
+       sta-1).
+     - Sign-off's slack check at FF in both modes: +10.023 ps in run cts-7's development build,
+       and run signoff-21; hold buffers 4.98% of standard-cell area
    * - 72
      - SE tied to ``scan_mode`` also opens every gate in capture. With the hold multiplexers
        gone, a load condition lives only at a gate's ENA pin. A stuck-at-1 on entry 5's enable
@@ -845,7 +852,9 @@ registers late. The fix and coverage columns describe the design as built.
        ``make skew-schedule`` fails on an offset that the settings hold but whose trial fails.
      - moderate
      - Not built. No clock offset is used for hold.
-     - For the skew schedule made again on the 2.1 layout, see the release 2.1 record.
+     - The skew schedule of release 2.1 holds its own layout's baseline, timed by sign-off's
+       slack check; the one offset trial (the credit input one BUFx2 later, run off-1) ran on an
+       earlier tree and was dropped (*Trevally-VCS skew schedule*, run cts-7).
    * - 76
      - The chains are stitched in the placement stage, before the tree builder forms the leaf
        clusters, so no leaf-cluster order exists to stitch by. A DLLx1 lockup latch in a chain
@@ -870,7 +879,8 @@ registers late. The fix and coverage columns describe the design as built.
      - minor
      - The power measured on the gates as built, in the release run, takes the place of the
        estimates.
-     - see the release 2.1 record
+     - Sign-off's power check in run signoff-21, broken down by the power breakdown's clock
+       gating section (gates, buffers behind them, gated and free registers)
    * - 78
      - The superset gates are taken to be open in every cycle because all 16 VCs are served,
        but each gate serves one VC. On the workload every flit bypasses (only entries 0 to 2 are
@@ -881,7 +891,8 @@ registers late. The fix and coverage columns describe the design as built.
      - minor
      - The power measured on the superset gates as built, in the release run, takes the place of
        the estimates.
-     - see the release 2.1 record
+     - Sign-off's power check in run signoff-21, with each gate group's workload activity from
+       the power breakdown
    * - 79
      - Several enables break the rule of a register or at most four cells from registers. The
        reallocation snapshot's start is a 16-bit decrement and compare of the epoch timer. The
@@ -895,5 +906,6 @@ registers late. The fix and coverage columns describe the design as built.
      - The rule of four cells is dropped. The enables as built and their depth are listed in
        the specification's section *Release 2.1, power and area recovery* (*Gates as built*),
        and each is timed at the gate at SS instead.
-     - sign-off's slack check at SS, which times every gate's enable. For its figure,
-       see the release 2.1 record.
+     - sign-off's slack check at SS, which times all 430 enables: worst +24.2 ps at 909 ps
+       (``u_credit_mgr.u_gate_control``, from the clk_cfg reset synchronizer) and hold +58.7 ps
+       at FF in run cts-7's development build; run signoff-21

@@ -2429,8 +2429,11 @@ of a written entry keep their counts.
 
 Depth is the number of cells between registers and the gate's enable pin.
 Several enables are deeper than four cells, and sign-off's slack check
-times every gate's enable at SS against the gate's clock. For the worst
-enable slack, see the release 2.1 record.
+times every gate's enable at SS against the gate's clock. In the
+development build of run cts-7 the worst enable has +24.2 ps at SS at
+909 ps (``u_credit_mgr.u_gate_control``, from the clk_cfg reset
+synchronizer) and +112.5 ps at 1.0 ns, and the worst enable hold at FF is
++58.7 ps.
 
 .. list-table::
    :header-rows: 1
