@@ -351,6 +351,9 @@ views-check-bad: $(VIEWS)
 	python3 tests/cases/lengthen_port_check.py $(VIEWS_WORK)/1000/liberty/trevally_vcs_ff.lib \
 	  $(VIEWS_CHECK_DIR)/bad/grade/trevally_vcs_ff.lib rst_cfg_n setup_rising 20
 	$(call must_fail,$(call liberty_grades,ff,$(VIEWS_CHECK_DIR)/bad/grade/trevally_vcs_ff.lib),$(VIEWS_CHECK_DIR)/bad/grade/liberty.log,FAIL.*\(pin rst_cfg_n$(comma) setup_rising\),liberty_grades passed two grades' Liberty with different checks)
+	python3 tests/cases/lengthen_port_check.py $(VIEWS_WORK)/1000/liberty/trevally_vcs_ff.lib \
+	  $(VIEWS_CHECK_DIR)/bad/grade/trevally_vcs_ff_near.lib rst_cfg_n setup_rising 0.02
+	$(call must_fail,$(call liberty_grades,ff,$(VIEWS_CHECK_DIR)/bad/grade/trevally_vcs_ff_near.lib),$(VIEWS_CHECK_DIR)/bad/grade/liberty_near.log,FAIL.*\(pin rst_cfg_n$(comma) setup_rising\),liberty_grades passed two grades' Liberty 0.02 ps apart)
 	$(call must_fail,LINK_PERIOD_PS=$(LINK_PERIOD_1100) $(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_DIR) \
 	  --measured $(VIEWS_WORK)/1000 --signoff $(VIEWS_SIGNOFF_1000) --out $(VIEWS_CHECK_DIR)/bad/grade --corners SS --modes func,$(VIEWS_CHECK_DIR)/bad/grade/views.log,FAIL func SS phy_,views_check passed the chip at the 1.1 GHz periods against the 1.0 GHz sign-off)
 	@mkdir -p $(VIEWS_CHECK_DIR)/bad/session/measured

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Compares the Liberty views that the two speed grades' sessions wrote for one mode and corner. They
 must be equal line for line, but for the values of minimum_period checks, which count the grade's
-setup uncertainty. Each such value must stay below its grade's link period."""
+setup uncertainty, and for a table whose values differ by at most one unit of the last printed
+digit (0.01 ps), which the two sessions round apart when a value lies half way. Each minimum period
+must stay below its grade's link period."""
 
 import argparse
 import re
@@ -47,6 +49,18 @@ def context(lines, number):
     return pin, timing_type
 
 
+def rounded_apart(line, other):
+    """Two values() lines of equal length whose numbers differ by at most 0.01 ps each."""
+    tables = []
+    for text in (line, other):
+        found = re.match(r"\s*values\(\"([-\d.,]+)\"\)[;,]?\s*\\?$", text)
+        if not found:
+            return False
+        tables.append([float(value) for value in found.group(1).split(",")])
+    return len(tables[0]) == len(tables[1]) and all(
+        abs(a - b) <= 0.0100001 for a, b in zip(*tables))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--grade", nargs=3, action="append", metavar=("NAME", "PERIOD_PS", "LIBERTY"),
@@ -60,10 +74,14 @@ def main():
         fail("%s has %d lines, %s %d" % (first_path, len(first), second_path, len(second)))
 
     periods = []
+    rounded = 0
     for number, (line, other) in enumerate(zip(first, second)):
         if line == other:
             continue
         pin, timing_type = context(first, number)
+        if timing_type != "minimum_period" and rounded_apart(line, other):
+            rounded += 1
+            continue
         if timing_type != "minimum_period" or not re.match(r"\s*values\(\"[-\d.]+\"\);$", line):
             fail("%s:%d differs from %s (pin %s, %s): %s against %s" % (
                 first_path, number + 1, second_path, pin, timing_type or "no timing group", line.strip(),
@@ -76,9 +94,10 @@ def main():
         periods.append("%s %.2f and %.2f ps" % (pin, values[0], values[1]))
     if not any(re.match(r"\s*library\s*\(", line) for line in first):
         fail("%s holds no library" % first_path)
-    print("liberty_grades: PASS %s and %s are equal line for line%s" % (
+    print("liberty_grades: PASS %s and %s are equal line for line%s%s" % (
         first_path, second_path, "" if not periods else ", but for the minimum periods at the %s and %s grades: %s"
-        % (first_name, second_name, "; ".join(sorted(set(periods))))))
+        % (first_name, second_name, "; ".join(sorted(set(periods)))),
+        "" if not rounded else "; %d table lines differ by 0.01 ps at most, rounding" % rounded))
 
 
 if __name__ == "__main__":
