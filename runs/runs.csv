@@ -59,3 +59,4 @@ int-2,1cc979f,sign-off timing and power (partial),5.4,0,10.1,0,,7985,"gated RTL 
 off-1,eae68ef,sign-off timing (offset trial),5.4,0,10.0,0,,,"int-2's tree with the credit input cluster one BUFx2_ASAP7_75t_R later and hold repair of misses only in the tree and global route stages: sign-off setup +5.4 ps (phy_credit[4]), hold +9.999 ps FF, slack and clocks pass; hold buffers 5.14%; dropped"
 eco-25,eae68ef,ECO (flow only),7.6,0,10.1,0,,,"ECO setup margin 25 ps instead of 5: 16 setup ends inside the margin before and after repair, all PHY credit inputs bound by hold; dropped without sign-off"
 cts-7,255662c,sign-off timing (partial),23.9,0,10.0,0,,,"gates ICGx3 LVT and the clk_cfg divider SLVT in the clock tree stage: targets pass on the ECO database (clk_cfg insertion 341.4 ps, skew 51.4/22.9/23.0 ps SS), hold buffers 4.98%; after Vt recovery sign-off setup +23.9 ps (909) and +25.1 ps (1.0 ns) SS func, hold +10.023 ps FF both modes"
+views-6,a59afff,hand-off views,23.9,0,10.0,0,,,"release 2.1 views at both grades from the development build (layout equal to signoff-21's): LEF pins, supply pins and 64 obstructions equal release 1.0's; every port within 6 ps of each grade's sign-off (4.6 ps max, fab_flit[492] hold at SS); FF Liberty of the grades 0.01 ps apart on two lines, allowed as rounding, and a 0.02 ps bad input fails"
