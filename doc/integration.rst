@@ -28,15 +28,16 @@ commit and the run that built each.
 
 The clock gates lie between the clock pins and the registers, and they are
 held open in scan mode. They change no port timing beyond what the views
-give. The latencies from the clock pins are these:
+give. The latencies from the clock pins, in sign-off's functional mode of run
+signoff-21 at 909 ps, are these:
 
 ==============================  ==============================
 clock                           release 2.1, SS and FF
 ==============================  ==============================
-clk_link registers, median      see the release 2.1 record
-clk_fab registers, median       see the release 2.1 record
-clk_cfg registers, median       see the release 2.1 record
-clk_cfg_out at its pin          see the release 2.1 record
+clk_link registers, mean        253.3 and 145.4 ps
+clk_fab registers, mean         141.6 and 83.6 ps
+clk_cfg registers, mean         304.9 and 178.2 ps
+clk_cfg_out at its pin          241.8 and 138.9 ps
 ==============================  ==============================
 
 Release 2.0

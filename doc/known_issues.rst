@@ -1,29 +1,47 @@
 Trevally-VCS known issues
 =========================
 
-Release 2.0 is signed off at both speed grades by run signoff-20, and nothing here is needed for
+Release 2.1 is signed off at both speed grades by run signoff-21, and nothing here is needed for
 sign-off or for a target. Each miss that a check reports stands in ``signoff/pending`` with its
-figure as well (the two mutants that are equivalent at the ports, the undrawn DRC windows and the
-hold margin).
+figure as well (the mutant survivors that the locked bench does not catch and the undrawn DRC
+windows).
 
-Open for release 2.0
+Open for release 2.1
 --------------------
 
-- The timing ECO stage repairs hold to the flow's 10 ps margin in each mode's sign-off constraints
-  at FF (design review row 62), and on this layout it finds no end within the margin (+11.0 ps
-  func, +10.7 ps shift in the flow's timer), so it adds no cell. Sign-off's own extraction gives
-  the worst end (``phy_credit[3]``) about 1.2 ps less, so sign-off reads +9.7 and +9.8 ps. The
-  0 ps target is met, and the 10 ps margin in sign-off's view is not. Repairing on sign-off's
-  parasitics was tried in a scratch session only. It added about 990 hold buffers in each mode for
-  that 0.3 ps and was not adopted.
 - 12 of the die's 228 DRC windows came up in none of the 101 draws screened (the default and
   seeds 2 to 101), so sign-off's deck never ran on them, and ``make drc-coverage`` fails on them.
-  They are listed in the record of run signoff-20.
-- The plan's fallback fixes (the enqueue prefetch, Vt swaps on the grant loop and the credit
-  manager, the credit input's delay cell) were not needed and not tried (design review rows 55,
-  56, 58 and 59).
+  They are listed in the record of run signoff-20; the draw follows the seed, not the layout.
+- Only 4 of the 24 seeds of ``DRC_SEEDS`` (24, 71, 6 and 25) ran on the release 2.1 GDS before the
+  release, all clean; the other 20 were not run for lack of time (``drc-coverage``).
+- Three mutants of release 2.1's draw survive the locked bench (``mutant-all-21``,
+  ``mutant-all-22``, ``mutant-control-90``), besides the one that is equivalent at the ports
+  (``mutant-all-9``). Only ``mutant-all-22`` lies in the new gating logic; the bench stays locked
+  in this release, so none got a better test.
+- The workload never links an entry behind another (every flit bypasses, and only entries 0 to 2
+  are written), so the 128 ``next_entry`` gates stay shut on it and the power figure says nothing
+  about linked-list traffic.
+- ``make eqcheck-release-2.0`` proved the gated netlist equal to release 2.0's RTL, but its run
+  time varies on one netlist from 35 s to a time-out of 900 s (open on
+  ``u_region_map.pool_size[5]``), so it is not in CI, and a run that runs out is a fail.
+- The hold buffers on macro pins and port inputs (about 4.1% of the standard-cell area in release
+  2.0) were not fixed at their cause: only the scan class was (chains in three columns a half
+  strip), and the misses-only repair took away the padding of ends that already met the margin.
+  Release 2.1 ends at 4.98%, under the 5.0% goal by 0.02 points.
+- The Vt recovery swaps flavours only; smaller drives, which change footprints, were not tried.
+- The one offset trial (the credit input one BUFx2 later, run off-1) ran on an earlier tree, not
+  on the release's, and no offset was tried on the release's tree.
+- Routing overflow with 5% and 10% of the tracks held back is 2 and 5 (release 2.0: 0 and 0); no
+  limit is set on it, and detailed routing left no violation.
+- The TX formatter's three gates, release 2.0's, pass 976 of 1000 clock edges on the workload and
+  save almost nothing.
+- The plan's fallback fixes of release 2.0 (design review rows 55, 56, 58 and 59) were not needed
+  and not tried.
 - The metal-only ECO targets (*Trevally-VCS build and test*, section Metal-only revisions) have
   only been read by make with a stand-in ``eco/revision.mk``, because no 2.x revision exists yet.
+- Release 2.0's sign-off read hold at FF 1.2 ps below the flow's timer (+9.7 and +9.8 ps against
+  the 10 ps margin). The ECO and recovery sessions now time on sign-off's extraction (run sta-1),
+  and release 2.1 reads +10.0 ps in both modes.
 
 Locked limits
 -------------
@@ -103,6 +121,16 @@ Timing and views
 - The 1.0 GHz grade's functional hold is repaired by the ECO stage at the 1.1 GHz grade's
   constraints. Hold on one edge does not depend on the period, and sign-off reads the same +9.7 ps
   at both grades.
+
+- The two grades' Liberty are one view only up to one unit of the last printed digit: release
+  2.1's FF views differ by 0.01 ps on two table lines, which the views check allows as rounding
+  (run views-6).
+- The clock gates' cell is chosen in the clock tree stage by flavour and one size up (ICGx3,
+  LVT); other sizes were not compared, and the builder balances gated and free branches on its
+  own (run cts-7).
+- The workload activity of each gate group in the plan was taken from release 2.0's RTL with a
+  monitor of the same enable expressions; the gated layout's own activity is in sign-off's power
+  run and the power breakdown's clock gating section.
 
 Layout checks
 ~~~~~~~~~~~~~

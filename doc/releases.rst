@@ -1,12 +1,14 @@
 Trevally-VCS releases
 =====================
 
-Trevally-VCS has had five releases. Releases 1.0 to 1.3 run clk_link at
+Trevally-VCS has had six releases. Releases 1.0 to 1.3 run clk_link at
 1.0 GHz (SS), with 59,799 placed cells in releases 1.2 and 1.3 (taps, scan, repair and 1,354 spare
 cells included; 57,071 in release 1.0). Release 2.0 is the 1.1 GHz speed grade on a new base-layer
 die: release 1.3's function, STATUS[6] included, with ID 0x5456_0200, in release 1.0's outline and
 pins. The same die, with one GDS, LEF, netlist, parasitics and Liberty, serves the 1.0 GHz grade,
-and both grades are signed off on it.
+and both grades are signed off on it. Release 2.1 is the release 2.0 die with its power and cells
+recovered: the same function, register map, ID, outline, pins and macro places, with most
+registers behind clock gates, a Vt recovery stage and fewer hold buffers.
 
 Releases
 --------
@@ -27,6 +29,9 @@ release     commit        run         content
 2.0         ``0976266``   signoff-20  the 1.1 GHz speed grade on a new die: release 1.3's function in
                                       the RTL, ID 0x5456_0200, clk_link at 909 ps; the same die
                                       signed off at the 1.0 GHz grade too
+2.1         ``a59afff``   signoff-21  release 2.0 recovered: 8,084 of 10,616 registers behind 430 clock
+                                      gates, Vt recovery after the timing ECO, hold repair of misses
+                                      only; ID 0x5456_0200 as 2.0, signed off at both grades
 ==========  ============  ==========  ===============================================================
 
 Rebuilding a release
@@ -59,6 +64,12 @@ ECO targets are defined only for a revision that gives ``eco/revision.mk`` (see 
 and test*, section Metal-only revisions). The commits after ``0976266`` add the run's records, the
 README and document updates, and mend a count printed by the DRC window listing. They change no
 source, constraint, layout script or setting that the build reads.
+
+Release 2.1 builds from commit ``a59afff``, its release commit and the one that run signoff-21 was
+made from: ``make signoff`` builds the die once and signs it off at both grades, and ``make views``
+gives both grades' views. The commits after ``a59afff`` change no source, constraint, layout script
+or setting that the build reads, except ``scripts/liberty_grades.py``, which the views check runs
+(run views-6), and add the run's records and documents.
 
 Targets and results
 -------------------
@@ -128,6 +139,20 @@ the figures are 59.1% without spares and 60.0% with them. The hold-buffer share 
 wires (run hold-1), which added 1,053 of signoff-12's 6,476 hold buffers. Release 2.0's netlist
 gives 54.6% at the floorplan (6,681.2 um2 of standard cells), and 60.4% at the start of placement
 with the scan flops, taps and 179.3 um2 of spares.
+
+Release 2.1's figures at both grades stand beside release 2.0's in the README's targets table, and
+its before-and-after table against run signoff-20 is in the record of run signoff-21. Its netlist
+gives 51.7% at the floorplan and 57.6% at the start of placement, in the same outline.
+
+Release 2.1 sign-off
+--------------------
+
+Run signoff-21 (commit ``a59afff``, a fresh clone and an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--record``) gave **SIGNOFF PASS** for ``trevally_vcs_1100`` and
+``trevally_vcs_1000``, 29 checks each with the power goals, and every own check passed. The
+routed DEF, netlist and GDS are byte-identical to those of the development build from which the
+spare map, the picture, the skew schedule's baseline, the views (run views-6) and the DRC seeds
+were made.
 
 Release 2.0 sign-off
 --------------------

@@ -2618,6 +2618,85 @@ optimistic against sign-off's on those ends, and the record gives the
 differences before and after. The FAx1 arc's cause is named for its whole
 class of ends from the same comparison.
 
+As built and measured
+^^^^^^^^^^^^^^^^^^^^^
+
+The release differs from the plan above in these points, each with its
+run:
+
+- Clock tree (run cts-7). Gates hung as leaf drivers gave 82.3 ps of
+  clk_link skew at SS and missed setup (run cts-6), so the tree builder
+  places the gates and balances gated and free branches itself. With the
+  RTL's RVT ICGx2 it padded every free branch by the slower gate at SS,
+  clk_cfg's insertion read 440.4 ps against 420 ps, and the PHY credit
+  inputs kept +5.4 ps of setup. The clock tree stage now gives every gate
+  the tree buffers' flavour one size up (ICGx3, LVT) and the clk_cfg
+  divider's three cells the SLVT flavour. The TX gates stay as in release
+  2.0.
+- Vt recovery (run recover-1) swaps flavours only, and leaves registers,
+  clock cells, gates and the divider as they are. Its rule is +25 ps of
+  setup at SS through the cell and its drivers, or no loss where the path
+  had less, and hold at FF at least +10 ps or no loss, in both modes.
+- Hold buffers (run sta-1). The scan class is fixed by stitching each half
+  strip in three columns, without lockup latches; the clock tree and
+  global route stages and the ECO pad only ends that miss the margin. The
+  port and macro classes were not moved (no clock offset is kept).
+- Flow parasitics (run sta-1). The router's extraction read 9.5% more
+  capacitance than sign-off's, which is what made its hold optimistic; the
+  ECO and recovery sessions now read the open extractor's parasitics,
+  equal to sign-off's, and take a gate's inputs one at a time as sign-off
+  does, which is also the FAx1 arc's cause for its whole class of adder and
+  AO32 ends in the views.
+
+Run signoff-21 measured, against run signoff-20 and the goals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Goal
+     - 909 ps
+     - 1.0 ns
+   * - standard-cell power
+     - at most 25.316 / 23.443 mW
+     - 17.974 mW (28.129)
+     - 16.802 mW (26.047)
+   * - ``power_mw``
+     - at most 154.048 / 144.837 mW
+     - 146.671 mW (156.861)
+     - 138.165 mW (147.442)
+   * - standard-cell leakage (TT)
+     - lower
+     - 0.041 mW (0.089)
+     - 0.041 mW (0.089)
+   * - placed cells
+     - at most 58,400
+     - 51,231 (60,419)
+     - the same layout
+   * - hold buffers
+     - at most 5.0%
+     - 4.98% (6.00%)
+     - the same layout
+   * - hold at FF, func / shift
+     - at least +10 ps
+     - +10.023 / +10.023 ps
+     - +10.023 / +10.023 ps
+   * - SLVT
+     - at most 10.16%
+     - 1.84% (10.16%)
+     - the same layout
+   * - setup at SS, func
+     - at least +20 ps at 909 ps
+     - +23.9 ps (+35.1)
+     - +25.1 ps (+39.1)
+
+Release 2.0's figure is in parentheses. The registers behind gates are
+8,084 of 10,616 (76.2%, against 14.5%), and on the workload a gated
+register sees 207.6 clock edges per 1000 link cycles on average and an
+ungated one 965.5 (run signoff-21, the power breakdown's clock gating
+section).
+
 RTL freeze
 ----------
 

@@ -24,38 +24,40 @@ trevally_vcs_1000,bench_refill_flits_per_kcycle,1000
 trevally_vcs_1000,bench_single_vc_flits_per_kcycle,1000
 trevally_vcs_1000,bench_tx_flits_per_kcycle,1000
 trevally_vcs_1000,bench_withheld_flits_per_kcycle,1000
-trevally_vcs_1000,cell_area_um2,8491.06
+trevally_vcs_1000,cell_area_um2,7904.52
 trevally_vcs_1000,core_area_um2,20710.4
 trevally_vcs_1000,die_area_um2,22009.1
-trevally_vcs_1000,excepted_endpoints,6712
+trevally_vcs_1000,excepted_endpoints,6872
 trevally_vcs_1000,exceptions,28
-trevally_vcs_1000,hold_slack_ns,0.009661
+trevally_vcs_1000,hold_slack_ns,0.010023
 trevally_vcs_1000,max_delays_ns,3.759
 trevally_vcs_1000,period_ns,1
-trevally_vcs_1000,power_mw,147.442
-trevally_vcs_1000,setup_slack_ns,0.039063
-trevally_vcs_1000,synth_cells,48002
-trevally_vcs_1000,timed_endpoints,46350
-trevally_vcs_1000,wire_length_um,397102
+trevally_vcs_1000,power_mw,138.165
+trevally_vcs_1000,setup_slack_ns,0.025082
+trevally_vcs_1000,standard_cell_power_mw,16.8017
+trevally_vcs_1000,synth_cells,39529
+trevally_vcs_1000,timed_endpoints,47164
+trevally_vcs_1000,wire_length_um,354032
 trevally_vcs_1100,bench_credit_to_flit_cycles,6
 trevally_vcs_1100,bench_minimum_weight_flits_per_kcycle,1000
 trevally_vcs_1100,bench_refill_flits_per_kcycle,1000
 trevally_vcs_1100,bench_single_vc_flits_per_kcycle,1000
 trevally_vcs_1100,bench_tx_flits_per_kcycle,1000
 trevally_vcs_1100,bench_withheld_flits_per_kcycle,1000
-trevally_vcs_1100,cell_area_um2,8491.06
+trevally_vcs_1100,cell_area_um2,7904.52
 trevally_vcs_1100,core_area_um2,20710.4
 trevally_vcs_1100,die_area_um2,22009.1
-trevally_vcs_1100,excepted_endpoints,6712
+trevally_vcs_1100,excepted_endpoints,6872
 trevally_vcs_1100,exceptions,28
-trevally_vcs_1100,hold_slack_ns,0.009661
+trevally_vcs_1100,hold_slack_ns,0.010023
 trevally_vcs_1100,max_delays_ns,3.759
 trevally_vcs_1100,period_ns,0.909
-trevally_vcs_1100,power_mw,156.861
-trevally_vcs_1100,setup_slack_ns,0.035069
-trevally_vcs_1100,synth_cells,48002
-trevally_vcs_1100,timed_endpoints,46350
-trevally_vcs_1100,wire_length_um,397102
+trevally_vcs_1100,power_mw,146.671
+trevally_vcs_1100,setup_slack_ns,0.023853
+trevally_vcs_1100,standard_cell_power_mw,17.9736
+trevally_vcs_1100,synth_cells,39529
+trevally_vcs_1100,timed_endpoints,47164
+trevally_vcs_1100,wire_length_um,354032
 trevally_vcs_eco,bench_credit_to_flit_cycles,6
 trevally_vcs_eco,bench_minimum_weight_flits_per_kcycle,1000
 trevally_vcs_eco,bench_refill_flits_per_kcycle,1000
