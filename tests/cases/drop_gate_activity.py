@@ -1,20 +1,13 @@
 #!/usr/bin/env python3
 """Copies a grade's sign-off power inputs with the activity of the first clock gate's GCLK left out."""
 
-import os
 import sys
 from pathlib import Path
 
-source, target = Path(sys.argv[1]), Path(sys.argv[2])
-(target / "power").mkdir(parents=True, exist_ok=True)
-(target / "activity").mkdir(parents=True, exist_ok=True)
-for part in ("report.json", "power/clocks.log", "power/instances.tsv"):
-    link = target / part
-    if link.is_symlink() or link.exists():
-        link.unlink()
-    os.symlink((source / part).resolve(), link)
+from power_inputs import link_power_inputs
 
-lines = (source / "activity" / "activity.tcl").read_text().splitlines(keepends=True)
+source, target = Path(sys.argv[1]), Path(sys.argv[2])
+lines = link_power_inputs(source, target, "activity/activity.tcl")
 dropped = next((line for line in lines if line.startswith('set "::so::activity(') and ".GCLK)" in line), None)
 if dropped is None:
     sys.exit("drop_gate_activity: the activity names no GCLK pin, so the layout has no gate to test")

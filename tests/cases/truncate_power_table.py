@@ -1,20 +1,13 @@
 #!/usr/bin/env python3
 """Copies a grade's sign-off power inputs with the instance table cut off inside a row half way down."""
 
-import os
 import sys
 from pathlib import Path
 
-source, target = Path(sys.argv[1]), Path(sys.argv[2])
-(target / "power").mkdir(parents=True, exist_ok=True)
-(target / "activity").mkdir(parents=True, exist_ok=True)
-for part in ("report.json", "power/clocks.log", "activity/activity.tcl"):
-    link = target / part
-    if link.is_symlink() or link.exists():
-        link.unlink()
-    os.symlink((source / part).resolve(), link)
+from power_inputs import link_power_inputs
 
-lines = (source / "power" / "instances.tsv").read_text().splitlines(keepends=True)
+source, target = Path(sys.argv[1]), Path(sys.argv[2])
+lines = link_power_inputs(source, target, "power/instances.tsv")
 half = len(lines) // 2
 fields = lines[half].split("\t")
 (target / "power" / "instances.tsv").write_text("".join(lines[:half]) + "\t".join(fields[:3]))
