@@ -141,6 +141,26 @@ endef
 $(PD_DIR)/final.gds: $(PD_DIR)/6_recover.odb $(PD_DIR)/final.def flow/stream_gds.py
 	$(call stream_gds,$(PD_DIR)/final.def,$@)
 
+# Both dies' GDS go into one chip library, where a cell name that they share has one layout. They
+# share the kit's cells, the empty register-file macros and the vias that the stream makes from each
+# DEF's via definitions, and each of these must be the same in both dies. Their top cells must differ.
+GDS_MERGE_EW ?= $(BUILD)/pd/final.gds
+GDS_MERGE_H ?= $(BUILD)/pd_h/final.gds
+GDS_MERGE_BAD_DIR := $(BUILD)/tests/gds_merge
+
+.PHONY: gds-merge-check gds-merge-check-bad
+gds-merge-check:
+	$(PYTHON_EXE) scripts/gds_merge_check.py $(GDS_MERGE_EW) $(GDS_MERGE_H)
+
+# The H die with the M3 of one via 1 nm wider on every side must fail on that via. The two dies
+# themselves must pass first, so that the failure comes from the change.
+gds-merge-check-bad:
+	@mkdir -p $(GDS_MERGE_BAD_DIR)
+	@$(PYTHON_EXE) scripts/gds_merge_check.py $(GDS_MERGE_EW) $(GDS_MERGE_H) > $(GDS_MERGE_BAD_DIR)/dies.log || \
+	  { cat $(GDS_MERGE_BAD_DIR)/dies.log; echo "gds_merge_check fails the two dies themselves"; exit 1; }
+	$(PYTHON_EXE) tests/cases/grow_gds_cell.py $(GDS_MERGE_H) $(GDS_MERGE_BAD_DIR)/grown.gds VIA_VIA23 30/0
+	$(call must_fail,$(PYTHON_EXE) scripts/gds_merge_check.py $(GDS_MERGE_EW) $(GDS_MERGE_BAD_DIR)/grown.gds,$(GDS_MERGE_BAD_DIR)/grown.log,^FAIL cell VIA_VIA23: layer 30/0 differs,gds_merge_check passed a via whose M3 differs between the dies)
+
 floorplan: $(PD_DIR)/1_floorplan.odb
 pdn: $(PD_DIR)/2_pdn.odb
 scan: $(PD_DIR)/3_scan.odb
