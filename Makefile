@@ -152,14 +152,15 @@ GDS_MERGE_BAD_DIR := $(BUILD)/tests/gds_merge
 gds-merge-check:
 	$(PYTHON_EXE) scripts/gds_merge_check.py $(GDS_MERGE_EW) $(GDS_MERGE_H)
 
-# The H die with the M3 of one via 1 nm wider on every side must fail on that via. The two dies
+# The H die with the M1 of the tap cell 1 nm wider on every side must fail on that cell. We change a
+# kit cell rather than a via, because every layout holds it under the same name. The two dies
 # themselves must pass first, so that the failure comes from the change.
 gds-merge-check-bad:
 	@mkdir -p $(GDS_MERGE_BAD_DIR)
 	@$(PYTHON_EXE) scripts/gds_merge_check.py $(GDS_MERGE_EW) $(GDS_MERGE_H) > $(GDS_MERGE_BAD_DIR)/dies.log || \
 	  { cat $(GDS_MERGE_BAD_DIR)/dies.log; echo "gds_merge_check fails the two dies themselves"; exit 1; }
-	$(PYTHON_EXE) tests/cases/grow_gds_cell.py $(GDS_MERGE_H) $(GDS_MERGE_BAD_DIR)/grown.gds VIA_VIA23 30/0
-	$(call must_fail,$(PYTHON_EXE) scripts/gds_merge_check.py $(GDS_MERGE_EW) $(GDS_MERGE_BAD_DIR)/grown.gds,$(GDS_MERGE_BAD_DIR)/grown.log,^FAIL cell VIA_VIA23: layer 30/0 differs,gds_merge_check passed a via whose M3 differs between the dies)
+	$(PYTHON_EXE) tests/cases/grow_gds_cell.py $(GDS_MERGE_H) $(GDS_MERGE_BAD_DIR)/grown.gds TAPCELL_ASAP7_75t_R 19/0
+	$(call must_fail,$(PYTHON_EXE) scripts/gds_merge_check.py $(GDS_MERGE_EW) $(GDS_MERGE_BAD_DIR)/grown.gds,$(GDS_MERGE_BAD_DIR)/grown.log,^FAIL cell TAPCELL_ASAP7_75t_R: layer 19/0 differs,gds_merge_check passed a tap cell whose M1 differs between the dies)
 
 floorplan: $(PD_DIR)/1_floorplan.odb
 pdn: $(PD_DIR)/2_pdn.odb
