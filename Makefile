@@ -56,9 +56,10 @@ GROUTE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/4_cts.odb flow/groute.tcl flow/repor
 ROUTE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/5_groute.odb $(PD_DIR)/reports/groute_summary.txt flow/route.tcl \
   flow/route_headroom.tcl flow/report_timing.tcl scripts/census.tcl $(PNR_HOOKS)
 ECO_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/5_route.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_check.tcl \
-  flow/eco_route.tcl flow/eco_extract.tcl flow/report_timing.tcl flow/port_buffers.tcl scripts/census.tcl $(PNR_HOOKS)
+  flow/eco_route.tcl flow/eco_extract.tcl flow/report_timing.tcl flow/port_buffers.tcl scripts/census.tcl $(PNR_HOOKS) \
+  flow/eco_session.tcl
 RECOVER_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/6_eco.odb flow/recover.tcl flow/eco_route.tcl flow/eco_extract.tcl \
-  flow/report_timing.tcl scripts/census.tcl $(PNR_HOOKS)
+  flow/report_timing.tcl scripts/census.tcl $(PNR_HOOKS) flow/eco_session.tcl
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)

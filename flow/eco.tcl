@@ -1,19 +1,8 @@
 # ECO on the routed design: the last setup, hold and electrical misses on extracted wires
 
-set ::clock_tree_built 1
 set flow_corners {slow fast}
 set load_from 5_route.odb
-source [file join [file dirname [info script]] load.tcl]
-source [file join [file dirname [info script]] report_timing.tcl]
-source [file join [file dirname [info script]] eco_route.tcl]
-if {[info commands tool_signoff_timing] ne ""} {
-  tool_signoff_timing
-}
-
-set report_dir [file join $build_dir reports]
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $route_layers -clock $clock_layers
-define_process_corner -ext_model_index 0 X
+source [file join [file dirname [info script]] eco_session.tcl]
 
 extract_and_read [file join $build_dir eco_in.spef]
 slack_table eco_in [file join $report_dir eco_in_slack.txt]

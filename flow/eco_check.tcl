@@ -1,19 +1,8 @@
 # The ECO's layout after the mode repairs, timed again at both corners in the flow's constraints
 
-set ::clock_tree_built 1
 set flow_corners {slow fast}
 set load_from 6_eco.odb
-source [file join [file dirname [info script]] load.tcl]
-source [file join [file dirname [info script]] report_timing.tcl]
-source [file join [file dirname [info script]] eco_route.tcl]
-if {[info commands tool_signoff_timing] ne ""} {
-  tool_signoff_timing
-}
-
-set report_dir [file join $build_dir reports]
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $route_layers -clock $clock_layers
-define_process_corner -ext_model_index 0 X
+source [file join [file dirname [info script]] eco_session.tcl]
 
 # The mode sessions time the fast corner alone, so setup at the slow corner is counted here.
 extract_and_read [file join $build_dir eco_check.spef]

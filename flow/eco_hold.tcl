@@ -1,40 +1,18 @@
 # Hold repair in one of sign-off's modes at the fast corner, on the ECO's database
 
-set ::clock_tree_built 1
 set flow_dir [file dirname [info script]]
-source [file join $flow_dir settings.tcl]
-if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
-  source $::env(FLOW_HOOKS)
-}
-source [file join $flow_dir report_timing.tcl]
-source [file join $flow_dir eco_route.tcl]
-
 set mode $::env(ECO_MODE)
-set build_dir $::env(PD_DIR)
-set report_dir [file join $build_dir reports]
 
 # Fast corner only
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib [concat [dict get $corner_libs fast] $macro_libs] {
-  read_liberty $lib
-}
-read_db [file join $build_dir 6_eco.odb]
-
-source [file join $platform_dir setRC.tcl]
-set_dont_use $dont_use_cells
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set_routing_layers -signal $route_layers -clock $clock_layers
-define_process_corner -ext_model_index 0 X
+set flow_corners {fast}
+set load_from 6_eco.odb
+set load_mode $mode
+source [file join $flow_dir eco_session.tcl]
 extract_and_read [file join $build_dir eco_${mode}_in.spef]
 
 # Sign-off's constraints of the mode, read on the extracted wires as sign-off reads them. The port
 # budgets count from the register whose clock arrives nearest the mean, and that register is picked
 # when the constraints are read.
-source [file join $flow_dir mode_constraints.tcl]
 read_mode_sdc $mode constraints
 set_propagated_clock [all_clocks]
 # Read again, because the arrivals that pick the reference registers keep each net's reduced model.

@@ -38,7 +38,10 @@ if {[info exists load_from]} {
 }
 
 source [file join [file dirname [info script]] mode_constraints.tcl]
-read_checked_sdc [list $::env(FLOW_SDC)] constraints
+# A session in one of sign-off's modes reads that mode's constraints itself, after extraction.
+if {![info exists load_mode]} {
+  read_checked_sdc [list $::env(FLOW_SDC)] constraints
+}
 source [file join $platform_dir setRC.tcl]
 set_dont_use $dont_use_cells
 

@@ -1,15 +1,5 @@
 # Vt recovery on the timing ECO's database, one of sign-off's modes a session
 
-set ::clock_tree_built 1
-set flow_dir [file dirname [info script]]
-source [file join $flow_dir settings.tcl]
-if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
-  source $::env(FLOW_HOOKS)
-}
-source [file join $flow_dir report_timing.tcl]
-source [file join $flow_dir eco_route.tcl]
-source [file join $flow_dir mode_constraints.tcl]
-
 # RECOVER_PASS is search (swap cells and keep those that hold the rule), verify (take the swaps of
 # the sessions before and undo those that break the rule in this mode) or check (fail on any).
 set mode $::env(RECOVER_MODE)
@@ -17,29 +7,13 @@ set pass $::env(RECOVER_PASS)
 if {$pass ni {search verify check}} {
   error "recover: no pass $pass"
 }
-set build_dir $::env(PD_DIR)
-set report_dir [file join $build_dir reports]
-set swap_file [file join $report_dir recover_swaps.tsv]
 
 # Both corners, the ECO's database and its extracted wires
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-# The fast libraries lack a few XOR and XNOR arcs of the slow ones, which the timer passes by.
-suppress_message STA 1122
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [concat [dict get $corner_libs $corner] $macro_libs] {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db [file join $build_dir 6_eco.odb]
-source [file join $platform_dir setRC.tcl]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set_routing_layers -signal $route_layers -clock $clock_layers
-define_process_corner -ext_model_index 0 X
+set flow_corners {slow fast}
+set load_from 6_eco.odb
+set load_mode $mode
+source [file join [file dirname [info script]] eco_session.tcl]
+set swap_file [file join $report_dir recover_swaps.tsv]
 extract_and_read [file join $build_dir recover_$mode.spef]
 read_mode_sdc $mode recover
 set_propagated_clock [all_clocks]
