@@ -194,13 +194,9 @@ foreach inst [$block getInsts] {
 puts "cts: $gates_swapped clock gates set to $cts(gate_cell)"
 
 # Trees
-set tool_options {}
-if {[info procs ::tool_cts_options] ne ""} {
-  set tool_options [::tool_cts_options]
-}
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
   -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter) \
-  -apply_ndr none {*}$tool_options
+  -apply_ndr none {*}[hook_options tool_cts_options]
 set_propagated_clock [all_clocks]
 
 set link_net [$link_port getNet]
@@ -451,10 +447,7 @@ unset_case_analysis $case_ports
 repair_design -slew_margin $cts(case_slew_margin) -max_utilization $cts(max_utilization)
 set_case_analysis 0 $case_ports
 # Hold repair pads only ends under the margin where the router can be told so
-set hold_options {}
-if {[info procs ::tool_hold_repair_options] ne ""} {
-  set hold_options [::tool_hold_repair_options]
-}
+set hold_options [hook_options tool_hold_repair_options]
 repair_timing -setup -setup_margin $cts(setup_margin) -max_utilization $cts(max_utilization)
 set cells_before [dict create]
 foreach inst [$block getInsts] {

@@ -28,11 +28,8 @@ if {$electrical_misses > 0} {
 if {$setup_misses > 0} {
   repair_timing -setup -setup_margin $eco(setup_margin) -max_utilization $cts(max_utilization)
 }
-set hold_options {}
-if {[info procs ::tool_eco_hold_options] ne ""} {
-  set hold_options [::tool_eco_hold_options]
-}
-repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $cts(max_utilization) {*}$hold_options
+repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $cts(max_utilization) \
+  {*}[hook_options tool_eco_hold_options]
 source [file join [file dirname [info script]] port_buffers.tcl]
 buffer_bare_ports $cts(port_buffer)
 detailed_placement

@@ -45,11 +45,8 @@ set before [placement_snapshot]
 # Repair on the extracted wires
 remove_fillers
 global_route -start_incremental
-set hold_options {}
-if {[info procs ::tool_eco_hold_options] ne ""} {
-  set hold_options [::tool_eco_hold_options]
-}
-repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $cts(max_utilization) {*}$hold_options
+repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $cts(max_utilization) \
+  {*}[hook_options tool_eco_hold_options]
 source [file join $flow_dir port_buffers.tcl]
 buffer_bare_ports $cts(port_buffer)
 detailed_placement

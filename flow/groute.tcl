@@ -26,20 +26,13 @@ puts [format "route: at global route setup %.1f ps, hold %.1f ps" $setup_before 
 # Repair on the global routes
 # It runs on every build, not only after a miss, because the setup margin that it adds here
 # carries through to the extracted wires.
-set tool_options {}
-if {[info procs ::tool_groute_setup_options] ne ""} {
-  set tool_options [::tool_groute_setup_options]
-}
 global_route -start_incremental
 repair_design -max_utilization $cts(max_utilization)
 repair_timing -setup -setup_margin $cts(setup_margin) -max_utilization $cts(max_utilization) \
-  {*}$tool_options
+  {*}[hook_options tool_groute_setup_options]
 # Hold repair pads only ends under the margin where the router can be told so
-set hold_options {}
-if {[info procs ::tool_hold_repair_options] ne ""} {
-  set hold_options [::tool_hold_repair_options]
-}
-repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $cts(max_utilization) {*}$hold_options
+repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $cts(max_utilization) \
+  {*}[hook_options tool_hold_repair_options]
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file [file join $report_dir route_congestion.rpt]

@@ -5,6 +5,14 @@ if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
   source $::env(FLOW_HOOKS)
 }
 
+# Options that a hook adds to a command, none where the hooks leave it out
+proc hook_options {hook} {
+  if {[info procs ::$hook] eq ""} {
+    return {}
+  }
+  return [::$hook]
+}
+
 set build_dir $::env(PD_DIR)
 file mkdir [file join $build_dir reports]
 
