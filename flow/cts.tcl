@@ -181,7 +181,7 @@ puts [format "cts: clk_cfg trunk %s to %.1f %.1f um, tree net %s" [$trunk_net ge
 # on a clock net takes the tree buffers' flavour and a size up; the spare gates stay as placed.
 set gates_swapped 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match $spares(prefix)* [$inst getName]]} {
     continue
   }
   set clock_pin [$inst findITerm CLK]
