@@ -29,25 +29,7 @@ if [ -d "$stages" ]; then
 fi
 
 # scan_en is held low, so every scan flop takes its functional data
-cat > "$work/job.yaml" <<JOB
-input_paths:
-  - ['in/reference.v', 'in/reference.v.boxes']
-  - ['in/netlist.v', 'in/reference.v.boxes']
-verilog_design1_top: 'trevally_vcs'
-verilog_design2_top: 'trevally_vcs'
-liberty_files: [$lib_list]
-mode: replace
-golden_x: free
-coarse_cells: true
-clock: ['clk_link', 'clk_fab']
-control_rule: off
-constants: {scan_en: 0}
-$hints
-threads: $threads
-budget_wall_s: $budget
-report_json: 'report.json'
-log_file: 'eqcheck.log'
-JOB
+write_job "scan_en: 0" "$hints"
 
 cd "$work"
 eqcheck --config job.yaml

@@ -1,4 +1,5 @@
-# Kit libraries for the equivalence jobs, copied into $work/in (sets lib_args and lib_list)
+# Kit libraries for the equivalence jobs, copied into $work/in (sets lib_args and lib_list), and the
+# job file that both jobs write
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 libs=()
 for vt in RVT LVT SLVT; do
@@ -22,3 +23,34 @@ for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
 done
 lib_list=${lib_list%, }
+
+# $work/job.yaml for in/reference.v against in/netlist.v in functional mode:
+# write_job CONSTANTS [LINE ..], with the held inputs as CONSTANTS (scan_en: 0) and each LINE added
+# after them
+write_job() {
+  local constants=$1
+  shift
+  {
+    cat <<JOB
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/reference.v.boxes']
+verilog_design1_top: 'trevally_vcs'
+verilog_design2_top: 'trevally_vcs'
+liberty_files: [$lib_list]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk_link', 'clk_fab']
+control_rule: off
+constants: {$constants}
+JOB
+    printf '%s\n' "$@"
+    cat <<JOB
+threads: $threads
+budget_wall_s: $budget
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+JOB
+  } > "$work/job.yaml"
+}

@@ -35,25 +35,7 @@ python3 "$tools_dir/drop_output_port.py" scan_out trevally_vcs < "$netlist" |
 
 # scan_mode is held low too, since it opens every clock gate. Each library clock gate then stands
 # for the enable of its flip-flops, which the release built as a hold multiplexer.
-cat > "$work/job.yaml" <<JOB
-input_paths:
-  - ['in/reference.v', 'in/reference.v.boxes']
-  - ['in/netlist.v', 'in/reference.v.boxes']
-verilog_design1_top: 'trevally_vcs'
-verilog_design2_top: 'trevally_vcs'
-liberty_files: [$lib_list]
-mode: replace
-golden_x: free
-coarse_cells: true
-clock: ['clk_link', 'clk_fab']
-control_rule: off
-constants: {scan_en: 0, scan_mode: 0}
-clock_gates: as_enables
-threads: $threads
-budget_wall_s: $budget
-report_json: 'report.json'
-log_file: 'eqcheck.log'
-JOB
+write_job "scan_en: 0, scan_mode: 0" "clock_gates: as_enables"
 
 cd "$work"
 eqcheck --config job.yaml
