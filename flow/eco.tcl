@@ -1,19 +1,8 @@
 # ECO on the routed design: the last setup, hold and electrical misses on extracted wires
 
-set ::clock_tree_built 1
 set flow_corners {slow fast}
 set load_from 5_route.odb
-source [file join [file dirname [info script]] load.tcl]
-source [file join [file dirname [info script]] report_timing.tcl]
-source [file join [file dirname [info script]] eco_route.tcl]
-if {[info commands tool_signoff_timing] ne ""} {
-  tool_signoff_timing
-}
-
-set report_dir [file join $build_dir reports]
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $route_layers -clock $clock_layers
-define_process_corner -ext_model_index 0 X
+source [file join [file dirname [info script]] eco_session.tcl]
 
 extract_and_read [file join $build_dir eco_in.spef]
 slack_table eco_in [file join $report_dir eco_in_slack.txt]
@@ -39,11 +28,8 @@ if {$electrical_misses > 0} {
 if {$setup_misses > 0} {
   repair_timing -setup -setup_margin $eco(setup_margin) -max_utilization $cts(max_utilization)
 }
-set hold_options {}
-if {[info procs ::tool_eco_hold_options] ne ""} {
-  set hold_options [::tool_eco_hold_options]
-}
-repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $cts(max_utilization) {*}$hold_options
+repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $cts(max_utilization) \
+  {*}[hook_options tool_eco_hold_options]
 source [file join [file dirname [info script]] port_buffers.tcl]
 buffer_bare_ports $cts(port_buffer)
 detailed_placement

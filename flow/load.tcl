@@ -5,6 +5,14 @@ if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
   source $::env(FLOW_HOOKS)
 }
 
+# Options that a hook adds to a command, none where the hooks leave it out
+proc hook_options {hook} {
+  if {[info procs ::$hook] eq ""} {
+    return {}
+  }
+  return [::$hook]
+}
+
 set build_dir $::env(PD_DIR)
 file mkdir [file join $build_dir reports]
 
@@ -38,7 +46,10 @@ if {[info exists load_from]} {
 }
 
 source [file join [file dirname [info script]] mode_constraints.tcl]
-read_checked_sdc [list $::env(FLOW_SDC)] constraints
+# A session in one of sign-off's modes reads that mode's constraints itself, after extraction.
+if {![info exists load_mode]} {
+  read_checked_sdc [list $::env(FLOW_SDC)] constraints
+}
 source [file join $platform_dir setRC.tcl]
 set_dont_use $dont_use_cells
 
