@@ -1,17 +1,48 @@
 # Trevally-VCS: synthesis, layout and checks
 BUILD ?= build
-PD_DIR ?= $(BUILD)/pd
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 # The head is release 2.1, the release 2.0 die (the 1.1 GHz speed grade, clk_link at 909 ps) with
 # its power and cells recovered. The same die is signed off for the 1.0 GHz grade by
 # signoff/trevally_vcs_1000.toml, whose design file make writes. Release 2.0 builds from 0976266.
 BASE_RELEASE := 2.1
+
+# Dies
+# DIE=ew (the default) is release 2.1's die, whose long edges face east and west. DIE=h is the H die,
+# the same netlist under the cell name trevally_vcs_h in an outline whose long edges face north and
+# south. Every layout session reads the die from FLOW_DIE.
+DIE ?= ew
+ifeq ($(DIE),ew)
+PD_DIR ?= $(BUILD)/pd
+DIE_TOP := trevally_vcs
 SIGNOFF_CONFIG := signoff/trevally_vcs_1100.toml
 SIGNOFF_NAME := trevally_vcs_1100
 SIGNOFF_1000_CONFIG := signoff/trevally_vcs_1000.toml
 SIGNOFF_1000_NAME := trevally_vcs_1000
+GRADE_1100_DESIGN := design.json
 GRADE_1000_DESIGN := $(BUILD)/grade_1000/design.json
+PIN_TABLE := flow/pins.tsv
+BAD_DIR := $(BUILD)/tests
+else ifeq ($(DIE),h)
+PD_DIR ?= $(BUILD)/pd_h
+DIE_TOP := trevally_vcs_h
+SIGNOFF_CONFIG := signoff/trevally_vcs_h_1100.toml
+SIGNOFF_NAME := trevally_vcs_h_1100
+SIGNOFF_1000_CONFIG := signoff/trevally_vcs_h_1000.toml
+SIGNOFF_1000_NAME := trevally_vcs_h_1000
+GRADE_1100_DESIGN := $(BUILD)/die_h/design.json
+GRADE_1000_DESIGN := $(BUILD)/die_h/design_1000.json
+PIN_TABLE := flow/pins_h.tsv
+FLOW_NETLIST := $(BUILD)/synth_h/trevally_vcs_h.v
+DV_DIR ?= $(BUILD)/dv_h
+BAD_DIR := $(BUILD)/tests_h
+else
+$(error DIE is ew or h, not $(DIE))
+endif
+export FLOW_DIE := $(DIE)
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
+GRADE_SIGNOFF_1100 ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
+GRADE_SIGNOFF_1000 ?= $(BUILD)/signoff/$(SIGNOFF_1000_NAME)
 # A metal-only revision of the base release gives its patches, change and release in eco/revision.mk;
 # the head has none. The ECO's folders:
 ECO_DIR := $(BUILD)/eco
@@ -37,14 +68,25 @@ STAMPS := $(PD_DIR)/stamps
 
 all: place image check-floorplan
 
-synth: synth-netlist
+synth: synth-netlist $(FLOW_NETLIST)
+
+# The H die's netlist is release 2.1's with the top module renamed, so that both dies' views can sit
+# in one chip.
+.PHONY: die-h
+die-h:
+	$(MAKE) DIE=h all
+
+$(BUILD)/synth_h/trevally_vcs_h.v: $(SYNTH_DIR)/trevally_vcs.v scripts/rename_top.py
+	@mkdir -p $(@D)
+	python3 scripts/rename_top.py $< --from trevally_vcs --to trevally_vcs_h --out $@
 
 # Stages
 # Each stage reruns when the content of its inputs changes. A stamp holds their checksums and is
 # rewritten only when one differs, so dates alone never start a stage.
 # Every stage reads the settings and the constraints.
-COMMON_INPUTS := flow/settings.tcl flow/load.tcl flow/mode_constraints.tcl $(CONSTRAINTS) $(FLOW_SDC)
-FLOORPLAN_INPUTS := $(COMMON_INPUTS) $(FLOW_NETLIST) flow/floorplan.tcl flow/pin_sides.tcl
+COMMON_INPUTS := flow/settings.tcl flow/die_$(DIE).tcl flow/load.tcl flow/mode_constraints.tcl $(CONSTRAINTS) $(FLOW_SDC)
+FLOORPLAN_INPUTS := $(COMMON_INPUTS) $(FLOW_NETLIST) flow/floorplan.tcl flow/macro_columns.tcl flow/macro_rows.tcl \
+  flow/pin_sides.tcl
 PDN_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/1_floorplan.odb flow/pdn.tcl
 SCAN_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/2_pdn.odb flow/scan_insert.tcl
 PLACE_INPUTS := $(COMMON_INPUTS) $(PD_DIR)/3_scan.odb flow/place.tcl flow/spares.tcl \
@@ -152,21 +194,32 @@ eco: $(PD_DIR)/6_eco.odb
 recover: $(PD_DIR)/6_recover.odb
 gds: $(PD_DIR)/final.gds
 
-# Pins of release 1.0, which chip integration holds
-# The floorplan places every signal pin exactly as the table read from release 1.0's routed DEF has
-# it, and check-pins holds the placed layout to that table.
-PIN_TABLE := flow/pins.tsv
+# Pins, which chip integration holds
+# The floorplan places every signal pin exactly as the die's table has it, and check-pins holds the
+# placed layout to that table. The E/W die's table is read from release 1.0's routed DEF. The H die's
+# is written by make pin-plan from the rules in its settings, on its own floorplan of the macros.
 $(STAMPS)/floorplan.sha256: $(PIN_TABLE)
+
+.PHONY: pin-plan
+pin-plan: $(FLOW_NETLIST)
+	@mkdir -p $(PD_DIR)
+	FLOW_HOME=$(FLOW_HOME) FLOW_NETLIST=$(FLOW_NETLIST) PIN_PLAN_DEF=$(PD_DIR)/pin_plan.def \
+	  $(IMAGE_TOOL) -no_init -no_splash -exit scripts/pin_plan.tcl > $(PD_DIR)/pin_plan.log 2>&1 || \
+	  { tail -n 20 $(PD_DIR)/pin_plan.log; exit 1; }
+	@grep "^pin_plan:" $(PD_DIR)/pin_plan.log
+	$(PYTHON_EXE) scripts/pin_table.py $(PD_DIR)/pin_plan.def --out $(PIN_TABLE) \
+	  --note "Signal pins of the $(DIE_TOP) die, by the pin rules of flow/die_$(DIE).tcl." \
+	  --note "Rebuild: make DIE=$(DIE) pin-plan (scripts/pin_plan.tcl, on the die's own floorplan of the macros)."
 
 .PHONY: check-pins check-pins-bad
 check-pins: $(PD_DIR)/placed.def
 	$(PYTHON_EXE) scripts/pin_table.py $< --compare $(PIN_TABLE)
 
-# Two east pins with their places swapped must fail.
+# Two PHY pins with their places swapped must fail.
 check-pins-bad: $(PD_DIR)/placed.def
-	@mkdir -p $(BUILD)/tests
-	python3 tests/cases/move_pins.py $< $(BUILD)/tests/pins_swapped.def swap 'phy_tx_flit[1]' 'phy_tx_flit[2]'
-	$(call must_fail,$(PYTHON_EXE) scripts/pin_table.py $(BUILD)/tests/pins_swapped.def --compare $(PIN_TABLE),$(BUILD)/tests/pins_swapped.log,FAIL.*phy_tx_flit,pin_table passed two swapped pins)
+	@mkdir -p $(BAD_DIR)
+	python3 tests/cases/move_pins.py $< $(BAD_DIR)/pins_swapped.def swap 'phy_tx_flit[1]' 'phy_tx_flit[2]'
+	$(call must_fail,$(PYTHON_EXE) scripts/pin_table.py $(BAD_DIR)/pins_swapped.def --compare $(PIN_TABLE),$(BAD_DIR)/pins_swapped.log,FAIL.*phy_tx_flit,pin_table passed two swapped pins)
 
 # Hand-off views for chip integration, from the routed layout and the sign-off's extracted wires.
 # Those must be of this layout, so each sign-off's own copy of the DEF is compared first.
@@ -445,19 +498,36 @@ doc-picture: $(NEWEST_DEF) scripts/spare_picture.py
 check-floorplan: $(PD_DIR)/placed.def
 	$(call layout_check,scripts/check_floorplan.tcl,$<)
 
-# The check must reject a layout with one FIFO column turned the wrong way.
+# The check must reject a layout with one FIFO column turned the wrong way, and on the H die one with
+# a queue macro in its row turned the wrong way.
 check-floorplan-bad: $(PD_DIR)/placed.def
-	@mkdir -p $(BUILD)/tests
-	python3 tests/cases/flip_column.py $< $(BUILD)/tests/flipped.def
-	$(call must_fail,$(call layout_check,scripts/check_floorplan.tcl,$(BUILD)/tests/flipped.def),$(BUILD)/tests/flipped.log,FAIL,check_floorplan passed a flipped column)
+	@mkdir -p $(BAD_DIR)
+ifeq ($(DIE),h)
+	python3 tests/cases/flip_macro.py $< $(BAD_DIR)/flipped.def 'u_queue.g_slice[2].u_macro'
+	$(call must_fail,$(call layout_check,scripts/check_floorplan.tcl,$(BAD_DIR)/flipped.def),$(BAD_DIR)/flipped.log,FAIL row queue orientations,check_floorplan passed a flipped macro in a row)
+else
+	python3 tests/cases/flip_column.py $< $(BAD_DIR)/flipped.def
+	$(call must_fail,$(call layout_check,scripts/check_floorplan.tcl,$(BAD_DIR)/flipped.def),$(BAD_DIR)/flipped.log,FAIL,check_floorplan passed a flipped column)
+endif
 
-# The 1.0 GHz grade's design file: design.json with clk_link at 1.0 ns, so that sign-off's bench
-# runs at that grade's period
-.PHONY: grade-1000-design
+# The design files of each grade: design.json with clk_link at 1.0 ns for the 1.0 GHz grade, so that
+# sign-off's bench runs at that grade's period. The H die's also rename the top module in copies of
+# its RTL file and of the bench, beside the design file, since sign-off holds the layout's cell name
+# to the design's top.
+DIE_DESIGN_FLAGS := $(if $(filter h,$(DIE)),--top $(DIE_TOP))
+DIE_DESIGN_INPUTS := design.json scripts/grade_design.py scripts/rename_top.py rtl/trevally_vcs.sv tb/trv_tb.sv
+.PHONY: grade-1000-design die-design
 grade-1000-design: $(GRADE_1000_DESIGN)
-$(GRADE_1000_DESIGN): design.json scripts/grade_design.py
+die-design: $(GRADE_1000_DESIGN) $(filter-out design.json,$(GRADE_1100_DESIGN))
+$(GRADE_1000_DESIGN): $(DIE_DESIGN_INPUTS)
 	@mkdir -p $(@D)
-	python3 scripts/grade_design.py design.json --link-period-ns 1.0 --out $@
+	python3 scripts/grade_design.py design.json --link-period-ns 1.0 $(DIE_DESIGN_FLAGS) --out $@
+
+ifneq ($(GRADE_1100_DESIGN),design.json)
+$(GRADE_1100_DESIGN): $(DIE_DESIGN_INPUTS)
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py design.json $(DIE_DESIGN_FLAGS) --out $@
+endif
 
 # A design file whose first clock is clk_fab must be refused, since the bench would then run at the
 # fabric's period.
@@ -486,8 +556,9 @@ bench-1000:
 # Continuous integration
 ci-flow: $(PD_DIR)/placed.def
 
-early: $(PD_DIR)/placed.def
-	signoff run $(SIGNOFF_CONFIG) --early $<
+early: $(PD_DIR)/placed.def die-design
+	$(SIGNOFF_PIN) signoff run $(SIGNOFF_CONFIG) --early $<
+	$(SIGNOFF_PIN) signoff run $(SIGNOFF_1000_CONFIG) --early $<
 
 CI_CORES ?= 12
 
@@ -495,7 +566,7 @@ ci:
 	$(MAKE) ci-tools
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(BUILD)/signoff/ci
-	$(MAKE) grade-1000-design grade-1000-design-bad
+	$(MAKE) die-design grade-1000-design-bad
 	signoff run $(SIGNOFF_1000_CONFIG) --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci_1000
 	$(MAKE) bench-1000
 	$(MAKE) fourstate-1100 fourstate-1000
@@ -517,7 +588,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(SYNTH_DIR) $(PD_DIR) $(ECO_DIR)
-	$(MAKE) gds image-final grade-1000-design
+	$(MAKE) gds image-final die-design
 	rm -f $(BUILD)/signoff.failed
 	$(SIGNOFF_PIN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 	$(SIGNOFF_PIN) signoff run $(SIGNOFF_1000_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed

@@ -59,21 +59,31 @@ dict for {key iterms} $macro_clock {
   puts "cts: [llength $iterms] $key pins taken off their clock net"
 }
 
-# Divider of clk_cfg in the TX channel at mid-height
-# The channel is the gap between the two queue macro columns.
+# Divider of clk_cfg, where the die's settings put it
 set queue_boxes [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $cts(queue_master)} continue
   $inst getBBox
 }]
-set queue_west [tcl::mathfunc::min {*}[lmap box $queue_boxes {$box xMin}]]
-set queue_east [tcl::mathfunc::max {*}[lmap box $queue_boxes {$box xMax}]]
-set channel_west [tcl::mathfunc::max {*}[lmap box $queue_boxes {
-  expr {[$box xMin] == $queue_west ? [$box xMax] : $queue_west}}]]
-set channel_east [tcl::mathfunc::min {*}[lmap box $queue_boxes {
-  expr {[$box xMax] == $queue_east ? [$box xMin] : $queue_east}}]]
-set channel_x [um [expr {($channel_west + $channel_east) / 2}]]
-set middle_y [um [expr {[[$block getDieArea] yMax] / 2}]]
-puts [format "cts: TX channel %.2f to %.2f um" [um $channel_west] [um $channel_east]]
+if {$cts(divider_place) eq "queue_channel"} {
+  # In the TX channel at mid-height, the gap between the two queue macro columns
+  set queue_west [tcl::mathfunc::min {*}[lmap box $queue_boxes {$box xMin}]]
+  set queue_east [tcl::mathfunc::max {*}[lmap box $queue_boxes {$box xMax}]]
+  set channel_west [tcl::mathfunc::max {*}[lmap box $queue_boxes {
+    expr {[$box xMin] == $queue_west ? [$box xMax] : $queue_west}}]]
+  set channel_east [tcl::mathfunc::min {*}[lmap box $queue_boxes {
+    expr {[$box xMax] == $queue_east ? [$box xMin] : $queue_east}}]]
+  set channel_x [um [expr {($channel_west + $channel_east) / 2}]]
+  set middle_y [um [expr {[[$block getDieArea] yMax] / 2}]]
+  puts [format "cts: TX channel %.2f to %.2f um" [um $channel_west] [um $channel_east]]
+} elseif {$cts(divider_place) eq "below_link_pin"} {
+  # Under the clk_link pin on the north edge, where the channel beneath it opens into the central band
+  set pin_box [[$block findBTerm clk_link] getBBox]
+  set channel_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set middle_y [expr {[um [tcl::mathfunc::min {*}[lmap box $queue_boxes {$box yMin}]]] - $cts(divider_band_depth)}]
+  puts [format "cts: divider below the clk_link pin at x %.2f um" $channel_x]
+} else {
+  error "cts: unknown divider place $cts(divider_place)"
+}
 
 # The select cell is kept as it is in every other stage; here it is moved and rewired.
 set select [single_inst $cts(divider_select)]
@@ -157,7 +167,7 @@ foreach iterm $divider_clock_pins {
 puts "cts: [llength $divider_clock_pins] divider clock pins taken off clk_link"
 
 # clk_cfg trunk
-# The select cell drives a double-width trunk north to a buffer at the middle of the config
+# The select cell drives a double-width trunk to a buffer at the middle of the config
 # registers, where the clk_cfg tree begins.
 set cfg_net [[$select findITerm Y] getNet]
 set cfg_sinks [lmap iterm [$cfg_net getITerms] {

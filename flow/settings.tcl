@@ -37,7 +37,6 @@ set cell_libs [dict get $corner_libs slow]
 
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
-set design_top trevally_vcs
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ*}
 
 # Layers
@@ -49,10 +48,7 @@ set pin_layers_vertical {M5 M7}
 set supply_pin_layers {M8 M9}
 
 # Floorplan
-# Die and core as derived at RTL freeze from 54% starting utilization of cells and macros over
-# the core, at 1.6:1 with the long edges east and west. The check still compares both figures.
-set floorplan(die) {117.288 187.650}
-set floorplan(core) {2.160 2.160 115.128 185.490}
+# Sizing rules of both dies
 set floorplan(utilization) 0.54
 set floorplan(aspect) 1.6
 set floorplan(channel_row_min) 14.0
@@ -64,23 +60,6 @@ set floorplan(pin_side_keepout) 1.08
 set floorplan(macro_gap_y) 1.08
 set floorplan(tap_distance) 25
 set floorplan(dont_touch) {*u_clock_select *u_revision_bit.u_tie_high *u_revision_bit.u_tie_low}
-
-# Macro columns, west to east
-# Each entry: column name, macro master, instance count, orientation, pin side after orientation.
-set floorplan(columns) {
-  {FA fakeregfile_64x64  5 MY east}
-  {FB fakeregfile_64x64  4 R0 west}
-  {QA fakeregfile_128x64 5 MY east}
-  {QB fakeregfile_128x64 4 R0 west}
-}
-
-# Pins by side
-set floorplan(pin_sides) {
-  {west  {fab_* clk_fab rst_fab_n}}
-  {east  {phy_* clk_link rst_link_n}}
-  {north {cfg_* clk_cfg_out rst_cfg_n}}
-  {south {scan_*}}
-}
 
 # Power grid
 set pdn(rail_width) 0.018
@@ -275,3 +254,15 @@ set recover(hold_floor) $eco(hold_margin)
 set recover(steps) {{SL L} {L R}}
 set recover(first_batch) 1024
 set recover(batch_divisor) 8
+
+# Die
+# FLOW_DIE names the die that the stages build, ew or h. Its outline, pins, macro places and clock
+# entry points are set in its own file.
+if {![info exists ::env(FLOW_DIE)]} {
+  error "settings: FLOW_DIE is not set, give ew or h"
+}
+set die_settings [file join [file dirname [file normalize [info script]]] die_$::env(FLOW_DIE).tcl]
+if {![file exists $die_settings]} {
+  error "settings: no die $::env(FLOW_DIE), only ew and h"
+}
+source $die_settings

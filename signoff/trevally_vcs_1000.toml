@@ -3,6 +3,12 @@
 include = ["signoff/trevally_vcs.limits.toml", "signoff/trevally_vcs_common.toml"]
 design = "build/grade_1000/design.json"
 
+# Layout of the E/W die
+[files]
+synth = "build/synth/trevally_vcs.v"
+def = "build/pd/final.def"
+gds = "build/pd/final.gds"
+
 # Modes
 [[mode]]
 name = "func"

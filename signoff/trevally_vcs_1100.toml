@@ -2,6 +2,12 @@
 include = ["signoff/trevally_vcs_1100.limits.toml", "signoff/trevally_vcs_common.toml"]
 design = "design.json"
 
+# Layout of the E/W die
+[files]
+synth = "build/synth/trevally_vcs.v"
+def = "build/pd/final.def"
+gds = "build/pd/final.gds"
+
 # Modes
 [[mode]]
 name = "func"

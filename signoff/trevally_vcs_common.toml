@@ -1,9 +1,5 @@
-# Trevally-VCS: what both speed grades of the release 2.0 die share. Each grade's configuration
-# includes its locked limits and this file, and gives its modes.
-[files]
-synth = "build/synth/trevally_vcs.v"
-def = "build/pd/final.def"
-gds = "build/pd/final.gds"
+# Trevally-VCS: what both speed grades of both dies share. Each configuration includes its locked
+# limits and this file, and gives its layout files and modes.
 
 # Tester budgets, which the specification leaves open: scan ports in functional mode, every port in shift
 [[timing.port]]

@@ -1,0 +1,39 @@
+# The H die at the 1.0 GHz speed grade: clk_link at 1000 ps, given to the constraints by
+# LINK_PERIOD_PS, and a design file with the same period and the renamed top (make DIE=h die-design)
+include = ["signoff/trevally_vcs_h.limits.toml", "signoff/trevally_vcs_common.toml"]
+design = "build/die_h/design_1000.json"
+
+# Layout of the H die
+[files]
+synth = "build/synth_h/trevally_vcs_h.v"
+def = "build/pd_h/final.def"
+gds = "build/pd_h/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/func_test_off.sdc"]
+vars = { LINK_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The H die's goals against run signoff-21 on the same workload (specification, The H die):
+# standard cells at most 5% above release 2.1's 16.80 mW, the cell count, and the hold margin
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 17.640
+
+[[goal]]
+figure = "placed_cells"
+max = 58400
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010
