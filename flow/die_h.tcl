@@ -1,0 +1,58 @@
+# H die: long edges north and south, PHY on the north, fabric on the south
+
+set design_top trevally_vcs_h
+
+# Outline
+# Release 2.1's netlist holds 6,068.2 um2 of cells and 4,634.8 um2 of macros, so 54% asks for a core
+# near 19,820 um2. At 1.6:1 with the 2.16 um margin that is 114.81 um of die height, rounded to 410
+# rows (an even count) and a core 3,322 sites wide: 53.9% at the start, 21,130 um2 of die.
+set floorplan(die) {183.708 115.020}
+set floorplan(core) {2.160 2.160 181.548 112.860}
+set floorplan(long_edges) {north south}
+
+# Macro rows
+# Bit-sliced: FIFO macro k stands below queue macro k, both holding bits 64k to 64k+63 of an entry.
+# Each entry: row name, macro master, the core edge the row stands on. The orientations run west to
+# east in slice order, so that neighbours pair up with their pins facing the channel between them.
+# The last macro stands alone against the east core edge, facing a channel of its own.
+set floorplan(macro_plan) rows
+set floorplan(rows) {
+  {fifo  fakeregfile_64x64  south}
+  {queue fakeregfile_128x64 north}
+}
+set floorplan(row_orients) {MY R0 MY R0 MY R0 MY R0 R0}
+
+# Pins
+# The table is written by scripts/pin_plan.tcl from these rules. Each slice's bits of a bus lie on
+# its row's edge, over the channel that its macro faces, and the other pins of that edge follow the
+# bits of the slice named. The short edges hold their pins evenly over the central band.
+set floorplan(pin_table) pins_h.tsv
+set floorplan(pin_sides) {
+  {north {phy_* clk_link rst_link_n}}
+  {south {fab_* clk_fab rst_fab_n}}
+  {west  {cfg_* clk_cfg_out rst_cfg_n}}
+  {east  {scan_*}}
+}
+set floorplan(slice_pins) {
+  {north queue phy_tx_flit 64}
+  {south fifo fab_flit 64}
+}
+set floorplan(slice_extra_pins) {
+  {north 4 {rst_link_n phy_credit clk_link phy_tx_valid}}
+  {north 8 {phy_tx_vc}}
+  {south 4 {rst_fab_n fab_vc_credit fab_pool_credit clk_fab fab_valid fab_credit}}
+  {south 8 {fab_hdr}}
+}
+# Pins of one edge alternate between its two layers, at least this far apart
+set floorplan(pin_pitch) 0.096
+
+# Clock entry points, each near the middle of its edge
+set floorplan(clock_pins) {{clk_link north} {clk_fab south}}
+
+# The clk_cfg divider sits below the clk_link pin, a little into the central band, and its trunk runs
+# west to the config block at the band's west end.
+set cts(divider_place) below_link_pin
+set cts(divider_band_depth) 2.0
+
+# Scan chains end near the east edge, where their ports are.
+set scan(port_edge) east
