@@ -39,14 +39,21 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-set ratio [expr {$die_height / $die_width}]
+set ratio [expr {$floorplan(long_edges) eq {north south} ? $die_width / $die_height : $die_height / $die_width}]
 verdict [expr {abs($ratio - $floorplan(aspect)) <= 0.01 * $floorplan(aspect)}] \
-  [format "outline %.3f x %.3f um, %.3f:1 with long edges east and west (target %.1f:1)" \
-    $die_width $die_height $ratio $floorplan(aspect)]
+  [format "outline %.3f x %.3f um, %.3f:1 with long edges %s (target %.1f:1)" \
+    $die_width $die_height $ratio [join $floorplan(long_edges) " and "] $floorplan(aspect)]
 set core_llx [um [$core xMin]]
 set core_lly [um [$core yMin]]
 set core_urx [um [$core xMax]]
 set core_ury [um [$core yMax]]
+set outline_ok [expr {abs($die_width - [lindex $floorplan(die) 0]) <= $tolerance
+  && abs($die_height - [lindex $floorplan(die) 1]) <= $tolerance && [um [$die xMin]] == 0 && [um [$die yMin]] == 0}]
+foreach value [list $core_llx $core_lly $core_urx $core_ury] planned $floorplan(core) {
+  set outline_ok [expr {$outline_ok && abs($value - $planned) <= $tolerance}]
+}
+verdict $outline_ok [format "die and core as the %s die's settings (%s, core %s)" $::env(FLOW_DIE) \
+  [join $floorplan(die) " x "] $floorplan(core)]
 set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
 
 # Utilization and taps by the cell census
@@ -94,88 +101,10 @@ if {[info exists ::env(CHECK_NETLIST)] && $::env(CHECK_NETLIST) ne ""} {
       [expr {100.0 * $start}] [expr {100.0 * $floorplan(utilization)}]]
 }
 
-# Macro columns
-proc column_of {inst} {
-  return [expr {round([um [[$inst getBBox] xMin]] * 1000)}]
-}
-set columns_found [dict create]
-foreach inst $macros {
-  dict lappend columns_found [column_of $inst] $inst
-}
-set column_x [lsort -integer [dict keys $columns_found]]
-verdict [expr {[llength $column_x] == [llength $floorplan(columns)]}] \
-  "[llength $column_x] macro columns, [llength $floorplan(columns)] planned"
+# Macros by the die's plan, with their channels and the soft blockages on their pin edges
+source [file join [file dirname [info script]] check_macro_$floorplan(macro_plan).tcl]
 
-set column_box [dict create]
-set index 0
-foreach column $floorplan(columns) x $column_x {
-  lassign $column name master count orient pin_side
-  if {$x eq ""} {
-    break
-  }
-  set members [dict get $columns_found $x]
-  set masters [lsort -unique [lmap inst $members {[$inst getMaster] getName}]]
-  set orients [lsort -unique [lmap inst $members {$inst getOrient}]]
-  verdict [expr {$masters eq [list $master] && [llength $members] == $count}] \
-    "column $name holds [llength $members] of [join $masters {, }] (planned $count $master)"
-  verdict [expr {$orients eq [list $orient]}] "column $name orientation [join $orients {, }] (planned $orient)"
-
-  # Signal pins must lie on the edge that faces the channel.
-  set x_min Inf
-  set x_max -Inf
-  set y_min Inf
-  set y_max -Inf
-  set pins_right 0
-  foreach inst $members {
-    set box [$inst getBBox]
-    set x_min [expr {min($x_min, [um [$box xMin]])}]
-    set x_max [expr {max($x_max, [um [$box xMax]])}]
-    set y_min [expr {min($y_min, [um [$box yMin]])}]
-    set y_max [expr {max($y_max, [um [$box yMax]])}]
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set pin_box [$iterm getBBox]
-      set pin_x [expr {([um [$pin_box xMin]] + [um [$pin_box xMax]]) / 2.0}]
-      set side [expr {abs($pin_x - [um [$box xMax]]) < abs($pin_x - [um [$box xMin]]) ? "east" : "west"}]
-      if {$side ne $pin_side} {
-        incr pins_right -1000000
-      } else {
-        incr pins_right
-      }
-    }
-  }
-  verdict [expr {$pins_right > 0}] "column $name pins face $pin_side"
-  dict set column_box $name [list $x_min $y_min $x_max $y_max]
-  incr index
-}
-
-if {[dict size $column_box] == 4} {
-  lassign [dict get $column_box FA] fa_x1 fa_y1 fa_x2 fa_y2
-  lassign [dict get $column_box FB] fb_x1 fb_y1 fb_x2 fb_y2
-  lassign [dict get $column_box QA] qa_x1 qa_y1 qa_x2 qa_y2
-  lassign [dict get $column_box QB] qb_x1 qb_y1 qb_x2 qb_y2
-  verdict [expr {abs($fa_x1 - $core_llx) <= $tolerance}] "FA against the west core edge"
-  verdict [expr {abs($qb_x2 - $core_urx) <= $tolerance}] "QB against the east core edge"
-  verdict [expr {$fa_x2 < $fb_x1 && $fb_x2 < $qa_x1 && $qa_x2 < $qb_x1}] "columns in the order FA FB QA QB, west to east"
-  foreach {name west east} [list FIFO $fa_x2 $fb_x1 TX $qa_x2 $qb_x1] {
-    set width [expr {$east - $west}]
-    verdict [expr {$width >= $floorplan(channel_row_min) - $tolerance}] \
-      [format "%s channel %.2f um wide (at least %.0f)" $name $width $floorplan(channel_row_min)]
-    set widest_row 0.0
-    foreach row [$block getRows] {
-      set box [$row getBBox]
-      if {[um [$box xMin]] >= $west && [um [$box xMax]] <= $east} {
-        set widest_row [expr {max($widest_row, [um [$box dx]])}]
-      }
-    }
-    verdict [expr {$widest_row >= $floorplan(channel_row_min) - $tolerance}] \
-      [format "%s channel rows %.2f um wide, enough for taps" $name $widest_row]
-  }
-}
-
-# Keep-outs: no cell within a halo of a macro, and a soft blockage on every pin edge
+# Keep-outs: no cell within a halo of a macro
 set intruders 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -194,21 +123,6 @@ foreach inst [$block getInsts] {
   }
 }
 verdict [expr {$intruders == 0}] "$intruders cells inside a macro halo ($floorplan(halo_x) x $floorplan(halo_y) um)"
-set blocked_columns 0
-dict for {name box} $column_box {
-  lassign $box x1 y1 x2 y2
-  foreach blockage [$block getBlockages] {
-    set blocked [$blockage getBBox]
-    if {[um [$blocked yMin]] <= $y1 + $tolerance && [um [$blocked yMax]] >= $y2 - $tolerance
-        && ([um [$blocked xMax]] >= $x1 - $floorplan(halo_x) - $floorplan(pin_side_keepout) - $tolerance
-        && [um [$blocked xMin]] <= $x2 + $floorplan(halo_x) + $floorplan(pin_side_keepout) + $tolerance)} {
-      incr blocked_columns
-      break
-    }
-  }
-}
-verdict [expr {$blocked_columns == [dict size $column_box]}] \
-  "placement blockage on the pin edge of $blocked_columns of [dict size $column_box] columns"
 verdict [expr {$taps > 0}] "$taps tap cells"
 
 # Macros legal: inside the core, on the manufacturing grid, no overlaps
@@ -263,13 +177,40 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict [expr {[llength $wrong_side] == 0}] "$sided pins on their planned sides [lrange $wrong_side 0 9]"
-foreach {name side} {clk_link east clk_fab west} {
+foreach entry $floorplan(clock_pins) {
+  lassign $entry name side
   set bterm [$block findBTerm $name]
   set box [$bterm getBBox]
-  set y [expr {[um [$box yCenter]] / $die_height}]
-  verdict [expr {[side_of_pin $bterm] eq $side && abs($y - 0.5) <= 0.05}] \
-    [format "%s on the %s edge at %.0f%% of the height" $name [side_of_pin $bterm] [expr {100.0 * $y}]]
+  if {$side in {east west}} {
+    set along [expr {[um [$box yCenter]] / $die_height}]
+    set measure height
+  } else {
+    set along [expr {[um [$box xCenter]] / $die_width}]
+    set measure width
+  }
+  verdict [expr {[side_of_pin $bterm] eq $side && abs($along - 0.5) <= 0.05}] \
+    [format "%s on the %s edge at %.0f%% of the %s" $name [side_of_pin $bterm] [expr {100.0 * $along}] $measure]
 }
+
+# Pins of the north and south edges on the vertical pin layers, of the east and west edges on the
+# horizontal ones
+set off_layer {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set side [side_of_pin $bterm]
+  set allowed [expr {$side in {north south} ? $pin_layers_vertical : $pin_layers_horizontal}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ni $allowed} {
+        lappend off_layer "[$bterm getName]:[[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+verdict [expr {[llength $off_layer] == 0}] \
+  "pins on their edge's layers, [join $pin_layers_vertical /] north and south, [join $pin_layers_horizontal /] east and west [lrange $off_layer 0 4]"
 
 # Layers: signals on M1 to M7 by the settings, supply pins and top straps on M8 and M9
 set tech [$db getTech]
