@@ -142,6 +142,13 @@ foreach inst $flops {
     lappend unit [dict get $second_stage_of $name]
   }
   lassign [$inst getLocation] x y
+  # With the scan ports on the east edge the plan is turned, so that the strips run east to west
+  # and both ends of a chain sit near that edge.
+  if {$scan(port_edge) eq "east"} {
+    lassign [list $y [expr {-$x}]] x y
+  } elseif {$scan(port_edge) ne "south"} {
+    error "scan: chains end on the south or east edge, not $scan(port_edge)"
+  }
   dict lappend units_of [dict get $domain_of $name] [list $x $y $unit]
 }
 
