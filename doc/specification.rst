@@ -2697,6 +2697,688 @@ register sees 207.6 clock edges per 1000 link cycles on average and an
 ungated one 965.5 (run signoff-21, the power breakdown's clock gating
 section).
 
+The H die (release 3.0)
+-----------------------
+
+The CPU dies that follow release 2.1 also place bridges on their north and
+south edges. The block's rows are horizontal, so it cannot be turned by 90
+degrees in the chip, and those bridges get a second layout of the same
+netlist: the H die, a 1.6:1 outline with its long edges north and south. The
+PHY adapter is on the north edge, the CPU fabric on the south, AXI4-Lite on
+the west and scan on the east. A bridge on a south edge takes the same die
+mirrored about the X axis, which puts the PHY adapter on its south edge.
+Release 3.0 holds both dies, the E/W die of release 2.1 unchanged and the H
+die, and each is signed off at both speed grades from one checkout.
+
+The H die's RTL, synthesized netlist, function, ID and register map are
+release 2.1's, so everything above this section applies to it. Only the
+layout differs, and with it the parasitics and the timing views. This
+section gives the H die's floorplan, clocks and budgets. Figures marked as
+estimates come from run signoff-21's layout (the E/W die) or from the
+arithmetic shown, and the H die's own runs replace them.
+
+Telling the dies apart
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - E/W die (release 2.1)
+     - H die
+   * - cell name in GDS, LEF, Liberty, netlist and SPEF
+     - ``trevally_vcs``
+     - ``trevally_vcs_h``
+   * - sign-off configurations
+     - ``trevally_vcs_1100``, ``trevally_vcs_1000``
+     - ``trevally_vcs_h_1100``, ``trevally_vcs_h_1000``
+   * - outline
+     - 117.288 x 187.650 um, long edges east and west
+     - 183.708 x 115.020 um, long edges north and south
+   * - ``phy_``, ``fab_``, ``cfg_``, ``scan_`` edges
+     - east, west, north, south
+     - north, south, west, east
+   * - placement in the chip
+     - R0
+     - R0 on a north edge, MX on a south edge
+   * - RTL, netlist, ID, register map
+     - release 2.1's, ID 0x5456_0200
+     - the same
+
+The synthesized netlist is release 2.1's with only its top module renamed to
+``trevally_vcs_h``, so that both dies can sit in one chip library. The H
+die's sign-off designs name that top, and its testbench instantiates it.
+Software sees one block. ID reads 0x5456_0200 on both dies, and the
+register map, the reset values and every cycle count at the ports are the
+same, so a driver neither can nor needs to tell them apart. The dies are
+told apart by their layout: the cell name in every view, each die's spare
+map and base-layer digest (*Spare cells*), and the release table of
+*Trevally-VCS releases*, which gives for each die the commit, the run and
+the configurations that signed it off. The revision field works on each die
+as in release 2.0, so a metal-only revision of one die reads 0x5456_0201
+on that die alone.
+
+Outline
+~~~~~~~
+
+The outline is sized from release 2.1's netlist as the floorplan of run
+signoff-21 reports it: 6,068.2 um2 of standard cells and 4,634.8 um2 of
+macros. At 54% starting utilization the core needs (6,068.2 + 4,634.8) /
+0.54 = 19,820.4 um2. With the E/W die's margin of 2.16 um on every side and
+the die at 1.6:1, the die height h solves (1.6 h - 4.32)(h - 4.32) =
+19,820.4, so h = 114.813 um and the core would be 179.381 x 110.493 um.
+Rounded up to whole sites (0.054 um) and rows (0.27 um), the core is 3,322
+sites by 410 rows. The row count 409.2 rounds up to 410, which is also the
+even count that mirroring needs (*Trevally-VCS integration notes*, section
+Release 3.0, the H die).
+
+==========  =========================================  ==================
+area        corners (um)                               size (um)
+==========  =========================================  ==================
+die         (0, 0) to (183.708, 115.020)               183.708 x 115.020
+core        (2.160, 2.160) to (181.548, 112.860)       179.388 x 110.700
+==========  =========================================  ==================
+
+The die is 21,130.1 um2 against the locked goal of at most 21,300 um2, and
+1.597:1. Starting utilization is 10,703.0 / 19,858.2 = 53.9%. Like the E/W
+die's, the floorplan takes these corners as figures and reports the
+utilization against them. In the rest of this section a place (x, y) is
+given from the core's lower left corner, and die coordinates are 2.16 um
+more in each direction.
+
+Macro rows
+~~~~~~~~~~
+
+The macros' pins are on one vertical edge in M4, so the rows allow R0 and
+MY (and their flips about the X axis), and the E/W die's columns cannot be
+turned. The floorplan is bit-sliced instead. The nine FIFO macros stand in a
+row along the south core edge, the nine queue macros in a row along the
+north one, and FIFO macro k stands below queue macro k, both holding bits 64k
+to 64k+63 of an entry. Neighbouring slices pair up with their pins facing a
+shared vertical channel, and slice 8, which holds the header, stands alone
+in the middle with a channel of its own::
+
+    north pins     [127:0]           [255:128]     credits, VC     [383:256]          [511:384]
+    | Q0 | A | Q1 |  | Q2 | B | Q3 | E | Q8 |  | Q4 | C | Q5 |  | Q6 | D | Q7 |   queue row
+    |            central band: config at the west end, arbiter and credits under E              |
+    | F0 | A | F1 |  | F2 | B | F3 | E | F8 |  | F4 | C | F5 |  | F6 | D | F7 |   FIFO row
+    south pins     [127:0]           [255:128]   header, credits   [383:256]          [511:384]
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 16 40
+
+   * - Slice
+     - Orientation
+     - Pins face
+     - x (um)
+     - Channel
+   * - 0
+     - MY
+     - east
+     - 0.000
+     - A, 8.360 to 27.800
+   * - 1
+     - R0
+     - west
+     - 27.810
+     - A
+   * - 2
+     - MY
+     - east
+     - 38.340
+     - B, 46.700 to 66.140
+   * - 3
+     - R0
+     - west
+     - 66.150
+     - B (its back faces E)
+   * - 8
+     - R0
+     - west
+     - 93.960
+     - E, 74.510 to 93.950
+   * - 4
+     - MY
+     - east
+     - 104.490
+     - C, 112.850 to 132.290
+   * - 5
+     - R0
+     - west
+     - 132.300
+     - C
+   * - 6
+     - MY
+     - east
+     - 142.830
+     - D, 151.190 to 170.630
+   * - 7
+     - R0
+     - west
+     - 170.640
+     - D, against the east core edge
+
+Both macros of a slice have the same x and orientation. The widths add up
+as 9 x 8.36 = 75.24 um of macros, five channels of 19.44 um (97.20 um) and
+three gaps of 2.16 um where two macros stand back to back (6.48 um), 178.92
+um in all. Each macro's x is rounded up to a site, which leaves 0.39 um at
+the east core edge. With the narrowest channel that the floorplan script
+allows (16.74 um: 14 um of rows, two 1.08 um halos and 0.54 um for snapping)
+the macros would take 165.42 um, so 13.97 um of the core width is spare and
+goes into the channels.
+
+The FIFO row stands on the core's south edge (y 0 to 28.00) and the queue
+row at row 285 (y 76.95 to 110.55), which leaves 0.15 um below the core's
+north edge, less than a row. Between them the central band has rows 106 to
+282 (y 28.62 to 76.41, 177 rows or 47.79 um, after the 0.54 um halos). Its
+8,573 um2 of rows are about the E/W die's core column (47.5 x 183.33 =
+8,708 um2) laid on its side, and it holds the same logic.
+
+The pins of an R0 macro, counted from its south edge, are these. MY keeps
+the order, so the two macros of a pair show the same pins across their
+channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Pins
+     - 128x64, queue (um)
+     - 64x64, FIFO (um)
+   * - ``rdata_out``
+     - 0.05 to 9.14
+     - 0.10 to 6.17
+   * - ``wdata_in``
+     - 9.60 to 18.70
+     - 7.39 to 13.46
+   * - ``raddr_in``
+     - 19.15 to 20.04
+     - 14.69 to 15.19
+   * - ``waddr_in``
+     - 20.50 to 21.38
+     - 16.42 to 16.92
+   * - ``wmask_in``
+     - 21.84 to 30.94
+     - 18.14 to 24.22
+   * - enables, ``wclk``, ``rclk``
+     - 31.39 to 31.85
+     - 25.44 to 25.75
+
+So the queue macros' read data face the band and their clock pins the north
+edge, and the FIFO macros' read data face the south edge and their clock
+pins the band.
+
+Channels, taps and the band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A channel of 19.44 um leaves 17.28 um of rows between the 1.08 um halos,
+above the 14 um below which a row gets no taps, so every channel row gets
+its endcaps and taps. A back-to-back gap of 2.16 um is exactly two halos and
+has no row at all. No other narrow row exists: the macros at the west and
+east core edges leave none beside them, and neither does the 0.15 um above
+the queue row. The narrowest rows of the H die are therefore 17.28 um wide,
+against 14 um in the E/W die's channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 48 32
+
+   * - Region
+     - Contents
+     - Rows and load (estimate)
+   * - pair channel (A, B, C, D)
+     - at the south end the fabric input registers and the FIFO head
+       registers of its 128 bits, at the north end the two bypass
+       registers, the bypass mux and the TX registers
+     - 1,087 um2 of rows in the macro rows. About 640 flops (230 um2 at
+       0.36 um2 a scan flop), 128 multiplexers and 70 um2 of hold buffers,
+       so near 30%
+   * - channel E
+     - slice 8's header bits, the credit input registers, ``phy_tx_vc``
+       and ``phy_tx_valid``, the idle-credit counters below the credit
+       input, the clock entry points
+     - 1,087 um2
+   * - central band
+     - enqueue with its free list, linked lists and per-entry flops,
+       arbiter and credit manager under channel E, reallocation, fabric
+       credits, reset control, and the config block with the revision
+       field at the west end beside the AXI pins
+     - 8,573 um2 for about 4,600 um2 of cells
+
+All rows together hold 14,008 um2 for 6,068 um2 of cells, 43% on average.
+Each bit runs straight north through its slice: from its fabric pin through
+the fabric input register to the FIFO macro, out of the FIFO into the head
+register, across the band to the queue macro and the first bypass register,
+and out of the queue into the TX register and its PHY pin. The buses
+between the two rows (576 bits of FIFO head to queue write data) therefore
+run vertically in the channels and the band on M3, M5 and M7, 128 bits in
+each pair channel. A pair channel has 405 M5 and 303 M7 tracks, less about
+8% for the M5 straps. No data bus crosses a macro.
+
+The floorplan script finds the macros by master and slice number and places
+them from these rules: the rows on the south and north core edges, the
+slices in the order of the table with slice 8 in the middle, pairs facing
+their channel, the channels sharing the width that the macros leave.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 10 12 32
+
+   * - Edge
+     - Ports
+     - Count
+     - Layers
+     - Spacing
+   * - north
+     - ``phy_*``, ``clk_link``, ``rst_link_n``
+     - 535
+     - M5, M7
+     - 0.096 um, over each channel
+   * - south
+     - ``fab_*``, ``clk_fab``, ``rst_fab_n``
+     - 565
+     - M5, M7
+     - 0.096 um, under each channel
+   * - west
+     - ``cfg_*``, ``clk_cfg_out``, ``rst_cfg_n``
+     - 108
+     - M4, M6
+     - 0.384 um, across the central band
+   * - east
+     - ``scan_*``
+     - 18
+     - M4, M6
+     - spread across the central band
+
+Each slice's bits lie over (north) or under (south) the channel that its
+macros face, the lower slice of a pair on the channel's west half:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Channel
+     - North edge
+     - South edge
+   * - A (slices 0, 1)
+     - ``phy_tx_flit[127:0]``
+     - ``fab_flit[127:0]``
+   * - B (slices 2, 3)
+     - ``phy_tx_flit[255:128]``
+     - ``fab_flit[255:128]``
+   * - E (slice 8)
+     - ``phy_tx_vc[3:0]``, ``phy_tx_valid``, ``phy_credit[15:0]``,
+       ``clk_link``, ``rst_link_n`` (23)
+     - ``fab_hdr[31:0]``, ``fab_valid``, ``fab_credit``,
+       ``fab_vc_credit[15:0]``, ``fab_pool_credit``, ``clk_fab``,
+       ``rst_fab_n`` (53)
+   * - C (slices 4, 5)
+     - ``phy_tx_flit[383:256]``
+     - ``fab_flit[383:256]``
+   * - D (slices 6, 7)
+     - ``phy_tx_flit[511:384]``
+     - ``fab_flit[511:384]``
+
+The long edges use the vertical pin layers, M5 (0.048 um pitch) and M7
+(0.064 um pitch), and their pins alternate between the two in bit order. A
+pin every 0.096 um puts one on every fourth M5 track and every third M7
+track (0.192 um on each layer), so each pin has free tracks beside it on
+its own layer. The 128 pins of a pair channel then take 12.29 um of its
+19.44 um, centred on it, and each layer could hold 101 pins over the
+channel against the 64 it carries. Each bit drops straight into its channel
+on M5 or M7 without crossing a macro. The E/W die spreads the same pins
+over its whole long edges (0.33 to 0.35 um apart on average), and the H
+die's groups are three to four times denser but still within the tracks.
+
+The AXI pins sit across the central band (die y 30.78 to 78.57), where they
+reach the config block without crossing the FIFO or queue row, a pin every
+0.384 um (eight M4 tracks, six M6 tracks) alternating between M4 and M6, so
+the 108 take 41.5 um of the band's 47.79 um. The scan pins are spread over
+the band on the east edge in the same way, 2.65 um apart. The pin table is
+the H die's own and is written from these rules, and the views check holds
+the LEF to it.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the E/W die's, with the strap widths, spacings and pitches of
+the flow settings, except for the spacing of the M8 pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 14 50
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use in the H die
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails on every row boundary, VSS at the core's south and north edges
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - joins the rails and crosses every macro's M4 supply bars, VDD and
+       VSS 0.072 um apart
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - crosses each macro five to six times and carries its current to M7
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - joins M6 to M8
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - supply pins; VDD and VSS half a pitch (5.4 um) apart, VSS centred at
+       die y 3.51 + 10.8k and VDD at 8.91 + 10.8k
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+     - supply pins; VSS centred at die x 6.16 + 10.8k, VDD at 8.76 + 10.8k,
+       1.0 um apart as in the E/W die
+
+The M8 change serves the mirrored placement. M8 is the only supply layer
+whose straps the mirror moves, and with the E/W die's pairs (1.0 um apart)
+the mirrored die would show its VDD strap below its VSS strap and its lattice
+5.3 um away from the unmirrored one, which is not a whole number of the
+chip's 0.54 um row pairs. With VDD and VSS half a pitch apart and the
+lattice centred on the die's mid-height (115.02 - 3.51 = 111.51 = 3.51 +
+10 x 10.8), the mirror maps every VDD strap onto a VDD strap, so one chip
+lattice serves both placements. In the flow this is the M8 stripe with an
+offset of 1.35 um from the core edge and a spacing of 3.8 um.
+
+Over the macros in rows, each 8.36 um wide macro gets one or two M5 pairs,
+because the 5.4 um pitch plus a pair's 0.312 um is less than its width. M7
+and M9, at 10.8 um, are wider than a macro, so some macros have no M7 or M9
+pair over them and send their current along M6 or M8 to the next one, at
+most half a pitch away.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Slices (FIFO and queue)
+     - M5 pairs over each
+     - M7 pair over it
+     - M9 pair over it
+   * - 0, 7
+     - 2
+     - 0: yes, 7: yes
+     - 0: yes, 7: no
+   * - 1, 2, 8, 4
+     - 1
+     - yes
+     - no
+   * - 3
+     - 1
+     - yes
+     - yes
+   * - 5, 6
+     - 1
+     - no
+     - yes
+
+IR drop is estimated with a model of the planned floorplan and grid: the 18
+macros placed as above, the grid made by the flow's grid commands, the
+resistances of the layers and vias as sign-off sets them, and the supply
+taken at the VDD M9 straps as sign-off takes it. Each macro draws what
+sign-off counts for it in run signoff-21 (its typical model's power on the
+workload plus the limits' 1.2 or 0.9 mW, 7.25 mW for a 128x64 and 7.05 mW
+for a 64x64 macro), and the standard cells' 17.97 mW at 909 ps is spread
+over the tap cells. The same model of the E/W die's floorplan gives 14.9 mV
+(2.13%), against sign-off's 15.0 mV (2.14%) on run signoff-21, so the model
+stands for sign-off's check. On VDD, at the TT supply of 0.70 V:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro power
+     - E/W die
+     - H die
+     - Limit
+   * - as sign-off counts it (7.25 and 7.05 mW)
+     - 14.9 mV, 2.13%
+     - 14.3 mV, 2.05%
+     - 3%, 21 mV of 0.70 V
+   * - the requirements' 1.2 and 0.9 mW alone
+     - 3.0 mV, 0.43%
+     - 3.9 mV, 0.55%
+     - 3%
+
+All figures of the table are estimates, because the macros' power rests on
+their typical-only model and the cells' power is spread evenly. VSS was not
+modelled, and run signoff-21 read it 0.12% lower than VDD. In the H die the
+worst point is FIFO macro 7 (14.3 mV), which stands against the east core
+edge with no M9 pair over it, followed by FIFO macro 0 (13.9 mV) at the
+west edge. The queue macros read 8.3 to 10.7 mV. The drop stays local to
+each macro, so standing in rows rather than columns changes it little, and
+the M8 spacing does not change it (14.3 mV with either). With the
+requirements' macro figures alone the cells set the worst point (3.9 mV at
+the top of channel B), where the model puts their power on the endcaps.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Clock
+     - Entry
+     - Tree
+   * - clk_link
+     - north edge, centre of channel E (die x 86.39), M7
+     - root buffer at the top of the band under channel E, 36 um below the
+       pin; leaves in the band, the channels' north ends and the queue and
+       FIFO read clock pins
+   * - clk_fab
+     - south edge, centre of channel E (die x 86.39), M7
+     - root at the south end of channel E; leaves in the channels' south
+       ends, the fabric credits and the FIFO write clock pins
+   * - clk_cfg
+     - the divider beside the clk_link root, on its west side
+     - double-width trunk west along the band to the config block at its
+       west end, about 65 um
+   * - ``clk_cfg_out``
+     - west edge, the band's mid-height (die y 54.68), M6
+     - a clk_cfg leaf balanced to the median of the config registers
+
+The clk_cfg divider is placed between the config block and the clk_link
+root, next to the root and clocked from it, and kept out of clk_link's
+balancing as in the E/W die. Its net that starts clk_cfg stays a few
+microns long, and the whole distance to the config block is on the
+clk_cfg trunk. The farthest leaves of clk_link are 160 to 171 um from its
+root (the south corners), against 169 um in the E/W die, and its pin is 36
+um from the root against about 79 um there. The trunk from the divider to
+the middle of the config registers is about 87 um (65 um across and 22 um
+down), against 105 um in the E/W die. So the E/W die's insertion delays of run
+signoff-21 (307.1, 167.4 and 342.6 ps at SS for clk_link, clk_fab and
+clk_cfg, against 350, 350 and 420 ps) are the estimate for the H die.
+
+The leaf clusters of the skew schedule keep the E/W die's names, each with
+its own driver so that an offset can be applied to it alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Cluster
+     - Pins
+     - Place in the H die
+   * - ``queue_0`` to ``queue_8``
+     - ``rclk`` and ``wclk`` of queue macro N (clk_link)
+     - about 2 um below the north core edge, at y 108.7
+   * - ``fifo_read_0`` to ``fifo_read_8``
+     - ``rclk`` of FIFO macro N (clk_link)
+     - just below the band, at y 25.7
+   * - ``fifo_write_0`` to ``fifo_write_8``
+     - ``wclk`` of FIFO macro N (clk_fab)
+     - beside ``fifo_read_N``
+   * - ``credit_input``
+     - the 16 credit input registers
+     - top of channel E
+   * - ``tx_register``
+     - the TX formatter's gated registers (TX and both bypass stages)
+     - the north ends of the five channels, 150 um across
+
+Known risks against their budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The known risks are paths whose wires the H die's shape changes: the grant
+to the queue macros' read address, which now spans the whole queue row, the
+read data to the TX registers, and the credit loop from ``phy_credit`` to
+the first flit it releases. Their budgets are taken at SS at 909 ps.
+
+The kit's layer resistance and capacitance (its correlation values, which
+the flow sets for every timing session) and the SS Liberty of the buffers
+give these delays for a wire with repeaters at the best spacing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 20 24 24
+
+   * - Layer
+     - R (ohm/um)
+     - C (fF/um)
+     - BUFx4, RVT
+     - BUFx8, LVT
+   * - M4
+     - 20.3
+     - 0.189
+     - 1,109 ps/mm, every 140 um
+     - 723 ps/mm, every 110 um
+   * - M5
+     - 19.3
+     - 0.172
+     - 1,020 ps/mm, every 150 um
+     - 668 ps/mm, every 110 um
+   * - M6
+     - 11.9
+     - 0.176
+     - 893 ps/mm, every 220 um
+     - 563 ps/mm, every 150 um
+   * - M7
+     - 12.5
+     - 0.147
+     - 802 ps/mm, every 200 um
+     - 514 ps/mm, every 160 um
+
+The buffers of ASAP7 at SS dominate these figures: a BUFx4 takes 39 ps
+unloaded. Run signoff-21's layout agrees. The read address net that the
+grant drives there (one BUFx10 to nine macro pins, 77.4 fF) takes 48.3 ps
+from the buffer's output to its farthest pin, 100 um away, or 0.48 ps/um.
+We count every micron that the H die adds at 1.0 ps/um, the RVT BUFx4
+figure on M5, because the Vt recovery moves cells to RVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 13 13 18 18
+
+   * - Path (cycle)
+     - E/W wire
+     - H wire
+     - Added
+     - Slack, run signoff-21
+     - H die (estimate)
+   * - ``phy_credit`` pin to the credit input register (c)
+     - 15 to 22 um
+     - under 10 um
+     - none
+     - +29.7 ps
+     - +29.7 ps
+   * - credit input to the idle-credit counters (c+1)
+     - 22 um to the first gate
+     - at most 35 um
+     - 13 um
+     - +52.7 ps
+     - +40 ps
+   * - grant register to the read address of the farthest queue macro (c+3)
+     - 111 um
+     - 113 um
+     - 2 um
+     - +476.1 ps
+     - +474 ps
+   * - queue read data to the TX register (c+4)
+     - 7 um
+     - at most 40 um
+     - 33 um
+     - +517.8 ps
+     - +485 ps
+   * - bypass select to the farthest of the 516 TX multiplexers (c+4)
+     - 130 um
+     - about 90 um
+     - none
+     - +27.4 ps
+     - +27.4 ps
+   * - TX register to the ``phy_tx`` pins (c+5)
+     - up to 21 um
+     - under 10 um
+     - none
+     - +55.9 ps
+     - +55.9 ps
+   * - FIFO head register to the queue write data
+     - up to 35 um
+     - up to 100 um
+     - 65 um
+     - +314.8 ps
+     - +250 ps
+
+The slacks are sign-off's at SS in functional mode at 909 ps on run
+signoff-21, except the credit input to idle counters and the read data to
+the TX register, which a path report on that run's layout and SS
+parasitics gave, because sign-off lists only the worst start of each end.
+The wire lengths are Manhattan distances from that layout and from the
+places planned here. Several slacks sit near the +25 ps of the Vt
+recovery's floor because the recovery spends what the paths have; before
+it the bypass select had +201.5 ps (run trial-1).
+
+Each stage of the credit loop keeps its register and its cycle, so the loop
+stays 6 link cycles (c to c+5) as specified, with no read-data register. The
+H die walks the loop down channel E: the ``phy_credit`` pins over it, the
+credit input registers at its top, the idle-credit counters below them, the
+arbiter and grant register at the top of the band under it, and from there
+the read address spreads across the queue row both ways, 75 and 87 um to
+the end macros. Only the credit input to the counters loses margin, and
+only if the counters sit in the band rather than in channel E. With slice 8
+at an end of the rows instead, that path and the header's VC bits would run
+about 85 um to the arbiter and the enqueue.
+
+The read address reaches nine pins along one row, where the E/W die reaches
+them in two columns, so its tree is shorter (about 190 um against 260 um)
+though its farthest pin is as far (113 against 111 um). The read data gains 33 um against half a
+cycle of slack. The FIFO head to the queue write data is the longest bus
+of the H die but has setup to spare, and its hold at FF, which took 1,209
+hold buffers in release 2.0, gains from the longer wire.
+
+What follows the E/W die
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare cells are placed by the rules of *Spare cells*: the lattice of
+control groups from the core's lower left corner, datapath groups wherever
+a cell is farther than the buffer radius from a spare buffer, and the bars
+of 15 um and 25 um. The revision field sits next to the configuration
+registers at the band's west end. The eight scan chains keep their clocks
+and are stitched by location as in the E/W die, and their ports are on the
+east edge. The routing layers are M1 to M7 for signals with M8 and M9 for
+power, and the CI floorplan check holds the H die to its own outline, pin
+edges, keep-outs, orientations, chains and layers.
+
 RTL freeze
 ----------
 
