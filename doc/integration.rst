@@ -8,6 +8,152 @@ the CPU die carries eight of them. Each instance sits between the CPU fabric
 are specified in *Trevally-VCS interface*. These notes list what the chip has
 to provide and what it receives.
 
+Release 3.0, the H die
+----------------------
+
+Release 3.0 adds a second die for the bridges on the CPU die's north and
+south edges, the cell ``trevally_vcs_h``. It is release 2.1's block laid out
+again with its long edges north and south. Its netlist, function, ID, register
+map, port budgets and cycle latencies are release 2.1's, so software sees one
+block: ID reads 0x5456_0200 on both dies and a driver treats every bridge
+alike. The chip tells the instances apart by their cell name. The E/W die of
+release 2.1 stays as it is, with the same views, for the east and west edges.
+
+Slot
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - H die
+   * - cell name
+     - ``trevally_vcs_h`` in the GDS, LEF, Liberty, netlist and SPEF, and in
+       their file names
+   * - outline
+     - 183.708 x 115.020 um (21,130.1 um2), core 2.16 um inside each edge
+   * - rows
+     - 0.27 um high, 410 in the core and 426 from die edge to die edge. The
+       first core row is N with VSS at its bottom, so the row boundaries on
+       the die's south and north edges are both VSS lines
+   * - supply pins
+     - M9 straps, VSS centred at x 6.16 + 10.8k (k = 0 to 16) and VDD at
+       8.76 + 10.8k (k = 0 to 15); M8 straps, VSS centred at y 3.51 + 10.8k
+       (k = 0 to 10) and VDD at 8.91 + 10.8k (k = 0 to 9); all 1.6 um wide,
+       in die coordinates
+   * - placements
+     - R0 on a north edge of the CPU die, MX on a south edge
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 12 28
+
+   * - Edge (R0)
+     - Ports
+     - Count
+     - Layers
+     - Place
+   * - north
+     - ``phy_*``, ``clk_link``, ``rst_link_n``
+     - 535
+     - M5, M7
+     - in five groups, 128 flit bits over each of four channels and the
+       VC, valid, credits, clock and reset over the middle one
+   * - south
+     - ``fab_*``, ``clk_fab``, ``rst_fab_n``
+     - 565
+     - M5, M7
+     - the same groups, the header, credits, clock and reset in the middle
+   * - west
+     - ``cfg_*``, ``clk_cfg_out``, ``rst_cfg_n``
+     - 108
+     - M4, M6
+     - between y 30.78 and 78.57, 0.384 um apart
+   * - east
+     - ``scan_*``
+     - 18
+     - M4, M6
+     - between y 30.78 and 78.57, 2.65 um apart
+
+Flit bits run from bit 0 at the west to bit 511 at the east on both long
+edges, and within a group the pins are 0.096 um apart, alternating between
+M5 and M7 (0.192 um on each layer). ``clk_link`` and ``clk_fab`` sit at x
+86.39 on their edges and ``clk_cfg_out`` at y 54.68 on the west edge. The
+LEF gives every pin's layer and rectangle, and the views check holds it to
+the H die's pin table. As on the E/W die, the core is obstructed whole on
+M1 to M7, and the chip's routes reach each pin from outside the outline.
+
+Placements
+~~~~~~~~~~
+
+On a north edge the die is placed R0, so the PHY adapter's pins face the
+die edge and the fabric's face the CPU. On a south edge it is mirrored about
+the X axis (MX), which maps y to 115.020 - y inside the outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - R0, north edge
+     - MX, south edge
+   * - ``phy_*`` pins
+     - north edge
+     - south edge
+   * - ``fab_*`` pins
+     - south edge
+     - north edge
+   * - ``cfg_*`` and ``scan_*`` pins
+     - west and east, in the LEF's order from south to north
+     - west and east, in the reverse order
+   * - flit bits along the long edges
+     - bit 0 at the west
+     - bit 0 at the west
+   * - rows
+     - N at the bottom, VSS on both die edges
+     - the same, because the die is an even 426 rows tall, so each row
+       boundary maps onto one of the same rail
+   * - M9 supply straps
+     - as in the slot table
+     - unchanged, because M9 runs north to south
+   * - M8 supply straps
+     - as in the slot table
+     - the same, because VDD and VSS are half a pitch apart and the
+       lattice is centred on the die's mid-height (3.51 maps to 111.51,
+       8.91 to 106.11)
+
+The LEF declares ``SYMMETRY X``, which lets the chip's placer take MX. The
+timing views do not depend on the placement.
+
+Either placement needs the same of the chip:
+
+- The die's lower left corner on the chip's site grid (0.054 um) in x and
+  on a row boundary of the chip's 0.27 um rows that carries VSS in y, which
+  is every second boundary when the chip's rows alternate N and FS from a
+  VSS edge. The block's rails then continue the chip's.
+- Supply straps of 10.8 um pitch that land on the block's: on M9, VSS at
+  x0 + 6.16 and VDD at x0 + 8.76 modulo 10.8 um, and on M8, VSS at
+  y0 + 3.51 and VDD at y0 + 8.91 modulo 10.8 um, where (x0, y0) is the
+  die's placed lower left corner. The M9 lattice is the E/W die's as well.
+  The E/W die's M8 pairs are 2.6 um apart (VSS at y0 + 6.16, VDD at
+  y0 + 8.76), so a chip that joins M8 on both dies uses each pairing in the
+  rows where that die sits, or joins the E/W die on M9 alone.
+- The 3% static IR-drop limit holds inside the block with the supply taken
+  at the M9 straps, so the chip's drop up to those straps adds to it, as for
+  the E/W die. The H die's estimate is 2.05% on VDD against the E/W die's
+  2.13% from the same model (*Trevally-VCS specification*, section The H
+  die (release 3.0)).
+- Signals stay on M1 to M7 inside the outline, so M8 and M9 above the block
+  are free for the chip's power.
+
+Scan has the same eight chains with the same clocks, but the H die's chains
+are stitched by location on its own layout, so their lengths differ from the
+E/W die's. The chain list delivered with each die's netlist gives them.
+
 Release 2.1
 -----------
 
