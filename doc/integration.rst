@@ -72,17 +72,18 @@ Pins
      - ``cfg_*``, ``clk_cfg_out``, ``rst_cfg_n``
      - 108
      - M4, M6
-     - between y 30.78 and 78.57, 0.384 um apart
+     - between y 30.91 and 78.40, 0.443 um apart
    * - east
      - ``scan_*``
      - 18
      - M4, M6
-     - between y 30.78 and 78.57, 2.65 um apart
+     - between y 32.02 and 77.25, 2.66 um apart
 
 Flit bits run from bit 0 at the west to bit 511 at the east on both long
-edges, and within a group the pins are 0.096 um apart, alternating between
-M5 and M7 (0.192 um on each layer). ``clk_link`` and ``clk_fab`` sit at x
-86.39 on their edges and ``clk_cfg_out`` at y 54.68 on the west edge. The
+edges. Within a group the pins alternate between M5 and M7, 0.135 um apart
+over the flit channels (0.27 um on each layer) and never closer than 0.096
+um. ``clk_link`` (M7) and ``clk_fab`` (M5) sit at x 86.59 on their edges
+and ``clk_cfg_out`` (M6) at y 54.40 on the west edge. The
 LEF gives every pin's layer and rectangle, and the views check holds it to
 the H die's pin table. As on the E/W die, the core is obstructed whole on
 M1 to M7, and the chip's routes reach each pin from outside the outline.

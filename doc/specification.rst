@@ -2818,60 +2818,60 @@ in the middle with a channel of its own::
      - MY
      - east
      - 0.000
-     - A, 8.360 to 27.800
+     - A, 8.360 to 27.854, against the west core edge
    * - 1
      - R0
      - west
-     - 27.810
+     - 27.854
      - A
    * - 2
      - MY
      - east
-     - 38.340
-     - B, 46.700 to 66.140
+     - 38.374
+     - B, 46.734 to 66.228
    * - 3
      - R0
      - west
-     - 66.150
+     - 66.228
      - B (its back faces E)
    * - 8
      - R0
      - west
-     - 93.960
-     - E, 74.510 to 93.950
+     - 94.280
+     - E, 74.588 to 94.280
    * - 4
      - MY
      - east
-     - 104.490
-     - C, 112.850 to 132.290
+     - 104.800
+     - C, 113.160 to 132.654
    * - 5
      - R0
      - west
-     - 132.300
+     - 132.654
      - C
    * - 6
      - MY
      - east
-     - 142.830
-     - D, 151.190 to 170.630
+     - 143.174
+     - D, 151.534 to 171.028
    * - 7
      - R0
      - west
-     - 170.640
+     - 171.028
      - D, against the east core edge
 
-Both macros of a slice have the same x and orientation. The widths add up
-as 9 x 8.36 = 75.24 um of macros, five channels of 19.44 um (97.20 um) and
-three gaps of 2.16 um where two macros stand back to back (6.48 um), 178.92
-um in all. Each macro's x is rounded up to a site, which leaves 0.39 um at
-the east core edge. With the narrowest channel that the floorplan script
-allows (16.74 um: 14 um of rows, two 1.08 um halos and 0.54 um for snapping)
-the macros would take 165.42 um, so 13.97 um of the core width is spare and
-goes into the channels.
+Both macros of a slice have the same x and orientation. The macros take
+9 x 8.36 = 75.24 um of the core width, and the three gaps where two macros
+stand back to back take 2.16 um each (6.48 um), which leaves 97.668 um for
+the five channels. The four pair channels get 19.494 um each (361 sites) and
+channel E the rest, 19.692 um. With the narrowest channel that the floorplan
+script allows (16.74 um: 14 um of rows, two 1.08 um halos and 0.54 um for
+snapping) the macros would take 165.42 um, so 13.97 um of the core width is
+spare and goes into the channels.
 
 The FIFO row stands on the core's south edge (y 0 to 28.00) and the queue
-row at row 285 (y 76.95 to 110.55), which leaves 0.15 um below the core's
-north edge, less than a row. Between them the central band has rows 106 to
+row at y 76.992 to 110.592, 0.108 um below the core's north edge, on the
+site grid rather than the row grid. Between them the central band has rows 106 to
 282 (y 28.62 to 76.41, 177 rows or 47.79 um, after the 0.54 um halos). Its
 8,573 um2 of rows are about the E/W die's core column (47.5 x 183.33 =
 8,708 um2) laid on its side, and it holds the same logic.
@@ -2913,12 +2913,12 @@ pins the band.
 Channels, taps and the band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A channel of 19.44 um leaves 17.28 um of rows between the 1.08 um halos,
+A channel of 19.494 um leaves 17.33 um of rows between the 1.08 um halos,
 above the 14 um below which a row gets no taps, so every channel row gets
 its endcaps and taps. A back-to-back gap of 2.16 um is exactly two halos and
 has no row at all. No other narrow row exists: the macros at the west and
 east core edges leave none beside them, and neither does the 0.15 um above
-the queue row. The narrowest rows of the H die are therefore 17.28 um wide,
+the queue row. The narrowest rows of the H die are therefore 17.33 um wide,
 against 14 um in the E/W die's channels.
 
 .. list-table::
@@ -2932,14 +2932,14 @@ against 14 um in the E/W die's channels.
      - at the south end the fabric input registers and the FIFO head
        registers of its 128 bits, at the north end the two bypass
        registers, the bypass mux and the TX registers
-     - 1,087 um2 of rows in the macro rows. About 640 flops (230 um2 at
+     - 1,091 um2 of rows in the macro rows. About 640 flops (230 um2 at
        0.36 um2 a scan flop), 128 multiplexers and 70 um2 of hold buffers,
        so near 30%
    * - channel E
      - slice 8's header bits, the credit input registers, ``phy_tx_vc``
        and ``phy_tx_valid``, the idle-credit counters below the credit
        input, the clock entry points
-     - 1,087 um2
+     - 1,103 um2
    * - central band
      - enqueue with its free list, linked lists and per-entry flops,
        arbiter and credit manager under channel E, reallocation, fabric
@@ -2947,14 +2947,14 @@ against 14 um in the E/W die's channels.
        field at the west end beside the AXI pins
      - 8,573 um2 for about 4,600 um2 of cells
 
-All rows together hold 14,008 um2 for 6,068 um2 of cells, 43% on average.
+All rows together hold 14,038 um2 for 6,068 um2 of cells, 43% on average.
 Each bit runs straight north through its slice: from its fabric pin through
 the fabric input register to the FIFO macro, out of the FIFO into the head
 register, across the band to the queue macro and the first bypass register,
 and out of the queue into the TX register and its PHY pin. The buses
 between the two rows (576 bits of FIFO head to queue write data) therefore
 run vertically in the channels and the band on M3, M5 and M7, 128 bits in
-each pair channel. A pair channel has 405 M5 and 303 M7 tracks, less about
+each pair channel. A pair channel has 406 M5 and 304 M7 tracks, less about
 8% for the M5 straps. No data bus crosses a macro.
 
 The floorplan script finds the macros by master and slice number and places
@@ -2978,17 +2978,17 @@ Pins
      - ``phy_*``, ``clk_link``, ``rst_link_n``
      - 535
      - M5, M7
-     - 0.096 um, over each channel
+     - 0.135 um, over each channel
    * - south
      - ``fab_*``, ``clk_fab``, ``rst_fab_n``
      - 565
      - M5, M7
-     - 0.096 um, under each channel
+     - 0.135 um, under each channel
    * - west
      - ``cfg_*``, ``clk_cfg_out``, ``rst_cfg_n``
      - 108
      - M4, M6
-     - 0.384 um, across the central band
+     - 0.443 um, across the central band
    * - east
      - ``scan_*``
      - 18
@@ -3025,21 +3025,22 @@ macros face, the lower slice of a pair on the channel's west half:
      - ``fab_flit[511:384]``
 
 The long edges use the vertical pin layers, M5 (0.048 um pitch) and M7
-(0.064 um pitch), and their pins alternate between the two in bit order. A
-pin every 0.096 um puts one on every fourth M5 track and every third M7
-track (0.192 um on each layer), so each pin has free tracks beside it on
-its own layer. The 128 pins of a pair channel then take 12.29 um of its
-19.44 um, centred on it, and each layer could hold 101 pins over the
-channel against the 64 it carries. Each bit drops straight into its channel
-on M5 or M7 without crossing a macro. The E/W die spreads the same pins
-over its whole long edges (0.33 to 0.35 um apart on average), and the H
-die's groups are three to four times denser but still within the tracks.
+(0.064 um pitch), and their pins alternate between the two in bit order.
+The pins of a group are spread over its channel, never closer than 0.096 um,
+so that each layer keeps at least 0.192 um between its pins (four M5 or
+three M7 tracks). The 128 pins of a pair channel take 17.2 um of its 19.494
+um at 0.135 um, 0.27 um on each layer, and each layer could hold 101 pins
+over the channel against the 64 it carries. Channel E holds 23 pins over
+16.8 um on the north edge and 53 over 17.2 um on the south edge. Each bit
+drops straight into its channel on M5 or M7 without crossing a macro. The
+E/W die spreads the same pins over its whole long edges (0.33 to 0.35 um
+apart on average), and the H die's groups are about 2.5 times denser but
+still within the tracks.
 
-The AXI pins sit across the central band (die y 30.78 to 78.57), where they
+The AXI pins sit across the central band (die y 30.91 to 78.40), where they
 reach the config block without crossing the FIFO or queue row, a pin every
-0.384 um (eight M4 tracks, six M6 tracks) alternating between M4 and M6, so
-the 108 take 41.5 um of the band's 47.79 um. The scan pins are spread over
-the band on the east edge in the same way, 2.65 um apart. The pin table is
+0.443 um alternating between M4 and M6. The scan pins are spread over the
+band on the east edge in the same way, 2.66 um apart. The pin table is
 the H die's own and is written from these rules, and the views check holds
 the LEF to it.
 
@@ -3128,7 +3129,11 @@ most half a pitch away.
      - 1
      - yes
      - yes
-   * - 5, 6
+   * - 5
+     - 2
+     - no
+     - yes
+   * - 6
      - 1
      - no
      - yes
@@ -3154,23 +3159,24 @@ stands for sign-off's check. On VDD, at the TT supply of 0.70 V:
      - Limit
    * - as sign-off counts it (7.25 and 7.05 mW)
      - 14.9 mV, 2.13%
-     - 14.3 mV, 2.05%
+     - 14.7 mV, 2.10%
      - 3%, 21 mV of 0.70 V
    * - the requirements' 1.2 and 0.9 mW alone
      - 3.0 mV, 0.43%
-     - 3.9 mV, 0.55%
+     - 3.8 mV, 0.54%
      - 3%
 
 All figures of the table are estimates, because the macros' power rests on
 their typical-only model and the cells' power is spread evenly. VSS was not
 modelled, and run signoff-21 read it 0.12% lower than VDD. In the H die the
-worst point is FIFO macro 7 (14.3 mV), which stands against the east core
+worst point is FIFO macro 7 (14.7 mV), which stands against the east core
 edge with no M9 pair over it, followed by FIFO macro 0 (13.9 mV) at the
-west edge. The queue macros read 8.3 to 10.7 mV. The drop stays local to
+west edge. The queue macros read 8.2 to 11.0 mV. The drop stays local to
 each macro, so standing in rows rather than columns changes it little, and
-the M8 spacing does not change it (14.3 mV with either). With the
-requirements' macro figures alone the cells set the worst point (3.9 mV at
-the top of channel B), where the model puts their power on the endcaps.
+the M8 pairing does not change it (the model gives the same drop with the
+E/W die's pairs). With the requirements' macro figures
+alone the cells set the worst point (3.8 mV at the top of channel C), where
+the model puts their power on the endcaps.
 
 Clocks
 ~~~~~~
@@ -3183,12 +3189,12 @@ Clocks
      - Entry
      - Tree
    * - clk_link
-     - north edge, centre of channel E (die x 86.39), M7
+     - north edge, centre of channel E (die x 86.59), M7
      - root buffer at the top of the band under channel E, 36 um below the
        pin; leaves in the band, the channels' north ends and the queue and
        FIFO read clock pins
    * - clk_fab
-     - south edge, centre of channel E (die x 86.39), M7
+     - south edge, centre of channel E (die x 86.59), M5
      - root at the south end of channel E; leaves in the channels' south
        ends, the fabric credits and the FIFO write clock pins
    * - clk_cfg
@@ -3196,7 +3202,7 @@ Clocks
      - double-width trunk west along the band to the config block at its
        west end, about 65 um
    * - ``clk_cfg_out``
-     - west edge, the band's mid-height (die y 54.68), M6
+     - west edge, near the band's mid-height (die y 54.40), M6
      - a clk_cfg leaf balanced to the median of the config registers
 
 The clk_cfg divider is placed between the config block and the clk_link
@@ -3310,10 +3316,10 @@ figure on M5, because the Vt recovery moves cells to RVT.
      - +40 ps
    * - grant register to the read address of the farthest queue macro (c+3)
      - 111 um
-     - 113 um
-     - 2 um
+     - 114 um
+     - 3 um
      - +476.1 ps
-     - +474 ps
+     - +473 ps
    * - queue read data to the TX register (c+4)
      - 7 um
      - at most 40 um
@@ -3361,7 +3367,7 @@ about 85 um to the arbiter and the enqueue.
 
 The read address reaches nine pins along one row, where the E/W die reaches
 them in two columns, so its tree is shorter (about 190 um against 260 um)
-though its farthest pin is as far (113 against 111 um). The read data gains 33 um against half a
+though its farthest pin is as far (114 against 111 um). The read data gains 33 um against half a
 cycle of slack. The FIFO head to the queue write data is the longest bus
 of the H die but has setup to spare, and its hold at FF, which took 1,209
 hold buffers in release 2.0, gains from the longer wire.
