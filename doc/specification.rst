@@ -2818,7 +2818,7 @@ in the middle with a channel of its own::
      - MY
      - east
      - 0.000
-     - A, 8.360 to 27.854, against the west core edge
+     - A, 8.360 to 27.854
    * - 1
      - R0
      - west
@@ -2858,9 +2858,10 @@ in the middle with a channel of its own::
      - R0
      - west
      - 171.028
-     - D, against the east core edge
+     - D
 
-Both macros of a slice have the same x and orientation. The macros take
+Both macros of a slice have the same x and orientation, and slices 0 and 7
+stand on the west and east core edges. The macros take
 9 x 8.36 = 75.24 um of the core width, and the three gaps where two macros
 stand back to back take 2.16 um each (6.48 um), which leaves 97.668 um for
 the five channels. The four pair channels get 19.494 um each (361 sites) and
@@ -2917,7 +2918,7 @@ A channel of 19.494 um leaves 17.33 um of rows between the 1.08 um halos,
 above the 14 um below which a row gets no taps, so every channel row gets
 its endcaps and taps. A back-to-back gap of 2.16 um is exactly two halos and
 has no row at all. No other narrow row exists: the macros at the west and
-east core edges leave none beside them, and neither does the 0.15 um above
+east core edges leave none beside them, and neither does the 0.108 um above
 the queue row. The narrowest rows of the H die are therefore 17.33 um wide,
 against 14 um in the E/W die's channels.
 
