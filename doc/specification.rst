@@ -3370,8 +3370,11 @@ The read address reaches nine pins along one row, where the E/W die reaches
 them in two columns, so its tree is shorter (about 190 um against 260 um)
 though its farthest pin is as far (114 against 111 um). The read data gains 33 um against half a
 cycle of slack. The FIFO head to the queue write data is the longest bus
-of the H die but has setup to spare, and its hold at FF, which took 1,209
-hold buffers in release 2.0, gains from the longer wire.
+of the H die but has setup to spare. Its hold at FF, which took 1,209 hold
+buffers in release 2.0, is set by the queue macros' clock clusters, which
+stand about 2 um from the north core edge, against the leaves of the head
+registers, so those clusters are the first place to look when the class
+grows.
 
 What follows the E/W die
 ~~~~~~~~~~~~~~~~~~~~~~~~
