@@ -3216,7 +3216,11 @@ um from the root against about 79 um there. The trunk from the divider to
 the middle of the config registers is about 87 um (65 um across and 22 um
 down), against 105 um in the E/W die. So the E/W die's insertion delays of run
 signoff-21 (307.1, 167.4 and 342.6 ps at SS for clk_link, clk_fab and
-clk_cfg, against 350, 350 and 420 ps) are the estimate for the H die.
+clk_cfg, against 350, 350 and 420 ps) are the estimate for the H die. Skew
+is the figure to watch. Channel E carries both clock entries, the clk_link
+root, the divider and the first stages of the credit loop, so a tree level
+that the builder squeezes into the channel's south end, beside FIFO macro
+8's clock pins, comes out late against the band's leaves.
 
 The leaf clusters of the skew schedule keep the E/W die's names, each with
 its own driver so that an offset can be applied to it alone.
