@@ -3618,6 +3618,252 @@ module trv_tb;
     rsv_refused_check(1'b1, "after the error clears");
   endtask
 
+  // Every queue entry read back at the head
+  // One VC takes all 128 entries, lowest first, with every reserve at 0. Its first two flits
+  // leave and are written again behind the others, so every entry is third or later in the list
+  // when it is written and reaches the head from its own flops. Each head's delay is checked
+  // against its queue write, and the write cycle of each entry is kept where the delay is exact.
+  longint pass_written [QUEUE_ENTRIES];
+  bit pass_known [QUEUE_ENTRIES];
+
+  task automatic entry_pass(int vc, string label);
+    int first_sequence;
+    first_sequence = model.next_sequence[vc];
+    for (int e = 0; e < QUEUE_ENTRIES; e++) pass_known[e] = 1'b0;
+    vc_budget[vc] = QUEUE_ENTRIES;
+    while (vc_budget[vc] > 0) @(posedge clk_fab);
+    link_cycles(20);
+    gpu_manual[vc] = 2;
+    for (int i = 0; i < 100 && model.outstanding(vc) > QUEUE_ENTRIES - 2; i++) @(posedge clk_link);
+    vc_budget[vc] = 2;
+    while (vc_budget[vc] > 0) @(posedge clk_fab);
+    link_cycles(20);
+    check(model.outstanding(vc) == QUEUE_ENTRIES,
+          $sformatf("bench: %s: VC %0d holds %0d flits, expected all %0d entries", label, vc, model.outstanding(vc),
+                    QUEUE_ENTRIES));
+
+    for (int k = 0; k < QUEUE_ENTRIES; k++) begin
+      int sequence_number;
+      int entry;
+      int key;
+      int delay;
+      int low;
+      int high;
+      int count_before;
+      sequence_number = model.expected_sequence[vc][0];
+      entry = (sequence_number - first_sequence) % QUEUE_ENTRIES;
+      key = flit_key(vc, sequence_number);
+      delay_read(vc, delay);
+      delay_expected(vc, low, high);
+      check(delay >= low && delay <= high,
+            $sformatf("%s: entry %0d at the head of VC %0d reads delay %0d, expected %0d%s from its queue write", label,
+                      entry, vc, delay, high, low == high ? "" : $sformatf(" or %0d", low)));
+      if (ingress_early[key] == ingress_late[key] && high < DELAY_MAX) begin
+        pass_written[entry] = ingress_early[key];
+        pass_known[entry] = 1'b1;
+      end
+      count_before = model.outstanding(vc);
+      gpu_manual[vc] = 1;
+      for (int i = 0; i < 40 && model.outstanding(vc) == count_before; i++) @(posedge clk_link);
+    end
+    check(model.outstanding(vc) == 0, $sformatf("bench: %s: VC %0d still holds %0d flits", label, vc, model.outstanding(vc)));
+  endtask
+
+  // One VC alone owns every entry, and the GPU gives a credit only when the bench sends one
+  task automatic entry_setup(int vc);
+    int reserves [NUM_VC];
+    gpu_defaults(0, 5, 10);
+    gpu_check_per_vc = 1'b1;
+    traffic_defaults();
+    power_up();
+    config_write(ADDR_CONTROL, 32'h0);
+    for (int v = 0; v < NUM_VC; v++) reserves[v] = 0;
+    install_map(reserves);
+    for (int v = 0; v < NUM_VC; v++) begin
+      vc_active[v] = (v == vc);
+      length_max[v] = 1;
+      gpu_hold[v] = 1'b1;
+    end
+    vc_cap[vc] = QUEUE_ENTRIES;
+    vc_budget[vc] = 0;
+    traffic_on = 1'b1;
+  endtask
+
+  // Lowest set bit of a difference of write cycles, 12 when its low 12 bits are clear
+  function automatic int lowest_bit(longint difference);
+    for (int b = 0; b < 12; b++) begin
+      if (difference[b]) return b;
+    end
+    return 12;
+  endfunction
+
+  // Every timestamp bit of every entry at 0 and at 1
+  // The bench cannot see the timestamp counter, only write cycles. Two writes of one entry whose
+  // cycles differ by an odd multiple of 2^b hold opposite values in bit b of the timestamp, so the
+  // passes are timed until each entry has such a pair for each of the 12 bits. A pass's write
+  // cycles may move by one cycle against its start where the clocks differ, so each start is
+  // chosen for the most new pairs over that spread per cycle spent. Entries 2 to 127 are written
+  // in one stream and entries 0 and 1 in another, so one entry of each stream stands for it.
+  task automatic test_entry_delay();
+    longint written [QUEUE_ENTRIES][$];
+    longint offset [QUEUE_ENTRIES];
+    bit [11:0] seen [QUEUE_ENTRIES];
+    int planned [2];
+    int missing;
+    int passes;
+    longint pass_cycles;
+    entry_setup(6);
+    planned = '{0, QUEUE_ENTRIES - 1};
+    for (int e = 0; e < QUEUE_ENTRIES; e++) seen[e] = '0;
+    missing = 12 * QUEUE_ENTRIES;
+    passes = 0;
+    pass_cycles = 0;
+    while (missing > 0 && passes < 24) begin
+      longint start;
+
+      // Start where the planned entries gain the most pairs
+      if (passes > 0) begin
+        longint best_start;
+        real best_rate;
+        best_start = -1;
+        best_rate = 0.0;
+        for (longint target = link_cycle + 1; target <= link_cycle + 4096; target++) begin
+          int gain;
+          gain = 0;
+          foreach (planned[j]) begin
+            int e;
+            e = planned[j];
+            for (int spread = -1; spread <= 1; spread++) begin
+              bit [11:0] fresh;
+              fresh = '0;
+              foreach (written[e][i]) begin
+                int b;
+                b = lowest_bit(target + offset[e] + spread - written[e][i]);
+                if (b < 12 && !seen[e][b]) fresh[b] = 1'b1;
+              end
+              gain += $countones(fresh) * (spread == 0 ? 2 : 1);
+            end
+          end
+          if (gain > 0 && real'(gain) / real'(pass_cycles + target - link_cycle) > best_rate) begin
+            best_rate = real'(gain) / real'(pass_cycles + target - link_cycle);
+            best_start = target;
+          end
+        end
+
+        // Otherwise the lowest missing bit of the first entry that lacks one
+        if (best_start < 0) begin
+          for (int e = QUEUE_ENTRIES - 1; e >= 0; e--) begin
+            for (int b = 11; b >= 0; b--) begin
+              if (!seen[e][b] && written[e].size() > 0) begin
+                best_start = link_cycle + 1;
+                while (((best_start + offset[e] - written[e][0]) % (longint'(2) << b)) != (longint'(1) << b)) best_start++;
+              end
+            end
+          end
+        end
+        while (link_cycle < best_start) @(posedge clk_link);
+      end
+
+      start = link_cycle;
+      entry_pass(6, $sformatf("pass %0d", passes));
+      pass_cycles = link_cycle - start;
+      for (int e = 0; e < QUEUE_ENTRIES; e++) begin
+        if (pass_known[e]) begin
+          foreach (written[e][i]) begin
+            int b;
+            b = lowest_bit(pass_written[e] - written[e][i]);
+            if (b < 12) seen[e][b] = 1'b1;
+          end
+          written[e].push_back(pass_written[e]);
+          offset[e] = pass_written[e] - start;
+        end
+      end
+      missing = 0;
+      for (int e = 0; e < QUEUE_ENTRIES; e++) begin
+        for (int b = 0; b < 12; b++) missing += int'(!seen[e][b]);
+      end
+      passes++;
+    end
+    $display("NOTE entry delays: %0d passes of %0d entries, %0d entry and timestamp bit pairs not seen at both values",
+             passes, QUEUE_ENTRIES, missing);
+    check(missing == 0, $sformatf("bench: %0d entry and timestamp bit pairs not seen at both values after %0d passes",
+                                  missing, passes));
+    gpu_defaults(4, 5, 10);
+    reset_link(32.0, -1);
+    drain(2000);
+    check_quiescent("entry delays", -1);
+  endtask
+
+  // Entries reused after their flits waited through two rollovers
+  // Each new flit's wrap count starts from 0, whatever the entry's previous flit had counted, so
+  // every head delay of the second fill is exact.
+  task automatic test_entry_reuse();
+    longint written;
+    int delay;
+    entry_setup(6);
+    vc_budget[6] = QUEUE_ENTRIES;
+    while (vc_budget[6] > 0) @(posedge clk_fab);
+    link_cycles(40);
+    check(model.outstanding(6) == QUEUE_ENTRIES, $sformatf("bench: VC 6 holds %0d flits", model.outstanding(6)));
+    written = link_cycle;
+    while (link_cycle < written + 2 * 4096 + 64) @(posedge clk_link);
+    delay_read(6, delay);
+    check(delay == DELAY_MAX, $sformatf("head of VC 6 after two timestamp rollovers reads delay %0d, expected %0d", delay,
+                                        DELAY_MAX));
+    gpu_manual[6] = QUEUE_ENTRIES;
+    for (int i = 0; i < 2000 && model.outstanding(6) > 0; i++) @(posedge clk_link);
+    check(model.outstanding(6) == 0, $sformatf("bench: VC 6 still holds %0d flits", model.outstanding(6)));
+    link_cycles(40);
+    entry_pass(6, "entries reused after two rollovers");
+    gpu_defaults(4, 5, 10);
+    reset_link(32.0, -1);
+    drain(2000);
+    check_quiescent("entries reused", -1);
+  endtask
+
+  // Shares of every VC with messages of 1 to 16 flits
+  // Only a message's first flit is charged, with the whole length, so each VC's share of the
+  // flits follows its weight whatever the lengths. The queue must be full when the GPU starts to
+  // return credits, because at equal clocks the fabric only replaces what the link takes, and a
+  // VC whose queue runs dry loses its positive deficit. The fill lasts until each VC has spent
+  // the 30 credits that the GPU advertised on it and holds its 8 entries.
+  task automatic test_message_shares();
+    int figure;
+    int counts [NUM_VC];
+    int weights [NUM_VC];
+    int weight_sum;
+    int reserves [NUM_VC];
+    gpu_defaults(30, 8, 16);
+    gpu_check_per_vc = 1'b1;
+    traffic_defaults();
+    power_up();
+    config_write(ADDR_CONTROL, 32'h0);
+    for (int v = 0; v < NUM_VC; v++) reserves[v] = QUEUE_ENTRIES / NUM_VC;
+    install_map(reserves);
+    weight_sum = 0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      weights[v] = 16 * (1 + (v + v / 4) % 4);
+      weight_sum += weights[v];
+      config_write(ADDR_WEIGHT + 12'(4 * v), 32'(weights[v]));
+      vc_cap[v] = reserves[v];
+    end
+    allow_pool = 1'b0;
+    fill_then_release(800);
+    link_cycles(500);
+    measure(8000, figure, counts);
+    check(figure >= 1000, $sformatf("message shares: %0d flits per 1000 link cycles, expected 1000", figure));
+    for (int v = 0; v < NUM_VC; v++) begin
+      int expected;
+      expected = 8000 * weights[v] / weight_sum;
+      $display("NOTE VC %0d weight %0d sent %0d flits, expected %0d", v, weights[v], counts[v], expected);
+      check(counts[v] >= expected - weights[v] - 48 && counts[v] <= expected + weights[v] + 48,
+            $sformatf("VC %0d weight %0d sent %0d flits of 8000, expected %0d", v, weights[v], counts[v], expected));
+    end
+    drain(5000);
+    check_quiescent("message shares", 0);
+    allow_pool = 1'b1;
+  endtask
+
   // Watchdog, 400,000 link cycles
   realtime watchdog_ns;
 
@@ -3765,6 +4011,9 @@ module trv_tb;
       "reset_link": test_reset_link();
       "reset_block": test_reset_block();
       "full_queue": test_full_queue();
+      "entry_delay": test_entry_delay();
+      "entry_reuse": test_entry_reuse();
+      "message_shares": test_message_shares();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
