@@ -469,19 +469,22 @@ grade-1000-design-bad:
 	$(call must_fail,python3 scripts/grade_design.py $(BUILD)/tests/fab_first.json --link-period-ns 1.0 \
 	  --out $(BUILD)/tests/fab_first_1000.json,$(BUILD)/tests/fab_first.log,FAIL the first clock,grade_design passed a design file whose first clock is clk_fab)
 
-# The self-checking testbench at the 1.0 GHz grade's link period, every run that design.json lists.
-# Sign-off runs the same runs at design.json's first clock period, the 1.1 GHz grade's 909 ps.
+# The self-checking testbench at the 1.0 GHz grade's link period, every run that design.json lists
+# and those of the grade's second bench entry. Sign-off's bench check runs design.json's runs at the
+# grade's link period, and only its coverage and mutant checks run the second entry.
 # $(call design_value,FILE,KEYS): a value of a design file, a list joined by spaces
 design_value = $(shell python3 -c 'import functools, json, sys; \
   value = functools.reduce(lambda item, key: item[key], sys.argv[2:], json.load(open(sys.argv[1]))); \
   print(" ".join(value) if isinstance(value, list) else value)' $(1) $(2))
 head_design = $(call design_value,design.json,$(1))
+extra_bench_runs = $(shell python3 -c 'import sys, tomllib; \
+  print(" ".join(run for bench in tomllib.load(open(sys.argv[1], "rb")).get("extra_bench", []) for run in bench["plusargs"]))' $(1))
 BENCH_1000_DIR := $(BUILD)/dv/bench_1000
 
 .PHONY: bench-1000
 bench-1000:
 	$(call bench_runs,$(BENCH_1000_DIR),$(RTL_FILES),$(call head_design,bench files),$(call head_design,bench top),\
-	  $(call head_design,bench plusargs),+period_ns=1.0)
+	  $(call head_design,bench plusargs) $(call extra_bench_runs,$(SIGNOFF_1000_CONFIG)),+period_ns=1.0)
 
 # Continuous integration
 ci-flow: $(PD_DIR)/placed.def
