@@ -909,3 +909,19 @@ registers late. The fix and coverage columns describe the design as built.
      - sign-off's slack check at SS, which times all 430 enables: worst +24.2 ps at 909 ps
        (``u_credit_mgr.u_gate_control``, from the clk_cfg reset synchronizer) and hold +58.7 ps
        at FF in run cts-7's development build; run signoff-21
+   * - 80
+     - Three mutants of release 2.1's draw pass every run. Bit 2 of entry 84's timestamp stuck
+       at 1 changes only a delay read after the entry reaches the head from its own flops, and
+       delay_wrap reads those entries only at saturation. An entry's wrap count that is not
+       cleared when the entry is written shows only as a saturated delay of such an entry after
+       a rollover. VC 8's head taken as a first flit at every flit charges each flit its
+       message's length, and the workload asks only a quarter of an equal share of each VC.
+     - moderate
+     - Three runs written from the specification, with no change to the design or the draw:
+       every entry's exact head delay with each timestamp bit at 0 and at 1, every entry
+       reused after two rollovers with its exact delay, and the shares of all 16 VCs with
+       messages of 1 to 16 flits. They stand in a second bench entry of each E/W configuration,
+       because ``design.json`` holds twelve runs, the most that sign-off takes.
+     - entry_delay, entry_reuse and message_shares, each seen to fail on its mutant planted in
+       a copy of the RTL. Sign-off's mutant check catches 29 of 30 and 20 of 20 at both grades
+       (run tb-1). A release run counts only ``design.json``'s runs, where the three survive.

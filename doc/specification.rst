@@ -1085,6 +1085,43 @@ the bench and the faults run on the RTL itself. On the release 1.3 layout,
 bit 0 moved back, and ``make spare-check`` requires the used spares to be
 those that the spare map lists up to release 1.3.
 
+Release 3.0 adds three runs for the three mutants of release 2.1's draw
+that no run caught. The bench already has the twelve runs that sign-off
+takes from ``design.json``, so these stand in a second bench entry of each
+E/W configuration, with the same top and files. Sign-off runs that entry in
+its coverage and mutant checks, where every run must first pass with no
+mutant on, but not in its bench check. A release run (``--release``) counts
+only ``design.json``'s runs, so there the three mutants survive as in
+release 2.1. ``make bench-1000`` runs the second entry after
+``design.json``'s runs, so the three also run in the four-state simulator
+at 1.0 ns. With them the mutant check catches 29 of 30 and 20 of 20 at both
+grades (run tb-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Covers
+   * - entry_delay
+     - Every one of the 128 entries, written while third or later in its VC
+       and read at the head below saturation with its exact delay, in at
+       least 13 passes. The bench cannot see the timestamp counter, but two
+       writes of one entry whose cycles differ by an odd multiple of 2^b
+       hold opposite values in bit b of its timestamp. The passes are timed
+       until every entry has such a pair for each of the 12 bits, so every
+       stored timestamp bit is read at 0 and at 1.
+   * - entry_reuse
+     - All 128 entries held through two timestamp rollovers (the head reads
+       4,095), then written again, each new flit read at the head with its
+       exact delay, because a new flit's wrap count starts at 0 whatever the
+       entry's previous flit had counted.
+   * - message_shares
+     - All 16 VCs backlogged with weights of 16 to 64 and messages of 1 to
+       16 flits. Each VC's flits over 8,000 cycles lie within its weight
+       plus 48 of its weight's share, which holds only if a message is
+       charged once, at its first flit.
+
 The following is not verified yet:
 
 - In simulation a clk_cfg register takes a link-domain value after the
