@@ -19,6 +19,14 @@ sdc = ["constraints/func.sdc", "constraints/func_test_off.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Runs for the mutant survivors of release 2.1's draw, as a second entry of the bench, whose DUT is
+# the renamed top like the design file's own copy
+[[extra_bench]]
+top = "trv_tb"
+files = ["tb/models/fakeregfile_64x64.sv", "tb/models/fakeregfile_128x64.sv", "tb/trv_ref_model.sv", "build/die_h/tb/trv_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=entry_delay", "+test=entry_reuse", "+test=message_shares"]
+
 # The H die's goals against run signoff-21 on the same workload (specification, The H die):
 # standard cells at most 5% above release 2.1's 17.97 mW, the cell count, and setup and hold margins
 [[goal]]
