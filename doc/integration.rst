@@ -136,6 +136,12 @@ Either placement needs the same of the chip:
   on a row boundary of the chip's 0.27 um rows that carries VSS in y, which
   is every second boundary when the chip's rows alternate N and FS from a
   VSS edge. The block's rails then continue the chip's.
+- For the chip's routing to reach the pins on its own tracks, with the kit's
+  track offsets, x0 is a multiple of 0.432 um for the M5 pins and of
+  1.728 um for the M7 pins, and y0 a multiple of 4.32 um for the M4 pins
+  and of 8.64 um for the M6 pins. Elsewhere the chip reaches the pins off its
+  tracks. Together with the 10.8 um supply lattice this fixes x0 modulo
+  43.2 um.
 - Supply straps of 10.8 um pitch that land on the block's: on M9, VSS at
   x0 + 6.16 and VDD at x0 + 8.76 modulo 10.8 um, and on M8, VSS at
   y0 + 3.51 and VDD at y0 + 8.91 modulo 10.8 um, where (x0, y0) is the
@@ -145,7 +151,7 @@ Either placement needs the same of the chip:
   rows where that die sits, or joins the E/W die on M9 alone.
 - The 3% static IR-drop limit holds inside the block with the supply taken
   at the M9 straps, so the chip's drop up to those straps adds to it, as for
-  the E/W die. The H die's estimate is 2.05% on VDD against the E/W die's
+  the E/W die. The H die's estimate is 2.10% on VDD against the E/W die's
   2.13% from the same model (*Trevally-VCS specification*, section The H
   die (release 3.0)).
 - Signals stay on M1 to M7 inside the outline, so M8 and M9 above the block

@@ -2908,8 +2908,10 @@ snapping) the macros would take 165.42 um, so 13.97 um of the core width is
 spare and goes into the channels.
 
 The FIFO row stands on the core's south edge (y 0 to 28.00) and the queue
-row at y 76.992 to 110.592, 0.108 um below the core's north edge, on the
-site grid rather than the row grid. Between them the central band has rows 106 to
+row at y 76.992 to 110.592, 0.108 um below the core's north edge. Both rows
+stand at a die y that is a multiple of 0.048 um, the M4 track pitch of the
+macros' pins (2.160 and 79.152), rather than on the row grid, so that every
+macro pin lies on an M4 track. Between them the central band has rows 106 to
 282 (y 28.62 to 76.41, 177 rows or 47.79 um, after the 0.54 um halos). Its
 8,573 um2 of rows are about the E/W die's core column (47.5 x 183.33 =
 8,708 um2) laid on its side, and it holds the same logic.
