@@ -32,6 +32,10 @@ set floorplan(pin_sides) {
 # Clock entry points, each at the middle of its edge
 set floorplan(clock_pins) {{clk_link east} {clk_fab west}}
 
+# Power grid: the M8 strap pairs, from the core's south edge
+set pdn(m8_offset) 4.0
+set pdn(m8_spacing) 1.0
+
 # The clk_cfg divider sits in the TX channel between the queue columns, at mid-height.
 set cts(divider_place) queue_channel
 

@@ -12,20 +12,23 @@ set floorplan(long_edges) {north south}
 
 # Macro rows
 # Bit-sliced: FIFO macro k stands below queue macro k, both holding bits 64k to 64k+63 of an entry.
-# Each entry: row name, macro master, the core edge the row stands on. The orientations run west to
-# east in slice order, so that neighbours pair up with their pins facing the channel between them.
-# The last macro stands alone against the east core edge, facing a channel of its own.
+# Each entry: row name, macro master, the core edge the row stands on. The slices and their
+# orientations are listed west to east, so that neighbours pair up with their pins facing the channel
+# between them. Slice 8 (header, spare bits and every control pin) stands alone in the middle with a
+# channel of its own, beside the arbiter, credit manager and enqueue in the central band.
 set floorplan(macro_plan) rows
 set floorplan(rows) {
   {fifo  fakeregfile_64x64  south}
   {queue fakeregfile_128x64 north}
 }
-set floorplan(row_orients) {MY R0 MY R0 MY R0 MY R0 R0}
+set floorplan(row_slices) {0 1 2 3 8 4 5 6 7}
+set floorplan(row_orients) {MY R0 MY R0 R0 MY R0 MY R0}
 
 # Pins
 # The table is written by scripts/pin_plan.tcl from these rules. Each slice's bits of a bus lie on
 # its row's edge, over the channel that its macro faces, and the other pins of that edge follow the
-# bits of the slice named. The short edges hold their pins evenly over the central band.
+# bits of the slice named, with a clock pin at the middle of its channel. The short edges hold their
+# pins evenly over the central band.
 set floorplan(pin_table) pins_h.tsv
 set floorplan(pin_sides) {
   {north {phy_* clk_link rst_link_n}}
@@ -38,16 +41,22 @@ set floorplan(slice_pins) {
   {south fifo fab_flit 64}
 }
 set floorplan(slice_extra_pins) {
-  {north 4 {rst_link_n phy_credit clk_link phy_tx_valid}}
-  {north 8 {phy_tx_vc}}
-  {south 4 {rst_fab_n fab_vc_credit fab_pool_credit clk_fab fab_valid fab_credit}}
-  {south 8 {fab_hdr}}
+  {north 8 {phy_credit rst_link_n clk_link phy_tx_valid phy_tx_vc}}
+  {south 8 {fab_hdr fab_valid fab_credit rst_fab_n clk_fab fab_pool_credit fab_vc_credit}}
 }
 # Pins of one edge alternate between its two layers, at least this far apart
 set floorplan(pin_pitch) 0.096
 
-# Clock entry points, each near the middle of its edge
-set floorplan(clock_pins) {{clk_link north} {clk_fab south}}
+# Clock entry points, and the forwarded clk_cfg_out, which carries the clk_cfg tree, each near the
+# middle of its edge
+set floorplan(clock_pins) {{clk_link north} {clk_fab south} {clk_cfg_out west}}
+
+# Power grid
+# The M8 straps, the only supply pins that a mirror about the x axis moves, stand symmetric about the
+# die's mid-height, VSS at 3.51 um plus multiples of 10.8 um and VDD 5.4 um above, so that the chip's
+# one M8 lattice meets VDD on VDD whether the die is placed R0 on a north edge or MX on a south one.
+set pdn(m8_offset) 1.35
+set pdn(m8_spacing) 3.8
 
 # The clk_cfg divider sits below the clk_link pin, a little into the central band, and its trunk runs
 # west to the config block at the band's west end.

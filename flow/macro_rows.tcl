@@ -1,4 +1,4 @@
-# Macro rows of the H die, slices west to east, and their keep-outs
+# Macro rows of the H die, slices west to east in the settings' order, and their keep-outs
 # The pin plan's generator reads the same places, so it sources this file on its own floorplan.
 
 # Pin edge of each master at R0, from its signal pins
@@ -33,17 +33,24 @@ proc slice_of {inst} {
 # whose pins face east, and two such edges that meet share it. Two backs stand a halo apart each.
 set row_orients $floorplan(row_orients)
 set row_count [llength $row_orients]
+if {[llength $floorplan(row_slices)] != $row_count} {
+  error "floorplan: [llength $floorplan(row_slices)] slices in a row and $row_count orientations"
+}
 set macro_rows [dict create]
 foreach row $floorplan(rows) {
   lassign $row row_name master_name edge
   set master [[ord::get_db] findMaster $master_name]
-  set insts [lsort -integer -index 0 [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} continue
-    list [slice_of $inst] $inst
-  }]]
-  if {[llength $insts] != $row_count} {
-    error "floorplan: row $row_name needs $row_count $master_name, the netlist has [llength $insts]"
+  set by_slice [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      dict set by_slice [slice_of $inst] $inst
+    }
   }
+  if {[lsort -integer [dict keys $by_slice]] ne [lsort -integer $floorplan(row_slices)]} {
+    error "floorplan: row $row_name needs slices [lsort -integer $floorplan(row_slices)] of $master_name,\
+      the netlist has [lsort -integer [dict keys $by_slice]]"
+  }
+  set insts [lmap slice $floorplan(row_slices) {list $slice [dict get $by_slice $slice]}]
   set r0_edge [pin_edge_at_r0 $master]
   set faces [lmap orient $row_orients {
     if {$orient eq "R0"} {

@@ -73,7 +73,6 @@ set pdn(m7_width) 0.544
 set pdn(m7_spacing) 0.2
 set pdn(m7_pitch) 10.8
 set pdn(m8_width) 1.6
-set pdn(m8_spacing) 1.0
 set pdn(m8_pitch) 10.8
 set pdn(m9_width) 1.6
 set pdn(m9_spacing) 1.0

@@ -43,12 +43,8 @@ foreach row $floorplan(rows) {
   }]]
   set members [lmap member $members {lindex $member 1}]
   set slices [lmap inst $members {slice_of $inst}]
-  set expected {}
-  for {set slice 0} {$slice < $row_count} {incr slice} {
-    lappend expected $slice
-  }
-  verdict [expr {$slices eq $expected}] \
-    "row $name holds [llength $members] $master, slices west to east [join $slices { }] (planned 0 to [expr {$row_count - 1}])"
+  verdict [expr {$slices eq $floorplan(row_slices)}] \
+    "row $name holds [llength $members] $master, slices west to east [join $slices { }] (planned [join $floorplan(row_slices) { }])"
 
   set bottoms [lsort -unique [lmap inst $members {[$inst getBBox] yMin}]]
   set tops [lsort -unique [lmap inst $members {[$inst getBBox] yMax}]]

@@ -62,8 +62,21 @@ proc names {bits} {
   return [lmap bit $bits {lindex $bit 0}]
 }
 
+# A clock pin moves to the middle of its run.
+proc centre_clocks {order} {
+  foreach entry $::floorplan(clock_pins) {
+    set clock [lindex $entry 0]
+    set at [lsearch -exact $order $clock]
+    if {$at >= 0} {
+      set order [lreplace $order $at $at]
+      set order [linsert $order [expr {[llength $order] / 2}] $clock]
+    }
+  }
+  return $order
+}
+
 # Pin order on each long edge, by channel west to east: each facing slice's bits, then the pins
-# that follow that slice
+# that follow that slice, and a clock pin in the middle
 set runs [dict create]
 foreach entry $floorplan(slice_pins) {
   lassign $entry edge row_name bus width
@@ -87,11 +100,12 @@ foreach entry $floorplan(slice_pins) {
       }
     }
     # Pins keep a halo off the macros' pin edges.
-    dict lappend runs $edge [list [expr {$x1 + $floorplan(halo_x)}] [expr {$x2 - $floorplan(halo_x)}] $order]
+    dict lappend runs $edge [list [expr {$x1 + $floorplan(halo_x)}] [expr {$x2 - $floorplan(halo_x)}] [centre_clocks $order]]
   }
 }
 
-# The short edges hold their ports over the central band, in the order of the side's patterns.
+# The short edges hold their ports over the central band, in the order of the side's patterns and
+# with a clock pin in the middle.
 set band_low [tcl::mathfunc::max {*}[lmap {name entry} $macro_rows {
   if {[lindex $entry 0] ne "south"} continue
   um [tcl::mathfunc::max {*}[lmap macro [lindex $entry 1] {[[lindex $macro 1] getBBox] yMax}]]
@@ -113,7 +127,7 @@ foreach entry $floorplan(pin_sides) {
       }
     }
   }
-  dict lappend runs $edge [list [expr {$band_low + $floorplan(halo_y)}] [expr {$band_high - $floorplan(halo_y)}] $order]
+  dict lappend runs $edge [list [expr {$band_low + $floorplan(halo_y)}] [expr {$band_high - $floorplan(halo_y)}] [centre_clocks $order]]
 }
 
 # Pins
