@@ -23,6 +23,10 @@ set floorplan(rows) {
 }
 set floorplan(row_slices) {0 1 2 3 8 4 5 6 7}
 set floorplan(row_orients) {MY R0 MY R0 R0 MY R0 MY R0}
+# Pins of the macros, and the depth inside their pin edges that the router keeps vias off on the
+# layer above, up to where the macros' own M4 obstruction begins
+set floorplan(macro_pin_layer) M4
+set floorplan(pin_via_keepout) 0.100
 
 # Pins
 # The table is written by scripts/pin_plan.tcl from these rules. Each slice's bits of a bus lie on

@@ -92,20 +92,12 @@ foreach row $floorplan(rows) {
 
   set x [expr {round($core_llx * $dbu)}]
   set macro_x {}
-  set channel_spans {}
+  set channel_gaps {}
   for {set i 0} {$i <= $row_count} {incr i} {
     set gap [lindex $gaps $i]
     if {$gap eq "channel"} {
-      set span [expr {$channel_width + ([llength $channel_spans] == $middle_channel ? $remainder : 0)}]
-      set slices {}
-      if {$i > 0 && [lindex $faces [expr {$i - 1}]] eq "east"} {
-        lappend slices [lindex $insts [expr {$i - 1}] 0]
-      }
-      if {$i < $row_count && [lindex $faces $i] eq "west"} {
-        lappend slices [lindex $insts $i 0]
-      }
-      lappend channel_spans [list [um $x] [um [expr {$x + $span}]] $slices]
-      incr x $span
+      lappend channel_gaps $i
+      incr x [expr {$channel_width + ([llength $channel_gaps] - 1 == $middle_channel ? $remainder : 0)}]
     } elseif {$gap eq "back"} {
       incr x [expr {2 * $halo_dbu}]
     }
@@ -116,6 +108,23 @@ foreach row $floorplan(rows) {
   }
   if {$x != round($core_urx * $dbu)} {
     error [format "floorplan: row %s ends at %.3f um, the core at %.3f" $row_name [um $x] $core_urx]
+  }
+
+  # Channels between the macros' pin edges, with the slices that face them
+  set core_low [expr {round($core_llx * $dbu)}]
+  set core_high [expr {round($core_urx * $dbu)}]
+  set channel_spans {}
+  foreach i $channel_gaps {
+    set west [expr {$i > 0 ? [lindex $macro_x [expr {$i - 1}]] + $width_dbu : $core_low}]
+    set east [expr {$i < $row_count ? [lindex $macro_x $i] : $core_high}]
+    set slices {}
+    if {$i > 0 && [lindex $faces [expr {$i - 1}]] eq "east"} {
+      lappend slices [lindex $insts [expr {$i - 1}] 0]
+    }
+    if {$i < $row_count && [lindex $faces $i] eq "west"} {
+      lappend slices [lindex $insts $i 0]
+    }
+    lappend channel_spans [list [um $west] [um $east] $slices]
   }
 
   if {$edge eq "south"} {
@@ -151,16 +160,25 @@ foreach row $floorplan(rows) {
 # Keep-outs
 # Rows are cut a halo away from every macro. A soft blockage along each pin edge keeps the placer's
 # cells off the pin access area; the legalizer and repair may still use it.
+# The router keeps its vias off a strip of the layer above the pins, inside each pin edge. The
+# 128x64 macro's supply bars start 0.024 um behind its pins, and where a track of that layer ran
+# over the pins the router dropped vias onto them whose pads shorted or crowded the bars. Off the
+# strip it reaches each pin on the pins' own layer from the channel.
+set tech [[ord::get_db] getTech]
+set pin_layer_above [$tech findRoutingLayer [expr {[[$tech findLayer $floorplan(macro_pin_layer)] getRoutingLevel] + 1}]]
 dict for {row_name entry} $macro_rows {
   lassign $entry edge boxes
   foreach macro $boxes {
     lassign $macro slice inst orient pin_side
     set box [$inst getBBox]
     set depth [expr {round(($floorplan(halo_x) + $floorplan(pin_side_keepout)) * $dbu)}]
+    set strip [expr {round($floorplan(pin_via_keepout) * $dbu)}]
     if {$pin_side eq "west"} {
       set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax]]
+      odb::dbObstruction_create $block $pin_layer_above [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]
     } else {
       set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax]]
+      odb::dbObstruction_create $block $pin_layer_above [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]
     }
     $blockage setSoft
   }
