@@ -499,12 +499,14 @@ check-floorplan: $(PD_DIR)/placed.def
 	$(call layout_check,scripts/check_floorplan.tcl,$<)
 
 # The check must reject a layout with one FIFO column turned the wrong way, and on the H die one with
-# a queue macro in its row turned the wrong way.
+# a queue macro in its row turned the wrong way and one with clk_link half a track off.
 check-floorplan-bad: $(PD_DIR)/placed.def
 	@mkdir -p $(BAD_DIR)
 ifeq ($(DIE),h)
 	python3 tests/cases/flip_macro.py $< $(BAD_DIR)/flipped.def 'u_queue.g_slice[2].u_macro'
 	$(call must_fail,$(call layout_check,scripts/check_floorplan.tcl,$(BAD_DIR)/flipped.def),$(BAD_DIR)/flipped.log,FAIL row queue orientations,check_floorplan passed a flipped macro in a row)
+	python3 tests/cases/move_pins.py $< $(BAD_DIR)/off_track.def shift clk_link $(TECH_LEF) 0.5
+	$(call must_fail,$(call layout_check,scripts/check_floorplan.tcl,$(BAD_DIR)/off_track.def),$(BAD_DIR)/off_track.log,FAIL 1 signal pins off their layer's tracks clk_link,check_floorplan passed a pin half a track off)
 else
 	python3 tests/cases/flip_column.py $< $(BAD_DIR)/flipped.def
 	$(call must_fail,$(call layout_check,scripts/check_floorplan.tcl,$(BAD_DIR)/flipped.def),$(BAD_DIR)/flipped.log,FAIL,check_floorplan passed a flipped column)

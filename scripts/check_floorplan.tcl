@@ -212,6 +212,26 @@ foreach bterm [$block getBTerms] {
 verdict [expr {[llength $off_layer] == 0}] \
   "pins on their edge's layers, [join $pin_layers_vertical /] north and south, [join $pin_layers_horizontal /] east and west [lrange $off_layer 0 4]"
 
+# Each signal pin centred on a routing track of its layer, across its edge
+set off_track {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set vertical [expr {[side_of_pin $bterm] in {north south}}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set grid [$block findTrackGrid [$box getTechLayer]]
+      set centre [expr {$vertical ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+      set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+      if {$centre ni $tracks} {
+        lappend off_track [$bterm getName]
+      }
+    }
+  }
+}
+verdict [expr {[llength $off_track] == 0}] "[llength $off_track] signal pins off their layer's tracks [lrange $off_track 0 4]"
+
 # Layers: signals on M1 to M7 by the settings, supply pins and top straps on M8 and M9
 set tech [$db getTech]
 set top_signal [lindex [split $signal_layers -] end]

@@ -108,6 +108,28 @@ foreach row $floorplan(rows) {
     "row $name: pins of $faced of [llength $members] macros face a channel with rows of at least $floorplan(channel_row_min) um ([join $channel_rows { }] um)"
   verdict [expr {$blocked == [llength $members]}] \
     "row $name: soft blockage on the pin edge of $blocked of [llength $members] macros"
+
+  # The layer above the pins has an obstruction inside every pin edge, so no via lands on the pins.
+  set above [[$db getTech] findRoutingLayer [expr {[[[$db getTech] findLayer $floorplan(macro_pin_layer)] getRoutingLevel] + 1}]]
+  set strip [expr {round($floorplan(pin_via_keepout) * $dbu)}]
+  set kept 0
+  foreach inst $members {
+    set box [$inst getBBox]
+    set side [pin_side $inst]
+    foreach obstruction [$block getObstructions] {
+      set covered [$obstruction getBBox]
+      if {[$covered getTechLayer] ne $above || [$covered yMin] > [$box yMin] || [$covered yMax] < [$box yMax]} {
+        continue
+      }
+      if {($side eq "west" && [$covered xMin] <= [$box xMin] && [$covered xMax] >= [$box xMin] + $strip)
+          || ($side eq "east" && [$covered xMax] >= [$box xMax] && [$covered xMin] <= [$box xMax] - $strip)} {
+        incr kept
+        break
+      }
+    }
+  }
+  verdict [expr {$kept == [llength $members]}] \
+    "row $name: [$above getName] via keep-out inside the pin edge of $kept of [llength $members] macros"
   dict set row_x $name [lmap inst $members {[$inst getBBox] xMin}]
 }
 

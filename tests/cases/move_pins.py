@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Copies a LEF or DEF of the block with two pins' places swapped, or with one pin moved by one
-track of its layer along its edge.
+track of its layer along its edge, or by a share of one.
 
 Usage: move_pins.py SOURCE TARGET swap PIN PIN
-       move_pins.py SOURCE TARGET shift PIN TECH_LEF
+       move_pins.py SOURCE TARGET shift PIN TECH_LEF [SHARE]
 """
 
 import re
@@ -41,10 +41,11 @@ def track(tech_lef, layer):
     return Decimal(pitch.group(1)), direction.group(1) == "HORIZONTAL"
 
 
-def shifted(text, geometry, is_def, tech_lef):
-    """The pin moved by one track: along y on a horizontal layer, along x on a vertical one."""
+def shifted(text, geometry, is_def, tech_lef, share):
+    """The pin moved by a share of a track: along y on a horizontal layer, along x on a vertical one."""
     layer = re.search(r"LAYER (\S+)", geometry).group(1)
     pitch, horizontal = track(tech_lef, layer)
+    pitch *= share
     if is_def:
         # The shapes are relative to the placement point, which alone moves.
         units = int(pitch * int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1)))
@@ -81,10 +82,11 @@ if action == "swap":
     message = "%s and %s swapped" % (first, second)
 elif action == "shift":
     name, tech_lef = sys.argv[4:6]
+    share = Decimal(sys.argv[6]) if len(sys.argv) > 6 else Decimal(1)
     start, end = pin_geometry(text, name, is_def)
-    geometry, layer, pitch = shifted(text, text[start:end], is_def, tech_lef)
+    geometry, layer, pitch = shifted(text, text[start:end], is_def, tech_lef, share)
     text = text[:start] + geometry + text[end:]
-    message = "%s moved by one %s track (%s um)" % (name, layer, pitch)
+    message = "%s moved by %s of a %s track (%s um)" % (name, share, layer, pitch)
 else:
     sys.exit("move_pins: the action is swap or shift")
 if text == original:
