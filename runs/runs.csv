@@ -61,3 +61,6 @@ eco-25,eae68ef,ECO (flow only),7.6,0,10.1,0,,,"ECO setup margin 25 ps instead of
 cts-7,255662c,sign-off timing (partial),23.9,0,10.0,0,,,"gates ICGx3 LVT and the clk_cfg divider SLVT in the clock tree stage: targets pass on the ECO database (clk_cfg insertion 341.4 ps, skew 51.4/22.9/23.0 ps SS), hold buffers 4.98%; after Vt recovery sign-off setup +23.9 ps (909) and +25.1 ps (1.0 ns) SS func, hold +10.023 ps FF both modes"
 views-6,a59afff,hand-off views,23.9,0,10.0,0,,,"release 2.1 views at both grades from the development build (layout equal to signoff-21's): LEF pins, supply pins and 64 obstructions equal release 1.0's; every port within 6 ps of each grade's sign-off (4.6 ps max, fab_flit[492] hold at SS); FF Liberty of the grades 0.01 ps apart on two lines, allowed as rounding, and a 0.02 ps bad input fails"
 signoff-21,a59afff,sign-off (whole run),23.9,0,10.0,0,0,7905,"release 2.1: fresh clone, make signoff SIGNOFF_FLAGS=--record, 83 min; SIGNOFF PASS trevally_vcs_1100 (setup +23.9 SS, hold +10.023 FF both modes, 146.67 mW, standard cells 17.97 mW) and trevally_vcs_1000 (setup +25.1, 138.16 mW, standard cells 16.80 mW), power goals pass; own checks pass; 51,231 placed cells, hold buffers 4.98%, SLVT 1.84%, 76.2% of registers gated; DEF/netlist/GDS equal to the development build"
+h-fp-1,8e22b63,global route,44.1,0,10.0,0,,,"first H floorplan, slices 0 to 8 west to east with slice 8 at the east end: after repair on the global routes; clk_link skew 52.2 ps at the tree, hold buffers 4.65%; no trial report (runs/h-floorplan-1.rst)"
+h-fp-2,4de15f6,detailed route (stopped),25.5,0,10.0,0,989,,"slice 8 in the middle channel: trial at SS 909 grant loop +49.3 ps, worst class +24.6 ps; 989 router violations at the pin edges of queue macros 4, 7 and 8, extraction stopped"
+h-fp-5,5e42cc0,sign-off (whole run),23.1,0,10.0,0,0,7950,"M5 via keep-out at the macro pin edges: router 0; signoff run trevally_vcs_h_1100 --out build/signoff/h1100_try, 29 passed, record failed (no row yet); standard cells 18.42 mW, 51,692 placed cells, IR 2.09%; hold buffers 5.64% (goal 5.0% missed), SLVT 2.06%"
