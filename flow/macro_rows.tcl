@@ -1,4 +1,4 @@
-# Macro rows of the H die, slices west to east, and their keep-outs
+# Macro rows of the H die, slices west to east in the settings' order, and their keep-outs
 # The pin plan's generator reads the same places, so it sources this file on its own floorplan.
 
 # Pin edge of each master at R0, from its signal pins
@@ -33,17 +33,24 @@ proc slice_of {inst} {
 # whose pins face east, and two such edges that meet share it. Two backs stand a halo apart each.
 set row_orients $floorplan(row_orients)
 set row_count [llength $row_orients]
+if {[llength $floorplan(row_slices)] != $row_count} {
+  error "floorplan: [llength $floorplan(row_slices)] slices in a row and $row_count orientations"
+}
 set macro_rows [dict create]
 foreach row $floorplan(rows) {
   lassign $row row_name master_name edge
   set master [[ord::get_db] findMaster $master_name]
-  set insts [lsort -integer -index 0 [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} continue
-    list [slice_of $inst] $inst
-  }]]
-  if {[llength $insts] != $row_count} {
-    error "floorplan: row $row_name needs $row_count $master_name, the netlist has [llength $insts]"
+  set by_slice [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      dict set by_slice [slice_of $inst] $inst
+    }
   }
+  if {[lsort -integer [dict keys $by_slice]] ne [lsort -integer $floorplan(row_slices)]} {
+    error "floorplan: row $row_name needs slices [lsort -integer $floorplan(row_slices)] of $master_name,\
+      the netlist has [lsort -integer [dict keys $by_slice]]"
+  }
+  set insts [lmap slice $floorplan(row_slices) {list $slice [dict get $by_slice $slice]}]
   set r0_edge [pin_edge_at_r0 $master]
   set faces [lmap orient $row_orients {
     if {$orient eq "R0"} {
@@ -85,20 +92,12 @@ foreach row $floorplan(rows) {
 
   set x [expr {round($core_llx * $dbu)}]
   set macro_x {}
-  set channel_spans {}
+  set channel_gaps {}
   for {set i 0} {$i <= $row_count} {incr i} {
     set gap [lindex $gaps $i]
     if {$gap eq "channel"} {
-      set span [expr {$channel_width + ([llength $channel_spans] == $middle_channel ? $remainder : 0)}]
-      set slices {}
-      if {$i > 0 && [lindex $faces [expr {$i - 1}]] eq "east"} {
-        lappend slices [lindex $insts [expr {$i - 1}] 0]
-      }
-      if {$i < $row_count && [lindex $faces $i] eq "west"} {
-        lappend slices [lindex $insts $i 0]
-      }
-      lappend channel_spans [list [um $x] [um [expr {$x + $span}]] $slices]
-      incr x $span
+      lappend channel_gaps $i
+      incr x [expr {$channel_width + ([llength $channel_gaps] - 1 == $middle_channel ? $remainder : 0)}]
     } elseif {$gap eq "back"} {
       incr x [expr {2 * $halo_dbu}]
     }
@@ -109,6 +108,23 @@ foreach row $floorplan(rows) {
   }
   if {$x != round($core_urx * $dbu)} {
     error [format "floorplan: row %s ends at %.3f um, the core at %.3f" $row_name [um $x] $core_urx]
+  }
+
+  # Channels between the macros' pin edges, with the slices that face them
+  set core_low [expr {round($core_llx * $dbu)}]
+  set core_high [expr {round($core_urx * $dbu)}]
+  set channel_spans {}
+  foreach i $channel_gaps {
+    set west [expr {$i > 0 ? [lindex $macro_x [expr {$i - 1}]] + $width_dbu : $core_low}]
+    set east [expr {$i < $row_count ? [lindex $macro_x $i] : $core_high}]
+    set slices {}
+    if {$i > 0 && [lindex $faces [expr {$i - 1}]] eq "east"} {
+      lappend slices [lindex $insts [expr {$i - 1}] 0]
+    }
+    if {$i < $row_count && [lindex $faces $i] eq "west"} {
+      lappend slices [lindex $insts $i 0]
+    }
+    lappend channel_spans [list [um $west] [um $east] $slices]
   }
 
   if {$edge eq "south"} {
@@ -144,16 +160,25 @@ foreach row $floorplan(rows) {
 # Keep-outs
 # Rows are cut a halo away from every macro. A soft blockage along each pin edge keeps the placer's
 # cells off the pin access area; the legalizer and repair may still use it.
+# The router keeps its vias off a strip of the layer above the pins, inside each pin edge. The
+# 128x64 macro's supply bars start 0.024 um behind its pins, and where a track of that layer ran
+# over the pins the router dropped vias onto them whose pads shorted or crowded the bars. Off the
+# strip it reaches each pin on the pins' own layer from the channel.
+set tech [[ord::get_db] getTech]
+set pin_layer_above [$tech findRoutingLayer [expr {[[$tech findLayer $floorplan(macro_pin_layer)] getRoutingLevel] + 1}]]
 dict for {row_name entry} $macro_rows {
   lassign $entry edge boxes
   foreach macro $boxes {
     lassign $macro slice inst orient pin_side
     set box [$inst getBBox]
     set depth [expr {round(($floorplan(halo_x) + $floorplan(pin_side_keepout)) * $dbu)}]
+    set strip [expr {round($floorplan(pin_via_keepout) * $dbu)}]
     if {$pin_side eq "west"} {
       set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax]]
+      odb::dbObstruction_create $block $pin_layer_above [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]
     } else {
       set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax]]
+      odb::dbObstruction_create $block $pin_layer_above [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]
     }
     $blockage setSoft
   }
