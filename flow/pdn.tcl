@@ -20,7 +20,7 @@ add_pdn_stripe -grid core -layer M7 -width $pdn(m7_width) -spacing $pdn(m7_spaci
 add_pdn_stripe -grid core -layer M8 -width $pdn(m8_width) -spacing $pdn(m8_spacing) \
   -pitch $pdn(m8_pitch) -offset $pdn(m8_offset)
 add_pdn_stripe -grid core -layer M9 -width $pdn(m9_width) -spacing $pdn(m9_spacing) \
-  -pitch $pdn(m9_pitch) -offset 4.0
+  -pitch $pdn(m9_pitch) -offset $pdn(m9_offset)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -77,6 +77,7 @@ set pdn(m8_pitch) 10.8
 set pdn(m9_width) 1.6
 set pdn(m9_spacing) 1.0
 set pdn(m9_pitch) 10.8
+set pdn(m9_offset) 4.0
 # Wider via pitches keep V6 and V8 cuts apart as the kit's deck wants.
 set pdn(m6_m7_cut_pitch) 0.078
 set pdn(m8_m9_cut_pitch) 0.114
