@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -168,16 +169,112 @@ def read_table(path):
     return reference
 
 
+# Settings that the table is drawn from, as the flow reads them for the die that FLOW_DIE names
+SETTINGS_SCRIPT = """source {settings}
+puts [list top $design_top]
+puts [concat die $floorplan(die)]
+puts [concat core $floorplan(core)]
+puts [list route_layers $route_layers]
+puts [list signal_layers $signal_layers]
+puts [concat supply_layers $supply_pin_layers]
+puts [list rail_width $pdn(rail_width)]
+puts [list tech_lef $tech_lef]
+foreach layer $supply_pin_layers {{
+  set level [string tolower $layer]
+  puts [list strap $layer $pdn(${{level}}_width) $pdn(${{level}}_spacing) $pdn(${{level}}_pitch) $pdn(${{level}}_offset)]
+}}
+"""
+
+
+def layer_range(text):
+    found = re.match(r"M(\d+)-M(\d+)$", text)
+    if found is None:
+        raise ShapeError("layer range %r is not Mn-Mm" % text)
+    return ["M%d" % level for level in range(int(found.group(1)), int(found.group(2)) + 1)]
+
+
 def read_settings(path):
-    """The core rectangle and the router's layers, from the flow's settings."""
-    with open(path) as handle:
+    """The die's outline, core, layers and supply straps, from the flow's settings."""
+    environment = dict(os.environ)
+    environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
+    if "FLOW_DIE" not in environment:
+        raise ShapeError("FLOW_DIE is not set, so the settings name no die")
+    result = subprocess.run(["tclsh"], input=SETTINGS_SCRIPT.format(settings=os.path.abspath(path)),
+                            capture_output=True, text=True, env=environment)
+    if result.returncode != 0:
+        raise ShapeError("%s can't be read: %s" % (path, result.stderr.strip()))
+    settings = {"straps": {}}
+    for line in result.stdout.splitlines():
+        words = line.split()
+        if words[0] == "strap":
+            settings["straps"][words[1]] = tuple(steps(value) for value in words[2:])
+        elif words[0] in ("die", "core"):
+            settings[words[0]] = [steps(value) for value in words[1:]]
+        elif words[0] == "supply_layers":
+            settings[words[0]] = words[1:]
+        else:
+            settings[words[0]] = words[1]
+    for key in ("top", "die", "core", "route_layers", "signal_layers", "supply_layers", "rail_width", "tech_lef"):
+        if key not in settings:
+            raise ShapeError("%s gives no %s" % (path, key))
+    if len(settings["die"]) != 2 or len(settings["core"]) != 4:
+        raise ShapeError("%s gives no floorplan(die) of two or floorplan(core) of four figures" % path)
+    settings["core"] = box(settings["core"])
+    settings["routed"] = layer_range(settings["route_layers"])
+    return settings
+
+
+def layer_directions(tech_lef, layers):
+    with open(tech_lef) as handle:
         text = handle.read()
-    core = re.search(r"^set floorplan\(core\)\s+\{([^}]*)\}", text, re.M)
-    routed = re.search(r"^set route_layers\s+M(\d+)-M(\d+)\s*$", text, re.M)
-    if core is None or routed is None or len(core.group(1).split()) != 4:
-        raise ShapeError("%s gives no floorplan(core) or route_layers" % path)
-    layers = ["M%d" % level for level in range(int(routed.group(1)), int(routed.group(2)) + 1)]
-    return box([steps(value) for value in core.group(1).split()]), layers
+    directions = {}
+    for layer in layers:
+        found = re.search(r"^LAYER %s\n(.*?)^END %s" % (layer, layer), text, re.M | re.S)
+        direction = re.search(r"\bDIRECTION\s+(\w+)", found.group(1)) if found else None
+        if direction is None:
+            raise ShapeError("%s gives no direction of %s" % (tech_lef, layer))
+        directions[layer] = direction.group(1)
+    return directions
+
+
+def expected_abstract(settings):
+    """The abstract that the settings give: the outline, the supply straps on the pin layers, and the
+    obstructions of every signal layer over the core with the rails that stand out of its edges.
+
+    The grid generator centres the first strap of each pair, ground, at the offset from the core's
+    lower edge, and the power strap its width and spacing further on. Pairs repeat at the pitch as
+    long as the strap stays inside the core. A strap spans the core along its length and, across
+    the rows, reaches the outer edges of the rails on the core's two row edges.
+    """
+    abstract = Abstract(settings["top"], "the settings")
+    abstract.size = tuple(settings["die"])
+    x1, y1, x2, y2 = settings["core"]
+    half_rail = steps(settings["rail_width"]) // 2
+    directions = layer_directions(settings["tech_lef"], settings["supply_layers"])
+    for name, use in (("VSS", "GROUND"), ("VDD", "POWER")):
+        abstract.supplies[name] = {"name": name, "direction": "inout", "use": use, "shapes": set()}
+    for layer in settings["supply_layers"]:
+        if layer not in settings["straps"]:
+            raise ShapeError("the settings give no strap of %s" % layer)
+        width, spacing, pitch, offset = settings["straps"][layer]
+        horizontal = directions[layer] == "HORIZONTAL"
+        low, high = (y1, y2) if horizontal else (x1, x2)
+        for index, name in enumerate(("VSS", "VDD")):
+            centre = low + offset + index * (width + spacing)
+            while centre + width // 2 <= high:
+                if horizontal:
+                    shape = (layer, x1, centre - width // 2, x2, centre + width // 2)
+                else:
+                    shape = (layer, centre - width // 2, y1 - half_rail, centre + width // 2, y2 + half_rail)
+                abstract.supplies[name]["shapes"].add(shape)
+                abstract.obstructions.add(shape)
+                centre += pitch
+    for layer in layer_range(settings["signal_layers"]):
+        abstract.obstructions.add((layer, x1, y1, x2, y2))
+    lowest = layer_range(settings["signal_layers"])[0]
+    for edge in (y1, y2):
+        abstract.obstructions.add((lowest, x1, edge - half_rail, x2, edge + half_rail))
+    return abstract
 
 
 def router_wire_counts(reference, shapes):
@@ -196,8 +293,9 @@ def write_table(abstract, core, routed, path, notes):
         out.write("# Generated by scripts/lef_shapes.py; do not edit.\n")
         for note in notes:
             out.write("# %s\n" % note)
-        out.write("# Not in the table: the router's wires between the core and the die edge (%s).\n"
-                  % router_wire_counts(reference, abstract.obstructions))
+        if abstract.source != "the settings":
+            out.write("# Not in the table: the router's wires between the core and the die edge (%s).\n"
+                      % router_wire_counts(reference, abstract.obstructions))
         out.write("\t".join(COLUMNS) + "\n")
         out.write("\t".join(("outline", abstract.name, "-", "-", "-", "0", "0", microns(abstract.size[0]),
                              microns(abstract.size[1]))) + "\n")
@@ -256,9 +354,10 @@ def first_difference(reference, abstract):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("lef", help="the block's LEF")
+    parser.add_argument("lef", nargs="?", help="the block's LEF; without it, --out writes the table that the"
+                        " settings give")
     parser.add_argument("--out", help="write the LEF's table here")
-    parser.add_argument("--settings", help="flow settings that give the core and the router's layers, with --out")
+    parser.add_argument("--settings", help="flow settings of the die that FLOW_DIE names, with --out")
     parser.add_argument("--note", action="append", default=[], help="a line for the table's header")
     parser.add_argument("--compare", metavar="REFERENCE", help="compare the LEF with this table")
     arguments = parser.parse_args()
@@ -266,14 +365,18 @@ def main():
         parser.error("give --out, --compare or both")
     if arguments.out and not arguments.settings:
         parser.error("--out needs --settings")
+    if arguments.lef is None and arguments.compare:
+        parser.error("--compare needs a LEF")
     try:
-        abstract = read_lef(arguments.lef)
         if arguments.out:
-            core, routed = read_settings(arguments.settings)
-            kept = write_table(abstract, core, routed, arguments.out, arguments.note)
-            print("lef_shapes: %s: %d supply pins and %d obstructions written to %s" % (
-                arguments.lef, len(abstract.supplies), kept, arguments.out))
+            settings = read_settings(arguments.settings)
+            abstract = read_lef(arguments.lef) if arguments.lef else expected_abstract(settings)
+            kept = write_table(abstract, settings["core"], settings["routed"], arguments.out, arguments.note)
+            print("lef_shapes: %s: %d supply shapes and %d obstructions written to %s" % (
+                arguments.lef or "the settings of die %s" % os.environ["FLOW_DIE"],
+                sum(len(pin["shapes"]) for pin in abstract.supplies.values()), kept, arguments.out))
         if arguments.compare:
+            abstract = read_lef(arguments.lef)
             reference = read_table(arguments.compare)
             difference = first_difference(reference, abstract)
             if difference:
