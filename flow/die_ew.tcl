@@ -41,3 +41,7 @@ set cts(divider_place) queue_channel
 
 # Scan chains end near the south edge, where their ports are.
 set scan(port_edge) south
+
+# Views
+# The LEF declares no symmetry, as release 1.0's did.
+set views(lef_symmetry) {}

@@ -69,3 +69,7 @@ set cts(divider_band_depth) 2.0
 
 # Scan chains end near the east edge, where their ports are.
 set scan(port_edge) east
+
+# Views
+# The chip places the die R0 on a north edge and mirrored about the x axis (MX) on a south one.
+set views(lef_symmetry) X

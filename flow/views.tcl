@@ -125,6 +125,11 @@ if {$part eq "abstract"} {
   set layer_line ""
   set kept 0
   while {[gets $exact line] >= 0} {
+    if {[regexp {^  SIZE } $line] && $views(lef_symmetry) ne ""} {
+      puts $abstract $line
+      puts $abstract "  SYMMETRY $views(lef_symmetry) ;"
+      continue
+    }
     if {$line eq "  OBS"} {
       set in_obstructions 1
       puts $abstract $line
@@ -157,7 +162,7 @@ if {$part eq "abstract"} {
   close $abstract
   file delete $exact_lef
   puts "views: $design_top.lef written, the core obstructed on [join $covered {, }]\
-    and $kept exact shapes kept outside it"
+    and $kept exact shapes kept outside it[expr {$views(lef_symmetry) eq "" ? "" : ", symmetry $views(lef_symmetry)"}]"
   exit
 }
 

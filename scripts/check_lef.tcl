@@ -113,6 +113,24 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
+# Symmetry, which the chip's placements of the die need
+set symmetry {}
+foreach {axis method} {X getSymmetryX Y getSymmetryY R90 getSymmetryR90} {
+  if {[$master $method]} {
+    lappend symmetry $axis
+  }
+}
+set wanted {}
+foreach axis {X Y R90} {
+  if {$axis in $views(lef_symmetry)} {
+    lappend wanted $axis
+  }
+}
+if {$symmetry ne $wanted} {
+  lappend failures "symmetry [expr {$symmetry eq "" ? "none" : $symmetry}], the settings give\
+    [expr {$wanted eq "" ? "none" : $wanted}]"
+}
+
 puts "lef: [format %.3f [expr {double($width) / $dbu}]] x [format %.3f [expr {double($height) / $dbu}]] um"
 foreach key [lsort [dict keys $counts]] {
   puts "lef: [dict get $counts $key] pin shapes on the $key"
@@ -120,6 +138,7 @@ foreach key [lsort [dict keys $counts]] {
 foreach supply $supplies {
   puts "lef: $supply"
 }
+puts "lef: symmetry [expr {$symmetry eq "" ? "none" : $symmetry}]"
 foreach failure $failures {
   puts "lef: FAIL $failure"
 }
