@@ -21,8 +21,8 @@ TOLERANCE_PS = 6.0
 ROOTS = {"clk_link": "clk_link", "clk_fab": "clk_fab", "clk_cfg": "clk_link"}
 
 
-def view_stem(mode, corner):
-    return "trevally_vcs%s_%s" % ("" if mode == "func" else "_" + mode, corner.lower())
+def view_stem(cell, mode, corner):
+    return "%s%s_%s" % (cell, "" if mode == "func" else "_" + mode, corner.lower())
 
 
 def fail(message):
@@ -133,13 +133,27 @@ def arrival(pin, clock, facts, measured):
     return early + apart * early / middle, late + apart * late / middle
 
 
+def stand_in_chip(arguments):
+    """The stand-in chip's netlist with the block's instance of the views' cell."""
+    source = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "views_top.v")
+    with open(source) as handle:
+        text = handle.read()
+    text, count = re.subn(r"^  trevally_vcs u_block \(", "  %s u_block (" % arguments.cell, text, flags=re.M)
+    if count != 1:
+        fail("%s has no instance u_block of trevally_vcs" % source)
+    path = os.path.join(arguments.out, "views_top.v")
+    with open(path, "w") as out:
+        out.write(text)
+    return path
+
+
 def time_chip(arguments, mode, corner, facts):
     """Runs the stand-in chip with a register at each of sign-off's reference registers."""
     tag = corner.lower()
-    library = os.path.join(arguments.views, view_stem(mode, corner) + ".lib")
+    library = os.path.join(arguments.views, view_stem(arguments.cell, mode, corner) + ".lib")
     if not os.path.isfile(library):
         fail("%s is missing" % library)
-    measured = read_measured(os.path.join(arguments.measured, view_stem(mode, corner) + ".tsv"))
+    measured = read_measured(os.path.join(arguments.measured, view_stem(arguments.cell, mode, corner) + ".tsv"))
     stem = os.path.join(arguments.out, "chip_%s_%s" % (mode, tag))
     with open(stem + "_references.tsv", "w") as out:
         for clock, pin in sorted(facts["references"].items()):
@@ -151,7 +165,8 @@ def time_chip(arguments, mode, corner, facts):
         os.remove(stem + ".tsv")
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "views_top.tcl")
     environment = dict(os.environ, VIEWS_CORNER=corner, VIEWS_MODE=mode, VIEWS_LIB=library,
-                       VIEWS_SLACKS=stem + ".tsv", VIEWS_REFERENCES=stem + "_references.tsv")
+                       VIEWS_NETLIST=arguments.netlist, VIEWS_SLACKS=stem + ".tsv",
+                       VIEWS_REFERENCES=stem + "_references.tsv")
     with open(stem + ".log", "w") as log:
         try:
             status = subprocess.run(["sta", "-no_splash", "-exit", script], env=environment, stdout=log,
@@ -398,6 +413,7 @@ def compare_reset_side(results, mode, corner, facts, measured, chip, port, side,
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--cell", required=True, help="cell name of the views")
     parser.add_argument("--views", required=True, help="folder of the hand-off Liberty")
     parser.add_argument("--measured", required=True, help="folder of the views sessions' measurements")
     parser.add_argument("--signoff", required=True, help="sign-off folder of the same layout")
@@ -406,6 +422,7 @@ def main():
     parser.add_argument("--modes", default=",".join(MODES))
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
+    arguments.netlist = stand_in_chip(arguments)
     modes = arguments.modes.split(",")
     if set(modes) - set(MODES):
         fail("modes are %s" % " and ".join(MODES))

@@ -6,7 +6,8 @@ set lib_dir [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
 read_liberty [file join $lib_dir asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz]
 read_liberty [file join $lib_dir asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib]
 read_liberty $::env(VIEWS_LIB)
-read_verilog [file join [file dirname [info script]] views_top.v]
+# views_top.v, with the block's instance of the views' own cell
+read_verilog $::env(VIEWS_NETLIST)
 link_design views_top
 
 # Clocks as the block's constraints have them. In functional mode clk_cfg stands on the block's
