@@ -249,6 +249,7 @@ check-pins-bad: $(PD_DIR)/placed.def
 # gives those of its layout, from the sign-off runs that eco/revision.mk names for each grade
 # (ECO_SIGNOFF_NAME and ECO_SIGNOFF_1000_NAME). Releases 1.0 and 1.1 are built from commit 4e0c029,
 # release 1.2 and 1.3 from commit f37d8e8, release 2.0 from commit 0976266.
+ifeq ($(DIE),ew)
 RELEASE ?= $(BASE_RELEASE)
 ifeq ($(RELEASE),$(BASE_RELEASE))
 VIEWS_PD_DIR := $(PD_DIR)
@@ -265,16 +266,31 @@ VIEWS_SIGNOFF_1000 := $(BUILD)/signoff/$(ECO_SIGNOFF_1000_NAME)
 else
 $(error RELEASE is $(BASE_RELEASE) or a metal-only revision's release in this checkout)
 endif
-VIEWS_EXTRA_SDC :=
 VIEWS_DIR := $(BUILD)/views/$(RELEASE)
+else
+# The H die comes with release 3.0 and has no metal-only revision. Its views go to a folder of their
+# own inside the release's, named after its cell.
+H_RELEASE := 3.0
+RELEASE ?= $(H_RELEASE)
+ifneq ($(RELEASE),$(H_RELEASE))
+$(error the H die's views are of release $(H_RELEASE) only)
+endif
+VIEWS_PD_DIR := $(PD_DIR)
+VIEWS_DB := 6_recover.odb
+VIEWS_STAMPS := $(STAMPS)
+VIEWS_SIGNOFF_1100 := $(BUILD)/signoff/$(SIGNOFF_NAME)
+VIEWS_SIGNOFF_1000 := $(BUILD)/signoff/$(SIGNOFF_1000_NAME)
+VIEWS_DIR := $(BUILD)/views/$(RELEASE)/$(DIE_TOP)
+endif
+VIEWS_EXTRA_SDC :=
 VIEWS_WORK := $(VIEWS_PD_DIR)/views
 
 # The speed grades and their link periods are set with the own checks (scripts/scripts.mk).
 
 # Views of the layout, the same for both grades. The extracted wires are taken from the 1.1 GHz
 # grade's sign-off, and the other grade's must be the same but for the date line.
-VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/trevally_vcs,.gds .lef .v _ss.spef _ff.spef)
-VIEWS_LAYOUT_INPUTS := flow/settings.tcl flow/views.tcl $(PNR_HOOKS) $(VIEWS_PD_DIR)/$(VIEWS_DB) $(VIEWS_PD_DIR)/final.def \
+VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/$(DIE_TOP),.gds .lef .v _ss.spef _ff.spef)
+VIEWS_LAYOUT_INPUTS := flow/settings.tcl flow/die_$(DIE).tcl flow/views.tcl $(PNR_HOOKS) $(VIEWS_PD_DIR)/$(VIEWS_DB) $(VIEWS_PD_DIR)/final.def \
   $(VIEWS_PD_DIR)/final.v $(VIEWS_PD_DIR)/final.gds \
   $(foreach grade,$(GRADES),$(VIEWS_SIGNOFF_$(grade))/parasitics/SS.spef $(VIEWS_SIGNOFF_$(grade))/parasitics/FF.spef)
 $(VIEWS_STAMPS)/views.sha256: $(VIEWS_LAYOUT_INPUTS)
@@ -298,10 +314,10 @@ $(VIEWS_LAYOUT) &: $(VIEWS_STAMPS)/views.sha256
 	done
 	@rm -f $(VIEWS_WORK)/signoff_wires.spef
 	@mkdir -p $(VIEWS_DIR)
-	cp $(VIEWS_PD_DIR)/final.gds $(VIEWS_DIR)/trevally_vcs.gds
-	cp $(VIEWS_PD_DIR)/final.v $(VIEWS_DIR)/trevally_vcs.v
-	cp $(VIEWS_SIGNOFF_1100)/parasitics/SS.spef $(VIEWS_DIR)/trevally_vcs_ss.spef
-	cp $(VIEWS_SIGNOFF_1100)/parasitics/FF.spef $(VIEWS_DIR)/trevally_vcs_ff.spef
+	cp $(VIEWS_PD_DIR)/final.gds $(VIEWS_DIR)/$(DIE_TOP).gds
+	cp $(VIEWS_PD_DIR)/final.v $(VIEWS_DIR)/$(DIE_TOP).v
+	cp $(VIEWS_SIGNOFF_1100)/parasitics/SS.spef $(VIEWS_DIR)/$(DIE_TOP)_ss.spef
+	cp $(VIEWS_SIGNOFF_1100)/parasitics/FF.spef $(VIEWS_DIR)/$(DIE_TOP)_ff.spef
 	$(call pnr_views,abstract)
 
 $(VIEWS_LAYOUT): private export VIEWS_WORK := $(VIEWS_WORK)
@@ -312,9 +328,9 @@ $(VIEWS_LAYOUT): private VIEWS_PARASITICS := $(VIEWS_SIGNOFF_1100)/parasitics
 # delays and the divided and forwarded clocks, which the post-processing step adds from the same
 # session's measurements. Each mode and corner has its own session.
 VIEWS_LIBRARIES := ss ff shift_ss shift_ff
-grade_libraries = $(foreach stem,$(VIEWS_LIBRARIES),$(VIEWS_WORK)/$(1)/liberty/trevally_vcs_$(stem).lib)
-views_of_grade = $(VIEWS_DIR)/trevally_vcs_$(1).sdc $(call grade_libraries,$(1))
-VIEWS_GRADE_INPUTS := flow/settings.tcl flow/views.tcl $(PNR_HOOKS) flow/forwarded_clock.py $(CONSTRAINTS) $(VIEWS_EXTRA_SDC) \
+grade_libraries = $(foreach stem,$(VIEWS_LIBRARIES),$(VIEWS_WORK)/$(1)/liberty/$(DIE_TOP)_$(stem).lib)
+views_of_grade = $(VIEWS_DIR)/$(DIE_TOP)_$(1).sdc $(call grade_libraries,$(1))
+VIEWS_GRADE_INPUTS := flow/settings.tcl flow/die_$(DIE).tcl flow/views.tcl $(PNR_HOOKS) flow/forwarded_clock.py $(CONSTRAINTS) $(VIEWS_EXTRA_SDC) \
   $(VIEWS_PD_DIR)/$(VIEWS_DB) $(VIEWS_PD_DIR)/final.def
 views_grade_inputs = $(VIEWS_GRADE_INPUTS) $(VIEWS_SIGNOFF_$(1))/parasitics/SS.spef $(VIEWS_SIGNOFF_$(1))/parasitics/FF.spef \
   $(VIEWS_SIGNOFF_$(1))/timing/func/SS/effective.sdc $(VIEWS_SIGNOFF_$(1))/timing/func/FF/effective.sdc
@@ -332,14 +348,14 @@ $(call views_of_grade,$(1)) &: $(VIEWS_STAMPS)/views_$(1).sha256
 	$$(call pnr_views,shift_fast)
 	cp $(foreach part,constraints slow fast shift_slow shift_fast,$(VIEWS_PD_DIR)/logs/views_$(part).log) $(VIEWS_WORK)/$(1)/
 	for stem in $(VIEWS_LIBRARIES); do \
-	  $(PYTHON_EXE) flow/forwarded_clock.py --model $(VIEWS_WORK)/$(1)/trevally_vcs_$$$$stem.lib \
-	    --measured $(VIEWS_WORK)/$(1)/trevally_vcs_$$$$stem.tsv \
-	    --out $(VIEWS_WORK)/$(1)/liberty/trevally_vcs_$$$$stem.lib || exit 1; \
+	  $(PYTHON_EXE) flow/forwarded_clock.py --model $(VIEWS_WORK)/$(1)/$(DIE_TOP)_$$$$stem.lib \
+	    --measured $(VIEWS_WORK)/$(1)/$(DIE_TOP)_$$$$stem.tsv \
+	    --out $(VIEWS_WORK)/$(1)/liberty/$(DIE_TOP)_$$$$stem.lib || exit 1; \
 	done
 
 $(call views_of_grade,$(1)): private export LINK_PERIOD_PS := $(LINK_PERIOD_$(1))
 $(call views_of_grade,$(1)): private export VIEWS_WORK := $(VIEWS_WORK)/$(1)
-$(call views_of_grade,$(1)): private export VIEWS_SDC := $(VIEWS_DIR)/trevally_vcs_$(1).sdc
+$(call views_of_grade,$(1)): private export VIEWS_SDC := $(VIEWS_DIR)/$(DIE_TOP)_$(1).sdc
 $(call views_of_grade,$(1)): private VIEWS_PARASITICS := $(VIEWS_SIGNOFF_$(1))/parasitics
 endef
 $(foreach grade,$(GRADES),$(eval $(call views_grade,$(grade))))
@@ -350,7 +366,7 @@ $(call views_of_grade,1000): | $(call views_of_grade,1100)
 # One Liberty for both grades: the two grades' models differ only in clk_link's minimum period, by
 # their setup uncertainty, which views-check holds. The 1.1 GHz grade's is handed off.
 LIBERTY_GRADE := 1100
-VIEWS_LIBERTY := $(foreach stem,$(VIEWS_LIBRARIES),$(VIEWS_DIR)/trevally_vcs_$(stem).lib)
+VIEWS_LIBERTY := $(foreach stem,$(VIEWS_LIBRARIES),$(VIEWS_DIR)/$(DIE_TOP)_$(stem).lib)
 $(VIEWS_LIBERTY) &: $(call grade_libraries,$(LIBERTY_GRADE))
 	cp $^ $(VIEWS_DIR)/
 
@@ -359,32 +375,49 @@ VIEWS := $(VIEWS_LAYOUT) $(VIEWS_LIBERTY) $(foreach grade,$(GRADES),$(call views
 .PHONY: views views-check views-check-bad
 views: $(VIEWS)
 
-# The LEF against the flow's settings, and against release 1.0's LEF: size, signal pins and their
-# order, supply pins and obstructions. The router's own wires between the core and the die edge are
-# not compared, because the router makes them again for every netlist. Then the two grades' Liberty
-# against each other, and, for each grade, the hand-off Liberty timed in a stand-in chip at the
-# grade's periods against the port slacks of the grade's sign-off, in both modes.
-VIEWS_CHECK_DIR := $(BUILD)/tests/views
+# The LEF against the flow's settings, and against the die's reference tables: size, signal pins and
+# their order, supply pins and obstructions. The router's own wires between the core and the die edge
+# are not compared, because the router makes them again for every netlist. Then the two grades'
+# Liberty against each other, and, for each grade, the hand-off Liberty timed in a stand-in chip at
+# the grade's periods against the port slacks of the grade's sign-off, in both modes.
+# The E/W die keeps release 1.0's LEF, which chip integration holds, so its tables are read from that
+# LEF. The H die is held to its own pin plan, and to the outline, supply straps and obstructions that
+# its settings give.
+VIEWS_CHECK_DIR := $(BAD_DIR)/views
+ifeq ($(DIE),ew)
 LEF_PIN_TABLE := tests/cases/release_1.0_lef_pins.tsv
 LEF_SHAPE_TABLE := tests/cases/release_1.0_lef_shapes.tsv
+# A layer of the other direction for an east pin
+WRONG_PIN_LAYER := M5
+else
+LEF_PIN_TABLE := $(PIN_TABLE)
+LEF_SHAPE_TABLE := $(VIEWS_CHECK_DIR)/lef_shapes.tsv
+# A layer of the other direction for a north pin
+WRONG_PIN_LAYER := M4
+
+$(LEF_SHAPE_TABLE): flow/settings.tcl flow/die_$(DIE).tcl scripts/lef_shapes.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/lef_shapes.py --settings flow/settings.tcl --out $@ \
+	  --note "Supply pins and obstructions of the $(DIE_TOP) LEF, as the settings of flow/die_$(DIE).tcl give them."
+endif
 
 # $(call views_check,GRADE,VIEWS,OUT[,OPTIONS])
-views_check = LINK_PERIOD_PS=$(LINK_PERIOD_$(1)) $(PYTHON_EXE) scripts/views_check.py --views $(2) \
+views_check = LINK_PERIOD_PS=$(LINK_PERIOD_$(1)) $(PYTHON_EXE) scripts/views_check.py --cell $(DIE_TOP) --views $(2) \
   --measured $(VIEWS_WORK)/$(1) --signoff $(VIEWS_SIGNOFF_$(1)) --out $(3) $(4)
 
 # $(call liberty_grades,LIBRARY,SECOND): the 1.1 GHz grade's Liberty against the 1.0 GHz grade's
 liberty_grades = $(PYTHON_EXE) scripts/liberty_grades.py \
-  --grade 1100 $(LINK_PERIOD_1100) $(VIEWS_WORK)/1100/liberty/trevally_vcs_$(1).lib \
+  --grade 1100 $(LINK_PERIOD_1100) $(VIEWS_WORK)/1100/liberty/$(DIE_TOP)_$(1).lib \
   --grade 1000 $(LINK_PERIOD_1000) $(2)
 
-views-check: $(VIEWS)
+views-check: $(VIEWS) $(LEF_SHAPE_TABLE)
 	@mkdir -p $(addprefix $(VIEWS_CHECK_DIR)/,$(GRADES))
-	@CHECK_LEF=$(VIEWS_DIR)/trevally_vcs.lef $(call layout_check,scripts/check_lef.tcl,) \
+	@CHECK_LEF=$(VIEWS_DIR)/$(DIE_TOP).lef $(call layout_check,scripts/check_lef.tcl,) \
 	  > $(VIEWS_CHECK_DIR)/lef.log 2>&1; status=$$?; grep -h "^lef:" $(VIEWS_CHECK_DIR)/lef.log; exit $$status
-	$(PYTHON_EXE) scripts/pin_table.py $(VIEWS_DIR)/trevally_vcs.lef --compare $(LEF_PIN_TABLE)
-	$(PYTHON_EXE) scripts/lef_shapes.py $(VIEWS_DIR)/trevally_vcs.lef --compare $(LEF_SHAPE_TABLE)
+	$(PYTHON_EXE) scripts/pin_table.py $(VIEWS_DIR)/$(DIE_TOP).lef --compare $(LEF_PIN_TABLE)
+	$(PYTHON_EXE) scripts/lef_shapes.py $(VIEWS_DIR)/$(DIE_TOP).lef --compare $(LEF_SHAPE_TABLE)
 	for library in $(VIEWS_LIBRARIES); do \
-	  $(call liberty_grades,$$library,$(VIEWS_WORK)/1000/liberty/trevally_vcs_$$library.lib) || exit 1; \
+	  $(call liberty_grades,$$library,$(VIEWS_WORK)/1000/liberty/$(DIE_TOP)_$$library.lib) || exit 1; \
 	done
 	$(call views_check,1100,$(VIEWS_DIR),$(VIEWS_CHECK_DIR)/1100)
 	$(call views_check,1000,$(VIEWS_DIR),$(VIEWS_CHECK_DIR)/1000)
@@ -402,70 +435,72 @@ define views_check_bad
 	$(call must_fail,$(call views_check,1100,$(VIEWS_CHECK_DIR)/bad/$(1),$(VIEWS_CHECK_DIR)/bad/$(1),--corners $(2) --modes $(3)),$(VIEWS_CHECK_DIR)/bad/$(1)/views.log,$(4),views_check passed the $(1) case)
 endef
 
-# A LEF pin on the wrong layer must fail, and so must a LEF with two pins' places swapped, one pin
-# moved by a track, a VDD strap moved by half its pitch or an M8 obstruction moved by 0.4 um; a
-# 1.0 GHz Liberty with one check 20 ps longer than the 1.1 GHz one; the stand-in chip timed at the
-# 1.1 GHz grade's periods against the 1.0 GHz grade's sign-off; a views session that gives one
-# end of rst_fab_n 20 ps more slack than sign-off's timing allows; a Liberty without the arcs into
-# clk_cfg_out, one without the recovery arc of rst_link_n, and ones with a check 20 ps too long:
-# the recovery of rst_cfg_n, the removal of rst_link_n and the hold of scan_in[7] (on clk_cfg) in
-# functional mode, and in the shift-mode views the hold of scan_in[3], the reset check of rst_link_n
-# and its removal.
+# A LEF pin on the wrong layer must fail, and so must a LEF whose symmetry differs from the die's
+# settings, a LEF with two pins' places swapped, one pin moved by a track, a VDD strap moved by half
+# its pitch or an M8 obstruction moved by 0.4 um; a 1.0 GHz Liberty with one check 20 ps longer than
+# the 1.1 GHz one; the stand-in chip timed at the 1.1 GHz grade's periods against the 1.0 GHz grade's
+# sign-off; a views session that gives one end of rst_fab_n 20 ps more slack than sign-off's timing
+# allows; a Liberty without the arcs into clk_cfg_out, one without the recovery arc of rst_link_n,
+# and ones with a check 20 ps too long: the recovery of rst_cfg_n, the removal of rst_link_n and the
+# hold of scan_in[7] (on clk_cfg) in functional mode, and in the shift-mode views the hold of
+# scan_in[3], the reset check of rst_link_n and its removal.
 VIEWS_BAD_CASES := forwarded reset reset_late removal chain7 scan shift_reset shift_removal
 TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
-views-check-bad: $(VIEWS)
+views-check-bad: $(VIEWS) $(LEF_SHAPE_TABLE)
 	@mkdir -p $(addprefix $(VIEWS_CHECK_DIR)/bad/,$(VIEWS_BAD_CASES) grade)
-	python3 tests/cases/move_lef_pin.py $(VIEWS_DIR)/trevally_vcs.lef $(VIEWS_CHECK_DIR)/bad/trevally_vcs.lef
-	$(call must_fail,CHECK_LEF=$(VIEWS_CHECK_DIR)/bad/trevally_vcs.lef $(call layout_check,scripts/check_lef.tcl,),$(VIEWS_CHECK_DIR)/bad/lef.log,FAIL,check_lef passed a pin on the wrong layer)
-	python3 tests/cases/move_lef_shape.py $(VIEWS_DIR)/trevally_vcs.lef $(VIEWS_CHECK_DIR)/bad/supply.lef \
+	python3 tests/cases/move_lef_pin.py $(VIEWS_DIR)/$(DIE_TOP).lef $(VIEWS_CHECK_DIR)/bad/$(DIE_TOP).lef phy_ $(WRONG_PIN_LAYER)
+	$(call must_fail,CHECK_LEF=$(VIEWS_CHECK_DIR)/bad/$(DIE_TOP).lef $(call layout_check,scripts/check_lef.tcl,),$(VIEWS_CHECK_DIR)/bad/lef.log,FAIL phy_.* is on $(WRONG_PIN_LAYER)$(comma),check_lef passed a pin on the wrong layer)
+	python3 tests/cases/flip_lef_symmetry.py $(VIEWS_DIR)/$(DIE_TOP).lef $(VIEWS_CHECK_DIR)/bad/symmetry.lef
+	$(call must_fail,CHECK_LEF=$(VIEWS_CHECK_DIR)/bad/symmetry.lef $(call layout_check,scripts/check_lef.tcl,),$(VIEWS_CHECK_DIR)/bad/symmetry.log,FAIL symmetry ,check_lef passed a LEF whose symmetry differs from the settings)
+	python3 tests/cases/move_lef_shape.py $(VIEWS_DIR)/$(DIE_TOP).lef $(VIEWS_CHECK_DIR)/bad/supply.lef \
 	  supply VDD M9 5.4 0
 	$(call must_fail,$(PYTHON_EXE) scripts/lef_shapes.py $(VIEWS_CHECK_DIR)/bad/supply.lef --compare $(LEF_SHAPE_TABLE),$(VIEWS_CHECK_DIR)/bad/supply.log,FAIL.*supply pin VDD: M9 ,lef_shapes passed a LEF with a VDD strap moved)
-	python3 tests/cases/move_lef_shape.py $(VIEWS_DIR)/trevally_vcs.lef $(VIEWS_CHECK_DIR)/bad/obstruction.lef \
+	python3 tests/cases/move_lef_shape.py $(VIEWS_DIR)/$(DIE_TOP).lef $(VIEWS_CHECK_DIR)/bad/obstruction.lef \
 	  obstruction M8 0 0.4
 	$(call must_fail,$(PYTHON_EXE) scripts/lef_shapes.py $(VIEWS_CHECK_DIR)/bad/obstruction.lef --compare $(LEF_SHAPE_TABLE),$(VIEWS_CHECK_DIR)/bad/obstruction.log,FAIL.*obstruction M8 .* is not in the reference,lef_shapes passed a LEF with an obstruction moved)
-	python3 tests/cases/lengthen_port_check.py $(VIEWS_WORK)/1000/liberty/trevally_vcs_ff.lib \
-	  $(VIEWS_CHECK_DIR)/bad/grade/trevally_vcs_ff.lib rst_cfg_n setup_rising 20
-	$(call must_fail,$(call liberty_grades,ff,$(VIEWS_CHECK_DIR)/bad/grade/trevally_vcs_ff.lib),$(VIEWS_CHECK_DIR)/bad/grade/liberty.log,FAIL.*\(pin rst_cfg_n$(comma) setup_rising\),liberty_grades passed two grades' Liberty with different checks)
-	python3 tests/cases/lengthen_port_check.py $(VIEWS_WORK)/1000/liberty/trevally_vcs_ff.lib \
-	  $(VIEWS_CHECK_DIR)/bad/grade/trevally_vcs_ff_near.lib rst_cfg_n setup_rising 0.02
-	$(call must_fail,$(call liberty_grades,ff,$(VIEWS_CHECK_DIR)/bad/grade/trevally_vcs_ff_near.lib),$(VIEWS_CHECK_DIR)/bad/grade/liberty_near.log,FAIL.*\(pin rst_cfg_n$(comma) setup_rising\),liberty_grades passed two grades' Liberty 0.02 ps apart)
-	$(call must_fail,LINK_PERIOD_PS=$(LINK_PERIOD_1100) $(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_DIR) \
+	python3 tests/cases/lengthen_port_check.py $(VIEWS_WORK)/1000/liberty/$(DIE_TOP)_ff.lib \
+	  $(VIEWS_CHECK_DIR)/bad/grade/$(DIE_TOP)_ff.lib rst_cfg_n setup_rising 20
+	$(call must_fail,$(call liberty_grades,ff,$(VIEWS_CHECK_DIR)/bad/grade/$(DIE_TOP)_ff.lib),$(VIEWS_CHECK_DIR)/bad/grade/liberty.log,FAIL.*\(pin rst_cfg_n$(comma) setup_rising\),liberty_grades passed two grades' Liberty with different checks)
+	python3 tests/cases/lengthen_port_check.py $(VIEWS_WORK)/1000/liberty/$(DIE_TOP)_ff.lib \
+	  $(VIEWS_CHECK_DIR)/bad/grade/$(DIE_TOP)_ff_near.lib rst_cfg_n setup_rising 0.02
+	$(call must_fail,$(call liberty_grades,ff,$(VIEWS_CHECK_DIR)/bad/grade/$(DIE_TOP)_ff_near.lib),$(VIEWS_CHECK_DIR)/bad/grade/liberty_near.log,FAIL.*\(pin rst_cfg_n$(comma) setup_rising\),liberty_grades passed two grades' Liberty 0.02 ps apart)
+	$(call must_fail,LINK_PERIOD_PS=$(LINK_PERIOD_1100) $(PYTHON_EXE) scripts/views_check.py --cell $(DIE_TOP) --views $(VIEWS_DIR) \
 	  --measured $(VIEWS_WORK)/1000 --signoff $(VIEWS_SIGNOFF_1000) --out $(VIEWS_CHECK_DIR)/bad/grade --corners SS --modes func,$(VIEWS_CHECK_DIR)/bad/grade/views.log,FAIL func SS phy_,views_check passed the chip at the 1.1 GHz periods against the 1.0 GHz sign-off)
 	@mkdir -p $(VIEWS_CHECK_DIR)/bad/session/measured
-	python3 tests/cases/raise_bound_end.py $(VIEWS_WORK)/1100/trevally_vcs_shift_ss.tsv \
-	  $(VIEWS_CHECK_DIR)/bad/session/measured/trevally_vcs_shift_ss.tsv rst_fab_n 'u_fab_credit.pool_held[0]$$_DFF_P_/D' 20
-	$(call must_fail,LINK_PERIOD_PS=$(LINK_PERIOD_1100) $(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_DIR) \
+	python3 tests/cases/raise_bound_end.py $(VIEWS_WORK)/1100/$(DIE_TOP)_shift_ss.tsv \
+	  $(VIEWS_CHECK_DIR)/bad/session/measured/$(DIE_TOP)_shift_ss.tsv rst_fab_n 'u_fab_credit.pool_held[0]$$_DFF_P_/D' 20
+	$(call must_fail,LINK_PERIOD_PS=$(LINK_PERIOD_1100) $(PYTHON_EXE) scripts/views_check.py --cell $(DIE_TOP) --views $(VIEWS_DIR) \
 	  --measured $(VIEWS_CHECK_DIR)/bad/session/measured --signoff $(VIEWS_SIGNOFF_1100) --out $(VIEWS_CHECK_DIR)/bad/session \
 	  --corners SS --modes shift,$(VIEWS_CHECK_DIR)/bad/session/views.log,FAIL shift SS rst_fab_n bound against clk_fab: the views session reads more slack,views_check passed a session that timed one reset end faster than sign-off)
-	python3 tests/cases/move_pins.py $(VIEWS_DIR)/trevally_vcs.lef $(VIEWS_CHECK_DIR)/bad/swapped.lef \
+	python3 tests/cases/move_pins.py $(VIEWS_DIR)/$(DIE_TOP).lef $(VIEWS_CHECK_DIR)/bad/swapped.lef \
 	  swap 'phy_tx_flit[1]' 'phy_tx_flit[2]'
 	$(call must_fail,$(PYTHON_EXE) scripts/pin_table.py $(VIEWS_CHECK_DIR)/bad/swapped.lef --compare $(LEF_PIN_TABLE),$(VIEWS_CHECK_DIR)/bad/swapped.log,FAIL.*place [0-9]*: phy_tx_flit\[2\]$(comma) where the reference has phy_tx_flit\[1\],pin_table passed a LEF with two pins swapped)
-	python3 tests/cases/move_pins.py $(VIEWS_DIR)/trevally_vcs.lef $(VIEWS_CHECK_DIR)/bad/shifted.lef \
+	python3 tests/cases/move_pins.py $(VIEWS_DIR)/$(DIE_TOP).lef $(VIEWS_CHECK_DIR)/bad/shifted.lef \
 	  shift rst_link_n $(TECH_LEF)
 	$(call must_fail,$(PYTHON_EXE) scripts/pin_table.py $(VIEWS_CHECK_DIR)/bad/shifted.lef --compare $(LEF_PIN_TABLE),$(VIEWS_CHECK_DIR)/bad/shifted.log,FAIL.*pin rst_link_n: ,pin_table passed a LEF with a pin moved by a track)
-	python3 tests/cases/drop_port_arcs.py $(VIEWS_DIR)/trevally_vcs_ss.lib \
-	  $(VIEWS_CHECK_DIR)/bad/forwarded/trevally_vcs_ss.lib clk_cfg_out
+	python3 tests/cases/drop_port_arcs.py $(VIEWS_DIR)/$(DIE_TOP)_ss.lib \
+	  $(VIEWS_CHECK_DIR)/bad/forwarded/$(DIE_TOP)_ss.lib clk_cfg_out
 	$(call views_check_bad,forwarded,SS,func,FAIL func SS (clk_cfg_out|cfg_))
-	python3 tests/cases/drop_port_arcs.py $(VIEWS_DIR)/trevally_vcs_ss.lib \
-	  $(VIEWS_CHECK_DIR)/bad/reset/trevally_vcs_ss.lib rst_link_n
+	python3 tests/cases/drop_port_arcs.py $(VIEWS_DIR)/$(DIE_TOP)_ss.lib \
+	  $(VIEWS_CHECK_DIR)/bad/reset/$(DIE_TOP)_ss.lib rst_link_n
 	$(call views_check_bad,reset,SS,func,FAIL func SS rst_link_n)
-	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/trevally_vcs_ff.lib \
-	  $(VIEWS_CHECK_DIR)/bad/reset_late/trevally_vcs_ff.lib rst_cfg_n setup_rising 20
+	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/$(DIE_TOP)_ff.lib \
+	  $(VIEWS_CHECK_DIR)/bad/reset_late/$(DIE_TOP)_ff.lib rst_cfg_n setup_rising 20
 	$(call views_check_bad,reset_late,FF,func,FAIL func FF rst_cfg_n bound:)
-	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/trevally_vcs_ff.lib \
-	  $(VIEWS_CHECK_DIR)/bad/removal/trevally_vcs_ff.lib rst_link_n removal_rising 20
+	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/$(DIE_TOP)_ff.lib \
+	  $(VIEWS_CHECK_DIR)/bad/removal/$(DIE_TOP)_ff.lib rst_link_n removal_rising 20
 	$(call views_check_bad,removal,FF,func,FAIL func FF rst_link_n removal:)
-	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/trevally_vcs_ss.lib \
-	  $(VIEWS_CHECK_DIR)/bad/chain7/trevally_vcs_ss.lib 'scan_in[7]' hold_rising 20
+	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/$(DIE_TOP)_ss.lib \
+	  $(VIEWS_CHECK_DIR)/bad/chain7/$(DIE_TOP)_ss.lib 'scan_in[7]' hold_rising 20
 	$(call views_check_bad,chain7,SS,func,FAIL func SS scan_in\[7\] hold)
-	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/trevally_vcs_shift_ff.lib \
-	  $(VIEWS_CHECK_DIR)/bad/scan/trevally_vcs_shift_ff.lib 'scan_in[3]' hold_rising 20
+	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/$(DIE_TOP)_shift_ff.lib \
+	  $(VIEWS_CHECK_DIR)/bad/scan/$(DIE_TOP)_shift_ff.lib 'scan_in[3]' hold_rising 20
 	$(call views_check_bad,scan,FF,shift,FAIL shift FF scan_in\[3\] hold)
-	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/trevally_vcs_shift_ss.lib \
-	  $(VIEWS_CHECK_DIR)/bad/shift_reset/trevally_vcs_shift_ss.lib rst_link_n setup_rising 20
+	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/$(DIE_TOP)_shift_ss.lib \
+	  $(VIEWS_CHECK_DIR)/bad/shift_reset/$(DIE_TOP)_shift_ss.lib rst_link_n setup_rising 20
 	$(call views_check_bad,shift_reset,SS,shift,FAIL shift SS rst_link_n bound:)
-	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/trevally_vcs_shift_ff.lib \
-	  $(VIEWS_CHECK_DIR)/bad/shift_removal/trevally_vcs_shift_ff.lib rst_link_n removal_rising 20
+	python3 tests/cases/lengthen_port_check.py $(VIEWS_DIR)/$(DIE_TOP)_shift_ff.lib \
+	  $(VIEWS_CHECK_DIR)/bad/shift_removal/$(DIE_TOP)_shift_ff.lib rst_link_n removal_rising 20
 	$(call views_check_bad,shift_removal,FF,shift,FAIL shift FF rst_link_n removal:)
 
 # Timing trial on the global-routed layout
