@@ -33,6 +33,7 @@ class Abstract:
         self.size = None
         self.supplies = {}
         self.obstructions = set()
+        self.rails = set()
 
 
 def read_lef(path, macro=None):
@@ -125,6 +126,14 @@ class Reference:
         self.routed = []
         self.supplies = {}
         self.obstructions = set()
+        self.rails = []
+
+    def is_rail_piece(self, shape):
+        """A shape that lies on one of the rails along the core's row edges. Where macros stand on
+        the core's edge, the rows and their rails stop, so such a rail comes in pieces."""
+        layer, x1, y1, x2, y2 = shape
+        return any(layer == rail[0] and x1 >= rail[1] and y1 >= rail[2] and x2 <= rail[3] and y2 <= rail[4]
+                   for rail in self.rails)
 
     def is_router_wire(self, shape):
         """A shape of the router's wires between the core and the die edge: on a routing layer and
@@ -160,6 +169,8 @@ def read_table(path):
                 pin["shapes"].add((layer,) + corners)
             elif kind == "obstruction":
                 reference.obstructions.add((layer,) + corners)
+            elif kind == "rail":
+                reference.rails.append((layer,) + corners)
             else:
                 raise ShapeError("%s:%d: unreadable row" % (path, number))
     for part, value in (("outline", reference.size), ("core", reference.core), ("routed", reference.routed),
@@ -238,8 +249,9 @@ def layer_directions(tech_lef, layers):
 
 
 def expected_abstract(settings):
-    """The abstract that the settings give: the outline, the supply straps on the pin layers, and the
-    obstructions of every signal layer over the core with the rails that stand out of its edges.
+    """The abstract that the settings give: the outline, the supply straps on the pin layers, the
+    obstructions of every signal layer over the core, and the M1 rails along the core's row edges,
+    which stand out of it by half their width.
 
     The grid generator centres the first strap of each pair, ground, at the offset from the core's
     lower edge, and the power strap its width and spacing further on. Pairs repeat at the pitch as
@@ -271,9 +283,8 @@ def expected_abstract(settings):
                 centre += pitch
     for layer in layer_range(settings["signal_layers"]):
         abstract.obstructions.add((layer, x1, y1, x2, y2))
-    lowest = layer_range(settings["signal_layers"])[0]
     for edge in (y1, y2):
-        abstract.obstructions.add((lowest, x1, edge - half_rail, x2, edge + half_rail))
+        abstract.rails.add(("M1", x1, edge - half_rail, x2, edge + half_rail))
     return abstract
 
 
@@ -307,6 +318,9 @@ def write_table(abstract, core, routed, path, notes):
             for shape in sorted(pin["shapes"]):
                 out.write("\t".join(("supply", name, pin["direction"], pin["use"], shape[0]) +
                                     tuple(microns(value) for value in shape[1:])) + "\n")
+        for shape in sorted(abstract.rails):
+            out.write("\t".join(("rail", "-", "-", "-", shape[0]) +
+                                tuple(microns(value) for value in shape[1:])) + "\n")
         for shape in kept:
             out.write("\t".join(("obstruction", "-", "-", "-", shape[0]) +
                                 tuple(microns(value) for value in shape[1:])) + "\n")
@@ -342,7 +356,8 @@ def first_difference(reference, abstract):
         shape[1] < 0 or shape[2] < 0 or shape[3] > abstract.size[0] or shape[4] > abstract.size[1]))
     if outside:
         return "obstruction %s lies outside the outline" % shape_text(outside[0])
-    exact = set(shape for shape in abstract.obstructions if not reference.is_router_wire(shape))
+    exact = set(shape for shape in abstract.obstructions
+                if not reference.is_router_wire(shape) and not reference.is_rail_piece(shape))
     extra = sorted(exact - reference.obstructions)
     if extra:
         return "obstruction %s is not in the reference (%d shapes differ)" % (shape_text(extra[0]), len(extra))
@@ -384,8 +399,10 @@ def main():
                 sys.exit(1)
             supplies = "; ".join("%s %s, %d shapes" % (name, pin["use"], len(pin["shapes"]))
                                  for name, pin in sorted(abstract.supplies.items()))
-            print("lef_shapes: PASS %s: supply pins (%s) and %d obstructions as in %s" % (
-                arguments.lef, supplies, len(reference.obstructions), arguments.compare))
+            pieces = sum(1 for shape in abstract.obstructions if reference.is_rail_piece(shape))
+            print("lef_shapes: PASS %s: supply pins (%s) and %d obstructions as in %s%s" % (
+                arguments.lef, supplies, len(reference.obstructions), arguments.compare,
+                ", and %d pieces of its %d rails" % (pieces, len(reference.rails)) if reference.rails else ""))
             print("lef_shapes: not compared, the router's wires between the core and the die edge: %s" %
                   router_wire_counts(reference, abstract.obstructions))
     except (ShapeError, OSError, ValueError, IndexError) as error:
