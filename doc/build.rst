@@ -74,6 +74,11 @@ target                         what it does
                                against each other, and the Liberty timed in a stand-in chip
                                against each grade's sign-off port slacks, every port in both
                                modes
+``make DIE=h views``           the H die's views, named after ``trevally_vcs_h``, in
+                               ``build/views/3.0/trevally_vcs_h``, after both H sign-off runs
+``make DIE=h views-check``     the same checks of the H die's views, with its LEF held to its
+                               own pin table and to the supply straps and obstructions that its
+                               settings give
 ``make offset-trial``          one clock-offset trial, timed by sign-off (``TRIAL=NAME``)
 ``make model``                 the Murphi models of the credit protocol and the link pipeline
                                (outside CI)

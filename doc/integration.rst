@@ -155,6 +155,63 @@ Scan has the same eight chains with the same clocks, but the H die's chains
 are stitched by location on its own layout, so their lengths differ from the
 E/W die's. The chain list delivered with each die's netlist gives them.
 
+Views of the H die
+~~~~~~~~~~~~~~~~~~
+
+``make DIE=h views`` builds the H die's views into
+``build/views/3.0/trevally_vcs_h``, from its routed layout in
+``build/pd_h`` and its two sign-off runs (``build/signoff/trevally_vcs_h_1100``
+and ``build/signoff/trevally_vcs_h_1000``). As for the E/W die, both runs
+must hold that layout and extract the same wires, each grade's sessions run
+at its own link period, and one Liberty view a mode and corner serves both
+grades (see *Hand-off views*). Every file is named after the cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - File
+   * - GDS
+     - ``trevally_vcs_h.gds``
+   * - LEF
+     - ``trevally_vcs_h.lef``, with ``SYMMETRY X``
+   * - Liberty, functional
+     - ``trevally_vcs_h_ss.lib``, ``trevally_vcs_h_ff.lib``
+   * - Liberty, shift
+     - ``trevally_vcs_h_shift_ss.lib``, ``trevally_vcs_h_shift_ff.lib``
+   * - netlist
+     - ``trevally_vcs_h.v``
+   * - SPEF
+     - ``trevally_vcs_h_ss.spef``, ``trevally_vcs_h_ff.spef``
+   * - SDC
+     - ``trevally_vcs_h_1100.sdc``, ``trevally_vcs_h_1000.sdc``
+
+The E/W die's views keep their folder and their names, and its LEF declares
+no symmetry, as release 1.0's did.
+
+``make DIE=h views-check`` checks the H die's views as *Checking the views*
+describes for the E/W die, with the H die's own references in place of
+release 1.0's tables. Its LEF's pins are compared with the H die's pin table
+(``flow/pins_h.tsv``), which its floorplan places and ``check-pins`` holds the
+placed layout to. Its outline, supply pins and obstructions are compared with
+the table that its settings give: the outline and core of the die, the M8 and
+M9 straps from their width, spacing, pitch and offset, and the core obstructed
+on M1 to M7, each shape exactly. The M1 rails along the core's north and south
+edges stand 9 nm out of the core. On the H die the macro rows stand on those
+edges, so each rail comes in five pieces, one in each channel, and the check
+takes any piece that lies on the rail. The E/W LEF passes against the table
+drawn from its own settings as well as against release 1.0's. The check also
+holds the LEF's symmetry to the die's settings.
+
+In run views-7 every port of the H die lies within 6 ps of each grade's
+sign-off (3.8 ps at most, against 4.6 ps on the E/W die), and the two grades'
+Liberty differ only in clk_link's minimum period, as on the E/W die.
+
+``make DIE=h views-check-bad`` feeds the checks the E/W die's bad inputs,
+made from the H die's views, with a north pin moved onto M4 as the pin on the
+wrong layer, and a LEF without its ``SYMMETRY`` statement.
+
 Release 2.1
 -----------
 
@@ -886,7 +943,8 @@ grades' Liberty views must be equal line for line but for clk_link's minimum
 period, and that must lie below each grade's period.
 
 ``make views-check-bad`` shows the checks failing on a pin moved to a wrong
-layer, on two pins swapped, on a pin moved by one track, on a VDD strap moved
+layer, on a LEF whose symmetry differs from the die's settings, on two pins
+swapped, on a pin moved by one track, on a VDD strap moved
 by half its pitch, on an M8 obstruction moved by 0.4 um, on a 1.0 GHz model
 with one check 20 ps longer than the 1.1 GHz one, on the chip timed at the
 1.1 GHz grade's periods against the 1.0 GHz grade's sign-off, on a views

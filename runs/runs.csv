@@ -65,3 +65,4 @@ drc-21,a59afff,sign-off drc (24 seeds),,,,,0,,"the other 20 seeds of DRC_SEEDS o
 h-fp-1,8e22b63,global route,44.1,0,10.0,0,,,"first H floorplan, slices 0 to 8 west to east with slice 8 at the east end: after repair on the global routes; clk_link skew 52.2 ps at the tree, hold buffers 4.65%; no trial report (runs/h-floorplan-1.rst)"
 h-fp-2,4de15f6,detailed route (stopped),25.5,0,10.0,0,989,,"slice 8 in the middle channel: trial at SS 909 grant loop +49.3 ps, worst class +24.6 ps; 989 router violations at the pin edges of queue macros 4, 7 and 8, extraction stopped"
 h-fp-5,5e42cc0,sign-off (whole run),23.1,0,10.0,0,0,7950,"M5 via keep-out at the macro pin edges: router 0; signoff run trevally_vcs_h_1100 --out build/signoff/h1100_try, 29 passed, record failed (no row yet); standard cells 18.42 mW, 51,692 placed cells, IR 2.09%; hold buffers 5.64% (goal 5.0% missed), SLVT 2.06%"
+views-7,480dca6,hand-off views,23.1,0,10.0,0,,,"H die views at both grades (layout of h-fp-5, sign-off parasitics and slack at 909 ps and 1.0 ns): LEF with SYMMETRY X, pins equal flow/pins_h.tsv, supply straps and 61 obstructions equal the settings' table, M1 edge rails in 10 pieces; every port within 6 ps of each grade's sign-off (3.8 ps max, fab_flit[264] hold at SS); E/W views of the same commit byte-identical to views-6's"
