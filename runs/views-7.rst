@@ -45,6 +45,9 @@ The E/W die's views were built at commit ``480dca6`` from the release 2.1 layout
 files) with run views-6's sign-off folders, read only. All 11 files are byte-identical to
 views-6's, and its checks and bad inputs give views-6's results, with the new symmetry case
 (``SYMMETRY X`` added to the E/W LEF) failing as it should.
+The E/W die's stages through placement, rebuilt at commit ``a3cb87e`` with the M9 strap offset
+read from the settings, give ``placed.def`` and ``placed.v`` byte-identical to those of the
+development build before these changes (28 s on three cores).
 
 ========================================  ====================================  ====================================
 item                                      E/W die (views-6)                     H die (views-7)
