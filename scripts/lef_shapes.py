@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Supply pins and obstructions of the block's LEF, written as a table and compared against one."""
+"""Supply pins and obstructions of the block's LEF, or of the die's settings, written as a table, and
+a LEF compared against such a table."""
 
 import argparse
 import os
@@ -115,8 +116,8 @@ def read_lef(path, macro=None):
 
 
 class Reference:
-    """A committed table: the outline, the core, the router's layers, the supply pins and the
-    obstructions that a later LEF must give exactly."""
+    """A table: the outline, the core, the router's layers, the supply pins and the obstructions that
+    a later LEF must give exactly, and the rails of which it may give pieces."""
 
     def __init__(self, source):
         self.source = source
