@@ -920,8 +920,93 @@ registers late. The fix and coverage columns describe the design as built.
      - Three runs written from the specification, with no change to the design or the draw:
        every entry's exact head delay with each timestamp bit at 0 and at 1, every entry
        reused after two rollovers with its exact delay, and the shares of all 16 VCs with
-       messages of 1 to 16 flits. They stand in a second bench entry of each E/W configuration,
-       because ``design.json`` holds twelve runs, the most that sign-off takes.
+       messages of 1 to 16 flits. They stand in a second bench entry of each configuration (the H
+       die's on its copy of the bench), because ``design.json`` holds twelve runs, the most
+       that sign-off takes.
      - entry_delay, entry_reuse and message_shares, each seen to fail on its mutant planted in
        a copy of the RTL. Sign-off's mutant check catches 29 of 30 and 20 of 20 at both grades
-       (run tb-1). A release run counts only ``design.json``'s runs, where the three survive.
+       (run tb-1), and 29 of 30 and 20 of 20 on the H die's configuration at 909 ps, whose
+       draw with the renamed top leaves the same survivor. A release run counts only
+       ``design.json``'s runs, where the three survive.
+
+Release 3.0 adds the H die, a second layout of release 2.1's netlist whose long edges face north
+and south. Its plan (the specification's section *The H die (release 3.0)* and the integration
+notes' section *Release 3.0, the H die*) was reviewed with the requirements and the plan only. The
+review worked through the macro rows and channels against the core width, the pins of the long
+edges against their tracks, taps in the channels, the 576-bit buses across the central band, the
+read address across the queue row, the clock trees at FF and in shift mode, IR drop with the
+macros in rows and the mirrored placement. It found one serious fault, in the placement that the
+plan gave the grant loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 29 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 81
+     - The risk table leaves out the grant loop (eligibility flags, pick, idle-credit update and
+       back), the design's tightest path, which had +31.1 ps in run trial-1. With the idle-credit
+       counters in channel E's upper rows and the arbiter at the top of the central band, the
+       loop crosses the band's edge twice and gains 30 to 48 um of wire, 15 to 48 ps at 0.48 to
+       1.0 ps/um, against the 11 ps that the +20 ps setup goal leaves.
+     - serious
+     - No region is set: the placer keeps the counters and their flags with the arbiter under
+       channel E, and the grant loop is reported at SS at 909 ps on every trial of the H die.
+     - The global-route trials of the H die's floorplan runs (grant loop +26.8 and +49.3 ps on
+       two placements with slice 8 in the middle that differ in one pin, run h-fp-2); sign-off's
+       slack check at SS in run h-fp-5 (worst setup +23.1 ps at 909 ps)
+   * - 82
+     - The hold-buffer goal of at most 5.0% leaves about 18 buffers over run signoff-21's 4.98%.
+       The H die cuts the wire from each fabric input pin to its register from at least 11.6 um
+       to 3 to 7 um, and in that class 1 ps less hold at FF costs about 36 buffers. The plan
+       estimates only the FIFO-head class.
+     - moderate
+     - The share is measured at every clock-tree run of the H die and the classes are compared
+       with the E/W die's.
+     - The H die's run records; 5.64% in run h-fp-5 (fabric inputs 306 buffers above the E/W
+       die's), which misses the goal (listed as open)
+   * - 83
+     - Pins spaced 0.135 um apart on alternating layers are mostly off their tracks (M5 at
+       0.012 + 0.048k um, M7 at 0.016 + 0.064k um). Snapped to the tracks, M5 and M7 pins of
+       neighbouring bits fall 0.084 to 0.092 um apart, below the plan's 0.096 um.
+     - moderate
+     - The pin plan's generator puts every pin centre on its layer's track, at least 0.240 um
+       apart on M5 and 0.256 um on M7, and drops the rule across layers, which the kit does
+       not have.
+     - The floorplan check, which holds every signal pin on its layer's tracks and fails on
+       ``clk_link`` moved half a track; ``make DIE=h check-pins``
+   * - 84
+     - The plan places the queue row "on the site grid" at core y 76.992, but 76.992 / 0.054
+       is not whole. The place works only because die y 79.152 is 1,649 M4 tracks of
+       0.048 um, and a script that snapped to sites would put every macro pin 0.006 or
+       0.012 um off its track.
+     - minor
+     - The plan states the rule as a die y that is a multiple of 0.048 um for both rows.
+     - Detailed route with no violation at the macro pins in run h-fp-5; the rule itself has
+       no check of its own
+   * - 85
+     - The specification gives the H die's IR estimate as 2.10% and the integration notes as
+       2.05%.
+     - minor
+     - Both give 2.10% (14.7 mV of 700 mV).
+     - Sign-off's IR check: 2.09% in run h-fp-5
+   * - 86
+     - The die is 1.597:1, since the height was rounded up to 410 rows and the width to
+       3,322 sites without redoing the width. A core of 3,328 sites gives 1.600:1 and
+       21,167 um2.
+     - minor
+     - Not changed. The outline was routed and signed off before the finding, and 1.597:1
+       rounds to the required 1.6:1. The specification gives the ratio as built.
+     - The floorplan check of the outline
+   * - 87
+     - The integration notes ask only for the die's corner on the 0.054 um site grid. The
+       block's M5 and M7 pin tracks meet the chip's only at multiples of 0.432 and 1.728 um,
+       and its M4 and M6 tracks at 4.32 and 8.64 um.
+     - minor
+     - The integration notes state these grids and that the chip reaches the pins off its
+       tracks elsewhere.
+     - No check; no chip places the H die yet
