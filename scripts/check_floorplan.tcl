@@ -374,7 +374,11 @@ proc reaches_other_group {inst} {
           continue
         }
         dict set seen [$source getName] 1
-        if {[[$source getMaster] isSequential]} {
+        # The trace stops at a macro, as the stitcher's timer takes it. The FIFO macros write on
+        # clk_fab and read on clk_link, and what they read is synchronous to the read clock, so the
+        # register behind one is no synchronizer's first stage. This timer does not take the
+        # macros as sequential, and traced through them it named FIFO head registers as such.
+        if {[[$source getMaster] isSequential] || [[$source getMaster] isBlock]} {
           if {[dict exists $::domain_of [$source getName]]
               && [group_of [dict get $::domain_of [$source getName]]] ne $own} {
             return 1
