@@ -85,7 +85,10 @@ P5     M5 kept off a 0.1 um strip at each edge  0           done
 
 P5 went on through the timing ECO, hold repair in both modes and the Vt recovery to GDS in
 25 minutes. With 5% of the tracks held back the global route still had no overflow, with 10% one
-track.
+track. Commit ``5e42cc0`` rebuilds P5 exactly: its ``flow/macro_rows.tcl`` differs from the one P5
+ran with only in a comment, the floorplan stage rebuilt from it gave the same ``1_floorplan.odb``
+(sha256 ``8d33262d...``, the one the power grid stage's stamp holds), and ``make DIE=h gds`` then
+found every later stage up to date.
 
 Sign-off at 909 ps
 ------------------
