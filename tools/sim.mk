@@ -4,10 +4,13 @@ FLOW_HOME ?= /opt/orfs/flow
 SIM := poppy
 SIM_SEED ?= 1
 SIM_THREADS ?= 4
-FOURSTATE_DIR ?= $(BUILD)/dv/fourstate
-FOURSTATE_BAD_DIR := $(BUILD)/dv/fourstate_bad
+# Each die's own checks write under its DV_DIR, which scripts/scripts.mk sets.
+FOURSTATE_DIR ?= $(DV_DIR)/fourstate
+FOURSTATE_BAD_DIR = $(DV_DIR)/fourstate_bad
 SIM_MACRO_MODELS := tb/models/fakeregfile_64x64.sv tb/models/fakeregfile_128x64.sv
 FOURSTATE_BENCH ?= tests/fourstate_tb.sv
+# RTL of the die, whose top module the bench instantiates
+FOURSTATE_RTL ?= $(RTL_FILES)
 # The speed grade's link period for the four-state bench: 909 (1.1 GHz) or 1000 (1.0 GHz)
 FOURSTATE_PERIOD_PS ?= 909
 
@@ -28,26 +31,26 @@ endef
 
 .PHONY: fourstate fourstate-bad fourstate-bad-status6
 fourstate:
-	$(call fourstate_run,$(FOURSTATE_DIR),$(RTL_FILES))
+	$(call fourstate_run,$(FOURSTATE_DIR),$(FOURSTATE_RTL))
 
 # A write-response valid without reset must be caught, and so must STATUS[6] without reset.
 fourstate-bad: fourstate-bad-status6
 	@mkdir -p $(FOURSTATE_BAD_DIR)
 	python3 tests/cases/drop_reset.py rtl/trv_cfg.sv $(FOURSTATE_BAD_DIR)/trv_cfg.sv
 	@if $(MAKE) --no-print-directory fourstate FOURSTATE_DIR=$(FOURSTATE_BAD_DIR)/run \
-	    RTL_FILES="$(patsubst rtl/trv_cfg.sv,$(FOURSTATE_BAD_DIR)/trv_cfg.sv,$(RTL_FILES))" \
+	    FOURSTATE_RTL="$(patsubst rtl/trv_cfg.sv,$(FOURSTATE_BAD_DIR)/trv_cfg.sv,$(FOURSTATE_RTL))" \
 	    > $(FOURSTATE_BAD_DIR)/make.log 2>&1; then \
 	  echo "fourstate passed a register without reset"; exit 1; \
 	fi
 	@grep -E "unknown|FOURSTATE FAIL" $(FOURSTATE_BAD_DIR)/make.log
 
 # STATUS[6] without reset must be caught by the STATUS read.
-FOURSTATE_STATUS6_DIR := $(BUILD)/dv/fourstate_bad_status6
+FOURSTATE_STATUS6_DIR = $(DV_DIR)/fourstate_bad_status6
 fourstate-bad-status6:
 	@mkdir -p $(FOURSTATE_STATUS6_DIR)
 	python3 tests/cases/drop_status6_reset.py rtl/trv_cfg.sv $(FOURSTATE_STATUS6_DIR)/trv_cfg.sv
 	@if $(MAKE) --no-print-directory fourstate FOURSTATE_DIR=$(FOURSTATE_STATUS6_DIR)/run \
-	    RTL_FILES="$(patsubst rtl/trv_cfg.sv,$(FOURSTATE_STATUS6_DIR)/trv_cfg.sv,$(RTL_FILES))" \
+	    FOURSTATE_RTL="$(patsubst rtl/trv_cfg.sv,$(FOURSTATE_STATUS6_DIR)/trv_cfg.sv,$(FOURSTATE_RTL))" \
 	    > $(FOURSTATE_STATUS6_DIR)/make.log 2>&1; then \
 	  echo "fourstate passed STATUS[6] without reset"; exit 1; \
 	fi
