@@ -488,7 +488,7 @@ trial_session = $(call pnr_session,flow/trial_report.tcl,$(TRIAL_DIR)/$(1).log,T
 # The picture of the trial's layout at global route, committed with its run record, drawn like the
 # README's with the spare groups and the revision field marked
 trial-picture: $(PD_DIR)/5_groute.odb $(PD_DIR)/groute.def scripts/spare_picture.py
-	python3 scripts/spare_picture.py --def $(PD_DIR)/groute.def --settings flow/settings.tcl \
+	python3 scripts/spare_picture.py --def $(PD_DIR)/groute.def $(SPARE_SETTINGS) \
 	  $(addprefix --lef ,$(SPARE_LEFS)) --width 360 --out runs/trial-1.png
 
 # Picture and floorplan checks
@@ -509,13 +509,13 @@ image-final: $(PD_DIR)/final.png
 NEWEST_DEF := $(if $(ECO_RELEASE),$(ECO_PD_DIR),$(PD_DIR))/final.def
 .PHONY: spare-map
 spare-map: $(NEWEST_DEF) scripts/spare_map.py scripts/spare_layout.py scripts/spare_use.py
-	python3 scripts/spare_map.py --def $(NEWEST_DEF) --settings flow/settings.tcl \
-	  $(addprefix --lef ,$(SPARE_LEFS)) --release $(or $(ECO_RELEASE),$(BASE_RELEASE)) \
-	  $(if $(ECO_RELEASE),--previous $(SPARE_MAP)) --out $(SPARE_MAP)
+	python3 scripts/spare_map.py --def $(NEWEST_DEF) $(SPARE_SETTINGS) \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --release $(or $(ECO_RELEASE),$(DIE_RELEASE)) \
+	  $(if $(ECO_RELEASE),--previous $(SPARE_MAP)) $(if $(SPARE_MAP_TITLE),--title "$(SPARE_MAP_TITLE)") --out $(SPARE_MAP)
 
 doc-picture: $(NEWEST_DEF) scripts/spare_picture.py
-	python3 scripts/spare_picture.py --def $(NEWEST_DEF) --settings flow/settings.tcl \
-	  $(addprefix --lef ,$(SPARE_LEFS)) --width 360 --out doc/layout.png
+	python3 scripts/spare_picture.py --def $(NEWEST_DEF) $(SPARE_SETTINGS) \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --width 360 --out $(DOC_PICTURE)
 
 check-floorplan: $(PD_DIR)/placed.def
 	$(call layout_check,scripts/check_floorplan.tcl,$<)

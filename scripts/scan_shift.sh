@@ -12,6 +12,9 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 threads=${SCAN_THREADS:-4}
 chains=${SCAN_CHAINS:-8}
+# The netlist's top module, and a bench that instantiates it under that name
+top=${SCAN_TOP:-trevally_vcs}
+bench=${SCAN_BENCH:-$root/tests/scan_shift_tb.sv}
 
 if [ ! -f "$netlist" ]; then
   echo "scan: no netlist $netlist"
@@ -22,7 +25,7 @@ mkdir -p "$work"
 
 # Expected lengths and polarities from the netlist itself
 lef_dir=$flow_home/platforms/asap7/lef
-python3 "$root/scripts/scan_chains.py" "$netlist" --chains "$chains" \
+python3 "$root/scripts/scan_chains.py" "$netlist" --top "$top" --chains "$chains" \
   --lef "$lef_dir"/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef "$lef_dir"/fakeregfile_{64x64,128x64}.lef \
   --plusargs "$work/chains.args" || { echo "SCAN FAIL"; exit 1; }
 
@@ -45,7 +48,7 @@ if ! verilator --binary --timing -j "$threads" --Mdir "$work/obj" --top-module s
     --MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     "${models[@]}" "$work/cell_aliases.v" \
     "$root/tb/models/fakeregfile_64x64.sv" "$root/tb/models/fakeregfile_128x64.sv" \
-    "$netlist" "$root/tests/scan_shift_tb.sv" > "$work/build.log" 2>&1; then
+    "$netlist" "$bench" > "$work/build.log" 2>&1; then
   grep -E "%Error" "$work/build.log" | head -n 20
   echo "SCAN FAIL"
   exit 1

@@ -3,7 +3,7 @@ BUILD ?= build
 PD_DIR ?= $(BUILD)/pd
 FLOW_HOME ?= /opt/orfs/flow
 DV_DIR ?= $(BUILD)/dv
-SIGNOFF_OUT ?= $(BUILD)/signoff/trevally_vcs_1100
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 SCAN_NETLIST ?= $(PD_DIR)/final.v
 LAYOUT_DEF ?= $(PD_DIR)/final.def
 LAYOUT_SPEF ?= $(PD_DIR)/final.spef
@@ -11,8 +11,51 @@ CHECK_THREADS ?= 4
 CHECK_CORNERS := SS FF
 # Constraints read after the functional ones, such as an ECO's
 CHECK_EXTRA_SDC ?=
-SKEW_SCHEDULE_DOC ?= doc/skew_schedule.rst
 STA_TOOL := openroad
+
+# Files of each die's own checks
+# The H die's checks read its own spare map, offset trials and skew schedule, and run the benches on
+# copies whose instance of the top takes the H die's cell name. The H die is new in release 3.0.
+DIE ?= ew
+DIE_TOP ?= trevally_vcs
+ifeq ($(DIE),h)
+SPARE_MAP := doc/spare_map_h.rst
+SPARE_MAP_TITLE := Spare cells of the H die
+DOC_PICTURE := doc/layout_h.png
+SKEW_SCHEDULE_DOC ?= doc/skew_schedule_h.rst
+SKEW_SCHEDULE_DIE := --die "H die"
+OFFSET_TRIALS := runs/offset_trials_h.csv
+POWER_DOC ?= doc/power_breakdown_h.rst
+TRIAL_PREFIX := offset_h_
+DIE_RELEASE := 3.0
+OWN_BENCH_DIR := $(BUILD)/die_h/tests
+FOURSTATE_BENCH := $(OWN_BENCH_DIR)/fourstate_tb.sv
+SCAN_BENCH := $(OWN_BENCH_DIR)/scan_shift_tb.sv
+FOURSTATE_DESIGN = $(GRADE_1100_DESIGN)
+else
+SPARE_MAP := doc/spare_map.rst
+DOC_PICTURE := doc/layout.png
+SKEW_SCHEDULE_DOC ?= doc/skew_schedule.rst
+OFFSET_TRIALS := runs/offset_trials.csv
+TRIAL_PREFIX := offset_
+DIE_RELEASE = $(BASE_RELEASE)
+SCAN_BENCH := tests/scan_shift_tb.sv
+endif
+
+# The four-state bench runs on the RTL of the die's design file, which for the H die names a copy of
+# the top's file with the module renamed.
+ifdef FOURSTATE_DESIGN
+FOURSTATE_RTL = $(call design_value,$(FOURSTATE_DESIGN),files)
+fourstate fourstate-bad fourstate-bad-status6: $(FOURSTATE_DESIGN)
+endif
+fourstate fourstate-bad fourstate-bad-status6 revision-check: $(FOURSTATE_BENCH)
+scan-shift scan-shift-bad: $(SCAN_BENCH)
+
+ifdef OWN_BENCH_DIR
+$(OWN_BENCH_DIR)/%.sv: tests/%.sv scripts/rename_top.py
+	@mkdir -p $(@D)
+	python3 scripts/rename_top.py $< --from trevally_vcs --to $(DIE_TOP) --declarations 0 --instances 1 --out $@
+endif
 
 # Parasitics of a corner: sign-off's extraction when it is newer than the layout, else the router's
 layout_spef = $(or $(shell test -f $(SIGNOFF_OUT)/parasitics/$(1).spef && \
@@ -43,15 +86,16 @@ endef
   skew-schedule skew-schedule-bad spare-check spare-check-bad signoff-own signoff-own-bad offset-trial
 
 # Scan shift through every chain of the netlist
+scan_shift = SCAN_THREADS=$(CHECK_THREADS) SCAN_TOP=$(DIE_TOP) SCAN_BENCH=$(abspath $(SCAN_BENCH)) FLOW_HOME=$(FLOW_HOME) \
+  scripts/scan_shift.sh
 scan-shift:
-	SCAN_THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(SCAN_NETLIST) $(DV_DIR)/scan
+	$(scan_shift) $(SCAN_NETLIST) $(DV_DIR)/scan
 
 # A scan flop cut from its clock must break its chain, which the trace alone does not see.
 scan-shift-bad:
 	@mkdir -p $(DV_DIR)/scan_bad
 	python3 tests/cases/cut_scan_clock.py $(SCAN_NETLIST) $(DV_DIR)/scan_bad/netlist.v
-	$(call must_fail,SCAN_THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh \
-	  $(DV_DIR)/scan_bad/netlist.v $(DV_DIR)/scan_bad,$(DV_DIR)/scan_bad/check.log,FAIL,scan shift passed a flop without clock)
+	$(call must_fail,$(scan_shift) $(DV_DIR)/scan_bad/netlist.v $(DV_DIR)/scan_bad,$(DV_DIR)/scan_bad/check.log,FAIL,scan shift passed a flop without clock)
 
 # Revision cells: every bit's net is live, and moving bit 0 to its other tie cell, as a metal-only
 # ECO would, changes the ID register's revision (0x00 to 0x01 from releases 2.0 and 2.1; 0x02 to 0x03 in
@@ -125,20 +169,20 @@ census-bad:
 	$(call must_fail,$(call census_command,$(CENSUS_BAD_DIR)/sram_vt.def,$(SRAM_VT_LEF)),$(CENSUS_BAD_DIR)/census.log,^census: can't count: can't read the Vt of master ,the census counted a cell whose Vt it can't read)
 
 # Skew schedule: setup at SS, hold at FF, then the document from the recorded trials
-OFFSET_TRIALS := runs/offset_trials.csv
+skew_schedule = python3 scripts/skew_schedule.py $(SKEW_SCHEDULE_DIE)
 skew-schedule:
 	$(call layout_run,scripts/skew_schedule.tcl,$(LAYOUT_DEF),SS,$(DV_DIR)/skew_schedule_SS.log)
 	$(call layout_run,scripts/skew_schedule.tcl,$(LAYOUT_DEF),FF,$(DV_DIR)/skew_schedule_FF.log)
-	python3 scripts/skew_schedule.py $(OFFSET_TRIALS) $(SKEW_SCHEDULE_DOC)
+	$(skew_schedule) $(OFFSET_TRIALS) $(SKEW_SCHEDULE_DOC)
 
 # An offset that the settings list and the layout lacks must fail, and so must the document of an
 # offset that no trial has timed and the document of trials at two clk_link periods.
 skew-schedule-bad:
 	@mkdir -p $(DV_DIR)/schedule_bad
 	$(call must_fail,$(MAKE) --no-print-directory skew-schedule-bad-run,$(DV_DIR)/schedule_bad/check.log,FAIL|can't,skew_schedule passed an offset that the layout lacks)
-	$(call must_fail,CHECK_OFFSETS=tests/cases/missing_offset.tcl python3 scripts/skew_schedule.py $(OFFSET_TRIALS) \
+	$(call must_fail,CHECK_OFFSETS=tests/cases/missing_offset.tcl $(skew_schedule) $(OFFSET_TRIALS) \
 	  $(DV_DIR)/schedule_bad/skew_schedule.rst,$(DV_DIR)/schedule_bad/document.log,FAIL|can't,skew_schedule.py documented an offset that no trial has timed)
-	$(call must_fail,python3 scripts/skew_schedule.py tests/cases/mixed_period_trials.csv \
+	$(call must_fail,$(skew_schedule) tests/cases/mixed_period_trials.csv \
 	  $(DV_DIR)/schedule_bad/mixed.rst,$(DV_DIR)/schedule_bad/mixed.log,mixes clk_link periods,skew_schedule.py documented trials at two clk_link periods)
 
 .PHONY: skew-schedule-bad-run
@@ -148,7 +192,9 @@ skew-schedule-bad-run:
 # Spare cells and the revision field of the routed layout, against the settings
 SPARE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)
-spare_check = python3 scripts/spare_check.py --def $(1) --settings flow/settings.tcl $(addprefix --lef ,$(SPARE_LEFS))
+# The die's own settings follow the shared ones, so that a spare setting of the die takes their place.
+SPARE_SETTINGS := --settings flow/settings.tcl --settings flow/die_$(DIE).tcl
+spare_check = python3 scripts/spare_check.py --def $(1) $(SPARE_SETTINGS) $(addprefix --lef ,$(SPARE_LEFS))
 
 # The two distances on the placement stage's legal placement. A miss stops the flow there, and the
 # stage's database is moved aside so that the next make places again.
@@ -158,7 +204,7 @@ define spare_distances
 endef
 
 # The used spares must be those that the map lists up to the layout's release.
-SPARE_RELEASE ?= $(BASE_RELEASE)
+SPARE_RELEASE ?= $(DIE_RELEASE)
 spare-check:
 	$(call spare_check,$(LAYOUT_DEF)) --map $(SPARE_MAP) --release $(SPARE_RELEASE)
 
@@ -176,9 +222,8 @@ spare-check-bad:
 	  flow/settings.tcl $(SPARE_LEFS)
 	$(call must_fail,$(call spare_check,$(SPARE_BAD_DIR)/placed_dropped.def) --distances,$(SPARE_BAD_DIR)/placed_dropped.log,^FAIL .* to a spare flop,spare_check --distances passed a placement without a control group)
 
-# Base layers of the routed layout against the digest in the committed spare map. The map is
+# Base layers of the routed layout against the digest in the die's committed spare map. The map is
 # committed from the recorded run, so this check stays out of the own checks of a rebuild.
-SPARE_MAP := doc/spare_map.rst
 base_layers = python3 scripts/base_layers.py --def $(1) --map $(SPARE_MAP)
 
 .PHONY: base-layers-check base-layers-check-bad
@@ -198,14 +243,14 @@ base-layers-check-bad:
 # placement that is already built, timed by sign-off, and recorded as TRIAL. The checks of a trial
 # may fail; the record says so.
 # TRIAL_CHECKS=slack leaves the clocks check out, and the trial is then never kept.
-TRIAL_OUT = $(BUILD)/signoff/offset_$(TRIAL)
+TRIAL_OUT = $(BUILD)/signoff/$(TRIAL_PREFIX)$(TRIAL)
 TRIAL_CHECKS ?= slack,clocks
 offset-trial:
 	@test -n "$(TRIAL)" || { echo "offset-trial: name the trial, TRIAL=NAME"; exit 1; }
 	$(MAKE) --no-print-directory -o $(PD_DIR)/4_place.odb eco
 	-$(SIGNOFF_PIN) signoff run $(SIGNOFF_CONFIG) --only $(TRIAL_CHECKS) -j $(CHECK_THREADS) --out $(TRIAL_OUT)
-	-$(MAKE) --no-print-directory check-targets SIGNOFF_OUT=$(TRIAL_OUT) > $(BUILD)/offset_$(TRIAL)_targets.log 2>&1
-	python3 scripts/offset_trial.py $(TRIAL) $(TRIAL_OUT) $(PD_DIR) $(BUILD)/offset_$(TRIAL)_targets.log \
+	-$(MAKE) --no-print-directory check-targets SIGNOFF_OUT=$(TRIAL_OUT) > $(BUILD)/$(TRIAL_PREFIX)$(TRIAL)_targets.log 2>&1
+	python3 scripts/offset_trial.py $(TRIAL) $(TRIAL_OUT) $(PD_DIR) $(BUILD)/$(TRIAL_PREFIX)$(TRIAL)_targets.log \
 	  $(OFFSET_TRIALS)
 
 # Speed grades by clk_link in MHz, with the link period in ps that the constraints take, and the
@@ -214,8 +259,8 @@ offset-trial:
 GRADES := 1100 1000
 LINK_PERIOD_1100 := 909
 LINK_PERIOD_1000 := 1000
-GRADE_SIGNOFF_1100 ?= $(BUILD)/signoff/trevally_vcs_1100
-GRADE_SIGNOFF_1000 ?= $(BUILD)/signoff/trevally_vcs_1000
+GRADE_SIGNOFF_1100 ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
+GRADE_SIGNOFF_1000 ?= $(BUILD)/signoff/$(SIGNOFF_1000_NAME)
 GRADE_CHECKS := $(foreach grade,$(GRADES),fourstate-$(grade) check-targets-$(grade) skew-schedule-$(grade))
 
 .PHONY: $(GRADE_CHECKS)
@@ -260,17 +305,17 @@ power_breakdown = python3 scripts/power_breakdown.py --run $(1) --netlist $(POWE
 .PHONY: power-breakdown power-breakdown-bad
 power-breakdown:
 	@test -n "$(POWER_RUN)" || { echo "power-breakdown: name the sign-off run, POWER_RUN=NAME"; exit 1; }
-	$(call power_breakdown,$(POWER_RUN),$(foreach grade,$(POWER_GRADES),trevally_vcs_$(grade)=$(GRADE_SIGNOFF_$(grade))),$(POWER_DOC))
+	$(call power_breakdown,$(POWER_RUN),$(foreach grade,$(POWER_GRADES),$(DIE_TOP)_$(grade)=$(GRADE_SIGNOFF_$(grade))),$(POWER_DOC))
 
 # A power table cut off inside a row must stop the breakdown on that row, and a gate whose GCLK has
 # no activity must stop it too, rather than count as a gate that never opens.
 POWER_BAD_DIR := $(DV_DIR)/power_bad
 power-breakdown-bad:
 	@mkdir -p $(POWER_BAD_DIR)
-	python3 tests/cases/truncate_power_table.py $(GRADE_SIGNOFF_1100) $(POWER_BAD_DIR)/trevally_vcs_1100
-	$(call must_fail,$(call power_breakdown,bad,trevally_vcs_1100=$(POWER_BAD_DIR)/trevally_vcs_1100,$(POWER_BAD_DIR)/power_breakdown.rst),$(POWER_BAD_DIR)/check.log,instances.tsv line [0-9]+: 3 columns,power_breakdown.py read a truncated power table)
+	python3 tests/cases/truncate_power_table.py $(GRADE_SIGNOFF_1100) $(POWER_BAD_DIR)/$(DIE_TOP)_1100
+	$(call must_fail,$(call power_breakdown,bad,$(DIE_TOP)_1100=$(POWER_BAD_DIR)/$(DIE_TOP)_1100,$(POWER_BAD_DIR)/power_breakdown.rst),$(POWER_BAD_DIR)/check.log,instances.tsv line [0-9]+: 3 columns,power_breakdown.py read a truncated power table)
 	python3 tests/cases/drop_gate_activity.py $(GRADE_SIGNOFF_1100) $(POWER_BAD_DIR)/gate_activity
-	$(call must_fail,$(call power_breakdown,bad,trevally_vcs_1100=$(POWER_BAD_DIR)/gate_activity,$(POWER_BAD_DIR)/gate_activity.rst),$(POWER_BAD_DIR)/gate_activity.log,no activity for \S+\.GCLK,power_breakdown.py read a gate without GCLK activity as a closed gate)
+	$(call must_fail,$(call power_breakdown,bad,$(DIE_TOP)_1100=$(POWER_BAD_DIR)/gate_activity,$(POWER_BAD_DIR)/gate_activity.rst),$(POWER_BAD_DIR)/gate_activity.log,no activity for \S+\.GCLK,power_breakdown.py read a gate without GCLK activity as a closed gate)
 
 # The flow's timing against sign-off's on sign-off's worst 100 ends of each mode: hold at FF, setup
 # at SS. The flow's side extracts and times the ECO database as the ECO sessions do; the paths of

@@ -27,7 +27,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True, help="settings files, shared first")
     parser.add_argument("--distances", action="store_true", help="measure the two distances alone")
     parser.add_argument("--map", help="the spare map, whose used spares this layout must have")
     parser.add_argument("--release", help="the layout's release, with --map")

@@ -38,30 +38,32 @@ def tcl_words(text):
     return words
 
 
-def read_settings(path, array="spares"):
-    """The array's entries of a settings file, each a plain string as Tcl would hold it."""
-    with open(path) as handle:
-        text = handle.read()
+def read_settings(paths, array="spares"):
+    """The array's entries of one settings file or of several, each a plain string as Tcl would hold
+    it. An entry of a later file takes the place of an earlier one's, as when Tcl sources them in turn."""
     settings = {}
     pattern = re.compile(r"^set %s\((\w+)\)\s+" % array, re.MULTILINE)
-    for match in pattern.finditer(text):
-        index = match.end()
-        if text[index] == "{":
-            depth = 0
-            start = index
-            while True:
-                if text[index] == "{":
-                    depth += 1
-                elif text[index] == "}":
-                    depth -= 1
-                    if depth == 0:
-                        break
-                index += 1
-            settings[match.group(1)] = text[start + 1:index]
-        else:
-            settings[match.group(1)] = text[index:text.index("\n", index)].strip()
+    for path in [paths] if isinstance(paths, str) else paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in pattern.finditer(text):
+            index = match.end()
+            if text[index] == "{":
+                depth = 0
+                start = index
+                while True:
+                    if text[index] == "{":
+                        depth += 1
+                    elif text[index] == "}":
+                        depth -= 1
+                        if depth == 0:
+                            break
+                    index += 1
+                settings[match.group(1)] = text[start + 1:index]
+            else:
+                settings[match.group(1)] = text[index:text.index("\n", index)].strip()
     if not settings:
-        raise LayoutError(f"no {array}() settings in {path}")
+        raise LayoutError(f"no {array}() settings in {paths if isinstance(paths, str) else ', '.join(paths)}")
     return settings
 
 

@@ -38,7 +38,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True, help="settings files, shared first")
     parser.add_argument("--width", type=int, default=360, help="picture width in pixels")
     parser.add_argument("--marker", type=int, default=5, help="smallest marker side in pixels")
     parser.add_argument("--out", required=True)
