@@ -602,23 +602,55 @@ ci:
 	$(MAKE) check-pins-bad
 
 # Sign-off
-# Everything is built again from the sources, to GDS through the timing ECO stage. Both speed grades'
-# whole runs then judge that one layout, one run after the other. The project's own checks run after
-# them whatever their verdicts, and any failure fails the target. SIGNOFF_FLAGS=--record renews both
-# grades' rows of runs/signoff.csv, which is then committed.
+# Everything is built again from the sources, to GDS through the timing ECO stage: one synthesis, and
+# from it the layouts of both dies. The four whole runs, both speed grades of the E/W die and then of
+# the H die, judge them one after the other. The project's own checks of each die run after them
+# whatever their verdicts, and any failure fails the target. SIGNOFF_FLAGS=--record renews the four
+# configurations' rows of runs/signoff.csv, which is then committed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
+SIGNOFF_RUNS := signoff/trevally_vcs_1100.toml signoff/trevally_vcs_1000.toml signoff/trevally_vcs_h_1100.toml \
+  signoff/trevally_vcs_h_1000.toml
 signoff:
-	rm -rf $(SYNTH_DIR) $(PD_DIR) $(ECO_DIR)
-	$(MAKE) gds image-final die-design
-	rm -f $(BUILD)/signoff.failed
-	$(SIGNOFF_PIN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
-	$(SIGNOFF_PIN) signoff run $(SIGNOFF_1000_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
-	$(MAKE) signoff-own || touch $(BUILD)/signoff.failed
+	rm -rf $(SYNTH_DIR) $(BUILD)/synth_h $(BUILD)/pd $(BUILD)/pd_h $(ECO_DIR)
+	$(MAKE) DIE=ew synth
+	$(MAKE) -j $(SIGNOFF_LAYOUT_JOBS) signoff-layouts
+	rm -f $(SIGNOFF_FAILED)
+	for config in $(SIGNOFF_RUNS); do \
+	  $(SIGNOFF_PIN) signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "$$config" >> $(SIGNOFF_FAILED); \
+	done
+	$(MAKE) DIE=ew signoff-own || echo "signoff-own of the E/W die" >> $(SIGNOFF_FAILED)
+	$(MAKE) DIE=h signoff-own || echo "signoff-own of the H die" >> $(SIGNOFF_FAILED)
 ifdef ECO_RELEASE
-	$(MAKE) signoff-eco || touch $(BUILD)/signoff.failed
+	$(MAKE) DIE=ew signoff-eco || echo "signoff-eco" >> $(SIGNOFF_FAILED)
 endif
-	@test ! -e $(BUILD)/signoff.failed
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
+	@echo "signoff: both dies built, every run and own check passed"
+
+# Both dies' layouts with their pictures and design files, from the netlist that synthesis has just
+# written. Neither layout's make may look at synthesis again, since two makes side by side would both
+# rewrite its input stamp. With SIGNOFF_LAYOUT_JOBS=2 the two build side by side, each on its own half
+# of PNR_CPUS with half of PNR_THREADS, so that together they keep to the cores given.
+SIGNOFF_LAYOUT_JOBS ?= 1
+SIGNOFF_DIES := ew h
+ifeq ($(SIGNOFF_LAYOUT_JOBS),1)
+layout_cores = PNR_CPUS=$(PNR_CPUS)
+else ifeq ($(SIGNOFF_LAYOUT_JOBS),2)
+layout_cores = PNR_CPUS=$(shell python3 scripts/cpu_share.py $(PNR_CPUS) 2 $(1)) \
+  PNR_THREADS=$(shell echo $$(( $(PNR_THREADS) > 1 ? $(PNR_THREADS) / 2 : 1 )))
+else
+$(error SIGNOFF_LAYOUT_JOBS is 1 or 2, not $(SIGNOFF_LAYOUT_JOBS))
+endif
+
+.PHONY: signoff-layouts $(addprefix signoff-layout-,$(SIGNOFF_DIES))
+signoff-layouts: $(addprefix signoff-layout-,$(SIGNOFF_DIES))
+
+signoff-layout-ew:
+	$(MAKE) DIE=ew $(call layout_cores,0) -o $(SYNTH_DIR)/trevally_vcs.v gds image-final die-design
+
+signoff-layout-h:
+	$(MAKE) DIE=h $(call layout_cores,1) -o $(SYNTH_DIR)/trevally_vcs.v gds image-final die-design
 
 # The project's own checks of the targets that the sign-off command does not measure
 signoff-own:
