@@ -600,6 +600,22 @@ ci:
 	$(MAKE) revision-check REVISION_NETLIST=$(PD_DIR)/placed.v
 	$(MAKE) check-pins
 	$(MAKE) check-pins-bad
+	$(MAKE) ci-die-h
+
+# The H die shares synthesis and the RTL bench with the E/W die. Its own design files are held to
+# the lock and to their sources, and its placement to its early sign-off, floorplan and pin plan.
+H_CI_FLAGS := --only lock,design -j $(CI_CORES)
+.PHONY: ci-die-h
+ci-die-h:
+	$(MAKE) DIE=h ci-flow die-design
+	signoff run signoff/trevally_vcs_h_1100.toml $(H_CI_FLAGS) --out $(BUILD)/signoff/ci_h
+	signoff run signoff/trevally_vcs_h_1000.toml $(H_CI_FLAGS) --out $(BUILD)/signoff/ci_h_1000
+	$(MAKE) DIE=h early
+	$(MAKE) DIE=h check-floorplan
+	$(MAKE) DIE=h check-floorplan-bad
+	$(MAKE) DIE=h revision-check REVISION_NETLIST=$(BUILD)/pd_h/placed.v
+	$(MAKE) DIE=h check-pins
+	$(MAKE) DIE=h check-pins-bad
 
 # Sign-off
 # Everything is built again from the sources, to GDS through the timing ECO stage: one synthesis, and

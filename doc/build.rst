@@ -5,6 +5,30 @@ Every result is built by make into ``build/`` from the committed files, and a st
 when the content of one of its inputs changes. The tools that each step needs, with their versions,
 are listed in ``tools/README.rst``.
 
+Two dies
+--------
+
+The checkout builds two dies from one synthesized netlist. ``DIE=ew``, the default, is release
+2.1's die, whose long edges face east and west. ``DIE=h`` is the H die, the same netlist under the
+cell name ``trevally_vcs_h`` in an outline whose long edges face north and south. The layout,
+sign-off and own-check targets below work for either die, as ``make DIE=h TARGET`` for the H die,
+which is built and checked in ``build/pd_h``, ``build/dv_h`` and ``build/signoff/trevally_vcs_h_1100``
+and ``_h_1000``. ``make die-h`` is ``make DIE=h`` alone. The own checks take each die's own files:
+
+=====================  ===========================  ==============================
+file                   E/W die                      H die
+=====================  ===========================  ==============================
+spare map and digest   ``doc/spare_map.rst``        ``doc/spare_map_h.rst``
+offset trials          ``runs/offset_trials.csv``   ``runs/offset_trials_h.csv``
+skew schedule          ``doc/skew_schedule.rst``    ``doc/skew_schedule_h.rst``
+layout picture         ``doc/layout.png``           ``doc/layout_h.png``
+power breakdown        ``doc/power_breakdown.rst``  ``doc/power_breakdown_h.rst``
+=====================  ===========================  ==============================
+
+The scan shift and four-state benches instantiate ``trevally_vcs``, so the H die's checks run them
+from copies in ``build/die_h/tests`` whose instance takes the H die's cell name, and the four-state
+run on RTL takes the files of the H die's design file.
+
 Continuous integration
 ----------------------
 
@@ -15,7 +39,11 @@ period), the lock, design and bench checks of the 1.0 GHz grade's configuration 
 grades, synthesis at 909 ps, the layout flow through placement with the spare cells, an equivalence
 check of the placed netlist against the RTL, the early sign-off on the placed DEF, the floorplan
 check, the revision check on the placed netlist and the pin check against release 1.0's table (the
-floorplan and pin checks also on a bad layout, which they must reject).
+floorplan and pin checks also on a bad layout, which they must reject). For the H die, which shares
+the synthesis and the RTL bench, it runs the layout flow through placement, the lock and design
+checks of both H configurations, the early sign-off at both grades, the floorplan check, the
+revision check on the placed netlist and the pin check against the H die's pin plan, the floorplan
+and pin checks again on a bad layout (``make ci-die-h``).
 
 Make targets
 ------------
@@ -34,10 +62,12 @@ target                         what it does
                                ``build/pd/trial`` (a report, not a check; run trial-1)
 ``make trial-picture``         the trial's picture at global route, ``runs/trial-1.png``
                                (committed)
-``make signoff``               everything above from a clean build, the whole sign-off runs of
-                               both grades on the one layout and the project's own checks
-                               (``make signoff-own``), then a metal-only revision's, where one
-                               is given
+``make signoff``               from a clean build, one synthesis and both dies' layouts to GDS
+                               (side by side with ``SIGNOFF_LAYOUT_JOBS=2``, each on half of
+                               ``PNR_CPUS``), the whole sign-off runs of both grades of the E/W
+                               die and then of the H die, the project's own checks of each die
+                               (``make signoff-own``), then a metal-only revision's, where one is
+                               given; it fails when any of them fails
 ``make bench-1000``            every testbench run in the simulator at clk_link 1.0 ns, the
                                1.0 GHz grade (sign-off runs them at 909 ps)
 ``make signoff-own``           scan shift through every chain, the revision field and the spare
@@ -54,14 +84,15 @@ target                         what it does
                                bit 0 moved as a metal-only ECO would move it
 ``make spare-check``           spare count, area share, distances, ties, open outputs and the
                                revision field on the routed layout
-``make spare-map``             ``doc/spare_map.rst`` (committed) from the newest routed layout:
+``make spare-map``             the die's spare map (committed) from the newest routed layout:
                                every spare group with its cells and nearest clock leaves, the
                                spares used by each release, and the base-layer digest (the
-                               committed map is release 2.0's)
+                               E/W die's committed map is release 2.0's)
 ``make base-layers-check``     the routed layout's cells, places and orientations against the
                                spare map's digest, for the start of a metal-only ECO
-``make doc-picture``           the README's picture, ``doc/layout.png`` (committed)
-``make check-pins``            the placed pins against release 1.0's table
+``make doc-picture``           the README's picture of the die (committed)
+``make check-pins``            the placed pins against the die's pin table (release 1.0's for
+                               the E/W die)
 ``make grade-1000-design``     the 1.0 GHz grade's design file, ``build/grade_1000/design.json``,
                                for ``signoff/trevally_vcs_1000.toml``
 ``make views``                 after ``make signoff``, which runs both grades' sign-off: GDS,
