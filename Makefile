@@ -523,7 +523,7 @@ trial_session = $(call pnr_session,flow/trial_report.tcl,$(TRIAL_DIR)/$(1).log,T
 # The picture of the trial's layout at global route, committed with its run record, drawn like the
 # README's with the spare groups and the revision field marked
 trial-picture: $(PD_DIR)/5_groute.odb $(PD_DIR)/groute.def scripts/spare_picture.py
-	python3 scripts/spare_picture.py --def $(PD_DIR)/groute.def --settings flow/settings.tcl \
+	python3 scripts/spare_picture.py --def $(PD_DIR)/groute.def $(SPARE_SETTINGS) \
 	  $(addprefix --lef ,$(SPARE_LEFS)) --width 360 --out runs/trial-1.png
 
 # Picture and floorplan checks
@@ -544,13 +544,13 @@ image-final: $(PD_DIR)/final.png
 NEWEST_DEF := $(if $(ECO_RELEASE),$(ECO_PD_DIR),$(PD_DIR))/final.def
 .PHONY: spare-map
 spare-map: $(NEWEST_DEF) scripts/spare_map.py scripts/spare_layout.py scripts/spare_use.py
-	python3 scripts/spare_map.py --def $(NEWEST_DEF) --settings flow/settings.tcl \
-	  $(addprefix --lef ,$(SPARE_LEFS)) --release $(or $(ECO_RELEASE),$(BASE_RELEASE)) \
-	  $(if $(ECO_RELEASE),--previous $(SPARE_MAP)) --out $(SPARE_MAP)
+	python3 scripts/spare_map.py --def $(NEWEST_DEF) $(SPARE_SETTINGS) \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --release $(or $(ECO_RELEASE),$(DIE_RELEASE)) \
+	  $(if $(ECO_RELEASE),--previous $(SPARE_MAP)) $(if $(SPARE_MAP_TITLE),--title "$(SPARE_MAP_TITLE)") --out $(SPARE_MAP)
 
 doc-picture: $(NEWEST_DEF) scripts/spare_picture.py
-	python3 scripts/spare_picture.py --def $(NEWEST_DEF) --settings flow/settings.tcl \
-	  $(addprefix --lef ,$(SPARE_LEFS)) --width 360 --out doc/layout.png
+	python3 scripts/spare_picture.py --def $(NEWEST_DEF) $(SPARE_SETTINGS) \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --width 360 --out $(DOC_PICTURE)
 
 check-floorplan: $(PD_DIR)/placed.def
 	$(call layout_check,scripts/check_floorplan.tcl,$<)
@@ -640,25 +640,73 @@ ci:
 	$(MAKE) revision-check REVISION_NETLIST=$(PD_DIR)/placed.v
 	$(MAKE) check-pins
 	$(MAKE) check-pins-bad
+	$(MAKE) ci-die-h
+
+# The H die shares synthesis and the RTL bench with the E/W die. Its own design files are held to
+# the lock and to their sources, and its placement to its early sign-off, floorplan and pin plan.
+H_CI_FLAGS := --only lock,design -j $(CI_CORES)
+.PHONY: ci-die-h
+ci-die-h:
+	$(MAKE) DIE=h ci-flow die-design
+	signoff run signoff/trevally_vcs_h_1100.toml $(H_CI_FLAGS) --out $(BUILD)/signoff/ci_h
+	signoff run signoff/trevally_vcs_h_1000.toml $(H_CI_FLAGS) --out $(BUILD)/signoff/ci_h_1000
+	$(MAKE) DIE=h early
+	$(MAKE) DIE=h check-floorplan
+	$(MAKE) DIE=h check-floorplan-bad
+	$(MAKE) DIE=h revision-check REVISION_NETLIST=$(BUILD)/pd_h/placed.v
+	$(MAKE) DIE=h check-pins
+	$(MAKE) DIE=h check-pins-bad
 
 # Sign-off
-# Everything is built again from the sources, to GDS through the timing ECO stage. Both speed grades'
-# whole runs then judge that one layout, one run after the other. The project's own checks run after
-# them whatever their verdicts, and any failure fails the target. SIGNOFF_FLAGS=--record renews both
-# grades' rows of runs/signoff.csv, which is then committed.
+# Everything is built again from the sources, to GDS through the timing ECO stage: one synthesis, and
+# from it the layouts of both dies. The four whole runs, both speed grades of the E/W die and then of
+# the H die, judge them one after the other. The project's own checks of each die run after them
+# whatever their verdicts, and any failure fails the target. SIGNOFF_FLAGS=--record renews the four
+# configurations' rows of runs/signoff.csv, which is then committed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
+SIGNOFF_RUNS := signoff/trevally_vcs_1100.toml signoff/trevally_vcs_1000.toml signoff/trevally_vcs_h_1100.toml \
+  signoff/trevally_vcs_h_1000.toml
 signoff:
-	rm -rf $(SYNTH_DIR) $(PD_DIR) $(ECO_DIR)
-	$(MAKE) gds image-final die-design
-	rm -f $(BUILD)/signoff.failed
-	$(SIGNOFF_PIN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
-	$(SIGNOFF_PIN) signoff run $(SIGNOFF_1000_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
-	$(MAKE) signoff-own || touch $(BUILD)/signoff.failed
+	rm -rf $(SYNTH_DIR) $(BUILD)/synth_h $(BUILD)/pd $(BUILD)/pd_h $(ECO_DIR)
+	$(MAKE) DIE=ew synth
+	$(MAKE) -j $(SIGNOFF_LAYOUT_JOBS) signoff-layouts
+	rm -f $(SIGNOFF_FAILED)
+	for config in $(SIGNOFF_RUNS); do \
+	  $(SIGNOFF_PIN) signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "$$config" >> $(SIGNOFF_FAILED); \
+	done
+	$(MAKE) DIE=ew signoff-own || echo "signoff-own of the E/W die" >> $(SIGNOFF_FAILED)
+	$(MAKE) DIE=h signoff-own || echo "signoff-own of the H die" >> $(SIGNOFF_FAILED)
 ifdef ECO_RELEASE
-	$(MAKE) signoff-eco || touch $(BUILD)/signoff.failed
+	$(MAKE) DIE=ew signoff-eco || echo "signoff-eco" >> $(SIGNOFF_FAILED)
 endif
-	@test ! -e $(BUILD)/signoff.failed
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
+	@echo "signoff: both dies built, every run and own check passed"
+
+# Both dies' layouts with their pictures and design files, from the netlist that synthesis has just
+# written. Neither layout's make may look at synthesis again, since two makes side by side would both
+# rewrite its input stamp. With SIGNOFF_LAYOUT_JOBS=2 the two build side by side, each on its own half
+# of PNR_CPUS with half of PNR_THREADS, so that together they keep to the cores given.
+SIGNOFF_LAYOUT_JOBS ?= 1
+SIGNOFF_DIES := ew h
+ifeq ($(SIGNOFF_LAYOUT_JOBS),1)
+layout_cores = PNR_CPUS=$(PNR_CPUS)
+else ifeq ($(SIGNOFF_LAYOUT_JOBS),2)
+layout_cores = PNR_CPUS=$(shell python3 scripts/cpu_share.py $(PNR_CPUS) 2 $(1)) \
+  PNR_THREADS=$(shell echo $$(( $(PNR_THREADS) > 1 ? $(PNR_THREADS) / 2 : 1 )))
+else
+$(error SIGNOFF_LAYOUT_JOBS is 1 or 2, not $(SIGNOFF_LAYOUT_JOBS))
+endif
+
+.PHONY: signoff-layouts $(addprefix signoff-layout-,$(SIGNOFF_DIES))
+signoff-layouts: $(addprefix signoff-layout-,$(SIGNOFF_DIES))
+
+signoff-layout-ew:
+	$(MAKE) DIE=ew $(call layout_cores,0) -o $(SYNTH_DIR)/trevally_vcs.v gds image-final die-design
+
+signoff-layout-h:
+	$(MAKE) DIE=h $(call layout_cores,1) -o $(SYNTH_DIR)/trevally_vcs.v gds image-final die-design
 
 # The project's own checks of the targets that the sign-off command does not measure
 signoff-own:
