@@ -39,5 +39,8 @@ set pdn(m8_spacing) 1.0
 # The clk_cfg divider sits in the TX channel between the queue columns, at mid-height.
 set cts(divider_place) queue_channel
 
+# No clock offset is set: every trial and the figure that dropped it is in the skew schedule.
+set cts(offsets) {}
+
 # Scan chains end near the south edge, where their ports are.
 set scan(port_edge) south

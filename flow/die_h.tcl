@@ -67,5 +67,14 @@ set pdn(m8_spacing) 3.8
 set cts(divider_place) below_link_pin
 set cts(divider_band_depth) 2.0
 
-# Scan chains end near the east edge, where their ports are.
+# clk_link enters at the north edge, 105 um from the FIFO head registers at the south end of the
+# middle channel, so its tree starts from a trunk to the middle of its registers.
+set cts(link_trunk) 1
+
+# No clock offset is set.
+set cts(offsets) {}
+
+# Scan chains end near the east edge, where their ports are, and run in tiles of about one leaf
+# clock cluster (24 registers over 9 um of a half strip).
 set scan(port_edge) east
+set scan(tile_length) 5.4

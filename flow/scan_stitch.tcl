@@ -181,6 +181,53 @@ proc serpentine {units columns rising} {
   return $order
 }
 
+# Where the die's settings give scan(tile_length), a half strip is cut along its run into tiles of
+# that length, about one leaf clock cluster each, and each tile is run as a serpentine of its own,
+# turned at every other tile so that the chain goes on from where the last one ended. A chain then
+# leaves a cluster about once a tile; along long columns it crossed into another every few flops,
+# and each such hop took a hold buffer in shift mode.
+proc run_half {units columns rising} {
+  if {![info exists ::scan(tile_length)]} {
+    return [serpentine $units $columns $rising]
+  }
+  set length [expr {round($::scan(tile_length) * $::dbu)}]
+  set tiles [dict create]
+  foreach unit $units {
+    dict lappend tiles [expr {int(floor(double([lindex $unit 1]) / $length))}] $unit
+  }
+  set keys [lsort -integer [dict keys $tiles]]
+  if {!$rising} {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  set turned 0
+  foreach key $keys {
+    set part [dict get $tiles $key]
+    if {$turned} {
+      set part [lmap unit $part {lreplace $unit 0 0 [expr {-[lindex $unit 0]}]}]
+    }
+    # The registers of one clock gate go together, since those of two gates beside each other
+    # (the TX and bypass registers) hang on subtrees that the tree balances only coarsely.
+    set by_gate [dict create]
+    foreach unit $part {
+      dict lappend by_gate [clock_driver [lindex $unit 2 0]] $unit
+    }
+    foreach gate [lsort [dict keys $by_gate]] {
+      foreach unit [serpentine [dict get $by_gate $gate] $columns $rising] {
+        lappend order [expr {$turned ? [lreplace $unit 0 0 [expr {-[lindex $unit 0]}]] : $unit}]
+      }
+    }
+    set turned [expr {!$turned}]
+  }
+  return $order
+}
+
+# The cell that drives a register's clock pin: a clock gate, or none for the clock's own net
+proc clock_driver {name} {
+  set driver [driving_iterm [[[$::block findInst $name] findITerm CLK] getNet]]
+  return [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+}
+
 set orders_of [dict create]
 foreach domain $clock_order {
   if {![dict exists $units_of $domain]} {
@@ -192,8 +239,8 @@ foreach domain $clock_order {
   for {set strip 0} {$strip < $chains} {incr strip} {
     set strip_units [lrange $units [expr {$strip * $per_chain}] [expr {($strip + 1) * $per_chain - 1}]]
     set half [expr {[llength $strip_units] / 2}]
-    set west [serpentine [lrange $strip_units 0 [expr {$half - 1}]] $scan(half_strip_columns) 1]
-    set east [serpentine [lrange $strip_units $half end] $scan(half_strip_columns) 0]
+    set west [run_half [lrange $strip_units 0 [expr {$half - 1}]] $scan(half_strip_columns) 1]
+    set east [run_half [lrange $strip_units $half end] $scan(half_strip_columns) 0]
     set order {}
     foreach unit [concat $west $east] {
       lappend order {*}[lindex $unit 2]

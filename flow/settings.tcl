@@ -202,11 +202,10 @@ set cts(case_slew_margin) 20
 set cts(divider_select) {*u_clock_div.u_clock_select}
 set cts(divider_load_buffer) BUFx2_ASAP7_75t_R
 set cts(trunk_rule) clock_trunk
-# Offsets as {cluster delay_cell count}. A positive count delays the cluster by that many cells,
-# a negative one moves its driver that many tree levels up and names no cell (-). Clusters:
-# queue_N, fifo_read_N, fifo_write_N, credit_input and tx_register. None is set: every trial and
-# the figure that dropped it is in the skew schedule.
-set cts(offsets) {}
+# Offsets, each die's own cts(offsets), as {cluster delay_cell count}. A positive count delays the
+# cluster by that many cells, a negative one moves its driver that many tree levels up and names no
+# cell (-). Clusters: queue_N, fifo_read_N, fifo_write_N, credit_input and tx_register.
+
 # Cell of every clock gate on a clock net: the tree buffers' flavour (LVT), one size above the RTL's
 set cts(gate_cell) ICGx3_ASAP7_75t_L
 set cts(setup_margin) 10
