@@ -184,22 +184,6 @@ create_ndr -name $cts(trunk_rule) -width *2 -spacing *2
 assign_ndr -ndr $cts(trunk_rule) -net [$trunk_net getName]
 puts [format "cts: clk_cfg trunk %s to %.1f %.1f um, tree net %s" [$trunk_net getName] $cfg_x $cfg_y [$cfg_tree_net getName]]
 
-# clk_link trunk, where the die's settings ask for one: a double-width trunk from the port to a
-# buffer at the middle of the clk_link registers, where the tree begins
-if {[info exists cts(link_trunk)] && $cts(link_trunk)} {
-  set link_sinks [lmap iterm [[$link_port getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set iterm
-  }]
-  lassign [centroid $link_sinks] link_x link_y
-  set link_trunk_end [insert_buffer -buffer_cell $cts(root_buffer) -net [[$link_port getNet] getName] \
-    -buffer_name clk_link_trunk -net_name clk_link_trunk -location [list $link_x $link_y]]
-  set link_trunk_end [$block findInst [get_full_name $link_trunk_end]]
-  set link_trunk_net [[$link_trunk_end findITerm A] getNet]
-  assign_ndr -ndr $cts(trunk_rule) -net [$link_trunk_net getName]
-  puts [format "cts: clk_link trunk %s to %.1f %.1f um" [$link_trunk_net getName] $link_x $link_y]
-}
-
 # Clock gates in the tree buffers' flavour
 # Synthesis leaves the gates as the RTL wrapper names them (ICGx2, RVT). In that flavour a gate slows
 # by a larger factor from FF to SS than the LVT tree buffers do, so gated and free registers cannot

@@ -67,10 +67,6 @@ set pdn(m8_spacing) 3.8
 set cts(divider_place) below_link_pin
 set cts(divider_band_depth) 2.0
 
-# clk_link enters at the north edge, 105 um from the FIFO head registers at the south end of the
-# middle channel, so its tree starts from a trunk to the middle of its registers.
-set cts(link_trunk) 1
-
 # No clock offset is set.
 set cts(offsets) {}
 
