@@ -67,8 +67,13 @@ set pdn(m8_spacing) 3.8
 set cts(divider_place) below_link_pin
 set cts(divider_band_depth) 2.0
 
-# Scan chains end near the east edge, where their ports are.
+# No clock offset is set.
+set cts(offsets) {}
+
+# Scan chains end near the east edge, where their ports are, and run in tiles of about one leaf
+# clock cluster (24 registers over 9 um of a half strip).
 set scan(port_edge) east
+set scan(tile_length) 5.4
 
 # Views
 # The chip places the die R0 on a north edge and mirrored about the x axis (MX) on a south one.
