@@ -130,12 +130,15 @@ GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS := $(foreach tag,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 GDS_EMPTY := fakeregfile_.*
 PYTHON_EXE ?= python3
+# The H die's via cells carry its cell name, so that they can't clash with the E/W die's in one chip
+# library. The E/W die's GDS keeps release 2.1's names and bytes.
+GDS_VIA_PREFIX := $(if $(filter h,$(DIE)),trevally_vcs_h_)
 
 # $(call stream_gds,DEF,GDS)
 define stream_gds
 	$(PYTHON_EXE) flow/stream_gds.py --def $(1) --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty '$(GDS_EMPTY)' \
-	  --out $(2)
+	  $(if $(GDS_VIA_PREFIX),--via-prefix $(GDS_VIA_PREFIX)) --out $(2)
 endef
 
 $(PD_DIR)/final.gds: $(PD_DIR)/6_recover.odb $(PD_DIR)/final.def flow/stream_gds.py

@@ -1,7 +1,7 @@
 """Streams the routed DEF to GDS with the cells' own layouts.
 
 python stream_gds.py --def final.def --tech TECH.lyt --lef TECH.lef [--lef CELLS.lef ...]
-    --gds CELLS.gds [--gds ...] [--allow-empty REGEX] --out final.gds
+    --gds CELLS.gds [--gds ...] [--allow-empty REGEX] [--via-prefix PREFIX] --out final.gds
 """
 
 import argparse
@@ -18,6 +18,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--gds", action="append", default=[])
     parser.add_argument("--allow-empty", default="")
+    parser.add_argument("--via-prefix", default="")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -37,6 +38,15 @@ def main():
     layout.read(args.def_file, options)
     top = layout.top_cell()
     print(f"stream: {top.name} from {args.def_file}, {layout.cells()} cells")
+
+    # The via cells are named after the DEF's via definitions, which another die's DEF can define
+    # otherwise under the same name. A die that shares a chip library with another gives its vias a
+    # prefix of its own. Before the libraries are read, the vias are the only cells with shapes.
+    if args.via_prefix:
+        vias = [cell for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and not cell.is_empty()]
+        for cell in vias:
+            cell.name = args.via_prefix + cell.name
+        print(f"stream: {len(vias)} via cells named {args.via_prefix}*")
 
     for library in args.gds:
         layout.read(library)
