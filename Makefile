@@ -681,6 +681,7 @@ signoff:
 	done
 	$(MAKE) DIE=ew signoff-own || echo "signoff-own of the E/W die" >> $(SIGNOFF_FAILED)
 	$(MAKE) DIE=h signoff-own || echo "signoff-own of the H die" >> $(SIGNOFF_FAILED)
+	$(MAKE) gds-merge-check || echo "gds-merge-check of both dies" >> $(SIGNOFF_FAILED)
 ifdef ECO_RELEASE
 	$(MAKE) DIE=ew signoff-eco || echo "signoff-eco" >> $(SIGNOFF_FAILED)
 endif
