@@ -723,7 +723,8 @@ signoff-own:
 # Run them side by side after the whole run, for example make -j 2 drc-seeds, then drc-coverage.
 DRC_SEEDS := 24 71 6 25 65 30 38 60 40 22 37 45 10 34 63 66 4 5 15 23 26 33 57 61
 DRC_SEED_JOBS ?= 2
-DRC_SEED_OUT := $(BUILD)/signoff/drc_seed
+# Each die's seed runs have folders of their own.
+DRC_SEED_OUT := $(BUILD)/signoff/$(if $(filter h,$(DIE)),h_)drc_seed
 DRC_DEFAULT_RUN := default=$(BUILD)/signoff/$(SIGNOFF_NAME)/drc
 DRC_SEED_RUNS := $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(DRC_SEED_OUT)_$(seed)/drc)
 .PHONY: drc-seeds drc-coverage drc-coverage-bad $(addprefix drc-seed-,$(DRC_SEEDS))
