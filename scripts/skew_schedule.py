@@ -247,9 +247,12 @@ def main():
                          pair(reference, row, path + "_shift_ps")])
         lines += table(["Cluster", "Setting", "Offset (ps)", "Path", "Setup func, without / with (ps)",
                         "Setup shift, without / with (ps)"], [12, 12, 12, 36, 14, 14], body)
-    else:
+    elif trials or not args.die:
+        # The E/W die's earlier trials stand in tables of their own, such as release 2.0's.
         lines.append("No offset is kept, because every trial breaks one of the rules above, as the table")
         lines.append("below gives. Every cluster clocks at its tree's balanced latency.")
+    else:
+        lines.append("No offset has been tried yet, so every cluster clocks at its tree's balanced latency.")
     lines += ["", "Offsets tried", "-------------", ""]
     if trials:
         body = []
