@@ -64,3 +64,9 @@ signoff-21,a59afff,sign-off (whole run),23.9,0,10.0,0,0,7905,"release 2.1: fresh
 h-fp-1,8e22b63,global route,44.1,0,10.0,0,,,"first H floorplan, slices 0 to 8 west to east with slice 8 at the east end: after repair on the global routes; clk_link skew 52.2 ps at the tree, hold buffers 4.65%; no trial report (runs/h-floorplan-1.rst)"
 h-fp-2,4de15f6,detailed route (stopped),25.5,0,10.0,0,989,,"slice 8 in the middle channel: trial at SS 909 grant loop +49.3 ps, worst class +24.6 ps; 989 router violations at the pin edges of queue macros 4, 7 and 8, extraction stopped"
 h-fp-5,5e42cc0,sign-off (whole run),23.1,0,10.0,0,0,7950,"M5 via keep-out at the macro pin edges: router 0; signoff run trevally_vcs_h_1100 --out build/signoff/h1100_try, 29 passed, record failed (no row yet); standard cells 18.42 mW, 51,692 placed cells, IR 2.09%; hold buffers 5.64% (goal 5.0% missed), SLVT 2.06%"
+h-hold-a1,5e42cc0+,clock tree,21.3,0,10.0,,,,"fabric input registers' 32 leaves one tree level up (not committed): hold buffers 5.77% at the tree against P5's 5.44%; inputs 1,247 to 764 buffers, their FIFO writes 860 to 1,591; dropped (runs/h-hold-1.rst)"
+h-hold-a2,5e42cc0+,clock tree,,,10.0,,,,"clk_link trunk from the north pin to its registers' centroid (not committed alone): skew 42.8 ps SS against 64.9, insertion 289 against 317 ps, hold buffers 5.12%"
+h-hold-a3,5e42cc0+,clock tree,,,10.0,,,,"A2 and scan chains in 5.4 um tiles (not committed alone): hold buffers 4.70%"
+h-hold-a4,0a845f7,recovery and GDS,15.8,0,10.0,0,0,,"A3 and each tile's registers clock gate by clock gate: hold buffers 4.56% at the tree, 4.74% after the ECO; setup +11.2 ps after the ECO (PHY credit inputs, three hold buffers each behind the trunk's cluster); dropped for the +20 ps goal"
+h-hold-a5,30033ad,clock tree,23.3,0,10.0,,,,"A4 without the trunk, same placement: hold buffers 4.38% at the tree, skew 49.3 ps SS"
+h-hold-a6,30033ad,sign-off (whole run),23.7,0,10.0,0,0,7835,"A5 from the floorplan to GDS: signoff run trevally_vcs_h_1100 --out build/signoff/h1100_a6, 29 passed, record failed (no row yet); standard cells 17.81 mW, 50,373 placed cells, IR 2.09%; hold buffers 4.57% (goal 5.0% met), SLVT 1.65%"
