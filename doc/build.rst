@@ -73,7 +73,8 @@ target                         what it does
 ``make signoff-own``           scan shift through every chain, the revision field and the spare
                                cells (``make spare-check``) once, and at each grade's link
                                period four-state power-up, the targets that sign-off does not
-                               measure and the skew schedule
+                               measure (for the H die also its goals of at most 5.0% hold
+                               buffers and 10.16% SLVT cells) and the skew schedule
 ``make drc-seeds``             sign-off's drc check with the 24 further seeds of
                                ``DRC_SEEDS``, each with its own folder (``make -j 2``)
 ``make drc-coverage``          the windows that the whole run and the seeds drew, every run

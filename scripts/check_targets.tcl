@@ -111,6 +111,16 @@ if {[catch {
     set slvt_share [census_vt_share $census SL]
     result "SLVT cells" [format "%.2f %%" $slvt_share] "<= $slvt_share_limit %" \
       [expr {$slvt_share <= $slvt_share_limit}]
+
+    # Goals of a die beyond the targets, where make gives them
+    if {[info exists ::env(TARGETS_HOLD_GOAL)]} {
+      result "hold buffer area, goal" [format "%.2f %%" $hold_share] "<= $::env(TARGETS_HOLD_GOAL) %" \
+        [expr {$hold_share <= $::env(TARGETS_HOLD_GOAL)}]
+    }
+    if {[info exists ::env(TARGETS_SLVT_GOAL)]} {
+      result "SLVT cells, goal" [format "%.2f %%" $slvt_share] "<= $::env(TARGETS_SLVT_GOAL) %" \
+        [expr {$slvt_share <= $::env(TARGETS_SLVT_GOAL)}]
+    }
     set utilization [census_utilization $census]
     result "utilization" [format "%.1f %%" $utilization] "<= $place(max_utilization) %" \
       [expr {$utilization <= $place(max_utilization)}]

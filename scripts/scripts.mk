@@ -28,6 +28,8 @@ OFFSET_TRIALS := runs/offset_trials_h.csv
 POWER_DOC ?= doc/power_breakdown_h.rst
 TRIAL_PREFIX := offset_h_
 DIE_RELEASE := 3.0
+# The H die's own goals for hold buffers and SLVT, which sign-off does not measure
+TARGET_GOALS := TARGETS_HOLD_GOAL=5.0 TARGETS_SLVT_GOAL=10.16
 OWN_BENCH_DIR := $(BUILD)/die_h/tests
 FOURSTATE_BENCH := $(OWN_BENCH_DIR)/fourstate_tb.sv
 SCAN_BENCH := $(OWN_BENCH_DIR)/scan_shift_tb.sv
@@ -131,10 +133,11 @@ revision-check-bad:
 	@grep -E "^fourstate: ID read 54560200, .*expected 54560201" $(REVISION_BAD_DIR)/check.log || \
 	  { echo "revision check did not fail the moved read"; exit 1; }
 
-# Skew, insertion delay, offsets, hold buffers, Vt mix and utilization, at each corner
+# Skew, insertion delay, offsets, hold buffers, Vt mix and utilization, at each corner, and the die's
+# goals where it has them
 check-targets:
-	$(call layout_run,scripts/check_targets.tcl,$(LAYOUT_DEF),SS,$(DV_DIR)/targets_SS.log)
-	$(call layout_run,scripts/check_targets.tcl,$(LAYOUT_DEF),FF,$(DV_DIR)/targets_FF.log)
+	$(call layout_run,scripts/check_targets.tcl,$(LAYOUT_DEF),SS,$(DV_DIR)/targets_SS.log,$(TARGET_GOALS))
+	$(call layout_run,scripts/check_targets.tcl,$(LAYOUT_DEF),FF,$(DV_DIR)/targets_FF.log,$(TARGET_GOALS))
 
 # A layout with every logic cell in SLVT must fail the Vt mix, and the census must stop on a cell
 # whose Vt it can't read.
