@@ -125,3 +125,13 @@ SLVT, by the cell census              2.06%               1.65%               at
 
 The H die now meets its hold-buffer goal with 0.43 points to spare, at sign-off's +10 ps of hold in
 both modes, and uses fewer hold buffers than release 2.1's die (4.98%).
+
+At 1.0 ns, ``signoff run signoff/trevally_vcs_h_1000.toml -j 8 --out build/signoff/h1000_a6b`` on the
+same layout also passed 29 checks and every goal and failed only the record: setup +25.2 ps at SS in
+functional mode, hold +10.0 ps at FF in both modes, 138.02 mW, standard cells 16.64 mW against at
+most 17.640, IR drop 2.01%. A first run of it stopped when the machine's disk filled
+(``No space left on device``) and was run again unchanged.
+
+Not run here: the project's own checks on A6 (scan shift, four-state, targets, spare check, skew
+schedule), the hand-off views, and a whole E/W build to GDS after commit ``30033ad``, whose placed
+DEF, netlist and databases were compared and found byte-identical to release 2.1's.

@@ -70,3 +70,4 @@ h-hold-a3,5e42cc0+,clock tree,,,10.0,,,,"A2 and scan chains in 5.4 um tiles (not
 h-hold-a4,0a845f7,recovery and GDS,15.8,0,10.0,0,0,,"A3 and each tile's registers clock gate by clock gate: hold buffers 4.56% at the tree, 4.74% after the ECO; setup +11.2 ps after the ECO (PHY credit inputs, three hold buffers each behind the trunk's cluster); dropped for the +20 ps goal"
 h-hold-a5,30033ad,clock tree,23.3,0,10.0,,,,"A4 without the trunk, same placement: hold buffers 4.38% at the tree, skew 49.3 ps SS"
 h-hold-a6,30033ad,sign-off (whole run),23.7,0,10.0,0,0,7835,"A5 from the floorplan to GDS: signoff run trevally_vcs_h_1100 --out build/signoff/h1100_a6, 29 passed, record failed (no row yet); standard cells 17.81 mW, 50,373 placed cells, IR 2.09%; hold buffers 4.57% (goal 5.0% met), SLVT 1.65%"
+h-hold-a6-1000,30033ad,sign-off (whole run),25.2,0,10.0,0,0,7835,"A6 at 1.0 ns: signoff run trevally_vcs_h_1000 --out build/signoff/h1000_a6b, 29 passed, record failed (no row yet); standard cells 16.64 mW (goal 17.640), IR 2.01%; a first run stopped on a full disk"
