@@ -965,10 +965,11 @@ plan gave the grant loop.
        to 3 to 7 um, and in that class 1 ps less hold at FF costs about 36 buffers. The plan
        estimates only the FIFO-head class.
      - moderate
-     - The share is measured at every clock-tree run of the H die and the classes are compared
-       with the E/W die's.
-     - The H die's run records; 5.64% in run h-fp-5 (fabric inputs 306 buffers above the E/W
-       die's), which misses the goal (listed as open)
+     - The share is measured at every clock-tree run of the H die and the buffers are traced by
+       path. The cause found was the scan hops between leaf clusters, not the fabric inputs, and
+       the chains now run in tiles of about one cluster with each clock gate's registers together.
+     - Runs h-floorplan-1 (5.64%, over the goal) and h-hold-1 (4.57% at both grades, five
+       attempts with their figures); the H die's check-targets holds the 5.0% goal
    * - 83
      - Pins spaced 0.135 um apart on alternating layers are mostly off their tracks (M5 at
        0.012 + 0.048k um, M7 at 0.016 + 0.064k um). Snapped to the tracks, M5 and M7 pins of

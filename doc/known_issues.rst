@@ -1,18 +1,44 @@
 Trevally-VCS known issues
 =========================
 
-Release 2.1 is signed off at both speed grades by run signoff-21, and nothing here is needed for
-sign-off or for a target. Each miss that a check reports stands in ``signoff/pending`` with its
-figure as well (the mutant that is equivalent at the ports and the undrawn DRC windows).
+Release 2.1 is signed off at both speed grades by run signoff-21, and the head rebuilds its layout
+as the E/W die. The H die of release 3.0 is not signed off yet. Each miss that a check reports
+stands in ``signoff/pending`` with its figure as well (the mutant that is equivalent at the ports
+and the undrawn DRC windows).
+
+Open for release 3.0
+--------------------
+
+- Release 3.0's clean ``make signoff SIGNOFF_FLAGS=--record`` of both dies and all four
+  configurations has not been run. The H die's figures come from whole sign-off runs of the
+  development build (runs h-hold-1 and h-sign-1), whose record check fails only because
+  ``runs/signoff.csv`` has no rows for the H configurations yet.
+- Those runs read the H die's GDS before its via cells were renamed for the chip library. The
+  renamed GDS (the same shapes under new via cell names) was checked by sign-off's LVS and by some
+  of the DRC seeds only (run h-sign-1).
+- Only some of the 24 seeds of ``DRC_SEEDS`` have run on the H die's GDS (run h-sign-1), and its
+  drc-coverage has not been judged.
+- The H die is 1.597:1, not exactly 1.6:1 (design review finding 86), since its width was not
+  redone after its height was rounded up to an even row count.
+- No intentional clock offset was tried on the H die's final tree; its skew schedule holds the
+  baseline only. The one offset tried during its hold-buffer work (the fabric input registers a
+  tree level up, run h-hold-1) raised the hold buffers and was dropped.
+- CI takes about 30 minutes on three cores with the H die's placement, early sign-off at both
+  grades and floorplan checks (the E/W die's part alone about 20), against the aim of 20 minutes.
+- The H die's macro rows stand at a die y on the 0.048 um M4 track grid, which no check of its own
+  holds; only the router's clean result at the macro pins shows it.
+- The router reaches the queue macros' pins only with an M5 keep-out 0.1 um deep inside each pin
+  edge (run h-floorplan-1). Without it, vias on an M5 track next to the pin edge shorted the
+  macro's own supply bars, so the fix depends on the kit's macro abstract.
 
 Open for release 2.1
 --------------------
 
-- 12 of the die's 228 DRC windows came up in none of the 101 draws screened (the default and
-  seeds 2 to 101), so sign-off's deck never ran on them, and ``make drc-coverage`` fails on them.
-  They are listed in the record of run signoff-20; the draw follows the seed, not the layout.
-- Only 4 of the 24 seeds of ``DRC_SEEDS`` (24, 71, 6 and 25) ran on the release 2.1 GDS before the
-  release, all clean; the other 20 were not run for lack of time (``drc-coverage``).
+- 20 of the E/W die's 228 DRC windows were drawn by neither the whole run nor any of the 24 seeds
+  of ``DRC_SEEDS`` on the release 2.1 GDS, so sign-off's deck never ran on them, and ``make
+  drc-coverage`` fails on them (run drc-21). Every one of those 25 runs was clean. The screen of
+  release 2.0's layout had found 12 such windows, so the windows that a seed draws depend on the
+  layout as well as on the seed.
 - Three mutants of release 2.1's draw survived its bench (``mutant-all-21``, ``mutant-all-22``,
   ``mutant-control-90``). From release 3.0 the runs entry_delay, entry_reuse and message_shares
   catch them, and only ``mutant-all-9``, which is equivalent at the ports, survives (29 of 30 and

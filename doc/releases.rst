@@ -8,7 +8,9 @@ die: release 1.3's function, STATUS[6] included, with ID 0x5456_0200, in release
 pins. The same die, with one GDS, LEF, netlist, parasitics and Liberty, serves the 1.0 GHz grade,
 and both grades are signed off on it. Release 2.1 is the release 2.0 die with its power and cells
 recovered: the same function, register map, ID, outline, pins and macro places, with most
-registers behind clock gates, a Vt recovery stage and fewer hold buffers.
+registers behind clock gates, a Vt recovery stage and fewer hold buffers. Release 3.0, not yet
+released, holds release 2.1's die unchanged as the E/W die and the H die, a second layout of the
+same netlist under the cell name ``trevally_vcs_h`` with its long edges north and south.
 
 Releases
 --------
@@ -140,8 +142,9 @@ wires (run hold-1), which added 1,053 of signoff-12's 6,476 hold buffers. Releas
 gives 54.6% at the floorplan (6,681.2 um2 of standard cells), and 60.4% at the start of placement
 with the scan flops, taps and 179.3 um2 of spares.
 
-Release 2.1's figures at both grades stand beside release 2.0's in the README's targets table, and
-its before-and-after table against run signoff-20 is in the record of run signoff-21. Its netlist
+Release 2.1's figures at both grades stand in the README's targets table as the E/W die's, beside
+the H die's, and its before-and-after table against run signoff-20 is in the record of run
+signoff-21. Its netlist
 gives 51.7% at the floorplan and 57.6% at the start of placement, in the same outline.
 
 Release 2.1 sign-off

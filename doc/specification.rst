@@ -3432,6 +3432,60 @@ east edge. The routing layers are M1 to M7 for signals with M8 and M9 for
 power, and the CI floorplan check holds the H die to its own outline, pin
 edges, keep-outs, orientations, chains and layers.
 
+As built
+~~~~~~~~
+
+The H die was built as planned, with three changes that its runs called for. The router reached
+the queue macros' pins by a via on the M5 track next to the pin edge, whose pad came within
+0.012 um of the macro's own supply bars (989 violations in run h-floorplan-1), so an M5 keep-out
+0.1 um deep now lies inside every macro pin edge and the pins are reached on M4 from the
+channel. Its hold buffers first came to 5.64% of the standard-cell area, mostly on scan hops
+between leaf clusters, so the chains now run in tiles of 5.4 um, about one leaf cluster, with the
+registers of each clock gate together (run h-hold-1). A trunk from the clk_link pin to the
+registers' centroid lowered the skew but put the credit input registers on a branch of their own.
+Each credit input then took three hold buffers and the setup at SS fell to +15.8 ps, under the
++20 ps goal, so the trunk was dropped.
+
+The figures below are those of the development build of the head's layout, from sign-off's whole
+runs at both grades (run h-hold-1) and the own checks of run h-sign-1. They are not a release's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - H die, 909 ps
+     - H die, 1.0 ns
+     - Goal
+   * - setup at SS, functional mode
+     - +23.7 ps
+     - +25.2 ps
+     - at least +20 ps at 909 ps
+   * - hold at FF, both modes
+     - +10.0 ps
+     - +10.0 ps
+     - at least +10 ps
+   * - standard-cell power
+     - 17.81 mW
+     - 16.64 mW
+     - at most 18.87 mW and 17.64 mW
+   * - placed cells
+     - 50,373
+     - 50,373
+     - at most 58,400
+   * - hold buffers
+     - 4.57%
+     - 4.57%
+     - at most 5.0%
+   * - SLVT cells
+     - 1.65%
+     - 1.65%
+     - at most 10.16%
+   * - skew at SS, clk_link / clk_fab / clk_cfg
+     - 54.9 / 24.4 / 23.4 ps
+     - 54.9 / 24.4 / 23.4 ps
+     - at most 80 ps
+
 RTL freeze
 ----------
 
