@@ -23,6 +23,9 @@ GRADE_1100_DESIGN := design.json
 GRADE_1000_DESIGN := $(BUILD)/grade_1000/design.json
 PIN_TABLE := flow/pins.tsv
 BAD_DIR := $(BUILD)/tests
+GDS_VIA_PREFIX :=
+DRC_SEED_OUT := $(BUILD)/signoff/drc_seed
+DIE_DESIGN_FLAGS :=
 else ifeq ($(DIE),h)
 PD_DIR ?= $(BUILD)/pd_h
 DIE_TOP := trevally_vcs_h
@@ -36,6 +39,9 @@ PIN_TABLE := flow/pins_h.tsv
 FLOW_NETLIST := $(BUILD)/synth_h/trevally_vcs_h.v
 DV_DIR ?= $(BUILD)/dv_h
 BAD_DIR := $(BUILD)/tests_h
+GDS_VIA_PREFIX := trevally_vcs_h_
+DRC_SEED_OUT := $(BUILD)/signoff/h_drc_seed
+DIE_DESIGN_FLAGS := --top $(DIE_TOP)
 else
 $(error DIE is ew or h, not $(DIE))
 endif
@@ -173,9 +179,8 @@ GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS := $(foreach tag,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 GDS_EMPTY := fakeregfile_.*
 PYTHON_EXE ?= python3
-# The H die's via cells carry its cell name, so that they can't clash with the E/W die's in one chip
-# library. The E/W die's GDS keeps release 2.1's names and bytes.
-GDS_VIA_PREFIX := $(if $(filter h,$(DIE)),trevally_vcs_h_)
+# GDS_VIA_PREFIX gives the H die's via cells its cell name, so that they can't clash with the E/W
+# die's in one chip library. The E/W die's GDS keeps release 2.1's names and bytes.
 
 # $(call stream_gds,DEF,GDS)
 define stream_gds
@@ -576,7 +581,6 @@ endif
 # sign-off's bench runs at that grade's period. The H die's also rename the top module in copies of
 # its RTL file and of the bench, beside the design file, since sign-off holds the layout's cell name
 # to the design's top.
-DIE_DESIGN_FLAGS := $(if $(filter h,$(DIE)),--top $(DIE_TOP))
 DIE_DESIGN_INPUTS := design.json scripts/grade_design.py scripts/rename_top.py rtl/trevally_vcs.sv tb/trv_tb.sv
 .PHONY: grade-1000-design die-design
 grade-1000-design: $(GRADE_1000_DESIGN)
@@ -723,8 +727,7 @@ signoff-own:
 # Run them side by side after the whole run, for example make -j 2 drc-seeds, then drc-coverage.
 DRC_SEEDS := 24 71 6 25 65 30 38 60 40 22 37 45 10 34 63 66 4 5 15 23 26 33 57 61
 DRC_SEED_JOBS ?= 2
-# Each die's seed runs have folders of their own.
-DRC_SEED_OUT := $(BUILD)/signoff/$(if $(filter h,$(DIE)),h_)drc_seed
+# Each die's seed runs have folders of their own (DRC_SEED_OUT).
 DRC_DEFAULT_RUN := default=$(BUILD)/signoff/$(SIGNOFF_NAME)/drc
 DRC_SEED_RUNS := $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(DRC_SEED_OUT)_$(seed)/drc)
 .PHONY: drc-seeds drc-coverage drc-coverage-bad $(addprefix drc-seed-,$(DRC_SEEDS))
