@@ -697,7 +697,8 @@ what it left unplanned for the 1.0 GHz grade and the throughput figure.
      - The constraints give clk_cfg 54.6 ps of setup uncertainty where the specification's limit says
        54.5 ps, so the north budget is 763.4 ps against 763.5.
      - minor
-     - The plan states the rounding up to 0.1 ps as deliberate pessimism (3% of 1818 ps is 54.54 ps)
+     - The plan states the rounding up to 0.1 ps as deliberate pessimism (3% of 1818 ps is 54.54 ps),
+       and the specification's limit is now 54.6 ps, equal to the constraints
      - sign-off's sdc check, which requires at least the limit
    * - 67
      - The claim that the LEF stays the same is checked only for the outline and the signal pins. The

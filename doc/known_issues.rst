@@ -81,9 +81,6 @@ size check allows 100,000 cells, twice the specification's 50,000. The power che
 macro figures (18.9 mW together) to the macros' Liberty internal power, so the IR figure counts
 about 121.4 mW of macro power (128.7 mW at the 1.1 GHz grade in run signoff-20).
 
-The 1.1 GHz grade's limits give clk_cfg 54.5 ps of setup uncertainty, below 3% of 1818 ps
-(54.54 ps). The constraints use 54.6 ps, which meets both.
-
 The block is flat, so flat timing across a hierarchy does not apply.
 
 Known weaknesses

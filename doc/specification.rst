@@ -1740,9 +1740,8 @@ changes between them.
    * - setup uncertainty
      - 30, 27.3, 60 ps
      - 27.3, 27.3, 54.6 ps
-     - 3% of clk_link, clk_fab and clk_cfg, rounded up to 0.1 ps. 3% of
-       1818 ps is 54.54 ps, so the constraints' 54.6 ps lies above the
-       specification's 54.5 ps on purpose
+     - 3% of clk_link, clk_fab and clk_cfg, rounded up to 0.1 ps (3% of
+       1818 ps is 54.54 ps)
    * - crossing and reset bounds
      - 909 ps
      - 909 ps

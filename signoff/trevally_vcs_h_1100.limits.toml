@@ -23,13 +23,13 @@ uncertainty_ns = [0.008, 0.0273]
 name = "clk_cfg"
 modes = ["func"]
 period_ns = 1.818
-uncertainty_ns = [0.008, 0.0545]
+uncertainty_ns = [0.008, 0.0546]
 
 [[timing.clock]]
 name = "clk_cfg_out"
 modes = ["func"]
 period_ns = 1.818
-uncertainty_ns = [0.008, 0.0545]
+uncertainty_ns = [0.008, 0.0546]
 
 [[timing.clock]]
 name = "clk_fab"
