@@ -325,7 +325,7 @@ return latency is not fixed. The fabric never holds more than a kind's
 capacity, and every credit spent comes back.
 
 An accepted flit is written into the ingress FIFO at the next clk_fab edge,
-and into its queue entry at the fifth clk_link edge after that FIFO write, or
+and into its queue entry at the sixth clk_link edge after that FIFO write, or
 at the clk_link edge after the previous flit's queue write if that is later.
 A clk_link edge within a few picoseconds of the FIFO write may count on
 either side, and metastability on the pointer synchronizer can add one more

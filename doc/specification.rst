@@ -991,12 +991,11 @@ its own phase, taken from the run's name and kept at least 20 ps from the
 clk_link edges (``+fab_phase_ps`` sets it). Its bounds and waits follow the
 two periods:
 
-- The queue write of a flit sampled at clk_fab edge F is taken to be the
-  fifth clk_link edge after F + 1, the FIFO write, or one link cycle after
-  the previous flit's queue write, whichever is later. A link edge within
-  2 ps of the FIFO write may fall on either side. From the cycle in which the
-  fabric presents the flit, the delay_wrap run sees 7 link cycles at 909 ps
-  for both clocks (sign-off's bench) and 6 to 8 at 1.0 ns with clk_fab at
+- The bench places each flit's queue write by the rule of *Trevally-VCS
+  interface*, section Fabric port, and lets a link edge within 2 ps of the
+  FIFO write fall on either side. From the cycle in which the fabric
+  presents the flit, the delay_wrap run sees 7 link cycles at 909 ps for
+  both clocks (sign-off's bench) and 6 to 8 at 1.0 ns with clk_fab at
   909 ps (``make bench-1000``).
 - An ERR clear responds at the k-th clk_cfg edge after its handshake. Without
   metastability and at a fixed clk_fab period, the request rises at the 2nd
@@ -1134,11 +1133,6 @@ The following is not verified yet:
   not checked against a GPU that breaks them.
 - Liveness of the link pipeline model is not checked (see *Protocol
   models*).
-- The queue-write latency that the delay_wrap run assumes (the fifth
-  clk_link edge after the FIFO write) is not stated in *Trevally-VCS
-  interface*, which gives no latency from the fabric port to the queue. The
-  bench's figure matches the RTL's lag at both periods, and a delay off by
-  one cycle either way fails the run.
 - The four-state bench runs at clk_link 1.0 ns only.
 - A clk_fab phase whose edges fall within a few picoseconds of the clk_link
   edges (113 ps at 909 ps) leaves every crossing to the simulator's order of
