@@ -482,10 +482,14 @@ reach the link domain one link cycle after the register takes them.
 
 The round-trip estimate follows one sample at a time. When a flit is on
 ``phy_tx`` in cycle t on VC v and no sample is open, a sample (v, t) opens.
-The next ``phy_credit[v]`` pulse at the port, in cycle t', closes it, even a
-pulse that is dropped, with sample = min(4095, t' - t), and RTT = RTT +
-((sample - RTT) >>> 3), a signed 12-bit update. A link reset clears RTT and
-the open sample.
+The first ``phy_credit[v]`` pulse at the port in a cycle t' >= t closes it at
+the end of cycle t'+1, even a pulse that is dropped, with sample =
+min(4095, t' - t). A pulse in cycle t itself gives a sample of 0. The sample
+is still open in cycle t'+1, so a flit on ``phy_tx`` in that cycle opens
+none, and the next sample opens on a flit in cycle t'+2 or later. The update
+is RTT = RTT + floor((sample - RTT) / 8), with the difference taken in
+13 bits, so it is exact and never wraps (a sample of 4095 against an RTT of 2
+gives 513). A link reset clears RTT and the open sample.
 
 Configuration port
 ------------------

@@ -300,12 +300,12 @@ at 4,095 cycles, so a flit that waited 4,100 cycles does not read as 4 and
 cost its VC credits.
 
 The round-trip estimate follows one flit at a time. A sample opens when a
-flit is on ``phy_tx`` and no sample is open, and it closes at the next pulse
-on ``phy_credit`` of that flit's VC, even a pulse that is dropped. The sample
-is the number of cycles from the flit at the port to the credit at the port,
-saturating at 4,095. The estimate is an exponentially weighted average with a
-weight of 1/8. It is shown in the RTT register and is not used by the
-scheduling.
+flit is on ``phy_tx`` and no sample is open, and it closes at the first pulse
+on ``phy_credit`` of that flit's VC from the flit's own cycle on, even a
+pulse that is dropped. The sample is the number of cycles from the flit at
+the port to the credit at the port, saturating at 4,095. The estimate is an
+exponentially weighted average with a weight of 1/8. It is shown in the RTT
+register and is not used by the scheduling.
 
 CONTROL[0], EPOCH, GAIN, FLOOR and RATIO each reach the credit manager through
 one clk_link register, so a change takes effect one link cycle after the
