@@ -411,6 +411,17 @@ The arbiter makes at most one grant per link cycle.
 A weight reaches the arbiter one link cycle after the register takes it and
 applies from the VC's next refill.
 
+The weights share out only the flits that wait in the queues. The enqueue
+takes at most one flit per link cycle, the link's own rate, and the arbiter
+grants in every cycle in which a VC with a flit holds an idle credit. The
+queues therefore fill only while the link is held back for want of GPU
+credits, and they drain only in cycles in which no flit arrives. With credits
+to spare and a fabric faster than the link (clk_fab at 1.1 GHz with clk_link
+at 1.0 GHz), the standing backlog is in the ingress FIFO, each flit is
+granted as it reaches the enqueue stage, and flits leave in the order in
+which the fabric sent them, whatever the weights. For example, two VCs
+weighted 127 and 64 that the fabric feeds alike share the link 50:50.
+
 Credit accounting and reallocation
 ----------------------------------
 

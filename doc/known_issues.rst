@@ -91,9 +91,11 @@ These were found by the bench, the models, the views check, the review and readi
 Function
 ~~~~~~~~
 
-- After ``rst_fab_n`` alone under saturated traffic, the re-issued credits let the fabric
-  burst, and the ingress FIFO keeps a standing backlog of about 45 flits, since it drains at
-  exactly the arrival rate. Shares then follow the order of arrival rather than the weights
+- The weights share out only flits that wait in the queues, and with GPU credits to spare the
+  standing backlog is in the ingress FIFO, where flits keep the fabric's order (*Trevally-VCS
+  interface*, section Scheduling). One case is ``rst_fab_n`` alone under saturated traffic. The
+  re-issued credits let the fabric burst, and the ingress FIFO keeps a backlog of about 45
+  flits, since it drains at exactly the arrival rate. Shares then follow the order of arrival
   until the traffic pauses (weights 16/32/64/128 gave VC 0 18% of the link instead of 6.7%).
 - A clear of ERR_VC or ERR_CREDIT needs clk_fab running. The integration notes require it.
 
