@@ -352,11 +352,12 @@ the VC of each flit it drains. Because idle credits move between VCs, the
 flits in flight on one VC can exceed what was advertised on it, but the
 flits in flight over all VCs never exceed ADV.
 
-The GPU must keep three rules, without which the link can deadlock or lose
+The GPU must keep four rules, without which the link can deadlock or lose
 credits:
 
 - After every link reset it advertises one credit on every VC before a
   second credit on any VC, so its buffer holds at least NUM_VC credits.
+- It advertises at most 255 credits in total.
 - A link reset empties its receive buffer. The flits in it are lost, and it
   advertises the whole buffer again.
 - It starts advertising only after the bridge's link domain has left reset,
@@ -429,9 +430,10 @@ Per VC the bridge keeps idle[v] and inflight[v], 8 bits each. A grant on v
 does idle - 1 and inflight + 1. A pulse on ``phy_credit[v]`` does inflight - 1
 and idle + 1 when inflight > 0 at the start of the update (before that
 update's grant), and otherwise idle + 1 and ADV + 1. A pulse on a VC whose
-idle count is 255 is dropped and sets CREDIT_OVF. In every cycle the sum of
-idle and inflight over all VCs equals ADV. ADV is counted in 13 bits and
-reads as 511 once it passes 511.
+idle count is 255 is dropped and sets CREDIT_OVF. For a GPU that keeps the
+rules of section `PHY port`_, the sum of idle and inflight over all VCs
+equals ADV in every cycle. ADV is counted in 13 bits and reads as 511 once it
+passes 511.
 
 The queueing delay of VC v is the age of its head queued flit in link cycles,
 0 when the VC has no queued flit. It is taken from a 12-bit free-running
@@ -886,9 +888,10 @@ A flit's error bit is set at the clk_fab edge after the edge at which its
    * - RESERVE[v] of 0
      - legal. VC v then depends on the pool, which a VC without GPU credits
        can fill, so every VC in use needs at least 1.
-   * - GPU credit past 255
-     - a pulse on a VC whose idle count is 255 is dropped and sets
-       CREDIT_OVF
+   * - GPU advertising more than 255 credits in total
+     - breaks a rule of section `PHY port`_. CREDIT_OVF then flags only a
+       pulse dropped on a VC whose idle count is 255, and a move can carry
+       a receiver's idle or in-flight count past 255, where it wraps.
    * - ``phy_credit`` of a VC at or above NUM_VC
      - ignored
 
