@@ -455,11 +455,16 @@ edge, saturating at 3).
    * - 2 or 3
      - 4095
 
-A move is considered at every epoch tick, EPOCH link cycles apart and counted
-from the end of the link reset, while CONTROL[0] is 1 and EPOCH is not 0. An
-EPOCH of 1 behaves as 2. After an EPOCH write the next tick comes at most the
-new EPOCH cycles later. The delays and the donor flags (idle > FLOOR) are
-taken in the tick's cycle, and the move is applied 5 cycles after the tick.
+A move is considered at every epoch tick while CONTROL[0] is 1 and EPOCH is
+not 0. Ticks come EPOCH link cycles apart, and an EPOCH of 1 behaves as 2.
+After a link reset the first tick is in the EPOCH-th cycle in which the link
+domain runs, counting the cycle that ends at E3 of clk_link as the first, so
+it is the cycle that ends at E3 + EPOCH - 1. When CONTROL[0] changes to 1, or
+EPOCH changes from 0, the count starts again, and the first tick is in the
+EPOCH-th link cycle that uses the new value. After any other EPOCH write the
+next tick comes at most the new EPOCH cycles later. The delays and the donor
+flags (idle > FLOOR) are taken in the tick's cycle, and the move is applied
+5 cycles after the tick.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +474,8 @@ taken in the tick's cycle, and the move is applied 5 cycles after the tick.
      - Rule
    * - weighted delay
      - wd[v] = min(4095, (delay[v] x scale[v]) >> 2), where scale is
-       RATIO[c][3:0] for VC 2c and RATIO[c][7:4] for VC 2c+1
+       RATIO[c][3:0] for VC 2c and RATIO[c][7:4] for VC 2c+1, taken in the
+       cycle after the tick
    * - receiver r
      - the VC with the largest wd, which must be above 0, lowest index on a
        tie
@@ -477,10 +483,12 @@ taken in the tick's cycle, and the move is applied 5 cycles after the tick.
      - the VC with the smallest wd among those with idle > FLOOR at the
        tick, lowest index on a tie, and only when wd[d] < wd[r]
    * - spare
-     - s = idle[d] - FLOOR at the start of the apply cycle, less 1 more when
-       d is granted in the apply cycle
+     - s = idle[d] at the start of the apply cycle less FLOOR as the link
+       domain holds it in the cycle before, and 1 less again when d is
+       granted in the apply cycle
    * - amount
-     - max(1, s >> GAIN), moved from idle[d] to idle[r] when s >= 1
+     - max(1, s >> GAIN), with GAIN of the apply cycle, moved from idle[d] to
+       idle[r] when s >= 1
    * - no move
      - when there is no receiver, no donor or s < 1. MOVES counts each move
        made and wraps at 16 bits.
@@ -984,6 +992,8 @@ Requests that meet
      - the new values apply one link cycle after the register takes them.
        Clearing CONTROL[0] also cancels a move that a tick has started,
        unless the move is due in the cycle in which the change arrives.
+       Writing EPOCH as 0 stops the ticks, and a move that a tick has
+       started is still applied.
 
 Throughput figure
 -----------------
