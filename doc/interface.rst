@@ -849,8 +849,13 @@ given.
        drops. ``clk_cfg_out`` can still change at the first two clk_link
        edges after the later pin falls, and it is low from the third (the
        fourth with metastability). ACTIVE and POOL are copied from the
-       pending map from the start of the block reset until the link domain
-       sees the acknowledge.
+       pending map at every clk_link edge from the start of the block reset
+       until the link side sees the acknowledge, also through the whole of a
+       long rst_fab_n. The fabric side raises the acknowledge at E3 of
+       clk_fab after rst_fab_n rises, or at the third clk_fab edge after the
+       overlap is detected if that is later (the fourth with metastability),
+       and the link side sees it two or three clk_link edges later. Reads of
+       ACTIVE and POOL during a block reset may return either map.
      - ``clk_cfg_out`` rises at E5 of clk_link after the pin that rises
        first, with a full high phase. The first fabric credit pulse comes at
        most 8 clk_link and 6 clk_fab periods after the later pin rises (9 and
@@ -862,6 +867,12 @@ the pin rises, so two resets that miss each other by less than that still
 make a block reset. Each pin must stay low for at least 32 ns, and at
 power-up all three stay low together for at least 32 ns with clk_link and
 clk_fab running.
+
+The block reset's request drops at the clk_link edge after the link side has
+seen the acknowledge with both of its reset copies released. A pin that falls
+again before that edge continues the same block reset. A new fall of
+rst_fab_n also takes the acknowledge down, so the map copy runs again until
+the link side sees the next one.
 
 Errors
 ------
@@ -948,9 +959,13 @@ Requests that meet
    * - AXI write and read in flight at once
      - allowed. Each has its own channel and response.
    * - RESERVE write during a block reset
-     - copied into ACTIVE when it takes effect before the link domain sees
-       the acknowledge. A later write stays pending until the next block
-       reset, and STATUS[0] goes high.
+     - A write stored (at the edge after its handshake) before the clk_link
+       edge at which the link side sees the acknowledge is copied into
+       ACTIVE. One stored at that edge or later stays pending until the next
+       block reset, and STATUS[0] goes high, unless rst_fab_n falls again
+       before the request drops (section `Resets`_). That edge is the second
+       or third clk_link edge after the acknowledge rises, so a write stored
+       at the third such edge or later is safely pending.
    * - two credit kinds on one flit
      - The flit spends one FIFO-slot and one kind credit at the same edge.
        The slot comes back when it leaves the FIFO, and the kind credit when

@@ -513,8 +513,9 @@ both its own reset and that copy are asserted, a block reset starts. The link
 domain clears its cross-domain state and raises ``blk_req``. The fabric domain
 synchronizes ``blk_req``, clears its cross-domain state and holds it cleared
 while it sees the request, and raises ``blk_ack`` one clk_fab cycle after
-clearing. The link domain holds its cross-domain state cleared and reads
-nothing from the FIFO while ``blk_req`` is high. It drops ``blk_req`` once it
+clearing, but not before its own reset has ended, so a long rst_fab_n holds
+the acknowledge low. The link domain holds its cross-domain state cleared and
+reads nothing from the FIFO while ``blk_req`` is high. It drops ``blk_req`` once it
 sees ``blk_ack`` and neither reset is still asserted, and it raises the
 request again only after ``blk_ack`` has fallen. Both sides therefore clear,
 or neither does, however short the overlap.
@@ -529,7 +530,8 @@ every link cycle from the start of the block reset until the link side sees
 the acknowledge. The fabric side keeps loading its owed counts from the active
 map until it sees the request fall, so its last load comes from the settled
 map. A RESERVE write that takes effect after the copy has stopped stays
-pending until the next block reset.
+pending until the next block reset, unless rst_fab_n falls again before the
+request drops, which takes the acknowledge down and starts the copy again.
 
 Fabric credits restart only once the link side has seen the fabric reset end
 with no block reset pending. The link side registers a go signal while its
