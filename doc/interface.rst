@@ -596,6 +596,9 @@ Addresses are byte addresses. Reset values are read after a power-up reset.
      - 0x0000_0000
      - see fields
      - [0] map pending, high while any RESERVE[v] differs from ACTIVE[v].
+       A read follows a change of either when it is handshaken at the
+       second running clk_cfg edge after the change or later, so the first
+       read after a block reset can still return 1.
        [1] ERR_VC and [2] ERR_CREDIT, sticky, cleared by a block reset
        and, from release 1.1, by a write of 1.
        [3] CREDIT_OVF, sticky, cleared by rst_link_n and, from release 1.1,
@@ -699,7 +702,11 @@ the reserve map waits for a block reset.
 Live values (STATUS, RTT, LOST, MOVES, ADV, VCSTAT) are read at the AR
 handshake edge, and the VCSTAT delay is the value in that cycle. ERR_VC and
 ERR_CREDIT are set in the fabric domain and reach STATUS within three clk_cfg
-cycles.
+cycles. While a block reset is in progress, reads of LOST, ERR_VC and
+ERR_CREDIT may return their values from before it. The block reset clears
+ERR_VC and ERR_CREDIT in the fabric domain, so a read handshaken at the
+rising edge with which ``clk_cfg_out`` restarts, or at one of the next two
+(three with metastability), may also return their values from before it.
 
 Clearing the error bits
 ~~~~~~~~~~~~~~~~~~~~~~~
