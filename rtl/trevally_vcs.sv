@@ -52,10 +52,13 @@ module trevally_vcs #(
   logic clk_cfg;
   logic divider_stop;
   logic link_reset_n;
+  logic link_port_reset_n;
   logic link_block_clear;
   logic map_load;
   logic cfg_reset_n;
+  logic cfg_port_reset_n;
   logic fab_reset_n;
+  logic fab_port_reset_n;
   logic fab_block_clear;
   logic fab_credit_enable;
 
@@ -134,11 +137,14 @@ module trevally_vcs #(
     .rst_cfg_n         (rst_cfg_n),
     .scan_mode         (scan_mode),
     .link_reset_n      (link_reset_n),
+    .link_port_reset_n (link_port_reset_n),
     .link_block_clear  (link_block_clear),
     .map_load          (map_load),
     .divider_stop      (divider_stop),
     .cfg_reset_n       (cfg_reset_n),
+    .cfg_port_reset_n  (cfg_port_reset_n),
     .fab_reset_n       (fab_reset_n),
+    .fab_port_reset_n  (fab_port_reset_n),
     .fab_block_clear   (fab_block_clear),
     .fab_credit_enable (fab_credit_enable)
   );
@@ -158,6 +164,7 @@ module trevally_vcs #(
   ) u_fab_credit (
     .clk_fab           (clk_fab),
     .fab_reset_n       (fab_reset_n),
+    .fab_port_reset_n  (fab_port_reset_n),
     .fab_block_clear   (fab_block_clear),
     .fab_credit_enable (fab_credit_enable),
     .fab_flit          (fab_flit),
@@ -309,8 +316,9 @@ module trevally_vcs #(
   );
 
   trv_tx_format u_tx_format (
-    .clk_link         (clk_link),
-    .link_reset_n     (link_reset_n),
+    .clk_link          (clk_link),
+    .link_reset_n      (link_reset_n),
+    .link_port_reset_n (link_port_reset_n),
     .link_block_clear (link_block_clear),
     .scan_mode        (scan_mode),
     .bypass_grant     (bypass_grant),
@@ -331,7 +339,8 @@ module trevally_vcs #(
     .NUM_VC (NUM_VC)
   ) u_cfg (
     .clk_cfg         (clk_cfg),
-    .cfg_reset_n     (cfg_reset_n),
+    .cfg_reset_n      (cfg_reset_n),
+    .cfg_port_reset_n (cfg_port_reset_n),
     .scan_mode       (scan_mode),
     .cfg_awaddr      (cfg_awaddr),
     .cfg_awvalid     (cfg_awvalid),

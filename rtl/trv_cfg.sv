@@ -10,6 +10,7 @@ module trv_cfg #(
 ) (
   input  logic             clk_cfg,
   input  logic             cfg_reset_n,
+  input  logic             cfg_port_reset_n,
   input  logic             scan_mode,
 
   // AXI4-Lite pins (address bits 1:0, data bits 31:16 and strobes 3:2 carry nothing)
@@ -180,16 +181,15 @@ module trv_cfg #(
 
   // The response valid falls on the edge that the master accepts it, so cfg_bready and cfg_rready
   // reach the valid registers through one gate rather than a pin register
-  // Handshake registers clear asynchronously, so no transfer completes once the reset asserts
-  always_ff @(posedge clk_cfg or negedge cfg_reset_n) begin
-    if (!cfg_reset_n) begin
+  // Handshake registers at the pins clear asynchronously, so no transfer completes once the reset
+  // asserts
+  always_ff @(posedge clk_cfg or negedge cfg_port_reset_n) begin
+    if (!cfg_port_reset_n) begin
       write_accept <= 1'b0;
-      write_execute <= 1'b0;
       bvalid <= 1'b0;
       cfg_bresp <= OKAY;
     end else begin
       write_accept <= write_idle && awvalid_q && wvalid_q;
-      write_execute <= write_accept;
       if (write_execute) begin
         bvalid <= !error_clear_write;
         cfg_bresp <= write_response;
@@ -198,6 +198,14 @@ module trv_cfg #(
       end else if (cfg_bready) begin
         bvalid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk_cfg or negedge cfg_reset_n) begin
+    if (!cfg_reset_n) begin
+      write_execute <= 1'b0;
+    end else begin
+      write_execute <= write_accept;
     end
   end
 
@@ -436,16 +444,14 @@ module trv_cfg #(
   // Read handshake
   assign read_idle = !read_accept && !read_select && !rvalid;
 
-  always_ff @(posedge clk_cfg or negedge cfg_reset_n) begin
-    if (!cfg_reset_n) begin
+  always_ff @(posedge clk_cfg or negedge cfg_port_reset_n) begin
+    if (!cfg_port_reset_n) begin
       read_accept <= 1'b0;
-      read_select <= 1'b0;
       rvalid <= 1'b0;
       cfg_rresp <= OKAY;
       cfg_rdata <= 32'd0;
     end else begin
       read_accept <= read_idle && arvalid_q;
-      read_select <= read_accept;
       if (read_select) begin
         rvalid <= 1'b1;
         cfg_rresp <= read_error ? SLVERR : OKAY;
@@ -453,6 +459,14 @@ module trv_cfg #(
       end else if (cfg_rready) begin
         rvalid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk_cfg or negedge cfg_reset_n) begin
+    if (!cfg_reset_n) begin
+      read_select <= 1'b0;
+    end else begin
+      read_select <= read_accept;
     end
   end
 
@@ -533,8 +547,9 @@ module trv_cfg #(
     end
   end
 
-  // Settings seen by the link domain take their reset values as soon as the reset is asserted,
-  // because clk_cfg stops while the link and fab resets are both asserted
+  // Settings seen by the link domain take their reset values from the clk_link edge at which the
+  // logic copy of the reset falls. That copy runs on clk_link, so this holds while a block reset
+  // stops clk_cfg.
   assign realloc_enable = realloc_stored || !cfg_reset_n;
   assign epoch = cfg_reset_n ? epoch_stored : 16'h0400;
   assign gain = cfg_reset_n ? gain_stored : 3'd2;
@@ -550,7 +565,7 @@ module trv_cfg #(
     end
   end
 
-  // Handshake outputs. The reset gates them so that no transfer completes in the first cycle of a reset.
+  // Handshake outputs
   assign cfg_awready = write_accept;
   assign cfg_wready = write_accept;
   assign cfg_bvalid = bvalid;

@@ -9,6 +9,7 @@ module trv_fab_credit #(
 ) (
   input  logic                 clk_fab,
   input  logic                 fab_reset_n,
+  input  logic                 fab_port_reset_n,
   input  logic                 fab_block_clear,
   input  logic                 fab_credit_enable,
 
@@ -258,8 +259,8 @@ module trv_fab_credit #(
   end
 
   // Credit outputs clear asynchronously, so no pulse leaves once the reset asserts
-  always_ff @(posedge clk_fab or negedge fab_reset_n) begin
-    if (!fab_reset_n) begin
+  always_ff @(posedge clk_fab or negedge fab_port_reset_n) begin
+    if (!fab_port_reset_n) begin
       fab_credit <= 1'b0;
       fab_pool_credit <= 1'b0;
       fab_vc_credit <= '0;

@@ -13,11 +13,14 @@ module trv_reset_ctrl (
   input  logic rst_cfg_n,
   input  logic scan_mode,
   output logic link_reset_n,
+  output logic link_port_reset_n,
   output logic link_block_clear,
   output logic map_load,
   output logic divider_stop,
   output logic cfg_reset_n,
+  output logic cfg_port_reset_n,
   output logic fab_reset_n,
+  output logic fab_port_reset_n,
   output logic fab_block_clear,
   output logic fab_credit_enable
 );
@@ -36,40 +39,50 @@ module trv_reset_ctrl (
 
   // Reset synchronizers
   trv_reset_sync u_link_reset_sync (
-    .clk         (clk_link),
-    .reset_in_n  (rst_link_n),
-    .scan_mode   (scan_mode),
-    .reset_out_n (link_reset_n)
+    .clk           (clk_link),
+    .logic_clk     (clk_link),
+    .reset_in_n    (rst_link_n),
+    .scan_mode     (scan_mode),
+    .port_reset_n  (link_port_reset_n),
+    .logic_reset_n (link_reset_n)
   );
 
   trv_reset_sync u_fab_in_link_reset_sync (
-    .clk         (clk_link),
-    .reset_in_n  (rst_fab_n),
-    .scan_mode   (scan_mode),
-    .reset_out_n (fab_reset_in_link_n)
+    .clk           (clk_link),
+    .logic_clk     (clk_link),
+    .reset_in_n    (rst_fab_n),
+    .scan_mode     (scan_mode),
+    .port_reset_n  (),
+    .logic_reset_n (fab_reset_in_link_n)
   );
 
   trv_reset_sync u_fab_reset_sync (
-    .clk         (clk_fab),
-    .reset_in_n  (rst_fab_n),
-    .scan_mode   (scan_mode),
-    .reset_out_n (fab_reset_n)
+    .clk           (clk_fab),
+    .logic_clk     (clk_fab),
+    .reset_in_n    (rst_fab_n),
+    .scan_mode     (scan_mode),
+    .port_reset_n  (fab_port_reset_n),
+    .logic_reset_n (fab_reset_n)
   );
 
-  trv_reset_sync u_cfg_reset_sync (
-    .clk         (clk_cfg),
-    .reset_in_n  (rst_cfg_n),
-    .scan_mode   (scan_mode),
-    .reset_out_n (cfg_reset_n)
+  trv_reset_sync #(
+    .STOPPING_CLOCK (1'b1)
+  ) u_cfg_reset_sync (
+    .clk           (clk_cfg),
+    .logic_clk     (clk_link),
+    .reset_in_n    (rst_cfg_n),
+    .scan_mode     (scan_mode),
+    .port_reset_n  (cfg_port_reset_n),
+    .logic_reset_n (cfg_reset_n)
   );
 
   // Both resets as the link side sees them
   assign both_reset = !link_reset_n && !fab_reset_in_link_n;
   assign both_released = link_reset_n && fab_reset_in_link_n;
 
-  // The clk_cfg divider stops while both resets are seen. Their synchronized copies assert
-  // asynchronously, and a metastable divider register would put a runt pulse on clk_cfg, so the
-  // stop passes a synchronizer of its own.
+  // The clk_cfg divider stops while both resets are seen. The logic copies can go metastable in the
+  // cycle after a pin falls, and a metastable divider register would put a runt pulse on clk_cfg,
+  // so the stop passes a synchronizer of its own.
   trv_sync u_divider_stop_sync (
     .clk      (clk_link),
     .data_in  (both_reset),

@@ -6,6 +6,7 @@
 module trv_tx_format (
   input  logic         clk_link,
   input  logic         link_reset_n,
+  input  logic         link_port_reset_n,
   input  logic         link_block_clear,
   input  logic         scan_mode,
 
@@ -104,8 +105,8 @@ module trv_tx_format (
   end
 
   // Port valid clears asynchronously, so the port stops as soon as the reset asserts
-  always_ff @(posedge clk_link or negedge link_reset_n) begin
-    if (!link_reset_n) begin
+  always_ff @(posedge clk_link or negedge link_port_reset_n) begin
+    if (!link_port_reset_n) begin
       phy_tx_valid <= 1'b0;
     end else begin
       phy_tx_valid <= read_valid;
