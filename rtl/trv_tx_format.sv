@@ -31,6 +31,9 @@ module trv_tx_format (
 
   logic         read_valid;
   logic         tx_valid;
+  logic         tx_valid_last;
+  logic         link_reset_last;
+  logic         tx_load;
   logic         read_bypass;
   logic         bypass_shift;
   logic [515:0] bypass_first;
@@ -56,9 +59,12 @@ module trv_tx_format (
     .gated_clk (bypass_second_clock)
   );
 
+  // The gate takes the port copy of the reset, so the flit bits hold from the fall of the pin
+  assign tx_load = read_valid && link_port_reset_n;
+
   trv_clock_gate u_gate_tx (
     .clk       (clk_link),
-    .enable    (read_valid),
+    .enable    (tx_load),
     .scan_mode (scan_mode),
     .gated_clk (tx_clock)
   );
@@ -90,17 +96,14 @@ module trv_tx_format (
   // TX register
   always_ff @(posedge tx_clock) begin
     phy_tx_flit <= read_bypass ? bypass_second[511:0] : queue_read_flit;
+    phy_tx_vc   <= read_bypass ? bypass_second[515:512] : queue_read_vc;
   end
 
   always_ff @(posedge clk_link) begin
     if (!link_reset_n) begin
-      tx_valid  <= 1'b0;
-      phy_tx_vc <= '0;
+      tx_valid <= 1'b0;
     end else begin
       tx_valid <= read_valid;
-      if (read_valid) begin
-        phy_tx_vc <= read_bypass ? bypass_second[515:512] : queue_read_vc;
-      end
     end
   end
 
@@ -113,12 +116,20 @@ module trv_tx_format (
     end
   end
 
-  // Flits still in the TX path when a link reset starts, including the one that the masked port hid
+  // Lost flits
+  // The logic runs one edge past the fall of the pin, so the count is taken once, at the first edge
+  // of the reset. It covers the flit that was on the port when its valid fell (tx_valid_last) and
+  // every flit granted up to the edge before.
+  always_ff @(posedge clk_link) begin
+    tx_valid_last   <= tx_valid;
+    link_reset_last <= link_reset_n;
+  end
+
   always_ff @(posedge clk_link) begin
     if (link_block_clear) begin
       lost <= '0;
-    end else if (!link_reset_n) begin
-      lost <= lost + 16'(grant_valid) + 16'(read_valid) + 16'(tx_valid);
+    end else if (!link_reset_n && link_reset_last) begin
+      lost <= lost + 16'(grant_valid) + 16'(read_valid) + 16'(tx_valid) + 16'(tx_valid_last);
     end
   end
 
