@@ -1,8 +1,9 @@
 // This module registers the fabric's flits at the pins, checks them and writes good ones into the
 // ingress FIFO. For each credit kind (FIFO slot, reserve of each VC, shared pool) we count the
-// credits still owed to the fabric and those it holds. An owed credit leaves as a one-cycle pulse
-// and becomes held, an arriving flit spends a held one, and an entry freed on the link side comes
-// back through a Gray-coded count and is owed again. A fab reset turns held credits back into owed
+// credits still owed to the fabric and those it holds. An owed credit leaves as a one-cycle pulse,
+// is in flight for that cycle and is held from the edge that ends it, as the fabric counts it. An
+// arriving flit spends a held credit, and an entry freed on the link side comes back through a
+// Gray-coded count and is owed again. A fab reset turns held and in-flight credits back into owed
 // ones, and the block reset reloads the owed counts from the active map.
 module trv_fab_credit #(
   parameter int NUM_VC = 16
@@ -63,6 +64,7 @@ module trv_fab_credit #(
   logic [6:0]             slot_last;
   logic [6:0]             slot_freed;
   logic                   slot_pulse;
+  logic                   slot_sent;
   logic                   slot_spend;
   logic                   slot_refund;
 
@@ -73,10 +75,12 @@ module trv_fab_credit #(
   logic [7:0]             pool_freed;
   logic [7:0]             pool_gray_fab;
   logic                   pool_pulse;
+  logic                   pool_sent;
   logic                   pool_spend;
   logic                   pool_refund;
 
   logic [15:0]            reserve_pulse;
+  logic [15:0]            reserve_sent;
   logic [15:0]            reserve_available;
 
 
@@ -181,17 +185,26 @@ module trv_fab_credit #(
   assign slot_pulse = send_enable && slot_owed != 7'd0;
   assign pool_pulse = send_enable && pool_owed != 8'd0;
 
+  // Pulses in flight
+  // Each records the pulse launched at the same edge as its credit output. It is not cleared with
+  // the output, so a pulse that the pin cut is still seen and owed again.
+  always_ff @(posedge clk_fab) begin
+    slot_sent <= slot_pulse;
+    pool_sent <= pool_pulse;
+    reserve_sent <= reserve_pulse;
+  end
+
   // Owed and held counts
   always_ff @(posedge clk_fab) begin
     if (fab_block_clear) begin
       slot_owed <= SLOT_CAPACITY;
       slot_held <= 7'd0;
     end else if (!fab_reset_n) begin
-      slot_owed <= slot_owed + slot_held - 7'(slot_spend) + 7'(slot_refund) + slot_freed;
+      slot_owed <= slot_owed + slot_held + 7'(slot_sent) - 7'(slot_spend) + 7'(slot_refund) + slot_freed;
       slot_held <= 7'd0;
     end else begin
       slot_owed <= slot_owed - 7'(slot_pulse) + 7'(slot_refund) + slot_freed;
-      slot_held <= slot_held + 7'(slot_pulse) - 7'(slot_spend);
+      slot_held <= slot_held + 7'(slot_sent) - 7'(slot_spend);
     end
   end
 
@@ -200,11 +213,11 @@ module trv_fab_credit #(
       pool_owed <= pool_size;
       pool_held <= 8'd0;
     end else if (!fab_reset_n) begin
-      pool_owed <= pool_owed + pool_held - 8'(pool_spend) + 8'(pool_refund) + pool_freed;
+      pool_owed <= pool_owed + pool_held + 8'(pool_sent) - 8'(pool_spend) + 8'(pool_refund) + pool_freed;
       pool_held <= 8'd0;
     end else begin
       pool_owed <= pool_owed - 8'(pool_pulse) + 8'(pool_refund) + pool_freed;
-      pool_held <= pool_held + 8'(pool_pulse) - 8'(pool_spend);
+      pool_held <= pool_held + 8'(pool_sent) - 8'(pool_spend);
     end
   end
 
@@ -244,11 +257,11 @@ module trv_fab_credit #(
           owed <= active_map[vc];
           held <= 8'd0;
         end else if (!fab_reset_n) begin
-          owed <= owed + held - 8'(spend) + 8'(refund) + freed;
+          owed <= owed + held + 8'(reserve_sent[vc]) - 8'(spend) + 8'(refund) + freed;
           held <= 8'd0;
         end else begin
           owed <= owed - 8'(reserve_pulse[vc]) + 8'(refund) + freed;
-          held <= held + 8'(reserve_pulse[vc]) - 8'(spend);
+          held <= held + 8'(reserve_sent[vc]) - 8'(spend);
         end
       end
     end else begin : g_unused
