@@ -36,7 +36,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 scheme = "reset"
 from = ["rst_link_n", "rst_fab_n", "rst_cfg_n"]
 modes = ["func"]
-reason = "Each reset pin is asserted asynchronously and released through a two-flop reset synchronizer of every clock it reaches."
+reason = "Release: each reset pin rises through a two-flop reset synchronizer of every clock it reaches. Assertion: the pin clears those synchronizers and the port handshake registers at once, and all other logic takes the reset from a register of its own clock that has no asynchronous clear (for clk_cfg, a clk_link register, because clk_cfg is divided from clk_link and stops during a block reset)."
 
 [[crossing]]
 scheme = "other"
