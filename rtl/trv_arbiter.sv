@@ -155,7 +155,9 @@ module trv_arbiter #(
   end
 
   // Checks
-  assert property (@(posedge clk_link) (grant & (grant - 1'b1)) == '0);
-  assert property (@(posedge clk_link) disable iff (!link_reset_n) (grant & ~candidate) == '0);
+  // The logic copy of the reset has no asynchronous clear, so it is unknown until the first clk_link
+  // edge after power-up. The checks wait until it is known high.
+  assert property (@(posedge clk_link) disable iff (link_reset_n !== 1'b1) (grant & (grant - 1'b1)) == '0);
+  assert property (@(posedge clk_link) disable iff (link_reset_n !== 1'b1) (grant & ~candidate) == '0);
 
 endmodule
