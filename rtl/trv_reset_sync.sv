@@ -1,8 +1,8 @@
 // Reset synchronizer with a port copy and a logic copy of the reset.
-// Both stages clear asynchronously with the pin, and the second stage is the port copy, which only
-// synchronizers and the port handshake registers use. The logic copy has no asynchronous clear, so
-// it falls only at a clock edge, and every register that keeps state through the reset sees the
-// reset arrive at one edge. On the release both copies rise at the second edge after the pin rises.
+// The port copy clears asynchronously with the pin, and only synchronizers and the port handshake
+// registers use it. The logic copy's last register has no asynchronous clear, so it falls only at a
+// clock edge, and every register that keeps state through the reset sees the reset arrive at one
+// edge. On the release both copies rise at the second edge after the pin rises.
 module trv_reset_sync #(
   parameter bit STOPPING_CLOCK = 1'b0
 ) (
@@ -16,6 +16,7 @@ module trv_reset_sync #(
 
   logic stage1;
   logic stage2;
+  logic logic_stage1;
   logic aligned;
   logic scan_off;
 
@@ -30,13 +31,23 @@ module trv_reset_sync #(
   end
 
   // Logic copy
-  // The register samples a stage that falls asynchronously, so it can go metastable when the pin
-  // falls close to an edge, and the logic then takes the reset one edge later. Where the domain's
-  // clock stops during a reset (clk_cfg), logic_clk is the undivided clock and the register takes
-  // the second stage, so the copy is known and asserted while the divided clock is stopped and
-  // still rises before the divided clock's third edge. Elsewhere logic_clk is the domain's clock.
+  // A chain of its own, whose second register has no asynchronous clear. Each first stage then
+  // feeds one register, as a synchronizer must. The second register samples a stage that falls
+  // asynchronously, so it can go metastable when the pin falls close to an edge, and the logic
+  // then takes the reset one edge later. Where the domain's clock stops during a reset (clk_cfg),
+  // logic_clk is the undivided clock and the register takes the port copy's last stage instead,
+  // so the copy is known and asserted while the divided clock is stopped and still rises before
+  // the divided clock's third edge. Elsewhere logic_clk is the domain's clock.
+  always_ff @(posedge clk or negedge reset_in_n) begin
+    if (!reset_in_n) begin
+      logic_stage1 <= 1'b0;
+    end else begin
+      logic_stage1 <= 1'b1;
+    end
+  end
+
   always_ff @(posedge logic_clk) begin
-    aligned <= STOPPING_CLOCK ? stage2 : stage1;
+    aligned <= STOPPING_CLOCK ? stage2 : logic_stage1;
   end
 
   assign scan_off = !scan_mode;
