@@ -6,7 +6,7 @@ package trv_ref_model_pkg;
   localparam int FIFO_SLOTS = 64;
   localparam int QUEUE_ENTRIES = 128;
   localparam int DELAY_MAX = 4095;
-  localparam int LOST_PER_LINK_RESET = 3;
+  localparam int LOST_PER_LINK_RESET = 4;
 
   // Register addresses
   localparam logic [11:0] ADDR_ID = 12'h000;

@@ -194,6 +194,8 @@ module trv_tb;
   logic link_sync_previous;
   logic fab_sync_previous;
   logic cfg_sync_previous;
+  logic link_logic;
+  logic fab_in_link_logic;
 
   always @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
@@ -233,6 +235,13 @@ module trv_tb;
       cfg_sync_first <= 1'b1;
       cfg_sync <= cfg_sync_first;
     end
+  end
+
+  // The logic's copies fall only at an edge, so the logic takes a reset at the second edge after
+  // the fall, and rise with the port copies
+  always @(posedge clk_link) begin
+    link_logic <= link_sync_first;
+    fab_in_link_logic <= fab_in_link_first;
   end
 
   // Block reset: both domain resets seen asserted at one link edge
@@ -284,6 +293,8 @@ module trv_tb;
   bit inject_pool;
   logic error_on_pins;
   bit probe_fab;
+  bit fab_manual;
+  bit fab_pin_previous;
   int flits_in;
 
   // Queue write cycle of each flit from the fabric port timing (Trevally-VCS interface, section
@@ -332,13 +343,18 @@ module trv_tb;
     if (vc_budget[vc] >= 0) vc_budget[vc]++;
   endtask
 
+  // The fabric domain takes its reset at the second clk_fab edge after rst_fab_n falls, so a flit
+  // sampled at the first one still goes in.
   always @(posedge clk_fab) begin
+    bit taken;
+    taken = rst_fab_n || fab_pin_previous;
+    fab_pin_previous = rst_fab_n;
     if (ingress_sampled) ingress_written(ingress_sampled_key);
-    ingress_sampled = ingress_presented && rst_fab_n;
+    ingress_sampled = ingress_presented && taken;
     ingress_sampled_key = ingress_presented_key;
     ingress_presented = 1'b0;
     if (!rst_fab_n) begin
-      if (presented) unsend(presented_vc);
+      if (presented && !taken) unsend(presented_vc);
       presented = 1'b0;
       fab_valid <= 1'b0;
       error_on_pins <= 1'b0;
@@ -403,7 +419,7 @@ module trv_tb;
         flits_in++;
         ingress_presented_key = flit_key(chosen, sequence_number);
         round_robin_next = (chosen + 1) % NUM_VC;
-      end else if (chosen == -1) begin
+      end else if (chosen == -1 && !fab_manual) begin
         fab_valid <= 1'b0;
         fab_hdr <= random_word();
         fab_flit <= {16{random_word()}};
@@ -531,7 +547,7 @@ module trv_tb;
       end
 
       // Block reset, after the flit that the TX register still showed
-      if (!link_sync && !fab_in_link) begin
+      if (!link_logic && !fab_in_link_logic) begin
         if (block_resets == 0 || link_cycle > block_reset_link_cycle + 1) begin
           block_resets++;
           block_reset_edge = $realtime;
@@ -3463,7 +3479,7 @@ module trv_tb;
 
     // STATUS reads around a block reset seen at one link edge
     // One pin rises 0.2 link periods after a clk_link edge and the other falls 0.3 or 0.7 periods
-    // after the next one, so the two synchronized copies overlap at exactly one edge. The read's
+    // after that edge, so the logic's two copies overlap at exactly one edge. The read's
     // handshake is swept over four clk_cfg edges and both clk_cfg phases, so one read lands on the
     // first clk_cfg edge after it.
     begin
@@ -3488,7 +3504,7 @@ module trv_tb;
                   #((8.2 + shift) * link_period);
                   if (order == 0) rst_fab_n = 1'b1;
                   else rst_link_n = 1'b1;
-                  #((1.1 + 0.4 * late) * link_period);
+                  #((0.1 + 0.4 * late) * link_period);
                   assert_reset_pin(order == 0);
                   #(32.0);
                   away_from_edges();
@@ -3864,6 +3880,240 @@ module trv_tb;
     allow_pool = 1'b1;
   endtask
 
+  // phy_tx_flit and phy_tx_vc hold the last flit sent while phy_tx_valid is low, from the fall of
+  // rst_link_n until the next flit after release
+  bit tx_hold_on;
+  logic [511:0] tx_hold_flit;
+  logic [3:0] tx_hold_vc;
+
+  always @(posedge clk_link) begin
+    if (tx_hold_on) begin
+      #(0.01);
+      if (tx_hold_on && phy_tx_valid !== 1'b1) begin
+        check(phy_tx_flit === tx_hold_flit,
+              $sformatf("phy_tx_flit changed during a link reset, to flit %0d of VC %0d from flit %0d of VC %0d",
+                        payload_sequence(phy_tx_flit), payload_vc(phy_tx_flit), payload_sequence(tx_hold_flit),
+                        payload_vc(tx_hold_flit)));
+        check(phy_tx_vc === tx_hold_vc,
+              $sformatf("phy_tx_vc changed during a link reset, to %0d from %0d", phy_tx_vc, tx_hold_vc));
+      end
+    end
+  end
+
+  task automatic test_reset_tx_hold();
+    gpu_defaults(24, 8, 30);
+    gpu_check_per_vc = 1'b0;
+    traffic_defaults();
+    power_up();
+    gpu_start = 1;
+    traffic_on = 1'b1;
+    link_cycles(400);
+    for (int step = 0; step < 8; step++) begin
+      int waited;
+      int tries;
+      tries = 0;
+      do begin
+        @(posedge clk_link);
+        #(0.05 + step * link_period / 8.0);
+        tries++;
+      end while (phy_tx_valid !== 1'b1 && tries < 50);
+      check(phy_tx_valid === 1'b1, $sformatf("bench: no flit on phy_tx in 50 cycles before rst_link_n falls (step %0d)", step));
+      tx_hold_flit = phy_tx_flit;
+      tx_hold_vc = phy_tx_vc;
+      tx_hold_on = 1'b1;
+      assert_reset_pin(1'b1);
+      #(32.0);
+      away_from_edges();
+      rst_link_n = 1'b1;
+      waited = 0;
+      while (phy_tx_valid !== 1'b1 && waited < 200) begin
+        @(posedge clk_link);
+        waited++;
+      end
+      tx_hold_on = 1'b0;
+      check(waited < 200, $sformatf("no flit within 200 link cycles of the release (step %0d)", step));
+      link_cycles(random_range(150, 300));
+    end
+    drain(10000);
+    check_quiescent("link resets in a stream", -1);
+    $display("NOTE %0d link resets in a stream lost %0d flits", link_resets, model.lost_seen);
+  endtask
+
+  // Reserve-kind flits of one VC on every clk_fab cycle, none holding a reserve credit, until the
+  // first pulse of that VC's reserve credit. The fabric holds the credit from the edge that ends the
+  // pulse's cycle, so only the flit sampled at that edge may spend it. Every flit carries its own
+  // sequence number, and the model expects only the one that the fabric's count lets in.
+  task automatic credit_edge_probe(int vc, int gpu_release_after, string where);
+    int sequence_number;
+    int cycles;
+    bit on_pins;
+    bit pulse_seen;
+    int pins_sequence;
+    int previous_sequence;
+    fab_manual = 1'b1;
+    sequence_number = model.next_sequence[vc] + 1000;
+    on_pins = 1'b0;
+    pulse_seen = 1'b0;
+    pins_sequence = -1;
+    previous_sequence = -1;
+    for (cycles = 0; cycles < 400 && !pulse_seen; cycles++) begin
+      bit pulse;
+      @(posedge clk_fab);
+      pulse = fab_vc_credit[vc];
+      #(0.05);
+
+      // Credits of the flit that this edge sampled, counted with the pulses of the cycle it ends
+      if (on_pins && held_slot > 0) begin
+        held_slot--;
+        if (pulse) begin
+          held_reserve[vc]--;
+          model.next_sequence[vc] = pins_sequence;
+          void'(model.new_flit(vc, link_cycle, 1'b1, 1));
+          $display("NOTE %s: reserve credit of VC %0d pulsed in the cycle ending at clk_fab edge %0d, flit %0d sampled there",
+                   where, vc, fab_cycle, pins_sequence);
+        end
+      end else if (pulse) begin
+        fail($sformatf("bench: %s: no flit or no FIFO slot at the edge that ends the reserve credit's pulse", where));
+      end
+      pulse_seen = pulse;
+
+      if (cycles == gpu_release_after) gpu_manual[vc] = 1;
+      if (!pulse_seen) begin
+        previous_sequence = pins_sequence;
+        pins_sequence = sequence_number;
+        sequence_number++;
+        fab_hdr = make_header(vc, 1, 1'b1, 1'b0, 22'h0);
+        fab_flit = make_payload(vc, pins_sequence);
+        fab_valid = 1'b1;
+        on_pins = 1'b1;
+      end
+    end
+    fab_valid = 1'b0;
+    fab_manual = 1'b0;
+    check(pulse_seen, $sformatf("%s: no reserve credit pulse of VC %0d within 400 clk_fab cycles", where, vc));
+    $display("NOTE %s: flit %0d sampled at the launching edge must be dropped, flit %0d accepted", where,
+             previous_sequence, pins_sequence);
+    model.next_sequence[vc] = sequence_number;
+  endtask
+
+  task automatic test_fab_credit_edge();
+    logic [31:0] data;
+    int vc;
+    int delivered_before;
+    vc = 6;
+    gpu_defaults(0, 8, 30);
+    gpu_check_per_vc = 1'b1;
+    traffic_defaults();
+    for (int v = 0; v < NUM_VC; v++) vc_active[v] = (v == vc);
+    allow_pool = 1'b0;
+    power_up();
+
+    // Every reserve credit of the VC inside the bridge, with no GPU credit to send them on
+    delivered_before = flits_out_vc[vc];
+    vc_budget[vc] = model.active_reserve[vc];
+    traffic_on = 1'b1;
+    while (vc_budget[vc] != 0) @(posedge clk_fab);
+    traffic_on = 1'b0;
+    link_cycles(40);
+    check(held_reserve[vc] == 0, $sformatf("bench: fabric still holds %0d reserve credits of VC %0d", held_reserve[vc], vc));
+
+    // One GPU credit frees one entry, and its reserve credit comes back as one pulse. The GPU
+    // returns that credit for each flit it takes, so the rest of the queue follows.
+    credit_edge_probe(vc, 8, "one returned credit");
+    drain(5000);
+    check(flits_out_vc[vc] - delivered_before == model.active_reserve[vc] + 1,
+          $sformatf("one returned credit: %0d flits of VC %0d delivered, expected %0d", flits_out_vc[vc] - delivered_before,
+                    vc, model.active_reserve[vc] + 1));
+    config_read(ADDR_STATUS, data);
+    check(data[STATUS_ERR_CREDIT] == 1'b1, "one returned credit: ERR_CREDIT not set by the flits without a reserve credit");
+    check_quiescent("one returned credit", 0);
+    status_write(32'h0000_0004, 4'h1, "ERR_CREDIT clear after one returned credit");
+
+    // The first pulse after a fabric reset alone, with one reserve credit held by the fabric, on a
+    // VC that the GPU has given no credit yet
+    vc = 7;
+    for (int v = 0; v < NUM_VC; v++) vc_active[v] = (v == vc);
+    delivered_before = flits_out_vc[vc];
+    vc_budget[vc] = model.active_reserve[vc] - 1;
+    traffic_on = 1'b1;
+    while (vc_budget[vc] != 0) @(posedge clk_fab);
+    traffic_on = 1'b0;
+    link_cycles(40);
+    check(held_reserve[vc] == 1, $sformatf("bench: fabric holds %0d reserve credits of VC %0d, expected 1", held_reserve[vc], vc));
+    reset_fab(32.0);
+    credit_edge_probe(vc, -1, "first pulse after a fabric reset");
+    gpu_manual[vc] = 1;
+    drain(5000);
+    check(flits_out_vc[vc] - delivered_before == model.active_reserve[vc],
+          $sformatf("first pulse after a fabric reset: %0d flits of VC %0d delivered, expected %0d",
+                    flits_out_vc[vc] - delivered_before, vc, model.active_reserve[vc]));
+    config_read(ADDR_STATUS, data);
+    check(data[STATUS_ERR_CREDIT] == 1'b1, "first pulse after a fabric reset: ERR_CREDIT not set by the flits without a reserve credit");
+    check_quiescent("first pulse after a fabric reset", 0);
+  endtask
+
+  // Single resets whose pin falls 400 ps before a clock edge. The four-state check runs this with
+  // the synchronized resets unknown wherever they change between edges.
+  task automatic test_reset_arrival();
+    int vc;
+    vc = 5;
+    gpu_defaults(0, 8, 30);
+    gpu_check_per_vc = 1'b0;
+    traffic_defaults();
+    for (int v = 0; v < NUM_VC; v++) vc_active[v] = (v == vc);
+    vc_cap[vc] = 16;
+    length_max[vc] = 4;
+    power_up();
+
+    // Link reset alone while the VC is granted back to back from 16 queued flits
+    traffic_on = 1'b1;
+    while (model.outstanding(vc) < 16) @(posedge clk_link);
+    link_cycles(20);
+    gpu_advertise[vc] = 64;
+    gpu_manual[vc] = 24;
+    while (gpu_manual[vc] > 0) @(posedge clk_link);
+    @(posedge clk_link);
+    #(link_period - 0.4);
+    assert_reset_pin(1'b1);
+    #(32.0);
+    away_from_edges();
+    rst_link_n = 1'b1;
+    link_cycles(200);
+    drain(10000);
+    check_quiescent("link reset 400 ps before an edge", -1);
+
+    // Fabric reset alone while every VC streams, so credits are both held and owed
+    traffic_defaults();
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (v != vc) gpu_manual[v] = 24;
+    end
+    traffic_on = 1'b1;
+    link_cycles(300);
+    @(posedge clk_fab);
+    #((fab_high_ps + fab_low_ps) / 1000.0 - 0.4);
+    rst_fab_n = 1'b0;
+    #(32.0);
+    away_from_edges();
+    rst_fab_n = 1'b1;
+    link_cycles(300);
+    drain(10000);
+    check_quiescent("fabric reset 400 ps before an edge", -1);
+
+    // Configuration reset alone in traffic
+    traffic_on = 1'b1;
+    link_cycles(200);
+    @(posedge clk_cfg_out);
+    #(2.0 * link_period - 0.4);
+    rst_cfg_n = 1'b0;
+    #(32.0);
+    away_from_edges();
+    rst_cfg_n = 1'b1;
+    model.config_reset();
+    link_cycles(300);
+    drain(10000);
+    check_quiescent("configuration reset 400 ps before an edge", -1);
+  endtask
+
   // Watchdog, 400,000 link cycles
   realtime watchdog_ns;
 
@@ -3904,6 +4154,9 @@ module trv_tb;
     error_cut_known = 1'b0;
     error_cleared_last = -1000;
     probe_fab = 1'b0;
+    tx_hold_on = 1'b0;
+    fab_manual = 1'b0;
+    fab_pin_previous = 1'b1;
     deficit_check_on = 1'b0;
     order_check_on = 1'b0;
     previous_vc = 0;
@@ -3942,6 +4195,8 @@ module trv_tb;
     end
     link_sync_first = 1'b0;
     link_sync = 1'b0;
+    link_logic = 1'b0;
+    fab_in_link_logic = 1'b0;
     fab_in_link_first = 1'b0;
     fab_in_link = 1'b0;
     fab_sync_first = 1'b0;
@@ -4014,6 +4269,9 @@ module trv_tb;
       "entry_delay": test_entry_delay();
       "entry_reuse": test_entry_reuse();
       "message_shares": test_message_shares();
+      "reset_tx_hold": test_reset_tx_hold();
+      "fab_credit_edge": test_fab_credit_edge();
+      "reset_arrival": test_reset_arrival();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
