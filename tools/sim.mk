@@ -91,3 +91,21 @@ define bench_runs
 	done; \
 	test -z "$$failed"
 endef
+
+# Unknown arrival of the synchronized resets: the testbench's reset_arrival run in four states beside
+# tests/reset_arrival.sv, which makes a synchronized reset unknown wherever it changes between edges of
+# its clock. It passes only when the bench ends with BENCH PASS, the simulator exits 0 and the
+# arrival model has judged the kept registers.
+RESET_ARRIVAL_DIR ?= $(DV_DIR)/reset_arrival
+RESET_ARRIVAL_RTL ?= $(RTL_FILES)
+.PHONY: reset-arrival
+reset-arrival:
+	@mkdir -p $(RESET_ARRIVAL_DIR)
+	@printf '%s\n' $(SIM_MACRO_MODELS) $(RESET_ARRIVAL_RTL) tb/trv_ref_model.sv tb/trv_tb.sv tests/reset_arrival.sv \
+	  > $(RESET_ARRIVAL_DIR)/files.f
+	@$(SIM) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_CELLS) -f $(RESET_ARRIVAL_DIR)/files.f \
+	  --top trv_tb --top reset_arrival --seed $(SIM_SEED) +test=reset_arrival +period_ns=1.0 \
+	  > $(RESET_ARRIVAL_DIR)/run.log 2>&1; status=$$?; \
+	  grep -E '^(reset arrival|BENCH)' $(RESET_ARRIVAL_DIR)/run.log; grep -m 12 '^ERROR' $(RESET_ARRIVAL_DIR)/run.log; \
+	  test $$status -eq 0 && grep -q '^reset arrival: [0-9]* registers judged' $(RESET_ARRIVAL_DIR)/run.log && \
+	  test "$$(grep -E '^BENCH (PASS|FAIL)' $(RESET_ARRIVAL_DIR)/run.log | tail -n 1)" = "BENCH PASS"
