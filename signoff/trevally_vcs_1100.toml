@@ -17,13 +17,14 @@ sdc = ["constraints/func.sdc", "constraints/func_test_off.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Runs for the mutant survivors of release 2.1's draw. design.json already lists the twelve runs
+# Runs for the mutant survivors of release 2.1's draw, phy_tx held through a link reset and the fabric
+# credit edge. design.json already lists the twelve runs
 # that sign-off allows a bench, so these are a second entry of the same bench.
 [[extra_bench]]
 top = "trv_tb"
 files = ["tb/models/fakeregfile_64x64.sv", "tb/models/fakeregfile_128x64.sv", "tb/trv_ref_model.sv", "tb/trv_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=entry_delay", "+test=entry_reuse", "+test=message_shares"]
+plusargs = ["+test=entry_delay", "+test=entry_reuse", "+test=message_shares", "+test=reset_tx_hold", "+test=fab_credit_edge"]
 
 # Release 2.1 power goals (specification, Release 2.1, power and area recovery, Goals): standard
 # cells at least 10% under run signoff-20's figure at 909 ps, with the macros at that run's figure

@@ -25,7 +25,7 @@ sdc = ["constraints/shift.sdc"]
 top = "trv_tb"
 files = ["tb/models/fakeregfile_64x64.sv", "tb/models/fakeregfile_128x64.sv", "tb/trv_ref_model.sv", "build/die_h/tb/trv_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=entry_delay", "+test=entry_reuse", "+test=message_shares"]
+plusargs = ["+test=entry_delay", "+test=entry_reuse", "+test=message_shares", "+test=reset_tx_hold", "+test=fab_credit_edge"]
 
 # The H die's goals against run signoff-21 on the same workload (specification, The H die):
 # standard cells at most 5% above release 2.1's 16.80 mW, the cell count, and the hold margin
