@@ -639,6 +639,7 @@ ci:
 	signoff run $(SIGNOFF_1000_CONFIG) --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci_1000
 	$(MAKE) bench-1000
 	$(MAKE) fourstate-1100 fourstate-1000
+	$(MAKE) reset-arrival reset-arrival-bad
 	$(MAKE) ci-flow
 	$(MAKE) ci-equivalence
 	$(MAKE) early

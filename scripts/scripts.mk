@@ -225,6 +225,17 @@ spare-check-bad:
 	  flow/settings.tcl $(SPARE_LEFS)
 	$(call must_fail,$(call spare_check,$(SPARE_BAD_DIR)/placed_dropped.def) --distances,$(SPARE_BAD_DIR)/placed_dropped.log,^FAIL .* to a spare flop,spare_check --distances passed a placement without a control group)
 
+# Unknown reset arrival: a logic copy that falls with the pin, as the port copy does, must leave a
+# kept register unknown.
+RESET_ARRIVAL_BAD_DIR = $(DV_DIR)/reset_arrival_bad
+.PHONY: reset-arrival-bad
+reset-arrival-bad:
+	@mkdir -p $(RESET_ARRIVAL_BAD_DIR)
+	python3 tests/cases/async_logic_reset.py rtl/trv_reset_sync.sv $(RESET_ARRIVAL_BAD_DIR)/trv_reset_sync.sv
+	$(call must_fail,$(MAKE) --no-print-directory reset-arrival RESET_ARRIVAL_DIR=$(RESET_ARRIVAL_BAD_DIR)/run \
+	  RESET_ARRIVAL_RTL="$(patsubst rtl/trv_reset_sync.sv,$(RESET_ARRIVAL_BAD_DIR)/trv_reset_sync.sv,$(RTL_FILES))",\
+	  $(RESET_ARRIVAL_BAD_DIR)/make.log,reset arrival: .* unknown after a single reset,reset-arrival passed a logic reset that falls with the pin)
+
 # Base layers of the routed layout against the digest in the die's committed spare map. The map is
 # committed from the recorded run, so this check stays out of the own checks of a rebuild.
 base_layers = python3 scripts/base_layers.py --def $(1) --map $(SPARE_MAP)
@@ -279,8 +290,8 @@ $(addprefix skew-schedule-,$(GRADES)): skew-schedule-%:
 	  SIGNOFF_OUT=$(GRADE_SIGNOFF_$*) DV_DIR=$(DV_DIR)/grade_$*
 
 # Every own check runs, and the target fails if any of them does.
-OWN_CHECKS := scan-shift revision-check spare-check $(GRADE_CHECKS)
-OWN_BAD_CHECKS := scan-shift-bad fourstate-bad revision-check-bad check-targets-bad skew-schedule-bad spare-check-bad
+OWN_CHECKS := scan-shift revision-check spare-check reset-arrival $(GRADE_CHECKS)
+OWN_BAD_CHECKS := scan-shift-bad fourstate-bad reset-arrival-bad revision-check-bad check-targets-bad skew-schedule-bad spare-check-bad
 signoff-own:
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
