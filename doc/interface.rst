@@ -108,7 +108,7 @@ Ports
      - out
      - 4
      - clk_link
-     - 0 from the first edge
+     - holds
      - the flit's VC, ``fab_hdr[3:0]``, holds while ``phy_tx_valid`` is
        low
    * - ``phy_tx_valid``
@@ -221,9 +221,11 @@ low phase lasts at least one clk_link period, also as it stops and restarts,
 so a high phase in progress when a block reset starts ends at its normal edge.
 
 ``phy_tx_valid``, the fabric credit outputs and the AXI ready, valid and
-response outputs come from registers that clear asynchronously when their
-domain's reset asserts, so they fall with the reset pin rather than at the
-next edge.
+response outputs come from registers that clear asynchronously when the reset
+pin falls, so they fall with the pin, while the logic behind them takes the
+reset at a later clock edge (section `Resets`_). ``phy_tx_flit`` and
+``phy_tx_vc`` load only with a flit, so they hold through a link reset and
+are unknown from power-up until the first flit.
 
 Port timing
 -----------
@@ -695,9 +697,11 @@ v runs over 0 to NUM_VC - 1. Every other address is unmapped:
 0x180 to 0xFFC. RATIO[0] to RATIO[7] are mapped for every NUM_VC. The link
 domain takes CONTROL, EPOCH, GAIN, FLOOR, RATIO and WEIGHT through one
 clk_link register, so a write reaches it one link cycle after it takes
-effect. While rst_cfg_n is asserted the link domain sees their reset values,
-from the moment the reset asserts. A block reset does not change them. Only
-the reserve map waits for a block reset.
+effect. After rst_cfg_n falls, the link domain uses their reset values from
+the second clk_link edge after the fall (the third with metastability), also
+while a block reset stops clk_cfg. A block reset does not change them. Only
+the reserve map waits for a block reset, and while rst_cfg_n is asserted a
+block reset copies the RESERVE reset value into ACTIVE from that same edge.
 
 Live values (STATUS, RTT, LOST, MOVES, ADV, VCSTAT) are read at the AR
 handshake edge, and the VCSTAT delay is the value in that cycle. ERR_VC and
@@ -780,8 +784,8 @@ after a map update whether every reserve was taken, by one STATUS read.
   it at the edge after its handshake (the edge that ends cycle n+3). A data
   bit of 0, or ``cfg_wstrb[0]`` clear, leaves it as it is. The write's other
   bits act as in *Clearing the error bits*, and it responds OKAY.
-- rst_cfg_n clears it, at the first clk_cfg edge after the pin falls, and it
-  reads 0 after every rst_cfg_n. It is configuration-domain state, so
+- rst_cfg_n clears it (section `Resets`_), and it reads 0 after every
+  rst_cfg_n. It is configuration-domain state, so
   neither rst_link_n, rst_fab_n nor a block reset changes it.
 
 A STATUS read and a refused RESERVE write can meet, since the read and write
@@ -812,12 +816,17 @@ different edges, in the order in which they were written.
 Resets
 ------
 
-The pin of each reset may fall at any time. Its domain's logic takes the
-reset at the first edge of its clock after the fall. When the pin rises, let
-E1 be the first rising edge of the domain's clock after the rise, E2 the next
-and so on. Each domain runs from E3. With metastability on the release, each
-of these moves one edge later, and a simulation without it uses the edges as
-given.
+The pin of each reset may fall at any time. When it falls, let N1 be the first
+rising edge of the domain's clock after the fall and N2 the next. The logic of
+clk_link and clk_fab runs as usual at N1 and takes the reset at N2. The
+clk_cfg logic takes it at the first clk_cfg edge after N1 of clk_link, which
+is the second or third clk_link edge after the fall, and while a block reset
+stops clk_cfg, at the first clk_cfg edge after the clock restarts. When the
+pin rises, let E1 be the first rising edge of the domain's clock after the
+rise, E2 the next and so on. Each domain runs from E3. Metastability on the
+fall acts as if N1 came one edge later, and on the release each E edge moves
+one edge later. Only a fall or rise within a few picoseconds of an edge can be
+metastable, and a simulation without metastability uses the edges as given.
 
 .. list-table::
    :header-rows: 1
@@ -827,35 +836,39 @@ given.
      - While asserted
      - Release
    * - rst_fab_n
-     - A flit sampled at the last edge before the fall completes its FIFO
-       write. Flits sampled from the first edge after the fall are ignored.
-       The credit outputs fall with the reset pin. The credits the fabric
-       held are owed again.
+     - Flits sampled at N1 or earlier are taken as usual and complete their
+       FIFO write, and flits sampled from N2 on are ignored. The credit
+       outputs fall with the reset pin. The credits that the fabric still
+       holds after the flits sampled up to N1, a pulse cut by the fall
+       included, are owed again.
      - Flits sampled at E2 or earlier are ignored, and from E3 they are
        taken. The first credit pulse follows once the link domain has seen
        the reset end with no block reset, at most 3 clk_link and 3 clk_fab
        periods after the pin rises.
    * - rst_link_n
-     - ``phy_tx_valid`` falls with the reset pin. The flit on ``phy_tx`` in
-       that cycle and the flits granted and not yet driven are lost and
-       counted in LOST. ``phy_credit`` sampled at the last edge before the
-       fall or later is discarded.
+     - ``phy_tx_valid`` falls with the reset pin, and ``phy_tx_flit`` and
+       ``phy_tx_vc`` hold. The flit on ``phy_tx`` in the cycle that ends at
+       N1 and the flits granted up to N1 are lost and counted in LOST, at
+       most four. ``phy_credit`` sampled at N1 or later is discarded, and
+       the GPU credits already counted are cleared at N2.
      - ``phy_credit`` sampled at E1 or earlier is discarded, and from E2 it
        is counted. Queued flits are sent as credits arrive.
    * - rst_cfg_n
      - The ready and valid outputs fall with the reset pin, so no handshake
        completes after the fall. A write that is clearing an ERR bit gets no
        response, and the bit may or may not be cleared. From release 1.3,
-       STATUS[6] is cleared at the first clk_cfg edge after the fall.
+       STATUS[6] is cleared at the edge at which the clk_cfg logic takes the
+       reset.
      - A request sampled at E3 or later is served. The cut handshake's
        acknowledge has fallen within the reset's 32 ns, so a clear written
        in the first cycle after release responds within the usual bound.
    * - block reset
-     - as for rst_fab_n and rst_link_n. STATUS[5] is high from the clk_link
-       edge that detects the overlap until 4 link cycles after the request
-       drops. ``clk_cfg_out`` can still change at the first two clk_link
-       edges after the later pin falls, and it is low from the third (the
-       fourth with metastability). ACTIVE and POOL are copied from the
+     - as for rst_fab_n and rst_link_n. The link side detects the overlap at
+       N2 of clk_link after the later pin falls, and STATUS[5] is high from
+       that edge until 4 link cycles after the request drops.
+       ``clk_cfg_out`` can still change at the first three clk_link edges
+       after the later pin falls, and it is low from the fourth (the fifth
+       with metastability). ACTIVE and POOL are copied from the
        pending map at every clk_link edge from the start of the block reset
        until the link side sees the acknowledge, also through the whole of a
        long rst_fab_n. The fabric side raises the acknowledge at E3 of
@@ -869,17 +882,20 @@ given.
        8 with metastability). The FIFO and queue are then empty.
 
 The block reset is any overlap of rst_link_n and rst_fab_n as the link domain
-sees them. Its copies of both stay asserted until E2 or E3 of clk_link after
-the pin rises, so two resets that miss each other by less than that still
-make a block reset. Each pin must stay low for at least 32 ns, and at
-power-up all three stay low together for at least 32 ns with clk_link and
-clk_fab running.
+sees them. Its copy of each pin is asserted from N1 of clk_link after the pin
+falls until E2 after it rises. Two resets that miss each other therefore make
+a block reset when the later pin falls before E1 of clk_link after the
+earlier pin rises, and two separate resets when it falls after E2. Between
+the two, metastability decides, and a simulation without it gives a block
+reset only for a fall before E1. Each pin must stay low for at least 32 ns,
+and at power-up all three stay low together for at least 32 ns with clk_link
+and clk_fab running.
 
 The block reset's request drops at the clk_link edge after the link side has
 seen the acknowledge with both of its reset copies released. A pin that falls
-again before that edge continues the same block reset. A new fall of
-rst_fab_n also takes the acknowledge down, so the map copy runs again until
-the link side sees the next one.
+again with its N1 of clk_link before that edge continues the same block
+reset. A new fall of rst_fab_n also takes the acknowledge down, so the map
+copy runs again until the link side sees the next one.
 
 Errors
 ------
@@ -969,10 +985,15 @@ Requests that meet
      - A write stored (at the edge after its handshake) before the clk_link
        edge at which the link side sees the acknowledge is copied into
        ACTIVE. One stored at that edge or later stays pending until the next
-       block reset, and STATUS[0] goes high, unless rst_fab_n falls again
-       before the request drops (section `Resets`_). That edge is the second
-       or third clk_link edge after the acknowledge rises, so a write stored
-       at the third such edge or later is safely pending.
+       block reset, and STATUS[0] goes high, unless a new fall of rst_fab_n
+       continues the block reset (section `Resets`_). That edge is the
+       second or third clk_link edge after the acknowledge rises, so a write
+       stored at the third such edge or later is safely pending. Counted from
+       the rise of the later pin, the acknowledge rises at E3 of clk_fab or
+       earlier (E4 with metastability), so a write stored at the third
+       clk_link edge after E4 of clk_fab or later is safely pending. That
+       edge comes at most 4 clk_fab and 3 clk_link periods after the rise
+       (8 ns with clk_fab at 0.8 GHz).
    * - two credit kinds on one flit
      - The flit spends one FIFO-slot and one kind credit at the same edge.
        The slot comes back when it leaves the FIFO, and the kind credit when
@@ -984,8 +1005,11 @@ Requests that meet
      - as in the reset table: a fabric flit or an AXI request sampled at E2
        or earlier is ignored, and a ``phy_credit`` pulse sampled at E1 or
        earlier is discarded
-   * - ``phy_credit`` and the fall of ``rst_link_n`` in one cycle
-     - discarded, because the GPU advertises again after a link reset
+   * - a flit, credit or request in the cycle a reset pin falls
+     - as in the reset table: a fabric flit, sampled at N1, is taken and
+       completes its FIFO write when it holds its credits, a ``phy_credit``
+       pulse sampled at N1 is discarded, because the GPU advertises again
+       after a link reset, and an AXI request gets no handshake
    * - clear of an error bit and a new error of that bit at one edge
        (release 1.1)
      - the error wins and the bit stays set. For ERR_VC and ERR_CREDIT the
