@@ -162,7 +162,10 @@ entry is freed, the credit goes back to the kind that the flit spent.
 For each kind the fabric side keeps two counts: owed (credits still to be
 sent) and held (credits sent that no arriving flit has spent yet). A pulse
 goes out in every cycle where owed is not zero, one per kind, so up to 18
-pulses can leave in one cycle. A freed FIFO slot or queue entry adds one to
+pulses can leave in one cycle. Its credit leaves owed at the edge that
+launches the pulse and joins held at the edge that ends the pulse's cycle,
+as the fabric counts it, so a flit sampled at the launch edge cannot spend
+it. A freed FIFO slot or queue entry adds one to
 owed. A FIFO slot is freed when the link side issues the macro read of that
 slot, and it comes back through the FIFO's synchronized read pointer. A flit
 reaches the FIFO head about five link cycles after its FIFO write. Queue
@@ -419,18 +422,19 @@ stop holds its next state low, and every high and low phase of clk_cfg and
 ``clk_cfg_out`` lasts at least one clk_link period, also while the clock stops
 and restarts.
 
-The stop is taken from the two synchronized resets. They assert
-asynchronously, so their overlap passes a two-flop synchronizer on clk_link
+The stop is taken from the logic copies of the two resets in the link
+domain. They change at clk_link edges but can be metastable in the cycle
+after a pin falls, so their overlap passes a two-flop synchronizer on clk_link
 before it reaches the divider, because a metastable divider register would put
 a runt pulse on the clock. The synchronizer delays the stop and its end by two
 clk_link cycles each, and *Trevally-VCS interface*, section Resets, gives the
 edges at the pin. A high phase in progress ends at its normal edge, and at
-release the divider restarts with a full high phase. Each synchronized copy
-releases two clk_link edges after its pin rises, so resets up to about two
-link cycles apart count as overlapping. For example, when both pins fall
-0.3 ns into a clk_cfg high phase, clk_cfg falls at the end of that phase, has
-one more whole high phase, and stays low from the third clk_link edge after
-the fall.
+release the divider restarts with a full high phase. Each copy asserts at the
+first clk_link edge after its pin falls and releases at the second edge after
+it rises, so resets up to about one link cycle apart count as overlapping.
+For example, when both pins fall 0.3 ns into a clk_cfg high phase, clk_cfg
+falls at the end of that phase, has one more whole high phase, and stays low
+from the third clk_link edge after the fall.
 
 In shift mode (``scan_mode`` and ``scan_en`` high) clk_link and clk_fab run at
 200 MHz, clk_cfg takes clk_link through the divider's scan mux, the reset
@@ -440,20 +444,37 @@ Resets
 ------
 
 Each domain has its own active-low reset, asserted asynchronously and
-released through a two-flop synchronizer of its own clock. The synchronizer
-flops have an asynchronous clear and are not scanned. Most other registers
-use a synchronous reset from the synchronized reset, because the kit's scan
-flops have no asynchronous reset. The exceptions are the registers that drive
-each port's handshake outputs: ``phy_tx_valid``, the AXI readies, valids and
-responses, and the fabric credit pulses. These clear
-asynchronously from their domain's synchronized reset, so a port stops as
-soon as its reset asserts, and no logic stands between them and their pins.
-They are not on the scan chains. The domain's logic sees its reset at the
-first two edges after the pin rises and runs from the third (the fourth when
-the release meets the first stage's setup window). The synchronized copies of
-signals that cross between domains are not reset. They follow their cleared
-sources, and each side holds its own state cleared until they have
-settled.
+released through a two-flop synchronizer of its own clock. The two stages
+have an asynchronous clear and are not scanned, and the second stage is the
+reset's port copy. The registers that drive each port's handshake outputs
+(``phy_tx_valid``, the AXI readies, valids and responses, and the fabric
+credit pulses) clear asynchronously from the port copy, so a port stops as
+soon as its pin falls, and no logic stands between them and their pins. They
+are not on the scan chains.
+
+Every other register takes the reset from the logic copy, a register without
+a clear that samples the first stage at each edge of the domain's clock. It
+falls at the first edge after the pin falls (the second with metastability)
+and rises with the port copy, so a register that keeps state through the
+reset and reads the reset as data sees it change only at a clock edge. Most
+registers use it as a synchronous reset, because the kit's scan flops have no
+asynchronous reset. They take the reset at the second edge after the fall,
+see it at the first two edges after the pin rises and run from the third (the
+fourth when the release meets the first stage's setup window). Six registers
+of the AXI slave and its clear handshake (``write_execute``,
+``read_select``, ``clear_pending``, ``clear_request``, ``clear_sent`` and
+``overflow_clear``) clear asynchronously from the logic copy instead, at the
+edge at which it falls.
+
+clk_cfg stops during a block reset, so its logic copy is clocked by clk_link
+and samples the second stage. It falls at the first clk_link edge after the
+pin falls, whether or not clk_cfg runs, and the clk_cfg registers take the
+reset at the first clk_cfg edge after it. It rises at the clk_link edge
+between E2 and E3 of clk_cfg, so the domain runs from E3.
+
+The synchronized copies of signals that cross between domains are not reset.
+They follow their cleared sources, and each side holds its own state cleared
+until they have settled.
 
 The block reset is rst_link_n and rst_fab_n together. Only it clears the
 state that both sides use: the FIFO pointers and their synchronized
@@ -471,25 +492,30 @@ reset touches these.
      - Keeps
      - Its ports during reset
    * - rst_fab_n alone
-     - fabric input control. The credits the fabric held are added back to
-       owed and sent again after release.
-     - a flit already in the fabric input register, which completes its FIFO
+     - fabric input control. The credits the fabric held, and a pulse in
+       flight, are added back to owed and sent again after release.
+     - a flit in the fabric input register when the logic takes the reset
+       (sampled at the first edge after the fall), which completes its FIFO
        write. FIFO contents and pointers, queue, link state.
-     - ``fab_valid`` ignored, no credit pulses
+     - ``fab_valid`` ignored from the second edge after the fall, no credit
+       pulses from the fall
    * - rst_link_n alone
      - idle and in-flight credits, advertised total, round-trip state,
        deficits, round-robin pointer, the grant and TX valid pipeline,
-       ``phy_tx_vc``, MOVES and CREDIT_OVF. Flits granted and not yet on the
-       port, and the flit on the port when the reset asserts, are lost and
-       counted in LOST.
+       MOVES and CREDIT_OVF. The flits granted up to the first edge after
+       the fall and not yet on the port, and the flit on the port when the
+       pin falls, are lost and counted in LOST.
      - FIFO read side, enqueue stage, queue, free list, linked lists, entry
        flops, timestamp counter, the entry-free path of grants already made,
-       config, clk_cfg
-     - ``phy_tx_valid`` low, ``phy_credit`` ignored
+       the TX register's flit and VC, config, clk_cfg
+     - ``phy_tx_valid`` low from the fall, ``phy_tx_flit`` and
+       ``phy_tx_vc`` held, ``phy_credit`` ignored from the first edge after
+       the fall
    * - rst_cfg_n alone
      - AXI slave and every RW register, including the pending reserve map,
-       to their reset values. The link domain sees the reset values as soon
-       as the reset asserts.
+       to their reset values. The settings that the link domain copies
+       switch to their reset values at the first clk_link edge after the
+       fall, also while clk_cfg is stopped.
      - the active reserve map in the link domain
      - no AXI handshake completes
    * - block reset
@@ -508,8 +534,10 @@ Block-reset handshake
 
 A short overlap of the two resets could otherwise clear one side and not the
 other, so the link domain alone decides. It keeps a copy of rst_fab_n through
-an asynchronous-assert synchronizer on clk_link. At any clk_link edge where
-both its own reset and that copy are asserted, a block reset starts. The link
+a reset synchronizer of its own on clk_link, whose logic copy, like that of
+rst_link_n, falls at the first clk_link edge after its pin falls. At any
+clk_link edge where both logic copies are asserted, a block reset starts, so
+it starts at the second clk_link edge after the later pin falls. The link
 domain clears its cross-domain state and raises ``blk_req``. The fabric domain
 synchronizes ``blk_req``, clears its cross-domain state and holds it cleared
 while it sees the request, and raises ``blk_ack`` one clk_fab cycle after
@@ -595,12 +623,13 @@ whole period lies inside the pulse at any phase.
      - 32 ns
    * - rst_cfg_n
      - clk_cfg, and from release 1.1 the clear handshake's acknowledge
-     - 2 x 2.0 = 4 ns of running clk_cfg, and 4 x 1.25 + 3 x 2.0 = 11 ns
-       for a cut clear handshake's acknowledge to fall on both sides
+     - 2 x 2.0 = 4 ns of running clk_cfg, and 2 x 1.0 + 4 x 1.25 +
+       3 x 2.0 = 13 ns for a cut clear handshake's acknowledge to fall on
+       both sides
      - 32 ns
    * - power-up
      - all three low together, clk_link and clk_fab running
-     - 3 clk_link edges for clk_cfg to be known, and 4 ns after clk_cfg
+     - 4 clk_link edges for clk_cfg to be known, and 4 ns after clk_cfg
        restarts
      - 32 ns
 
@@ -712,8 +741,8 @@ only while the acknowledge is low.
 cannot start before this one has responded, so the fabric side reads it
 without a synchronizer while its copy of the request is high. The
 synchronizers and ``clear_acknowledge`` have no reset. They follow
-``clear_request``, which clears asynchronously with the rest of the AXI
-handshake at rst_cfg_n, and they are never cleared by rst_fab_n or the block
+``clear_request``, which rst_cfg_n clears at the first clk_link edge after
+the pin falls, and they are never cleared by rst_fab_n or the block
 reset. A request can therefore only rise while the acknowledge is low, and no
 half-finished handshake survives a reset of either side.
 
@@ -759,11 +788,12 @@ Each reset acts on a clear in progress as follows.
      - clk_cfg keeps running. An ERR clear completes as usual. CREDIT_OVF
        is held clear by the link reset, and its clear has nothing to do.
    * - rst_cfg_n alone
-     - The request and the write's response registers clear at once, and
-       the write gets no response, like any AXI transfer that a reset cuts.
+     - The write's response registers clear at once and the request at the
+       first clk_link edge after the fall, and the write gets no response,
+       like any AXI transfer that a reset cuts.
        The clear may or may not have reached its clear edge, so the driver
        reads STATUS again after the reset. The cut handshake's acknowledge
-       falls within about 11 ns (*Minimum reset lengths*), so a clear
+       falls within about 13 ns (*Minimum reset lengths*), so a clear
        written after release finds it low. Should it still be high, the new
        request waits for it to fall, and only a later acknowledge counts.
    * - block reset
@@ -796,8 +826,8 @@ among them are on the chains: ``clear_mask[1:0]`` and the acknowledge
 synchronizer on the clk_cfg chain, the request synchronizer and
 ``clear_acknowledge`` on the clk_fab chain, and ``overflow_clear_last`` on a
 clk_link chain. ``clear_pending``, ``clear_request``, ``clear_sent`` and
-``overflow_clear`` clear asynchronously with the AXI handshake at rst_cfg_n,
-so they stay off like the other flops with a clear. The STATUS[6] register
+``overflow_clear`` clear asynchronously at rst_cfg_n (see *Resets*), so they
+stay off like the other flops with a clear. The STATUS[6] register
 of release 1.3 is a spare flop and stays off the chains as well (see
 *Release 1.3 metal-only ECO*), so the chains of release 1.2 stand
 unchanged. From release 2.0 it is an ordinary register of the RTL with a
