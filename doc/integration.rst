@@ -528,9 +528,9 @@ boundary. The master's launch and capture count from that pin with 1.0 ns on
 each side of the 2.0 ns period. ``clk_cfg_out`` keeps running through any
 single reset and stops low during a block reset. Counting the clk_link edges
 after the later of rst_link_n and rst_fab_n falls, it can still change at the
-first two and is low from the third (the fourth with metastability). It rises
-again at the fifth clk_link edge after the first of the two pins rises (the
-sixth with metastability), with a full high phase. Every high and low phase
+first three and is low from the fourth (the fifth with metastability). It
+rises again at the fifth clk_link edge after the first of the two pins rises
+(the sixth with metastability), with a full high phase. Every high and low phase
 lasts at least one clk_link period, also as the clock stops and restarts, so
 the AXI master never sees a runt pulse. It has to tolerate the pause.
 
@@ -556,8 +556,8 @@ at the boundary.
    * - ``rst_link_n``
      - the PHY adapter and the GPU's receive side
      - The GPU empties its receive buffer and advertises it again after
-       release. Flits granted and not yet sent are lost and counted in
-       LOST.
+       release. The flit on the port when the pin falls and the flits
+       granted up to the next clk_link edge are lost and counted in LOST.
    * - ``rst_cfg_n``
      - the AXI master
      - A transfer in progress is dropped, and the registers return to their
@@ -570,9 +570,9 @@ reset, which clears the FIFO, the queue and every credit count. A block reset
 also loads a new reserve map written over AXI, and it is the only way to do
 so. After the later of the two pins rises, the first fabric credit comes at
 most 9 clk_link and 8 clk_fab periods later (19 ns at 0.8 GHz). The two resets
-count as overlapping when they miss each other by less than about two
-clk_link cycles (three with metastability), so a reset meant to act alone
-must be kept apart from the other by more than that.
+count as overlapping when they miss each other by less than about one
+clk_link cycle (two with metastability), so a reset meant to act alone must
+be kept apart from the other by more than that.
 
 Port timing
 -----------
