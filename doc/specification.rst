@@ -452,23 +452,24 @@ credit pulses) clear asynchronously from the port copy, so a port stops as
 soon as its pin falls, and no logic stands between them and their pins. They
 are not on the scan chains.
 
-Every other register takes the reset from the logic copy, a register without
-a clear that samples the first stage at each edge of the domain's clock. It
-falls at the first edge after the pin falls (the second with metastability)
-and rises with the port copy, so a register that keeps state through the
-reset and reads the reset as data sees it change only at a clock edge. Most
-registers use it as a synchronous reset, because the kit's scan flops have no
-asynchronous reset. They take the reset at the second edge after the fall,
-see it at the first two edges after the pin rises and run from the third (the
-fourth when the release meets the first stage's setup window). Six registers
-of the AXI slave and its clear handshake (``write_execute``,
-``read_select``, ``clear_pending``, ``clear_request``, ``clear_sent`` and
-``overflow_clear``) clear asynchronously from the logic copy instead, at the
-edge at which it falls.
+Every other register takes the reset from the logic copy, a synchronizer of
+its own whose first stage clears with the pin and whose second stage has no
+clear, so that each first stage feeds one register. The logic copy falls at
+the first edge after the pin falls (the second with metastability) and rises
+with the port copy, so a register that keeps state through the reset and reads
+the reset as data sees it change only at a clock edge. Most registers use it
+as a synchronous reset, because the kit's scan flops have no asynchronous
+reset. They take the reset at the second edge after the fall, see it at the
+first two edges after the pin rises and run from the third (the fourth when
+the release meets the first stage's setup window). Six registers of the AXI
+slave and its clear handshake (``write_execute``, ``read_select``,
+``clear_pending``, ``clear_request``, ``clear_sent`` and ``overflow_clear``)
+clear asynchronously from the logic copy instead, at the edge at which it
+falls.
 
-clk_cfg stops during a block reset, so its logic copy is clocked by clk_link
-and samples the second stage. It falls at the first clk_link edge after the
-pin falls, whether or not clk_cfg runs, and the clk_cfg registers take the
+clk_cfg stops during a block reset, so its logic copy is a register on
+clk_link that samples the port copy. It falls at the first clk_link edge after
+the pin falls, whether or not clk_cfg runs, and the clk_cfg registers take the
 reset at the first clk_cfg edge after it. It rises at the clk_link edge
 between E2 and E3 of clk_cfg, so the domain runs from E3.
 
