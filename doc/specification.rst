@@ -1154,6 +1154,39 @@ grades (run tb-1).
        plus 48 of its weight's share, which holds only if a message is
        charged once, at its first flit.
 
+Two more runs in the same second entry cover the reset and credit edges of
+section Resets, and a third runs only in the four-state simulator. Each failed
+on the RTL whose synchronized resets fell with the pin and passes on the
+design as it stands (run tb-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Covers
+   * - reset_tx_hold
+     - A flit in every link cycle and rst_link_n falling mid-stream for
+       32 ns, eight times. ``phy_tx_flit`` and ``phy_tx_vc`` must keep the
+       values they had when ``phy_tx_valid`` fell, through the whole reset,
+       and LOST must equal the flits that the GPU model did not receive.
+   * - fab_credit_edge
+     - A VC whose reserve credits are all in the bridge, a reserve flit of
+       that VC offered in every clk_fab cycle and one credit pulse in cycle
+       c. The flit sampled at c-1 must be dropped with ERR_CREDIT and the one
+       sampled at c taken and delivered. The same after rst_fab_n alone.
+   * - reset_arrival
+     - ``make reset-arrival``, four-state only, with a model beside the
+       testbench that makes a synchronized reset net unknown from any change
+       between edges of its clock until just after the next edge, as a fall
+       that reaches some flops of a register before the edge and others
+       after it. A link reset in back-to-back traffic on one VC and a fabric
+       reset with credits owed, each falling mid-cycle, and then rst_cfg_n.
+       None of the 36 registers that a single reset keeps may gain an
+       unknown bit, and the traffic must then complete. ``make
+       reset-arrival-bad`` takes the logic copy from the synchronizer's
+       asynchronous stage and must fail.
+
 The following is not verified yet:
 
 - In simulation a clk_cfg register takes a link-domain value after the
