@@ -75,3 +75,4 @@ h-hold-a5,30033ad,clock tree,23.3,0,10.0,,,,"A4 without the trunk, same placemen
 h-hold-a6,30033ad,sign-off (whole run),23.7,0,10.0,0,0,7835,"A5 from the floorplan to GDS: signoff run trevally_vcs_h_1100 --out build/signoff/h1100_a6, 29 passed, record failed (no row yet); standard cells 17.81 mW, 50,373 placed cells, IR 2.09%; hold buffers 4.57% (goal 5.0% met), SLVT 1.65%"
 h-hold-a6-1000,30033ad,sign-off (whole run),25.2,0,10.0,0,0,7835,"A6 at 1.0 ns: signoff run trevally_vcs_h_1000 --out build/signoff/h1000_a6b, 29 passed, record failed (no row yet); standard cells 16.64 mW (goal 17.640), IR 2.01%; a first run stopped on a full disk"
 h-sign-1,24e0142,own checks views DRC seeds,23.7,0,10.0,0,0,7835,"head rebuilds E/W (signoff-21 bytes) and H (h-hold-1 bytes); H via cells renamed after gds-merge-check failed on VIA_VIA56_3_2_66_58, then PASS with 229 shared cells; lvs and drc PASS on the renamed GDS; H signoff-own PASS at both grades (skew 54.9/24.4/23.4 ps SS, hold buffers 4.57%, SLVT 1.65%, spares 2.06%); H views and views-check PASS, views-check-bad fails every input; 11 of 24 DRC seeds clean, 160 of 228 tiles; CI 27 min on 3 cores"
+tb-2,20f3df0,bench coverage mutants,,,,,,,"reset_tx_hold, fab_credit_edge and make reset-arrival fail on 60e3643 and pass on the mended RTL; signoff run trevally_vcs_1100 --only lock,design,bench,coverage,mutants: bench 16 of 16, lines 99.58%, mutants 29 of 30 and 20 of 20 (mutant-all-9 survives)"
