@@ -21,15 +21,20 @@ if {[info commands tool_signoff_timing] ne ""} {
   tool_signoff_timing
 }
 
-proc hold_misses {} {
+proc hold_misses {{margin {}}} {
+  if {$margin eq ""} {
+    set margin $::eco(hold_margin)
+  }
   return [llength [find_timing_paths -path_delay min -group_path_count 1000000 \
-    -endpoint_path_count 1 -slack_max $::eco(hold_margin)]]
+    -endpoint_path_count 1 -slack_max $margin]]
 }
 
+set repair_margin [expr {$eco(hold_margin) + $eco(hold_guard)}]
+
 set summary [open [file join $report_dir eco_${mode}_summary.txt] w]
-set misses [hold_misses]
-eco_say $summary [format "%s FF hold before repair: %d misses within the %g ps margin, worst %.1f ps" \
-  $mode $misses $eco(hold_margin) [worst_slack -min]]
+set misses [hold_misses $repair_margin]
+eco_say $summary [format "%s FF hold before repair: %d misses within the %g ps margin and %g ps guard, worst %.1f ps" \
+  $mode $misses $eco(hold_margin) $eco(hold_guard) [worst_slack -min]]
 
 if {$misses == 0} {
   eco_say $summary [format "%s FF hold repair added 0 cells and kept the database as it is, hold buffers %.2f%% of standard-cell area" \
@@ -45,7 +50,7 @@ set before [placement_snapshot]
 # Repair on the extracted wires
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $cts(max_utilization) \
+repair_timing -hold -hold_margin $repair_margin -max_utilization $cts(max_utilization) \
   {*}[hook_options tool_eco_hold_options]
 source [file join $flow_dir port_buffers.tcl]
 buffer_bare_ports $cts(port_buffer)

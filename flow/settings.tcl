@@ -242,6 +242,11 @@ set eco(setup_margin) 5
 # A port's input delay counts from a reference register's clock arrival, which the flow's timer and
 # sign-off's pick apart: 121.2 against 116.6 ps for scan_in[4] at FF, so sign-off read 5 ps less hold.
 set eco(hold_margin) 10
+# The hold repair of each mode aims this much above the margin. The other mode's repair reroutes nets
+# after it, and input ports keep a small gap between the two timers: on the E/W die of the reset
+# mend's first layout the closing check read clk_fab 9.8 ps after both sessions had ended at 10.1, and
+# sign-off read scan_in[5] at 9.2 ps in shift mode.
+set eco(hold_guard) 1
 
 # Vt recovery after the ECO
 # A cell goes up one Vt step (SLVT to LVT, then LVT to RVT) only where, after the swap, the worst path
