@@ -76,3 +76,6 @@ h-hold-a6,30033ad,sign-off (whole run),23.7,0,10.0,0,0,7835,"A5 from the floorpl
 h-hold-a6-1000,30033ad,sign-off (whole run),25.2,0,10.0,0,0,7835,"A6 at 1.0 ns: signoff run trevally_vcs_h_1000 --out build/signoff/h1000_a6b, 29 passed, record failed (no row yet); standard cells 16.64 mW (goal 17.640), IR 2.01%; a first run stopped on a full disk"
 h-sign-1,24e0142,own checks views DRC seeds,23.7,0,10.0,0,0,7835,"head rebuilds E/W (signoff-21 bytes) and H (h-hold-1 bytes); H via cells renamed after gds-merge-check failed on VIA_VIA56_3_2_66_58, then PASS with 229 shared cells; lvs and drc PASS on the renamed GDS; H signoff-own PASS at both grades (skew 54.9/24.4/23.4 ps SS, hold buffers 4.57%, SLVT 1.65%, spares 2.06%); H views and views-check PASS, views-check-bad fails every input; 11 of 24 DRC seeds clean, 160 of 228 tiles; CI 27 min on 3 cores"
 tb-2,20f3df0,bench coverage mutants,,,,,,,"reset_tx_hold, fab_credit_edge and make reset-arrival fail on 60e3643 and pass on the mended RTL; signoff run trevally_vcs_1100 --only lock,design,bench,coverage,mutants: bench 16 of 16, lines 99.58%, mutants 29 of 30 and 20 of 20 (mutant-all-9 survives)"
+mend-1a,af4de1d,GDS both dies,10.5,0,9.6,,,,"first layout of the reset mend; H die crossings FAIL: the first stage of the link and fabric reset synchronizers fed two flops; E/W setup +10.5 ps in the flow's timer on the phy_credit inputs; H +22.5/+10.1 ps"
+mend-1b,f21028b,GDS both dies,24.0,0,9.2,,,,"logic copy with a first stage of its own; crossings PASS (E/W 1100); sign-off slack E/W setup +24.0, hold FF func +10.0, shift +9.2 ps at scan_in[5]; H +23.8/+10.0 ps in the flow's timer"
+mend-1c,ff5c65d,GDS both dies,23.9,0,10.7,,,,"ECO hold repair aims 1 ps above the margin; sign-off slack E/W +23.9 setup, hold +10.8 func and +10.7 shift, hold buffers 4.98%; H +23.5 setup, +10.9 hold both modes, hold buffers 4.29%"
