@@ -98,6 +98,16 @@ Function
   flits, since it drains at exactly the arrival rate. Shares then follow the order of arrival
   until the traffic pauses (weights 16/32/64/128 gave VC 0 18% of the link instead of 6.7%).
 - A clear of ERR_VC or ERR_CREDIT needs clk_fab running. The integration notes require it.
+- Each domain's logic copy of its reset is a register that samples a stage cleared with the pin,
+  so a fall within its metastability window of an edge gives it about one clock period to
+  resolve before the logic samples it. Its mean time between failures has not been computed.
+  When it resolves one edge late, LOST does not count the flit whose valid fell with the pin in
+  the cycle before, which the GPU may or may not have taken.
+- The TX register's clock gate takes the port copy of the link reset, which is asynchronous to
+  the gate's latch. A fall within the latch's setup window of an edge can still load
+  ``phy_tx_flit`` and ``phy_tx_vc`` at that edge, while ``phy_tx_valid`` falls.
+- ``phy_tx_flit`` and ``phy_tx_vc`` load only with a flit, so they are unknown from power-up
+  until the first flit.
 
 Bench, simulation and models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -128,6 +138,13 @@ Bench, simulation and models
   trial's outcome. Metastability is not modelled.
 - No bench run changes clk_fab's period during an ERR clear, the case that reaches the
   interface's 8th clk_cfg edge.
+- The unknown-arrival run (``make reset-arrival``) makes a synchronized reset unknown only when
+  it changes between edges of its clock. It does not model metastability of the logic copy's
+  own register, and it runs at 1.0 ns only.
+- The bench's comment on the fabric-to-queue latency counts the queue write as the fifth
+  clk_link edge in its own cycle numbering, where *Trevally-VCS interface*, section Fabric port,
+  counts the sixth edge after the FIFO write. The delay_wrap run checks the latency exactly and
+  passes, so the two differ only in where they start counting, which has not been traced.
 
 Timing and views
 ~~~~~~~~~~~~~~~~
