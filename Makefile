@@ -2,10 +2,11 @@
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
-# The head is release 2.1, the release 2.0 die (the 1.1 GHz speed grade, clk_link at 909 ps) with
-# its power and cells recovered. The same die is signed off for the 1.0 GHz grade by
-# signoff/trevally_vcs_1000.toml, whose design file make writes. Release 2.0 builds from 0976266.
-BASE_RELEASE := 2.1
+# The head is release 3.0: the release 2.1 die (the 1.1 GHz speed grade, clk_link at 909 ps, with its
+# power and cells recovered) and the H die, both with resets that reach the logic at a clock edge.
+# Each die is signed off for the 1.0 GHz grade too, by a configuration whose design file make writes.
+# Release 2.0 builds from 0976266 and release 2.1 from a59afff.
+BASE_RELEASE := 3.0
 
 # Dies
 # DIE=ew (the default) is release 2.1's die, whose long edges face east and west. DIE=h is the H die,
@@ -76,7 +77,7 @@ all: place image check-floorplan
 
 synth: synth-netlist $(FLOW_NETLIST)
 
-# The H die's netlist is release 2.1's with the top module renamed, so that both dies' views can sit
+# The H die's netlist is the E/W die's with the top module renamed, so that both dies' views can sit
 # in one chip.
 .PHONY: die-h
 die-h:
@@ -180,7 +181,7 @@ GDS_CELLS := $(foreach tag,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.g
 GDS_EMPTY := fakeregfile_.*
 PYTHON_EXE ?= python3
 # GDS_VIA_PREFIX gives the H die's via cells its cell name, so that they can't clash with the E/W
-# die's in one chip library. The E/W die's GDS keeps release 2.1's names and bytes.
+# die's in one chip library. The E/W die's via cells keep their plain names, as in release 2.1.
 
 # $(call stream_gds,DEF,GDS)
 define stream_gds
@@ -256,7 +257,7 @@ check-pins-bad: $(PD_DIR)/placed.def
 # RELEASE=$(BASE_RELEASE) (the default) gives the views of the base layout; a metal-only revision's own release
 # gives those of its layout, from the sign-off runs that eco/revision.mk names for each grade
 # (ECO_SIGNOFF_NAME and ECO_SIGNOFF_1000_NAME). Releases 1.0 and 1.1 are built from commit 4e0c029,
-# release 1.2 and 1.3 from commit f37d8e8, release 2.0 from commit 0976266.
+# release 1.2 and 1.3 from commit f37d8e8, release 2.0 from commit 0976266, release 2.1 from a59afff.
 ifeq ($(DIE),ew)
 RELEASE ?= $(BASE_RELEASE)
 ifeq ($(RELEASE),$(BASE_RELEASE))
