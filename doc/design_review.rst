@@ -1012,3 +1012,85 @@ plan gave the grant loop.
      - The integration notes state these grids and that the chip reaches the pins off its
        tracks elsewhere.
      - No check; no chip places the H die yet
+
+Release 3.0 also changes how the resets reach the logic. Each reset has a port copy, which clears
+the synchronizers and the port handshake registers with the pin, and a logic copy, which reaches
+every other register at a clock edge. ``phy_tx_flit`` and ``phy_tx_vc`` hold through a link reset,
+and a fabric credit is held from the edge that ends its pulse's cycle. The change (the
+specification's and the interface's sections *Resets*) was reviewed with the requirements and the
+plan only. The review worked resets at every phase of each clock through the plan, edge by edge,
+with resets meeting each other, clk_cfg stopping and restarting, near-miss block resets, a
+fabric reset with a pulse in flight, a link reset in back-to-back traffic, power-up and scan mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 29 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 88
+     - After power-up with no flit, ``phy_tx_flit`` and ``phy_tx_vc`` stay unknown, while the
+       specification's four-state bench asks for every output known.
+     - major
+     - The four-state bench holds the control outputs to be known, as the requirements ask.
+       ``phy_tx_flit`` and ``phy_tx_vc`` carry data only with ``phy_tx_valid``, and the
+       interface says that they are unknown until the first flit.
+     - ``make fourstate`` at both grades, in each die's own checks
+   * - 89
+     - An output that falls with its pin can fall inside the partner's sampling window of N1
+       (650 ps for the PHY, 450 ps for the fabric, 1.0 ns for AXI). The partner may then take
+       a transfer that the block counts as not made, and the plan does not say what the partner
+       must do.
+     - major
+     - The interface's section *Resets* gives the partner's rule: it is reset by the same pin
+       and treats that cycle's transfer as not made.
+     - No run: the benches are zero-delay, and no partner model has output delays
+   * - 90
+     - Nothing in the plan stops logic from reading a port register or the port copy. Credit
+       counts fed from the credit output registers would leak a credit at every fabric reset
+       that cuts a pulse, and a fall near an edge would load a mix of old and new bits.
+     - major
+     - The RTL counts each pulse from an internal twin of its output register on the logic
+       copy, and STATUS[4] takes the logic copy, which the interface now says. The port copy
+       feeds only the synchronizers, the port registers and the TX register's clock gate.
+     - fab_credit_edge and reset_fab, whose credit counts must close exactly after each
+       fabric reset; no check flags a new load of the port copy
+   * - 91
+     - The TX register's gate is listed with ``read_valid`` alone, which still loads a flit at
+       N1. Taking the port copy instead makes the gate's enable asynchronous.
+     - minor
+     - The specification's gate table names the port copy. The gate is one cell
+       (``u_tx_format.u_gate_tx``, not cloned in run mend-1), so a fall within its latch's
+       setup window loads all bits or none, or clips the gated clock, which the known issues
+       list.
+     - reset_tx_hold
+   * - 92
+     - A metastable fall of the logic copy moves the logic's edges but not the port outputs,
+       so a link reset can lose one more flit than LOST counts.
+     - minor
+     - The interface says so in its section *Resets*, and the known issues list it.
+     - No run: the simulations do not model metastability
+   * - 93
+     - The specification gave the first clk_link edge after rst_cfg_n falls for the settings
+       that the link domain copies, and the interface the second.
+     - minor
+     - The selects switch at the first edge and the link domain's copy holds the reset values
+       from the second, which both documents now say.
+     - axi (rst_cfg_n alone in traffic); no run checks that edge exactly
+   * - 94
+     - A link reset's LOST count and the start of a block reset fall on one edge, and the plan
+       does not say which wins.
+     - minor
+     - The block clear holds LOST at 0 from the edge after the count, so LOST reads 0 after
+       every block reset, as the register table now says.
+     - reset_block, which reads every register back after its block resets
+   * - 95
+     - "The fabric domain is open" is not defined. With rst_fab_n released long before
+       rst_link_n, a flit could be taken as open and set ERR_CREDIT.
+     - minor
+     - The interface's section *Fabric port* defines it: the fabric logic runs and its side of
+       a block reset does not see the request.
+     - No run offers a flit between the fabric's release and the drop of the request

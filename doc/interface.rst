@@ -295,8 +295,10 @@ Fabric port
 -----------
 
 A flit is accepted when ``fab_valid`` is sampled high, the fabric domain is
-open (see `Resets`_) and the fabric holds two credits: one FIFO slot and
-one credit of the kind named by ``fab_hdr[9]``, which is a reserve
+open and the fabric holds two credits. The domain is open when its logic runs
+(section `Resets`_) and its side of a block reset does not see the request,
+which drops only after both pins have risen. The two credits are one FIFO
+slot and one credit of the kind named by ``fab_hdr[9]``, which is a reserve
 credit of VC ``fab_hdr[3:0]`` or a pool credit. The flit spends both. A credit
 is held by the fabric from the edge that ends its pulse's cycle, so a flit
 sampled at that edge may already spend it.
@@ -604,8 +606,8 @@ Addresses are byte addresses. Reset values are read after a power-up reset.
        [1] ERR_VC and [2] ERR_CREDIT, sticky, cleared by a block reset
        and, from release 1.1, by a write of 1.
        [3] CREDIT_OVF, sticky, cleared by rst_link_n and, from release 1.1,
-       by a write of 1. [4] link domain in reset, as its synchronizer sees
-       it. [5] block reset in progress, including the 4 link cycles after
+       by a write of 1. [4] link domain in reset, as the link logic's copy of
+       rst_link_n gives it. [5] block reset in progress, including the 4 link cycles after
        the request drops. [6] RSV_REFUSED (release 1.3), sticky, set by a
        refused RESERVE write, cleared by a write of 1 and by rst_cfg_n
        (see *Refused RESERVE writes*). Bits [31:7] read 0.
@@ -638,7 +640,9 @@ Addresses are byte addresses. Reset values are read after a power-up reset.
      - RO
      - 0x0000_0000
      - block reset
-     - [15:0] flits lost to link resets, wrapping at 16 bits
+     - [15:0] flits lost to link resets, wrapping at 16 bits. It reads 0
+       after a block reset, which also clears the flits that its own link
+       reset lost.
    * - 0x020
      - MOVES
      - RO
@@ -824,9 +828,18 @@ is the second or third clk_link edge after the fall, and while a block reset
 stops clk_cfg, at the first clk_cfg edge after the clock restarts. When the
 pin rises, let E1 be the first rising edge of the domain's clock after the
 rise, E2 the next and so on. Each domain runs from E3. Metastability on the
-fall acts as if N1 came one edge later, and on the release each E edge moves
-one edge later. Only a fall or rise within a few picoseconds of an edge can be
+fall moves the logic's edges as if N1 came one edge later, while the outputs
+that fall with the pin still fall with it. A link reset then loses one more
+granted flit than LOST counts. On the release each E edge moves one edge
+later. Only a fall or rise within a few picoseconds of an edge can be
 metastable, and a simulation without metastability uses the edges as given.
+
+An output that falls with its pin may fall inside the partner's sampling
+window of N1, since the output delays leave the partner up to 650 ps (PHY),
+450 ps (fabric) or 1.0 ns (AXI) before that edge. The partner is reset by the
+same pin, and it must treat that cycle's transfer as not made: the GPU drops
+the flit, the fabric does not count the credit, and the AXI master does not
+take the ready. A fall earlier in the cycle gives the partner a low output.
 
 .. list-table::
    :header-rows: 1

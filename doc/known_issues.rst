@@ -105,7 +105,11 @@ Function
   the cycle before, which the GPU may or may not have taken.
 - The TX register's clock gate takes the port copy of the link reset, which is asynchronous to
   the gate's latch. A fall within the latch's setup window of an edge can still load
-  ``phy_tx_flit`` and ``phy_tx_vc`` at that edge, while ``phy_tx_valid`` falls.
+  ``phy_tx_flit`` and ``phy_tx_vc`` at that edge, while ``phy_tx_valid`` falls, or clip the
+  gated clock. The gate is one cell, so the bits load together or not at all unless the clock
+  is clipped.
+- An output that falls with its pin can fall inside the partner's sampling window. The interface
+  asks the partner to treat that cycle's transfer as not made, and no bench models it.
 - ``phy_tx_flit`` and ``phy_tx_vc`` load only with a flit, so they are unknown from power-up
   until the first flit.
 

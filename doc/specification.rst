@@ -516,7 +516,9 @@ reset touches these.
      - AXI slave and every RW register, including the pending reserve map,
        to their reset values. The settings that the link domain copies
        switch to their reset values at the first clk_link edge after the
-       fall, also while clk_cfg is stopped.
+       fall, also while clk_cfg is stopped, and the link domain's copy
+       holds them from the second (*Trevally-VCS interface*, section
+       Registers).
      - the active reserve map in the link domain
      - no AXI handshake completes
    * - block reset
@@ -1005,8 +1007,8 @@ From release 1.1 six of the runs also cover the clears:
        bits and the response checked, and a clear after each release
    * - four-state bench
      - one clear of ERR_VC, ERR_CREDIT and CREDIT_OVF after power-up from
-       unknown register contents, with every output known at each clk_cfg
-       edge through the write, its response and 8 cycles after it, and the
+       unknown register contents, with every control output known at each
+       clk_cfg edge through the write, its response and 8 cycles after it, and the
        response OKAY within 200 ns. Before it, reads of ID and of STATUS,
        which must return 0x0000_0000 with STATUS[6] known and clear
        (``make fourstate-bad`` also runs a copy whose STATUS[6] register has
@@ -2630,7 +2632,8 @@ synchronizer) and +112.5 ps at 1.0 ns, and the worst enable hold at FF is
      - up to about 15
    * - TX formatter (release 2.0)
      - 3 gates, 1,544 registers
-     - ``bypass_grant``, ``bypass_shift``, ``read_valid``
+     - ``bypass_grant``, ``bypass_shift``, ``read_valid`` and the link
+       reset's port copy
      - exact
      - as in release 2.0
    * - all
