@@ -24,40 +24,40 @@ trevally_vcs_1000,bench_refill_flits_per_kcycle,1000
 trevally_vcs_1000,bench_single_vc_flits_per_kcycle,1000
 trevally_vcs_1000,bench_tx_flits_per_kcycle,1000
 trevally_vcs_1000,bench_withheld_flits_per_kcycle,1000
-trevally_vcs_1000,cell_area_um2,7904.52
+trevally_vcs_1000,cell_area_um2,7945.9
 trevally_vcs_1000,core_area_um2,20710.4
 trevally_vcs_1000,die_area_um2,22009.1
-trevally_vcs_1000,excepted_endpoints,6872
+trevally_vcs_1000,excepted_endpoints,6914
 trevally_vcs_1000,exceptions,28
-trevally_vcs_1000,hold_slack_ns,0.010023
+trevally_vcs_1000,hold_slack_ns,0.010693
 trevally_vcs_1000,max_delays_ns,3.759
 trevally_vcs_1000,period_ns,1
-trevally_vcs_1000,power_mw,138.165
-trevally_vcs_1000,setup_slack_ns,0.025082
-trevally_vcs_1000,standard_cell_power_mw,16.8017
-trevally_vcs_1000,synth_cells,39529
-trevally_vcs_1000,timed_endpoints,47164
-trevally_vcs_1000,wire_length_um,354032
+trevally_vcs_1000,power_mw,138.017
+trevally_vcs_1000,setup_slack_ns,0.025037
+trevally_vcs_1000,standard_cell_power_mw,16.6451
+trevally_vcs_1000,synth_cells,39912
+trevally_vcs_1000,timed_endpoints,47263
+trevally_vcs_1000,wire_length_um,350353
 trevally_vcs_1100,bench_credit_to_flit_cycles,6
 trevally_vcs_1100,bench_minimum_weight_flits_per_kcycle,1000
 trevally_vcs_1100,bench_refill_flits_per_kcycle,1000
 trevally_vcs_1100,bench_single_vc_flits_per_kcycle,1000
 trevally_vcs_1100,bench_tx_flits_per_kcycle,1000
 trevally_vcs_1100,bench_withheld_flits_per_kcycle,1000
-trevally_vcs_1100,cell_area_um2,7904.52
+trevally_vcs_1100,cell_area_um2,7945.9
 trevally_vcs_1100,core_area_um2,20710.4
 trevally_vcs_1100,die_area_um2,22009.1
-trevally_vcs_1100,excepted_endpoints,6872
+trevally_vcs_1100,excepted_endpoints,6914
 trevally_vcs_1100,exceptions,28
-trevally_vcs_1100,hold_slack_ns,0.010023
+trevally_vcs_1100,hold_slack_ns,0.010693
 trevally_vcs_1100,max_delays_ns,3.759
 trevally_vcs_1100,period_ns,0.909
-trevally_vcs_1100,power_mw,146.671
-trevally_vcs_1100,setup_slack_ns,0.023853
-trevally_vcs_1100,standard_cell_power_mw,17.9736
-trevally_vcs_1100,synth_cells,39529
-trevally_vcs_1100,timed_endpoints,47164
-trevally_vcs_1100,wire_length_um,354032
+trevally_vcs_1100,power_mw,146.511
+trevally_vcs_1100,setup_slack_ns,0.023932
+trevally_vcs_1100,standard_cell_power_mw,17.8041
+trevally_vcs_1100,synth_cells,39912
+trevally_vcs_1100,timed_endpoints,47263
+trevally_vcs_1100,wire_length_um,350353
 trevally_vcs_eco,bench_credit_to_flit_cycles,6
 trevally_vcs_eco,bench_minimum_weight_flits_per_kcycle,1000
 trevally_vcs_eco,bench_refill_flits_per_kcycle,1000
@@ -77,6 +77,46 @@ trevally_vcs_eco,setup_slack_ns,0.06376
 trevally_vcs_eco,synth_cells,46607
 trevally_vcs_eco,timed_endpoints,46330
 trevally_vcs_eco,wire_length_um,377021
+trevally_vcs_h_1000,bench_credit_to_flit_cycles,6
+trevally_vcs_h_1000,bench_minimum_weight_flits_per_kcycle,1000
+trevally_vcs_h_1000,bench_refill_flits_per_kcycle,1000
+trevally_vcs_h_1000,bench_single_vc_flits_per_kcycle,1000
+trevally_vcs_h_1000,bench_tx_flits_per_kcycle,1000
+trevally_vcs_h_1000,bench_withheld_flits_per_kcycle,1000
+trevally_vcs_h_1000,cell_area_um2,7876.98
+trevally_vcs_h_1000,core_area_um2,19858.3
+trevally_vcs_h_1000,die_area_um2,21130.1
+trevally_vcs_h_1000,excepted_endpoints,6914
+trevally_vcs_h_1000,exceptions,28
+trevally_vcs_h_1000,hold_slack_ns,0.010921
+trevally_vcs_h_1000,max_delays_ns,3.759
+trevally_vcs_h_1000,period_ns,1
+trevally_vcs_h_1000,power_mw,138.436
+trevally_vcs_h_1000,setup_slack_ns,0.024501
+trevally_vcs_h_1000,standard_cell_power_mw,17.1171
+trevally_vcs_h_1000,synth_cells,39912
+trevally_vcs_h_1000,timed_endpoints,47263
+trevally_vcs_h_1000,wire_length_um,360011
+trevally_vcs_h_1100,bench_credit_to_flit_cycles,6
+trevally_vcs_h_1100,bench_minimum_weight_flits_per_kcycle,1000
+trevally_vcs_h_1100,bench_refill_flits_per_kcycle,1000
+trevally_vcs_h_1100,bench_single_vc_flits_per_kcycle,1000
+trevally_vcs_h_1100,bench_tx_flits_per_kcycle,1000
+trevally_vcs_h_1100,bench_withheld_flits_per_kcycle,1000
+trevally_vcs_h_1100,cell_area_um2,7876.98
+trevally_vcs_h_1100,core_area_um2,19858.3
+trevally_vcs_h_1100,die_area_um2,21130.1
+trevally_vcs_h_1100,excepted_endpoints,6914
+trevally_vcs_h_1100,exceptions,28
+trevally_vcs_h_1100,hold_slack_ns,0.010921
+trevally_vcs_h_1100,max_delays_ns,3.759
+trevally_vcs_h_1100,period_ns,0.909
+trevally_vcs_h_1100,power_mw,146.975
+trevally_vcs_h_1100,setup_slack_ns,0.023524
+trevally_vcs_h_1100,standard_cell_power_mw,18.3261
+trevally_vcs_h_1100,synth_cells,39912
+trevally_vcs_h_1100,timed_endpoints,47263
+trevally_vcs_h_1100,wire_length_um,360011
 trevally_vcs_metal,bench_credit_to_flit_cycles,6
 trevally_vcs_metal,bench_minimum_weight_flits_per_kcycle,1000
 trevally_vcs_metal,bench_refill_flits_per_kcycle,1000
