@@ -1,29 +1,24 @@
 Trevally-VCS known issues
 =========================
 
-Release 2.1 is signed off at both speed grades by run signoff-21, and the head rebuilds its layout
-as the E/W die. The H die of release 3.0 is not signed off yet. Each miss that a check reports
-stands in ``signoff/pending`` with its figure as well (the mutant that is equivalent at the ports
-and the undrawn DRC windows).
+Release 3.0, both dies at both speed grades, is signed off by run signoff-30. Each miss that a check
+reports stands in ``signoff/pending`` with its figure as well (the mutant that shows only in scan
+mode and the undrawn DRC windows).
 
 Open for release 3.0
 --------------------
 
-- Release 3.0's clean ``make signoff SIGNOFF_FLAGS=--record`` of both dies and all four
-  configurations has not been run. The H die's figures come from whole sign-off runs of the
-  development build (runs h-hold-1 and h-sign-1), whose record check fails only because
-  ``runs/signoff.csv`` has no rows for the H configurations yet.
-- Those runs read the H die's GDS before its via cells were renamed for the chip library. The
-  renamed GDS (the same shapes under new via cell names) was checked again by sign-off's LVS and
-  DRC checks and the DRC seeds (run h-sign-1), not by a whole run.
-- Only 11 of the 24 seeds of ``DRC_SEEDS`` have run on the H die's GDS, all clean, drawing 160 of
-  its 228 tiles with the whole run's draw (run h-sign-1); the other 13 were not run for lack of
-  time, and its drc-coverage has not been judged (``drc-coverage-h``).
+- Sign-off's DRC check draws 46 of a die's 228 windows. On release 3.0's GDS only the four whole
+  runs' draws and the seeds that run signoff-30 lists have run, all clean, so neither die's
+  drc-coverage has been judged (``drc-coverage``, ``drc-coverage-h``). On release 2.1's GDS the
+  whole run and all 24 seeds left 20 windows undrawn (run drc-21), and the undrawn windows depend
+  on the layout as well as on the seed.
+- The E/W die's worst distance from a standard cell to a spare buffer is 24.68 um against the
+  25 um bar, and its hold buffers are 4.98% against the 5.0% goal.
 - The H die is 1.597:1, not exactly 1.6:1 (design review finding 86), since its width was not
   redone after its height was rounded up to an even row count.
-- No intentional clock offset was tried on the H die's final tree; its skew schedule holds the
-  baseline only. The one offset tried during its hold-buffer work (the fabric input registers a
-  tree level up, run h-hold-1) raised the hold buffers and was dropped.
+- No intentional clock offset was tried on either die's release 3.0 tree. Both skew schedules hold
+  the baselines of earlier layouts, release 2.1's and run h-floorplan-1's.
 - CI takes about 30 minutes on three cores with the H die's placement, early sign-off at both
   grades and floorplan checks (the E/W die's part alone about 20), against the aim of 20 minutes.
 - The H die's macro rows stand at a die y on the 0.048 um M4 track grid, which no check of its own
@@ -31,6 +26,11 @@ Open for release 3.0
 - The router reaches the queue macros' pins only with an M5 keep-out 0.1 um deep inside each pin
   edge (run h-floorplan-1). Without it, vias on an M5 track next to the pin edge shorted the
   macro's own supply bars, so the fix depends on the kit's macro abstract.
+- The E/W die's ``phy_credit`` input paths, which carry hold buffers, were the worst setup paths
+  (+9.5 ps after routing) in the first layout of the reset mend and +20.5 ps in the next, with no
+  change to the flow (run mend-1). Their placement is sensitive to small netlist changes.
+- The ECO stage's closing check, on the flow's constraints, reads a clk_fab end at 9.8 ps of hold at
+  FF on the E/W die, while sign-off reads +10.7 ps or more in both modes.
 
 Open for release 2.1
 --------------------

@@ -1,16 +1,19 @@
 Trevally-VCS releases
 =====================
 
-Trevally-VCS has had six releases. Releases 1.0 to 1.3 run clk_link at
+Trevally-VCS has had seven releases. Releases 1.0 to 1.3 run clk_link at
 1.0 GHz (SS), with 59,799 placed cells in releases 1.2 and 1.3 (taps, scan, repair and 1,354 spare
 cells included; 57,071 in release 1.0). Release 2.0 is the 1.1 GHz speed grade on a new base-layer
 die: release 1.3's function, STATUS[6] included, with ID 0x5456_0200, in release 1.0's outline and
 pins. The same die, with one GDS, LEF, netlist, parasitics and Liberty, serves the 1.0 GHz grade,
 and both grades are signed off on it. Release 2.1 is the release 2.0 die with its power and cells
 recovered: the same function, register map, ID, outline, pins and macro places, with most
-registers behind clock gates, a Vt recovery stage and fewer hold buffers. Release 3.0, not yet
-released, holds release 2.1's die unchanged as the E/W die and the H die, a second layout of the
-same netlist under the cell name ``trevally_vcs_h`` with its long edges north and south.
+registers behind clock gates, a Vt recovery stage and fewer hold buffers. Release 3.0 has two
+dies of one netlist: the E/W die in release 2.1's outline, pins and floorplan, and the H die, a
+second layout under the cell name ``trevally_vcs_h`` with its long edges north and south. Its RTL
+mends three faults of the resets and fabric credits: each reset reaches the logic at a clock edge,
+``phy_tx_flit`` and ``phy_tx_vc`` hold through a link reset, and a fabric credit is held from the
+edge that ends its pulse. The register map and ID stay release 2.1's.
 
 Releases
 --------
@@ -34,6 +37,9 @@ release     commit        run         content
 2.1         ``a59afff``   signoff-21  release 2.0 recovered: 8,084 of 10,616 registers behind 430 clock
                                       gates, Vt recovery after the timing ECO, hold repair of misses
                                       only; ID 0x5456_0200 as 2.0, signed off at both grades
+3.0         ``ff5c65d``   signoff-30  two dies, E/W and H, each signed off at both grades; resets that
+                                      reach the logic at a clock edge, and the fabric credit held
+                                      from the edge that ends its pulse; ID 0x5456_0200 as 2.1
 ==========  ============  ==========  ===============================================================
 
 Rebuilding a release
@@ -72,6 +78,13 @@ made from: ``make signoff`` builds the die once and signs it off at both grades,
 gives both grades' views. The commits after ``a59afff`` change no source, constraint, layout script
 or setting that the build reads, except ``scripts/liberty_grades.py``, which the views check runs
 (run views-6), and add the run's records and documents.
+
+Release 3.0 builds from commit ``ff5c65d``, its release commit and the one that run signoff-30 was
+made from: ``make signoff`` builds both dies from one synthesis and signs off all four
+configurations, and ``make views`` and ``make DIE=h views`` give the views of each die at both
+grades. The commits after ``ff5c65d`` add the run's records and rows, the spare maps and pictures of
+its layouts, documents, and ``BASE_RELEASE``, which names the views' folder; they change no source,
+constraint, layout script or setting that the build reads.
 
 Targets and results
 -------------------
@@ -142,10 +155,23 @@ wires (run hold-1), which added 1,053 of signoff-12's 6,476 hold buffers. Releas
 gives 54.6% at the floorplan (6,681.2 um2 of standard cells), and 60.4% at the start of placement
 with the scan flops, taps and 179.3 um2 of spares.
 
-Release 2.1's figures at both grades stand in the README's targets table as the E/W die's, beside
-the H die's, and its before-and-after table against run signoff-20 is in the record of run
-signoff-21. Its netlist
-gives 51.7% at the floorplan and 57.6% at the start of placement, in the same outline.
+Release 3.0's figures at both grades and on both dies stand in the README's targets table, and the
+record of run signoff-30 sets them beside release 2.1's. Release 2.1's netlist gives 51.7% at the
+floorplan and 57.6% at the start of placement; its figures at 909 ps were setup +23.9 and +624.3 ps
+(func and shift), hold +10.0 ps in both modes, 17.97 mW of standard-cell power, 51,231 placed
+cells, 4.98% hold buffers and 1.84% SLVT, and its before-and-after table against run signoff-20 is
+in the record of run signoff-21.
+
+Release 3.0 sign-off
+--------------------
+
+Run signoff-30 (commit ``ff5c65d``, a fresh clone and an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--record``, 2 hours 16 minutes on 14 cores) built both dies from one synthesis and
+gave **SIGNOFF PASS** for ``trevally_vcs_1100``, ``trevally_vcs_1000``, ``trevally_vcs_h_1100`` and
+``trevally_vcs_h_1000``, 29 checks each with every goal. Each die's own checks passed at both
+grades, and the GDS merge check found the 220 cells that the two GDS share equal. The record of
+run signoff-30 gives the figures, and the records of runs tb-2 and mend-1 give the tests of the
+reset mend and the layouts that led to the run.
 
 Release 2.1 sign-off
 --------------------
