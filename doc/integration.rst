@@ -12,12 +12,14 @@ Release 3.0, the H die
 ----------------------
 
 Release 3.0 adds a second die for the bridges on the CPU die's north and
-south edges, the cell ``trevally_vcs_h``. It is release 2.1's block laid out
-again with its long edges north and south. Its netlist, function, ID, register
-map, port budgets and cycle latencies are release 2.1's, so software sees one
-block: ID reads 0x5456_0200 on both dies and a driver treats every bridge
-alike. The chip tells the instances apart by their cell name. The E/W die of
-release 2.1 stays as it is, with the same views, for the east and west edges.
+south edges, the cell ``trevally_vcs_h``, laid out with its long edges north
+and south. Both dies have one netlist, function, ID, register map, port
+budgets and cycle latencies, so software sees one block: ID reads 0x5456_0200
+on both dies and a driver treats every bridge alike. The chip tells the
+instances apart by their cell name. The E/W die keeps release 2.1's outline,
+pins and floorplan for the east and west edges, and its views are rebuilt
+from release 3.0's layout, since the reset timing of *Trevally-VCS
+interface*, section Resets, changed the netlist of both dies.
 
 Slot
 ~~~~

@@ -3508,8 +3508,8 @@ registers' centroid lowered the skew but put the credit input registers on a bra
 Each credit input then took three hold buffers and the setup at SS fell to +15.8 ps, under the
 +20 ps goal, so the trunk was dropped.
 
-The figures below are those of the development build of the head's layout, from sign-off's whole
-runs at both grades (run h-hold-1) and the own checks of run h-sign-1. They are not a release's.
+The figures below are release 3.0's, from run signoff-30, with the reset mend's netlist (section
+*RTL freeze*).
 
 .. list-table::
    :header-rows: 1
@@ -3520,32 +3520,32 @@ runs at both grades (run h-hold-1) and the own checks of run h-sign-1. They are 
      - H die, 1.0 ns
      - Goal
    * - setup at SS, functional mode
-     - +23.7 ps
-     - +25.2 ps
+     - +23.5 ps
+     - +24.5 ps
      - at least +20 ps at 909 ps
    * - hold at FF, both modes
-     - +10.0 ps
-     - +10.0 ps
+     - +10.9 ps
+     - +10.9 ps
      - at least +10 ps
    * - standard-cell power
-     - 17.81 mW
-     - 16.64 mW
+     - 18.33 mW
+     - 17.12 mW
      - at most 18.87 mW and 17.64 mW
    * - placed cells
-     - 50,373
-     - 50,373
+     - 50,661
+     - 50,661
      - at most 58,400
    * - hold buffers
-     - 4.57%
-     - 4.57%
+     - 4.29%
+     - 4.29%
      - at most 5.0%
    * - SLVT cells
-     - 1.65%
-     - 1.65%
+     - 3.25%
+     - 3.25%
      - at most 10.16%
    * - skew at SS, clk_link / clk_fab / clk_cfg
-     - 54.9 / 24.4 / 23.4 ps
-     - 54.9 / 24.4 / 23.4 ps
+     - 41.2 / 16.6 / 13.2 ps
+     - 41.2 / 16.6 / 13.2 ps
      - at most 80 ps
 
 RTL freeze
@@ -3572,6 +3572,17 @@ the layout change is the metal-only ECO stage.
 
 Release 2.0 is a new die, so its RTL takes release 1.3's patches, and ID
 reads 0x5456_0200. Releases 1.2 and 1.3 build from commit ``f37d8e8``.
+
+Release 3.0 changes the RTL for three faults found against the interface.
+The synchronized resets fell with the pin in the middle of a cycle and were
+also data into state that a single reset keeps, ``phy_tx_flit`` changed at
+the first edge of a link reset, and a fabric credit counted as held from the
+edge that launched its pulse. Each reset now has a port copy and a logic copy
+(section *Resets*), the TX register's gate takes the port copy, and each
+credit pulse has an internal twin that counts it into held one edge later.
+The tests that show each fault are in the verification section (run tb-2).
+Both dies were laid out again from the new netlist, and ID still reads
+0x5456_0200.
 
 At freeze the synthesized design has 46,622 cells, 10,601 registers and
 6,450 um2 of standard cells, against the 6,300 um2 estimated above, and
