@@ -84,6 +84,21 @@ def port_slacks(facts, names):
     return found
 
 
+def hidden_input_check(facts, key):
+    """Why sign-off gives no slack for an input's check, when its facts hold only the worst path to
+    each end: the port's other check names its register, and that register's worst path of this
+    check starts elsewhere. Returns (reason, that path's slack in ps), or None.
+    """
+    port, side = key
+    other = "hold" if side == "setup" else "setup"
+    registers = {end for _, role, _, end, start in facts["slacks"] if start == port and role == other}
+    for _, role, value, end, start in facts["slacks"]:
+        if role == side and end in registers and start != port:
+            return ("sign-off's worst %s path to %s starts at %s, so its facts give no %s slack for "
+                    "the port" % (side, end, start, side), value)
+    return None
+
+
 def register_clock(facts, pin):
     """The clock that sign-off found at the register of a data pin, or None for a pin without one."""
     clock_pin = pin.rsplit("/", 1)[0] + "/CLK"
@@ -229,6 +244,10 @@ def compare_groups(results, mode, corner, facts, chip):
     block = {key: value for key, (value, count, register) in port_slacks(facts, GROUPS).items()}
     chip = {key: value for key, value in chip["ports"].items() if key[0].startswith(GROUPS)}
     for key in sorted(set(chip) ^ set(block)):
+        hidden = hidden_input_check(facts, key)
+        if key in chip and hidden:
+            results.not_checked(mode, corner, key[0], key[1], 1, hidden[1], hidden[0])
+            continue
         results.one_side(mode, corner, key[0], key[1], key in block, key in chip)
     for group in GROUPS:
         for side in ("setup", "hold"):
