@@ -91,3 +91,35 @@ SS and FF, and the skew schedules.
 The E/W die's worst cell-to-spare-buffer distance, 24.68 um against the 25 um bar, is the closest
 figure to its bar. ``make drc-coverage`` was not judged: only the whole runs' draws and a few of
 the 24 seeds of ``DRC_SEEDS`` have run on this GDS (see the pending list).
+
+Views
+-----
+
+``make views views-check`` and ``make DIE=h views views-check`` then built both dies' views from
+the run's layouts and sign-off folders. The first E/W check failed::
+
+    views_check: FAIL func SS cfg_awvalid setup is timed in the chip only
+    (and cfg_wvalid, cfg_arvalid, at SS and FF)
+
+Sign-off's facts keep one worst path an end, and at the AXI valid registers that path now starts at
+the clk_cfg logic copy of the reset (``u_reset_ctrl.u_cfg_reset_sync.aligned``, +347 ps at SS),
+so they give the three inputs no setup slack to compare. The check now lists such an input as not
+checked with that reason (commit ``04b0a90``), and both dies pass::
+
+    lef_shapes: PASS ... supply pins (VDD POWER, 27 shapes; VSS GROUND, 28 shapes) and 64 obstructions
+      as in tests/cases/release_1.0_lef_shapes.tsv
+    views_check: PASS, every port within 6 ps of sign-off, 34 items checked by neither side
+    pin_table: PASS build/views/3.0/trevally_vcs_h/trevally_vcs_h.lef: outline 183.708 x 115.020 um
+      and 1226 pins (108 west, 18 east, 535 north, 565 south)
+    views_check: PASS, every port within 6 ps of sign-off, 34 items checked by neither side
+
+The stand-in chip gives the three AXI valid inputs more than 600 ps of setup. The E/W views were
+written into ``build/views/2.1``, the folder that ``BASE_RELEASE`` named at ``ff5c65d``; from
+``02b3742`` on the folder is ``build/views/3.0``.
+
+DRC seeds
+---------
+
+On release 3.0's GDS the E/W die's seeds 24 and 71 ran clean (``PASS drc 3 of 3 items``), beside
+the whole runs' draws. The other seeds of ``DRC_SEEDS`` and the H die's seeds had not run when
+this record was written, and neither die's ``drc-coverage`` was judged.
