@@ -8,8 +8,8 @@ are listed in ``tools/README.rst``.
 Two dies
 --------
 
-The checkout builds two dies from one synthesized netlist. ``DIE=ew``, the default, is release
-2.1's die, whose long edges face east and west. ``DIE=h`` is the H die, the same netlist under the
+The checkout builds two dies from one synthesized netlist. ``DIE=ew``, the default, is the die in
+release 2.1's outline, whose long edges face east and west. ``DIE=h`` is the H die, the same netlist under the
 cell name ``trevally_vcs_h`` in an outline whose long edges face north and south. The layout,
 sign-off and own-check targets below work for either die, as ``make DIE=h TARGET`` for the H die,
 which is built and checked in ``build/pd_h``, ``build/dv_h`` and ``build/signoff/trevally_vcs_h_1100``
@@ -36,7 +36,7 @@ CI runs ``make ci`` through ``.ci/run``. It runs the sign-off command's lock, de
 coverage and mutant checks with the 1.1 GHz grade's configuration (the bench at a 909 ps link
 period), the lock, design and bench checks of the 1.0 GHz grade's configuration (the bench at
 1.0 ns), every bench run in the simulator at 1.0 ns (``make bench-1000``), the four-state test at both
-grades, synthesis at 909 ps, the layout flow through placement with the spare cells, an equivalence
+grades, the unknown reset arrival run and its bad input, synthesis at 909 ps, the layout flow through placement with the spare cells, an equivalence
 check of the placed netlist against the RTL, the early sign-off on the placed DEF, the floorplan
 check, the revision check on the placed netlist and the pin check against release 1.0's table (the
 floorplan and pin checks also on a bad layout, which they must reject). For the H die, which shares
@@ -70,8 +70,13 @@ target                         what it does
                                given; it fails when any of them fails
 ``make bench-1000``            every testbench run in the simulator at clk_link 1.0 ns, the
                                1.0 GHz grade (sign-off runs them at 909 ps)
-``make signoff-own``           scan shift through every chain, the revision field and the spare
-                               cells (``make spare-check``) once, and at each grade's link
+``make reset-arrival``         the testbench's reset_arrival run in four states with a model
+                               that makes a synchronized reset unknown from a change between
+                               clock edges to the next edge; ``make reset-arrival-bad`` must
+                               fail on a logic copy that falls with the pin
+``make signoff-own``           scan shift through every chain, the revision field, the spare
+                               cells (``make spare-check``) and the unknown reset arrival run
+                               (``make reset-arrival``) once, and at each grade's link
                                period four-state power-up, the targets that sign-off does not
                                measure (for the H die also its goals of at most 5.0% hold
                                buffers and 10.16% SLVT cells) and the skew schedule
@@ -88,7 +93,7 @@ target                         what it does
 ``make spare-map``             the die's spare map (committed) from the newest routed layout:
                                every spare group with its cells and nearest clock leaves, the
                                spares used by each release, and the base-layer digest (the
-                               E/W die's committed map is release 2.0's)
+                               E/W die's committed map is release 3.0's)
 ``make base-layers-check``     the routed layout's cells, places and orientations against the
                                spare map's digest, for the start of a metal-only ECO
 ``make doc-picture``           the README's picture of the die (committed)
