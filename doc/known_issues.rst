@@ -19,8 +19,9 @@ Open for release 3.0
   redone after its height was rounded up to an even row count.
 - No intentional clock offset was tried on either die's release 3.0 tree. Both skew schedules hold
   the baselines of earlier layouts, release 2.1's and run h-floorplan-1's.
-- CI takes about 30 minutes on three cores with the H die's placement, early sign-off at both
-  grades and floorplan checks (the E/W die's part alone about 20), against the aim of 20 minutes.
+- CI takes about 34 minutes on three cores (a fresh clone of ``43d1256``) with the H die's
+  placement, early sign-off at both grades and floorplan checks (the E/W die's part alone about
+  20), against the aim of 20 minutes.
 - The H die's macro rows stand at a die y on the 0.048 um M4 track grid, which no check of its own
   holds; only the router's clean result at the macro pins shows it.
 - The router reaches the queue macros' pins only with an M5 keep-out 0.1 um deep inside each pin
