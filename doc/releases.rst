@@ -83,8 +83,8 @@ Release 3.0 builds from commit ``ff5c65d``, its release commit and the one that 
 made from: ``make signoff`` builds both dies from one synthesis and signs off all four
 configurations, and ``make views`` and ``make DIE=h views`` give the views of each die at both
 grades. The commits after ``ff5c65d`` add the run's records and rows, the spare maps and pictures of
-its layouts, documents, and ``BASE_RELEASE``, which names the views' folder; they change no source,
-constraint, layout script or setting that the build reads.
+its layouts, documents, ``BASE_RELEASE``, which names the views' folder, and the views check; they
+change no source, constraint, layout script or setting that the build reads.
 
 Targets and results
 -------------------

@@ -113,13 +113,16 @@ checked with that reason (commit ``04b0a90``), and both dies pass::
       and 1226 pins (108 west, 18 east, 535 north, 565 south)
     views_check: PASS, every port within 6 ps of sign-off, 34 items checked by neither side
 
-The stand-in chip gives the three AXI valid inputs more than 600 ps of setup. The E/W views were
+The stand-in chip gives the three AXI valid inputs more than 600 ps of setup. ``make
+views-check-bad`` and ``make DIE=h views-check-bad`` failed every bad input, as they must, with the
+changed check. The E/W views were
 written into ``build/views/2.1``, the folder that ``BASE_RELEASE`` named at ``ff5c65d``; from
 ``02b3742`` on the folder is ``build/views/3.0``.
 
 DRC seeds
 ---------
 
-On release 3.0's GDS the E/W die's seeds 24 and 71 ran clean (``PASS drc 3 of 3 items``), beside
-the whole runs' draws. The other seeds of ``DRC_SEEDS`` and the H die's seeds had not run when
-this record was written, and neither die's ``drc-coverage`` was judged.
+On release 3.0's GDS the E/W die's seeds 24, 71 and 6 ran clean (``PASS drc 3 of 3 items``, about
+8 minutes each on four cores), beside the whole runs' draws. The other 21 seeds of ``DRC_SEEDS``
+did not run on the E/W die. On the H die seeds 24 and 71 ran clean, and the other 22 did not run.
+Neither die's ``drc-coverage`` was judged.
