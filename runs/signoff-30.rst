@@ -124,5 +124,5 @@ DRC seeds
 
 On release 3.0's GDS the E/W die's seeds 24, 71 and 6 ran clean (``PASS drc 3 of 3 items``, about
 8 minutes each on four cores), beside the whole runs' draws. The other 21 seeds of ``DRC_SEEDS``
-did not run on the E/W die. On the H die seeds 24 and 71 ran clean, and the other 22 did not run.
+did not run on the E/W die. On the H die seeds 24, 71 and 6 ran clean, and the other 21 did not run.
 Neither die's ``drc-coverage`` was judged.
