@@ -122,7 +122,6 @@ written into ``build/views/2.1``, the folder that ``BASE_RELEASE`` named at ``ff
 DRC seeds
 ---------
 
-On release 3.0's GDS the E/W die's seeds 24, 71 and 6 ran clean (``PASS drc 3 of 3 items``, about
-8 minutes each on four cores), beside the whole runs' draws. The other 21 seeds of ``DRC_SEEDS``
-did not run on the E/W die. On the H die seeds 24, 71 and 6 ran clean, and the other 21 did not run.
-Neither die's ``drc-coverage`` was judged.
+On release 3.0's GDS seeds 24, 71, 6, 25 and 65 of ``DRC_SEEDS`` ran clean on both dies
+(``PASS drc 3 of 3 items``, about 8 minutes each on four cores), beside the whole runs' draws. The
+other 19 seeds did not run on either die, so neither die's ``drc-coverage`` was judged.
