@@ -27,63 +27,32 @@ module reset_arrival;
   // A synchronized reset that changes between two edges of its clock reaches some registers before
   // the next edge and others after it. It is unknown from the change until just after that edge.
   // The release after it is itself a change, so each model waits past it before listening again.
-  initial forever begin
-    @(trv_tb.dut.link_reset_n);
-    #(0.001);
-    if (armed && $realtime - link_edge > 0.0015) begin
-      forced++;
-      $display("reset arrival: link_reset_n changed to %b at %0t, between clk_link edges", trv_tb.dut.link_reset_n, $realtime - 0.001);
-      force trv_tb.dut.link_reset_n = 1'bx;
-      @(posedge trv_tb.clk_link);
-      #(0.001);
-      release trv_tb.dut.link_reset_n;
-      #(0.002);
-    end
+  // A force needs the net's own name, so the model is a macro rather than a task.
+`define RESET_ARRIVAL_MODEL(NET, NAME, EDGE, CLOCK, CLOCK_NAME) \
+  initial forever begin \
+    @(NET); \
+    #(0.001); \
+    if (armed && $realtime - EDGE > 0.0015) begin \
+      forced++; \
+      $display("reset arrival: %s changed to %b at %0t, between %s edges", NAME, NET, $realtime - 0.001, \
+               CLOCK_NAME); \
+      force NET = 1'bx; \
+      @(posedge CLOCK); \
+      #(0.001); \
+      release NET; \
+      #(0.002); \
+    end \
   end
 
-  initial forever begin
-    @(trv_tb.dut.u_reset_ctrl.fab_reset_in_link_n);
-    #(0.001);
-    if (armed && $realtime - link_edge > 0.0015) begin
-      forced++;
-      $display("reset arrival: fab_reset_in_link_n changed to %b at %0t, between clk_link edges",
-               trv_tb.dut.u_reset_ctrl.fab_reset_in_link_n, $realtime - 0.001);
-      force trv_tb.dut.u_reset_ctrl.fab_reset_in_link_n = 1'bx;
-      @(posedge trv_tb.clk_link);
-      #(0.001);
-      release trv_tb.dut.u_reset_ctrl.fab_reset_in_link_n;
-      #(0.002);
-    end
-  end
-
-  initial forever begin
-    @(trv_tb.dut.fab_reset_n);
-    #(0.001);
-    if (armed && $realtime - fab_edge > 0.0015) begin
-      forced++;
-      $display("reset arrival: fab_reset_n changed to %b at %0t, between clk_fab edges", trv_tb.dut.fab_reset_n, $realtime - 0.001);
-      force trv_tb.dut.fab_reset_n = 1'bx;
-      @(posedge trv_tb.clk_fab);
-      #(0.001);
-      release trv_tb.dut.fab_reset_n;
-      #(0.002);
-    end
-  end
+  `RESET_ARRIVAL_MODEL(trv_tb.dut.link_reset_n, "link_reset_n", link_edge, trv_tb.clk_link, "clk_link")
+  `RESET_ARRIVAL_MODEL(trv_tb.dut.u_reset_ctrl.fab_reset_in_link_n, "fab_reset_in_link_n", link_edge,
+                       trv_tb.clk_link, "clk_link")
+  `RESET_ARRIVAL_MODEL(trv_tb.dut.fab_reset_n, "fab_reset_n", fab_edge, trv_tb.clk_fab, "clk_fab")
 
   // clk_cfg is divided from clk_link, so a change at any clk_link edge is a timed one
-  initial forever begin
-    @(trv_tb.dut.cfg_reset_n);
-    #(0.001);
-    if (armed && $realtime - link_edge > 0.0015) begin
-      forced++;
-      $display("reset arrival: cfg_reset_n changed to %b at %0t, between clk_link edges", trv_tb.dut.cfg_reset_n, $realtime - 0.001);
-      force trv_tb.dut.cfg_reset_n = 1'bx;
-      @(posedge trv_tb.clk_link);
-      #(0.001);
-      release trv_tb.dut.cfg_reset_n;
-      #(0.002);
-    end
-  end
+  `RESET_ARRIVAL_MODEL(trv_tb.dut.cfg_reset_n, "cfg_reset_n", link_edge, trv_tb.clk_link, "clk_link")
+
+`undef RESET_ARRIVAL_MODEL
 
   // State that a single reset keeps
   logic [15:0][15:0] reserve_counts;
