@@ -1,4 +1,4 @@
-# The H die at the 1.1 GHz speed grade: release 2.1's netlist under the cell name trevally_vcs_h, with
+# The H die at the 1.1 GHz speed grade: the E/W die's netlist under the cell name trevally_vcs_h, with
 # its long edges north and south, clk_link at 909 ps, and a design file whose top is so renamed
 # (make DIE=h die-design)
 include = ["signoff/trevally_vcs_h_1100.limits.toml", "signoff/trevally_vcs_common.toml"]
