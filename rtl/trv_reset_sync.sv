@@ -1,8 +1,9 @@
 // Reset synchronizer with a port copy and a logic copy of the reset.
-// The port copy clears asynchronously with the pin, and only synchronizers and the port handshake
-// registers use it. The logic copy's last register has no asynchronous clear, so it falls only at a
-// clock edge, and every register that keeps state through the reset sees the reset arrive at one
-// edge. On the release both copies rise at the second edge after the pin rises.
+// The port copy clears asynchronously with the pin, and only synchronizers, the port handshake
+// registers and the enable of the TX register's clock gate use it. The logic copy's last register
+// has no asynchronous clear, so it falls only at a clock edge, and every register that keeps state
+// through the reset sees the reset arrive at one edge. On the release both copies rise at the
+// second edge after the pin rises.
 module trv_reset_sync #(
   parameter bit STOPPING_CLOCK = 1'b0
 ) (

@@ -36,7 +36,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 scheme = "reset"
 from = ["rst_link_n", "rst_fab_n", "rst_cfg_n"]
 modes = ["func"]
-reason = "Release: each reset pin rises through a two-flop reset synchronizer of every clock it reaches. Assertion: the pin clears those synchronizers and the port handshake registers at once, and all other logic takes the reset from a register of its own clock that has no asynchronous clear (for clk_cfg, a clk_link register, because clk_cfg is divided from clk_link and stops during a block reset)."
+reason = "Release: each reset pin rises through a two-flop reset synchronizer of every clock it reaches. Assertion: the pin clears those synchronizers and the port handshake registers at once. The link reset's port copy also reaches, with no register between, the enable of the TX register's clock gate (read_valid and the port copy), so a fall of rst_link_n in the gate latch's setup window can still load phy_tx_flit and phy_tx_vc at that edge or clip the gated clock; this is accepted because those bits matter only while phy_tx_valid is high, and phy_tx_valid falls with the pin. All other logic takes the reset from a register of its own clock that has no asynchronous clear (for clk_cfg, a clk_link register, because clk_cfg is divided from clk_link and stops during a block reset)."
 
 [[crossing]]
 scheme = "other"
