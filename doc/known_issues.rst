@@ -1,7 +1,8 @@
 Trevally-VCS known issues
 =========================
 
-Release 3.0, both dies at both speed grades, is signed off by run signoff-30. Each miss that a check
+Release 3.0, both dies at both speed grades, is signed off by run signoff-30, and the head by run
+signoff-31. Each miss that a check
 reports stands in ``signoff/pending`` with its figure as well (the mutant that shows only in scan
 mode and the undrawn DRC windows).
 
@@ -13,6 +14,13 @@ Open for release 3.0
   drc-coverage has been judged (``drc-coverage``, ``drc-coverage-h``). On release 2.1's GDS the
   whole run and all 24 seeds left 20 windows undrawn (run drc-21), and the undrawn windows depend
   on the layout as well as on the seed.
+- ``make`` no longer rebuilds release 3.0's H layout. At release 3.0's commit ``ff5c65d`` and at
+  the head it builds an H layout with the same cell count, wire length and spare places as run
+  signoff-30's but other Vt choices (3.38% SLVT cells against 3.25%), so ``make DIE=h
+  base-layers-check`` fails against the H spare map, and a metal-only change of the H die can't
+  start from a rebuild of the signed-off layout. Three builds agree byte for byte with each other
+  and the layout's inputs are unchanged; the cause was not found (run signoff-31). The H layout
+  that ``make`` builds now is signed off by run signoff-31. The E/W layout rebuilds exactly.
 - The E/W die's worst distance from a standard cell to a spare buffer is 24.68 um against the
   25 um bar, and its hold buffers are 4.98% against the 5.0% goal.
 - The H die is 1.597:1, not exactly 1.6:1 (design review finding 86), since its width was not

@@ -80,3 +80,4 @@ mend-1a,af4de1d,GDS both dies,10.5,0,9.6,,,,"first layout of the reset mend; H d
 mend-1b,f21028b,GDS both dies,24.0,0,9.2,,,,"logic copy with a first stage of its own; crossings PASS (E/W 1100); sign-off slack E/W setup +24.0, hold FF func +10.0, shift +9.2 ps at scan_in[5]; H +23.8/+10.0 ps in the flow's timer"
 mend-1c,ff5c65d,GDS both dies,23.9,0,10.7,,,,"ECO hold repair aims 1 ps above the margin; sign-off slack E/W +23.9 setup, hold +10.8 func and +10.7 shift, hold buffers 4.98%; H +23.5 setup, +10.9 hold both modes, hold buffers 4.29%"
 signoff-30,ff5c65d,sign-off (release),23.9,0,10.7,0,0,7946,"make signoff SIGNOFF_FLAGS=--record from a fresh clone: SIGNOFF PASS for trevally_vcs_1100, trevally_vcs_1000, trevally_vcs_h_1100 and trevally_vcs_h_1000; own checks of both dies and the GDS merge check pass; H die +23.5 setup, +10.9 hold, 18.33 mW standard cells, 50,661 placed cells"
+signoff-31,a068cf5,sign-off,23.9,0,10.7,0,0,7946,"make signoff SIGNOFF_FLAGS=--record from a fresh clone after the reset pins' crossing reason was restated: SIGNOFF PASS for all four configurations, own checks of both dies and the GDS merge check pass; E/W layout byte-identical to signoff-30's; H layout differs in Vt choices (SLVT 3.38% against 3.25%, +25.2 against +24.5 ps setup at 1.0 ns), and two more H builds at a068cf5 and ff5c65d repeat signoff-31's byte for byte"

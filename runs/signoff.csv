@@ -92,8 +92,8 @@ trevally_vcs_h_1000,hold_slack_ns,0.010921
 trevally_vcs_h_1000,max_delays_ns,3.759
 trevally_vcs_h_1000,period_ns,1
 trevally_vcs_h_1000,power_mw,138.436
-trevally_vcs_h_1000,setup_slack_ns,0.024501
-trevally_vcs_h_1000,standard_cell_power_mw,17.1171
+trevally_vcs_h_1000,setup_slack_ns,0.025227
+trevally_vcs_h_1000,standard_cell_power_mw,17.1177
 trevally_vcs_h_1000,synth_cells,39912
 trevally_vcs_h_1000,timed_endpoints,47263
 trevally_vcs_h_1000,wire_length_um,360011
@@ -113,7 +113,7 @@ trevally_vcs_h_1100,max_delays_ns,3.759
 trevally_vcs_h_1100,period_ns,0.909
 trevally_vcs_h_1100,power_mw,146.975
 trevally_vcs_h_1100,setup_slack_ns,0.023524
-trevally_vcs_h_1100,standard_cell_power_mw,18.3261
+trevally_vcs_h_1100,standard_cell_power_mw,18.3266
 trevally_vcs_h_1100,synth_cells,39912
 trevally_vcs_h_1100,timed_endpoints,47263
 trevally_vcs_h_1100,wire_length_um,360011
