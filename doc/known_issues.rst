@@ -2,9 +2,8 @@ Trevally-VCS known issues
 =========================
 
 Release 3.0, both dies at both speed grades, is signed off by run signoff-30, and the head by run
-signoff-31. Each miss that a check
-reports stands in ``signoff/pending`` with its figure as well (the mutant that shows only in scan
-mode and the undrawn DRC windows).
+signoff-31. Each miss that a check reports stands in ``signoff/pending`` with its figure as well
+(the mutant that shows only in scan mode and the undrawn DRC windows).
 
 Open for release 3.0
 --------------------

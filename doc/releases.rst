@@ -82,12 +82,13 @@ or setting that the build reads, except ``scripts/liberty_grades.py``, which the
 Release 3.0 builds from commit ``ff5c65d``, its release commit and the one that run signoff-30 was
 made from: ``make signoff`` builds both dies from one synthesis and signs off all four
 configurations, and ``make views`` and ``make DIE=h views`` give the views of each die at both
-grades. The commits after ``ff5c65d`` add the run's records and rows, the spare maps and pictures of
-its layouts, documents, ``BASE_RELEASE``, which names the views' folder, the views check, the
-reset arrival test's forcing blocks made one macro (the same result), a comment of the RTL that leaves the netlist byte-identical, and the reason of the reset pins'
-crossing entry; they change no constraint, layout script or setting that the build reads. The E/W
-layout rebuilds exactly. The H layout that run signoff-31 and two more builds gave, at ``ff5c65d`` as at the head, differs from run
-signoff-30's in Vt choices, and the cause was not found (run signoff-31, and the known issues).
+grades. The commits after ``ff5c65d`` add the run's records and rows, the spare maps and pictures
+of its layouts, documents, ``BASE_RELEASE``, which names the views' folder, the views check, the
+reset arrival test's forcing blocks made one macro (the same result), a comment of the RTL that
+leaves the netlist byte-identical, and the reason of the reset pins' crossing entry; they change no
+constraint, layout script or setting that the build reads. The E/W layout rebuilds exactly. The H
+layout that run signoff-31 and two more builds gave, at ``ff5c65d`` as at the head, differs from
+run signoff-30's in Vt choices, and the cause was not found (run signoff-31, and the known issues).
 
 Targets and results
 -------------------

@@ -2806,15 +2806,15 @@ netlist: the H die, a 1.6:1 outline with its long edges north and south. The
 PHY adapter is on the north edge, the CPU fabric on the south, AXI4-Lite on
 the west and scan on the east. A bridge on a south edge takes the same die
 mirrored about the X axis, which puts the PHY adapter on its south edge.
-Release 3.0 holds both dies, the E/W die, with release 2.1's outline, pins
-and floorplan, and the H die, and each is signed off at both speed grades
-from one checkout.
+Release 3.0 holds both dies, the E/W die (release 2.1's outline, pins and
+floorplan) and the H die, and each is signed off at both speed grades from
+one checkout.
 
-The H die's RTL, synthesized netlist, function, ID and register map are
-the E/W die's, release 3.0's, so everything above this section applies to
-it. Only the layout differs, and with it the parasitics and the timing
-views. This section gives the H die's floorplan, clocks and budgets. Figures marked as
-estimates come from run signoff-21's layout (the E/W die) or from the
+The H die's RTL, synthesized netlist, function, ID and register map are the
+E/W die's, release 3.0's, so everything above this section applies to it.
+Only the layout differs, and with it the parasitics and the timing views.
+This section gives the H die's floorplan, clocks and budgets. Figures marked
+as estimates come from run signoff-21's layout (the E/W die) or from the
 arithmetic shown, and the H die's own runs replace them.
 
 Telling the dies apart
@@ -2847,17 +2847,17 @@ Telling the dies apart
      - the same
 
 The synthesized netlist is release 3.0's, the E/W die's, with only its top
-module renamed to ``trevally_vcs_h``, so that both dies can sit in one chip library. The H
-die's sign-off designs name that top, and its testbench instantiates it.
-Software sees one block. ID reads 0x5456_0200 on both dies, and the
-register map, the reset values and every cycle count at the ports are the
-same, so a driver neither can nor needs to tell them apart. The dies are
-told apart by their layout: the cell name in every view, each die's spare
-map and base-layer digest (*Spare cells*), and the release table of
+module renamed to ``trevally_vcs_h``, so that both dies can sit in one chip
+library. The H die's sign-off designs name that top, and its testbench
+instantiates it. Software sees one block. ID reads 0x5456_0200 on both dies,
+and the register map, the reset values and every cycle count at the ports
+are the same, so a driver neither can nor needs to tell them apart. The dies
+are told apart by their layout: the cell name in every view, each die's
+spare map and base-layer digest (*Spare cells*), and the release table of
 *Trevally-VCS releases*, which gives for each die the commit, the run and
 the configurations that signed it off. The revision field works on each die
-as in release 2.0, so a metal-only revision of one die reads 0x5456_0201
-on that die alone.
+as in release 2.0, so a metal-only revision of one die reads 0x5456_0201 on
+that die alone.
 
 Outline
 ~~~~~~~
